@@ -10,20 +10,37 @@ Freight-LSQ load-store ordering queue
 ========
 
 Freight-LSQ orders the memory operations of one memory cluster of a
-dataflow accelerator. Operations arrive out of program order on two
-144-bit ports, each tagged with a sequence number and a static operation
-ID. Each load is ordered against the stores of its address, takes store
-data by forwarding where it can, and otherwise reads the cache over a
-credit link. Results return on two 96-bit ports. A store that finds a
-younger load already answered squashes that load, and the squash trains a
-store-set dependence predictor. The block runs at 900 MHz (1.111 ns) at the
-slow corner (SS, 0.63 V, 100 C) in ASAP7.
+dataflow accelerator, which has eight of these blocks. Operations arrive
+out of program order on two 144-bit ports, each tagged with a sequence
+number and a static operation ID. Each load is ordered against the stores
+of its address, takes store data by forwarding where it can, and otherwise
+reads the cache over a credit link. Results return on two 96-bit ports. A
+store that finds a younger load already answered squashes that load, and
+the squash trains a store-set dependence predictor. The block runs at
+900 MHz (1.111 ns) at the slow corner (SS, 0.63 V, 100 C) in ASAP7.
 
 The top level ``freight_lsq`` holds two ingress units, the predictor, the
 dispatch crossbar, the ordering control, the return path and the
 configuration ring. The hardened partition ``lsq_bank`` is placed four
 times as ``u_bank0`` to ``u_bank3``. Banks 2 and 3 (the east pair) are on
-the switched supply VDD_SW.
+the switched supply VDD_SW, which the board removes in half-capacity mode.
+
+The planned size is given in the following table. The counts are
+estimates until the first synthesis.
+
+======================  =======  ==================================================
+Level                   Cells    Macros
+======================  =======  ==================================================
+``lsq_bank``, each      25,000   3 ``fakeregfile_32x46`` (1R1W, 6.08 x 16.8 um)
+``freight_lsq`` logic   17,000   2 ``fakeram_256x64`` (single port, 16.72 x 42 um)
+Whole block             117,000  14
+======================  =======  ==================================================
+
+The store queue of a bank has ``SQ_DEPTH`` entries, 32 as planned and
+between 24 and 40 after trial synthesis. The SRAMs are 32 words deep, so
+entries above 32 keep their store data in flops. A bank at 32 entries
+holds about 6,300 flops, and most of its area is flops. The other sizes
+are parameters of the interface (*Freight-LSQ interface*, section 1).
 
 2 Normal operation
 ==================
@@ -31,26 +48,33 @@ the switched supply VDD_SW.
 2.1 Ingress and predictor
 -------------------------
 
-Each port registers the accepted operation (cycle 0). In cycle 1 the
+Each port registers the accepted operation in cycle 0. In cycle 1 the
 operation is checked against the epoch and the pending squash point
 (section 4.3), and a load reads the predictor SRAM of its port at its
-``opid``. In cycle 2 the wait decision is made for a load: it waits when
-the predictor word is valid with a non-zero confidence, the load is not at
-the dispatch head, its predicted store is not in the list of
-``RECENT_DEPTH`` recently dispatched stores with an older ``seq``, and the
-port's wait buffer has room. Otherwise the load, like every store, goes to
-the port's dispatch queue, which it bypasses when empty.
+``opid``. In cycle 2 the wait decision is made. A load waits when all of
+these hold:
+
+* the predictor word is valid with a non-zero confidence,
+* the load is not at the dispatch head,
+* its predicted store is not in the list of ``RECENT_DEPTH`` recently
+  dispatched stores with an older ``seq``,
+* the port's wait buffer has room.
+
+Otherwise the load, like every store, goes to the port's dispatch queue,
+which it bypasses when the queue is empty. A predicted load that finds its
+wait buffer full therefore goes on at once, and the wait buffer never stalls
+a port.
 
 A waiting load leaves the wait buffer when a store with the predicted
 ``opid`` and an older ``seq`` is dispatched, or when the dispatch head
 reaches the load. In the second case the port writes the word back with
-its confidence lowered by one, and the valid bit cleared at zero.
+its confidence lowered by one, and with the valid bit cleared at zero.
 
 2.2 Predictor word
 ------------------
 
 Each port has one ``fakeram_256x64`` indexed by the load's ``opid``. Only
-the low 11 bits of a word are used.
+the low 11 bits of a word are used, with the fields given below.
 
 =========  =========  ===============================================
 Field      Bits       Meaning
@@ -61,37 +85,39 @@ conf       [1:0]      confidence, 0 to 3
 =========  =========  ===============================================
 
 A taken report (section 4) writes ``{1, store opid, 3}`` at the load's
-``opid`` in both SRAMs in the cycle after the squash register is loaded;
-each port skips its lookup in that cycle, and a load whose lookup is
-skipped issues at once. After a core reset both SRAMs are cleared by a
+``opid`` in both SRAMs in the cycle after the squash register is loaded.
+Each port skips its lookup in that cycle, and a load whose lookup is
+skipped does not wait. After a core reset both SRAMs are cleared by a
 256-cycle write walk, and the operation ports stay not ready until it
 ends.
 
 2.3 Dispatch
 ------------
 
-Each port offers one candidate per cycle: the older of its wait-buffer
+Each port offers one candidate per cycle, the older of its wait-buffer
 release and its dispatch-queue head. The bank is ``addr[4:3]`` in
 four-bank mode and ``{0, addr[3]}`` in half-capacity mode. The top keeps a
-free-entry credit count for each bank's store queue and load queue, and
-dispatches an operation only against a credit of its kind. Each bank has
-one crossbar register. When both candidates target one bank the older is
-dispatched; otherwise both go in the same cycle. A bank receives at most
-one operation per cycle.
+free-entry credit count for the store queue and the load queue of each
+bank, and dispatches an operation only against a credit of its kind. A bank
+therefore never overflows. Each bank has one crossbar register. When both
+candidates target one bank the older is dispatched, and otherwise both go
+in the same cycle. A bank receives at most one operation per cycle.
 
 The dispatch head is the oldest ``seq`` not yet dispatched. It advances
 over every dispatched sequence number, using a bitmap of ``WINDOW`` bits
-from the head. ``op_head`` is the head register.
+from the head. ``op_head`` is the head register. Because ``WINDOW`` is no
+larger than either queue depth, the operation at the head always finds an
+entry once older entries drain.
 
 2.4 Bank
 --------
 
-A bank registers an arriving operation (bank input register) and in the
-next cycle compares it against its queues (compare stage). A load compares
-its tag (``addr[44:4]``, 41 bits), mask and ``seq`` against every store
-entry. The youngest older store whose bytes overlap the load becomes the
-load's source. If that store covers every byte of the load, the load is
-bound to the store entry and forwards from it. If it covers only some
+A bank registers an arriving operation in its bank input register and in
+the next cycle compares it against its queues (compare stage). A load
+compares its tag (``addr[44:4]``, 41 bits), mask and ``seq`` against every
+store entry. The youngest older store whose bytes overlap the load becomes
+the load's source. If that store covers every byte of the load, the load
+is bound to the store entry and forwards from it. If it covers only some
 bytes, the load waits for that store to reach the cache. With no older
 overlapping store, the load is bound to the cache and sends a cache read.
 A store compares against every load entry for violations (section 4.1).
@@ -116,13 +142,18 @@ sends a result to the top only against a return credit.
 
 The oldest store of a bank goes to the cache when all of these hold:
 
-* its ``seq`` is older than the bank's safe head (section 4.4);
-* no older load of the bank is waiting or has not yet sent its cache read;
-* no load bound to its entry still has to read its data;
+* its ``seq`` is older than the bank's safe head (section 4.4),
+* no older load of the bank is waiting or has not yet sent its cache read,
+* no load bound to its entry still has to read its data,
 * the link has a request credit and the store-data read port is free.
 
 Stores therefore leave a bank in program order. A load read and a store
-write compete for the link's request register; the older goes first.
+write compete for the link's request register, and the older goes first.
+The store-data read port serves both forwarding loads and store release.
+With four banks at two operations per cycle a bank needs half a read per
+cycle. In half-capacity mode a store-heavy forwarding stream needs a full
+read per cycle, and release then takes each read slot that no forward
+uses.
 
 A load entry is freed once the load is answered, its ``seq`` is older than
 the safe head, and no cache read of it is outstanding. A store entry is
@@ -143,22 +174,23 @@ are moved into the two result registers, which the fabric drains through
 The following table gives the uncontended timing. The cycle in which a
 port accepts an operation is cycle 0.
 
-=====  ============================================  ============================================
-Cycle  Forwarded load                                Squashing store
-=====  ============================================  ============================================
-0      port accepts, ingress register                port accepts, ingress register
-1      epoch check, predictor SRAM read              epoch check
-2      wait decision, bank select, crossbar register bank select, crossbar register
-3      south-strip wire, bank input register         south-strip wire, bank input register
-4      compare and youngest-older pick, registered   load-queue compare, oldest violator registered
-5      store-data and load SRAM read                 top picks the oldest report, flush and squash registers
-6      byte merge, bank response register            ``squash_valid``
+=====  ==============================================  =======================================================
+Cycle  Forwarded load                                  Squashing store
+=====  ==============================================  =======================================================
+0      port accepts, ingress register                  port accepts, ingress register
+1      epoch check, predictor SRAM read                epoch check
+2      wait decision, bank select, crossbar register   bank select, crossbar register
+3      south-strip wire, bank input register           south-strip wire, bank input register
+4      compare and youngest-older pick, registered     load-queue compare, oldest violator registered
+5      store-data and load SRAM read                   top picks the oldest report, flush and squash registers
+6      byte merge, bank response register              ``squash_valid``
 7      return wire, return arbiter, result register
 8      ``rsp0_valid`` or ``rsp1_valid``
-=====  ============================================  ============================================
+=====  ==============================================  =======================================================
 
 The forwarded-load latency is 8 cycles and the squash latency 6, against
-limits of 9 and 7.
+limits of 9 and 7. The squash reads the load's ``seq`` and ``opid`` from
+the load-queue flops, because a read of the load SRAM would add a cycle.
 
 4 Ordering and squash
 =====================
@@ -173,20 +205,19 @@ This holds whether the load is answered, is reading the cache or is still
 in the response pipeline. Each load entry keeps its source store's
 ``seq``, so the check is right even after that store's entry has been
 reused. A waiting load whose store is older than the arriving one moves its
-wait to the arriving store. The bank registers one report per store: the
-``seq`` and ``opid`` of the oldest violating load and the ``opid`` of the
-store.
+wait to the arriving store. The bank registers one report per store, which
+holds the ``seq`` and ``opid`` of the oldest violating load and the
+``opid`` of the store.
 
 4.2 Squash and flush
 --------------------
 
 In the cycle after the reports, the ordering control picks the oldest.
-It is taken when no squash is pending, or when it is older than the
-pending squash point, and when it is not at or after the latest squash
-point while that point's flush is still on its way to the banks. A taken
-report loads the squash register and the flush register at the same edge.
-A report that is older than a pending squash replaces it and flushes
-again.
+It is taken when no squash is pending or when it is older than the pending
+squash point, and only if it is not at or after the latest squash point
+while that point's flush is still on its way to the banks. A taken report
+loads the squash register and the flush register at the same edge. A
+report that is older than a pending squash replaces it and flushes again.
 
 In the next cycle the flush removes every operation with ``seq`` at or
 after the squash point from the ingress registers, the wait buffers, the
@@ -194,11 +225,11 @@ dispatch queues, the crossbar registers, the return buffers and the result
 registers, and the banks register it. Each bank removes such operations
 from its input register, its queues, its pipeline and its response register
 one cycle later. A flushed load whose cache read is outstanding keeps its
-entry until the response returns, which is then discarded. The return
-path drops results at or after the squash point for three cycles after the
-flush, until the banks have applied it. Freed entries return their credits
-as usual. ``squash_valid`` is raised with the flush, so that no result of a
-flushed load can follow the squash.
+entry until the response returns, and the response is then discarded. The
+return path drops results at or after the squash point for three cycles
+after the flush, until the banks have applied it. Freed entries return
+their credits as usual. ``squash_valid`` is raised with the flush, so that
+no result of a flushed load can follow the squash.
 
 4.3 Epoch
 ---------
@@ -207,18 +238,22 @@ The block's 2-bit epoch advances once, on the edge at which the fabric
 takes a squash, and the squash point is recorded with it. An arriving
 operation is dropped at the epoch check if a squash is pending and its
 ``seq`` is at or after the pending point, or if its epoch is not the
-block's and its ``seq`` is at or after the recorded point.
+block's and its ``seq`` is at or after the recorded point. The fabric takes
+a squash only when no operation of the epoch before its current one is
+still in flight, so two epoch bits are enough.
 
 4.4 Heads
 ---------
 
 ``op_safe`` is the dispatch head delayed by ``SAFE_LAG`` cycles, and every
-stage of that delay is lowered to the squash point when a flush is issued.
-Each bank registers ``op_safe`` once more and uses it as its safe head. An
-operation older than the safe head has passed its bank's compare stage,
-and any squash that it raised has been flushed in every bank. The lag
-covers dispatch, compare, report, pick and the banks' flush: five cycles,
-plus one in the bank.
+stage of that delay is lowered to the squash point when the flush register
+is loaded. Each bank registers ``op_safe`` once more and uses it as its
+safe head. An operation older than the safe head has passed its bank's
+compare stage, and any squash that it raised has been flushed in every
+bank. The lag
+covers dispatch, compare, report, pick and the banks' flush, which take
+five cycles, plus one in the bank. The values seen at the port are given in
+*Freight-LSQ interface*, section 4.1.
 
 5 Bank partition
 ================
@@ -266,7 +301,10 @@ Port                      Dir   Width  Description
 ``scan_out``              out   3      as ``scan_in``
 ========================  ====  =====  ========================================================
 
-Every output is driven from a flip-flop.
+Every output is driven from a flip-flop. The top-side ports are placed on
+the south edge of the bank and the cache ports on its north edge. Data
+therefore flows upward through the bank from the input register to the
+queues, the SRAMs and the cache link.
 
 5.2 Idle
 --------
@@ -277,19 +315,52 @@ pipeline, the response buffer is empty, the request credit count is
 and the return credit count is ``RETURN_SLOTS``. It is high during a bank
 reset.
 
+5.3 Outputs in reset
+--------------------
+
+The outputs take the values below at the first ``clk`` edge of a bank
+reset (``clk_ring`` edge for ``ring_so``) and keep them until the reset
+ends. Data outputs are not reset and are not defined while their valid is
+low.
+
+========================  =====================================================
+Output                    Value in reset
+========================  =====================================================
+``sq_freed``              0
+``lq_freed``              0
+``report_valid``          0
+``rsp_valid``             0
+``idle``                  1
+``cache_req_valid``       0
+``cache_rsp_credit``      0
+``ring_so``               0
+========================  =====================================================
+
 6 Clocks, modes and resets
 ==========================
 
 6.1 Clocks
 ----------
 
-``clk`` runs at 1.111 ns, and at 10 ns in scan shift. ``clk_ring`` runs at
-10 ns and is asynchronous to ``clk``. Every crossing between them passes a
-two-flop synchronizer or is a static configuration signal that changes
-only while the block is drained.
+The block has the two clocks listed below. They are asynchronous to each
+other.
+
+=============  ===========================  ===========================================
+Clock          Period                       Use
+=============  ===========================  ===========================================
+``clk``        1.111 ns, 10 ns in shift     core, scan shift of chains on ``clk``
+``clk_ring``   10 ns                        configuration ring, scan chains on ``clk_ring``
+=============  ===========================  ===========================================
+
+Every crossing between them passes a two-flop synchronizer or is a static
+configuration signal that changes only while the block is drained. Each
+crossing and asynchronous input is bounded to one ``clk`` period
+(1.111 ns) in the constraints.
 
 6.2 Modes
 ---------
+
+The sign-off modes are set as follows.
 
 =========  =====================================================================
 Mode       Setting
@@ -303,14 +374,17 @@ A change of ``half_mode`` reaches ``clk`` through a synchronizer. The block
 then holds both operation ports not ready until it is drained, applies the
 new interleave and reopens the ports. Drained means that no squash is
 pending, every top stage is empty and every bank in use in the applied
-mode is idle.
+mode is idle. Because ``idle`` includes the request credits, all stores
+sent under the old interleave has been taken by the cache before a load can
+be sent under the new one.
 
 6.3 Resets
 ----------
 
-Each reset is asserted asynchronously and released through a
+Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its domain. The logic uses the synchronized reset as a
-synchronous reset, because ASAP7 scan flops have no reset pin.
+synchronous reset, because ASAP7 scan flops have no reset pin. The resets
+and their minimum lengths are given in the following table.
 
 =================  =========================  =========================================================
 Reset              Minimum low time           Effect
@@ -319,29 +393,340 @@ Reset              Minimum low time           Effect
                    (30 ns), both clocks        walk, sets the ring update registers to their reset values
                    running                     (half mode, east banks isolated and held)
 ``rst_ring_n``     3 ``clk_ring`` periods     clears the ring shift path and the SIBs only
-bank hold          set by the ring             resets the bank and its ring segment; the bank stays in
-                                               reset for ``BANK_HOLD`` cycles after the bit clears
+bank hold          set by the ring             resets the bank and its ring segment, and the bank stays
+                                               in reset for ``BANK_HOLD`` cycles after the bit clears
 =================  =========================  =========================================================
 
-A core reset alone leaves the ring shift path and SIBs as they were; its
-synchronized copy in the ring domain resets the update registers. A ring
-reset alone changes no mode, clamp or bank hold. The cache and the fabric
-must be reset with the core reset. No port accepts a transfer while the
-logic behind it is in reset.
+The minimum of 30 ns covers three edges of the slower clock while the
+input is low. Each synchronous flop of both domains is thus cleared at an
+edge before release, whatever the phase between the clocks. The release
+then holds each domain in reset for two more edges of its own clock. A
+bank hold lasts at least one ring write, which is 20 ``clk_ring`` cycles or
+more, and the bank stays in reset for ``BANK_HOLD`` cycles (35.6 ns at
+1.111 ns) after the bit clears, which is longer than the 30 ns minimum of
+the other resets.
+
+6.4 Reset of one domain alone
+-----------------------------
+
+A core reset alone clears the whole ``clk`` domain, all banks included,
+and its synchronized copy in the ring domain resets the update registers.
+The ring segments of banks 2 and 3 are reset through their holds. The
+block then runs in half-capacity mode with the east banks isolated and
+held, whatever the ring held before. The ring shift path and
+the SIBs keep their values and a ring transfer in progress goes on, but a
+SIB of a held or clamped bank is treated as closed (*Freight-LSQ
+interface*, section 5.2). The cache and the fabric must be reset with the
+core reset, because the block forgets all outstanding reads and credits,
+the pending squash and the epoch.
+
+A ring reset alone clears only the ring shift path, the SIBs and the ring
+segments of the banks. It changes no mode, clamp or bank hold, and traffic
+on the operation, result and cache ports goes on without a break. A ring
+transfer in progress is lost and must be started again.
+
+A bank hold resets one bank and its ring segment and leaves the rest of
+the block running. Its SIB is treated as closed while the hold is set. A
+hold is set or cleared only while the block is drained.
+
+No port accepts a transfer while the logic behind it is in reset. The
+cycles after release are given in *Freight-LSQ interface*, section 4.6.
 
 7 Power domains
 ===============
 
-VDD feeds the top and banks 0 and 1. VDD_SW feeds banks 2 and 3, and VSS is
-shared. Every output of an east bank passes an isolation clamp, an AND
-gate to 0 built from a standard cell, placed at the top level. A clamp's
-enable is its ring bit, forced off while ``test_mode`` is high so that scan
-shift passes through powered east banks.
+7.1 Domains
+-----------
 
-The off sequence is: select half mode and wait for ``drained`` and
-``mode_half``; set ``clamp2`` and ``clamp3``; set ``hold2`` and ``hold3``;
-remove the rail. The on sequence is: restore the rail with the holds set;
-clear ``clamp2`` and ``clamp3`` while the holds are still set, so that the
-outputs sit at their reset values; clear ``hold2`` and ``hold3`` (each bank
-stays in reset for ``BANK_HOLD`` more cycles, counted in always-on logic);
-select four-bank mode.
+The supplies are assigned as follows. The UPF describes both domains, with
+no switch on the die.
+
+=========  ===========================================  ========================
+Supply     Feeds                                        State
+=========  ===========================================  ========================
+VDD        top level, ``u_bank0``, ``u_bank1``          always on
+VDD_SW     ``u_bank2``, ``u_bank3``                     removed by the board in half-capacity mode
+VSS        all cells, common to both domains            always on
+=========  ===========================================  ========================
+
+7.2 Isolation
+-------------
+
+Every output of an east bank passes an isolation clamp, an AND gate to 0
+built from a standard cell, placed at the top level in the always-on
+region. A clamp's enable is its ring bit, forced off while ``test_mode`` is
+high so that scan shift passes through powered east banks. The clamps of
+one bank are counted below. The cache-side clamps sit in the north strip
+and the others in the south strip (section 8.1).
+
+======================================================  =====  =============
+Outputs                                                 Bits   Placed in
+======================================================  =====  =============
+``cache_req_valid``, ``cache_req_data``                 121    north strip
+``cache_rsp_credit``                                    1      north strip
+``rsp_valid``, ``rsp_data``                             97     south strip
+``report_valid``, ``report_data``                       33     south strip
+``sq_freed``, ``lq_freed``                              12     south strip
+``idle``, ``ring_so``                                   2      south strip
+``scan_out``                                            3      south strip
+Total for one bank                                      269
+======================================================  =====  =============
+
+A clamped output reads 0 even when the bank behind it drives an unknown
+value. No unknown then reaches a block output or an always-on flop while
+VDD_SW is off.
+
+7.3 Off and on sequences
+------------------------
+
+The east pair is switched off in this order:
+
+1. Select half mode and wait for ``drained`` and ``mode_half``.
+2. Set ``clamp2`` and ``clamp3``.
+3. Set ``hold2`` and ``hold3``.
+4. Remove the rail.
+
+The east pair is switched on in this order:
+
+1. Restore the rail with the holds set.
+2. Clear ``clamp2`` and ``clamp3`` while the holds are still set, so that
+   the outputs sit at their reset values.
+3. Clear ``hold2`` and ``hold3``. Each bank stays in reset for
+   ``BANK_HOLD`` more cycles, counted in always-on logic.
+4. Select four-bank mode.
+
+All cache-link credits of an east bank are back at their senders before
+step 2 of the off sequence, because the drain before the change to half
+mode waits for the east banks to be idle, and no operation reaches them
+after it. The ring writes are given in *Freight-LSQ integration notes*,
+section 5.
+
+8 Floorplan and clocking
+========================
+
+8.1 Arrangement
+---------------
+
+Data flows from west to east along the south of the die and upward through
+each bank to the cache. The fabric ports are on the west edge, the cache
+links on the north edge above their banks, and the ring, scan and reset
+pins on the south edge. The regions are listed below. Their sizes rest on
+the cell estimates of section 1 and are replaced at the first synthesis.
+
+==============  ==================  =========================================================
+Region          Size                Contents
+==============  ==================  =========================================================
+West column     70 um, full height  fabric pins, ingress, predictor SRAMs, dispatch and
+                                    crossbar registers, ordering control, return buffers and
+                                    result registers
+Bank row        4 x 62 x 128 um     ``u_bank0`` to ``u_bank3`` from west to east, all R0,
+                                    with a 10 um channel west of each bank
+North strip     6 um                cache pin buffers, clamps of the east banks' cache outputs
+South strip     46 um               op and return buses with their repeaters, clamps of the
+                                    east banks' other outputs, top ring segment and SIBs,
+                                    ring and scan pins, clock trunk
+==============  ==================  =========================================================
+
+8.2 Bank outline
+----------------
+
+The bank outline is set from its cell area at 54% utilization. Until the
+first synthesis the area is estimated as::
+
+    A_bank = (N_flop * a_flop + N_logic * a_logic + 3 * A_rf) / 0.54
+
+The terms are given in the following table. The mean logic cell area is an
+assumption for ASAP7 logic with its buffers, and about 600 hold buffers
+at the SRAM pins are counted among the logic cells.
+
+==============  ==============  ===========================================
+Term            Value           Source
+==============  ==============  ===========================================
+``N_flop``      6,300           flops of a bank at 32 entries (estimate)
+``a_flop``      0.3645 um2      scan flop, 1.350 x 0.270 um
+``N_logic``     18,700          other cells of the 25,000 (estimate)
+``a_logic``     0.09 um2        mean logic cell (assumption)
+``A_rf``        102.1 um2       ``fakeregfile_32x46``, 6.08 x 16.8 um
+==============  ==============  ===========================================
+
+The flops take 2,296 um2, the logic cells 1,683 um2 and the macros 306 um2,
+so the outline is 4,286 / 0.54 = 7,937 um2. The bank is 62 x 128 um (7,936
+um2), a shape chosen so that the top outline comes out at 2:1 (section 8.4).
+The same aspect ratio is kept when the synthesized area replaces the
+estimate.
+
+8.3 South strip
+---------------
+
+Banks block M1 to M6 and the top's M7 runs north to south only. Each
+signal between the west column and a bank therefore runs east in the south
+strip.
+The strip is widest at its west end, where the signals of all four banks
+cross. They are counted from the bank ports of section 5.1 in the
+following table. The flush and the safe head are the same for all banks
+and run as one bus, while ``bank_odd`` is tied beside each bank and the
+ring, scan and clock pins enter the strip from the south.
+
+=====================================================  ========  ============
+Ports                                                  Per bank  At west end
+=====================================================  ========  ============
+``op_valid``, ``op_data``                              139       556
+``flush_valid``, ``flush_seq``, ``safe_seq``           33        33
+``sq_freed``, ``lq_freed``                             12        48
+``report_valid``, ``report_data``                      33        132
+``rsp_valid``, ``rsp_data``                            97        388
+``rsp_credit``, ``idle``                               2         8
+``rst_n``, ``rst_ring_n``                              2         8
+Total                                                  318       1,173
+=====================================================  ========  ============
+
+The east-west layers of ASAP7 below the grid are M2, M4 and M6. M2 is
+kept for local wiring of the strip's own cells, and the buses use M4 and
+M6. The track budget is given below. It uses 70% of the tracks, which
+leaves room for the grid's straps, the vias of repeaters and pin access.
+
+=======  ========  ==========  ===========
+Layer    Pitch     Tracks/um   Usable/um
+=======  ========  ==========  ===========
+M4       48 nm     20.8        14.6
+M6       64 nm     15.6        10.9
+Total                          25.5
+=======  ========  ==========  ===========
+
+The strip is 1,173 / 25.5 = 46 um wide. East of bank 0 only 888 signals
+remain, which would need 35 um. The strip is kept at one width, and the
+space under banks 1 to 3 holds the clamps, the SIBs and the repeaters.
+The budget is checked at global route of the first top placement.
+
+8.4 Top outline
+---------------
+
+The top outline follows from the bank outline, the channels and the strips::
+
+    W_top = 70 + 4 * (W_bank + 10) + 2
+    H_top = 6 + H_bank + 46
+
+The last 2 um of the width keep bank 3 off the east edge. With
+``W_top = 2 * H_top`` and the bank area of section 8.2, the bank is
+62 x 128 um and the outline is 360 x 180 um. The placement of each region
+is given in the following table, with the origin at the south-west corner.
+
+=============  =============  =============
+Region         x (um)         y (um)
+=============  =============  =============
+West column    0 to 70        0 to 180
+``u_bank0``    80 to 142      46 to 174
+``u_bank1``    152 to 214     46 to 174
+``u_bank2``    224 to 286     46 to 174
+``u_bank3``    296 to 358     46 to 174
+North strip    70 to 360      174 to 180
+South strip    70 to 360      0 to 46
+=============  =============  =============
+
+The top's own cells and SRAMs take about 4,100 um2 (17,000 cells at the
+bank's mean of 0.16 um2, and 1,404 um2 of SRAM), which fills about 33% of
+the west column. The column is kept sparse because the crossbar and the
+return path fan out there into the 1,173 strip signals.
+
+8.5 Macros and halos
+--------------------
+
+The two ``fakeram_256x64`` are stacked in the west column and mirrored
+(MY). Their pins, on the west edge of the macro, then face east toward
+the ingress and dispatch logic. The three ``fakeregfile_32x46`` of a bank
+sit above its queues with their pin edges facing the queue logic.
+Each SRAM keeps a halo of at least 2 um on its pin edge, which holds the
+hold buffers that its 50 ps hold time needs at the fast corner.
+
+8.6 Routing, power grid and bumps
+---------------------------------
+
+The partitions route on M1 to M6 and have their supply pins on M6. The top
+routes on M1 to M7. The grid of the top is M8 and M9, joined to the bank
+pins and the top's rails through M7. VDD_SW straps run only over the east
+pair, and VSS is common to both domains and joined in metal. The
+always-on strips under and over the east pair are fed by VDD straps.
+
+Bumps are on a 40 um pitch. The 360 x 180 um outline holds 9 columns and
+4 rows of bump sites (x = 20 + 40i, y = 30 + 40j), 36 in all. Over the
+east pair (x from 224 to 358 um, y from 46 to 174 um) there are 9 sites,
+which alternate VDD_SW and VSS. The other 27 sites alternate VDD and VSS.
+VDD_SW bumps are placed only over the east pair.
+
+8.7 Clock distribution
+----------------------
+
+``clk`` enters at the south-east corner from the accelerator's spine tap,
+far from the west column that holds the fabric and predictor logic. A
+trunk runs west along the south strip for about 290 um, with a tap to the
+clock pin of each bank on its south edge and a tap into the west column.
+The west-column tap is the latest and sets the target, and each bank
+tap is delayed until the bank's registers arrive with the top's. The bank
+clock pins are balanced to each other. ``clk_ring`` enters on the south
+edge and feeds the ring segment and SIBs in the strip and the ring clock
+pin of each bank.
+
+The clock targets are given in the following table. Both are measured from
+the ``clk`` port to every register and SRAM clock pin of both levels.
+
+=====================  ===========
+Figure                 Limit
+=====================  ===========
+Clock skew             100 ps
+Insertion delay        595 ps
+=====================  ===========
+
+The insertion delay is planned as at most 250 ps inside a bank, from its
+clock pin to its registers and SRAM clock pins, and 345 ps from the
+``clk`` port to the bank clock pins and the west-column registers.
+
+8.8 Timing budgets
+------------------
+
+Port delays are given in *Freight-LSQ interface*, section 7. They count
+from the mean clock arrival at the port registers, not from the ideal
+clock at the ``clk`` port, so the insertion delay does not come out of
+them. The registers of each interface, the cache-link registers of all
+four banks among them, must arrive within the sign-off band of their mean.
+Each cache request output comes from a flop in the top rows of its bank,
+never straight from an SRAM output.
+
+Clock uncertainty is 33 ps for setup and 8 ps for hold in every mode.
+Timing uses 5% OCV derates, and 10% on the SRAMs, whose views are typical
+only. Setup and hold are closed in every mode at the slow corner, and hold
+also at the fast corner. SLVT cells are at most 32% of the cells at each
+level.
+
+8.9 IR drop
+-----------
+
+Static IR drop must stay within 3% of the supply at 1.25 times the peak
+power, which is 2.4% at the power of the peak workload. Drops of the two
+levels add, so the budget is divided as 0.5% inside a bank (from its M6
+pins to its cells) and 1.9% from the bumps to the bank pins and the top's
+cells. The peak workload is a store-heavy stream at two operations per
+cycle with every load forwarding. SRAM power for the analysis is an
+estimate of 1.5 mW for each ``fakeregfile_32x46`` and 3 mW for each
+``fakeram_256x64``, 24 mW for the 14 macros.
+
+9 Performance
+=============
+
+The testbench measures the following figures, which are held to these
+goals.
+
+==================================  ===================================================  ===========
+Figure                              Run                                                  Goal
+==================================  ===================================================  ===========
+``ops_per_100_cycles``              store-heavy stream, two operations per cycle to      at least 195
+                                    different banks, every load forwarding
+``responses_per_100_cycles``        load stream to different banks                       at least 195
+``forward_latency_cycles``          one forwarded load, no contention                    at most 9
+``squash_latency_cycles``           one squash, no contention                            at most 7
+==================================  ===================================================  ===========
+
+Latencies count from the cycle in which the port accepts the operation
+(cycle 0) to the first cycle of ``rsp0_valid``, ``rsp1_valid`` or
+``squash_valid``. The half-capacity rate of a store-heavy forwarding stream
+is limited by the store-data read port (section 2.5) and is measured in
+the half-capacity run.
