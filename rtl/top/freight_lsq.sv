@@ -85,6 +85,7 @@ module freight_lsq
   // Ingress
   logic [1:0]                         port_valid;
   logic [1:0]                         port_ready;
+  logic [1:0]                         port_open;
   logic [1:0][OP_WIDTH-1:0]           port_data;
   logic [1:0]                         ingress_valid;
   logic [1:0]                         lookup_valid;
@@ -189,15 +190,18 @@ module freight_lsq
   // ==========================================================================
   assign port_valid = {op1_valid, op0_valid};
   assign port_data  = {op1_data, op0_data};
-  assign op0_ready  = port_ready[0];
-  assign op1_ready  = port_ready[1];
+
+  // The reset asserts without a clock edge, so it closes the ports at once.
+  assign port_open  = port_ready & ~{2{core_reset}};
+  assign op0_ready  = port_open[0];
+  assign op1_ready  = port_open[1];
 
   for (genvar port = 0; port < 2; port++) begin : g_ingress
     lsq_ingress u_ingress (
       .clk            (clk),
       .reset          (core_reset),
       .op_valid       (port_valid[port]),
-      .op_ready       (port_ready[port]),
+      .op_ready       (port_open[port]),
       .op_data        (port_data[port]),
       .squash_pending (squash_valid),
       .squash_seq     (squash_data[SQUASH_WIDTH-1 -: 16]),
