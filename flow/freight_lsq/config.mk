@@ -1,0 +1,136 @@
+# ============================================================================
+# config.mk - ORFS settings of the freight_lsq top level
+# ============================================================================
+
+TOP_FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_FLOW_DIR := $(abspath $(TOP_FLOW_DIR)/../common)
+REPO_DIR        := $(abspath $(TOP_FLOW_DIR)/../..)
+ASAP7_DIR       := $(FLOW_HOME)/platforms/asap7
+
+export DESIGN_NAME     = freight_lsq
+export DESIGN_NICKNAME = freight_lsq
+export PLATFORM        = asap7
+
+# ============================================================================
+# Sources and views
+# ============================================================================
+
+TOP_RTL ?= $(sort $(wildcard $(REPO_DIR)/rtl/top/*.sv))
+
+export VERILOG_FILES ?= $(REPO_DIR)/rtl/common/lsq_pkg.sv \
+                        $(filter-out %/lsq_pkg.sv,$(sort $(wildcard $(REPO_DIR)/rtl/common/*.sv))) \
+                        $(TOP_RTL)
+export SDC_FILE      ?= $(REPO_DIR)/constraints/freight_lsq.sdc
+export LSQ_SDC_FILE   = $(SDC_FILE)
+
+# Bank views come from scripts/bank_abstract.sh, one session per corner.
+export BANK_VIEW_DIR ?= $(WORK_HOME)/lsq_bank_views
+BANK_LEF      = $(BANK_VIEW_DIR)/lsq_bank.lef
+BANK_SLOW_LIB = $(BANK_VIEW_DIR)/lsq_bank_slow.lib
+BANK_FAST_LIB = $(BANK_VIEW_DIR)/lsq_bank_fast.lib
+RAM_LEF       = $(ASAP7_DIR)/lef/fakeram_256x64.lef
+RAM_LIB       = $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib
+
+export ADDITIONAL_LEFS = $(BANK_LEF) $(RAM_LEF)
+export ADDITIONAL_LIBS = $(BANK_SLOW_LIB) $(RAM_LIB)
+export GDS_ALLOW_EMPTY = fake.*
+
+# ============================================================================
+# Corners and threshold voltages
+# ============================================================================
+
+# LVT first, so flops, ties and clock buffers are LVT, as in the bank.
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_SLOW_LIB) $(RAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_FAST_LIB) $(RAM_LIB)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               = 0
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The outline is derived in the hook from the bank abstract, the channels
+# and the strips.
+export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(TOP_FLOW_DIR)/supply.tcl
+
+# Synchronizer first stages keep their plain flops.
+export SCAN_EXCLUDE = *.stage1*
+
+# Rows stop 2 um short of every macro, which keeps the SRAMs' pin edges
+# clear for their hold buffers.
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ============================================================================
+# Pins and placement
+# ============================================================================
+
+# The SDC written between stages loses the derates, so every timing stage
+# reads the project's SDC again.
+READ_CONSTRAINTS = $(COMMON_FLOW_DIR)/read_constraints.tcl
+export PRE_GLOBAL_PLACE_TCL              = $(READ_CONSTRAINTS)
+export PRE_RESIZE_TCL                    = $(READ_CONSTRAINTS)
+export PRE_DETAIL_PLACE_TCL              = $(READ_CONSTRAINTS)
+export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(READ_CONSTRAINTS)
+export PRE_CTS_TCL                       = $(READ_CONSTRAINTS)
+export PRE_GLOBAL_ROUTE_TCL              = $(READ_CONSTRAINTS)
+export PRE_DETAIL_ROUTE_TCL              = $(READ_CONSTRAINTS)
+
+# Cells added by placement and repair get their supplies before each save.
+CONNECT_SUPPLIES = $(COMMON_FLOW_DIR)/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(CONNECT_SUPPLIES)
+export POST_RESIZE_TCL       = $(CONNECT_SUPPLIES)
+export POST_GLOBAL_ROUTE_TCL = $(CONNECT_SUPPLIES)
+export POST_DETAIL_ROUTE_TCL = $(CONNECT_SUPPLIES)
+
+# West pins on M4 and M6, north and south pins on M5 and M7.
+export PRE_IO_PLACEMENT_TCL          = $(TOP_FLOW_DIR)/pins.tcl
+export IO_PLACER_H                   = M4 M6
+export IO_PLACER_V                   = M5 M7
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+
+# Chains 0 and 1 run on clk and chain 2 on clk_ring, as in the bank.
+export SCAN_CHAINS = {0 clk} {1 clk} {2 clk_ring}
+export SCAN_BUFFER = BUFx2_ASAP7_75t_L
+
+export POST_DETAIL_PLACE_TCL         = $(TOP_FLOW_DIR)/place_repair.tcl
+
+export PLACE_DENSITY       = 0.60
+export SKIP_REPORT_METRICS = 1
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# ============================================================================
+# Final report
+# ============================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# of the final report (PSM-0021).
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
+export PWR_NETS_VOLTAGES    = VDD 0.63 VDD_SW 0.63
+export GND_NETS_VOLTAGES    = VSS 0.0

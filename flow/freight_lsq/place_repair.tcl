@@ -1,0 +1,24 @@
+# ============================================================================
+# place_repair.tcl - setup repair before the placed database is saved
+# ============================================================================
+
+# Placement alone leaves the top about 380 ps short at SS: the static clamp
+# enables fan out to some 270 clamps for each east bank on a chain that only
+# slew repair has buffered, and the dispatch paths into the crossbar
+# registers are long. Setup is repaired here, so that the placed database
+# that the clock tree starts from already meets the placement margin.
+#
+# The repair reads the SDC in the func mode, which this session keeps to its
+# end. In the flow's own mode, with the scan controls free, the ring chains'
+# scan outputs ask for about -3.2 ns that no repair can give (the 1111 ps
+# bound from clk plus their 4 ns output delay), and repair_timing spent its
+# effort there.
+set ::env(LSQ_SDC_MODE) func
+read_sdc $::env(LSQ_SDC_FILE)
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+global_connect

@@ -1,0 +1,65 @@
+# ============================================================================
+# Makefile - bank partition flow and its CI gate
+# ============================================================================
+
+BANK_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_DIR      := $(abspath $(BANK_FLOW_DIR)/../..)
+
+WORK_HOME ?= $(REPO_DIR)/build/lsq_bank
+NUM_CORES ?= 4
+
+# The platform sets DONT_USE_CELLS after the design's config, so the list is
+# given on ORFS's command line. DFFHQx4 has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(BANK_FLOW_DIR)/config.mk \
+       WORK_HOME=$(WORK_HOME) \
+       NUM_CORES=$(NUM_CORES) \
+       DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+RESULTS = $(WORK_HOME)/results/asap7/lsq_bank/base
+
+.PHONY: synth floorplan global_place place cts ci ci_checks clean
+
+# ============================================================================
+# Flow
+# ============================================================================
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+global_place:
+	$(ORFS) 3_3_place_gp
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+# One ORFS step alone, without its dependencies, e.g. make do-3_4_place_resized
+do-%:
+	$(ORFS) do-$*
+
+# ============================================================================
+# CI gate
+# ============================================================================
+
+# Through global placement, then the constraint, macro and supply checks in
+# every mode and the floorplan and scan check on the same database.
+ci: global_place ci_checks
+
+ci_checks:
+	LSQ_CHECK_ODB=$(RESULTS)/3_3_place_gp.odb \
+	LSQ_CHECK_SDC=$(REPO_DIR)/constraints/lsq_bank.sdc \
+	LSQ_CHECK_MODES="flow func shift" \
+	  $(ORFS) run RUN_SCRIPT=$(REPO_DIR)/scripts/flow_ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+	LSQ_CHECK_ODB=$(RESULTS)/3_3_place_gp.odb \
+	  $(ORFS) run RUN_SCRIPT=$(REPO_DIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan
+
+clean:
+	rm -rf $(WORK_HOME)

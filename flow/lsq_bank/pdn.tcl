@@ -1,0 +1,30 @@
+# ============================================================================
+# pdn.tcl - bank power grid up to M6, supply pins on M6
+# ============================================================================
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid
+# The M5 pitch of 5.4 um puts at least one VDD and VSS pair of straps over
+# every register file (6.08 um wide), whose M4 rails join them there. The
+# top reaches the bank through the M6 straps, which are its pins.
+define_pdn_grid -name bank -voltage_domains CORE -pins M6
+
+add_pdn_stripe -grid bank -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid bank -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid bank -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+add_pdn_connect -grid bank -layers {M1 M2}
+add_pdn_connect -grid bank -layers {M2 M5}
+add_pdn_connect -grid bank -layers {M5 M6}
+
+# Register files
+define_pdn_grid -name register_files -voltage_domains CORE -macro \
+  -cells fakeregfile_32x46 -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid register_files -layers {M4 M5}

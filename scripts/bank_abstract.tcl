@@ -1,0 +1,110 @@
+# ============================================================================
+# bank_abstract.tcl - one LEF or Liberty view of the placed bank
+# ============================================================================
+
+set platform_dir $::env(PLATFORM_DIR)
+set database     $::env(BANK_ODB)
+set sdc_file     $::env(BANK_SDC)
+set view         $::env(BANK_VIEW)
+set view_dir     $::env(BANK_VIEW_DIR)
+set cell_name    lsq_bank
+
+# Corner Liberty tags
+set corner_tags {slow SS fast FF typ TT}
+if { $view ne "lef" && ![dict exists $corner_tags $view] } {
+  error "bank view $view is none of lef, [dict keys $corner_tags]"
+}
+
+# Database
+read_db $database
+set block [ord::get_db_block]
+if { [$block getName] ne $cell_name } {
+  error "$database holds [$block getName], not $cell_name"
+}
+
+# Abstract LEF
+if { $view eq "lef" } {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$cell_name.lef
+  puts "wrote $view_dir/$cell_name.lef"
+  exit
+}
+
+# Liberty of the cells in use, one corner only
+source $platform_dir/liberty_suppressions.tcl
+set tag [dict get $corner_tags $view]
+set threshold_flavors {}
+set macro_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    dict set macro_masters [$master getName] 1
+  } elseif { [regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor] } {
+    dict set threshold_flavors $flavor 1
+  }
+}
+# Library releases as the platform's configuration lists them
+set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+foreach flavor [dict keys $threshold_flavors] {
+  dict for {group release} $releases {
+    set stem $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${tag}_nldm_$release
+    set files [glob -nocomplain $stem.lib $stem.lib.gz]
+    if { [llength $files] != 1 } {
+      error "no single library for $stem"
+    }
+    read_liberty [lindex $files 0]
+  }
+}
+
+# SRAM views are typical only, so every corner reads the same file.
+foreach macro [dict keys $macro_masters] {
+  set macro_lib $platform_dir/lib/NLDM/$macro.lib
+  if { [info exists ::env(BANK_MACRO_LIB_DIR)] } {
+    set macro_lib $::env(BANK_MACRO_LIB_DIR)/$macro.lib
+  }
+  read_liberty $macro_lib
+}
+
+# Constraints without driving cells or derates
+# A driving cell on the clock port would be counted into every arc of the
+# model, and the top's SDC derates the bank like any other cell, so the bank
+# SDC's set_driving_cell and set_timing_derate commands are dropped here.
+set dropped_commands {set_driving_cell set_timing_derate}
+foreach command $dropped_commands {
+  set ::dropped($command) 0
+  rename ::$command ::bank_abstract_$command
+  proc ::$command { args } [list incr ::dropped($command)]
+}
+read_sdc $sdc_file
+foreach command $dropped_commands {
+  rename ::$command {}
+  rename ::bank_abstract_$command ::$command
+  puts "dropped $::dropped($command) $command commands"
+}
+
+# Parasitics by stage
+regexp {^([0-9])_} [file tail $database] -> stage
+if { ![info exists stage] } {
+  error "[file tail $database] does not start with a flow stage number"
+}
+set spef [file rootname $database].spef
+if { $stage >= 6 && [file exists $spef] } {
+  read_spef $spef
+  set parasitics "extracted"
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+if { $stage >= 4 } {
+  set_propagated_clock [all_clocks]
+  set clocks "propagated"
+} else {
+  set clocks "ideal"
+}
+set_clock_latency -source 0 [all_clocks]
+puts "view $view: stage $stage, $clocks clocks, $parasitics parasitics"
+
+# Timing model
+write_timing_model -library_name ${cell_name}_$view -cell_name $cell_name \
+  $view_dir/${cell_name}_$view.lib
+puts "wrote $view_dir/${cell_name}_$view.lib"
