@@ -1,0 +1,62 @@
+# ============================================================================
+# Makefile - Freight-LSQ build, test and sign-off targets
+# ============================================================================
+
+NUM_CORES ?= 4
+SIGNOFF   ?= signoff
+BANK_FLOW  = $(MAKE) --no-print-directory -f flow/lsq_bank/Makefile NUM_CORES=$(NUM_CORES)
+TOP_FLOW   = $(MAKE) --no-print-directory -f flow/freight_lsq/Makefile NUM_CORES=$(NUM_CORES)
+
+BANK_RESULTS = build/lsq_bank/results/asap7/lsq_bank/base
+TOP_RESULTS  = build/freight_lsq/results/asap7/freight_lsq/base
+
+.PHONY: all bench model bank-synth bank-place bank-gp top-views top-synth top-place \
+        early check-floorplan ci clean
+
+all: top-place
+
+# ============================================================================
+# Verification
+# ============================================================================
+
+# The testbench on the RTL, every run
+bench:
+	tb/run_bench.sh
+
+# Murphi protocol models, outside CI
+model:
+	protocol/run.sh
+
+# ============================================================================
+# Flow
+# ============================================================================
+
+bank-synth:
+	$(BANK_FLOW) synth
+
+bank-gp:
+	$(BANK_FLOW) global_place
+
+bank-place:
+	$(BANK_FLOW) place
+
+top-views: bank-place
+	$(TOP_FLOW) views
+
+top-synth: top-views
+	$(TOP_FLOW) synth
+
+top-place: top-views
+	$(TOP_FLOW) place_report
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Function checks of both levels, the bank's flow through global placement
+# with its gates, and the constraint checks of both levels before routing.
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf build/lsq_bank build/freight_lsq build/ci

@@ -1,0 +1,64 @@
+# ============================================================================
+# lsq_bank.toml - sign-off configuration of the bank partition
+# ============================================================================
+
+include = "signoff/lsq_bank.limits.toml"
+design  = "designs/lsq_bank.json"
+
+[files]
+synth = "build/lsq_bank/results/asap7/lsq_bank/base/1_2_yosys.v"
+odb   = "build/lsq_bank/results/asap7/lsq_bank/base/6_final.odb"
+gds   = "build/lsq_bank/results/asap7/lsq_bank/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lsq_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lsq_bank.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
+# ============================================================================
+# Port budgets, derived from the top's timing (constraints/lsq_bank.sdc)
+# ============================================================================
+
+[[timing.port]]
+name      = "ring_*"           # configuration ring on clk_ring, as at the top
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_*[2]"        # chain 2 runs on clk_ring
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "*"                # every port during scan shift at 100 MHz
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "cache*"           # the chip's 555 ps plus the north strip's buffer and clamp
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = "*"                # top side across the south strip; drive and load of every port
+input_ns  = [0.0, 0.7]
+output_ns = [0.0, 0.75]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
