@@ -86,6 +86,8 @@ module freight_lsq
   logic [1:0]                         port_valid;
   logic [1:0]                         port_ready;
   logic [1:0]                         port_open;
+  logic [1:0]                         result_valid;
+  logic                               squash_pending;
   logic [1:0][OP_WIDTH-1:0]           port_data;
   logic [1:0]                         ingress_valid;
   logic [1:0]                         lookup_valid;
@@ -196,6 +198,11 @@ module freight_lsq
   assign op0_ready  = port_open[0];
   assign op1_ready  = port_open[1];
 
+  // Valid outputs close with the ports, before the first edge of the reset.
+  assign rsp0_valid   = result_valid[0] & ~core_reset;
+  assign rsp1_valid   = result_valid[1] & ~core_reset;
+  assign squash_valid = squash_pending & ~core_reset;
+
   for (genvar port = 0; port < 2; port++) begin : g_ingress
     lsq_ingress u_ingress (
       .clk            (clk),
@@ -203,7 +210,7 @@ module freight_lsq
       .op_valid       (port_valid[port]),
       .op_ready       (port_open[port]),
       .op_data        (port_data[port]),
-      .squash_pending (squash_valid),
+      .squash_pending (squash_pending),
       .squash_seq     (squash_data[SQUASH_WIDTH-1 -: 16]),
       .epoch          (epoch),
       .recorded_seq   (recorded_seq),
@@ -287,7 +294,7 @@ module freight_lsq
     .reset            (core_reset),
     .report_valid     (bank_report_valid),
     .report_data      (bank_report_data),
-    .squash_valid     (squash_valid),
+    .squash_valid     (squash_pending),
     .squash_ready     (squash_ready),
     .squash_data      (squash_data),
     .flush_valid      (flush_valid),
@@ -315,10 +322,10 @@ module freight_lsq
     .flush_valid     (flush_valid),
     .flush_seq       (flush_seq),
     .guard_valid     (guard_valid),
-    .rsp0_valid      (rsp0_valid),
+    .rsp0_valid      (result_valid[0]),
     .rsp0_ready      (rsp0_ready),
     .rsp0_data       (rsp0_data),
-    .rsp1_valid      (rsp1_valid),
+    .rsp1_valid      (result_valid[1]),
     .rsp1_ready      (rsp1_ready),
     .rsp1_data       (rsp1_data),
     .empty           (return_empty)
@@ -337,7 +344,7 @@ module freight_lsq
     .ring_hold         (ring_hold),
     .ring_clamp        (ring_clamp),
     .top_empty         (top_empty),
-    .squash_pending    (squash_valid),
+    .squash_pending    (squash_pending),
     .bank_idle         (bank_idle),
     .mode_half         (mode_half),
     .mode_hold         (mode_hold),
@@ -361,7 +368,7 @@ module freight_lsq
     .status_mode_half      (mode_half),
     .status_walk_done      (walk_done),
     .status_bank_reset     (status_bank_reset),
-    .status_squash_pending (squash_valid),
+    .status_squash_pending (squash_pending),
     .half_mode             (ring_half_mode),
     .clamp                 (ring_clamp),
     .hold                  (ring_hold),
@@ -578,18 +585,18 @@ module freight_lsq
   // ==========================================================================
   // Cache link and scan outputs
   // ==========================================================================
-  assign cache0_req_valid  = bank_req_valid[0];
+  assign cache0_req_valid  = bank_req_valid[0] & ~core_reset;
   assign cache0_req_data   = bank_req_data[0];
-  assign cache0_rsp_credit = bank_cache_credit[0];
-  assign cache1_req_valid  = bank_req_valid[1];
+  assign cache0_rsp_credit = bank_cache_credit[0] & ~core_reset;
+  assign cache1_req_valid  = bank_req_valid[1] & ~core_reset;
   assign cache1_req_data   = bank_req_data[1];
-  assign cache1_rsp_credit = bank_cache_credit[1];
-  assign cache2_req_valid  = bank_req_valid[2];
+  assign cache1_rsp_credit = bank_cache_credit[1] & ~core_reset;
+  assign cache2_req_valid  = bank_req_valid[2] & ~core_reset;
   assign cache2_req_data   = bank_req_data[2];
-  assign cache2_rsp_credit = bank_cache_credit[2];
-  assign cache3_req_valid  = bank_req_valid[3];
+  assign cache2_rsp_credit = bank_cache_credit[2] & ~core_reset;
+  assign cache3_req_valid  = bank_req_valid[3] & ~core_reset;
   assign cache3_req_data   = bank_req_data[3];
-  assign cache3_rsp_credit = bank_cache_credit[3];
+  assign cache3_rsp_credit = bank_cache_credit[3] & ~core_reset;
 
   // The top's own chains are stitched by the flow.
   assign scan_out = {bank_scan_out, {TOP_CHAINS{1'b0}}};
