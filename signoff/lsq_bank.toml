@@ -30,6 +30,11 @@ sdc  = ["constraints/lsq_bank.sdc"]
 name  = "fakeregfile_32x46"
 model = ["rtl/macros/fakeregfile_32x46.sv"]
 
+# The predictor's SRAM, for the top-level bench that tests the bank
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
 # ============================================================================
 # Port budgets, derived from the top's timing (constraints/lsq_bank.sdc)
 # ============================================================================
