@@ -51,7 +51,7 @@ PLACE_MODES ?= func half
 
 place_report: place
 	for mode in $(PLACE_MODES); do \
-	  LSQ_SDC_MODE=$$mode $(ORFS) RUN_SCRIPT=$(TOP_FLOW_DIR)/place_report.tcl \
+	  LSQ_SDC_MODE=$$mode $(ORFS) RUN_SCRIPT=$(TOP_FLOW_DIR)/../common/place_report.tcl \
 	    RUN_LOG_NAME_STEM=3_place_report_$$mode run || exit 1; \
 	done
 

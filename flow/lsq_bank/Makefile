@@ -38,6 +38,11 @@ global_place:
 place:
 	$(ORFS) place
 
+# Placed setup at SS against 5% of the period
+place_report: place
+	LSQ_SDC_MODE=func $(ORFS) RUN_SCRIPT=$(BANK_FLOW_DIR)/../common/place_report.tcl \
+	  RUN_LOG_NAME_STEM=3_place_report_func run
+
 cts:
 	$(ORFS) cts
 

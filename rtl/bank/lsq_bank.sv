@@ -136,6 +136,8 @@ module lsq_bank
   logic                 load_allocate;
   logic                 store_drop;
   logic                 load_drop;
+  logic                 store_write;
+  logic                 load_write;
 
   assign compare_seq      = compare_op[BOP_SEQ +: 16];
   assign compare_opid     = compare_op[BOP_OPID +: 8];
@@ -150,6 +152,8 @@ module lsq_bank
   assign store_allocate  = compare_valid & compare_is_store & ~compare_drop;
   assign load_allocate   = compare_valid & ~compare_is_store & ~compare_drop;
   assign store_drop      = compare_drop & compare_is_store;
+  assign store_write     = compare_valid & compare_is_store;
+  assign load_write      = compare_valid & ~compare_is_store;
   assign load_drop       = compare_drop & ~compare_is_store;
 
   // --------------------------------------------------------------------------
@@ -160,13 +164,19 @@ module lsq_bank
   logic                 bind_cover;
   logic [SQ_INDEX-1:0]  bind_entry;
   logic [15:0]          bind_seq;
+  logic                 bind_older;
   logic [SQ_INDEX-1:0]  store_entry;
   logic                 leave_valid;
   logic [SQ_INDEX-1:0]  leave_entry;
   logic                 leave_go;
+  logic                 candidate_valid;
+  logic [SQ_INDEX-1:0]  candidate_entry;
   logic                 oldest_valid;
   logic [SQ_INDEX-1:0]  oldest_entry;
   logic [15:0]          oldest_seq;
+  logic                 next_valid;
+  logic [SQ_INDEX-1:0]  next_entry;
+  logic [15:0]          next_seq;
   logic [TAG_WIDTH-1:0] store_tag;
   logic                 forward_read;
   logic [SQ_INDEX-1:0]  forward_entry;
@@ -179,7 +189,9 @@ module lsq_bank
     .clk              (clk),
     .reset            (reset),
     .scan_en          (scan_en),
+    .compare_write    (store_write),
     .compare_allocate (store_allocate),
+    .compare_load     (load_write),
     .compare_seq      (store_side_seq),
     .compare_tag      (store_side_tag),
     .compare_mask     (store_side_mask),
@@ -188,15 +200,21 @@ module lsq_bank
     .bind_cover       (bind_cover),
     .bind_entry       (bind_entry),
     .bind_seq         (bind_seq),
+    .bind_older       (bind_older),
     .allocate_entry   (store_entry),
     .flush_active     (flush_active),
     .flush_seq        (flush_point),
     .leave_valid      (leave_valid),
     .leave_entry      (leave_entry),
     .leave_go         (leave_go),
+    .candidate_valid  (candidate_valid),
+    .candidate_entry  (candidate_entry),
     .oldest_valid     (oldest_valid),
     .oldest_entry     (oldest_entry),
     .oldest_seq       (oldest_seq),
+    .next_valid       (next_valid),
+    .next_entry       (next_entry),
+    .next_seq         (next_seq),
     .read_tag         (store_tag),
     .forward_read     (forward_read),
     .forward_entry    (forward_entry),
@@ -234,54 +252,57 @@ module lsq_bank
   logic                 lq_empty;
 
   lsq_bank_load_queue u_load_queue (
-    .clk                (clk),
-    .reset              (reset),
-    .scan_en            (scan_en),
-    .compare_store      (store_allocate),
-    .compare_allocate   (load_allocate),
-    .compare_seq        (compare_seq),
-    .store_seq          (source_side_seq),
-    .compare_opid       (compare_opid),
-    .compare_tag        (compare_tag),
-    .compare_mask       (compare_mask),
-    .bind_store         (bind_store),
-    .bind_cover         (bind_cover),
-    .bind_entry         (bind_entry),
-    .bind_seq           (bind_seq),
-    .store_entry        (store_entry),
-    .report_valid       (report_valid),
-    .report_data        (report_data),
-    .flush_active       (flush_active),
-    .flush_seq          (flush_point),
-    .safe_seq           (safe_head),
-    .leave_valid        (leave_valid),
-    .leave_entry        (leave_entry),
-    .leave_go           (leave_go),
-    .waiting_on_leave   (waiting_on_leave),
-    .reading_from_leave (reading_from_leave),
-    .send_valid         (send_valid),
-    .send_seq           (send_seq),
-    .send_tag           (send_tag),
-    .send_mask          (send_mask),
-    .send_index         (send_index),
-    .send_grant         (send_grant),
-    .forward_valid      (forward_valid),
-    .forward_index      (forward_index),
-    .forward_entry      (forward_entry),
-    .serve_valid        (serve_valid),
-    .serve_cache        (serve_cache),
-    .serve_index        (serve_index),
-    .discard_valid      (discard_valid),
-    .discard_index      (discard_index),
-    .flushed            (lq_flushed),
-    .flush_hit          (lq_flush_hit),
-    .read_enable        (serve_valid),
-    .read_index         (serve_index),
-    .read_seq           (load_seq),
-    .read_opid          (load_opid),
-    .read_mask          (load_mask),
-    .freed              (lq_freed_slots),
-    .empty              (lq_empty)
+    .clk                 (clk),
+    .reset               (reset),
+    .scan_en             (scan_en),
+    .compare_store       (store_allocate),
+    .compare_store_write (store_write),
+    .compare_write       (load_write),
+    .compare_allocate    (load_allocate),
+    .compare_seq         (compare_seq),
+    .store_seq           (source_side_seq),
+    .compare_opid        (compare_opid),
+    .compare_tag         (compare_tag),
+    .compare_mask        (compare_mask),
+    .bind_store          (bind_store),
+    .bind_cover          (bind_cover),
+    .bind_entry          (bind_entry),
+    .bind_seq            (bind_seq),
+    .bind_older          (bind_older),
+    .store_entry         (store_entry),
+    .report_valid        (report_valid),
+    .report_data         (report_data),
+    .flush_active        (flush_active),
+    .flush_seq           (flush_point),
+    .safe_seq            (safe_head),
+    .leave_valid         (leave_valid),
+    .leave_entry         (leave_entry),
+    .leave_go            (leave_go),
+    .waiting_on_leave    (waiting_on_leave),
+    .reading_from_leave  (reading_from_leave),
+    .send_valid          (send_valid),
+    .send_seq            (send_seq),
+    .send_tag            (send_tag),
+    .send_mask           (send_mask),
+    .send_index          (send_index),
+    .send_grant          (send_grant),
+    .forward_valid       (forward_valid),
+    .forward_index       (forward_index),
+    .forward_entry       (forward_entry),
+    .serve_valid         (serve_valid),
+    .serve_cache         (serve_cache),
+    .serve_index         (serve_index),
+    .discard_valid       (discard_valid),
+    .discard_index       (discard_index),
+    .flushed             (lq_flushed),
+    .flush_hit           (lq_flush_hit),
+    .read_enable         (serve_valid),
+    .read_index          (serve_index),
+    .read_seq            (load_seq),
+    .read_opid           (load_opid),
+    .read_mask           (load_mask),
+    .freed               (lq_freed_slots),
+    .empty               (lq_empty)
   );
 
   // --------------------------------------------------------------------------
@@ -296,9 +317,14 @@ module lsq_bank
     .scan_en            (scan_en),
     .bank_odd           (bank_odd),
     .safe_seq           (safe_head),
+    .candidate_valid    (candidate_valid),
+    .candidate_entry    (candidate_entry),
     .oldest_valid       (oldest_valid),
     .oldest_entry       (oldest_entry),
     .oldest_seq         (oldest_seq),
+    .next_valid         (next_valid),
+    .next_entry         (next_entry),
+    .next_seq           (next_seq),
     .leave_valid        (leave_valid),
     .leave_entry        (leave_entry),
     .leave_go           (leave_go),

@@ -10,6 +10,8 @@ module lsq_bank_load_queue
   input  logic                  scan_en,
 
   input  logic                  compare_store,
+  input  logic                  compare_store_write,
+  input  logic                  compare_write,
   input  logic                  compare_allocate,
   input  logic [15:0]           compare_seq,
   input  logic [15:0]           store_seq,
@@ -20,6 +22,7 @@ module lsq_bank_load_queue
   input  logic                  bind_cover,
   input  logic [SQ_INDEX-1:0]   bind_entry,
   input  logic [15:0]           bind_seq,
+  input  logic                  bind_older,
   input  logic [SQ_INDEX-1:0]   store_entry,
   output logic                  report_valid,
   output logic [31:0]           report_data,
@@ -98,6 +101,17 @@ module lsq_bank_load_queue
 
   assign free_slot = ~valid;
 
+  // Load allocated in the last cycle whose source seq is written now
+  logic [LQ_DEPTH-1:0] late_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      late_slot <= '0;
+    end else begin
+      late_slot <= allocate_slot & {LQ_DEPTH{compare_allocate & bind_store}};
+    end
+  end
+
   // Lowest free entry
   for (genvar entry = 0; entry < LQ_DEPTH; entry++) begin : g_allocate
     if (entry == 0) begin : g_first
@@ -122,7 +136,8 @@ module lsq_bank_load_queue
 
   assign head_point = flush_active ? flush_seq : safe_seq;
 
-  // Per-entry compares
+  // Per-entry compares. No live entry shares its seq with the operation at
+  // compare, so the sign of the difference alone gives the order.
   always_comb begin
     for (int entry = 0; entry < LQ_DEPTH; entry++) begin
       logic [15:0] age_difference;
@@ -132,9 +147,9 @@ module lsq_bank_load_queue
       age_difference              = compare_seq - seq[entry];
       source_difference           = store_seq - source_seq[entry];
       head_difference             = head_point - seq[entry];
-      older_than_compare[entry]   = ~age_difference[15] & (age_difference != 16'd0);
+      older_than_compare[entry]   = ~age_difference[15];
       younger_than_compare[entry] = age_difference[15];
-      source_older[entry]         = ~source_difference[15] & (source_difference != 16'd0);
+      source_older[entry]         = late_slot[entry] ? bind_older : ~source_difference[15];
       flush_hit[entry]            = flush_active & (head_difference[15] | (head_difference == 16'd0));
       final_load[entry]           = ~flush_active & ~head_difference[15] & (head_difference != 16'd0);
       on_leave[entry]             = leave_valid & (source_entry[entry] == leave_entry);
@@ -198,9 +213,10 @@ module lsq_bank_load_queue
 
   logic report_clk;
 
+  // The report data is loaded for every store and read only with the valid
   lsq_clock_gate u_report_gate (
     .clk       (clk),
-    .enable    (|violation),
+    .enable    (compare_store_write),
     .scan_en   (scan_en),
     .gated_clk (report_clk)
   );
@@ -349,7 +365,7 @@ module lsq_bank_load_queue
     .DEPTH (LQ_DEPTH)
   ) u_age (
     .clk            (clk),
-    .insert         (compare_allocate),
+    .insert         (compare_write),
     .insert_slot    (allocate_slot),
     .older_than_new (older_than_compare),
     .older          (older)
@@ -364,6 +380,7 @@ module lsq_bank_load_queue
   for (genvar entry = 0; entry < LQ_DEPTH; entry++) begin : g_payload
     logic                 payload_clk;
     logic                 source_clk;
+    logic                 source_seq_clk;
     logic                 allocate;
     logic [TAG_WIDTH-1:0] entry_tag;
     logic [7:0]           entry_mask;
@@ -372,7 +389,7 @@ module lsq_bank_load_queue
     logic [SQ_INDEX-1:0]  entry_source;
     logic [15:0]          entry_source_seq;
 
-    assign allocate = compare_allocate & allocate_slot[entry];
+    assign allocate = compare_write & allocate_slot[entry];
 
     lsq_clock_gate u_payload_gate (
       .clk       (clk),
@@ -388,6 +405,13 @@ module lsq_bank_load_queue
       .gated_clk (source_clk)
     );
 
+    lsq_clock_gate u_source_seq_gate (
+      .clk       (clk),
+      .enable    (late_slot[entry] | move[entry]),
+      .scan_en   (scan_en),
+      .gated_clk (source_seq_clk)
+    );
+
     always_ff @(posedge payload_clk) begin
       entry_tag  <= compare_tag;
       entry_mask <= compare_mask;
@@ -397,11 +421,18 @@ module lsq_bank_load_queue
 
     always_ff @(posedge source_clk) begin
       if (allocate) begin
-        entry_source     <= bind_entry;
-        entry_source_seq <= bind_seq;
+        entry_source <= bind_entry;
       end else begin
-        entry_source     <= store_entry;
+        entry_source <= store_entry;
+      end
+    end
+
+    // A move in the cycle after allocation wins over the late write
+    always_ff @(posedge source_seq_clk) begin
+      if (move[entry]) begin
         entry_source_seq <= store_seq;
+      end else begin
+        entry_source_seq <= bind_seq;
       end
     end
 
@@ -421,7 +452,7 @@ module lsq_bank_load_queue
 
   lsq_regfile_32x46 u_return_tags (
     .clk           (clk),
-    .write_enable  (compare_allocate),
+    .write_enable  (compare_write),
     .write_address (allocate_index),
     .write_data    ({14'd0, compare_seq, compare_opid, compare_mask}),
     .read_enable   (read_enable),

@@ -11,9 +11,14 @@ module lsq_bank_request
   input  logic                  bank_odd,
   input  logic [15:0]           safe_seq,
 
+  output logic                  candidate_valid,
+  output logic [SQ_INDEX-1:0]   candidate_entry,
   input  logic                  oldest_valid,
   input  logic [SQ_INDEX-1:0]   oldest_entry,
   input  logic [15:0]           oldest_seq,
+  input  logic                  next_valid,
+  input  logic [SQ_INDEX-1:0]   next_entry,
+  input  logic [15:0]           next_seq,
   output logic                  leave_valid,
   output logic [SQ_INDEX-1:0]   leave_entry,
   output logic                  leave_go,
@@ -47,6 +52,10 @@ module lsq_bank_request
 
   logic [CREDIT_WIDTH-1:0] credits;
   logic                    credit_available;
+  logic [15:0]             candidate_seq;
+  logic                    unsent_valid;
+  logic [15:0]             unsent_seq;
+  logic                    converted;
   logic                    store_ready;
   logic                    store_first;
   logic                    release_decide;
@@ -55,16 +64,44 @@ module lsq_bank_request
   assign credit_available = credits != '0;
 
   // --------------------------------------------------------------------------
+  // Release candidate
+  // --------------------------------------------------------------------------
+
+  // The oldest store and the oldest unsent load are picked a cycle ahead and
+  // registered, which keeps the age picks off the arbitration path. A store
+  // that arrives meanwhile is younger than the safe head for several cycles,
+  // so it can never be older than a candidate that is ready to go.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      candidate_valid <= 1'b0;
+      unsent_valid    <= 1'b0;
+      converted       <= 1'b0;
+    end else begin
+      candidate_valid <= release_decide ? next_valid : oldest_valid;
+      unsent_valid    <= send_valid;
+      converted       <= leave_go & waiting_on_leave;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_entry <= release_decide ? next_entry : oldest_entry;
+    candidate_seq   <= release_decide ? next_seq : oldest_seq;
+    unsent_seq      <= send_seq;
+  end
+
+  // --------------------------------------------------------------------------
   // Release and read arbitration
   // --------------------------------------------------------------------------
 
   // Only the oldest store goes, and an older unsent load goes ahead of it.
-  // A store leaving this cycle still holds back the next one while loads
-  // wait on it, because those loads become cache reads older than the next.
-  assign store_ready = oldest_valid
-                     & older(oldest_seq, safe_seq)
-                     & ~(leave_valid & waiting_on_leave);
-  assign store_first = store_ready & (~send_valid | older(oldest_seq, send_seq));
+  // Loads that wait on a leaving store become cache reads older than the
+  // next store, so that store is held while they wait and for one cycle
+  // after they convert, until the unsent pick has seen them.
+  assign store_ready = candidate_valid
+                     & older(candidate_seq, safe_seq)
+                     & ~(leave_valid & waiting_on_leave)
+                     & ~converted;
+  assign store_first = store_ready & (~unsent_valid | older(candidate_seq, unsent_seq));
 
   assign leave_go       = leave_valid & ~forward_read & ~reading_from_leave;
   assign release_decide = credit_available & store_first & (~leave_valid | leave_go);
@@ -89,7 +126,7 @@ module lsq_bank_request
 
   always_ff @(posedge clk) begin
     if (release_decide) begin
-      leave_entry <= oldest_entry;
+      leave_entry <= candidate_entry;
     end
   end
 
@@ -123,7 +160,7 @@ module lsq_bank_request
 
   lsq_clock_gate u_request_gate (
     .clk       (clk),
-    .enable    (data_valid | send_grant),
+    .enable    (data_valid | send_valid),
     .scan_en   (scan_en),
     .gated_clk (request_clk)
   );

@@ -9,7 +9,9 @@ module lsq_bank_store_queue
   input  logic                  reset,
   input  logic                  scan_en,
 
+  input  logic                  compare_write,
   input  logic                  compare_allocate,
+  input  logic                  compare_load,
   input  logic [15:0]           compare_seq,
   input  logic [TAG_WIDTH-1:0]  compare_tag,
   input  logic [7:0]            compare_mask,
@@ -18,6 +20,7 @@ module lsq_bank_store_queue
   output logic                  bind_cover,
   output logic [SQ_INDEX-1:0]   bind_entry,
   output logic [15:0]           bind_seq,
+  output logic                  bind_older,
   output logic [SQ_INDEX-1:0]   allocate_entry,
 
   input  logic                  flush_active,
@@ -26,9 +29,14 @@ module lsq_bank_store_queue
   input  logic                  leave_valid,
   input  logic [SQ_INDEX-1:0]   leave_entry,
   input  logic                  leave_go,
+  input  logic                  candidate_valid,
+  input  logic [SQ_INDEX-1:0]   candidate_entry,
   output logic                  oldest_valid,
   output logic [SQ_INDEX-1:0]   oldest_entry,
   output logic [15:0]           oldest_seq,
+  output logic                  next_valid,
+  output logic [SQ_INDEX-1:0]   next_entry,
+  output logic [15:0]           next_seq,
   output logic [TAG_WIDTH-1:0]  read_tag,
 
   input  logic                  forward_read,
@@ -84,7 +92,8 @@ module lsq_bank_store_queue
     end
   end
 
-  // Per-entry compares
+  // Per-entry compares. No live entry shares its seq with the operation at
+  // compare, so the sign of the difference alone gives the order.
   always_comb begin
     for (int entry = 0; entry < SQ_DEPTH; entry++) begin
       logic [15:0] age_difference;
@@ -92,10 +101,10 @@ module lsq_bank_store_queue
 
       age_difference            = compare_seq - seq[entry];
       flush_difference          = seq[entry] - flush_seq;
-      older_than_compare[entry] = ~age_difference[15] & (age_difference != 16'd0);
+      older_than_compare[entry] = ~age_difference[15];
       flush_hit[entry]          = flush_active & ~flush_difference[15];
       leave_slot[entry]         = leave_valid & (leave_entry == SQ_INDEX'(entry));
-      covers[entry]              = (compare_mask & ~mask[entry]) == 8'd0;
+      covers[entry]             = (compare_mask & ~mask[entry]) == 8'd0;
       match[entry]              = valid[entry]
                                 & ~leave_slot[entry]
                                 & (tag[entry] == compare_tag)
@@ -121,18 +130,50 @@ module lsq_bank_store_queue
     bind_store = |match;
     bind_cover = |(youngest_match & covers);
     bind_entry = '0;
-    bind_seq   = '0;
     for (int entry = 0; entry < SQ_DEPTH; entry++) begin
       if (youngest_match[entry]) begin
         bind_entry = bind_entry | SQ_INDEX'(entry);
-        bind_seq   = bind_seq | seq[entry];
+      end
+    end
+  end
+
+  // The source seq of a load is written one cycle after its compare, from
+  // the held pick, to keep the seq select off the compare path. In that
+  // cycle its age against a comparing store comes from this queue's own
+  // compare at the held entry. The entry cannot leave in between, because a
+  // store that is about to leave is never picked.
+  logic [SQ_DEPTH-1:0] bind_held;
+
+  always_ff @(posedge clk) begin
+    if (compare_load) begin
+      bind_held <= youngest_match;
+    end
+  end
+
+  always_comb begin
+    bind_seq   = '0;
+    bind_older = |(bind_held & older_than_compare);
+    for (int entry = 0; entry < SQ_DEPTH; entry++) begin
+      if (bind_held[entry]) begin
+        bind_seq = bind_seq | seq[entry];
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Oldest store for release
+  // Release candidates
   // --------------------------------------------------------------------------
+
+  // Both picks are made from flops. The next pick leaves out the current
+  // candidate, for the cycle in which that candidate is sent to release.
+  logic [SQ_DEPTH-1:0] candidate_slot;
+  logic [SQ_DEPTH-1:0] next_slot;
+
+  always_comb begin
+    for (int entry = 0; entry < SQ_DEPTH; entry++) begin
+      candidate_slot[entry] = candidate_valid & (candidate_entry == SQ_INDEX'(entry));
+    end
+  end
 
   lsq_bank_age_pick #(
     .DEPTH    (SQ_DEPTH),
@@ -143,14 +184,30 @@ module lsq_bank_store_queue
     .grant   (oldest_slot)
   );
 
+  lsq_bank_age_pick #(
+    .DEPTH    (SQ_DEPTH),
+    .YOUNGEST (1'b0)
+  ) u_next_pick (
+    .request (valid & ~leave_slot & ~candidate_slot),
+    .older   (older),
+    .grant   (next_slot)
+  );
+
   always_comb begin
     oldest_valid = |oldest_slot;
     oldest_entry = '0;
     oldest_seq   = '0;
+    next_valid   = |next_slot;
+    next_entry   = '0;
+    next_seq     = '0;
     for (int entry = 0; entry < SQ_DEPTH; entry++) begin
       if (oldest_slot[entry]) begin
         oldest_entry = oldest_entry | SQ_INDEX'(entry);
         oldest_seq   = oldest_seq | seq[entry];
+      end
+      if (next_slot[entry]) begin
+        next_entry = next_entry | SQ_INDEX'(entry);
+        next_seq   = next_seq | seq[entry];
       end
     end
   end
@@ -181,7 +238,7 @@ module lsq_bank_store_queue
     .DEPTH (SQ_DEPTH)
   ) u_age (
     .clk            (clk),
-    .insert         (compare_allocate),
+    .insert         (compare_write),
     .insert_slot    (allocate_slot),
     .older_than_new (older_than_compare),
     .older          (older)
@@ -199,7 +256,7 @@ module lsq_bank_store_queue
 
     lsq_clock_gate u_gate (
       .clk       (clk),
-      .enable    (compare_allocate & allocate_slot[entry]),
+      .enable    (compare_write & allocate_slot[entry]),
       .scan_en   (scan_en),
       .gated_clk (payload_clk)
     );
@@ -245,10 +302,10 @@ module lsq_bank_store_queue
   logic        macro_read;
 
   if (FLOP_ENTRIES > 0) begin : g_macro_select
-    assign macro_write = compare_allocate & (allocate_entry < SQ_INDEX'(MACRO_ENTRIES));
+    assign macro_write = compare_write & (allocate_entry < SQ_INDEX'(MACRO_ENTRIES));
     assign macro_read  = read_enable & (read_entry < SQ_INDEX'(MACRO_ENTRIES));
   end else begin : g_macro_only
-    assign macro_write = compare_allocate;
+    assign macro_write = compare_write;
     assign macro_read  = read_enable;
   end
 
@@ -288,7 +345,7 @@ module lsq_bank_store_queue
 
       lsq_clock_gate u_gate (
         .clk       (clk),
-        .enable    (compare_allocate & allocate_slot[MACRO_ENTRIES + entry]),
+        .enable    (compare_write & allocate_slot[MACRO_ENTRIES + entry]),
         .scan_en   (scan_en),
         .gated_clk (data_clk)
       );

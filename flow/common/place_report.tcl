@@ -52,9 +52,12 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 report_checks -path_delay max -scenes slow -fields {capacitance slew fanout} -digits 1
 
 # Worst paths at the bank boundary
-set bank_pins [get_pins -of_objects [get_cells -filter "ref_name == lsq_bank" *]]
-report_checks -path_delay max -scenes slow -to $bank_pins -group_path_count 5 -format end
-report_checks -path_delay max -scenes slow -from $bank_pins -group_path_count 5 -format end
+set banks [get_cells -quiet -filter "ref_name == lsq_bank" *]
+if { [llength $banks] } {
+  set bank_pins [get_pins -of_objects $banks]
+  report_checks -path_delay max -scenes slow -to $bank_pins -group_path_count 5 -format end
+  report_checks -path_delay max -scenes slow -from $bank_pins -group_path_count 5 -format end
+}
 
 if { $wns < $limit } {
   puts [format "FAIL: WNS %.1f ps is below the limit of %.1f ps" $wns $limit]
