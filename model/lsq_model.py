@@ -16,7 +16,7 @@ from pathlib import Path
 
 MASK64 = (1 << 64) - 1
 ADDRESS_BITS = 45
-WINDOW = 32
+WINDOW = 24
 
 RESET_EVENTS = ("core_reset", "both_reset")
 PLAIN_EVENTS = {
@@ -25,6 +25,8 @@ PLAIN_EVENTS = {
     "cache_hold": 2,
     "cache_latency": 2,
     "expect_squash": 1,
+    "expect_no_squash": 1,
+    "expect_result": 1,
     "core_reset": 0,
     "both_reset": 0,
     "ring_reset": 0,
@@ -112,7 +114,7 @@ def check_arguments(kind, arguments, number):
     for text, allowed in zip(arguments, ARGUMENT_VALUES.get(kind, ())):
         if text not in allowed:
             raise CaseError(f"line {number}: {kind} does not take {text}")
-    if kind in ("cache_latency", "expect_squash"):
+    if kind in ("cache_latency", "expect_squash", "expect_no_squash", "expect_result"):
         if not all(text.isdigit() for text in arguments):
             raise CaseError(f"line {number}: {kind} takes decimal numbers")
     if kind == "cache_latency" and int(arguments[0]) > int(arguments[1]):
@@ -146,8 +148,8 @@ def parse_case(path):
             if len(fields) != 2 + PLAIN_EVENTS[kind]:
                 raise CaseError(f"line {number}: {kind} needs {PLAIN_EVENTS[kind]} arguments")
             check_arguments(kind, fields[2:], number)
-            if kind == "expect_squash":
-                segment["squashes"].append((int(fields[2]), number))
+            if kind in ("expect_squash", "expect_no_squash", "expect_result"):
+                segment["squashes"].append((int(fields[2]), kind, number))
             if kind in RESET_EVENTS:
                 segments.append({"ops": {}, "squashes": []})
         else:
@@ -162,9 +164,9 @@ def check_segment(index, segment):
     if sorted(ops) != list(range(len(ops))):
         missing = sorted(set(range(max(ops, default=-1) + 1)) - set(ops))
         raise CaseError(f"segment {index}: seq numbers are not dense from 0 (missing {missing[:8]})")
-    for seq, number in segment["squashes"]:
+    for seq, kind, number in segment["squashes"]:
         if seq not in ops or ops[seq].is_store:
-            raise CaseError(f"line {number}: expect_squash {seq} names no load of segment {index}")
+            raise CaseError(f"line {number}: {kind} {seq} names no load of segment {index}")
 
 
 # ============================================================================

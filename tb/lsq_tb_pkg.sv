@@ -10,7 +10,7 @@ package lsq_tb_pkg;
   // Sizes from the interface
   // ==========================================================================
 
-  localparam int WINDOW       = 32;
+  localparam int WINDOW       = 24;
   localparam int REQ_CREDITS  = 4;
   localparam int RSP_CREDITS  = 4;
   localparam int SAFE_LAG     = 5;

@@ -5,7 +5,7 @@
 package lsq_pkg;
 
   // Sizes
-  localparam int SQ_DEPTH     = 32;
+  localparam int SQ_DEPTH     = 24;
   localparam int LQ_DEPTH     = 32;
   localparam int WINDOW       = (SQ_DEPTH < LQ_DEPTH) ? SQ_DEPTH : LQ_DEPTH;
   localparam int SQ_INDEX     = $clog2(SQ_DEPTH);
