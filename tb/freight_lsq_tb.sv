@@ -612,6 +612,57 @@ module freight_lsq_tb;
     random_traffic(600, 10000);
     $display("check modes: east links served %0d and %0d requests", u_cache.reads[2] + u_cache.writes[2],
              u_cache.reads[3] + u_cache.writes[3]);
+
+    held_result_drain();
+    hold_west_pair();
+    random_traffic(400, 10000);
+  endtask
+
+  // A result waiting in a result register keeps the block from draining.
+  task automatic held_result_drain();
+    int waited;
+    u_fabric.rsp_pct[0] = 0;
+    u_fabric.rsp_pct[1] = 0;
+    u_fabric.add_op(u_fabric.gen_seq, 0, {u_fabric.pool[1], 3'd0}, 8'hFF, 64'd0, 8'h01, -1, 0);
+    waited = 0;
+    while (!rsp0_valid && !rsp1_valid && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 200)
+      error("no result offered for the held load");
+    repeat (20) @(posedge clk);
+    u_ring.read_status();
+    u_ring.read_status();
+    if (u_ring.top_read[ST_DRAINED])
+      error("ring: drained set while a result waits in a result register");
+    u_fabric.rsp_pct[0] = 100;
+    u_fabric.rsp_pct[1] = 100;
+    finish_traffic(2000);
+  endtask
+
+  // Banks 0 and 1 held and released while the block is drained
+  task automatic hold_west_pair();
+    logic [7:0] next;
+    next = u_ring.cfg;
+    next[CFG_HOLD0]     = 1;
+    next[CFG_HOLD0 + 1] = 1;
+    for (int bank = 0; bank < 2; bank++) begin
+      u_cache.bank_reset(bank);
+      u_cache.bank_in_reset[bank] = 1;
+    end
+    u_ring.write_cfg(next);
+    expect_status(ST_BANK_RST, 1'b1, 4, "bank 0 in reset");
+    expect_status(ST_BANK_RST + 1, 1'b1, 4, "bank 1 in reset");
+    next[CFG_HOLD0]     = 0;
+    next[CFG_HOLD0 + 1] = 0;
+    u_ring.write_cfg(next);
+    expect_status(ST_BANK_RST, 1'b0, 10, "bank 0 out of reset");
+    expect_status(ST_BANK_RST + 1, 1'b0, 10, "bank 1 out of reset");
+    for (int bank = 0; bank < 2; bank++)
+      u_cache.bank_in_reset[bank] = 0;
+    if (u_ring.top_read[ST_MODE_HALF])
+      error("ring: a hold of the west pair changed the mode");
   endtask
 
   task automatic test_window();
@@ -806,6 +857,7 @@ module freight_lsq_tb;
   } event_t;
 
   event_t      events [$];
+  int          no_squash_checks [$];
   logic [63:0] case_load [longint];
   logic [63:0] case_memory [logic [41:0]];
   int          case_segments;
@@ -952,6 +1004,15 @@ module freight_lsq_tb;
         count = $sscanf(line, "%d expect_squash %d", at, first);
         squash_checks.push_back(first);
       end
+      "expect_no_squash": begin
+        count = $sscanf(line, "%d expect_no_squash %d", at, first);
+        no_squash_checks.push_back(first);
+      end
+      "expect_result": begin
+        count = $sscanf(line, "%d expect_result %d", at, first);
+        if (u_fabric.s_results[first] == 0)
+          error($sformatf("load %0d has no result by case cycle %0d", first, at));
+      end
       "core_reset", "both_reset", "ring_reset": begin
         if (events[index].kind != "ring_reset") begin
           check_squashes(squash_checks);
@@ -993,7 +1054,11 @@ module freight_lsq_tb;
     foreach (squash_checks[i])
       if (!u_fabric.squash_seen[squash_checks[i]])
         error($sformatf("expected squash at seq %0d not seen", squash_checks[i]));
+    foreach (no_squash_checks[i])
+      if (u_fabric.squash_seen[no_squash_checks[i]])
+        error($sformatf("squash at seq %0d, which the case rules out", no_squash_checks[i]));
     squash_checks.delete();
+    no_squash_checks.delete();
   endfunction
 
   task automatic run_case(input string name);

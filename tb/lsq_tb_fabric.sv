@@ -70,6 +70,9 @@ module lsq_tb_fabric
   logic [15:0] word_stores [logic [41:0]][$];
 
   logic [63:0] shadow [logic [41:0]];
+
+  // Loads of the program not yet final and answered, by word and mask
+  int          live_loads [logic [49:0]];
   logic [41:0] pool   [64];
 
   // ==========================================================================
@@ -192,6 +195,7 @@ module lsq_tb_fabric
     end
     shadow.delete();
     word_stores.delete();
+    live_loads.delete();
     flushes.delete();
     gen_seq           = '0;
     gen_count         = 0;
@@ -285,6 +289,8 @@ module lsq_tb_fabric
     p_port[seq]  = port;
     p_rank[seq]  = rank;
     p_known[seq] = 0;
+    if (!is_store)
+      live_loads[{address[44:3], mask}]++;
     if (!older(seq, gen_seq))
       gen_seq = seq + 16'd1;
     gen_count++;
@@ -461,6 +467,7 @@ module lsq_tb_fabric
           note_flush(squash_data[23:8]);
       end
       check_writes();
+      check_reads();
       for (int port = 0; port < 2; port++) begin
         if (rsp_valid[port])
           check_result_barrier(port);
@@ -640,6 +647,27 @@ module lsq_tb_fabric
     end
   endfunction
 
+  // A read carries the word and byte enables of a load that is still
+  // waiting for its result.
+  function automatic void check_reads();
+    logic [41:0] word;
+    logic [7:0]  mask;
+    for (int link = 0; link < 4; link++) begin
+      if (!write_valid[link] || write_data[link][119])
+        continue;
+      word = write_data[link][118:77];
+      mask = write_data[link][76:69];
+      if (mask == 0) begin
+        $display("ERROR: fabric at cycle %0d: link %0d reads word %h with an empty mask", cycle, link, word);
+        errors_results++;
+      end else if (!live_loads.exists({word, mask}) || live_loads[{word, mask}] == 0) begin
+        $display("ERROR: fabric at cycle %0d: link %0d reads word %h with mask %h, which no live load has", cycle,
+                 link, word, mask);
+        errors_results++;
+      end
+    end
+  endfunction
+
   function automatic int stores_unwritten();
     int count;
     count = 0;
@@ -650,6 +678,8 @@ module lsq_tb_fabric
 
   function automatic void check_load(input logic [15:0] seq);
     loads_checked++;
+    if (live_loads[{p_addr[seq][44:3], p_mask[seq]}] > 0)
+      live_loads[{p_addr[seq][44:3], p_mask[seq]}]--;
     if (!p_known[seq]) begin
       $display("ERROR: fabric: load %0d final before its program-order value is known", seq);
       errors_model++;
