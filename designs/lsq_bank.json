@@ -88,7 +88,8 @@
   "spec": "doc/specification.rst",
   "model": "model/lsq_model.py",
   "macros": [
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -2,11 +2,11 @@
 # place_repair.tcl - setup repair before the placed database is saved
 # ============================================================================
 
-# Placement alone leaves the top about 380 ps short at SS: the static clamp
+# Placement alone leaves the top about 380 ps short at SS (the static clamp
 # enables fan out to some 270 clamps for each east bank on a chain that only
-# slew repair has buffered, and the dispatch paths into the crossbar
-# registers are long. Setup is repaired here, so that the placed database
-# that the clock tree starts from already meets the placement margin.
+# slew repair has buffered) and the bank about 60 ps (the violation report
+# register). Setup is repaired here, so that the placed database that the
+# clock tree starts from already meets the placement margin.
 #
 # The repair reads the SDC in the func mode, which this session keeps to its
 # end. In the flow's own mode, with the scan controls free, the ring chains'

@@ -111,7 +111,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = {0 clk} {1 clk} {2 clk_ring}
 export SCAN_BUFFER = BUFx2_ASAP7_75t_L
 
-export POST_DETAIL_PLACE_TCL         = $(TOP_FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL         = $(COMMON_FLOW_DIR)/place_repair.tcl
 
 export PLACE_DENSITY       = 0.60
 export SKIP_REPORT_METRICS = 1

@@ -66,6 +66,9 @@ export POST_RESIZE_TCL       = $(CONNECT_SUPPLIES)
 export POST_GLOBAL_ROUTE_TCL = $(CONNECT_SUPPLIES)
 export POST_DETAIL_ROUTE_TCL = $(CONNECT_SUPPLIES)
 
+# Setup repair in the func mode before the placed database is saved
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/place_repair.tcl
+
 # ============================================================================
 # Synthesis
 # ============================================================================
