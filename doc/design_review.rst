@@ -19,8 +19,10 @@ the specification and the interface as they stand. Later changes to the
 architecture are reviewed the same way.
 
 The fixes are stated in full in *Freight-LSQ load-store ordering queue*
-and *Freight-LSQ interface*. A run marked planned has not been run yet.
-``make model`` runs the message-level and bank pipeline models.
+and *Freight-LSQ interface*. Testbench runs are named by their ``+test``
+value, and the directed cases of ``+test=cases`` by their names. A check
+marked not run yet has not been built. ``make model`` runs the message and
+pipeline models of *Freight-LSQ protocol models*.
 
 2 Findings
 ==========
@@ -28,149 +30,150 @@ and *Freight-LSQ interface*. A run marked planned has not been run yet.
 Every finding is listed in the following table with the test or run that
 covers it.
 
-+------+----------+----------------------------------------------+------------------------------------------+-----------------------------+
-| No.  | Severity | Failing case                                 | Fix                                      | Covered by                  |
-+======+==========+==============================================+==========================================+=============================+
-| R1   | serious  | Store 10 and load 11 to one word reach bank  | The load binds its source at compare. A  | ``+test=review`` (planned), |
-|      |          | 0 with the load dispatched first. The load   | later older overlapping store is a       | ``make model`` (planned)    |
-|      |          | reads the cache before the store compares,   | violation whenever the bound source is   |                             |
-|      |          | and because it is not yet answered no        | older than that store, answered or not.  |                             |
-|      |          | violation is raised, so it returns the data  | A waiting load moves its wait. Two       |                             |
-|      |          | from before the store. A forwarded load      | operations for one bank go oldest first. |                             |
-|      |          | still in the response pipeline fails the     |                                          |                             |
-|      |          | same way.                                    |                                          |                             |
-+------+----------+----------------------------------------------+------------------------------------------+-----------------------------+
-| R2   | serious  | S1 (mask 0x0F), L (0xFF) and S2 (0xFF) to    | A store is released only when no older   | ``+test=review`` (planned), |
-|      |          | one word, in that order. L waits for S1 to   | load of its bank is waiting or has yet   | ``make model`` (planned)    |
-|      |          | reach the cache. Both stores meet the        | to send its cache read.                  |                             |
-|      |          | release rule, S2 follows S1 at once, and the |                                          |                             |
-|      |          | cache read of L returns the bytes of S2.     |                                          |                             |
-+------+----------+----------------------------------------------+------------------------------------------+-----------------------------+
-| R3   | serious  | A squash at 30 is pending when a report for  | The epoch advances once, when the fabric | ``make model`` (planned),   |
-|      |          | load 20 replaces it. The top has advanced    | takes the squash. A replacement only     | ``+test=review`` with       |
-|      |          | its epoch twice and the fabric once, so      | lowers the pending point, and arrivals   | ``squash_ready`` held low   |
-|      |          | every replayed operation looks stale and is  | at or after the pending point are        | (planned)                   |
-|      |          | dropped, and ``op_head`` stops for good.     | dropped.                                 |                             |
-+------+----------+----------------------------------------------+------------------------------------------+-----------------------------+
-| R4   | serious  | The result of a flushed load waits in a      | The flush also clears the bank response  | ``+test=backpressure``      |
-|      |          | result register behind ``rsp0_ready`` low.   | registers, the return stage and the      | (planned)                   |
-|      |          | After the squash the fabric takes it as the  | result registers, and ``squash_valid``   |                             |
-|      |          | result of the replayed load.                 | rises with it. The fabric discards       |                             |
-|      |          |                                              | results at or after a squash point that  |                             |
-|      |          |                                              | it took at or before taking the squash.  |                             |
-+------+----------+----------------------------------------------+------------------------------------------+-----------------------------+
-| R5   | serious  | The squash needs the load's ``opid``, which  | The load queue keeps ``opid`` in flops,  | ``+test=latency``           |
-|      |          | was kept only in the load SRAM. Reading it   | 256 flops per bank.                      | (planned), figure           |
-|      |          | there adds a cycle to the squash path, and   |                                          | ``squash_latency_cycles``   |
-|      |          | the squash latency limit is missed.          |                                          |                             |
-+------+----------+----------------------------------------------+------------------------------------------+-----------------------------+
-| R6   | serious  | A ring reset alone during four-bank traffic  | A ring reset clears only the shift path  | ``+test=resets`` (planned)  |
-|      |          | sets isolation, the east holds and half      | and the SIBs. The configuration          |                             |
-|      |          | interleave at a ring edge. An operation in   | registers are reset by the core reset,   |                             |
-|      |          | the crossbar is decoded twice or lost, and   | and a mode change is synchronized into   |                             |
-|      |          | the operations in the east banks are lost.   | ``clk`` and applied only while drained.  |                             |
-+------+----------+----------------------------------------------+------------------------------------------+-----------------------------+
-| R7   | serious  | At power-on the idle bit of an east bank is  | The bank is held in reset, for           | four-state power-off        |
-|      |          | read through its own enabled clamp, so it is | ``BANK_HOLD`` cycles counted in          | simulation (planned),       |
-|      |          | always 0, and the bank's ring segment is     | always-on logic after its hold bit       | ``+test=power`` (planned)   |
-|      |          | never reset, so unknowns reach ``ring_so``   | clears. Isolation is removed while the   |                             |
-|      |          | once isolation is removed.                   | hold is still set, and the bank reset    |                             |
-|      |          |                                              | also resets the ring segment.            |                             |
-+------+----------+----------------------------------------------+------------------------------------------+-----------------------------+
-| R8   | serious  | In scan shift the clamp-enable register is   | The clamp enable is forced off while     | scan shift simulation       |
-|      |          | itself on a chain, so shifted data clamps    | ``test_mode`` is high.                   | through every chain         |
-|      |          | the outputs and ``scan_out`` of the east     |                                          | (planned)                   |
-|      |          | banks, and their chains fail.                |                                          |                             |
-+------+----------+----------------------------------------------+------------------------------------------+-----------------------------+
-| R9   | serious  | About 860 signals cross the south strip at   | The strip is sized from a track budget   | trial placement (planned),  |
-|      |          | its west end, against about 640 usable M4    | for M4 and M6, with M2 kept for local    | global route congestion     |
-|      |          | and M6 tracks in the 25 um first planned.    | wiring. Counted from the bank ports,     |                             |
-|      |          |                                              | 1,173 signals cross, and the strip is    |                             |
-|      |          |                                              | 46 um wide.                              |                             |
-+------+----------+----------------------------------------------+------------------------------------------+-----------------------------+
-| R10  | serious  | A bank of about 6,350 scan flops and 18,650  | The bank outline is set from its area at | trial placement (planned),  |
-|      |          | other cells needs 57 to 59% of 55 x 132 um,  | 54%, 62 x 128 um on the estimate, and    | utilization                 |
-|      |          | above the 54% target.                        | the top outline becomes 360 x 180 um.    |                             |
-+------+----------+----------------------------------------------+------------------------------------------+-----------------------------+
-| R11  | serious  | The window alone does not bound a bank's     | The dispatch sends an operation only     | ``make model`` (planned),   |
-|      |          | queue. With link 0 stalled, stores to bank 0 | against a free-entry credit of its       | ``+test=backpressure`` with |
-|      |          | keep arriving as ``op_head`` advances, and   | bank's store or load queue.              | a stalled link (planned)    |
-|      |          | the queue overflows because a bank cannot    |                                          |                             |
-|      |          | refuse an operation.                         |                                          |                             |
-+------+----------+----------------------------------------------+------------------------------------------+-----------------------------+
-| R12  | serious  | ``op_head`` passes a load that a store       | The ``op_safe`` output lags the dispatch | ``+test=review`` (planned), |
-|      |          | arriving later will squash. A fabric that    | head by ``SAFE_LAG`` cycles and is       | ``make model`` (planned)    |
-|      |          | frees its replay copies below ``op_head``    | lowered by each flush. Every operation   |                             |
-|      |          | can no longer send that load again.          | older than it is final, and the fabric   |                             |
-|      |          |                                              | keeps its copies from ``op_safe`` on.    |                             |
-+------+----------+----------------------------------------------+------------------------------------------+-----------------------------+
-| R13  | serious  | A load forwards from store entry 5, whose    | Each load entry keeps the ``seq`` of its | ``+test=review`` (planned)  |
-|      |          | store then leaves, and the entry is reused   | source store, and the violation check    |                             |
-|      |          | by a younger store. An older overlapping     | uses it.                                 |                             |
-|      |          | store that arrives next compares against the |                                          |                             |
-|      |          | load, finds entry 5 younger than itself, and |                                          |                             |
-|      |          | raises no violation.                         |                                          |                             |
-+------+----------+----------------------------------------------+------------------------------------------+-----------------------------+
-| R14  | serious  | A load bound to a store entry is held in the | A store is released only when every load | ``+test=backpressure``      |
-|      |          | response path by result back-pressure. The   | bound to its entry has read its data.    | (planned), ``+test=review`` |
-|      |          | store meets every other release condition    |                                          | (planned), ``make model``   |
-|      |          | and leaves, its entry is reused, and the     |                                          | (planned)                   |
-|      |          | load then reads the data of the new store.   |                                          |                             |
-+------+----------+----------------------------------------------+------------------------------------------+-----------------------------+
-| R15  | serious  | Power-cycling an east bank resets one side   | Both senders preset their counters (the  | ``+test=power`` (planned),  |
-|      |          | of its cache link only. Credits that the     | bank's request credits at any reset of   | ``make model`` (planned)    |
-|      |          | cache still holds are counted twice after    | the bank, the cache's response credits   |                             |
-|      |          | the reset, or credits in flight at isolation | at the core reset). No credit is granted |                             |
-|      |          | are lost for good.                           | because of a reset, and every credit is  |                             |
-|      |          |                                              | home before isolation.                   |                             |
-+------+----------+----------------------------------------------+------------------------------------------+-----------------------------+
-| R16  | serious  | A core reset alone sets the clamp and hold   | A SIB is treated as closed while its     | ``+test=ring`` (planned),   |
-|      |          | of bank 2 while SIB2, in the ring domain,    | bank's hold bit is set, and SIB2 and     | ``+test=resets`` (planned)  |
-|      |          | stays open. The ring then runs through a     | SIB3 also while the bank's clamp bit is  |                             |
-|      |          | clamped bank segment that holds 0, and       | set.                                     |                             |
-|      |          | nothing downstream of it can be read.        |                                          |                             |
-+------+----------+----------------------------------------------+------------------------------------------+-----------------------------+
-| M1   | minor    | After a store leaves on link 2 and the block | Drained means every queue empty and      | ``+test=half`` (planned)    |
-|      |          | reports drained, a switch to half capacity   | every request credit returned.           |                             |
-|      |          | sends a load for the same word on link 0,    |                                          |                             |
-|      |          | which the cache may serve first.             |                                          |                             |
-+------+----------+----------------------------------------------+------------------------------------------+-----------------------------+
-| M2   | minor    | A core reset alone with a cache read         | The core reset covers the block's side   | ``+test=resets`` (planned)  |
-|      |          | outstanding lets the response land in a      | of every link, and the cache and the     |                             |
-|      |          | reused entry, and the cache keeps response   | fabric are reset with it.                |                             |
-|      |          | credits that the bank grants again.          |                                          |                             |
-+------+----------+----------------------------------------------+------------------------------------------+-----------------------------+
-| M3   | minor    | A bank report for a load already covered by  | Reports at or after the latest squash    | ``+test=random`` (planned), |
-|      |          | a taken squash arrives late and raises a     | point are discarded until its flush has  | ``+test=review`` (planned)  |
-|      |          | second squash that is not needed.            | reached every bank.                      |                             |
-+------+----------+----------------------------------------------+------------------------------------------+-----------------------------+
-| M4   | minor    | A trained load whose predicted store was     | The last ``RECENT_DEPTH`` dispatched     | ``+test=review`` (planned)  |
-|      |          | dispatched a cycle earlier is not released   | stores are checked at the wait decision. |                             |
-|      |          | by that store and waits for the head.        |                                          |                             |
-+------+----------+----------------------------------------------+------------------------------------------+-----------------------------+
-| M5   | minor    | In half-capacity mode a store-heavy          | Store release takes every read slot that | ``+test=half`` (planned)    |
-|      |          | forwarding stream needs one store-data read  | no forward uses, and the half-capacity   |                             |
-|      |          | per cycle in each bank, the whole rate of    | rate is measured and stated.             |                             |
-|      |          | the read port.                               |                                          |                             |
-+------+----------+----------------------------------------------+------------------------------------------+-----------------------------+
-| M6   | minor    | The 50 ps hold time of the SRAMs at the fast | They are counted in the bank's area, and | trial placement (planned),  |
-|      |          | corner needs about 600 hold buffers per bank | each SRAM has a 2 um halo on its pin     | hold at the fast corner in  |
-|      |          | at the macro pins.                           | edge.                                    | ``make signoff`` (planned)  |
-+------+----------+----------------------------------------------+------------------------------------------+-----------------------------+
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| No.  | Severity | Failing case                                 | Fix                                      | Covered by                           |
++======+==========+==============================================+==========================================+======================================+
+| R1   | serious  | Store 10 and load 11 to one word reach bank  | The load binds its source at compare. A  | ``+test=cases``                      |
+|      |          | 0 with the load dispatched first. The load   | later older overlapping store is a       | (``r1_late_older_store``),           |
+|      |          | reads the cache before the store compares,   | violation whenever the bound source is   | ``+test=random`` (seeds 1, 2),       |
+|      |          | and because it is not yet answered no        | older than that store, answered or not.  | ``make model``                       |
+|      |          | violation is raised, so it returns the data  | A waiting load moves its wait. Two       |                                      |
+|      |          | from before the store. A forwarded load      | operations for one bank go oldest first. |                                      |
+|      |          | still in the response pipeline fails the     |                                          |                                      |
+|      |          | same way.                                    |                                          |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| R2   | serious  | S1 (mask 0x0F), L (0xFF) and S2 (0xFF) to    | A store is released only when no older   | ``+test=cases``                      |
+|      |          | one word, in that order. L waits for S1 to   | load of its bank is waiting or has yet   | (``r2_partial_overlap_release``),    |
+|      |          | reach the cache. Both stores meet the        | to send its cache read.                  | ``make model``                       |
+|      |          | release rule, S2 follows S1 at once, and the |                                          |                                      |
+|      |          | cache read of L returns the bytes of S2.     |                                          |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| R3   | serious  | A squash at 30 is pending when a report for  | The epoch advances once, when the fabric | ``+test=cases``                      |
+|      |          | load 20 replaces it. The top has advanced    | takes the squash. A replacement only     | (``r3_replaced_squash``), ``make     |
+|      |          | its epoch twice and the fabric once, so      | lowers the pending point, and arrivals   | model``                              |
+|      |          | every replayed operation looks stale and is  | at or after the pending point are        |                                      |
+|      |          | dropped, and ``op_head`` stops for good.     | dropped.                                 |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| R4   | serious  | The result of a flushed load waits in a      | The flush also clears the bank response  | ``+test=cases``                      |
+|      |          | result register behind ``rsp0_ready`` low.   | registers, the return stage and the      | (``r4_result_flush``),               |
+|      |          | After the squash the fabric takes it as the  | result registers, and ``squash_valid``   | ``+test=pressure``                   |
+|      |          | result of the replayed load.                 | rises with it. The fabric discards       |                                      |
+|      |          |                                              | results at or after a squash point that  |                                      |
+|      |          |                                              | it took at or before taking the squash.  |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| R5   | serious  | The squash needs the load's ``opid``, which  | The load queue keeps ``opid`` in flops,  | ``+test=latency``,                   |
+|      |          | was kept only in the load SRAM. Reading it   | 256 flops per bank.                      | ``squash_latency_cycles`` of 6       |
+|      |          | there adds a cycle to the squash path, and   |                                          | cycles                               |
+|      |          | the squash latency limit is missed.          |                                          |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| R6   | serious  | A ring reset alone during four-bank traffic  | A ring reset clears only the shift path  | ``+test=cases``                      |
+|      |          | sets isolation, the east holds and half      | and the SIBs. The configuration          | (``r6_ring_reset_traffic``),         |
+|      |          | interleave at a ring edge. An operation in   | registers are reset by the core reset,   | ``+test=resets``                     |
+|      |          | the crossbar is decoded twice or lost, and   | and a mode change is synchronized into   |                                      |
+|      |          | the operations in the east banks are lost.   | ``clk`` and applied only while drained.  |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| R7   | serious  | At power-on the idle bit of an east bank is  | The bank is held in reset, for           | four-state power-off simulation (not |
+|      |          | read through its own enabled clamp, so it is | ``BANK_HOLD`` cycles counted in          | run yet), ``+test=modes`` (east      |
+|      |          | always 0, and the bank's ring segment is     | always-on logic after its hold bit       | power off and on)                    |
+|      |          | never reset, so unknowns reach ``ring_so``   | clears. Isolation is removed while the   |                                      |
+|      |          | once isolation is removed.                   | hold is still set, and the bank reset    |                                      |
+|      |          |                                              | also resets the ring segment.            |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| R8   | serious  | In scan shift the clamp-enable register is   | The clamp enable is forced off while     | scan shift simulation through every  |
+|      |          | itself on a chain, so shifted data clamps    | ``test_mode`` is high.                   | chain (not run yet)                  |
+|      |          | the outputs and ``scan_out`` of the east     |                                          |                                      |
+|      |          | banks, and their chains fail.                |                                          |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| R9   | serious  | About 860 signals cross the south strip at   | The strip is sized from a track budget   | trial placement and global route of  |
+|      |          | its west end, against about 640 usable M4    | for M4 and M6, with M2 kept for local    | the top, no overflow                 |
+|      |          | and M6 tracks in the 25 um first planned.    | wiring. Counted from the bank ports, 887 |                                      |
+|      |          |                                              | signals cross, and the strip is 34.83 um |                                      |
+|      |          |                                              | wide.                                    |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| R10  | serious  | A bank of about 6,350 scan flops and 18,650  | The flow sets the bank outline from its  | trial placement of the bank, outline |
+|      |          | other cells needs 57 to 59% of 55 x 132 um,  | synthesized area at 54%, and the top     | from its synthesized area at 54%     |
+|      |          | above the 54% target.                        | outline follows the bank (417.312 x      |                                      |
+|      |          |                                              | 213.570 um at the trial placement).      |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| R11  | serious  | The window alone does not bound a bank's     | The dispatch sends an operation only     | ``+test=cases``                      |
+|      |          | queue. With link 0 stalled, stores to bank 0 | against a free-entry credit of its       | (``r11_stalled_link``,               |
+|      |          | keep arriving as ``op_head`` advances, and   | bank's store or load queue.              | ``full_bank_queues``),               |
+|      |          | the queue overflows because a bank cannot    |                                          | ``+test=window``, ``make model``     |
+|      |          | refuse an operation.                         |                                          |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| R12  | serious  | ``op_head`` passes a load that a store       | The ``op_safe`` output lags the dispatch | ``+test=cases``                      |
+|      |          | arriving later will squash. A fabric that    | head by ``SAFE_LAG`` cycles and is       | (``safe_lag_replay``), ``make        |
+|      |          | frees its replay copies below ``op_head``    | lowered by each flush. Every operation   | model``                              |
+|      |          | can no longer send that load again.          | older than it is final, and the fabric   |                                      |
+|      |          |                                              | keeps its copies from ``op_safe`` on.    |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| R13  | serious  | A load forwards from store entry 5, whose    | Each load entry keeps the ``seq`` of its | ``+test=cases``                      |
+|      |          | store then leaves, and the entry is reused   | source store, and the violation check    | (``reused_store_entry``)             |
+|      |          | by a younger store. An older overlapping     | uses it.                                 |                                      |
+|      |          | store that arrives next compares against the |                                          |                                      |
+|      |          | load, finds entry 5 younger than itself, and |                                          |                                      |
+|      |          | raises no violation.                         |                                          |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| R14  | serious  | A load bound to a store entry is held in the | A store is released only when every load | ``+test=cases``                      |
+|      |          | response path by result back-pressure. The   | bound to its entry has read its data.    | (``forward_under_backpressure``),    |
+|      |          | store meets every other release condition    |                                          | ``+test=pressure``, ``make model``   |
+|      |          | and leaves, its entry is reused, and the     |                                          |                                      |
+|      |          | load then reads the data of the new store.   |                                          |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| R15  | serious  | Power-cycling an east bank resets one side   | Both senders preset their counters (the  | ``+test=cases``                      |
+|      |          | of its cache link only. Credits that the     | bank's request credits at any reset of   | (``east_power_cycle_credits``),      |
+|      |          | cache still holds are counted twice after    | the bank, the cache's response credits   | ``+test=modes`` (east power off and  |
+|      |          | the reset, or credits in flight at isolation | at the core reset). No credit is granted | on), ``make model``                  |
+|      |          | are lost for good.                           | because of a reset, and every credit is  |                                      |
+|      |          |                                              | home before isolation.                   |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| R16  | serious  | A core reset alone sets the clamp and hold   | A SIB is treated as closed while its     | ``+test=cases``                      |
+|      |          | of bank 2 while SIB2, in the ring domain,    | bank's hold bit is set, and SIB2 and     | (``sib_open_core_reset``),           |
+|      |          | stays open. The ring then runs through a     | SIB3 also while the bank's clamp bit is  | ``+test=resets``                     |
+|      |          | clamped bank segment that holds 0, and       | set.                                     |                                      |
+|      |          | nothing downstream of it can be read.        |                                          |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| M1   | minor    | After a store leaves on link 2 and the block | Drained means every queue empty and      | ``+test=modes`` (mode change)        |
+|      |          | reports drained, a switch to half capacity   | every request credit returned.           |                                      |
+|      |          | sends a load for the same word on link 0,    |                                          |                                      |
+|      |          | which the cache may serve first.             |                                          |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| M2   | minor    | A core reset alone with a cache read         | The core reset covers the block's side   | ``+test=resets``                     |
+|      |          | outstanding lets the response land in a      | of every link, and the cache and the     |                                      |
+|      |          | reused entry, and the cache keeps response   | fabric are reset with it.                |                                      |
+|      |          | credits that the bank grants again.          |                                          |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| M3   | minor    | A bank report for a load already covered by  | Reports at or after the latest squash    | ``+test=random`` (seeds 1, 2)        |
+|      |          | a taken squash arrives late and raises a     | point are discarded until its flush has  |                                      |
+|      |          | second squash that is not needed.            | reached every bank.                      |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| M4   | minor    | A trained load whose predicted store was     | The last ``RECENT_DEPTH`` dispatched     | ``+test=cases``                      |
+|      |          | dispatched a cycle earlier is not released   | stores are checked at the wait decision. | (``predicted_load_wait``)            |
+|      |          | by that store and waits for the head.        |                                          |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| M5   | minor    | In half-capacity mode a store-heavy          | Store release takes every read slot that | ``+test=modes`` (half capacity)      |
+|      |          | forwarding stream needs one store-data read  | no forward uses, and the half-capacity   |                                      |
+|      |          | per cycle in each bank, the whole rate of    | rate is measured and stated.             |                                      |
+|      |          | the read port.                               |                                          |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| M6   | minor    | The 50 ps hold time of the SRAMs at the fast | Each SRAM keeps a halo for them in the   | SRAM halos in the floorplan, hold    |
+|      |          | corner needs about 600 hold buffers per bank | floorplan.                               | buffers not yet inserted (no clock   |
+|      |          | at the macro pins.                           |                                          | tree yet)                            |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
 
 3 Finding not taken
 ===================
 
 One finding was not taken, for the reason given below.
 
-+------+------------------------------------------+------------------------------------------------------+-----------------------------+
-| No.  | Finding                                  | Reason for no fix                                    | Covered by                  |
-+======+==========================================+======================================================+=============================+
-| N1   | The 595 ps insertion cap leaves the      | Port budgets count from the mean clock arrival at    | port budgets and port skew  |
-|      | cache outputs 220 ps short, with the     | the port registers, so the insertion delay does not  | in ``make signoff``         |
-|      | port delays taken from the ideal clock   | come out of them. The finding's other points were    | (planned)                   |
-|      | at the ``clk`` port.                     | taken. Every cache request output comes from a flop  |                             |
-|      |                                          | in the top rows of its bank, and the cache-link      |                             |
-|      |                                          | registers of the four banks arrive within the        |                             |
-|      |                                          | sign-off band of their mean.                         |                             |
-+------+------------------------------------------+------------------------------------------------------+-----------------------------+
++------+------------------------------------------+------------------------------------------------------+--------------------------------+
+| No.  | Finding                                  | Reason for no fix                                    | Covered by                     |
++======+==========================================+======================================================+================================+
+| N1   | The 595 ps insertion cap leaves the      | Port budgets count from the mean clock arrival at    | port budgets in the trial      |
+|      | cache outputs 220 ps short, with the     | the port registers, so the insertion delay does not  | placements of the bank and the |
+|      | port delays taken from the ideal clock   | come out of them. The finding's other points were    | top; port skew in ``make       |
+|      | at the ``clk`` port.                     | taken. Every cache request output comes from a flop  | signoff`` (not run yet)        |
+|      |                                          | in the top rows of its bank, and the cache-link      |                                |
+|      |                                          | registers of the four banks arrive within the        |                                |
+|      |                                          | sign-off band of their mean.                         |                                |
++------+------------------------------------------+------------------------------------------------------+--------------------------------+

@@ -47,7 +47,9 @@ replay as stale. At the core reset:
 
 ``rst_n`` and ``rst_ring_n`` are held low for at least the minimum length
 of *Freight-LSQ load-store ordering queue*, section 6.3, with both clocks
-running, and can be released in either order. After the core reset the
+running, and can be released in either order. The block's valid outputs
+and operation readies fall as soon as ``rst_n`` asserts, so no transfer is
+offered or accepted while it is low. After the core reset the
 operation ports stay not ready for the predictor walk, and the block comes
 up in half-capacity mode with banks 2 and 3 isolated and held. The ring
 host brings the east pair in with the on sequence of section 5.3.
@@ -102,6 +104,11 @@ obligations follow from *Freight-LSQ interface*, sections 4.1 to 4.3.
   port or on its way to one.
 * **Drain.** Results and squashes keep being taken while the operation
   ports are not ready, because a mode change waits for the block to drain.
+* **Mode change.** Before the ring host requests a mode change, the fabric
+  has sent every operation below the highest ``seq`` that it has sent. The
+  block drains only the operations that it holds, and a hole below them
+  would hold ``op_head`` and the drain for good. Both operation ports
+  close and reopen together.
 
 The block sustains two operations and two results per cycle when they map
 to different banks. Results leave in any order.
@@ -216,16 +223,16 @@ host and is asynchronous to ``clk``.
 ====================
 
 The block uses VDD, VDD_SW and a common VSS. Bumps are on a 40 um pitch
-at the sites of *Freight-LSQ load-store ordering queue*, section 8.6,
-which are counted below for the 360 x 180 um outline. The outline and the
-counts are estimates until the first synthesis.
+at the sites of *Freight-LSQ load-store ordering queue*, section 8.6. The
+trial floorplan's outline of 417.312 x 213.570 um holds 10 x 5 sites,
+which are counted below.
 
-==========================================  =====  ========================
+==========================================  =====  ===========================
 Region                                      Sites  Supplies
-==========================================  =====  ========================
-Over banks 2 and 3                          9      VDD_SW and VSS, alternating
-Rest of the outline                         27     VDD and VSS, alternating
-==========================================  =====  ========================
+==========================================  =====  ===========================
+Over banks 2 and 3                          16     8 VDD_SW and 8 VSS
+Rest of the outline                         34     17 VDD and 17 VSS
+==========================================  =====  ===========================
 
 VDD_SW bumps sit only over the east pair. The always-on strips under and
 over the east pair are fed by VDD straps from the rest of the grid.

@@ -13,11 +13,14 @@ Every port of the block is synchronous to ``clk`` except the configuration
 ring (``clk_ring``) and the two reset inputs. A valid/ready transfer takes
 place on a rising edge of ``clk`` at which both ``valid`` and ``ready`` are
 high. A valid output never depends combinationally on its ready input, and
-once raised it stays high with stable data until the transfer. The cache
+once raised it stays high with stable data until the transfer, except in
+the cases of section 4.3 and in reset (section 4.6). The cache
 links have no ready. A request or response is transferred at every edge at
 which its valid is high, and a credit input or output returns one credit at
 every edge at which it is high. Every output is driven from a flip-flop
-or, for the east banks, from a flip-flop through one isolation clamp.
+or, for the east banks, from a flip-flop through one isolation clamp. The
+valid outputs and the two ready outputs also pass one gate that forces them
+low in a core reset.
 
 Sequence numbers are 16 bits and wrap. ``a`` is older than ``b`` when
 ``(b - a) mod 2**16`` lies in ``[1, 2**15)``, and ``b`` is at or after
@@ -30,9 +33,9 @@ The following parameters fix the sizes used below.
 =================  =======  =================================================
 Parameter          Value    Meaning
 =================  =======  =================================================
-``SQ_DEPTH``       32       store-queue entries per bank (set at sizing)
+``SQ_DEPTH``       24       store-queue entries per bank (set at sizing)
 ``LQ_DEPTH``       32       load-queue entries per bank
-``WINDOW``         32       ``min(SQ_DEPTH, LQ_DEPTH)``
+``WINDOW``         24       ``min(SQ_DEPTH, LQ_DEPTH)``
 ``REQ_CREDITS``    4        cache request buffer depth per link
 ``RSP_CREDITS``    4        bank cache-response buffer depth
 ``RETURN_SLOTS``   2        top return buffer per bank
@@ -180,9 +183,14 @@ Field           Bits         Meaning
 
 ``opP_ready`` is low during a core reset, during the predictor clear walk
 that follows it, while a mode change waits for the block to drain, and
-while the port's dispatch queue is full. The fabric sends an operation only
-if its ``seq`` lies in ``[op_head, op_head + WINDOW)`` and only once per
-epoch. Both ports may carry operations in any order and in the same cycle,
+while the port's dispatch queue is full. The two ports open and close
+together for a reset, the walk and a mode change. Before it requests a
+mode change, the fabric must have sent every operation below the highest
+``seq`` that it has sent, because the drain ends with the operations that
+the block holds and a hole below them would stop ``op_head`` for good.
+
+The fabric sends an operation only if its ``seq`` lies in
+``[op_head, op_head + WINDOW)`` and only once per epoch. Both ports may carry operations in any order and in the same cycle,
 but never the same ``seq`` in one epoch.
 
 An accepted operation is dropped without effect, and must be sent again by
@@ -203,9 +211,9 @@ cycle in which ``squash_data`` shows a new squash point P. This is the
 cycle in which ``squash_valid`` rises, or in which a replacement changes
 ``squash_data`` while ``squash_valid`` stays high.
 
-* ``op_head`` moves forward only, by at most ``WINDOW`` in a cycle, except
-  in the cycle after a flush cycle. In cycle F + 1 it shows P if it had
-  passed P, and otherwise the value it would have shown without the flush.
+* ``op_head`` moves forward only, by at most 8 in a cycle, except in the
+  cycle after a flush cycle. In cycle F + 1 it shows P if it had passed P,
+  and otherwise the value it would have shown without the flush.
 * ``op_safe`` in cycle t shows ``op_head`` of cycle t - ``SAFE_LAG``. If
   some flush cycle F lies in cycles t - ``SAFE_LAG`` to t and that value is
   after P, it shows P instead, the oldest such P where there are several.
@@ -235,9 +243,16 @@ has passed its ``seq``.
 ``squash_valid`` rises once the flush for the squash point has been sent
 to every stage. A pending squash can be replaced by an older one before it
 is taken, and ``squash_data`` then changes while ``squash_valid`` stays
-high. This is the only case in which a valid output changes before its
-transfer. The block advances its 2-bit epoch and records the squash point
-on the edge that takes the squash. The fabric advances its own epoch on
+high. Outside reset, a valid output changes before its transfer in only
+these cases:
+
+* ``squash_data`` changes to an older squash point that replaces the
+  pending one,
+* ``rsp0_valid`` or ``rsp1_valid`` falls without a transfer when the
+  flush removes a flushed load from its result register.
+
+The block advances its 2-bit epoch and records the squash point on the
+edge that takes the squash. The fabric advances its own epoch on
 each squash that it takes, and takes a squash only when no operation of
 the epoch before its current one is still in flight. An operation is in
 flight from when the fabric sends it towards a port up to and including
@@ -262,6 +277,10 @@ appears on its link only in a cycle after ``op_safe`` has passed the
 store, so a store that is later flushed never reaches the cache, and only
 its replay does. While an east bank is clamped, every output of its link
 reads 0.
+
+Each bank pulses ``cacheB_rsp_credit`` when the head of its response
+buffer is taken into the response path. ``cacheB_req_data`` is not defined,
+and can change, in cycles in which ``cacheB_req_valid`` is low.
 
 4.5 Where requests meet
 -----------------------
@@ -304,6 +323,9 @@ one address or resource.
 | Load read and younger store write on one | The read is sent first.                                  |
 | link                                     |                                                          |
 +------------------------------------------+----------------------------------------------------------+
+| Load compared while an older store to    | The load does not bind to the leaving store. It is       |
+| the same bytes leaves for the cache      | bound as if the store were already in the cache.         |
++------------------------------------------+----------------------------------------------------------+
 | Store release and a load bound to that   | Release waits until every bound load has read the data.  |
 | store entry that has not read it         |                                                          |
 +------------------------------------------+----------------------------------------------------------+
@@ -336,20 +358,24 @@ one address or resource.
 4.6 Reset values and the first cycles
 -------------------------------------
 
-The outputs take the values below at the first edge of their clock after
-the reset input falls, and keep them while the logic is in reset. Data
-outputs are not reset and are not defined while their valid is low.
+The outputs take the values below and keep them while the logic is in
+reset. The valid outputs and ``op0_ready`` and ``op1_ready`` are forced low
+from the moment ``rst_n`` falls, through the asynchronous assertion of the
+reset synchronizer, so no transfer is offered or accepted in a core reset.
+The other outputs take their values at the first edge of their clock after
+the reset input falls. Data outputs are not reset and are not defined
+while their valid is low.
 
 ==================================  ===========  ==================================================
 Output                              Value        Reset by
 ==================================  ===========  ==================================================
-``op0_ready``, ``op1_ready``        0            core reset, then low for the walk
+``op0_ready``, ``op1_ready``        0            core reset at once, then low for the walk
 ``op_head``                         0            core reset
 ``op_safe``                         0            core reset
-``rsp0_valid``, ``rsp1_valid``      0            core reset
-``squash_valid``                    0            core reset
-``cacheB_req_valid``                0            core reset or hold of bank B, clamp for B = 2, 3
-``cacheB_rsp_credit``               0            core reset or hold of bank B, clamp for B = 2, 3
+``rsp0_valid``, ``rsp1_valid``      0            core reset at once
+``squash_valid``                    0            core reset at once
+``cacheB_req_valid``                0            core reset at once, hold of bank B, clamp for B = 2, 3
+``cacheB_rsp_credit``               0            core reset at once, hold of bank B, clamp for B = 2, 3
 ``ring_so``                         0            ring reset, unchanged by a core reset
 ``scan_out``                        undefined    defined only in shift
 ==================================  ===========  ==================================================
@@ -368,9 +394,10 @@ After a core reset:
   ``walk_done`` is then set.
 * The block is in half-capacity mode (bank ``{0, addr[3]}``) with banks 2
   and 3 clamped and held, and stays so until the ring selects four banks.
-* The update registers of the ring are released at ``clk_ring`` edge 3
-  after ``rst_n`` rises, so a ``ring_update`` at edge 1 or 2 leaves them at
-  their reset values.
+* The update registers of the ring take their reset values at the first
+  ``clk_ring`` edge after ``rst_n`` falls. They are released at
+  ``clk_ring`` edge 3 after ``rst_n`` rises, so a ``ring_update`` at edge 1
+  or 2 leaves them at their reset values.
 * The cache sends no credit and no response, since no request is
   outstanding. A credit or response for a request made before the reset is
   an error.
@@ -455,7 +482,8 @@ Bit    Name                  Meaning
 0      ``idle``              bank idle
 1      ``sq_empty``          store queue empty
 2      ``lq_empty``          load queue empty
-3      ``link_quiet``        every cache-link credit is home
+3      ``link_quiet``        every request credit home, response buffer and arrival
+                             register empty, no response credit pulse pending
 =====  ====================  ============================================
 
 5.4 Path and access

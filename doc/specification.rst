@@ -25,22 +25,38 @@ configuration ring. The hardened partition ``lsq_bank`` is placed four
 times as ``u_bank0`` to ``u_bank3``. Banks 2 and 3 (the east pair) are on
 the switched supply VDD_SW, which the board removes in half-capacity mode.
 
-The planned size is given in the following table. The counts are
-estimates until the first synthesis.
+The size of each level is given in the following table, as planned and
+as counted at the first synthesis. The bank was counted by generic
+synthesis at 24 store entries, and the top's own cells, banks and macros
+excluded, by its first synthesis in the flow. The limit of the top's own
+cells is 34,000.
 
-======================  =======  ==================================================
-Level                   Cells    Macros
-======================  =======  ==================================================
-``lsq_bank``, each      25,000   3 ``fakeregfile_32x46`` (1R1W, 6.08 x 16.8 um)
-``freight_lsq`` logic   17,000   2 ``fakeram_256x64`` (single port, 16.72 x 42 um)
-Whole block             117,000  14
-======================  =======  ==================================================
+======================  =======  ================  ==================================================
+Level                   Planned  First synthesis   Macros
+======================  =======  ================  ==================================================
+``lsq_bank``, each      25,000   54,520            3 ``fakeregfile_32x46`` (1R1W, 6.08 x 16.8 um)
+``freight_lsq`` logic   17,000   25,877            2 ``fakeram_256x64`` (single port, 16.72 x 42 um)
+Whole block             117,000  243,957           14
+======================  =======  ================  ==================================================
 
-The store queue of a bank has ``SQ_DEPTH`` entries, 32 as planned and
-between 24 and 40 after trial synthesis. The SRAMs are 32 words deep, so
-entries above 32 keep their store data in flops. A bank at 32 entries
-holds about 6,300 flops, and most of its area is flops. The other sizes
-are parameters of the interface (*Freight-LSQ interface*, section 1).
+The store queue of a bank has ``SQ_DEPTH`` entries, set at trial
+synthesis to the setting between 24 and 40 that comes nearest 25,000 cells
+a bank. Generic synthesis of the bank gave the counts below. Every setting
+is above the plan, so ``SQ_DEPTH`` is 24, and ``WINDOW`` follows at 24.
+
+==========  ============  =========
+SQ_DEPTH    Cells         Flops
+==========  ============  =========
+24          54,520        6,625
+32          61,200        7,390
+40          72,610        8,829
+==========  ============  =========
+
+Most of a bank's area is flops, and the per-entry compare and age logic of
+both queues scales with the entries. The SRAMs are 32 words deep, so a
+depth above 32 would keep the store data of the upper entries in flops,
+which is not used at 24. The other sizes are parameters of the interface
+(*Freight-LSQ interface*, section 1).
 
 2 Normal operation
 ==================
@@ -103,11 +119,16 @@ therefore never overflows. Each bank has one crossbar register. When both
 candidates target one bank the older is dispatched, and otherwise both go
 in the same cycle. A bank receives at most one operation per cycle.
 
+Dispatch is speculative. The arbitration assumes that a candidate does
+not wait and is not flushed, so it needs neither the predictor read nor
+the flush compare. A load that turns out to wait, or an operation at or
+after a flush point, then cancels only its own dispatch slot.
+
 The dispatch head is the oldest ``seq`` not yet dispatched. It advances
-over every dispatched sequence number, using a bitmap of ``WINDOW`` bits
-from the head. ``op_head`` is the head register. Because ``WINDOW`` is no
-larger than either queue depth, the operation at the head always finds an
-entry once older entries drain.
+over dispatched sequence numbers, using a bitmap of ``WINDOW`` bits from
+the head, by at most 8 sequence numbers per cycle. ``op_head`` is the head
+register. Because ``WINDOW`` is no larger than either queue depth, the
+operation at the head always finds an entry once older entries drain.
 
 2.4 Bank
 --------
@@ -128,14 +149,23 @@ insertion, so the youngest-older pick is a one-level select.
 Store data and byte masks are written into two ``fakeregfile_32x46``
 macros at the store's entry. The load's ``seq``, ``opid`` and ``mask`` are
 written into the third at the load's entry, and are read from there to
-build each result. Tag, mask, ``seq`` and ``opid`` of both queues are also
-kept in flops for comparison and for the squash report.
+build each result. Tag, mask and ``seq`` of both queues, and the ``opid``
+of each load, are also kept in flops for comparison and for the squash
+report. Store entries keep no ``opid``, because the store ``opid`` of a
+report is taken from the arriving store at compare.
 
 The response path of a bank forms one result per cycle. A cache response
 is taken ahead of a forwarding load. A forwarding load reads the
 store-data macros at its source entry and the load macro at its own entry
 in one cycle, and the merged result is registered in the next. A bank
-sends a result to the top only against a return credit.
+sends a result to the top only against a return credit. The credit is
+taken when the result is selected and given back if a flush removes the
+result. A response-buffer slot is
+credited back to the cache when its head is taken into the response path.
+
+Each bank reports on ``sq_freed`` and ``lq_freed`` the entries that it
+freed two cycles earlier, because the freed entries are registered and
+then counted. ``idle`` waits until the count has gone out (section 5.2).
 
 2.5 Store release and entry release
 -----------------------------------
@@ -147,8 +177,16 @@ The oldest store of a bank goes to the cache when all of these hold:
 * no load bound to its entry still has to read its data,
 * the link has a request credit and the store-data read port is free.
 
-Stores therefore leave a bank in program order. A load read and a store
-write compete for the link's request register, and the older goes first.
+Stores therefore leave a bank in program order. The oldest store and the
+oldest load that has not sent its cache read are picked a cycle ahead, and
+the older of the two goes to the link's request register first. A release
+takes two cycles, the store-data read and the request register, and cache
+reads wait while a release is in flight. The next store is held while
+loads wait on the store that is leaving, and for one cycle after they have
+become cache reads, so that their reads go ahead of it. A load compared
+while a store is leaving does not bind to that store, and is bound as if
+the store were already in the cache.
+
 The store-data read port serves both forwarding loads and store release.
 With four banks at two operations per cycle a bank needs half a read per
 cycle. In half-capacity mode a store-heavy forwarding stream needs a full
@@ -164,9 +202,10 @@ the cache when its store leaves, and then sends its cache read.
 ----------
 
 The top keeps ``RETURN_SLOTS`` entries for each bank and returns a credit
-for each entry that it frees. Each cycle the two oldest waiting results
-are moved into the two result registers, which the fabric drains through
-``rsp0`` and ``rsp1``.
+for each entry that it frees. Each cycle the return stage fills the free
+result registers from the banks' return entries in a rotating order, so
+that every bank is served in turn. The fabric drains the two result
+registers through ``rsp0`` and ``rsp1``, and the order of results is free.
 
 3 Pipeline
 ==========
@@ -227,9 +266,10 @@ from its input register, its queues, its pipeline and its response register
 one cycle later. A flushed load whose cache read is outstanding keeps its
 entry until the response returns, and the response is then discarded. The
 return path drops results at or after the squash point for three cycles
-after the flush, until the banks have applied it. Freed entries return
-their credits as usual. ``squash_valid`` is raised with the flush, so that
-no result of a flushed load can follow the squash.
+after the flush, until the banks have applied it. A result register that
+holds a flushed load drops its valid without a transfer. Freed entries
+return their credits as usual. ``squash_valid`` is raised with the flush,
+so that no result of a flushed load can follow the squash.
 
 4.3 Epoch
 ---------
@@ -245,9 +285,11 @@ still in flight, so two epoch bits are enough.
 4.4 Heads
 ---------
 
-``op_safe`` is the dispatch head delayed by ``SAFE_LAG`` cycles, and every
-stage of that delay is lowered to the squash point when the flush register
-is loaded. Each bank registers ``op_safe`` once more and uses it as its
+``op_safe`` is the dispatch head delayed by ``SAFE_LAG`` cycles. The
+output stage of the delay line is lowered to the squash point at the edge
+that loads the flush register. The other stages, and the head value that
+enters the line, are lowered one edge later, while the flush register
+holds the point. Each bank registers ``op_safe`` once more and uses it as its
 safe head. An operation older than the safe head has passed its bank's
 compare stage, and any squash that it raised has been flushed in every
 bank. The lag
@@ -268,17 +310,17 @@ five cycles, plus one in the bank. The values seen at the port are given in
 Port                      Dir   Width  Description
 ========================  ====  =====  ========================================================
 ``clk``                   in    1      core clock
-``rst_n``                 in    1      bank reset, active low: core reset or bank hold
+``rst_n``                 in    1      bank reset, active low, core reset or held-bank flop
 ``clk_ring``              in    1      ring clock
-``rst_ring_n``            in    1      ring segment reset: ring reset or bank hold
+``rst_ring_n``            in    1      ring segment reset, ring reset or hold bit
 ``bank_odd``              in    1      ``addr[3]`` of every word of this bank (tied at the top)
 ``op_valid``              in    1      operation from the crossbar register
 ``op_data``               in    138    ``{seq, opid, is_store, tag[40:0], mask, data}``
 ``safe_seq``              in    16     the top's ``op_safe``
 ``flush_valid``           in    1      flush from the top's flush register
 ``flush_seq``             in    16     squash point
-``sq_freed``              out   6      store entries freed in the last cycle, or dropped before allocation
-``lq_freed``              out   6      load entries freed in the last cycle, or dropped before allocation
+``sq_freed``              out   6      store entries freed two cycles earlier, or dropped before allocation
+``lq_freed``              out   6      load entries freed two cycles earlier, or dropped before allocation
 ``report_valid``          out   1      violation report
 ``report_data``           out   32     ``{load seq, load opid, store opid}``
 ``rsp_valid``             out   1      result, one cycle per result
@@ -296,13 +338,15 @@ Port                      Dir   Width  Description
 ``ring_shift``            in    1      shift, already gated by the SIB
 ``ring_capture``          in    1      capture, already gated by the SIB
 ``scan_en``               in    1      scan shift enable
-``test_mode``             in    1      test mode
+``test_mode``             in    1      reserved, not used in the bank
 ``scan_in``               in    3      chains 0 and 1 on ``clk``, chain 2 on ``clk_ring``
 ``scan_out``              out   3      as ``scan_in``
 ========================  ====  =====  ========================================================
 
-Every output is driven from a flip-flop. The top-side ports are placed on
-the south edge of the bank and the cache ports on its north edge. Data
+Every output is driven from a flip-flop. ``report_data`` and
+``cache_req_data`` can change in cycles in which their valid is low. The
+top-side ports are placed on the south edge of the bank and the cache
+ports on its north edge. Data
 therefore flows upward through the bank from the input register to the
 queues, the SRAMs and the cache link.
 
@@ -311,16 +355,22 @@ queues, the SRAMs and the cache link.
 
 ``idle`` is high when both queues are empty, no operation is in the bank
 pipeline, the response buffer is empty, the request credit count is
-``REQ_CREDITS``, every response-buffer slot has been returned to the cache
-and the return credit count is ``RETURN_SLOTS``. It is high during a bank
-reset.
+``REQ_CREDITS``, every response-buffer slot has been returned to the cache,
+the return credit count is ``RETURN_SLOTS`` and the count of freed entries
+has gone out on ``sq_freed`` and ``lq_freed``. ``idle`` is registered. It
+is high during a bank reset.
+
+The ring bit ``link_quiet`` is high when every request credit is home, the
+response buffer and the arrival register of the cache response are empty,
+and no response credit pulse is pending.
 
 5.3 Outputs in reset
 --------------------
 
-The outputs take the values below at the first ``clk`` edge of a bank
-reset (``clk_ring`` edge for ``ring_so``) and keep them until the reset
-ends. Data outputs are not reset and are not defined while their valid is
+The bank's ``rst_n`` is the core reset or a flop that holds the bank's
+hold state, and its ``rst_ring_n`` is the ring reset or the hold bit. The
+outputs take the values below at the first ``clk`` edge of a bank reset
+(``clk_ring`` edge for ``ring_so``) and keep them until the reset ends. Data outputs are not reset and are not defined while their valid is
 low.
 
 ========================  =====================================================
@@ -335,6 +385,36 @@ Output                    Value in reset
 ``cache_rsp_credit``      0
 ``ring_so``               0
 ========================  =====================================================
+
+5.4 Port timing
+---------------
+
+The bank's port budgets are derived from the top's timing. As at the top,
+they count from the mean clock arrival at the bank's port registers, and
+the minimum delay of every port is 0. The figures are read at the slow
+corner from the LVT views. A top-side path starts or ends at a top register
+in the west column (clock to Q about 105 ps) and crosses up to 350 um of
+the south strip (about 470 ps with repeaters and derate). A cache path
+passes only the north strip, with a pin buffer and, for the east banks, a
+clamp. The budgets are given in the following table.
+
+=========================  ========  ========================================================
+Ports                      Delay     Reasoning
+=========================  ========  ========================================================
+top-side inputs            700 ps    top register and strip wire, about 470 ps
+top-side outputs           750 ps    strip wire, east clamp and the top's report pick or
+                                     credit count, about 620 ps with setup
+cache inputs and outputs   600 ps    the top's 555 ps plus the north strip's pin buffer and
+                                     clamp, about 45 ps
+ring and ring-domain scan  4 ns      the top's ring budget on ``clk_ring``
+every port in scan shift   4 ns      10 ns clocks in shift
+=========================  ========  ========================================================
+
+The top-side inputs are ``op_*``, ``flush_*``, ``safe_seq``,
+``rsp_credit`` and ``bank_odd``, and the top-side outputs are the bank's
+other outputs to the top. With these budgets the bank keeps 378 ps of a
+top-side input path and 328 ps of an output path. The scan ports on
+``clk`` take the top-side budgets in ``func``.
 
 6 Clocks, modes and resets
 ==========================
@@ -374,16 +454,24 @@ A change of ``half_mode`` reaches ``clk`` through a synchronizer. The block
 then holds both operation ports not ready until it is drained, applies the
 new interleave and reopens the ports. Drained means that no squash is
 pending, every top stage is empty and every bank in use in the applied
-mode is idle. Because ``idle`` includes the request credits, all stores
-sent under the old interleave has been taken by the cache before a load can
-be sent under the new one.
+mode is idle. Because ``idle`` is registered, the new interleave is
+applied only after the block has read drained for 3 consecutive cycles.
+Because ``idle`` includes the request credits, every store sent under the
+old interleave has been taken by the cache before a load can be sent under
+the new one. The two operation ports are closed and reopened together,
+and the fabric's part in the change is given in *Freight-LSQ interface*,
+section 4.1.
 
 6.3 Resets
 ----------
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its domain. The logic uses the synchronized reset as a
-synchronous reset, because ASAP7 scan flops have no reset pin. The resets
+synchronous reset, because ASAP7 scan flops have no reset pin. The valid
+outputs and the operation port readies are gated with the synchronizer's
+output, so they fall as soon as ``rst_n`` asserts, before the first edge.
+The ring update registers take their reset values at the first
+``clk_ring`` edge after ``rst_n`` asserts. The resets
 and their minimum lengths are given in the following table.
 
 =================  =========================  =========================================================
@@ -490,7 +578,8 @@ The east pair is switched on in this order:
 
 1. Restore the rail with the holds set.
 2. Clear ``clamp2`` and ``clamp3`` while the holds are still set, so that
-   the outputs sit at their reset values.
+   the outputs sit at their reset values. The clamps open at the
+   ``clk_ring`` edge of the ring update.
 3. Clear ``hold2`` and ``hold3``. Each bank stays in reset for
    ``BANK_HOLD`` more cycles, counted in always-on logic.
 4. Select four-bank mode.
@@ -510,133 +599,118 @@ section 5.
 Data flows from west to east along the south of the die and upward through
 each bank to the cache. The fabric ports are on the west edge, the cache
 links on the north edge above their banks, and the ring, scan and reset
-pins on the south edge. The regions are listed below. Their sizes rest on
-the cell estimates of section 1 and are replaced at the first synthesis.
+pins on the south edge. The regions are listed below. Their sizes are
+those of the trial placement of the top, which the flow computes from the
+bank outline and the bank's ports.
 
-==============  ==================  =========================================================
-Region          Size                Contents
-==============  ==================  =========================================================
-West column     70 um, full height  fabric pins, ingress, predictor SRAMs, dispatch and
-                                    crossbar registers, ordering control, return buffers and
-                                    result registers
-Bank row        4 x 62 x 128 um     ``u_bank0`` to ``u_bank3`` from west to east, all R0,
-                                    with a 10 um channel west of each bank
-North strip     6 um                cache pin buffers, clamps of the east banks' cache outputs
-South strip     46 um               op and return buses with their repeaters, clamps of the
-                                    east banks' other outputs, top ring segment and SIBs,
-                                    ring and scan pins, clock trunk
-==============  ==================  =========================================================
+==============  ========================  =========================================================
+Region          Size                      Contents
+==============  ========================  =========================================================
+West column     69.984 um, full height    fabric pins, ingress, predictor SRAMs, dispatch and
+                                          crossbar registers, ordering control, return buffers and
+                                          result registers
+Bank row        4 x 76.734 x 170.1 um     ``u_bank0`` to ``u_bank3`` from west to east, all R0,
+                                          with a 10.098 um channel east of each bank
+North strip     8.64 um                   cache pin buffers, clamps of the east banks' cache outputs
+South strip     34.83 um                  op and return buses with their repeaters, clamps of the
+                                          east banks' other outputs, top ring segment and SIBs,
+                                          ring and scan pins, clock trunk
+==============  ========================  =========================================================
 
 8.2 Bank outline
 ----------------
 
-The bank outline is set from its cell area at 54% utilization. Until the
-first synthesis the area is estimated as::
-
-    A_bank = (N_flop * a_flop + N_logic * a_logic + 3 * A_rf) / 0.54
-
-The terms are given in the following table. The mean logic cell area is an
-assumption for ASAP7 logic with its buffers, and about 600 hold buffers
-at the SRAM pins are counted among the logic cells.
-
-==============  ==============  ===========================================
-Term            Value           Source
-==============  ==============  ===========================================
-``N_flop``      6,300           flops of a bank at 32 entries (estimate)
-``a_flop``      0.3645 um2      scan flop, 1.350 x 0.270 um
-``N_logic``     18,700          other cells of the 25,000 (estimate)
-``a_logic``     0.09 um2        mean logic cell (assumption)
-``A_rf``        102.1 um2       ``fakeregfile_32x46``, 6.08 x 16.8 um
-==============  ==============  ===========================================
-
-The flops take 2,296 um2, the logic cells 1,683 um2 and the macros 306 um2,
-so the outline is 4,286 / 0.54 = 7,937 um2. The bank is 62 x 128 um (7,936
-um2), a shape chosen so that the top outline comes out at 2:1 (section 8.4).
-The same aspect ratio is kept when the synthesized area replaces the
-estimate.
+The bank flow sets the bank outline from the bank's synthesized cell and
+macro area at 54% utilization, with a height of 2.25 times the width. At
+``SQ_DEPTH`` 32 this gave a core of 77.98 x 175.5 um. The top was
+floorplanned on a bank of 76.734 x 170.1 um, and its flow takes the bank
+outline from the bank's abstract, so the top outline follows the bank.
 
 8.3 South strip
 ---------------
 
 Banks block M1 to M6 and the top's M7 runs north to south only. Each
 signal between the west column and a bank therefore runs east in the south
-strip.
-The strip is widest at its west end, where the signals of all four banks
-cross. They are counted from the bank ports of section 5.1 in the
-following table. The flush and the safe head are the same for all banks
-and run as one bus, while ``bank_odd`` is tied beside each bank and the
-ring, scan and clock pins enter the strip from the south.
+strip. The strip is widest at its west end, where the signals of all four
+banks cross. They are counted from the bank ports of section 5.1 in the
+following table. The crossbar register of each bank is fed by both port
+candidates, so the two operation buses run the length of the strip and
+every bank takes them. The flush and the safe head are the same for all
+banks and run as one bus. ``bank_odd`` is tied beside each bank, and the
+resets, ring, scan and clock pins enter the strip from the south.
 
 =====================================================  ========  ============
 Ports                                                  Per bank  At west end
 =====================================================  ========  ============
-``op_valid``, ``op_data``                              139       556
+``op_valid``, ``op_data`` (two port candidates)        139       278
 ``flush_valid``, ``flush_seq``, ``safe_seq``           33        33
 ``sq_freed``, ``lq_freed``                             12        48
 ``report_valid``, ``report_data``                      33        132
 ``rsp_valid``, ``rsp_data``                            97        388
 ``rsp_credit``, ``idle``                               2         8
-``rst_n``, ``rst_ring_n``                              2         8
-Total                                                  318       1,173
+Total                                                            887
 =====================================================  ========  ============
 
 The east-west layers of ASAP7 below the grid are M2, M4 and M6. M2 is
 kept for local wiring of the strip's own cells, and the buses use M4 and
-M6. The track budget is given below. It uses 70% of the tracks, which
-leaves room for the grid's straps, the vias of repeaters and pin access.
+M6. The usable tracks are given in the following table. Both layers lose
+the global router's adjustment of 0.25, and M6 also loses 13 tracks in
+every 5.4 um to the supply straps.
 
 =======  ========  ==========  ===========
 Layer    Pitch     Tracks/um   Usable/um
 =======  ========  ==========  ===========
-M4       48 nm     20.8        14.6
-M6       64 nm     15.6        10.9
+M4       48 nm     20.8        15.6
+M6       64 nm     15.6        9.9
 Total                          25.5
 =======  ========  ==========  ===========
 
-The strip is 1,173 / 25.5 = 46 um wide. East of bank 0 only 888 signals
-remain, which would need 35 um. The strip is kept at one width, and the
-space under banks 1 to 3 holds the clamps, the SIBs and the repeaters.
-The budget is checked at global route of the first top placement.
+The strip is 887 / 25.5 = 34.8 um wide, rounded up to 34.83 um (129
+rows). Global route on the placed top used 19.8% of M4 and 16.2% of M6,
+with no overflow on any layer.
 
 8.4 Top outline
 ---------------
 
 The top outline follows from the bank outline, the channels and the strips::
 
-    W_top = 70 + 4 * (W_bank + 10) + 2
-    H_top = 6 + H_bank + 46
+    W_top = W_west + 4 * (W_bank + W_channel)
+    H_top = H_south + H_bank + H_north
 
-The last 2 um of the width keep bank 3 off the east edge. With
-``W_top = 2 * H_top`` and the bank area of section 8.2, the bank is
-62 x 128 um and the outline is 360 x 180 um. The placement of each region
-is given in the following table, with the origin at the south-west corner.
+Bank origins sit on a 0.432 um grid, a common multiple of the site width
+and the M4 and M5 pitches, so the bank pitch is 86.832 um and each channel
+10.098 um. The north strip keeps one full M6 strap pitch (5.4 um) above
+the bank halo, because over the east pair the grid's M7 stops at the halo
+and the strip above the east pair reaches the grid only through M6. With
+the bank of section 8.2 the outline is 417.312 x 213.570 um, an aspect
+ratio of 1.95. The placement of each region is given in the following
+table, with the origin at the south-west corner.
 
-=============  =============  =============
-Region         x (um)         y (um)
-=============  =============  =============
-West column    0 to 70        0 to 180
-``u_bank0``    80 to 142      46 to 174
-``u_bank1``    152 to 214     46 to 174
-``u_bank2``    224 to 286     46 to 174
-``u_bank3``    296 to 358     46 to 174
-North strip    70 to 360      174 to 180
-South strip    70 to 360      0 to 46
-=============  =============  =============
+=============  ====================  ====================
+Region         x (um)                y (um)
+=============  ====================  ====================
+West column    0 to 69.984           0 to 213.570
+``u_bank0``    69.984 to 146.718     34.830 to 204.930
+``u_bank1``    156.816 to 233.550    34.830 to 204.930
+``u_bank2``    243.648 to 320.382    34.830 to 204.930
+``u_bank3``    330.480 to 407.214    34.830 to 204.930
+North strip    69.984 to 417.312     204.930 to 213.570
+South strip    69.984 to 417.312     0 to 34.830
+=============  ====================  ====================
 
-The top's own cells and SRAMs take about 4,100 um2 (17,000 cells at the
-bank's mean of 0.16 um2, and 1,404 um2 of SRAM), which fills about 33% of
-the west column. The column is kept sparse because the crossbar and the
-return path fan out there into the 1,173 strip signals.
+The top's own logic came to 25,877 cells at its first synthesis (section
+1), and the west column holds it together with the two predictor SRAMs.
 
 8.5 Macros and halos
 --------------------
 
-The two ``fakeram_256x64`` are stacked in the west column and mirrored
-(MY). Their pins, on the west edge of the macro, then face east toward
-the ingress and dispatch logic. The three ``fakeregfile_32x46`` of a bank
-sit above its queues with their pin edges facing the queue logic.
-Each SRAM keeps a halo of at least 2 um on its pin edge, which holds the
-hold buffers that its 50 ps hold time needs at the fast corner.
+The two ``fakeram_256x64`` are stacked in the north-west corner of the
+west column and mirrored (MY). Their pins, on the west edge of the macro,
+then face east toward the ingress and dispatch logic. The three
+``fakeregfile_32x46`` of a bank sit above its queues with their pin edges
+facing the queue logic. Each SRAM keeps a halo in the floorplan for the
+hold buffers that its 50 ps hold time needs at the fast corner. The hold
+buffers are inserted after the clock tree.
 
 8.6 Routing, power grid and bumps
 ---------------------------------
@@ -647,18 +721,26 @@ pins and the top's rails through M7. VDD_SW straps run only over the east
 pair, and VSS is common to both domains and joined in metal. The
 always-on strips under and over the east pair are fed by VDD straps.
 
-Bumps are on a 40 um pitch. The 360 x 180 um outline holds 9 columns and
-4 rows of bump sites (x = 20 + 40i, y = 30 + 40j), 36 in all. Over the
-east pair (x from 224 to 358 um, y from 46 to 174 um) there are 9 sites,
-which alternate VDD_SW and VSS. The other 27 sites alternate VDD and VSS.
-VDD_SW bumps are placed only over the east pair.
+Bumps are on a 40 um pitch, centred on the outline. The 417.312 x
+213.570 um outline holds 10 columns and 5 rows of bump sites
+(x = 28.656 + 40i, y = 26.785 + 40j), 50 in all. VDD and VSS alternate as
+a checkerboard, and a power bump whose pad lies over the east pair is
+VDD_SW. The counts are given in the following table.
+
+=========  =====  ==========================================
+Supply     Bumps  Placed
+=========  =====  ==========================================
+VDD        17     outside the east pair
+VDD_SW     8      over ``u_bank2`` and ``u_bank3`` only
+VSS        25     every other site
+=========  =====  ==========================================
 
 8.7 Clock distribution
 ----------------------
 
 ``clk`` enters at the south-east corner from the accelerator's spine tap,
 far from the west column that holds the fabric and predictor logic. A
-trunk runs west along the south strip for about 290 um, with a tap to the
+trunk runs west along the south strip for about 350 um, with a tap to the
 clock pin of each bank on its south edge and a tap into the west column.
 The west-column tap is the latest and sets the target, and each bank
 tap is delayed until the bank's registers arrive with the top's. The bank
@@ -730,3 +812,38 @@ Latencies count from the cycle in which the port accepts the operation
 ``squash_valid``. The half-capacity rate of a store-heavy forwarding stream
 is limited by the store-data read port (section 2.5) and is measured in
 the half-capacity run.
+
+10 Protocol models
+==================
+
+The ordering rules are checked by two Murphi models at the smallest sizes
+at which requests collide (*Freight-LSQ protocol models*, sections 1 to
+3). The message model covers the window, both heads, the epoch, squash
+replacement, the flush, the fabric's discard rule, queue credits, the
+cache-link credits and a bank power cycle. The pipeline model follows one
+bank cycle by cycle, from its input register to its cache link and
+response register, with the top's dispatch head, ``op_safe`` delay line,
+report pick, flush and return slot around it. Both check that no queue,
+buffer or credit counter overflows and credits are conserved, that every
+load returns its value in program order, that stores reach the cache in
+program order, and that every state can still reach a state with every
+operation complete.
+
+The models fixed the following rules of this specification
+(*Freight-LSQ protocol models*, section 4):
+
+* A result taken at the same edge as its squash counts as taken before it
+  (*Freight-LSQ interface*, section 4.2).
+* A load compared while its overlapping store leaves must not bind to the
+  leaving entry (section 2.5).
+* A wait moved to an arriving store in the cycle in which the old store
+  leaves stays on the new store (section 4.1).
+* The head value of the flush cycle is lowered on its way into the
+  ``op_safe`` delay line (section 4.4).
+
+The models also confirmed that ``SAFE_LAG`` of 5 passes with two cycles of
+margin, that the flush window of 3 cycles passes with one cycle of margin,
+that the queue credits bound every bank queue with a stalled link, and
+that a bank power cycle that presets its counters and grants no credit is
+safe. Each counterexample that led to a rule is a directed case of the
+testbench.
