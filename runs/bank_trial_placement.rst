@@ -50,7 +50,12 @@ compare-stage sequence compare, 20 to 21 levels each. ABC's area script
 The freed counts and the release arbitration were registered a cycle
 earlier, the input register was duplicated to split its fan-out, and a
 load's source sequence number is written a cycle late. R5 (18:06 RTL, 32
-entries) read -181.4 ps. R6 (commit 27e1eb5, 24 entries) read:
+entries) read -181.4 ps. At 24 entries the outline follows from the
+synthesized area at 54%::
+
+  [INFO FLW-0910] bank outline: cells 6211.9 um2, macros 306.4 um2, core 73.224 x 164.700 um at 54.0%
+
+and the die is 75.384 x 166.860 um. R6 (commit 27e1eb5, 24 entries) read:
 
 .. code-block:: text
 
@@ -65,7 +70,17 @@ entries) read -181.4 ps. R6 (commit 27e1eb5, 24 entries) read:
 Only the violation report register was left, whose path is the sequence
 compare, the oldest-violator pick and the select of its ``seq`` and
 ``opid``. The flow then got the same setup repair after detailed
-placement as the top (``flow/common/place_repair.tcl``), in run R7.
+placement as the top (``flow/common/place_repair.tcl``), in run R7
+(commit 144352f), which met the margin:
+
+.. code-block:: text
+
+  placement judgement of 3_place (mode func, slow corner, placement parasitics)
+    WNS                                -5.4 ps
+    TNS                               -22.0 ps
+    violating endpoints                  12
+    standard cells                    44021
+  PASS: WNS -5.4 ps is within the limit of -55.6 ps
 
 4 Figures
 =========
@@ -79,9 +94,10 @@ R1     17:08, 32       54,641      -485.4      -482.5    1,985        7,689
 R3     17:08, 32       69,793      -449.8      -286.8    n/a          8,826
 R5     18:06, 32       59,343      -181.4      -129.4    984          8,200
 R6     27e1eb5, 24     44,019      -62.2       -1.07     24           6,438
+R7     144352f, 24     44,021      -5.4        -0.02     12           6,439
 =====  ==============  ==========  ==========  ========  ===========  ==========
 
-Cells at R1 to R5 include taps; R6 counts standard cells without taps and
+Cells at R1 to R5 include taps; R6 and R7 count standard cells without taps and
 its area is standard-cell area alone. Hold was read with ideal clocks only
 (fast corner, -12 ps at R5) and is not judged before the clock tree.
 Nothing was routed.

@@ -84,9 +84,11 @@ set bank_pitch  [expr { round(($bank_width + $channel_plan) / $x_grid) * $x_grid
 set bank_x0     [expr { round($west_column / $x_grid) * $x_grid }]
 set bank_y0     $south_strip
 # Over the east pair the core grid's M7 stops at the banks' halo, so the
-# north strip's rails reach the grid only through M6. The strip therefore
-# keeps a full M6 strap pitch of rows above the halo.
-set north_strip [expr { max($north_strip, $ram_halo + $m6_strap_pitch + $core_margin) }]
+# north strip's rails reach the grid only through M6. One M6 strap pitch
+# above the halo served a 170.1 um bank but stopped pdngen with PDN-0179
+# (an unrepaired M7 channel for VSS) at 166.86 um, so the strip is at least
+# two strap pitches.
+set north_strip [expr { max($north_strip, 2 * $m6_strap_pitch, $ram_halo + $m6_strap_pitch + $core_margin) }]
 set north_strip [expr { ceil($north_strip / $y_grid) * $y_grid }]
 set die_width   [expr { ceil(($bank_x0 + 3 * $bank_pitch + $bank_width + $channel_plan) / $x_grid) * $x_grid }]
 set die_height  [expr { $south_strip + $bank_height + $north_strip }]

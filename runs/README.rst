@@ -1,0 +1,38 @@
+.. ==========================================================================
+.. README.rst - table of runs
+.. ==========================================================================
+
+================
+Freight-LSQ runs
+================
+
+Each run that decided something has a record beside this table. Figures
+are at SS (0.63 V, 100 C) with placement parasitics, 5% derates (10% on
+the SRAMs) and 33 ps setup uncertainty; the limit at placement is -55.6 ps.
+Hold is not judged before the clock tree, and nothing has been routed, so
+the DRC and overflow columns give global-route overflow where it was run.
+
+=======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
+Run                      Stage reached              WNS (ps)     TNS (ps)    Hold (ps)   Overflow       DRC    Area (um2)   Record
+=======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
+bank R1, 32 entries      detailed placement         -485.4       -482,534    n/a         n/a            n/a    7,689        bank_trial_placement
+bank R3, ABC area        detailed placement         -449.8       -286,820    n/a         n/a            n/a    8,826        bank_trial_placement
+bank R4, hierarchical    synthesis                  -571.9 (1)   n/a         n/a         n/a            n/a    7,106        bank_trial_placement
+bank R5, 32 entries      detailed placement         -181.4       -129,387    n/a         n/a            n/a    8,200        bank_trial_placement
+bank R6, 24 entries      detailed placement         -62.2        -1,068      n/a         n/a            n/a    6,438        bank_trial_placement
+bank R7, 24, repair      detailed placement         -5.4         -22.0       n/a         n/a            n/a    6,439        bank_trial_placement
+top C2, func             detailed placement         -383.9       -104,780    n/a         GPL 0.0995     n/a    3,955        top_trial_placement
+top C3, func, repair     global route               -2.0         -4.8        n/a         0              n/a    3,947        top_trial_placement
+top D2, func             detailed placement         -4.1         -13.5       n/a         GPL 0.0997     n/a    4,007        top_trial_placement
+top D2, half             detailed placement         +5.9         0.0         n/a         GPL 0.0997     n/a    4,007        top_trial_placement
+top E, func              detailed placement         -83.7        -11,980     n/a         GPL 0.194      n/a    3,956        top_trial_placement
+top E, half              detailed placement         -56.5        -3,074      n/a         GPL 0.194      n/a    3,956        top_trial_placement
+=======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
+
+(1) At synthesis, without wires, against -269.7 ps for the flat synthesis
+of the same RTL.
+
+Areas are standard-cell areas of the level's own cells (the top's exclude
+the banks and SRAMs). Bank runs R1 to R5 are at 32 store entries, R6 and
+R7 at 24; the top's C and D runs used views of the 32-entry bank and run E
+views of the 24-entry bank (run R7). The sizing runs are in sizing.rst.
