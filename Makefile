@@ -10,7 +10,7 @@ TOP_FLOW   = $(MAKE) --no-print-directory -f flow/freight_lsq/Makefile NUM_CORES
 BANK_RESULTS = build/lsq_bank/results/asap7/lsq_bank/base
 TOP_RESULTS  = build/freight_lsq/results/asap7/freight_lsq/base
 
-.PHONY: all bench model bank-synth bank-place bank-gp top-views top-synth top-place \
+.PHONY: all picture bench model bank-synth bank-place bank-gp top-views top-synth top-place \
         early check-floorplan ci clean
 
 all: top-place
@@ -48,6 +48,11 @@ top-synth: top-views
 
 top-place: top-views
 	$(TOP_FLOW) place_report
+
+# The README's layout picture, from the top's placed database (make top-place first)
+picture:
+	openroad -python -exit scripts/layout_picture.py dump $(TOP_RESULTS)/3_place.odb build/top_boxes.txt
+	$(PYTHON_EXE) scripts/layout_picture.py draw build/top_boxes.txt runs/top_placement.png
 
 # ============================================================================
 # Continuous integration
