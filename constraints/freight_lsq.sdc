@@ -58,14 +58,16 @@ if {$sdc_mode in {func half}} {
 }
 
 # Half capacity is held on the ring's update registers (half_mode, clamp2,
-# clamp3) and on the interleave mode that the core clock has applied. The
-# registers are found by their RTL names. ASAP7 flops drive QN only, so an
-# output held for a set bit is held at 0.
+# clamp3 and the north copies of the clamps) and on the interleave mode that
+# the core clock has applied. The registers are found by their RTL names.
+# ASAP7 flops drive QN only, so an output held for a set bit is held at 0.
 if {$sdc_mode eq "half"} {
   foreach {pattern value} {
     {u_ring_top.config_bits[0]*}  1
     {u_ring_top.config_bits[1]*}  1
     {u_ring_top.config_bits[2]*}  1
+    {u_ring_top.north_pass[0]*}   0
+    {u_ring_top.north_pass[1]*}   0
     {u_power_control.mode_half*}  1
   } {
     set register [get_cells $pattern]

@@ -50,6 +50,8 @@ module lsq_bank
 
   logic reset;
   logic ring_reset;
+  logic link_req_valid;
+  logic link_rsp_credit;
 
   lsq_reset_sync u_reset_sync (
     .clk   (clk),
@@ -340,7 +342,7 @@ module lsq_bank
     .send_mask          (send_mask),
     .send_index         (send_index),
     .send_grant         (send_grant),
-    .cache_req_valid    (cache_req_valid),
+    .cache_req_valid    (link_req_valid),
     .cache_req_data     (cache_req_data),
     .cache_req_credit   (cache_req_credit),
     .quiet              (request_quiet)
@@ -359,7 +361,7 @@ module lsq_bank
     .scan_en          (scan_en),
     .cache_rsp_valid  (cache_rsp_valid),
     .cache_rsp_data   (cache_rsp_data),
-    .cache_rsp_credit (cache_rsp_credit),
+    .cache_rsp_credit (link_rsp_credit),
     .forward_valid    (forward_valid),
     .forward_index    (forward_index),
     .flushed          (lq_flushed),
@@ -465,6 +467,15 @@ module lsq_bank
     .ring_capture (ring_capture),
     .ring_so      (ring_so)
   );
+
+  // --------------------------------------------------------------------------
+  // Cache link outputs
+  // --------------------------------------------------------------------------
+
+  // The link's valid and credit fall as soon as the bank's reset asserts,
+  // ahead of the clock edge that clears their registers.
+  assign cache_req_valid  = link_req_valid & ~reset;
+  assign cache_rsp_credit = link_rsp_credit & ~reset;
 
   // Chains are stitched by the flow
   assign scan_out = '0;

@@ -135,8 +135,10 @@ module freight_lsq
   logic [BANKS-1:0]                   bank_rst_n;
   logic [BANKS-1:0]                   status_bank_reset;
   logic [1:0]                         clamp_pass;
+  logic [1:0]                         clamp_pass_north;
   logic                               ring_half_mode;
   logic [1:0]                         ring_clamp;
+  logic [1:0]                         ring_north_pass;
   logic [BANKS-1:0]                   ring_hold;
   logic [BANKS-1:0]                   bank_ring_si;
   logic [BANKS-1:0]                   bank_ring_shift;
@@ -343,6 +345,7 @@ module freight_lsq
     .ring_half_mode    (ring_half_mode),
     .ring_hold         (ring_hold),
     .ring_clamp        (ring_clamp),
+    .ring_north_pass   (ring_north_pass),
     .top_empty         (top_empty),
     .squash_pending    (squash_pending),
     .bank_idle         (bank_idle),
@@ -352,7 +355,8 @@ module freight_lsq
     .bank_reset        (bank_reset),
     .bank_rst_n        (bank_rst_n),
     .status_bank_reset (status_bank_reset),
-    .clamp_pass        (clamp_pass)
+    .clamp_pass        (clamp_pass),
+    .clamp_pass_north  (clamp_pass_north)
   );
 
   lsq_ring_top u_ring_top (
@@ -371,6 +375,7 @@ module freight_lsq
     .status_squash_pending (squash_pending),
     .half_mode             (ring_half_mode),
     .clamp                 (ring_clamp),
+    .north_pass            (ring_north_pass),
     .hold                  (ring_hold),
     .bank_ring_si          (bank_ring_si),
     .bank_ring_shift       (bank_ring_shift),
@@ -538,7 +543,7 @@ module freight_lsq
     .WIDTH (NORTH_WIDTH)
   ) u_iso2_north (
     .data_in  (bank_north_raw[2]),
-    .pass     (clamp_pass[0]),
+    .pass     (clamp_pass_north[0]),
     .data_out (bank_north[2])
   );
 
@@ -554,7 +559,7 @@ module freight_lsq
     .WIDTH (NORTH_WIDTH)
   ) u_iso3_north (
     .data_in  (bank_north_raw[3]),
-    .pass     (clamp_pass[1]),
+    .pass     (clamp_pass_north[1]),
     .data_out (bank_north[3])
   );
 
@@ -585,18 +590,18 @@ module freight_lsq
   // ==========================================================================
   // Cache link and scan outputs
   // ==========================================================================
-  assign cache0_req_valid  = bank_req_valid[0] & ~core_reset;
+  assign cache0_req_valid  = bank_req_valid[0];
   assign cache0_req_data   = bank_req_data[0];
-  assign cache0_rsp_credit = bank_cache_credit[0] & ~core_reset;
-  assign cache1_req_valid  = bank_req_valid[1] & ~core_reset;
+  assign cache0_rsp_credit = bank_cache_credit[0];
+  assign cache1_req_valid  = bank_req_valid[1];
   assign cache1_req_data   = bank_req_data[1];
-  assign cache1_rsp_credit = bank_cache_credit[1] & ~core_reset;
-  assign cache2_req_valid  = bank_req_valid[2] & ~core_reset;
+  assign cache1_rsp_credit = bank_cache_credit[1];
+  assign cache2_req_valid  = bank_req_valid[2];
   assign cache2_req_data   = bank_req_data[2];
-  assign cache2_rsp_credit = bank_cache_credit[2] & ~core_reset;
-  assign cache3_req_valid  = bank_req_valid[3] & ~core_reset;
+  assign cache2_rsp_credit = bank_cache_credit[2];
+  assign cache3_req_valid  = bank_req_valid[3];
   assign cache3_req_data   = bank_req_data[3];
-  assign cache3_rsp_credit = bank_cache_credit[3] & ~core_reset;
+  assign cache3_rsp_credit = bank_cache_credit[3];
 
   // The top's own chains are stitched by the flow.
   assign scan_out = {bank_scan_out, {TOP_CHAINS{1'b0}}};

@@ -14,6 +14,7 @@ module lsq_power_control
   input  logic             ring_half_mode,
   input  logic [BANKS-1:0] ring_hold,
   input  logic [1:0]       ring_clamp,
+  input  logic [1:0]       ring_north_pass,
 
   // Drain state
   input  logic             top_empty,
@@ -26,7 +27,8 @@ module lsq_power_control
   output logic [BANKS-1:0] bank_reset,
   output logic [BANKS-1:0] bank_rst_n,
   output logic [BANKS-1:0] status_bank_reset,
-  output logic [1:0]       clamp_pass
+  output logic [1:0]       clamp_pass,
+  output logic [1:0]       clamp_pass_north
 );
 
   localparam int HOLD_WIDTH = $clog2(BANK_HOLD + 1);
@@ -128,6 +130,7 @@ module lsq_power_control
   // --------------------------------------------------------------------------
   // Clamp enables
   // --------------------------------------------------------------------------
-  assign clamp_pass = ~(ring_clamp & ~{2{test_mode}});
+  assign clamp_pass       = ~(ring_clamp & ~{2{test_mode}});
+  assign clamp_pass_north = ring_north_pass | {2{test_mode}};
 
 endmodule

@@ -26,6 +26,7 @@ module lsq_ring_top
   // Update registers
   output logic             half_mode,
   output logic [1:0]       clamp,
+  output logic [1:0]       north_pass,
   output logic [BANKS-1:0] hold,
 
   // Bank segments
@@ -82,6 +83,17 @@ module lsq_ring_top
   assign half_mode = config_bits[0];
   assign clamp     = config_bits[2:1];
   assign hold      = config_bits[6:3];
+
+  // Each clamp bit drives some 270 clamps split between the south and north
+  // strips of its bank. A second copy, stored inverted so that synthesis
+  // keeps it apart, serves the north strip.
+  always_ff @(posedge clk_ring) begin
+    if (core_reset) begin
+      north_pass <= ~CONFIG_RESET[2:1];
+    end else if (ring_update) begin
+      north_pass <= ~top_shift[2:1];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // SIBs
