@@ -27,6 +27,9 @@ top D2, func             detailed placement         -4.1         -13.5       n/a
 top D2, half             detailed placement         +5.9         0.0         n/a         GPL 0.0997     n/a    4,007        top_trial_placement
 top E, func              detailed placement         -83.7        -11,980     n/a         GPL 0.194      n/a    3,956        top_trial_placement
 top E, half              detailed placement         -56.5        -3,074      n/a         GPL 0.194      n/a    3,956        top_trial_placement
+bank R8, 24, link gate   detailed placement         -1.3         -2.3        n/a         n/a            n/a    6,409        bank_trial_placement
+top F, func              detailed placement         -2.3         -4.8        n/a         GPL 0.194      n/a    3,947        top_trial_placement
+top F, half              detailed placement         +4.3         0.0         n/a         GPL 0.194      n/a    3,947        top_trial_placement
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
 
 (1) At synthesis, without wires, against -269.7 ps for the flat synthesis
@@ -35,4 +38,4 @@ of the same RTL.
 Areas are standard-cell areas of the level's own cells (the top's exclude
 the banks and SRAMs). Bank runs R1 to R5 are at 32 store entries, R6 and
 R7 at 24; the top's C and D runs used views of the 32-entry bank and run E
-views of the 24-entry bank (run R7). The sizing runs are in sizing.rst.
+views of the 24-entry bank (run R7), and run F views of run R8. The sizing runs are in sizing.rst.

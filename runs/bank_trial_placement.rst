@@ -101,3 +101,19 @@ Cells at R1 to R5 include taps; R6 and R7 count standard cells without taps and
 its area is standard-cell area alone. Hold was read with ideal clocks only
 (fast corner, -12 ps at R5) and is not judged before the clock tree.
 Nothing was routed.
+
+Run R8: link gate inside the bank
+=================================
+
+The RTL change of top run F adds an AND gate with the bank's own
+synchronized reset on ``cache_req_valid`` and ``cache_rsp_credit``. The
+bank was synthesized and placed again with the flow of run R7.
+
+.. code-block:: text
+
+  placement judgement of 3_place (mode func, slow corner, placement parasitics)
+    WNS                                -1.3 ps
+    TNS                                -2.3 ps
+    violating endpoints                   3
+    standard cells                    43690
+    standard cell area               6408.9 um2

@@ -126,3 +126,28 @@ to give each clamp group (north and south strip of each east bank) its
 own copy of the clamp-enable register, loaded at the same ring update.
 The half-mode miss of 0.9 ps past the margin is on the return path of
 banks 0 and 1 into ``u_return.rsp1_data``.
+
+Run F: own reset gate and clamp-enable copies
+=============================================
+
+Each bank now holds its cache-link valid and credit low with its own
+synchronized reset, and the north clamp group of each east bank has its
+own enable register (``u_ring_top.north_pass``, an inverted copy of the
+clamp bit, so that synthesis keeps it apart). The bank was placed again
+(run R8 in bank_trial_placement.rst) and the top placed on its views, with
+the floorplan of run E (commit 9863bc5 for the RTL, flow as committed
+after it).
+
+.. code-block:: text
+
+  placement judgement of 3_place (mode func, slow corner, placement parasitics)
+    WNS                                -2.3 ps
+    TNS                                -4.8 ps
+    violating endpoints                   3
+    standard cells                    27674
+  placement judgement of 3_place (mode half, slow corner, placement parasitics)
+    WNS                                 4.3 ps
+
+Both modes are within the placement margin of -55.6 ps. The clamp paths
+now end 2.5 ps inside the 556 ps that the output delay leaves, and the
+worst func path runs into the dispatch registers of the bank operations.
