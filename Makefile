@@ -10,8 +10,8 @@ TOP_FLOW   = $(MAKE) --no-print-directory -f flow/freight_lsq/Makefile NUM_CORES
 BANK_RESULTS = build/lsq_bank/results/asap7/lsq_bank/base
 TOP_RESULTS  = build/freight_lsq/results/asap7/freight_lsq/base
 
-.PHONY: all picture bench model bank-synth bank-place bank-gp top-views top-synth top-place \
-        early check-floorplan ci clean
+.PHONY: all picture bench model bank-synth bank-place bank-gp bank-final top-views top-synth top-place \
+        top-final signoff ci clean
 
 all: top-place
 
@@ -40,6 +40,10 @@ bank-gp:
 bank-place:
 	$(BANK_FLOW) place
 
+# Clock tree, routing, fill and GDS of the bank
+bank-final:
+	$(BANK_FLOW) final
+
 top-views: bank-place
 	$(TOP_FLOW) views
 
@@ -48,6 +52,21 @@ top-synth: top-views
 
 top-place: top-views
 	$(TOP_FLOW) place_report
+
+# The top on views of the routed bank, to GDS
+top-final: bank-final
+	$(TOP_FLOW) BANK_STAGE=6_final final
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Both levels from a clean checkout to GDS, signoff on each, then the
+# project's own checks of the final layouts.
+signoff: top-final
+	$(SIGNOFF) run signoff/lsq_bank.toml -j $(NUM_CORES) || true
+	$(SIGNOFF) run signoff/freight_lsq.toml -j $(NUM_CORES) || true
+	scripts/final_checks.sh
 
 # The README's layout picture, from the top's placed database (make top-place first)
 picture:

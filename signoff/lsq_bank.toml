@@ -67,3 +67,27 @@ input_ns  = [0.0, 0.7]
 output_ns = [0.0, 0.75]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
+
+# ============================================================================
+# Inserted by the flow
+# ============================================================================
+
+# The RTL ties every chain's output low. The flow swaps the flops for scan
+# flops after the floorplan and stitches the chains by location after global
+# placement, so the netlist alone has the shift paths.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by the flow after global placement"
+
+# ============================================================================
+# Power and IR
+# ============================================================================
+
+# The kit's register file view charges 1.345 pJ for every edge of both
+# clock pins, 4.98 mW at 900 MHz with leakage. The specification sets 1.5 mW
+# for the drop analysis, so each macro gets the difference (Freight-LSQ
+# power intent, section 5).
+[power]
+macro_mw.fakeregfile_32x46 = -3.48

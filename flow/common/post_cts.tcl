@@ -1,7 +1,144 @@
 # ============================================================================
-# post_cts.tcl - port budgets on the built tree, then repair
+# post_cts.tcl - SRAM clock pins on the tree, port budgets, then repair
 # ============================================================================
 
+set block [ord::get_db_block]
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins back on the register tree
+# ----------------------------------------------------------------------------
+# Each pin taken off in pre_cts.tcl joins the leaf net, below its own clock
+# net, whose driver is nearest to the pin.
+proc lsq_root_net { net } {
+  set seen {}
+  while { 1 } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "NULL" } {
+      return $net
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] || [dict exists $seen [$inst getName]] } {
+      return $net
+    }
+    dict set seen [$inst getName] 1
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        set input [$iterm getNet]
+      }
+    }
+    if { $input eq "NULL" } {
+      return $net
+    }
+    set net $input
+  }
+}
+
+proc lsq_leaf_nets {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver NULL
+    set register_sinks 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK" } {
+        incr register_sinks
+      }
+    }
+    if { $driver ne "NULL" && $register_sinks > 0 && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+if { [info exists ::lsq_sram_clock_pins] && [llength $::lsq_sram_clock_pins] } {
+  set leaves [lsq_leaf_nets]
+  set leaf_roots [lmap net $leaves { [lsq_root_net $net] getName }]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Pins of one macro on one clock net share a buffer.
+  set groups {}
+  foreach entry $::lsq_sram_clock_pins {
+    lassign $entry inst_name pin_name net_name
+    dict lappend groups [list $inst_name $net_name] $pin_name
+  }
+
+  dict for {key pin_names} $groups {
+    lassign $key inst_name net_name
+    set inst  [$block findInst $inst_name]
+    set iterm [$inst findITerm [lindex $pin_names 0]]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+
+    # Nearest leaf buffer under the macro's own clock net
+    set best NULL
+    set best_distance 0
+    foreach net $leaves root $leaf_roots {
+      if { $root ne $net_name } {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if { ![$driver isOutputSignal] } {
+          continue
+        }
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set distance [expr { abs($driver_x - $pin_x) + abs($driver_y - $pin_y) }]
+        if { $best eq "NULL" || $distance < $best_distance } {
+          set best $driver
+          set best_distance $distance
+        }
+      }
+    }
+    if { $best eq "NULL" } {
+      error "no leaf of $net_name for $inst_name"
+    }
+
+    # A buffer of the leaf's size, fed from the leaf buffer's input net, puts
+    # the macro level with the registers without loading their leaf.
+    set leaf_buffer [$best getInst]
+    set parent NULL
+    foreach input [$leaf_buffer getITerms] {
+      if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+        set parent [$input getNet]
+      }
+    }
+    set master [$leaf_buffer getMaster]
+    set name   [string map {/ _ . _ [ _ ] _} $inst_name]
+    set buffer [odb::dbInst_create $block $master sram_clkbuf_$name]
+    set net    [odb::dbNet_create $block sram_clknet_$name]
+    $net setSigType CLOCK
+    foreach term [$buffer getITerms] {
+      if { [$term isInputSignal] } {
+        $term connect $parent
+      } elseif { [$term isOutputSignal] } {
+        $term connect $net
+      }
+    }
+    set offset [expr { $pin_x < [lindex [$inst getLocation] 0] + [[$inst getMaster] getWidth] / 2 ? -4 * $dbu : 4 * $dbu }]
+    $buffer setLocation [expr { $pin_x + $offset }] $pin_y
+    $buffer setPlacementStatus PLACED
+    foreach pin_name $pin_names {
+      [$inst findITerm $pin_name] connect $net
+    }
+    puts [format "SRAM clock %s {%s} on %s from %s, leaf %.1f um away" $inst_name $pin_names \
+      [$buffer getName] [$parent getName] [expr { $best_distance / double($dbu) }]]
+  }
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
+# Port budgets on the built tree, then repair
+# ----------------------------------------------------------------------------
 # The SDC measures the port budgets from the mean arrival at the registers,
 # which exists only once the tree is built, so it is read again here before
 # the flow repairs setup and hold. LSQ_SDC_FILE carries its path, because
@@ -9,8 +146,19 @@
 set ::clock_tree_built 1
 read_sdc $::env(LSQ_SDC_FILE)
 estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_latency
 
-repair_timing_helper
+# The platform bars every xp cell, the hold buffers among them, which left
+# hold repair at the input ports looping on BUFx2 chains. They are freed for
+# this repair only.
+unset_dont_use [get_lib_cells HB*xp*]
+repair_timing_helper -setup
+
+# A hold miss that setup leaves no room to fix (an SRAM read address, say)
+# kept repair inserting and removing buffers for passes on end, while the
+# first pass fixed all the others. Two passes are allowed.
+repair_timing_helper -hold -max_passes 2
 
 detailed_placement
 check_placement -verbose

@@ -26,7 +26,7 @@ BANK_RESULTS = $(BANK_WORK_HOME)/results/asap7/lsq_bank/base
 BANK_VIEWS   = $(BANK_VIEW_DIR)/lsq_bank.lef $(BANK_VIEW_DIR)/lsq_bank_slow.lib \
                $(BANK_VIEW_DIR)/lsq_bank_fast.lib $(BANK_VIEW_DIR)/lsq_bank_typ.lib
 
-.PHONY: views synth floorplan global_place place place_report cell_count clean do-%
+.PHONY: views synth floorplan global_place place place_report cts route final cell_count clean do-%
 
 # Bank views from its placed or routed database
 views: $(BANK_VIEWS)
@@ -45,6 +45,16 @@ global_place: views
 
 place: views
 	$(ORFS) place
+
+cts: views
+	$(ORFS) cts
+
+route: views
+	$(ORFS) route
+
+# Fill, final report, GDS
+final: views
+	$(ORFS) finish
 
 # Placed setup at SS against 5% of the period in each functional mode
 PLACE_MODES ?= func half

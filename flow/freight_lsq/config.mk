@@ -90,7 +90,7 @@ export PRE_GLOBAL_PLACE_TCL              = $(READ_CONSTRAINTS)
 export PRE_RESIZE_TCL                    = $(READ_CONSTRAINTS)
 export PRE_DETAIL_PLACE_TCL              = $(READ_CONSTRAINTS)
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(READ_CONSTRAINTS)
-export PRE_CTS_TCL                       = $(READ_CONSTRAINTS)
+export PRE_CTS_TCL                       = $(COMMON_FLOW_DIR)/pre_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL              = $(READ_CONSTRAINTS)
 export PRE_DETAIL_ROUTE_TCL              = $(READ_CONSTRAINTS)
 
@@ -98,7 +98,7 @@ export PRE_DETAIL_ROUTE_TCL              = $(READ_CONSTRAINTS)
 CONNECT_SUPPLIES = $(COMMON_FLOW_DIR)/connect_supplies.tcl
 export POST_GLOBAL_PLACE_TCL = $(CONNECT_SUPPLIES)
 export POST_RESIZE_TCL       = $(CONNECT_SUPPLIES)
-export POST_GLOBAL_ROUTE_TCL = $(CONNECT_SUPPLIES)
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/post_grt.tcl
 export POST_DETAIL_ROUTE_TCL = $(CONNECT_SUPPLIES)
 
 # West pins on M4 and M6, north and south pins on M5 and M7.
@@ -121,6 +121,10 @@ export SKIP_REPORT_METRICS = 1
 # ============================================================================
 
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Repair after global routing runs in post_grt.tcl, with a bound on hold
+# passes.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0

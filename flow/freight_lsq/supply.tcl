@@ -136,3 +136,8 @@ foreach inst $banks index {0 1 2 3} {
 foreach name {VDD VDD_SW VSS} {
   check_power_grid -net $name -floorplanning
 }
+
+# ----------------------------------------------------------------------------
+# East clamps
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] clamps.tcl]

@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(WORK_HOME)/results/asap7/lsq_bank/base
 
-.PHONY: synth floorplan global_place place cts ci ci_checks clean
+.PHONY: synth floorplan global_place place place_report cts route final ci ci_checks clean
 
 # ============================================================================
 # Flow
@@ -45,6 +45,13 @@ place_report: place
 
 cts:
 	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+# Fill, final report, GDS
+final:
+	$(ORFS) finish
 
 # One ORFS step alone, without its dependencies, e.g. make do-3_4_place_resized
 do-%:

@@ -53,7 +53,7 @@ export PRE_GLOBAL_PLACE_TCL             = $(READ_CONSTRAINTS)
 export PRE_RESIZE_TCL                   = $(READ_CONSTRAINTS)
 export PRE_DETAIL_PLACE_TCL             = $(READ_CONSTRAINTS)
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(READ_CONSTRAINTS)
-export PRE_CTS_TCL                      = $(READ_CONSTRAINTS)
+export PRE_CTS_TCL                      = $(COMMON_FLOW_DIR)/pre_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL             = $(READ_CONSTRAINTS)
 export PRE_DETAIL_ROUTE_TCL             = $(READ_CONSTRAINTS)
 export PRE_FINAL_REPORT_TCL             = $(READ_CONSTRAINTS)
@@ -63,7 +63,7 @@ CONNECT_SUPPLIES = $(COMMON_FLOW_DIR)/connect_supplies.tcl
 
 export POST_GLOBAL_PLACE_TCL = $(CONNECT_SUPPLIES)
 export POST_RESIZE_TCL       = $(CONNECT_SUPPLIES)
-export POST_GLOBAL_ROUTE_TCL = $(CONNECT_SUPPLIES)
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/post_grt.tcl
 export POST_DETAIL_ROUTE_TCL = $(CONNECT_SUPPLIES)
 
 # Setup repair in the func mode before the placed database is saved
@@ -135,6 +135,14 @@ export SKIP_REPORT_METRICS  = 1
 # ============================================================================
 
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Repair after global routing runs in post_grt.tcl, with a bound on hold
+# passes.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
+
+# Repair after the tree worked through every violating endpoint for 25
+# minutes on a 17 ps miss; the worst fifth carries the slack.
+export TNS_END_PERCENT        = 20

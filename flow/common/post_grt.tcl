@@ -1,0 +1,31 @@
+# ============================================================================
+# post_grt.tcl - repair on global-route parasitics, with a bound on hold
+# ============================================================================
+
+# The flow's own repair after global routing (SKIP_INCREMENTAL_REPAIR) runs
+# hold repair without a pass limit, which spins on a hold miss that setup
+# leaves no room for. This is the same sequence with two hold passes.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_design_helper
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells HB*xp*]
+repair_timing_helper -setup
+repair_timing_helper -hold -max_passes 2
+set_dont_use $::env(DONT_USE_CELLS)
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+check_placement -verbose
+
+# The guides written before this hook miss the repaired nets.
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
+
+source [file join [file dirname [info script]] connect_supplies.tcl]
