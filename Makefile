@@ -10,7 +10,7 @@ TOP_FLOW   = $(MAKE) --no-print-directory -f flow/freight_lsq/Makefile NUM_CORES
 BANK_RESULTS = build/lsq_bank/results/asap7/lsq_bank/base
 TOP_RESULTS  = build/freight_lsq/results/asap7/freight_lsq/base
 
-.PHONY: all picture bench model bank-synth bank-place bank-gp bank-final top-views top-synth top-place \
+.PHONY: all picture bench power-off model bank-synth bank-place bank-gp bank-final top-views top-synth top-place \
         top-final signoff ci clean
 
 all: top-place
@@ -22,6 +22,10 @@ all: top-place
 # The testbench on the RTL, every run
 bench:
 	tb/run_bench.sh
+
+# Four-state power-off simulation of the east pair
+power-off:
+	tb/power/run_power_off.sh
 
 # Murphi protocol models, outside CI
 model:

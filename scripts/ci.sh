@@ -34,6 +34,9 @@ step() {
 step top_function  signoff run signoff/freight_lsq.toml --only lock,design,bench,mutants -j "$cores" --out "$out/freight_lsq"
 step bank_function signoff run signoff/lsq_bank.toml --only lock,design,bench,mutants -j "$cores" --out "$out/lsq_bank"
 
+# Four-state power-off simulation of the east pair
+step power_off env POWER_BUILD="$out/power" tb/power/run_power_off.sh
+
 # Bank flow through global placement, with its gates
 step bank_flow make --no-print-directory -f flow/lsq_bank/Makefile NUM_CORES="$cores" ci
 

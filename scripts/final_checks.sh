@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# ============================================================================
+# final_checks.sh - project checks of the final layouts of both levels
+# ============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=${FINAL_CHECKS_OUT:-build/final_checks}
+bank_odb=build/lsq_bank/results/asap7/lsq_bank/base/6_final.odb
+top_odb=build/freight_lsq/results/asap7/freight_lsq/base/6_final.odb
+bank_spef=build/signoff/lsq_bank/parasitics/CORNER.spef
+top_spef=build/signoff/freight_lsq/parasitics/CORNER.spef
+mkdir -p "$out"
+passed=0
+failed=0
+names=()
+
+check() {
+  local name=$1
+  shift
+  local log="$out/$name.log"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "final: $name passed"
+  else
+    failed=$((failed + 1))
+    names+=("$name")
+    echo "final: $name FAILED; last lines of $log:"
+    tail -n 15 "$log"
+  fi
+}
+
+for file in "$bank_odb" "$top_odb"; do
+  if [ ! -f "$file" ]; then
+    echo "final: $file is missing"
+    exit 1
+  fi
+done
+
+# Scan chains
+check scan_bank scripts/scan_sim.sh -o "$out/scan_bank" bank "$bank_odb"
+check scan_top  scripts/scan_sim.sh -o "$out/scan_top" top "$top_odb" "$bank_odb"
+
+# Clock tree
+for corner in slow fast; do
+  check "clock_bank_$corner" scripts/clock_report.sh --level bank --corner "$corner" --odb "$bank_odb" \
+    --spef "${bank_spef/CORNER/$corner}"
+  check "clock_top_$corner" scripts/clock_report.sh --level top --corner "$corner" --odb "$top_odb" \
+    --bank-odb "$bank_odb" --spef "${top_spef/CORNER/$corner}" --bank-spef "${bank_spef/CORNER/$corner}"
+done
+
+# Flat timing across the hierarchy, every mode and corner
+check flat_timing env FLAT_TIMING_STRICT=1 scripts/flat_timing.sh -o "$out/flat_timing" -p \
+  -t "$top_spef" -b "$bank_spef" "$top_odb" "$bank_odb"
+
+# Threshold voltages, utilization and channels
+check slvt_share openroad -python -no_init -exit scripts/slvt_share.py "$bank_odb" "$top_odb"
+check floorplan_bank openroad -python -no_init -exit scripts/floorplan_report.py "$bank_odb"
+check floorplan_top openroad -python -no_init -exit scripts/floorplan_report.py "$top_odb"
+
+# Isolation of the switched pair
+check clamps scripts/check_clamps.sh "$top_odb"
+
+echo "final: failed checks: ${names[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
