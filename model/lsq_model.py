@@ -27,6 +27,7 @@ PLAIN_EVENTS = {
     "expect_squash": 1,
     "expect_no_squash": 1,
     "expect_result": 1,
+    "expect_written": 1,
     "core_reset": 0,
     "both_reset": 0,
     "ring_reset": 0,
@@ -114,7 +115,7 @@ def check_arguments(kind, arguments, number):
     for text, allowed in zip(arguments, ARGUMENT_VALUES.get(kind, ())):
         if text not in allowed:
             raise CaseError(f"line {number}: {kind} does not take {text}")
-    if kind in ("cache_latency", "expect_squash", "expect_no_squash", "expect_result"):
+    if kind in ("cache_latency", "expect_squash", "expect_no_squash", "expect_result", "expect_written"):
         if not all(text.isdigit() for text in arguments):
             raise CaseError(f"line {number}: {kind} takes decimal numbers")
     if kind == "cache_latency" and int(arguments[0]) > int(arguments[1]):
@@ -148,7 +149,7 @@ def parse_case(path):
             if len(fields) != 2 + PLAIN_EVENTS[kind]:
                 raise CaseError(f"line {number}: {kind} needs {PLAIN_EVENTS[kind]} arguments")
             check_arguments(kind, fields[2:], number)
-            if kind in ("expect_squash", "expect_no_squash", "expect_result"):
+            if kind in ("expect_squash", "expect_no_squash", "expect_result", "expect_written"):
                 segment["squashes"].append((int(fields[2]), kind, number))
             if kind in RESET_EVENTS:
                 segments.append({"ops": {}, "squashes": []})
@@ -165,8 +166,9 @@ def check_segment(index, segment):
         missing = sorted(set(range(max(ops, default=-1) + 1)) - set(ops))
         raise CaseError(f"segment {index}: seq numbers are not dense from 0 (missing {missing[:8]})")
     for seq, kind, number in segment["squashes"]:
-        if seq not in ops or ops[seq].is_store:
-            raise CaseError(f"line {number}: {kind} {seq} names no load of segment {index}")
+        wanted = "store" if kind == "expect_written" else "load"
+        if seq not in ops or ops[seq].is_store != (wanted == "store"):
+            raise CaseError(f"line {number}: {kind} {seq} names no {wanted} of segment {index}")
 
 
 # ============================================================================

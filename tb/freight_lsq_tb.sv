@@ -1013,6 +1013,11 @@ module freight_lsq_tb;
         if (u_fabric.s_results[first] == 0)
           error($sformatf("load %0d has no result by case cycle %0d", first, at));
       end
+      "expect_written": begin
+        count = $sscanf(line, "%d expect_written %d", at, first);
+        if (!u_fabric.s_written[first])
+          error($sformatf("store %0d has not reached the cache by case cycle %0d", first, at));
+      end
       "core_reset", "both_reset", "ring_reset": begin
         if (events[index].kind != "ring_reset") begin
           check_squashes(squash_checks);

@@ -61,6 +61,7 @@ module lsq_tb_fabric
   logic [63:0] model_value [65536];
   bit          s_sent      [65536];
   int          s_results   [65536];
+  bit          s_written   [65536];
   logic [63:0] s_rdata     [65536];
   bit          s_final     [65536];
   longint      s_accepted  [65536];
@@ -188,6 +189,7 @@ module lsq_tb_fabric
       model_value[s] = '0;
       s_sent[s]      = 0;
       s_results[s]   = 0;
+      s_written[s]   = 0;
       s_rdata[s]     = '0;
       s_final[s]     = 0;
       s_accepted[s]  = 0;
@@ -278,6 +280,7 @@ module lsq_tb_fabric
     model_valid[seq] = 0;
     s_sent[seq]      = 0;
     s_results[seq]   = 0;
+    s_written[seq]   = 0;
     s_final[seq]     = 0;
     squash_seen[seq] = 0;
     p_gen[seq]   = 1;
@@ -633,6 +636,7 @@ module lsq_tb_fabric
         continue;
       end
       seq = word_stores[word].pop_front();
+      s_written[seq] = 1;
       stores_written++;
       if (!s_final[seq]) begin
         $display("ERROR: fabric at cycle %0d: link %0d writes store %0d before op_safe has passed it", cycle, link, seq);
