@@ -31,8 +31,8 @@ step() {
 }
 
 # Function checks
-step top_function  signoff run signoff/freight_lsq.toml --only lock,design,bench,mutants -j "$cores" --out "$out/freight_lsq"
-step bank_function signoff run signoff/lsq_bank.toml --only lock,design,bench,mutants -j "$cores" --out "$out/lsq_bank"
+step top_function  signoff run signoff/freight_lsq.toml --only lock,design,bench,coverage,mutants -j "$cores" --out "$out/freight_lsq"
+step bank_function signoff run signoff/lsq_bank.toml --only lock,design,bench,coverage,mutants -j "$cores" --out "$out/lsq_bank"
 
 # Four-state power-off simulation of the east pair
 step power_off env POWER_BUILD="$out/power" tb/power/run_power_off.sh
