@@ -49,7 +49,7 @@ bank-final:
 	$(BANK_FLOW) final
 
 top-views: bank-place
-	$(TOP_FLOW) views
+	$(TOP_FLOW) ideal_views
 
 top-synth: top-views
 	$(TOP_FLOW) synth

@@ -72,16 +72,16 @@ covers it.
 |      |          | the crossbar is decoded twice or lost, and   | and a mode change is synchronized into   |                                      |
 |      |          | the operations in the east banks are lost.   | ``clk`` and applied only while drained.  |                                      |
 +------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
-| R7   | serious  | At power-on the idle bit of an east bank is  | The bank is held in reset, for           | four-state power-off simulation (not |
-|      |          | read through its own enabled clamp, so it is | ``BANK_HOLD`` cycles counted in          | run yet), ``+test=modes`` (east      |
-|      |          | always 0, and the bank's ring segment is     | always-on logic after its hold bit       | power off and on)                    |
-|      |          | never reset, so unknowns reach ``ring_so``   | clears. Isolation is removed while the   |                                      |
+| R7   | serious  | At power-on the idle bit of an east bank is  | The bank is held in reset, for           | four-state power-off simulation      |
+|      |          | read through its own enabled clamp, so it is | ``BANK_HOLD`` cycles counted in          | (``make power-off``, in CI),         |
+|      |          | always 0, and the bank's ring segment is     | always-on logic after its hold bit       | ``+test=modes`` (east power off and  |
+|      |          | never reset, so unknowns reach ``ring_so``   | clears. Isolation is removed while the   | on)                                  |
 |      |          | once isolation is removed.                   | hold is still set, and the bank reset    |                                      |
 |      |          |                                              | also resets the ring segment.            |                                      |
 +------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
 | R8   | serious  | In scan shift the clamp-enable register is   | The clamp enable is forced off while     | scan shift simulation through every  |
-|      |          | itself on a chain, so shifted data clamps    | ``test_mode`` is high.                   | chain (not run yet)                  |
-|      |          | the outputs and ``scan_out`` of the east     |                                          |                                      |
+|      |          | itself on a chain, so shifted data clamps    | ``test_mode`` is high.                   | chain of both levels                 |
+|      |          | the outputs and ``scan_out`` of the east     |                                          | (``scripts/scan_sim.sh``)            |
 |      |          | banks, and their chains fail.                |                                          |                                      |
 +------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
 | R9   | serious  | About 860 signals cross the south strip at   | The strip is sized from a track budget   | trial placement and global route of  |

@@ -41,7 +41,7 @@ step power_off env POWER_BUILD="$out/power" tb/power/run_power_off.sh
 step bank_flow make --no-print-directory -f flow/lsq_bank/Makefile NUM_CORES="$cores" ci
 
 # The top's synthesis on views of the globally placed bank
-step top_synth make --no-print-directory -f flow/freight_lsq/Makefile NUM_CORES="$cores" BANK_STAGE=3_3_place_gp synth
+step top_synth make --no-print-directory -f flow/freight_lsq/Makefile NUM_CORES="$cores" BANK_PLACE_STAGE=3_3_place_gp synth
 
 # Constraints and taps before routing
 step bank_early signoff run signoff/lsq_bank.toml -j "$cores" --out "$out/lsq_bank_early" \

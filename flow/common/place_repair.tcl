@@ -16,7 +16,14 @@
 set ::env(LSQ_SDC_MODE) func
 read_sdc $::env(LSQ_SDC_FILE)
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 100
+set repair_options {}
+if { [info exists ::env(SKIP_PIN_SWAP)] && $::env(SKIP_PIN_SWAP) } {
+  lappend repair_options -skip_pin_swap
+}
+if { [info exists ::env(SKIP_GATE_CLONING)] && $::env(SKIP_GATE_CLONING) } {
+  lappend repair_options -skip_gate_cloning
+}
+repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_options
 
 detailed_placement
 check_placement -verbose

@@ -24,15 +24,22 @@ export SDC_FILE      ?= $(REPO_DIR)/constraints/freight_lsq.sdc
 export LSQ_SDC_FILE   = $(SDC_FILE)
 
 # Bank views come from scripts/bank_abstract.sh, one session per corner.
-export BANK_VIEW_DIR ?= $(WORK_HOME)/lsq_bank_views
-BANK_LEF      = $(BANK_VIEW_DIR)/lsq_bank.lef
-BANK_SLOW_LIB = $(BANK_VIEW_DIR)/lsq_bank_slow.lib
-BANK_FAST_LIB = $(BANK_VIEW_DIR)/lsq_bank_fast.lib
+# Up to placement the top's clocks are ideal, and so are the bank's in the
+# views of its placed database. From the clock tree on, the stages read the
+# views of the routed bank, whose arcs carry its own tree. Synthesis and the
+# floorplan read the placed views only, so that new routed views don't
+# restart the flow.
+export BANK_IDEAL_VIEW_DIR ?= $(WORK_HOME)/lsq_bank_views_ideal
+export BANK_VIEW_DIR       ?= $(BANK_IDEAL_VIEW_DIR)
+BANK_LEF       = $(BANK_IDEAL_VIEW_DIR)/lsq_bank.lef
+BANK_IDEAL_LIB = $(BANK_IDEAL_VIEW_DIR)/lsq_bank_slow.lib
+BANK_SLOW_LIB  = $(BANK_VIEW_DIR)/lsq_bank_slow.lib
+BANK_FAST_LIB  = $(BANK_VIEW_DIR)/lsq_bank_fast.lib
 RAM_LEF       = $(ASAP7_DIR)/lef/fakeram_256x64.lef
 RAM_LIB       = $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib
 
 export ADDITIONAL_LEFS = $(BANK_LEF) $(RAM_LEF)
-export ADDITIONAL_LIBS = $(BANK_SLOW_LIB) $(RAM_LIB)
+export ADDITIONAL_LIBS = $(BANK_IDEAL_LIB) $(RAM_LIB)
 export GDS_ALLOW_EMPTY = fake.*
 
 # ============================================================================
@@ -121,6 +128,11 @@ export SKIP_REPORT_METRICS = 1
 # ============================================================================
 
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Repair must not swap or clone the east clamps, whose input nets it may
+# not touch; the tool's pin swap disconnects them regardless.
+export SKIP_PIN_SWAP     = 1
+export SKIP_GATE_CLONING = 1
 
 # Repair after global routing runs in post_grt.tcl, with a bound on hold
 # passes.

@@ -1,0 +1,49 @@
+# ============================================================================
+# clock_tree_pre.tcl - clock wire estimate and SRAM clocks before CTS
+# ============================================================================
+
+source [file join [file dirname [info script]] read_constraints.tcl]
+
+# The platform estimates clock wires at 51 ohm/um. Clock nets are expected
+# on M5 at about 19 ohm/um, and a tree built for the slower wire gets more
+# and larger stages than it needs.
+set_wire_rc -clock -layer M5
+
+# ============================================================================
+# SRAM clock pins
+# ============================================================================
+
+# The tree builder puts the SRAMs on a macro tree of their own and balances
+# it only coarsely against the registers. Their clock pins are taken off the
+# clock net here and joined to the register tree afterwards by
+# clock_tree_post.tcl. The pins and their nets are kept in ::sram_clock_pins.
+set block [ord::get_db_block]
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![regexp {^fake(ram|regfile)_} [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
+  }
+}
+if {![llength $::sram_clock_pins]} {
+  error "no SRAM clock pin found on a clock net"
+}
+puts "SRAM clock pins taken off the tree: [llength $::sram_clock_pins]"
+
+# ============================================================================
+# Core clock trunk
+# ============================================================================
+
+# A level with its own trunk names the script, which builds the trunk and
+# sets CTS_ARGS to the tap nets.
+if {[info exists ::env(LSQ_CLOCK_TRUNK_TCL)] && $::env(LSQ_CLOCK_TRUNK_TCL) ne ""} {
+  source $::env(LSQ_CLOCK_TRUNK_TCL)
+}
