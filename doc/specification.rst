@@ -622,9 +622,10 @@ South strip     34.83 um                  op and return buses with their repeate
 
 The bank flow sets the bank outline from the bank's synthesized cell and
 macro area at 54% utilization, with a height of 2.25 times the width. At
-``SQ_DEPTH`` 32 this gave a core of 77.98 x 175.5 um. The top was
-floorplanned on a bank of 76.734 x 170.1 um, and its flow takes the bank
-outline from the bank's abstract, so the top outline follows the bank.
+``SQ_DEPTH`` 24 this gives a core of 73.224 x 164.700 um inside a die of
+75.384 x 166.860 um (run R8 of the bank's placement record). The top's
+flow takes the bank outline from the bank's abstract, so the top outline
+follows the bank.
 
 8.3 South strip
 ---------------
@@ -678,25 +679,28 @@ The top outline follows from the bank outline, the channels and the strips::
     H_top = H_south + H_bank + H_north
 
 Bank origins sit on a 0.432 um grid, a common multiple of the site width
-and the M4 and M5 pitches, so the bank pitch is 86.832 um and each channel
-10.098 um. The north strip keeps one full M6 strap pitch (5.4 um) above
-the bank halo, because over the east pair the grid's M7 stops at the halo
-and the strip above the east pair reaches the grid only through M6. With
-the bank of section 8.2 the outline is 417.312 x 213.570 um, an aspect
-ratio of 1.95. The placement of each region is given in the following
-table, with the origin at the south-west corner.
+and the M4 and M5 pitches, so the bank pitch is 85.536 um and each channel
+10.152 um. The north strip keeps two full M6 strap pitches (10.8 um) above
+the banks, because over the east pair the grid's M7 stops at the halo and
+the strip above the east pair reaches the grid only through M6. The outline
+is 412.128 x 212.490 um, an aspect ratio of 1.94. The placement of each
+region is given in the following table, with the origin at the south-west
+corner of the die.
 
 =============  ====================  ====================
 Region         x (um)                y (um)
 =============  ====================  ====================
-West column    0 to 69.984           0 to 213.570
-``u_bank0``    69.984 to 146.718     34.830 to 204.930
-``u_bank1``    156.816 to 233.550    34.830 to 204.930
-``u_bank2``    243.648 to 320.382    34.830 to 204.930
-``u_bank3``    330.480 to 407.214    34.830 to 204.930
-North strip    69.984 to 417.312     204.930 to 213.570
-South strip    69.984 to 417.312     0 to 34.830
+West column    0 to 69.984           0 to 212.490
+``u_bank0``    69.984 to 145.368     34.830 to 201.690
+``u_bank1``    155.520 to 230.904    34.830 to 201.690
+``u_bank2``    241.056 to 316.440    34.830 to 201.690
+``u_bank3``    326.592 to 401.976    34.830 to 201.690
+North strip    69.984 to 412.128     201.690 to 212.490
+South strip    69.984 to 412.128     0 to 34.830
 =============  ====================  ====================
+
+The channel between ``u_bank2`` and ``u_bank3`` lies inside the VDD_SW
+region and has no rows, so every always-on cell stays outside it.
 
 The top's own logic came to 25,877 cells at its first synthesis (section
 1), and the west column holds it together with the two predictor SRAMs.

@@ -10,7 +10,7 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-if {![info exists ::sram_clock_pins]} {
+if {![info exists ::lsq_sram_clock_pins]} {
   error "the SRAM clock pins were not taken off before the tree (clock_tree_pre.tcl)"
 }
 
@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
 # ============================================================================
 
 set index 0
-foreach pin $::sram_clock_pins {
+foreach pin $::lsq_sram_clock_pins {
   lassign $pin inst_name mterm_name net_name
   set sram [$block findInst $inst_name]
   set sram_pin [$sram findITerm $mterm_name]
@@ -124,5 +124,7 @@ if {[llength [info procs ::balance_clock_taps]]} {
   balance_clock_taps
 }
 
-# Port budgets and repair on the finished tree
+# Port budgets and repair on the finished tree. Every SRAM pin is on the
+# tree by now, so post_cts.tcl finds none left to place.
+set ::lsq_sram_clock_pins {}
 source [file join [file dirname [info script]] post_cts.tcl]

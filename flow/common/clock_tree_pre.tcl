@@ -16,9 +16,10 @@ set_wire_rc -clock -layer M5
 # The tree builder puts the SRAMs on a macro tree of their own and balances
 # it only coarsely against the registers. Their clock pins are taken off the
 # clock net here and joined to the register tree afterwards by
-# clock_tree_post.tcl. The pins and their nets are kept in ::sram_clock_pins.
+# clock_tree_post.tcl. The pins and their nets are kept in
+# ::lsq_sram_clock_pins, as pre_cts.tcl does.
 set block [ord::get_db_block]
-set ::sram_clock_pins {}
+set ::lsq_sram_clock_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || ![regexp {^fake(ram|regfile)_} [$master getName]]} {
@@ -29,14 +30,14 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
       continue
     }
-    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    lappend ::lsq_sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
     $iterm disconnect
   }
 }
-if {![llength $::sram_clock_pins]} {
+if {![llength $::lsq_sram_clock_pins]} {
   error "no SRAM clock pin found on a clock net"
 }
-puts "SRAM clock pins taken off the tree: [llength $::sram_clock_pins]"
+puts "SRAM clock pins taken off the tree: [llength $::lsq_sram_clock_pins]"
 
 # ============================================================================
 # Core clock trunk

@@ -8,8 +8,9 @@ set_wire_rc -clock -layer M5
 # ----------------------------------------------------------------------------
 # SRAM clock pins back on the register tree
 # ----------------------------------------------------------------------------
-# Each pin taken off in pre_cts.tcl joins the leaf net, below its own clock
-# net, whose driver is nearest to the pin.
+# Each macro taken off in pre_cts.tcl gets a buffer of its own, fed from
+# the tree net below its own clock net whose driver is nearest to it. Clock
+# gates end the search, so a macro never moves behind one.
 proc lsq_root_net { net } {
   set seen {}
   while { 1 } {
@@ -40,30 +41,24 @@ proc lsq_root_net { net } {
   }
 }
 
-proc lsq_leaf_nets {} {
-  set leaves {}
+proc lsq_tree_nets {} {
+  set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if { [$net getSigType] ne "CLOCK" } {
       continue
     }
-    set driver NULL
-    set register_sinks 0
     foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver $iterm
-      } elseif { [[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK" } {
-        incr register_sinks
+      if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        lappend nets $net
+        break
       }
     }
-    if { $driver ne "NULL" && $register_sinks > 0 && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
-      lappend leaves $net
-    }
   }
-  return $leaves
+  return $nets
 }
 
 if { [info exists ::lsq_sram_clock_pins] && [llength $::lsq_sram_clock_pins] } {
-  set leaves [lsq_leaf_nets]
+  set leaves [lsq_tree_nets]
   set leaf_roots [lmap net $leaves { [lsq_root_net $net] getName }]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -80,7 +75,7 @@ if { [info exists ::lsq_sram_clock_pins] && [llength $::lsq_sram_clock_pins] } {
     set iterm [$inst findITerm [lindex $pin_names 0]]
     lassign [$iterm getAvgXY] found pin_x pin_y
 
-    # Nearest leaf buffer under the macro's own clock net
+    # Nearest tree buffer under the macro's own clock net
     set best NULL
     set best_distance 0
     foreach net $leaves root $leaf_roots {
@@ -103,8 +98,8 @@ if { [info exists ::lsq_sram_clock_pins] && [llength $::lsq_sram_clock_pins] } {
       error "no leaf of $net_name for $inst_name"
     }
 
-    # A buffer of the leaf's size, fed from the leaf buffer's input net, puts
-    # the macro level with the registers without loading their leaf.
+    # A buffer of the same size, fed from that buffer's input net, puts the
+    # macro level with the buffer's own loads without adding to them.
     set leaf_buffer [$best getInst]
     set parent NULL
     foreach input [$leaf_buffer getITerms] {
@@ -153,7 +148,27 @@ report_clock_latency
 # hold repair at the input ports looping on BUFx2 chains. They are freed for
 # this repair only.
 unset_dont_use [get_lib_cells HB*xp*]
-repair_timing_helper -setup
+
+# A level may repair setup in one functional mode, when the flow's own mode,
+# with the scan controls free, asks for paths no repair can meet (the top's
+# ring chains to scan_out). Hold is repaired in the flow's mode, which
+# keeps the shift paths.
+if { [info exists ::env(LSQ_SETUP_REPAIR_MODE)] && $::env(LSQ_SETUP_REPAIR_MODE) ne "" } {
+  set flow_mode [expr { [info exists ::env(LSQ_SDC_MODE)] ? $::env(LSQ_SDC_MODE) : "" }]
+  set ::env(LSQ_SDC_MODE) $::env(LSQ_SETUP_REPAIR_MODE)
+  read_sdc $::env(LSQ_SDC_FILE)
+  estimate_parasitics -placement
+  repair_timing_helper -setup
+  if { $flow_mode eq "" } {
+    unset ::env(LSQ_SDC_MODE)
+  } else {
+    set ::env(LSQ_SDC_MODE) $flow_mode
+  }
+  read_sdc $::env(LSQ_SDC_FILE)
+  estimate_parasitics -placement
+} else {
+  repair_timing_helper -setup
+}
 
 # A hold miss that setup leaves no room to fix (an SRAM read address, say)
 # kept repair inserting and removing buffers for passes on end, while the

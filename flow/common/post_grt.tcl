@@ -15,7 +15,20 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells HB*xp*]
-repair_timing_helper -setup
+if { [info exists ::env(LSQ_SETUP_REPAIR_MODE)] && $::env(LSQ_SETUP_REPAIR_MODE) ne "" } {
+  set flow_mode [expr { [info exists ::env(LSQ_SDC_MODE)] ? $::env(LSQ_SDC_MODE) : "" }]
+  set ::env(LSQ_SDC_MODE) $::env(LSQ_SETUP_REPAIR_MODE)
+  source [file join [file dirname [info script]] read_constraints.tcl]
+  repair_timing_helper -setup
+  if { $flow_mode eq "" } {
+    unset ::env(LSQ_SDC_MODE)
+  } else {
+    set ::env(LSQ_SDC_MODE) $flow_mode
+  }
+  source [file join [file dirname [info script]] read_constraints.tcl]
+} else {
+  repair_timing_helper -setup
+}
 repair_timing_helper -hold -max_passes 2
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -175,8 +175,8 @@ if {[llength [$clock_net getITerms]] != 1} {
 # pin, since one repeater driving both 25 fF pins left 55 ps of slew at the
 # typical corner. clock_tree_post.tcl then has no SRAM left to hang on a
 # leaf, and the tap is balanced with the others.
-set sram_pins $::sram_clock_pins
-set ::sram_clock_pins {}
+set sram_pins $::lsq_sram_clock_pins
+set ::lsq_sram_clock_pins {}
 set target_x 0
 set target_y 0
 foreach pin $sram_pins {

@@ -97,7 +97,7 @@ export PRE_GLOBAL_PLACE_TCL              = $(READ_CONSTRAINTS)
 export PRE_RESIZE_TCL                    = $(READ_CONSTRAINTS)
 export PRE_DETAIL_PLACE_TCL              = $(READ_CONSTRAINTS)
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(READ_CONSTRAINTS)
-export PRE_CTS_TCL                       = $(COMMON_FLOW_DIR)/pre_cts.tcl
+export PRE_CTS_TCL                       = $(COMMON_FLOW_DIR)/clock_tree_pre.tcl
 export PRE_GLOBAL_ROUTE_TCL              = $(READ_CONSTRAINTS)
 export PRE_DETAIL_ROUTE_TCL              = $(READ_CONSTRAINTS)
 
@@ -137,7 +137,17 @@ export SKIP_GATE_CLONING = 1
 # Repair after global routing runs in post_grt.tcl, with a bound on hold
 # passes.
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/post_cts.tcl
+export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/clock_tree_post.tcl
+
+# The core clock runs on a trunk along the south strip. Each bank's tap is
+# made early by the mean register arrival inside the bank, measured from its
+# clock pin at SS on the bank's built tree (249 ps).
+export LSQ_CLOCK_TRUNK_TCL      = $(TOP_FLOW_DIR)/clock_trunk.tcl
+export LSQ_BANK_CLOCK_INSERTION = 250
+
+# Setup is repaired in func, since the flow's mode times the ring chains'
+# scan outputs against a bound no repair can meet.
+export LSQ_SETUP_REPAIR_MODE = func
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 
