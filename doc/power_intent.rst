@@ -235,8 +235,10 @@ power to add to each instance (``macro_mw``) is::
 
 The register file has two clock pins (``rclk`` and ``wclk``, both on
 ``clk``), so Liberty alone puts it at 3.3 times the specification's
-estimate, and the figure to add is negative. Liberty alone gives
-12 x 4.98 + 2 x 2.56 = 64.9 mW for the 14 macros, against the
-specification's 24 mW. The top takes ``macro_mw.fakeram_256x64``, and the
-register files belong to the bank's own sign-off configuration, whose power
-the top takes over for each bank.
+estimate, and the figure to add would be negative. Sign-off takes only a
+positive ``macro_mw``, so the bank's configuration adds nothing and its
+drop is judged at Liberty's 4.98 mW a register file, above the
+specification's figure. Liberty alone gives 12 x 4.98 + 2 x 2.56 =
+64.9 mW for the 14 macros, against the specification's 24 mW. The top
+takes ``macro_mw.fakeram_256x64`` = 0.44, and the power of each bank from
+the bank's own sign-off run.

@@ -9,8 +9,9 @@ Freight-LSQ runs
 Each run that decided something has a record beside this table. Figures
 are at SS (0.63 V, 100 C) with placement parasitics, 5% derates (10% on
 the SRAMs) and 33 ps setup uncertainty; the limit at placement is -55.6 ps.
-Hold is not judged before the clock tree, and nothing has been routed, so
-the DRC and overflow columns give global-route overflow where it was run.
+Hold is not judged before the clock tree. The G runs are the routed
+layouts judged by sign-off at SS (setup) and FF (hold) with extracted
+parasitics; their DRC column gives the router's final count.
 
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
 Run                      Stage reached              WNS (ps)     TNS (ps)    Hold (ps)   Overflow       DRC    Area (um2)   Record
@@ -30,10 +31,13 @@ top E, half              detailed placement         -56.5        -3,074      n/a
 bank R8, 24, link gate   detailed placement         -1.3         -2.3        n/a         n/a            n/a    6,409        bank_trial_placement
 top F, func              detailed placement         -2.3         -4.8        n/a         GPL 0.194      n/a    3,947        top_trial_placement
 top F, half              detailed placement         +4.3         0.0         n/a         GPL 0.194      n/a    3,947        top_trial_placement
+bank G, routed           sign-off, extracted        -87.5        n/a         -23.3       0 (GRT)        0      7,441 (1)    first_full_pass
+top G, func, routed      sign-off, extracted        -215.2       n/a         met         0 (GRT)        0      n/a          first_full_pass
+top G, half, routed      sign-off, extracted        -71.0        n/a         met         0 (GRT)        0      n/a          first_full_pass
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
 
 (1) At synthesis, without wires, against -269.7 ps for the flat synthesis
-of the same RTL.
+of the same RTL; for run G, the bank's whole cell area as sign-off gives it.
 
 Areas are standard-cell areas of the level's own cells (the top's exclude
 the banks and SRAMs). Bank runs R1 to R5 are at 32 store entries, R6 and

@@ -9,8 +9,12 @@ cd "$(dirname "$0")/.."
 out=${FINAL_CHECKS_OUT:-build/final_checks}
 bank_odb=build/lsq_bank/results/asap7/lsq_bank/base/6_final.odb
 top_odb=build/freight_lsq/results/asap7/freight_lsq/base/6_final.odb
-bank_spef=build/signoff/lsq_bank/parasitics/CORNER.spef
-top_spef=build/signoff/freight_lsq/parasitics/CORNER.spef
+bank_results=build/lsq_bank/results/asap7/lsq_bank/base
+top_results=build/freight_lsq/results/asap7/freight_lsq/base
+
+# The flow's extraction; the kit has one set of RC rules for every corner.
+bank_spef=$bank_results/6_final.spef
+top_spef=$top_results/6_final.spef
 mkdir -p "$out"
 passed=0
 failed=0
@@ -31,7 +35,7 @@ check() {
   fi
 }
 
-for file in "$bank_odb" "$top_odb"; do
+for file in "$bank_odb" "$top_odb" "$bank_spef" "$top_spef"; do
   if [ ! -f "$file" ]; then
     echo "final: $file is missing"
     exit 1
@@ -42,12 +46,13 @@ done
 check scan_bank scripts/scan_sim.sh -o "$out/scan_bank" bank "$bank_odb"
 check scan_top  scripts/scan_sim.sh -o "$out/scan_top" top "$top_odb" "$bank_odb"
 
-# Clock tree
+# Clock tree, flat from the clk port
 for corner in slow fast; do
-  check "clock_bank_$corner" scripts/clock_report.sh --level bank --corner "$corner" --odb "$bank_odb" \
-    --spef "${bank_spef/CORNER/$corner}"
-  check "clock_top_$corner" scripts/clock_report.sh --level top --corner "$corner" --odb "$top_odb" \
-    --bank-odb "$bank_odb" --spef "${top_spef/CORNER/$corner}" --bank-spef "${bank_spef/CORNER/$corner}"
+  check "clock_bank_$corner" scripts/clock_report.sh --level bank --corner "$corner" \
+    --netlist "$bank_results/6_final.v" --spef "$bank_spef"
+  check "clock_top_$corner" scripts/clock_report.sh --level top --corner "$corner" \
+    --netlist "$top_results/6_final.v" --spef "$top_spef" \
+    --bank-netlist "$bank_results/6_final.v" --bank-spef "$bank_spef"
 done
 
 # Flat timing across the hierarchy, every mode and corner

@@ -32,7 +32,7 @@ esac
 simulator=${SCAN_SIMULATOR:-verilator}
 seeds=${SCAN_SEEDS:-"1 2"}
 threads=${NUM_CORES:-2}
-work=${work:-$repo/build/scan/$level}
+work=$(realpath -m "${work:-$repo/build/scan/$level}")
 liberty=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}/lib/NLDM
 macro_models=("$repo"/rtl/macros/*.sv)
 

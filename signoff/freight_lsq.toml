@@ -130,3 +130,40 @@ sources.VSS = [
   ["M9", 386.413, 180.245], ["M9", 386.413, 186.245], ["M9", 386.413, 192.245],
 ]
 macro_mw.fakeram_256x64 = 0.44
+
+# ============================================================================
+# Crossings and structure
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_order_control.squash_valid", "u_power_control.drained", "u_power_control.mode_half",
+          "u_power_control.status_bank_reset", "u_predictor.walk_active"]
+reason = "status levels of the core clock, read by the ring's top segment through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage1_n", "u_core_reset_sync.stage2_n",
+          "u_ring_core_reset_sync.stage1_n", "u_ring_core_reset_sync.stage2_n"]
+modes  = ["func", "half"]
+reason = "asynchronous assertion, release through a two-flop reset synchronizer in each clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ring_n"]
+to     = ["u_ring_reset_sync.stage1_n", "u_ring_reset_sync.stage2_n"]
+modes  = ["func", "half"]
+reason = "asynchronous assertion, release through the ring's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_ring_top.config_bits", "u_ring_top.north_pass"]
+reason = "ring update registers; the interface allows a clamp, hold or mode write only while the block is drained and the affected banks held, and the clk side reads the hold and mode bits through synchronizers"
+
+# Bits 74 to 72 of an operation carry addr[2:0], which the block ignores
+# (Freight-LSQ interface, section 3.1).
+[[allow]]
+what   = "unread_input"
+names  = ["op0_data[72]", "op0_data[73]", "op0_data[74]", "op1_data[72]", "op1_data[73]", "op1_data[74]"]
+reason = "addr[2:0] of an operation is ignored; the byte enables select within the word"

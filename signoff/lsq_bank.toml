@@ -86,8 +86,38 @@ reason = "scan chains are stitched by the flow after global placement"
 # ============================================================================
 
 # The kit's register file view charges 1.345 pJ for every edge of both
-# clock pins, 4.98 mW at 900 MHz with leakage. The specification sets 1.5 mW
-# for the drop analysis, so each macro gets the difference (Freight-LSQ
-# power intent, section 5).
+# clock pins, 4.98 mW at 900 MHz with leakage, above the specification's
+# 1.5 mW. Sign-off adds only positive macro power, so the drop is judged at
+# the view's higher figure (Freight-LSQ power intent, section 5).
 [power]
-macro_mw.fakeregfile_32x46 = -3.48
+mode = "func"
+
+# ============================================================================
+# Crossings and structure
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["idle", "link_quiet_status", "lq_empty_status", "sq_empty_status"]
+reason = "status levels of the core clock, read by the ring segment through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.stage1_n", "u_reset_sync.stage2_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through the bank's own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ring_n"]
+to     = ["u_ring_reset_sync.stage1_n", "u_ring_reset_sync.stage2_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through the ring segment's two-flop reset synchronizer"
+
+# The bank has no clamp or test point of its own; test_mode stays in the
+# partition's port list so that every bank of the row has the same pins.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "partition port kept for the common bank interface; no test-only logic inside the bank"

@@ -245,7 +245,11 @@ foreach net [$block getNets] {
   }
   lappend tree_nets $name
 }
+# The dispatch queues' gated nets reach from the west column along the south
+# strip; with the default cluster diameter one leaf spanned 87 um and left
+# 124 ps of slew at SS on its registers.
 set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_max_diameter 30 -distance_between_buffers 40 \
   -macro_clustering_size 16 -macro_clustering_max_diameter 100]
 puts "tree nets: [llength $tree_nets]"
 

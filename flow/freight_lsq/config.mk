@@ -42,6 +42,10 @@ export ADDITIONAL_LEFS = $(BANK_LEF) $(RAM_LEF)
 export ADDITIONAL_LIBS = $(BANK_IDEAL_LIB) $(RAM_LIB)
 export GDS_ALLOW_EMPTY = fake.*
 
+# The banks' layout is merged from the routed bank's GDS.
+BANK_GDS_FILE ?= $(REPO_DIR)/build/lsq_bank/results/asap7/lsq_bank/base/6_final.gds
+export ADDITIONAL_GDS = $(BANK_GDS_FILE)
+
 # ============================================================================
 # Corners and threshold voltages
 # ============================================================================
@@ -140,10 +144,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/clock_tree_post.tcl
 
 # The core clock runs on a trunk along the south strip. Each bank's tap is
-# made early by the mean register arrival inside the bank, measured from its
-# clock pin at SS on the bank's built tree (249 ps).
+# made early by the mean register arrival inside the bank behind its clock
+# pin at SS. A first tree at 250 ps put the banks' registers 65 ps after the
+# top's in flat timing (scripts/clock_report.sh), so the figure is 315 ps.
 export LSQ_CLOCK_TRUNK_TCL      = $(TOP_FLOW_DIR)/clock_trunk.tcl
-export LSQ_BANK_CLOCK_INSERTION = 250
+export LSQ_BANK_CLOCK_INSERTION = 315
 
 # Setup is repaired in func, since the flow's mode times the ring chains'
 # scan outputs against a bound no repair can meet.

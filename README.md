@@ -13,88 +13,112 @@ return and the configuration ring, around four copies of the hardened
 partition `lsq_bank` (three 32x46 register files each). Banks 2 and 3 sit
 on the switched supply VDD_SW behind isolation clamps.
 
-![Trial placement of freight_lsq](runs/top_placement.png)
+![Routed freight_lsq](runs/top_final.png)
 
-*Trial placement of the top (run E of runs/top_trial_placement.rst): the
-four banks along the north, the predictor SRAMs in the west column, the
-top's cells in the west column and the south strip.*
+*The routed top (commit of this README, runs/first_full_pass.rst): the four
+banks along the north, the predictor SRAMs in the west column, the top's
+cells in the west column and the south strip. The bank alone is in
+runs/bank_final.png.*
 
 ## Status
 
-This is the trial netlist: full-size RTL and testbench, constraints, and
-both levels placed. Clock trees, routing, GDS and the sign-off runs are
-not done yet, and the design is **not signed off**.
+Both levels have been taken from RTL to GDS once and judged by `signoff`
+in every mode and corner. The design is **not signed off**: every miss is
+listed in `signoff/pending` with its figure, and the RTL is not frozen.
+The layouts were built stage by stage over commits 9863bc5 to the commit
+of this README (flow as committed here); the sign-off figures come from
+`signoff run` on those layouts (runs/first_full_pass.rst).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Throughput, store-heavy workload | >= 195 ops / 100 cycles | 200 | 4886c64, bench `+test=workload` |
-| Throughput, load stream | >= 195 results / 100 cycles | 200 | 4886c64, bench `+test=loadstream` |
-| Forwarded-load latency | <= 9 cycles | 8 | 4886c64, bench `+test=latency` |
-| Squash latency | <= 7 cycles | 6 | 4886c64, bench `+test=latency` |
-| Half-capacity rate (stated) | measured and stated | 145 ops / 100 cycles | 4886c64, bench `+test=modes` |
-| Bank placed setup at SS | within about 5% of 1.111 ns (-55.6 ps) | -5.4 ps (12 endpoints) | 144352f, runs/bank_trial_placement.rst R7 |
-| Top placed setup at SS, func / half | within about 5% (-55.6 ps) | -83.7 ps / -56.5 ps (open) | 144352f bank views, runs/top_trial_placement.rst E |
-| Bank cells | planned 25,000 (limit 50,000) | 44,021 placed standard cells at SQ_DEPTH 24 | 144352f, R7 |
-| Top's own cells | planned 17,000 (limit 34,000) | 25,877 at first synthesis | runs/sizing.rst |
-| Mutants, top | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | 4886c64, signoff mutants |
-| Mutants, bank | 85% of 30, 70% of 20 | 17 of 30 (open), control passes | 144352f, signoff mutants |
-| Channels between partitions | <= 12 um | 10.152 um | runs/top_trial_placement.rst E |
-| Partition utilization | 54% | 54.0% outline, about 60% placed | CI floorplan check |
-| Setup and hold in every mode, IR drop, skew and insertion, SLVT share, power-off simulation, clamp check | see the specification | not run yet | |
+| Throughput, store-heavy workload | >= 195 ops / 100 cycles | 200 | this commit, signoff bench (both levels) |
+| Throughput, load stream | >= 195 results / 100 cycles | 200 | this commit, signoff bench |
+| Forwarded-load latency | <= 9 cycles | 8 | this commit, signoff bench |
+| Squash latency | <= 7 cycles | 6 | this commit, signoff bench |
+| Half-capacity rate (stated) | measured and stated | 145 ops / 100 cycles | this commit, signoff bench |
+| Mutants, bank | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | eeeb5b8, signoff mutants |
+| Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | eeeb5b8, signoff mutants |
+| Coverage, lines and branches | 90% | bank 100% / 100%, top 100% / 99.6% | first full pass, signoff coverage |
+| Gate-level simulation | every run, four starts | passes at both levels | first full pass, signoff gatesim |
+| Bank placed setup at SS | -55.6 ps | -1.3 ps | 9863bc5, runs/bank_trial_placement.rst R8 |
+| Top placed setup at SS, func / half | -55.6 ps | -4.6 ps / +0.8 ps | 8ac1319, top placement with east clamps at their pins |
+| Bank routed setup / hold | >= 0 | -87.5 ps SS / -23.3 ps FF (open) | first full pass, signoff slack |
+| Top routed setup, func / half | >= 0 | -215.2 ps / -71.0 ps (open) | first full pass, signoff slack |
+| Top routed hold | >= 0 | met at every corner | first full pass, signoff slack |
+| Clock skew, insertion (clk port to every register and SRAM) | 100 ps, 595 ps | bank 81.7 / 415.2 ps; top flat 155.5 / 719.4 ps (open) | scripts/clock_report.sh on the final netlists, SS |
+| Clock-pin slew at TT | 60 ps | bank passes; top 261 ps on 127 pins (open) | first full pass, signoff clocks |
+| IR drop | bank 0.5%, top 1.9% | bank 2.07% (open); top passes | first full pass, signoff ir |
+| Bank power at the workload | stated | 21.8 mW (15.0 mW of it the register files) | first full pass, signoff power |
+| Routing and DRC | clean | clean at both levels; top LVS 8 shorts (open) | first full pass, signoff routing, drc, lvs |
+| Scan shift through every chain | passes | bank: 3 chains pass on the routed netlist | scripts/scan_sim.sh |
+| Four-state power-off simulation | no unknown at outputs or always-on flops | passes; each clamp group forced open fails | tb/power/run_power_off.sh, in CI |
+| Clamp check on the final top | every east output through an always-on clamp | passes on the placed top | scripts/check_clamps.sh |
+| Bank cells | planned 25,000 (limit 50,000) | 41,860 at synthesis | first full pass, signoff size |
+| Top's own cells | planned 17,000 (limit 34,000) | 25,348 at synthesis | first full pass, signoff size |
+| Channels between partitions | <= 12 um | 10.152 um | scripts/floorplan_report.py |
 
 ## Closed and open
 
-Closed in this trial:
+Closed:
 
-- The specification, interface, integration notes and design review
-  (doc/), with the five further review cases fixed in the contract
-  (`op_safe`, the source store's `seq` in each load entry, release held for
-  bound loads, credits preset at both senders, SIBs forced closed).
-- The Murphi models of the message protocol and of the bank pipeline
-  (protocol/, `make model`, outside CI), with their counterexamples as
-  directed cases in tests/cases.
-- The RTL of both levels at full size, sized at `SQ_DEPTH` = 24.
-- The self-checking testbench and Python reference model: ten runs, all
-  passing, every serious review finding with its case.
-- Constraints by mode for both levels, the flows through placement of
-  both levels, the CI gates.
+- The specification, interface, integration notes, power intent and
+  design review (doc/), the Murphi protocol models (`make model`), the RTL
+  of both levels at full size, the self-checking testbench and reference
+  model, the UPF of both domains (upf/).
+- Both levels placed within the placement margin, with each bank's own
+  reset on its cache-link outputs and a second clamp-enable register for
+  the north clamp groups.
+- The bank's mutant bar and line and branch coverage at both levels, both
+  in CI.
+- Scan: chains per partition and clock stitched by location with no chain
+  ending on a synchronizer's first stage, scan ports in the RTL and under
+  `[[inserted]]`, and the shift simulation of every chain
+  (`scripts/scan_sim.sh`).
+- Clock trees: the bank's, with the SRAM clock pins hung on the register
+  tree, and the top's trunk along the south strip with balanced taps.
+- The bank routed to GDS, its views per corner in sessions of their own,
+  and the top on those views with banks 2 and 3 on VDD_SW, routed to GDS.
+- The four-state power-off simulation (in CI), the clamp check, the bumps
+  as IR sources, the project's own flat timing, clock, SLVT and floorplan
+  scripts, and `make signoff`.
 
-Open:
+Open, with their figures in `signoff/pending`:
 
-- The bank's mutant bar: 17 of 30 caught (signoff/pending). The
-  survivors sit in the age matrices of queue entries above 20, the moved
-  wait and a partial cover; directed cases aimed at them have not caught
-  them yet.
-- Placed setup of the top with views of the 24-entry bank: -83.7 ps in
-  `func` and -56.5 ps in `half` against -55.6 ps (signoff/pending). The
-  static clamp enables fan out to about 270 clamps a bank, and the
-  cache-link valids are now gated by the core reset at the north edge,
-  340 um from its synchronizer. Gating them with each bank's own reset and
-  a clamp-enable register for each clamp group are the planned fixes. The
-  bank itself places within the margin (-5.4 ps).
-- The bank is larger than planned (44,021 placed cells against 25,000) and
-  the top's own logic 1.5 times its plan; the outline grew to
-  412.128 x 212.490 um to follow.
-- Scan chains are stitched by the flow but not yet simulated; clock trees,
-  routing, GDS, UPF, four-state power-off simulation, clamp check, IR drop,
-  flat timing and `make signoff` follow in the next pass.
+- Bank timing after routing: setup -87.5 ps, hold -23.3 ps at one
+  register-file address pin, and 91 slew misses. No repair runs after
+  detailed routing yet; the post-route ECO stage is the next step.
+- Bank IR drop 2.07% against 0.5%, with the register files at the kit
+  view's 4.98 mW each.
+- Top: the east clamps drift from their bank pins during placement while
+  their input nets are held from buffering, which costs -215 ps of setup
+  and 125 slew misses; the clamps must be fixed at their pins. The top was
+  built on the placed bank's LEF, which leaves a 0.768 um edge margin that
+  the routed bank uses, hence 8 LVS shorts and the LEF mismatch. The
+  dispatch queues' gated clock leaves reach 87 um, hence the clock-pin
+  slew, skew and insertion misses.
+- RTL freeze is not declared: the next layout pass may still call for RTL
+  changes. The final top's scan and clamp checks are in `make signoff` but
+  were not all run on the final databases in this pass.
 
 ## Tools
 
 The project needs `signoff` (the sign-off command installed on the build
 machine) for every function, timing and layout judgement, and
-OpenROAD-flow-scripts, OpenROAD, Yosys (with `read_slang`), Verilator and
-the ASAP7 kit as installed under `$FLOW_HOME` and `$PDK_ROOT`. `make model`
-also needs the Debian package `rumur`.
+OpenROAD-flow-scripts, OpenROAD, Yosys (with `read_slang`), Verilator,
+Icarus Verilog and the ASAP7 kit as installed under `$FLOW_HOME` and
+`$PDK_ROOT`. `make model` also needs the Debian package `rumur`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` (calls `make ci`) | the test command: function checks with mutants of both levels, the bank's flow through global placement with its gates, the top's synthesis, and `signoff --early` on both levels; ends with `N passed, N failed` |
+| `bash .ci/run` (calls `make ci`) | the test command: function checks with coverage and mutants of both levels, the power-off simulation, the bank's flow through global placement with its gates, the top's synthesis, and `signoff --early` on both levels; ends with `N passed, N failed` |
 | `make bench` | the testbench's ten runs on the RTL in Verilator (`tb/run_bench.sh`) |
+| `make power-off` | the four-state power-off simulation in Icarus (`tb/power/run_power_off.sh`) |
 | `make model` | the Murphi models |
 | `make bank-place`, `make top-place` | both levels through placement, with the placement judgement |
+| `make bank-final`, `make top-final` | clock trees, routing, fill and GDS of the bank, then of the top on the routed bank's views |
+| `make signoff` | both levels to GDS from a clean checkout, `signoff run` on each, then `scripts/final_checks.sh` (scan shift, clock skew and insertion, flat timing, SLVT share, floorplan, clamps) |
 
 Build output goes to `build/`. The figures above come from the commits and
 runs named in the table; run records are in runs/.
