@@ -96,6 +96,7 @@ Sign-off, top
   FAIL  clocks      slew/func/TT: 261.21 ps (at most 60); 127 of 4626 pins over
   FAIL  macros      lef/lsq_bank: 12 differences from the LEF that the layout was made with
   FAIL  lvs         shorts: 8 shorts
+  FAIL  drc         rule/M4.AUX.3: 4 of 'M4 may not bend' at (144.53, 34.94) ...; M4.S.1, M4.S.2, M5.S.2: 2 each
 
 The setup and slew misses have one cause. The east clamps' input nets are
 kept from repair buffering so that no always-on cell stands between a
@@ -105,17 +106,21 @@ and pulled them toward the return logic: ``u_bank3/rsp_data[80]`` drives
 The LEF and LVS misses also share one: the top was floorplanned and
 routed on the placed bank's abstract, whose obstructions end 0.768 um
 inside the bank's side edges, while the routed bank has metal out to
-0.025 um. Structure and crossings failed for entries that were then added
+0.025 um; the DRC markers sit at the south corners of ``u_bank0`` and
+``u_bank1``. Structure and crossings failed for entries that were then added
 (``addr[2:0]`` of the operation ports, the status and reset synchronizers,
 the ring update registers as static), and passed on a run of those two
-checks. Hold, IR drop (with the bumps as sources), power, gatesim,
-coverage, routing, grid, equiv and rtl passed.
+checks. Hold, IR drop (with the bumps as sources), power (16.3 mW),
+gatesim, coverage, mutants (27 of 30, 18 of 20), routing, grid, equiv and
+rtl passed; levels fails because the bank's run fails.
 
 Own checks
 ==========
 
 ``scripts/scan_sim.sh`` passed on the routed bank (three chains of 3305,
-3305 and 8 flops). ``scripts/final_checks.sh`` first failed its scan steps
+3305 and 8 flops) and on the routed top with the bank netlist under each
+bank (15 chains, the top's own of 2282, 2283 and 42 flops).
+``scripts/final_checks.sh`` first failed its scan steps
 because the script passed a relative build folder, which ``scan_sim.sh``
 now resolves. The clock report passed on the bank at SS and FF and failed
 on the top as above.

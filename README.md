@@ -37,7 +37,7 @@ of this README (flow as committed here); the sign-off figures come from
 | Squash latency | <= 7 cycles | 6 | this commit, signoff bench |
 | Half-capacity rate (stated) | measured and stated | 145 ops / 100 cycles | this commit, signoff bench |
 | Mutants, bank | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | eeeb5b8, signoff mutants |
-| Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | eeeb5b8, signoff mutants |
+| Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | eeeb5b8 and the first full pass, signoff mutants |
 | Coverage, lines and branches | 90% | bank 100% / 100%, top 100% / 99.6% | first full pass, signoff coverage |
 | Gate-level simulation | every run, four starts | passes at both levels | first full pass, signoff gatesim |
 | Bank placed setup at SS | -55.6 ps | -1.3 ps | 9863bc5, runs/bank_trial_placement.rst R8 |
@@ -48,11 +48,13 @@ of this README (flow as committed here); the sign-off figures come from
 | Clock skew, insertion (clk port to every register and SRAM) | 100 ps, 595 ps | bank 81.7 / 415.2 ps; top flat 155.5 / 719.4 ps (open) | scripts/clock_report.sh on the final netlists, SS |
 | Clock-pin slew at TT | 60 ps | bank passes; top 261 ps on 127 pins (open) | first full pass, signoff clocks |
 | IR drop | bank 0.5%, top 1.9% | bank 2.07% (open); top passes | first full pass, signoff ir |
-| Bank power at the workload | stated | 21.8 mW (15.0 mW of it the register files) | first full pass, signoff power |
-| Routing and DRC | clean | clean at both levels; top LVS 8 shorts (open) | first full pass, signoff routing, drc, lvs |
-| Scan shift through every chain | passes | bank: 3 chains pass on the routed netlist | scripts/scan_sim.sh |
+| Power at the workload | stated | bank 21.8 mW (15.0 mW of it the register files); top 16.3 mW with the banks as their Liberty views give them | first full pass, signoff power |
+| Routing, DRC and LVS | clean | router clean at both levels; bank DRC and LVS pass; top 10 DRC markers and 8 LVS shorts at the bank edges (open) | first full pass, signoff routing, drc, lvs |
+| Scan shift through every chain | passes | every chain passes on the routed netlists: 3 in the bank, 15 at the top with four bank netlists | scripts/scan_sim.sh |
 | Four-state power-off simulation | no unknown at outputs or always-on flops | passes; each clamp group forced open fails | tb/power/run_power_off.sh, in CI |
-| Clamp check on the final top | every east output through an always-on clamp | passes on the placed top | scripts/check_clamps.sh |
+| Clamp check on the final top | every east output through an always-on clamp | passes on the routed top (538 outputs, 538 clamps) | scripts/check_clamps.sh |
+| Flat timing, both netlists and SPEFs | met in every mode and corner | func SS setup -222.3 ps, FF hold -21.8 ps; shift FF hold -6.4 ps (open) | scripts/flat_timing.sh |
+| SLVT share | at most 32% of cells | bank 13.4%, top 15.4% | scripts/slvt_share.py |
 | Bank cells | planned 25,000 (limit 50,000) | 41,860 at synthesis | first full pass, signoff size |
 | Top's own cells | planned 17,000 (limit 34,000) | 25,348 at synthesis | first full pass, signoff size |
 | Channels between partitions | <= 12 um | 10.152 um | scripts/floorplan_report.py |
@@ -93,12 +95,12 @@ Open, with their figures in `signoff/pending`:
   their input nets are held from buffering, which costs -215 ps of setup
   and 125 slew misses; the clamps must be fixed at their pins. The top was
   built on the placed bank's LEF, which leaves a 0.768 um edge margin that
-  the routed bank uses, hence 8 LVS shorts and the LEF mismatch. The
+  the routed bank uses, hence 8 LVS shorts, 10 DRC markers at two bank
+  corners and the LEF mismatch. The
   dispatch queues' gated clock leaves reach 87 um, hence the clock-pin
   slew, skew and insertion misses.
 - RTL freeze is not declared: the next layout pass may still call for RTL
-  changes. The final top's scan and clamp checks are in `make signoff` but
-  were not all run on the final databases in this pass.
+  changes, and no coverage-based freeze has been recorded in runs/.
 
 ## Tools
 
