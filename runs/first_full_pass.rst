@@ -9,8 +9,10 @@ First full pass to GDS
 Both levels were taken from the placed databases of runs R8 and F through
 clock trees, global and detailed routing, fill and GDS, and each was judged
 by ``signoff run`` in every mode and corner. The bank was built first, and
-the top on the views of its routed database. Every figure below comes from
-these runs; the flow is the one committed with this record.
+the top's tree and routing on views of the bank's database after its
+tree (``BANK_STAGE=4_cts``), since the bank was still routing; the top's
+final report and sign-off read the routed bank's views. Every figure below
+comes from these runs.
 
 Clock trees
 ===========

@@ -24,18 +24,24 @@ runs/bank_final.png.*
 
 Both levels have been taken from RTL to GDS once and judged by `signoff`
 in every mode and corner. The design is **not signed off**: every miss is
-listed in `signoff/pending` with its figure, and the RTL is not frozen.
-The layouts were built stage by stage over commits 9863bc5 to the commit
-of this README (flow as committed here); the sign-off figures come from
-`signoff run` on those layouts (runs/first_full_pass.rst).
+listed in `signoff/pending` with its figure. **RTL freeze** is declared at
+commit 9863bc5, the last change under rtl/ (runs/rtl_freeze.rst gives the
+outlines and utilization at freeze).
+The layouts were built stage by stage over commits 9863bc5 to e0b91f0,
+and "first full pass" below names the `signoff run` of each level on
+them (runs/first_full_pass.rst). The top's clock tree and routing ran on
+views of the bank's database after its tree, since the bank was still
+routing; its final report and sign-off use the routed bank's views.
+`make signoff` uses the routed views throughout and has not been run from
+a clean checkout end to end.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Throughput, store-heavy workload | >= 195 ops / 100 cycles | 200 | this commit, signoff bench (both levels) |
-| Throughput, load stream | >= 195 results / 100 cycles | 200 | this commit, signoff bench |
-| Forwarded-load latency | <= 9 cycles | 8 | this commit, signoff bench |
-| Squash latency | <= 7 cycles | 6 | this commit, signoff bench |
-| Half-capacity rate (stated) | measured and stated | 145 ops / 100 cycles | this commit, signoff bench |
+| Throughput, store-heavy workload | >= 195 ops / 100 cycles | 200 | first full pass, signoff bench (both levels) |
+| Throughput, load stream | >= 195 results / 100 cycles | 200 | first full pass, signoff bench |
+| Forwarded-load latency | <= 9 cycles | 8 | first full pass, signoff bench |
+| Squash latency | <= 7 cycles | 6 | first full pass, signoff bench |
+| Half-capacity rate (stated) | measured and stated | 145 ops / 100 cycles | first full pass, signoff bench |
 | Mutants, bank | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | eeeb5b8, signoff mutants |
 | Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | eeeb5b8 and the first full pass, signoff mutants |
 | Coverage, lines and branches | 90% | bank 100% / 100%, top 100% / 99.6% | first full pass, signoff coverage |
@@ -71,7 +77,8 @@ Closed:
   reset on its cache-link outputs and a second clamp-enable register for
   the north clamp groups.
 - The bank's mutant bar and line and branch coverage at both levels, both
-  in CI.
+  in CI, and RTL freeze at 9863bc5: none of the misses below calls for an
+  RTL change.
 - Scan: chains per partition and clock stitched by location with no chain
   ending on a synchronizer's first stage, scan ports in the RTL and under
   `[[inserted]]`, and the shift simulation of every chain
@@ -96,11 +103,8 @@ Open, with their figures in `signoff/pending`:
   and 125 slew misses; the clamps must be fixed at their pins. The top was
   built on the placed bank's LEF, which leaves a 0.768 um edge margin that
   the routed bank uses, hence 8 LVS shorts, 10 DRC markers at two bank
-  corners and the LEF mismatch. The
-  dispatch queues' gated clock leaves reach 87 um, hence the clock-pin
-  slew, skew and insertion misses.
-- RTL freeze is not declared: the next layout pass may still call for RTL
-  changes, and no coverage-based freeze has been recorded in runs/.
+  corners and the LEF mismatch. The dispatch queues' gated clock leaves
+  reach 87 um, hence the clock-pin slew, skew and insertion misses.
 
 ## Tools
 
