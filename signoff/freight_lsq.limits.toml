@@ -90,3 +90,9 @@ max = 9
 [[goal]]
 figure = "bench_squash_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: four banks in a row with their channels, the west
+# column and the north and south strips (412.128 x 212.490 um die), within 3%.
+[[goal]]
+figure = "die_area_um2"
+max = 90200

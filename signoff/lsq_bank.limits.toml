@@ -31,3 +31,9 @@ ir_drop_pct = 0.5              # of 2.4% at the workload's power (3% at 1.25 tim
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# Outline at RTL freeze: the bank's core sized from its synthesized area at
+# the specification's 54% utilization (75.384 x 166.860 um die), within 3%.
+[[goal]]
+figure = "die_area_um2"
+min = 12200
+max = 12950
