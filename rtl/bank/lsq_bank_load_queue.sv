@@ -452,6 +452,7 @@ module lsq_bank_load_queue
 
   lsq_regfile_32x46 u_return_tags (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (compare_write),
     .write_address (allocate_index),
     .write_data    ({14'd0, compare_seq, compare_opid, compare_mask}),

@@ -156,11 +156,14 @@ module lsq_bank_request
     end
   end
 
+  // The data register loads only in cycles that can set its valid, and never
+  // in reset: from an arbitrary power-up state data_valid may stand at 1
+  // during reset while the register files' read data is still unknown.
   logic request_clk;
 
   lsq_clock_gate u_request_gate (
     .clk       (clk),
-    .enable    (data_valid | send_valid),
+    .enable    ((data_valid | send_valid) & ~reset),
     .scan_en   (scan_en),
     .gated_clk (request_clk)
   );

@@ -312,6 +312,7 @@ module lsq_bank_store_queue
   // Macro A holds data[45:0], macro B {mask, data[63:46]} in its low 26 bits.
   lsq_regfile_32x46 u_data_low (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (macro_write),
     .write_address (allocate_entry[4:0]),
     .write_data    (compare_data[45:0]),
@@ -322,6 +323,7 @@ module lsq_bank_store_queue
 
   lsq_regfile_32x46 u_data_high (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (macro_write),
     .write_address (allocate_entry[4:0]),
     .write_data    ({20'd0, compare_mask, compare_data[63:46]}),

@@ -154,6 +154,7 @@ module lsq_predictor
 
     lsq_ram_256x64 u_table (
       .clk          (clk),
+      .scan_en      (scan_en),
       .enable       (table_enable[port]),
       .write_enable (table_write[port]),
       .address      (table_address[port]),
