@@ -9,11 +9,10 @@ Freight-LSQ design review
 1 Review
 ========
 
-The plan of Freight-LSQ was reviewed before design work by engineers who
-had no part in it and worked from the requirements and the plan alone.
-They worked concrete cases through it, recomputed its area, pin and timing
-budgets, and reported only faults that they could show with a failing
-case. The plan was then fixed. A second reading of the plan found five
+The plan of Freight-LSQ was reviewed before design work, from the
+requirements and the plan alone. Concrete cases were worked through it, its
+area, pin and timing budgets were recomputed, and only faults that could be
+shown with a failing case were reported. The plan was then fixed. A second reading of the plan found five
 more faults (R12 to R16), each of which held for the plan and is fixed in
 the specification and the interface as they stand. Later changes to the
 architecture are reviewed the same way.

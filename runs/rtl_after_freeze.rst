@@ -2,9 +2,9 @@
 .. rtl_after_freeze.rst - the two RTL changes allowed after the freeze
 .. ==========================================================================
 
-=======================
+========================
 RTL changes after freeze
-=======================
+========================
 
 Two RTL changes were made after the freeze at 9863bc5, each called for by
 a report of the first full pass. The bench, coverage and mutant checks of
