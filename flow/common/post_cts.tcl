@@ -131,6 +131,68 @@ if { [info exists ::lsq_sram_clock_pins] && [llength $::lsq_sram_clock_pins] } {
   detailed_placement
 }
 
+# Gated macro clocks
+# A macro behind its own clock gate gets the gate fed from the input net of
+# the nearest leaf buffer, so the gate stands in for that buffer and the
+# macro clock arrives about level with the leaf's registers. The gate moves
+# beside the macro's clock pin, where its short output net stays within the
+# clock-pin slew limit.
+if { [info exists ::lsq_sram_clock_gates] && [llength $::lsq_sram_clock_gates] } {
+  set leaves [lsq_tree_nets]
+  set leaf_roots [lmap net $leaves { [lsq_root_net $net] getName }]
+  set dbu [$block getDbUnitsPerMicron]
+
+  foreach entry $::lsq_sram_clock_gates {
+    lassign $entry gate_name inst_name pin_name net_name
+    set gate  [$block findInst $gate_name]
+    set inst  [$block findInst $inst_name]
+    lassign [[$inst findITerm $pin_name] getAvgXY] found pin_x pin_y
+
+    set best NULL
+    set best_distance 0
+    foreach net $leaves root $leaf_roots {
+      if { $root ne $net_name } {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if { ![$driver isOutputSignal] } {
+          continue
+        }
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set distance [expr { abs($driver_x - $pin_x) + abs($driver_y - $pin_y) }]
+        if { $best eq "NULL" || $distance < $best_distance } {
+          set best $driver
+          set best_distance $distance
+        }
+      }
+    }
+    if { $best eq "NULL" } {
+      error "no leaf of $net_name for $gate_name"
+    }
+
+    set parent NULL
+    foreach input [[$best getInst] getITerms] {
+      if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+        set parent [$input getNet]
+      }
+    }
+    [$gate findITerm CLK] connect $parent
+    set offset [expr { $pin_x < [lindex [$inst getLocation] 0] + [[$inst getMaster] getWidth] / 2 ? -4 * $dbu : 4 * $dbu }]
+    $gate setLocation [expr { $pin_x + $offset }] $pin_y
+    $gate setPlacementStatus PLACED
+    puts [format "SRAM clock gate %s for %s/%s on %s, leaf %.1f um away" $gate_name $inst_name $pin_name \
+      [$parent getName] [expr { $best_distance / double($dbu) }]]
+  }
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+if { [info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne "" } {
+  source [file join [file dirname [info script]] scan_reorder.tcl]
+}
+
 # ----------------------------------------------------------------------------
 # Port budgets on the built tree, then repair
 # ----------------------------------------------------------------------------
@@ -172,8 +234,13 @@ if { [info exists ::env(LSQ_SETUP_REPAIR_MODE)] && $::env(LSQ_SETUP_REPAIR_MODE)
 
 # A hold miss that setup leaves no room to fix (an SRAM read address, say)
 # kept repair inserting and removing buffers for passes on end, while the
-# first pass fixed all the others. Two passes are allowed.
-repair_timing_helper -hold -max_passes 2
+# first pass fixed all the others. Two passes are allowed, and no path is
+# lengthened below the setup margin. Misses left behind are mended on their
+# short branches.
+set hold_setup_margin [expr { [info exists ::env(LSQ_HOLD_SETUP_MARGIN)] ? $::env(LSQ_HOLD_SETUP_MARGIN) : 20 }]
+repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 2 -verbose
+source [file join [file dirname [info script]] hold_branches.tcl]
+lsq_repair_hold_branches -setup_margin $hold_setup_margin
 
 detailed_placement
 check_placement -verbose

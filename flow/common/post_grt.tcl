@@ -4,7 +4,8 @@
 
 # The flow's own repair after global routing (SKIP_INCREMENTAL_REPAIR) runs
 # hold repair without a pass limit, which spins on a hold miss that setup
-# leaves no room for. This is the same sequence with two hold passes.
+# leaves no room for. This is the same sequence with two hold passes and a
+# setup margin, and the misses left are mended on their short branches.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design_helper
@@ -29,7 +30,10 @@ if { [info exists ::env(LSQ_SETUP_REPAIR_MODE)] && $::env(LSQ_SETUP_REPAIR_MODE)
 } else {
   repair_timing_helper -setup
 }
-repair_timing_helper -hold -max_passes 2
+set hold_setup_margin [expr { [info exists ::env(LSQ_HOLD_SETUP_MARGIN)] ? $::env(LSQ_HOLD_SETUP_MARGIN) : 20 }]
+repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 2 -verbose
+source [file join [file dirname [info script]] hold_branches.tcl]
+lsq_repair_hold_branches -setup_margin $hold_setup_margin -parasitics global_routing
 set_dont_use $::env(DONT_USE_CELLS)
 
 global_route -start_incremental

@@ -54,7 +54,7 @@ export PRE_RESIZE_TCL                   = $(READ_CONSTRAINTS)
 export PRE_DETAIL_PLACE_TCL             = $(READ_CONSTRAINTS)
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(READ_CONSTRAINTS)
 export PRE_CTS_TCL                      = $(COMMON_FLOW_DIR)/pre_cts.tcl
-export PRE_GLOBAL_ROUTE_TCL             = $(READ_CONSTRAINTS)
+export PRE_GLOBAL_ROUTE_TCL             = $(BANK_FLOW_DIR)/pre_grt.tcl
 export PRE_DETAIL_ROUTE_TCL             = $(READ_CONSTRAINTS)
 export PRE_FINAL_REPORT_TCL             = $(READ_CONSTRAINTS)
 
@@ -92,6 +92,10 @@ export ABC_AREA       = 0
 # included. The aspect ratio is the bank row's of the top floorplan.
 export BANK_UTILIZATION  = 54
 export BANK_ASPECT_RATIO = 2.25
+
+# Core of the outline frozen at RTL freeze (75.384 x 166.860 um die)
+export BANK_CORE_WIDTH  = 73.224
+export BANK_CORE_HEIGHT = 164.700
 
 # The cache link's registers and credit logic (about 450 flops with their
 # muxes, some 560 um2 at 54%) fill a band of about 10 um above the register
@@ -136,11 +140,23 @@ export SKIP_REPORT_METRICS  = 1
 
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# Most registers sit behind 129 clock gates, which the tree builder treats
+# as macro sinks, and the free registers are delayed to match the gated
+# branches. An LVT gate of twice the drive and small gate clusters took the
+# latest register from 357 to 331 ps at SS (runs/bank_closure.rst).
+export LSQ_CLOCK_GATE_MASTER = ICGx2_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -macro_clustering_size 4 -macro_clustering_max_diameter 20
+
 # Repair after global routing runs in post_grt.tcl, with a bound on hold
 # passes.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 15
+
+# The SDC's hold uncertainty is the only hold margin. Hold repair keeps a
+# setup margin, so that it never lengthens a path that setup needs.
+export HOLD_SLACK_MARGIN      = 0
+export LSQ_HOLD_SETUP_MARGIN  = 20
 export SETUP_SLACK_MARGIN     = 0
 
 # Repair after the tree worked through every violating endpoint for 25

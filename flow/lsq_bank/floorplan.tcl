@@ -42,6 +42,13 @@ set core_height [expr {$core_width * $::env(BANK_ASPECT_RATIO)}]
 set core_width  [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 
+# The outline is frozen with the RTL: a fixed core, when given, replaces the
+# one sized from the netlist, so that the top floorplan stays valid.
+if {[info exists ::env(BANK_CORE_WIDTH)] && $::env(BANK_CORE_WIDTH) ne ""} {
+  set core_width  $::env(BANK_CORE_WIDTH)
+  set core_height $::env(BANK_CORE_HEIGHT)
+}
+
 # Four rows of margin keep the pins clear of the end caps.
 set margin     [expr {4 * $row_height}]
 set die_width  [expr {$core_width + 2 * $margin}]

@@ -25,6 +25,13 @@ add_pdn_connect -grid bank -layers {M2 M5}
 add_pdn_connect -grid bank -layers {M5 M6}
 
 # Register files
+# Each register file takes its supply on eleven M4 rails across its width.
+# The core grid's M5 pitch crosses them once or twice, which left the drop
+# at the macros' pins (2.07% at 4.98 mW each). Straps at a fifth of the core
+# pitch over each macro give every rail five vias on each net, and the core
+# grid's M6 straps join them above.
 define_pdn_grid -name register_files -voltage_domains CORE -macro \
   -cells fakeregfile_32x46 -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}

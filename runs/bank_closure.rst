@@ -1,0 +1,101 @@
+.. ==========================================================================
+.. bank_closure.rst - closure runs of lsq_bank after the first full pass
+.. ==========================================================================
+
+=============
+Bank closure
+=============
+
+The bank was rebuilt from synthesis on the RTL of commit 37651b5 (gated
+register-file clocks), with the outline frozen at 75.384 x 166.860 um.
+All runs below used 8 threads unless stated. Figures at SS and FF are from
+single-corner sessions of OpenROAD on the saved database, with placement
+parasitics and the clock wires at M5's resistance.
+
+1. Hold buffers
+===============
+
+The first full pass inserted 4,442 hold buffers after the tree. A trial
+regrouping of the scan chains by clock leaf on that database
+(``flow/common/scan_reorder.tcl``) left 3,904 of them without a load, so
+nearly all were on scan links between flops of different leaves:
+
+.. code-block:: text
+
+   [INFO FLW-0954] scan_reorder: 3 chains, links between leaves 5570 before and 899 after, 3904 buffers removed
+
+The flow now regroups each chain by leaf once the tree is built, before
+hold repair, and keeps its first and last flop so that the scan ports'
+nets stay as they are. The flow's own 15 ps hold margin, which came on top
+of the 8 ps hold uncertainty of the SDC, was removed, since no post-route
+shift was measured to justify it. Hold repair keeps a setup margin of
+20 ps (``repair_timing -hold -setup_margin``), and a miss that it leaves
+is delayed on its short branch (``flow/common/hold_branches.tcl``), at the
+first input pin back from the endpoint whose setup slack covers the delay
+cell at SS.
+
+============================  ==================  ==================
+After the tree                First full pass     This run
+============================  ==================  ==================
+Links between clock leaves    5,570               867
+Hold buffers                  4,442               353
+Branch delay cells            (none)              1
+Setup after repair, func SS   (not recorded)      +0.1 ps
+============================  ==================  ==================
+
+2. Clock tree
+=============
+
+Of the bank's 6,626 flops, most sit behind 135 clock gates, which the tree
+builder treats as macro sinks; the free registers are then delayed by
+buffers to match the gated branches. Each variant below was built on the
+same placed database and measured at SS, without repair.
+
+==========================================================  ===============  ==========
+Variant                                                     Registers (ps)   Gates (ps)
+==========================================================  ===============  ==========
+Stock arguments, ICGx1 (RVT)                                330 to 357       182 to 247
+``-delay_buffer_derate 0.5`` or ``-balance_levels``         330 to 357       182 to 247
+``-no_insertion_delay``                                     112 to 372       (skew 260)
+Gates swapped to ICGx2 (LVT)                                301 to 333       183 to 251
+ICGx4 (LVT)                                                 308 to 333       182 to 247
+ICGx2, gate clusters of 4 within 20 um                      291 to 331       170 to 239
+ICGx2, gate clusters of 20 within 60 um                     307 to 343       179 to 256
+==========================================================  ===============  ==========
+
+The flow uses the sixth row. The register files' clock gates are taken off
+the tree before it is built and fed from the input net of the nearest leaf
+buffer afterwards, so each gate stands in for one buffer level. On the run's
+database after the tree the arrivals are:
+
+=================  =============  =============
+Sinks              SS (ps)        FF (ps)
+=================  =============  =============
+Registers (clk)    292 to 330     180 to 206
+Register files     372 to 376     219 to 222
+Clock gates        173 to 282     104 to 176
+=================  =============  =============
+
+The register files are clocked about 45 ps after the latest register at
+SS, which favours setup at their address pins (the read data has more than
+500 ps to spare) and costs hold there at FF.
+
+3. Power grid over the register files
+=====================================
+
+The first pass dropped 2.07% at the register files' supply pins, 10 mV more
+than anywhere in the standard cells, with each file taking its current from
+eleven M4 rails that the core grid's M5 pitch of 5.4 um crossed once or
+twice. The register files' macro grid now adds M5 straps at a 1.08 um pitch
+over each file, with vias to every rail, joined to the core grid's M6
+straps. On the floorplan database this gave 21 more M5 straps on VDD and 24
+on VSS, and 142 more VDD vias.
+
+4. Global routing
+=================
+
+The first pass's global routing filled M2 to 66% and M3 to 75% while M6
+carried 15%, and detailed routing spent 100 minutes on its first three
+passes. The layer adjustments are now 0.45, 0.35, 0.20, 0.20 and 0.10 on
+M2 to M6, set just before global routing so that the placer is not
+affected.
