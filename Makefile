@@ -78,6 +78,23 @@ picture:
 	$(PYTHON_EXE) scripts/layout_picture.py draw build/top_boxes.txt runs/top_placement.png
 
 # ============================================================================
+# Hand-off
+# ============================================================================
+
+HANDOFF_DIR          ?= build/handoff
+HANDOFF_TOP_VARIANT  ?= base
+HANDOFF_BANK_VARIANT ?= base
+HANDOFF_TOP_ODB      ?= build/freight_lsq/results/asap7/freight_lsq/$(HANDOFF_TOP_VARIANT)/6_final.odb
+HANDOFF_BANK_ODB     ?= build/lsq_bank/results/asap7/lsq_bank/$(HANDOFF_BANK_VARIANT)/6_final.odb
+
+.PHONY: handoff
+
+# GDS, LEF, Liberty, netlist, SPEF, SDC and UPF of both levels, with a manifest,
+# from the final databases as they stand (nothing is rebuilt)
+handoff:
+	NUM_CORES=$(NUM_CORES) scripts/handoff.sh -o $(HANDOFF_DIR) $(HANDOFF_TOP_ODB) $(HANDOFF_BANK_ODB)
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 

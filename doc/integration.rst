@@ -45,13 +45,22 @@ replay as stale. At the core reset:
   response credit count of each link to ``RSP_CREDITS`` and sends no credit
   and no response for a request made before the reset.
 
-``rst_n`` and ``rst_ring_n`` are held low for at least the minimum length
-of *Freight-LSQ load-store ordering queue*, section 6.3, with both clocks
-running, and can be released in either order. The block's valid outputs
-and operation readies fall as soon as ``rst_n`` asserts, so no transfer is
-offered or accepted while it is low. After the core reset the
-operation ports stay not ready for the predictor walk, and the block comes
-up in half-capacity mode with banks 2 and 3 isolated and held. The ring
+The resets are asserted asynchronously and can be released in either
+order. Their minimum low times, from *Freight-LSQ load-store ordering
+queue*, section 6.3, are given in the following table.
+
+================  ======================================  ==============================
+Reset             Minimum low time                        Condition
+================  ======================================  ==============================
+``rst_n``         3 ``clk_ring`` periods (30 ns)           both clocks running
+``rst_ring_n``    3 ``clk_ring`` periods (30 ns)           both clocks running
+================  ======================================  ==============================
+
+The block's valid outputs and operation readies fall as soon as ``rst_n``
+asserts, so no transfer is offered or accepted while it is low. After the
+core reset the operation ports stay not ready for the predictor walk, and
+the block comes up in half-capacity mode with banks 2 and 3 isolated and
+held. The ring
 host brings the east pair in with the on sequence of section 5.3.
 
 A ring reset alone can be given at any time. It clears only the ring, so
@@ -193,6 +202,11 @@ before step 2 of the on sequence (section 5.3). The fabric needs to do
 nothing for a switch beyond the drain of section 4, because the block
 holds its operation ports not ready during the mode change.
 
+The UPF names each isolation strategy's enable and clamp cell. On the
+final netlist of the first full pass those names do not all bind
+(section 14), so an integrating flow must not read the UPF against that
+netlist without the corrections listed there.
+
 7 Stalled links
 ===============
 
@@ -208,24 +222,62 @@ then stops at the first operation for that bank.
 8 Clocks
 ========
 
-``clk`` runs at 900 MHz and enters at the south-east corner. The block's
-own tree carries it to every register and SRAM of both levels within its
-insertion limit (*Freight-LSQ load-store ordering queue*, section 8.7).
-The port budgets of *Freight-LSQ interface*, section 7, count from the
-mean clock arrival at the port registers. The chip's clock tree must
-therefore deliver the partners' clocks aligned with that arrival. The
-spine tap to this block then leads the partners' taps by the block's insertion
-delay as given in its timing model, or the difference comes out of the
-partners' share of each budget. ``clk_ring`` runs at 100 MHz from the ring
-host and is asynchronous to ``clk``.
+``clk`` runs at 900 MHz and enters on the south edge at its east end
+(x = 408.108 um), from the accelerator's spine tap. A trunk along the south
+strip carries it to the clock pin of each bank and into the west column.
+``clk_ring`` runs at 100 MHz from the ring host, enters on the south edge
+and is asynchronous to ``clk``.
 
-9 Supplies and bumps
-====================
+The latency from the ``clk`` port to the clock pin of each bank is given in
+the following table. It was read at the first full pass on the routed top
+with the extracted parasitics and the banks' own timing views, rising edge,
+earliest to latest.
 
-The block uses VDD, VDD_SW and a common VSS. Bumps are on a 40 um pitch
-at the sites of *Freight-LSQ load-store ordering queue*, section 8.6. The
-trial floorplan's outline of 417.312 x 213.570 um holds 10 x 5 sites,
-which are counted below.
+===========  ====================  ====================  =======================
+Bank         ``clk`` at SS (ps)    ``clk`` at FF (ps)    ``clk_ring`` at SS (ps)
+===========  ====================  ====================  =======================
+``u_bank0``  260.6 to 267.3        186.1 to 191.1        171.7 to 175.7
+``u_bank1``  244.6 to 252.8        166.8 to 171.9        154.6 to 158.6
+``u_bank2``  232.5 to 240.9        149.2 to 153.8        148.7 to 153.6
+``u_bank3``  252.6 to 261.7        152.5 to 156.8        162.2 to 167.0
+===========  ====================  ====================  =======================
+
+The insertion delay from the ``clk`` port to the registers and SRAM clock
+pins of both levels is given in the next table, from
+``scripts/clock_report.sh`` on the final netlists and SPEFs of the first
+full pass at SS. The limits are 595 ps of insertion and 100 ps of skew
+(*Freight-LSQ load-store ordering queue*, section 8.7), and both are missed
+at this pass (section 14).
+
+=========================  =======  =========  =========  =========
+Sinks                      Pins     Min (ps)   Mean (ps)  Max (ps)
+=========================  =======  =========  =========  =========
+top registers              4572     586.9      617.3      719.4
+predictor SRAMs            2        599.4      599.7      600.1
+``u_bank0`` registers      6612     579.5      603.5      651.8
+``u_bank1`` registers      6612     564.3      588.2      636.5
+``u_bank2`` registers      6612     552.1      576.1      624.3
+``u_bank3`` registers      6612     573.8      597.7      645.9
+register files, 4 banks    24       615.0      639.3      664.6
+=========================  =======  =========  =========  =========
+
+At FF the same sinks lie between 350.9 and 508.9 ps. The port budgets of
+*Freight-LSQ interface*, section 7, count from the mean clock arrival at the
+port registers, not from the ideal clock at the ``clk`` port. The chip's
+clock tree must therefore deliver the partners' clocks aligned with that
+arrival, so the spine tap to this block leads the partners' taps by about
+the mean arrival above, or the difference comes out of the partners'
+share of each budget. Note that the timing model's clock-tree arcs end at
+the bank clock pins, which the model counts as sinks, so their earliest
+value (232.5 ps at SS) is not the insertion at the registers.
+
+9 Supplies, bumps and IR drop
+=============================
+
+The block uses VDD, VDD_SW and a common VSS, all on M9 pins under the bumps
+(section 12). Bumps are on a 40 um pitch at the sites of *Freight-LSQ
+load-store ordering queue*, section 8.6, 10 columns by 5 rows on the final
+outline of 412.128 x 212.490 um. The sites are counted below.
 
 ==========================================  =====  ===========================
 Region                                      Sites  Supplies
@@ -235,7 +287,41 @@ Rest of the outline                         34     17 VDD and 17 VSS
 ==========================================  =====  ===========================
 
 VDD_SW bumps sit only over the east pair. The always-on strips under and
-over the east pair are fed by VDD straps from the rest of the grid.
+over the east pair are fed by VDD straps from the rest of the grid. Each
+bump feeds the M9 straps of its net under its 16 um pad, which are the
+block's supply pins in the LEF.
+
+Static IR drop must stay within 3% of the supply at 1.25 times the peak
+workload's power. That is 2.4% at the workload's own power, shared as 0.5%
+inside a bank and 1.9% from the bumps to the bank pins and the top's
+cells. Sign-off
+solves each rail at the workload's power only and offers no scale for the
+1.25 times case. A static drop on a resistive grid with fixed supplies is
+linear in the load currents, so the drop at 1.25 times the power is 1.25
+times the drop below, which is how the last column is derived. The drops
+of the first full pass are given in the following table, from
+``scripts/ir_report.py`` on sign-off's per-rail pin voltages (0.7 V
+supply, typical corner).
+
+=========  =======  ==========  ==========  ============  =========  ==================================  ===========
+Level      Rail     Power (mW)  Drop (mV)   Drop (%)      Limit (%)  Worst pin                           x1.25 (%)
+=========  =======  ==========  ==========  ============  =========  ==================================  ===========
+top        VDD      16.3        5.13        0.73          1.9        ``u_predictor`` SRAM of port 1      0.92
+top        VDD_SW   0           0           0             1.9        none drawn                          0
+top        VSS      16.3        8.83        1.26          1.9        ``u_predictor`` SRAM of port 0      1.58
+bank       VDD      21.8        14.47       2.07          0.5        ``u_store_queue.u_data_high``       2.58
+bank       VSS      21.8        13.96       1.99          0.5        ``u_store_queue.u_data_high``       2.49
+=========  =======  ==========  ==========  ============  =========  ==================================  ===========
+
+The top's figures leave the banks out. In the top's run every bank
+instance was charged 0 W on each rail, because neither the bank's Liberty
+view nor the top's sign-off configuration gives the bank a power. VDD and
+VSS therefore carry only the top's own 16.3 mW, and VDD_SW carries
+nothing. The four banks draw about 87 mW at the workload (21.8 mW
+each in the bank's own run), so the top's drop at the bank pins is not
+known yet, and the sum of both levels cannot be formed. The bank's drop
+is over its 0.5% share (section 14). The voltage maps of the top's rails
+are written by the same script.
 
 10 Test
 =======
@@ -244,3 +330,330 @@ The 15 scan chains are shifted at 100 MHz with ``scan_en`` and
 ``test_mode`` high (*Freight-LSQ interface*, section 8). ``test_mode``
 turns the east clamps off, so VDD_SW must be on during a scan test.
 ``scan_en`` and ``test_mode`` are held low in functional use.
+
+11 Hand-off views
+=================
+
+``make handoff`` writes the views of both levels from their final
+databases into ``build/handoff/`` (``HANDOFF_DIR``), one folder a level,
+with ``manifest.csv`` naming every file, its size, its SHA-256 and the
+database that it came from. The databases are the flow's ``6_final`` of
+each level by default, and ``HANDOFF_TOP_VARIANT`` and
+``HANDOFF_BANK_VARIANT`` select another flow variant (``eco`` for the
+bank, for example). Nothing is rebuilt, and none of the views is kept in
+the repository. The views are listed in the following table, for
+``freight_lsq``. The bank's folder holds the same views for ``lsq_bank``,
+with the modes ``func`` and ``shift``.
+
+================================  =============================================================
+File                              Content
+================================  =============================================================
+``freight_lsq.gds``               layout with the banks' GDS merged; the kit's SRAM cells are empty
+``freight_lsq.lef``               abstract: every signal pin on its edge and layer, supply pins
+                                  on M9, obstructions over the outline on every layer in use
+``freight_lsq_MODE_CORNER.lib``   timing model, modes ``func``, ``half``, ``shift``, corners
+                                  ``slow``, ``typ``, ``fast`` (section 13)
+``freight_lsq.v``                 final netlist, without supply ports
+``freight_lsq_CORNER.spef``       parasitics, corners ``slow``, ``typ``, ``fast``
+``freight_lsq_MODE.sdc``          constraints of one mode as sign-off reads them
+``freight_lsq.upf``               power intent, a copy of the repository's
+================================  =============================================================
+
+The kit has one set of extraction rules, so the three SPEF files are one
+extraction under three names (the manifest shows one checksum). Each SDC
+file is written by the timer from the project's constraints of that mode
+with the clock tree built, so its port delays carry the reference pin of
+the mean clock arrival and it needs no other file. The script stops if a
+view is not written, if a signal pin of a LEF is off the outline, or if
+the top's GDS does not hold four banks whose layout matches the bank's
+own GDS.
+
+12 Outline and pins
+===================
+
+At the first full pass the top's outline is 412.128 x 212.490 um and the
+bank's 75.384 x 166.860 um. The pins of the top are listed by edge in the
+following table, ordered along each edge from its south or west end. The
+wide buses are spread over two layers.
+
+.. table generated by scripts/pin_table.py from freight_lsq.lef
+
+=====  ==========================  =========  ====  ================  ===================
+Edge   Port                        Direction  Pins  Layers (pins)     Along the edge (um)
+=====  ==========================  =========  ====  ================  ===================
+west   ``rsp1_data[95:0]``         output     96    M4                14.796 to 24.108
+west   ``rsp1_valid``              output     1     M4                19.980
+west   ``rsp1_ready``              input      1     M4                20.460
+west   ``rsp0_data[95:0]``         output     96    M4 (30), M6 (66)  24.204 to 32.784
+west   ``rsp0_ready``              input      1     M6                32.528
+west   ``rsp0_valid``              output     1     M6                32.656
+west   ``squash_data[23:0]``       output     24    M4                46.284 to 48.684
+west   ``squash_ready``            input      1     M4                48.492
+west   ``squash_valid``            output     1     M4                48.588
+west   ``op_head[15:0]``           output     16    M4                52.140 to 55.116
+west   ``op_safe[15:0]``           output     16    M4                53.580 to 55.020
+west   ``op1_data[143:0]``         input      144   M4 (87), M6 (57)  59.340 to 92.172
+west   ``op1_ready``               output     1     M4                67.308
+west   ``op1_valid``               input      1     M4                67.404
+west   ``op0_data[143:0]``         input      144   M4 (86), M6 (58)  92.268 to 125.196
+west   ``op0_ready``               output     1     M4                100.140
+west   ``op0_valid``               input      1     M4                100.236
+north  ``cache0_req_data[119:0]``  output     120   M5 (75), M7 (45)  100.716 to 144.204
+north  ``cache0_req_credit``       input      1     M7                107.920
+north  ``cache0_rsp_valid``        input      1     M7                110.736
+north  ``cache0_req_valid``        output     1     M7                111.632
+north  ``cache0_rsp_credit``       output     1     M5                112.236
+north  ``cache0_rsp_data[68:0]``   input      69    M5 (44), M7 (25)  114.348 to 141.996
+north  ``cache1_req_data[119:0]``  output     120   M5 (75), M7 (45)  186.252 to 229.740
+north  ``cache1_req_credit``       input      1     M7                193.424
+north  ``cache1_rsp_valid``        input      1     M7                196.368
+north  ``cache1_req_valid``        output     1     M7                197.264
+north  ``cache1_rsp_credit``       output     1     M5                197.772
+north  ``cache1_rsp_data[68:0]``   input      69    M5 (44), M7 (25)  199.884 to 227.532
+north  ``cache2_req_data[119:0]``  output     120   M5 (74), M7 (46)  271.020 to 316.428
+north  ``cache2_req_credit``       input      1     M7                278.928
+north  ``cache2_rsp_valid``        input      1     M7                282.000
+north  ``cache2_req_valid``        output     1     M7                282.896
+north  ``cache2_rsp_credit``       output     1     M5                283.308
+north  ``cache2_rsp_data[68:0]``   input      69    M5 (44), M7 (25)  285.420 to 313.068
+north  ``cache3_req_data[119:0]``  output     120   M5 (77), M7 (43)  355.692 to 401.964
+north  ``cache3_req_credit``       input      1     M7                364.560
+north  ``cache3_rsp_valid``        input      1     M7                367.504
+north  ``cache3_req_valid``        output     1     M7                368.272
+north  ``cache3_rsp_credit``       output     1     M5                368.844
+north  ``cache3_rsp_data[68:0]``   input      69    M5 (44), M7 (25)  370.956 to 398.604
+south  ``scan_out[14:0]``          output     15    M5 (11), M7 (4)   48.012 to 343.952
+south  ``scan_en``                 input      1     M5                64.716
+south  ``scan_in[14:0]``           input      15    M5 (10), M7 (5)   73.740 to 388.880
+south  ``test_mode``               input      1     M5                78.828
+south  ``clk_ring``                input      1     M5                117.228
+south  ``rst_n``                   input      1     M5                143.340
+south  ``ring_si``                 input      1     M5                145.068
+south  ``rst_ring_n``              input      1     M5                147.468
+south  ``ring_capture``            input      1     M5                147.756
+south  ``ring_shift``              input      1     M5                150.060
+south  ``ring_update``             input      1     M5                150.636
+south  ``ring_so``                 output     1     M5                152.652
+south  ``clk``                     input      1     M5                408.108
+=====  ==========================  =========  ====  ================  ===================
+
+======  ======  ======  ======
+Supply  Use     Layers  Shapes
+======  ======  ======  ======
+VDD     power   M9      34
+VDD_SW  power   M9      16
+VSS     ground  M9      25
+======  ======  ======  ======
+
+The bank's signal pins are all on M5, 193 on its north edge (cache link)
+and 333 on its south edge, and its supply pins are M6 straps.
+
+13 Port timing and the timing model
+===================================
+
+13.1 Budgets
+------------
+
+The port budgets are those of *Freight-LSQ interface*, section 7. They are
+the partner's part of each path, counted from the mean clock arrival at
+the block's port registers, and the minimum delay of every port is 0. They
+are repeated below as the partner sees them.
+
+================================  =====  =====================  ======================  ============
+Ports                             Edge   Partner's input part   Partner's output part   Clock
+================================  =====  =====================  ======================  ============
+``op*``, ``rsp*``, ``squash*``    W      500 ps                 450 ps                  ``clk``
+``cache*``                        N      555 ps                 555 ps                  ``clk``
+``ring_*``                        S      4 ns                   4 ns                    ``clk_ring``
+every port in scan shift          any    4 ns                   4 ns                    either
+================================  =====  =====================  ======================  ============
+
+The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on
+each output. The resets are asynchronous and are bounded inside the block
+to one ``clk`` period (1.111 ns) from the pin.
+
+13.2 Timing model
+-----------------
+
+The Liberty model of each level is written by ``write_timing_model`` from
+the routed database with its extracted parasitics, propagated clocks and
+no source latency, in one session for each mode and corner. The top's
+model takes the banks from the bank's own models of the same corner, in
+``func`` for the modes ``func`` and ``half``. The models are listed below.
+
+=========  =============================  ====================================================
+Level      Modes                          Corners
+=========  =============================  ====================================================
+top        ``func``, ``half``, ``shift``  ``slow`` (SS, 0.63 V, 100 C), ``typ`` (TT, 0.70 V),
+                                          ``fast`` (FF, 0.77 V)
+bank       ``func``, ``shift``            the same
+=========  =============================  ====================================================
+
+The constraints are read without ``set_driving_cell`` and without
+``set_timing_derate``, because a driving cell on the clock port would be
+counted into every arc and the integrating level derates the model like any
+other cell. Each input has a setup and a hold constraint to its clock, each
+output one clock-to-output table over its load, and each clock pin an
+earliest and a latest arc to its sinks. The model has no power tables. It
+cannot carry the following, which the integrating level must take from
+this section instead.
+
+* An output has one clock-to-output delay, from its latest path. Its
+  earliest change comes sooner, by up to 273 ps at SS and 161 ps at FF
+  (``squash_valid``), so a receiver's hold check on the model is
+  optimistic. The earliest arrivals from flat timing are given in
+  section 13.3.
+* Input constraints are taken at an ideal input edge, so a slow edge at
+  a pin is not charged to the first stage inside.
+* The resets are bounded by a maximum delay from the pin that ignores
+  clock latency. The model turns them into setup arcs, which allow
+  208 to 218 ps more at SS than the block's own bound.
+* The clock-tree arcs end at the bank clock pins, which the top's model
+  counts as sinks (section 8).
+
+13.3 Check against flat timing
+------------------------------
+
+``scripts/check_timing_model.sh`` compares the top's model in ``func`` and
+``half`` at SS and FF with flat timing of the routed top, in which the
+final top netlist reads the bank netlist under each bank instance, with
+the SPEF of each. Both sides read the mode's constraints as the model was
+written. For every port it compares the latest and the earliest arrival
+that an input may have (input delay plus setup slack, and input delay less
+hold slack), and the latest and the earliest arrival at an output.
+
+The tolerance is 1% of the period of the port's clock, which is 11.1 ps on
+``clk`` and 100 ps on ``clk_ring``. A model cannot match flat timing
+exactly, because its constraints are taken at an ideal edge, its output
+tables are interpolated between load points and the banks inside it are
+models too. An error of 1% of the period stays below a third of the 33 ps
+setup uncertainty. The resets are listed and not judged, for the reason of
+section 13.2. With ``--self-test`` the script also times a copy of the
+first model with the setup arc of ``op0_valid`` 50 ps longer, which must
+fail.
+
+The results of the first full pass are given in the following table, as
+the worst difference (model less flat) on the ports of ``clk`` and then
+of ``clk_ring``. A positive difference in setup or in the earliest output,
+or a negative one in hold or in the latest output, is optimistic.
+
+=============  ===============  ===============  ===============  ===============  ==========================
+Mode, corner   Setup (ps)       Hold (ps)        Latest out (ps)  Earliest (ps)    Outside the tolerance
+=============  ===============  ===============  ===============  ===============  ==========================
+func, SS       +10.0, +67.9     +15.2, -25.5     -8.6, -38.7      +273.4, +36.0    751 earliest, 2 hold
+func, FF       +6.9, +34.0      +7.2, -14.8      -10.2, -22.9     +160.9, -15.3    725 earliest
+half, SS       +10.0, +61.5     +15.2, -25.5     -8.6, -38.7      +273.4, -28.2    503 earliest, 2 hold
+half, FF       +6.9, +18.5      +7.2, -14.8      -10.2, -22.9     +160.9, -15.3    478 earliest
+=============  ===============  ===============  ===============  ===============  ==========================
+
+The check therefore fails at the first full pass. Setup and the latest
+output agree within the tolerance on every port, and on the fabric and
+cache ports within 5.8 ps for inputs and 9.5 ps for the latest output.
+The two hold misses are ``scan_in[3]`` and ``scan_in[6]`` at SS (11.3 and
+15.2 ps, both pessimistic). Each enters a bank through hold buffers whose
+delay depends on the edge at the bank pin (39 ps there), which the bank's
+model takes as ideal. Every other miss is the earliest output, which the
+model cannot carry. The earliest output arrivals from flat timing, in
+``func``, are given below for the receivers' hold checks, counted from the
+clock edge at the ``clk`` port (``clk_ring`` for ``ring_so``).
+
+=========================  ===============  ===============
+Outputs                    At SS (ps)       At FF (ps)
+=========================  ===============  ===============
+``cache*_req_data``        650.3            403.6
+``cache*_req_valid``       771.9            483.4
+``cache*_rsp_credit``      794.0            494.3
+``op0_ready``              843.1            519.4
+``op1_ready``              834.9            513.7
+``op_head``                733.9            473.3
+``op_safe``                782.7            479.0
+``rsp0_data``              694.6            449.9
+``rsp0_valid``             863.4            524.7
+``rsp1_data``              722.1            456.6
+``rsp1_valid``             796.1            485.0
+``squash_data``            815.7            506.2
+``squash_valid``           836.4            505.1
+``ring_so``                391.7            226.9
+=========================  ===============  ===============
+
+14 Checks and open items
+========================
+
+14.1 Checks of the hand-off
+---------------------------
+
+The project's own checks of the hand-off are listed below with their
+results at the first full pass. Each was seen to fail on a bad input.
+
+=================================  ====================================================  ===========
+Check                              What it requires                                      First pass
+=================================  ====================================================  ===========
+``make handoff``                   every view written, every signal pin of each LEF on   passes
+                                   the outline, four banks in the top's GDS matching
+                                   the bank's own GDS
+``scripts/check_timing_model.sh``  the top's model within 1% of the period of flat       fails
+                                   timing at every port (section 13.3)
+``scripts/check_upf.py``           the UPF's names against the final top netlist and     fails
+                                   its DEF (below)
+``scripts/ir_report.py``           each rail's drop from sign-off's pin voltages, equal  reports
+                                   to sign-off's own figure (section 9)
+=================================  ====================================================  ===========
+
+``scripts/check_upf.py UPF TOP.v BANK.v TOP.def`` reads the UPF commands
+and requires that every supply port is a supply pin of the DEF on the net
+that the UPF connects, every supply net is a special net, every domain
+element is an instance joined to its domain's power net and that net joins
+nothing else, every isolation signal is a net or port of the netlist, and
+every lib cell of ``use_interface_cell`` is used. Every output of
+``u_bank2`` and ``u_bank3`` must fall under exactly one isolation rule, and
+each of its bits must reach a clamp of that rule's cells whose other input
+comes from the rule's signal through buffers only. With ``--self-test`` it
+renames one isolation element in a copy of the UPF, which must fail. It
+does not check the following:
+
+* the placement and supply pins of the clamps, which
+  ``scripts/check_clamps.sh`` checks on the layout,
+* that a clamp cell's function, value and enable sense match the rule, or
+  the logic behind the enable, which the power-off simulation covers,
+* the power states and the state table,
+* the supply pins of any cell other than the domain elements,
+* any UPF command other than those named above, or the UPF's syntax as a
+  UPF reader would see it.
+
+On the first full pass it fails. The isolation signals name
+``u_power_control/clamp_pass[b]`` and ``clamp_pass_north[b]``, which
+synthesis flattens away, while each group's enable reaches its clamps as
+the net ``u_isoB_GROUP.pass`` (``u_iso2_north.pass``, for example).
+Repair also resized or changed the threshold voltage of 22 of the 538
+clamps (``AND2x2_ASAP7_75t_SL``, ``AND2x4_ASAP7_75t_SL`` and
+``AND2x6_ASAP7_75t_SL``), which the UPF's ``-lib_cells`` does not list.
+A copy of the UPF with those two changes passes.
+
+14.2 Not checked
+----------------
+
+* No tool on this machine reads the UPF as a whole.
+* The SPEF files of the three corners are one extraction.
+* The SDC files were written by the timer and not read back by another
+  tool.
+* The typical models and the ``shift`` models are not compared with flat
+  timing.
+* The LEF obstructions cover the whole outline on every layer that the
+  block uses, and they were not compared with the GDS.
+
+14.3 Open items
+---------------
+
+The figures in these notes come from the first full pass, and the closure
+runs will replace them. The items below are open at that pass.
+
+* Timing is not closed at either level, and the top's clock misses its
+  insertion and skew limits (section 8).
+* The bank's IR drop is over its share, and the top's run gave the banks
+  no current (section 9).
+* The UPF's isolation signals and clamp cells must match the final netlist
+  (section 14.1).
+* The timing model's earliest output is optimistic (section 13.2).
+* The top's GDS holds the bank layout of the top's own run. After a change
+  of the bank, the top must be built again, and ``make handoff`` stops
+  while the two differ.

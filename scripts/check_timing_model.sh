@@ -1,0 +1,253 @@
+#!/usr/bin/env bash
+# ============================================================================
+# check_timing_model.sh - the top's Liberty model against flat timing
+# ============================================================================
+
+set -euo pipefail
+
+usage() {
+  cat >&2 <<EOF
+usage: $0 [--self-test] [-o DIR] [-m MODES] [-c CORNERS] [-t PERCENT] MODEL_DIR TOP.v TOP.spef BANK.v BANK.spef
+  MODEL_DIR   hand-off folder of the top, with freight_lsq_MODE_CORNER.lib
+  -m          modes (default "func half"), -c corners (default "slow fast")
+  -t          tolerance in percent of the port's clock period (default 1)
+  --self-test also time a copy of the first model with the setup arc of
+              op0_valid 50 ps longer, which must fail
+EOF
+  exit 2
+}
+
+repo=$(cd "$(dirname "$0")/.." && pwd)
+self_test=0
+if [ "${1:-}" = "--self-test" ]; then
+  self_test=1
+  shift
+fi
+work=$repo/build/check_timing_model
+modes="func half"
+corners="slow fast"
+tolerance=1
+while getopts "o:m:c:t:" option; do
+  case $option in
+    o) work=$OPTARG ;;
+    m) modes=$OPTARG ;;
+    c) corners=$OPTARG ;;
+    t) tolerance=$OPTARG ;;
+    *) usage ;;
+  esac
+done
+shift $((OPTIND - 1))
+[ $# -eq 5 ] || usage
+
+model_dir=$(realpath "$1")
+top_netlist=$(realpath "$2")
+top_spef=$(realpath "$3")
+bank_netlist=$(realpath "$4")
+bank_spef=$(realpath "$5")
+threads=${NUM_CORES:-2}
+platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
+
+fail() {
+  echo "check_timing_model: $*" >&2
+  echo "check_timing_model: FAIL" >&2
+  exit 1
+}
+
+command -v sta >/dev/null || fail "no sta on the path"
+for input in "$top_netlist" "$top_spef" "$bank_netlist" "$bank_spef" "$repo/constraints/freight_lsq.sdc"; do
+  [ -s "$input" ] || fail "no input $input"
+done
+for mode in $modes; do
+  for corner in $corners; do
+    [ -s "$model_dir/freight_lsq_${mode}_$corner.lib" ] || fail "no model $model_dir/freight_lsq_${mode}_$corner.lib"
+  done
+done
+
+if [ -d "$work" ] && [ ! -e "$work/.check_timing_model" ] && [ -n "$(ls -A "$work")" ]; then
+  fail "$work holds other files, give an empty or new folder"
+fi
+rm -rf "$work"
+mkdir -p "$work/figures" "$work/logs"
+touch "$work/.check_timing_model"
+
+# ============================================================================
+# Wrapper of the model, with the top's ports
+# ============================================================================
+
+wrapper=$work/freight_lsq_model.v
+python3 - "$top_netlist" "$wrapper" <<'EOF'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+start = re.search(r"^module\s+freight_lsq\s*\(", text, re.M)
+header = text[start.end():text.index(");", start.end())]
+names = [name.strip() for name in header.split(",")]
+declarations = re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;", text[start.end():], re.M)
+declared = {name: (direction, width or "") for direction, width, name in declarations}
+with open(sys.argv[2], "w") as wrapper:
+    wrapper.write("// written by scripts/check_timing_model.sh from %s\n" % sys.argv[1])
+    wrapper.write("module freight_lsq_model (%s);\n" % ", ".join(names))
+    for name in names:
+        direction, width = declared[name]
+        wrapper.write(f"  {direction} {width}{name};\n")
+    wrapper.write("  freight_lsq u_model (%s);\n" % ", ".join(f".{name}({name})" for name in names))
+    wrapper.write("endmodule\n")
+EOF
+
+# ============================================================================
+# Sessions, one side, mode and corner each
+# ============================================================================
+
+session() {
+  local side=$1 mode=$2 corner=$3 model=$4 output=$5
+  local log=$work/logs/$(basename "${output%.csv}").log
+  if ! MODEL_CHECK_SIDE=$side MODEL_CHECK_MODE=$mode MODEL_CHECK_CORNER=$corner \
+       MODEL_CHECK_SDC=$repo/constraints/freight_lsq.sdc MODEL_CHECK_LIBERTY_DIR=$platform/lib/NLDM \
+       MODEL_CHECK_OUTPUT=$output MODEL_CHECK_MODEL=$model MODEL_CHECK_WRAPPER=$wrapper \
+       MODEL_CHECK_TOP_NETLIST=$top_netlist MODEL_CHECK_BANK_NETLIST=$bank_netlist \
+       MODEL_CHECK_TOP_SPEF=$top_spef MODEL_CHECK_BANK_SPEF=$bank_spef \
+       timeout 3600 sta -no_init -no_splash -threads "$threads" -exit "$repo/scripts/check_timing_model.tcl" \
+       > "$log" 2>&1; then
+    tail -n 5 "$log" >&2
+    fail "$side $mode $corner session failed, see $log"
+  fi
+  grep -q '^check_timing_model: done' "$log" || fail "$side $mode $corner session did not finish, see $log"
+  grep -q '^ *time 1ps$' "$log" || fail "$side $mode $corner session is not in ps, see $log"
+  if grep -q '^Warning.*\.spef line' "$log"; then
+    fail "$side $mode $corner: the SPEF reader dropped parasitics, see $log"
+  fi
+}
+
+for mode in $modes; do
+  for corner in $corners; do
+    session model "$mode" "$corner" "$model_dir/freight_lsq_${mode}_$corner.lib" "$work/figures/model_${mode}_$corner.csv"
+    session flat "$mode" "$corner" "" "$work/figures/flat_${mode}_$corner.csv"
+  done
+done
+
+# ============================================================================
+# Comparison
+# ============================================================================
+
+compare() {
+  python3 - "$tolerance" "$@" <<'EOF'
+import csv
+import sys
+
+share = float(sys.argv[1])
+flat_file, model_file, label, failure_file = sys.argv[2:6]
+
+# The resets are asynchronous inputs, bounded inside the block by a
+# set_max_delay that ignores clock latency. A Liberty arc is relative to the
+# clock pin and cannot carry that bound, so they are listed, not judged.
+ASYNCHRONOUS = {"rst_n", "rst_ring_n"}
+
+
+def read(path):
+    with open(path) as figures:
+        return {(row["port"], row["side"]): row for row in csv.DictReader(figures)}
+
+
+flat = read(flat_file)
+model = read(model_file)
+if set(flat) != set(model):
+    print(f"{label}: ports differ: {sorted(set(flat) ^ set(model))[:5]}")
+    sys.exit(1)
+
+kinds = {("input", "max"): "setup", ("input", "min"): "hold", ("output", "max"): "out max", ("output", "min"): "out min"}
+worst = {kind: (0.0, "") for kind in kinds.values()}
+counts = {kind: 0 for kind in kinds.values()}
+failures = []
+listed = []
+for key in sorted(flat):
+    flat_row, model_row = flat[key], model[key]
+    kind = kinds[(flat_row["direction"], flat_row["side"])]
+    if flat_row["value_ps"] == "none" or model_row["value_ps"] == "none":
+        if flat_row["value_ps"] != model_row["value_ps"]:
+            failures.append(f"{key[0]} {kind}: flat {flat_row['value_ps']}, model {model_row['value_ps']}")
+        continue
+    difference = float(model_row["value_ps"]) - float(flat_row["value_ps"])
+    if key[0] in ASYNCHRONOUS:
+        listed.append(f"{key[0]} {kind} {difference:+.1f} ps")
+        continue
+    counts[kind] += 1
+    if abs(difference) > abs(worst[kind][0]):
+        worst[kind] = (difference, key[0])
+    limit = share / 100 * float(flat_row["period_ps"])
+    if abs(difference) > limit:
+        failures.append(f"{key[0]} {kind}: flat {flat_row['value_ps']} ps, model {model_row['value_ps']} ps, "
+                        f"difference {difference:+.1f} ps, limit {limit:.1f} ps ({flat_row['clock']})")
+
+print(f"{label}: " + "  ".join(f"{kind} {counts[kind]} ports, worst {worst[kind][0]:+.1f} ps ({worst[kind][1] or '-'})"
+                              for kind in kinds.values()))
+print(f"{label}: not judged: {', '.join(listed) or 'none'}")
+by_kind = {}
+for failure in failures:
+    kind = failure.split(": ")[0].split(" ", 1)[1]
+    by_kind.setdefault(kind, []).append(failure)
+for kind, items in by_kind.items():
+    print(f"{label}: {len(items)} {kind} figures outside the tolerance, such as {items[0]}")
+with open(failure_file, "w") as output:
+    output.write("".join(failure + "\n" for failure in failures))
+sys.exit(1 if failures else 0)
+EOF
+}
+
+report=$work/check_timing_model.rpt
+failed=0
+{
+  echo "Model against flat timing, model minus flat, tolerance $tolerance% of the port's clock period"
+  echo "model: $model_dir"
+  echo "flat: $top_netlist and $bank_netlist under each bank, $top_spef and $bank_spef"
+} > "$report"
+for mode in $modes; do
+  for corner in $corners; do
+    if ! compare "$work/figures/flat_${mode}_$corner.csv" "$work/figures/model_${mode}_$corner.csv" \
+         "$mode $corner" "$work/figures/outside_${mode}_$corner.txt" >> "$report"; then
+      failed=$((failed + 1))
+    fi
+  done
+done
+
+# ============================================================================
+# Self-test: one arc altered
+# ============================================================================
+
+# The setup arc of op0_valid is made 50 ps longer in a copy of the first
+# model, and that port must then fail.
+if [ "$self_test" = 1 ]; then
+  mode=${modes%% *}
+  corner=${corners%% *}
+  pin=op0_valid
+  altered=$work/freight_lsq_${mode}_${corner}_altered.lib
+  python3 - "$model_dir/freight_lsq_${mode}_$corner.lib" "$altered" "$pin" <<'EOF' || fail "self-test could not alter the model"
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+start = text.index(f'pin("{sys.argv[3]}")')
+match = re.compile(r'timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\("([-0-9.]+)"\)',
+                   re.S).search(text, start)
+if match is None or "pin(" in text[start + 5:match.start()]:
+    sys.exit(f"no scalar setup arc of {sys.argv[3]}")
+value = float(match.group(1)) + 50
+open(sys.argv[2], "w").write(text[:match.start(1)] + f"{value:.5f}" + text[match.end(1):])
+EOF
+  echo "self-test: setup arc of $pin in $(basename "$altered") made 50 ps longer" >> "$report"
+  session model "$mode" "$corner" "$altered" "$work/figures/altered_${mode}_$corner.csv"
+  compare "$work/figures/flat_${mode}_$corner.csv" "$work/figures/altered_${mode}_$corner.csv" \
+    "altered $mode $corner" "$work/figures/outside_altered.txt" >> "$report" || true
+  if grep -q "^$pin setup:" "$work/figures/outside_altered.txt" \
+     && ! grep -q "^$pin setup:" "$work/figures/outside_${mode}_$corner.txt"; then
+    grep "^$pin setup:" "$work/figures/outside_altered.txt" | sed 's/^/self-test: /' >> "$report"
+    echo "self-test: the altered arc failed, as it must" >> "$report"
+  else
+    cat "$report"
+    fail "self-test: the altered arc of $pin was not caught"
+  fi
+fi
+
+cat "$report"
+[ "$failed" -eq 0 ] || fail "$failed mode and corner pairs outside $tolerance% of the period"
+echo "check_timing_model: PASS"
