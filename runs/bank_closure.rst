@@ -24,9 +24,27 @@ nearly all were on scan links between flops of different leaves:
 
    [INFO FLW-0954] scan_reorder: 3 chains, links between leaves 5570 before and 899 after, 3904 buffers removed
 
-The flow now regroups each chain by leaf once the tree is built, before
-hold repair, and keeps its first and last flop so that the scan ports'
-nets stay as they are. The flow's own 15 ps hold margin, which came on top
+Regrouping whole leaves, though, took the scan links from 25.7 to 64.1 mm
+of wire on the rebuilt bank, and global routing then ran 30 extra
+iterations without clearing its overflow. Each chain is now reordered
+within a window of 400 flops of its stitched order: the next flop is the
+nearest one on the current leaf in the window, or else the nearest one. On
+the first pass's tree this left 1,379 of 5,570 links between leaves at
+26.3 mm of scan wire:
+
+=======  ===========  ==================
+Window   Scan wire    Links between leaves
+=======  ===========  ==================
+24       22.1 mm      3,216
+160      25.1 mm      1,616
+400      26.3 mm      1,379
+1000     26.9 mm      1,192
+whole    64.1 mm      899
+=======  ===========  ==================
+
+The reorder runs once the tree is built, before hold repair, and keeps the
+first and last flop of each chain so that the scan ports' nets stay as they
+are. The flow's own 15 ps hold margin, which came on top
 of the 8 ps hold uncertainty of the SDC, was removed, since no post-route
 shift was measured to justify it. Hold repair keeps a setup margin of
 20 ps (``repair_timing -hold -setup_margin``), and a miss that it leaves

@@ -4,11 +4,13 @@
 
 # Chains are stitched by location before the tree exists, so neighbours in
 # a chain often hang on different leaves, and every such link needs hold
-# buffers for the skew between them. Once the tree is built, the flops of
-# each chain are regrouped by their leaf net: the leaves follow each other
-# in the order of their flops' mean position in the old chain, and the flops
-# of one leaf keep their old order. The first and last flop of each chain
-# stay in place, so the scan ports' nets are not touched.
+# buffers for the skew between them. Once the tree is built, each chain is
+# reordered within a window of its old order so that neighbours share a
+# leaf where they can. Regrouping whole leaves instead took the scan wiring
+# from 25.7 to 64.1 mm, which global routing could not fit; a window of 400
+# flops kept it at 26.3 mm with 1,379 of 5,570 links between leaves left,
+# on the first full pass's tree. The first and last flop of each chain stay
+# in place, so the scan ports' nets are not touched.
 
 proc lsq_scan_driver { iterm } {
   # Scan flop or scan port behind a scan input, through buffers and delay
@@ -38,6 +40,11 @@ proc lsq_scan_driver { iterm } {
     set net [[$inst findITerm A] getNet]
   }
   return ""
+}
+
+proc lsq_scan_location { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 set block [ord::get_db_block]
@@ -83,30 +90,38 @@ foreach head $heads {
     continue
   }
 
-  # Leaves in the order of their flops' mean position
-  set first [lindex $chain 0]
-  set last  [lindex $chain end]
-  set members [dict create]
-  set index 0
+  # Each next flop comes from a window of the next flops in the old order:
+  # the nearest one on the current leaf if the window holds one, else the
+  # nearest one.
+  set window 400
+  set order [list [lindex $chain 0]]
+  set left {}
   foreach inst [lrange $chain 1 end-1] {
-    dict lappend members [[[$inst findITerm CLK] getNet] getName] [list $index $inst]
-    incr index
+    lappend left [list $inst {*}[lsq_scan_location $inst] [[[$inst findITerm CLK] getNet] getName]]
   }
-  set leaves {}
-  dict for {leaf entries} $members {
-    set sum 0
-    foreach entry $entries {
-      incr sum [lindex $entry 0]
+  lassign [lsq_scan_location [lindex $chain 0]] here_x here_y
+  set here_leaf [[[[lindex $chain 0] findITerm CLK] getNet] getName]
+  while {[llength $left]} {
+    set best -1
+    set best_distance -1
+    set best_same 0
+    set position 0
+    foreach candidate [lrange $left 0 [expr {$window - 1}]] {
+      lassign $candidate inst x y leaf
+      set same [expr {$leaf eq $here_leaf}]
+      set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+      if {$best < 0 || ($same && !$best_same) || ($same == $best_same && $distance < $best_distance)} {
+        set best $position
+        set best_distance $distance
+        set best_same $same
+      }
+      incr position
     }
-    lappend leaves [list $leaf [expr {double($sum) / [llength $entries]}]]
+    lassign [lindex $left $best] inst here_x here_y here_leaf
+    lappend order $inst
+    set left [lreplace $left $best $best]
   }
-  set order [list $first]
-  foreach leaf [lsort -real -index 1 $leaves] {
-    foreach entry [dict get $members [lindex $leaf 0]] {
-      lappend order [lindex $entry 1]
-    }
-  }
-  lappend order $last
+  lappend order [lindex $chain end]
 
   # Links between leaves, before and after
   for {set position 1} {$position < [llength $chain]} {incr position} {
@@ -151,5 +166,20 @@ while {$changed} {
     set changed 1
   }
 }
+
+# Scan wire length, from each scan input to its driver
+set length 0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst $flops {
+  set input [$inst findITerm SI]
+  foreach candidate [[$input getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      lassign [$input getAvgXY] found input_x input_y
+      lassign [$candidate getAvgXY] found driver_x driver_y
+      set length [expr {$length + abs($input_x - $driver_x) + abs($input_y - $driver_y)}]
+    }
+  }
+}
+utl::info FLW 955 [format "scan_reorder: %.0f um of scan links" [expr {double($length) / $dbu}]]
 
 utl::info FLW 954 "scan_reorder: [llength $heads] chains, links between leaves $before before and $after after, $removed buffers removed"

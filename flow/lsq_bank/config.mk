@@ -159,6 +159,10 @@ export HOLD_SLACK_MARGIN      = 0
 export LSQ_HOLD_SETUP_MARGIN  = 20
 export SETUP_SLACK_MARGIN     = 0
 
+# The first pass met the 320 ps slew limit after global routing and missed
+# it on 91 pins (up to 403 ps) once routed, so repair aims a fifth below it.
+export SLEW_MARGIN            = 20
+
 # Repair after the tree worked through every violating endpoint for 25
 # minutes on a 17 ps miss; the worst fifth carries the slack.
 export TNS_END_PERCENT        = 20
