@@ -11,6 +11,7 @@ into the netlist, which is why the DEF is read too.
 """
 
 import argparse
+import glob
 import os
 import re
 import sys
@@ -24,6 +25,21 @@ INVERTER_CELLS = re.compile(r"^INV")
 # ============================================================================
 # UPF
 # ============================================================================
+
+
+def kit_cells():
+    """Cell names of the kit's standard-cell LEFs."""
+    found = set()
+    lef_dir = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef")
+    for lef in glob.glob(os.path.join(lef_dir, "asap7sc7p5t*.lef")):
+        with open(lef) as handle:
+            for line in handle:
+                match = re.match(r"\s*MACRO\s+(\S+)", line)
+                if match:
+                    found.add(match.group(1))
+    if not found:
+        sys.exit(f"check_upf: FAIL no standard-cell LEF in {lef_dir}")
+    return found
 
 def upf_commands(path):
     """Commands as word lists, with braced words kept whole."""
@@ -349,10 +365,10 @@ class Check:
                     self.fail(f"{where} {name}: strategy {strategy} is not defined")
                 elif values.get("-domain", [None])[0] != strategies[strategy]["domain"]:
                     self.fail(f"{where} {name}: domain differs from strategy {strategy}'s")
-                used = {cell for cell, _ in self.instances.values()}
+                known = kit_cells()
                 for cell in cells:
-                    if cell not in used:
-                        self.fail(f"{where} {name}: lib cell {cell} is not used in the netlist")
+                    if cell not in known:
+                        self.fail(f"{where} {name}: lib cell {cell} is not a cell of the kit")
                 interface_cells[strategy] = cells
             elif command == "add_port_state":
                 if positional[0] not in supply_ports:

@@ -42,41 +42,44 @@ create_power_domain PD_EAST -elements {u_bank2 u_bank3} -supply {primary switche
 # Each bank has two enables. The south groups take clamp_pass from
 # u_power_control, the north groups clamp_pass_north, which comes from the
 # second, inverted copy of the clamp bits (u_ring_top.north_pass). Both are
-# low while the bank is clamped and are forced high in test mode.
+# low while the bank is clamped and are forced high in test mode. Each
+# strategy names the enable at its clamp group's pass input, which is the
+# name that survives in the flat netlist. Repair may resize a clamp, so
+# every AND2 drive and threshold is listed.
 set_isolation iso_bank2_north -domain PD_EAST \
   -elements {u_bank2/cache_req_valid u_bank2/cache_req_data u_bank2/cache_rsp_credit} \
   -applies_to outputs -clamp_value 0 -location parent \
   -isolation_supply_set always_on \
-  -isolation_signal u_power_control/clamp_pass_north[0] -isolation_sense low
+  -isolation_signal u_iso2_north/pass -isolation_sense low
 
 set_isolation iso_bank2_south -domain PD_EAST \
   -elements {u_bank2/sq_freed u_bank2/lq_freed u_bank2/report_valid u_bank2/report_data
              u_bank2/rsp_valid u_bank2/rsp_data u_bank2/idle u_bank2/ring_so u_bank2/scan_out} \
   -applies_to outputs -clamp_value 0 -location parent \
   -isolation_supply_set always_on \
-  -isolation_signal u_power_control/clamp_pass[0] -isolation_sense low
+  -isolation_signal u_iso2_south/pass -isolation_sense low
 
 set_isolation iso_bank3_north -domain PD_EAST \
   -elements {u_bank3/cache_req_valid u_bank3/cache_req_data u_bank3/cache_rsp_credit} \
   -applies_to outputs -clamp_value 0 -location parent \
   -isolation_supply_set always_on \
-  -isolation_signal u_power_control/clamp_pass_north[1] -isolation_sense low
+  -isolation_signal u_iso3_north/pass -isolation_sense low
 
 set_isolation iso_bank3_south -domain PD_EAST \
   -elements {u_bank3/sq_freed u_bank3/lq_freed u_bank3/report_valid u_bank3/report_data
              u_bank3/rsp_valid u_bank3/rsp_data u_bank3/idle u_bank3/ring_so u_bank3/scan_out} \
   -applies_to outputs -clamp_value 0 -location parent \
   -isolation_supply_set always_on \
-  -isolation_signal u_power_control/clamp_pass[1] -isolation_sense low
+  -isolation_signal u_iso3_south/pass -isolation_sense low
 
 # Inputs of the east pair need no isolation, because an unpowered bank
 # drives nothing back from them.
 set_isolation no_iso_east_inputs -domain PD_EAST -applies_to inputs -no_isolation
 
-use_interface_cell clamp_bank2_north -strategy iso_bank2_north -domain PD_EAST -lib_cells AND2x2_ASAP7_75t_R
-use_interface_cell clamp_bank2_south -strategy iso_bank2_south -domain PD_EAST -lib_cells AND2x2_ASAP7_75t_R
-use_interface_cell clamp_bank3_north -strategy iso_bank3_north -domain PD_EAST -lib_cells AND2x2_ASAP7_75t_R
-use_interface_cell clamp_bank3_south -strategy iso_bank3_south -domain PD_EAST -lib_cells AND2x2_ASAP7_75t_R
+use_interface_cell clamp_bank2_north -strategy iso_bank2_north -domain PD_EAST -lib_cells {AND2x2_ASAP7_75t_L AND2x4_ASAP7_75t_L AND2x6_ASAP7_75t_L AND2x2_ASAP7_75t_R AND2x4_ASAP7_75t_R AND2x6_ASAP7_75t_R AND2x2_ASAP7_75t_SL AND2x4_ASAP7_75t_SL AND2x6_ASAP7_75t_SL}
+use_interface_cell clamp_bank2_south -strategy iso_bank2_south -domain PD_EAST -lib_cells {AND2x2_ASAP7_75t_L AND2x4_ASAP7_75t_L AND2x6_ASAP7_75t_L AND2x2_ASAP7_75t_R AND2x4_ASAP7_75t_R AND2x6_ASAP7_75t_R AND2x2_ASAP7_75t_SL AND2x4_ASAP7_75t_SL AND2x6_ASAP7_75t_SL}
+use_interface_cell clamp_bank3_north -strategy iso_bank3_north -domain PD_EAST -lib_cells {AND2x2_ASAP7_75t_L AND2x4_ASAP7_75t_L AND2x6_ASAP7_75t_L AND2x2_ASAP7_75t_R AND2x4_ASAP7_75t_R AND2x6_ASAP7_75t_R AND2x2_ASAP7_75t_SL AND2x4_ASAP7_75t_SL AND2x6_ASAP7_75t_SL}
+use_interface_cell clamp_bank3_south -strategy iso_bank3_south -domain PD_EAST -lib_cells {AND2x2_ASAP7_75t_L AND2x4_ASAP7_75t_L AND2x6_ASAP7_75t_L AND2x2_ASAP7_75t_R AND2x4_ASAP7_75t_R AND2x6_ASAP7_75t_R AND2x2_ASAP7_75t_SL AND2x4_ASAP7_75t_SL AND2x6_ASAP7_75t_SL}
 
 # ============================================================================
 # Power states
