@@ -17,6 +17,7 @@ export BANK_VIEW_DIR=$3
 export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 threads=${NUM_CORES:-4}
 mkdir -p "$BANK_VIEW_DIR"
+rm -f "$BANK_VIEW_DIR/bank_source.txt"
 
 # Several corners in one session give the fast view the slow corner's
 # clock-to-output, so every view gets a session of its own.
@@ -29,5 +30,9 @@ for view in lef slow fast typ; do
     echo "bank view $view failed, see $log" >&2
     exit 1
   fi
-  grep '^wrote\|^view\|^dropped' "$log" || true
+  grep '^wrote\|^view\|^dropped\|^obstructions' "$log" || true
 done
+
+# Database the views were made from, which the top's stages are checked
+# against
+stat -c '%n %s %Y' "$BANK_ODB" > "$BANK_VIEW_DIR/bank_source.txt"

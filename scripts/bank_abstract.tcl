@@ -1,5 +1,5 @@
 # ============================================================================
-# bank_abstract.tcl - one LEF or Liberty view of the placed bank
+# bank_abstract.tcl - one LEF or Liberty view of the bank
 # ============================================================================
 
 set platform_dir $::env(PLATFORM_DIR)
@@ -23,9 +23,54 @@ if { [$block getName] ne $cell_name } {
 }
 
 # Abstract LEF
+# The writer's cover stops at the outermost shape of the block, which a
+# later run of the same outline may move. Each covered layer is therefore
+# blocked over the whole outline, so that no top wire comes nearer to the
+# bank's edge than the spacing rule to its outline.
 if { $view eq "lef" } {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$cell_name.lef
-  puts "wrote $view_dir/$cell_name.lef"
+  set lef_file $view_dir/$cell_name.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file.writer
+  set dbu [$block getDbUnitsPerMicron]
+  set outline [$block getDieArea]
+  set outline_rect [format "RECT  %.3f %.3f %.3f %.3f ;" \
+    {*}[lmap value [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]] { expr { $value / double($dbu) } }]]
+
+  set handle [open $lef_file.writer]
+  set lines [split [read $handle] \n]
+  close $handle
+  set section ""
+  set layers {}
+  set output {}
+  foreach line $lines {
+    if { [regexp {^\s*OBS\s*$} $line] } {
+      set section obs
+    } elseif { $section eq "obs" && [regexp {^\s*END\s*$} $line] } {
+      set section ""
+    } elseif { $section eq "obs" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
+      lappend layers $layer
+    } elseif { $section eq "obs" && [regexp {^(\s*)RECT\s} $line -> indent] } {
+      # one outline rectangle per layer
+      if { [lindex $output end] eq "${indent}$outline_rect" } {
+        continue
+      }
+      set line "${indent}$outline_rect"
+    }
+    lappend output $line
+  }
+  if { ![llength $layers] } {
+    error "$lef_file.writer has no obstruction"
+  }
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    if { $layer ni $layers } {
+      error "$lef_file.writer does not cover $layer"
+    }
+  }
+  set handle [open $lef_file w]
+  puts -nonewline $handle [join $output \n]
+  close $handle
+  file delete $lef_file.writer
+  puts "obstructions over the outline on [llength $layers] layers: [join $layers { }]"
+  puts "wrote $lef_file"
   exit
 }
 

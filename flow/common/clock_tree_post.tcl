@@ -125,6 +125,14 @@ if {[llength [info procs ::balance_clock_taps]]} {
 }
 
 # Port budgets and repair on the finished tree. Every SRAM pin is on the
-# tree by now, so post_cts.tcl finds none left to place.
+# tree by now, so post_cts.tcl finds none left to place. A level that holds
+# cells in place (lsq_hold_clamps) releases them for the repair's
+# legalization.
 set ::lsq_sram_clock_pins {}
+if {[llength [info procs ::lsq_hold_clamps]]} {
+  lsq_hold_clamps PLACED
+}
 source [file join [file dirname [info script]] post_cts.tcl]
+if {[llength [info procs ::lsq_hold_clamps]]} {
+  lsq_hold_clamps FIRM
+}

@@ -7,11 +7,20 @@ REPO_DIR     := $(abspath $(TOP_FLOW_DIR)/../..)
 
 WORK_HOME           ?= $(REPO_DIR)/build/freight_lsq
 BANK_WORK_HOME      ?= $(REPO_DIR)/build/lsq_bank
-BANK_PLACE_STAGE    ?= 3_place
-BANK_STAGE          ?= 6_final
 BANK_IDEAL_VIEW_DIR ?= $(WORK_HOME)/lsq_bank_views_ideal
 BANK_VIEW_DIR       ?= $(WORK_HOME)/lsq_bank_views
 NUM_CORES           ?= 4
+
+# Bank databases
+# Synthesis may run on the placed bank (CI uses 3_3_place_gp). Every stage
+# from the floorplan on is built on BANK_STAGE of BANK_VARIANT, the bank
+# that is merged into the GDS (6_final of base, or of an ECO variant).
+BANK_PLACE_VARIANT ?= base
+BANK_PLACE_STAGE   ?= 3_place
+BANK_VARIANT       ?= base
+BANK_STAGE         ?= 6_final
+BANK_PLACE_RESULTS  = $(BANK_WORK_HOME)/results/asap7/lsq_bank/$(BANK_PLACE_VARIANT)
+BANK_RESULTS        = $(BANK_WORK_HOME)/results/asap7/lsq_bank/$(BANK_VARIANT)
 
 # The platform sets DONT_USE_CELLS after the design's config, so the list is
 # given here. DFFHQx4 has no scan twin.
@@ -22,72 +31,129 @@ ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
             WORK_HOME=$(WORK_HOME) \
             NUM_CORES=$(NUM_CORES) \
             BANK_IDEAL_VIEW_DIR=$(BANK_IDEAL_VIEW_DIR) \
+            BANK_GDS_FILE=$(BANK_RESULTS)/$(BANK_STAGE).gds \
             DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-# Up to placement on the placed bank's views, from the tree on the routed's
-ORFS       = $(ORFS_BASE) BANK_VIEW_DIR=$(BANK_IDEAL_VIEW_DIR)
+# Synthesis on the placed bank's views, every later stage on BANK_STAGE's
+ORFS_SYNTH = $(ORFS_BASE) BANK_VIEW_DIR=$(BANK_IDEAL_VIEW_DIR)
 ORFS_BUILT = $(ORFS_BASE) BANK_VIEW_DIR=$(BANK_VIEW_DIR)
 
-BANK_RESULTS = $(BANK_WORK_HOME)/results/asap7/lsq_bank/base
-VIEW_FILES   = lsq_bank.lef lsq_bank_slow.lib lsq_bank_fast.lib lsq_bank_typ.lib
+VIEW_FILES   = lsq_bank.lef lsq_bank_slow.lib lsq_bank_fast.lib lsq_bank_typ.lib bank_source.txt
 IDEAL_VIEWS  = $(addprefix $(BANK_IDEAL_VIEW_DIR)/,$(VIEW_FILES))
 BANK_VIEWS   = $(addprefix $(BANK_VIEW_DIR)/,$(VIEW_FILES))
+BANK_SOURCE  = $(BANK_VIEW_DIR)/bank_source.txt
+TOP_RESULTS  = $(WORK_HOME)/results/asap7/freight_lsq/base
 
-.PHONY: ideal_views views synth floorplan global_place place place_report cts route final cell_count clean do-% built-%
+# ----------------------------------------------------------------------------
+# Bank stage of the top's databases
+# ----------------------------------------------------------------------------
+# Each stage from the floorplan on leaves STAGE.bank beside its database, a
+# copy of bank_source.txt of the views that it was built on. A stage whose
+# database exists without a matching copy is refused, because its floorplan
+# or placement was made around another bank.
+define check_bank_stage
+	@for stage in $(1); do \
+	  if [ -f $(TOP_RESULTS)/$$stage.odb ] && ! cmp -s $(BANK_SOURCE) $(TOP_RESULTS)/$$stage.bank; then \
+	    echo "$(TOP_RESULTS)/$$stage.odb was not built on the bank views of $$(cut -d' ' -f1 $(BANK_SOURCE))" >&2; \
+	    echo "remove the top's stages from $$stage on (make -f flow/freight_lsq/Makefile clean_floorplan, clean_place and so on)" >&2; \
+	    exit 1; \
+	  fi; \
+	done
+endef
+
+define mark_bank_stage
+	cp $(BANK_SOURCE) $(TOP_RESULTS)/$(1).bank
+endef
+
+.PHONY: ideal_views views synth floorplan global_place place place_report cts global_route route final cell_count clean \
+        clean_% do-% built-%
 
 # Bank views from its placed and its routed database
 ideal_views: $(IDEAL_VIEWS)
 
-$(IDEAL_VIEWS) &: $(BANK_RESULTS)/$(BANK_PLACE_STAGE).odb $(REPO_DIR)/constraints/lsq_bank.sdc
+$(IDEAL_VIEWS) &: $(BANK_PLACE_RESULTS)/$(BANK_PLACE_STAGE).odb $(REPO_DIR)/constraints/lsq_bank.sdc
 	$(REPO_DIR)/scripts/bank_abstract.sh $< $(REPO_DIR)/constraints/lsq_bank.sdc $(BANK_IDEAL_VIEW_DIR)
 
 views: $(BANK_VIEWS)
 
-$(BANK_VIEWS) &: $(BANK_RESULTS)/$(BANK_STAGE).odb $(REPO_DIR)/constraints/lsq_bank.sdc
-	$(REPO_DIR)/scripts/bank_abstract.sh $< $(REPO_DIR)/constraints/lsq_bank.sdc $(BANK_VIEW_DIR)
+# Views made from another database than BANK_STAGE's are made again.
+$(BANK_VIEWS) &: $(BANK_RESULTS)/$(BANK_STAGE).odb $(REPO_DIR)/constraints/lsq_bank.sdc FORCE
+	@if ! [ -f $(BANK_SOURCE) ] || [ "$$(cut -d' ' -f1 $(BANK_SOURCE))" != "$$(realpath $<)" ] || \
+	    [ $< -nt $(BANK_SOURCE) ] || [ $(REPO_DIR)/constraints/lsq_bank.sdc -nt $(BANK_SOURCE) ]; then \
+	  echo $(REPO_DIR)/scripts/bank_abstract.sh $< $(REPO_DIR)/constraints/lsq_bank.sdc $(BANK_VIEW_DIR); \
+	  $(REPO_DIR)/scripts/bank_abstract.sh $< $(REPO_DIR)/constraints/lsq_bank.sdc $(BANK_VIEW_DIR); \
+	fi
+
+FORCE:
 
 synth: ideal_views
-	$(ORFS) synth
+	$(ORFS_SYNTH) synth
 
-floorplan: ideal_views
-	$(ORFS) floorplan
+# The synthesized netlist is linked again on the bank's LEF before the
+# floorplan, since 1_synth.odb of a synthesis run holds the placed bank's.
+floorplan: synth views
+	$(call check_bank_stage,2_1_floorplan)
+	cmp -s $(BANK_SOURCE) $(TOP_RESULTS)/1_synth.bank || $(ORFS_BUILT) do-1_synth
+	$(call mark_bank_stage,1_synth)
+	$(ORFS_BUILT) floorplan
+	$(call mark_bank_stage,2_1_floorplan)
 
-global_place: ideal_views
-	$(ORFS) 3_3_place_gp
+global_place: floorplan
+	$(call check_bank_stage,2_1_floorplan 3_3_place_gp)
+	$(ORFS_BUILT) 3_3_place_gp
+	$(call mark_bank_stage,3_3_place_gp)
 
-place: ideal_views
-	$(ORFS) place
+place: floorplan
+	$(call check_bank_stage,2_1_floorplan 3_place)
+	$(ORFS_BUILT) place
+	$(call mark_bank_stage,3_place)
 
-cts: ideal_views views
+cts: place
+	$(call check_bank_stage,2_1_floorplan 3_place 4_cts)
 	$(ORFS_BUILT) cts
+	$(call mark_bank_stage,4_cts)
 
-route: ideal_views views
+global_route: cts
+	$(call check_bank_stage,2_1_floorplan 3_place 4_cts 5_1_grt)
+	$(ORFS_BUILT) grt
+	$(call mark_bank_stage,5_1_grt)
+
+route: cts
+	$(call check_bank_stage,2_1_floorplan 3_place 4_cts 5_1_grt 5_route)
 	$(ORFS_BUILT) route
+	$(call mark_bank_stage,5_1_grt)
+	$(call mark_bank_stage,5_route)
 
 # Fill, final report, GDS
-final: ideal_views views
+final: route
+	$(call check_bank_stage,2_1_floorplan 3_place 4_cts 5_route 6_final)
 	$(ORFS_BUILT) finish
+	$(call mark_bank_stage,6_final)
 
 # Placed setup at SS against 5% of the period in each functional mode
 PLACE_MODES ?= func half
 
 place_report: place
 	for mode in $(PLACE_MODES); do \
-	  LSQ_SDC_MODE=$$mode $(ORFS) RUN_SCRIPT=$(TOP_FLOW_DIR)/../common/place_report.tcl \
+	  LSQ_SDC_MODE=$$mode $(ORFS_BUILT) RUN_SCRIPT=$(TOP_FLOW_DIR)/../common/place_report.tcl \
 	    RUN_LOG_NAME_STEM=3_place_report_$$mode run || exit 1; \
 	done
 
 # The top's own cells at synthesis
 cell_count: synth
-	$(ORFS) RUN_SCRIPT=$(TOP_FLOW_DIR)/cell_count.tcl RUN_LOG_NAME_STEM=1_cell_count run
+	$(ORFS_SYNTH) RUN_SCRIPT=$(TOP_FLOW_DIR)/cell_count.tcl RUN_LOG_NAME_STEM=1_cell_count run
 
 # Rerun one ORFS step without its dependencies, e.g. make do-2_4_floorplan_pdn
-do-%:
-	$(ORFS) do-$*
-
-# One step after the tree, on the routed bank's views, e.g. make built-5_1_grt
-built-%:
+do-%: views
 	$(ORFS_BUILT) do-$*
+
+# Former name of do-%, kept for the steps after the tree
+built-%: views
+	$(ORFS_BUILT) do-$*
+
+# Remove the top's stages from one on, e.g. make clean_place
+clean_%:
+	$(ORFS_BUILT) clean_$*
 
 clean:
 	rm -rf $(WORK_HOME)

@@ -48,9 +48,12 @@ puts [format "channel %.3f %.3f %.3f %.3f: %d rows and %d end caps and taps remo
 # Clamps
 # ----------------------------------------------------------------------------
 # Each output of an east bank must meet its clamp before any always-on cell,
-# so its input net is kept from repair buffering, and the clamp starts
-# placement in the first free row beside the pin. A fixed clamp would stop
-# the buffering of its enable net and its own resizing.
+# so its input net is kept from repair buffering. The clamp takes the
+# nearest free site beside the pin in the first row outward from the bank
+# edge, which is a legal place, and is then held FIRM: placement left a
+# PLACED clamp free to drift toward its loads, 53 fF away. FIRM is a
+# placement status only, so the enable nets are still buffered and the
+# clamp outputs repaired.
 set rows [$block getRows]
 set site_width [[[lindex $rows 0] getSite] getWidth]
 set row_height [[[lindex $rows 0] getSite] getHeight]
@@ -162,11 +165,11 @@ foreach bank {u_bank2 u_bank3} {
       }
       $clamp setOrient [$row getOrient]
       $clamp setLocation $x $y
-      $clamp setPlacementStatus PLACED
+      $clamp setPlacementStatus FIRM
       dict lappend occupied $y [list $x [expr { $x + $width }]]
       $net setDoNotTouch 1
       incr placed
     }
   }
 }
-puts "east clamps placed beside their pins: $placed"
+puts "east clamps held beside their pins: $placed"

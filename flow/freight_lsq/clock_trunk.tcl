@@ -3,7 +3,10 @@
 # ============================================================================
 # Sourced by clock_tree_pre.tcl. The trunk is built here, the tree builder
 # then runs on the tap nets only, and balance_clock_taps is called from
-# clock_tree_post.tcl once the tap trees exist.
+# clock_tree_post.tcl once the tap trees exist, which also releases the
+# east clamps around the repair (clamp_hold.tcl).
+
+source [file join [file dirname [info script]] clamp_hold.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -39,6 +42,100 @@ set strip_top [$bank_box yMin]
 set trunk_y [expr {([$core yMin] + $strip_top) / 2}]
 
 # ============================================================================
+# Clock gates
+# ============================================================================
+
+# A gate drives its registers over a wire from wherever its enable logic
+# put it, and the dispatch queues' payload registers spread over 140 um of
+# the south strip. Each gate's sinks are therefore halved along the longer
+# side, at the median, until every cluster fits LSQ_GATE_CLUSTER_UM and
+# LSQ_GATE_CLUSTER_SINKS. The first cluster keeps the gate and every other
+# one gets a copy with the same clock, enable and scan enable, each placed
+# at the centre of its cluster. SRAM gates go with their SRAM (below).
+set cluster_diameter [expr {round([expr {[info exists ::env(LSQ_GATE_CLUSTER_UM)] ? $::env(LSQ_GATE_CLUSTER_UM) : 60}] * $dbu)}]
+set cluster_limit [expr {[info exists ::env(LSQ_GATE_CLUSTER_SINKS)] ? $::env(LSQ_GATE_CLUSTER_SINKS) : 80}]
+
+proc clock_sink_clusters {sinks diameter limit} {
+  set points {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || ([llength $sinks] <= $limit && $dx <= $diameter && $dy <= $diameter)} {
+    return [list $sinks]
+  }
+  set points [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $points]
+  set half [expr {[llength $points] / 2}]
+  set first  [lmap point [lrange $points 0 [expr {$half - 1}]] { lindex $point 2 }]
+  set second [lmap point [lrange $points $half end] { lindex $point 2 }]
+  return [concat [clock_sink_clusters $first $diameter $limit] [clock_sink_clusters $second $diameter $limit]]
+}
+
+set sram_gates [lmap entry $::lsq_sram_clock_gates { lindex $entry 0 }]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ICG} [[$inst getMaster] getName]] && [$inst getName] ni $sram_gates} {
+    lappend gates $inst
+  }
+}
+set gate_copies 0
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  set clusters [clock_sink_clusters $sinks $cluster_diameter $cluster_limit]
+  set index 0
+  foreach cluster $clusters {
+    if {$index == 0} {
+      set part $gate
+    } else {
+      set part [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_part$index"]
+      foreach pin {CLK ENA SE} {
+        [$part findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set part_net [odb::dbNet_create $block "[$net getName]_part$index"]
+      $part_net setSigType CLOCK
+      [$part findITerm GCLK] connect $part_net
+      foreach iterm $cluster {
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+      incr gate_copies
+    }
+    set x 0
+    set y 0
+    foreach iterm $cluster {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    $part setLocation [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]
+    $part setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "clock gates: [llength $gates], split into [expr {[llength $gates] + $gate_copies}] by their sinks"
+
+# The entries of one queue spread alike, so their gates land on one point.
+# They are legalized before the tree builder clusters them: it aborted in
+# its sink clustering on a first, finer split.
+detailed_placement
+
+# ============================================================================
 # Trunk
 # ============================================================================
 
@@ -60,23 +157,46 @@ lappend node_x [expr {([$core xMin] + [lindex $banks 0 0]) / 2}]
 lappend node_y $trunk_y
 lappend node_banks ""
 
+# A hop longer than LSQ_TRUNK_HOP_UM gets repeaters spaced evenly along
+# it. A BUFx24 stage costs about 28 ps at SS before any wire, so hops of
+# 100 to 150 um give the fastest trunk; at 70 um the path to the west
+# column took 345 ps against 264 ps (placement estimate, SS). The trunk
+# nets are routed at twice the width and spacing, which halves their
+# resistance: the first trunk, routed at the minimum width on M4, took 65
+# to 75 ps for each hop of 85 to 130 um.
+set hop [expr {round([expr {[info exists ::env(LSQ_TRUNK_HOP_UM)] ? $::env(LSQ_TRUNK_HOP_UM) : 150}] * $dbu)}]
+create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
+
 # Instances and nets never share a name, since a SPEF reader takes
 # NAME:1 for a pin of instance NAME rather than a node of net NAME.
 set ::clock_trunk_nets {}
+set ::clock_node_nets {}
 set input_net $clock_net
 set index 0
+set last_x [lindex $node_x 0]
+set last_y [lindex $node_y 0]
 foreach x $node_x y $node_y {
-  set buffer [odb::dbInst_create $block $trunk_master clock_trunk_buffer_$index]
-  set net [odb::dbNet_create $block clock_trunk_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend ::clock_trunk_nets $net
-  set input_net $net
-  incr index
+  set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+  set stages [expr {max(1, int(ceil($distance / double($hop))))}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $trunk_master clock_trunk_buffer_$index]
+    set net [odb::dbNet_create $block clock_trunk_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$last_x + ($x - $last_x) * $stage / $stages}] \
+                        [expr {$last_y + ($y - $last_y) * $stage / $stages}]
+    $buffer setPlacementStatus PLACED
+    assign_ndr -ndr clock_trunk -net clock_trunk_$index
+    lappend ::clock_trunk_nets $net
+    set input_net $net
+    incr index
+  }
+  lappend ::clock_node_nets $net
+  set last_x $x
+  set last_y $y
 }
+puts "trunk: [llength $node_x] nodes, [llength $::clock_trunk_nets] buffers"
 
 # ============================================================================
 # Bank taps
@@ -84,7 +204,7 @@ foreach x $node_x y $node_y {
 
 # Each bank's pin gets a buffer of its own just below it. The bank taps get
 # no tree, and balance_clock_taps sets their delay.
-foreach inst $node_banks node_net $::clock_trunk_nets {
+foreach inst $node_banks node_net $::clock_node_nets {
   if {$inst eq ""} {
     continue
   }
@@ -96,6 +216,34 @@ foreach inst $node_banks node_net $::clock_trunk_nets {
   $net setSigType CLOCK
   $pin disconnect
   [$buffer findITerm A] connect $node_net
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 2 * $dbu}]
+  $buffer setPlacementStatus PLACED
+}
+
+# ============================================================================
+# Ring clock pins of the banks
+# ============================================================================
+
+# clk_ring keeps the stock tree, which reached the banks' clk_ring pins
+# over long leaf wires with 234 ps of slew at the typical corner (limit
+# 60 ps). Each pin gets a buffer of its own just below it, so the tree's
+# long wires end on buffer inputs.
+set ring_net [$block findNet clk_ring]
+foreach entry $banks {
+  set inst [lindex $entry 1]
+  set pin [$inst findITerm clk_ring]
+  if {[$pin getNet] ne $ring_net} {
+    error "[$inst getName]/clk_ring is not on clk_ring"
+  }
+  set box [$pin getBBox]
+  set name clock_ring_[$inst getName]
+  set buffer [odb::dbInst_create $block $tap_master ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $ring_net
   [$buffer findITerm Y] connect $net
   $pin connect $net
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 2 * $dbu}]
@@ -149,7 +297,7 @@ dict for {node iterms} $region_sinks {
   set buffer [odb::dbInst_create $block $tap_master ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [lindex $::clock_trunk_nets $node]
+  [$buffer findITerm A] connect [lindex $::clock_node_nets $node]
   [$buffer findITerm Y] connect $net
   foreach iterm $iterms {
     $iterm disconnect
@@ -171,34 +319,50 @@ if {[llength [$clock_net getITerms]] != 1} {
 
 # The predictor SRAMs sit in the north-west corner, up to 190 um from the
 # nearest register leaf. They get a tap of their own on the west node, with
-# a repeater every 50 um up the west column and a buffer beside each clock
-# pin, since one repeater driving both 25 fF pins left 55 ps of slew at the
-# typical corner. clock_tree_post.tcl then has no SRAM left to hang on a
-# leaf, and the tap is balanced with the others.
-set sram_pins $::lsq_sram_clock_pins
+# a repeater every 100 um up the west column. An SRAM clock pin without a
+# gate gets a buffer beside it, since one repeater driving both 25 fF pins
+# left 55 ps of slew at the typical corner. An SRAM behind its clock gate
+# keeps the gate, which is placed beside the pin and fed by the last
+# repeater. Into the 25 fF pin an ICGx1 or ICGx3 gives more than the 60 ps
+# slew limit at the typical corner (76 ps for ICGx3), so the gate is made
+# ICGx8DC (31 ps).
+# clock_tree_post.tcl then has no SRAM left to hang on a leaf, and the tap
+# is balanced with the others.
+set sram_targets {}
+foreach pin $::lsq_sram_clock_pins {
+  lassign $pin inst_name pin_name
+  lappend sram_targets [list $inst_name $pin_name ""]
+}
+foreach entry $::lsq_sram_clock_gates {
+  lassign $entry gate_name inst_name pin_name
+  lappend sram_targets [list $inst_name $pin_name $gate_name]
+}
 set ::lsq_sram_clock_pins {}
+set ::lsq_sram_clock_gates {}
+set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
+
 set target_x 0
 set target_y 0
-foreach pin $sram_pins {
-  set box [[[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]] getBBox]
+foreach target $sram_targets {
+  set box [[[$block findInst [lindex $target 0]] findITerm [lindex $target 1]] getBBox]
   incr target_x [expr {([$box xMin] + [$box xMax]) / 2}]
   incr target_y [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set target_x [expr {$target_x / [llength $sram_pins]}]
-set target_y [expr {$target_y / [llength $sram_pins]}]
+set target_x [expr {$target_x / [llength $sram_targets]}]
+set target_y [expr {$target_y / [llength $sram_targets]}]
 
 set x [lindex $node_x end]
 set y [lindex $node_y end]
 set buffer [odb::dbInst_create $block $tap_master clock_tap_sram_buffer]
 set net [odb::dbNet_create $block clock_tap_sram]
 $net setSigType CLOCK
-[$buffer findITerm A] connect [lindex $::clock_trunk_nets end]
+[$buffer findITerm A] connect [lindex $::clock_node_nets end]
 [$buffer findITerm Y] connect $net
 $buffer setLocation $x $y
 $buffer setPlacementStatus PLACED
 
 set distance [expr {abs($target_x - $x) + abs($target_y - $y)}]
-set stages [expr {max(1, int(ceil($distance / (50.0 * $dbu))))}]
+set stages [expr {max(1, int(ceil($distance / (100.0 * $dbu))))}]
 for {set stage 1} {$stage <= $stages} {incr stage} {
   set repeater [odb::dbInst_create $block $trunk_master clock_sram_repeater_$stage]
   [$repeater findITerm A] connect $net
@@ -209,22 +373,36 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
                         [expr {$y + ($target_y - $y) * $stage / $stages}]
   $repeater setPlacementStatus PLACED
 }
+set ::clock_sram_gate_nets {}
 set index 0
-foreach pin $sram_pins {
-  set sram_pin [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
+foreach target $sram_targets {
+  lassign $target inst_name pin_name gate_name
+  set sram [$block findInst $inst_name]
+  set sram_pin [$sram findITerm $pin_name]
   set box [$sram_pin getBBox]
-  set buffer [odb::dbInst_create $block $trunk_master clock_sram_pin_buffer_$index]
-  set pin_net [odb::dbNet_create $block clock_sram_pin_$index]
-  $pin_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $pin_net
-  $sram_pin connect $pin_net
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$gate_name eq ""} {
+    set buffer [odb::dbInst_create $block $trunk_master clock_sram_pin_buffer_$index]
+    set pin_net [odb::dbNet_create $block clock_sram_pin_$index]
+    $pin_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pin_net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    $sram_pin connect $pin_net
+  } else {
+    set gate [$block findInst $gate_name]
+    $gate swapMaster $sram_gate_master
+    [$gate findITerm CLK] connect $net
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    lappend ::clock_sram_gate_nets [[$gate findITerm GCLK] getNet]
+  }
   incr index
 }
 lappend ::clock_register_taps clock_tap_sram
-puts "clock_tap_sram: [llength $sram_pins] SRAM clock pins behind $stages repeaters"
+puts "clock_tap_sram: [llength $sram_targets] SRAM clock pins ([llength $::clock_sram_gate_nets] behind gates) behind $stages repeaters"
 
 # ============================================================================
 # Tree builder on the tap nets
@@ -240,7 +418,7 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {$name eq "clk" || [regexp {^clock_(trunk|tap|sram)_} $name]} {
+  if {$name eq "clk" || [regexp {^clock_(trunk|tap|sram|ring)_} $name] || $net in $::clock_sram_gate_nets} {
     continue
   }
   lappend tree_nets $name
@@ -427,6 +605,13 @@ proc pad_groups {stops groups reference} {
 }
 
 proc balance_clock_taps {} {
+  # The placement estimate has one wire for every clock net, M5 at the
+  # minimum width (19 ohm/um), while the trunk runs at twice the width.
+  # Balanced on M5, the far taps of the first double-width trunk came out
+  # 30 to 35 ps early against the near ones. The taps are balanced on the
+  # trunk's wire instead (10 ohm/um), which the short wires of the tap
+  # trees bear with a few ps.
+  set_wire_rc -clock -resistance 0.0102 -capacitance 0.19
   set ::clock_pad_count 0
   set ::bank_insertion [bank_clock_insertion]
   puts [format "bank insertion %.1f ps" $::bank_insertion]
@@ -455,4 +640,79 @@ proc balance_clock_taps {} {
   dict for {tap arrival} [clock_tap_arrivals $::clock_register_taps] {
     puts [format "balanced: %-24s %7.1f ps" $tap $arrival]
   }
+  pad_early_gates [dict get [clock_tap_arrivals $::clock_register_taps] $latest]
+  set_wire_rc -clock -layer M5
+}
+
+# The copies of one gate hang on the tap's macro tree at different depths,
+# and a copy with few registers gets no buffer below it, so the registers
+# of some copies arrived 90 ps before their tap's mean. Each gate whose
+# registers arrive more than 15 ps before the target gets pads in front of
+# its clock pin, at a nominal 18 ps a pad.
+proc pad_early_gates {target} {
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set sums {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells -clock clk] -filter "is_clock"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set gate ""
+    for {set depth 0} {$depth < 16 && $gate eq ""} {incr depth} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if {[regexp {^ICG} $master]} {
+        set gate $driver
+      } elseif {[regexp {^BUFx} $master]} {
+        set net [[$driver findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+    if {$gate ne ""} {
+      dict lappend sums [$gate getName] $arrival
+    }
+  }
+  set padded 0
+  set pads 0
+  dict for {name values} $sums {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set count [expr {round(($target - $mean) / 18.0)}]
+    if {$target - $mean <= 15.0 || $count < 1} {
+      continue
+    }
+    set input [[$block findInst $name] findITerm CLK]
+    set trunk [$input getNet]
+    lassign [[$input getInst] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set pad_name clock_delay_[incr ::clock_pad_count]
+      set pad [odb::dbInst_create $block $::clock_pad_master $pad_name]
+      set net [odb::dbNet_create $block ${pad_name}_net]
+      $net setSigType CLOCK
+      $input disconnect
+      [$pad findITerm A] connect $trunk
+      [$pad findITerm Y] connect $net
+      $input connect $net
+      $pad setLocation $x $y
+      $pad setPlacementStatus PLACED
+      set trunk $net
+    }
+    incr padded
+    incr pads $count
+  }
+  puts [format "early gates: %d of %d padded with %d buffers toward %.1f ps" $padded [dict size $sums] $pads $target]
 }

@@ -24,25 +24,26 @@ export SDC_FILE      ?= $(REPO_DIR)/constraints/freight_lsq.sdc
 export LSQ_SDC_FILE   = $(SDC_FILE)
 
 # Bank views come from scripts/bank_abstract.sh, one session per corner.
-# Up to placement the top's clocks are ideal, and so are the bank's in the
-# views of its placed database. From the clock tree on, the stages read the
-# views of the routed bank, whose arcs carry its own tree. Synthesis and the
-# floorplan read the placed views only, so that new routed views don't
-# restart the flow.
+# Synthesis reads the Liberty of the placed bank (BANK_IDEAL_VIEW_DIR), so
+# that a new bank database does not restart it. Every stage from the
+# floorplan on reads the LEF and the corner views of the bank that the GDS
+# merges (BANK_VIEW_DIR, set by the Makefile), whose clock arcs carry the
+# bank's own tree.
 export BANK_IDEAL_VIEW_DIR ?= $(WORK_HOME)/lsq_bank_views_ideal
 export BANK_VIEW_DIR       ?= $(BANK_IDEAL_VIEW_DIR)
-BANK_LEF       = $(BANK_IDEAL_VIEW_DIR)/lsq_bank.lef
-BANK_IDEAL_LIB = $(BANK_IDEAL_VIEW_DIR)/lsq_bank_slow.lib
+BANK_LEF       = $(BANK_VIEW_DIR)/lsq_bank.lef
+BANK_SYNTH_LIB = $(BANK_IDEAL_VIEW_DIR)/lsq_bank_slow.lib
 BANK_SLOW_LIB  = $(BANK_VIEW_DIR)/lsq_bank_slow.lib
 BANK_FAST_LIB  = $(BANK_VIEW_DIR)/lsq_bank_fast.lib
-RAM_LEF       = $(ASAP7_DIR)/lef/fakeram_256x64.lef
-RAM_LIB       = $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib
+RAM_LEF        = $(ASAP7_DIR)/lef/fakeram_256x64.lef
+RAM_LIB        = $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib
 
 export ADDITIONAL_LEFS = $(BANK_LEF) $(RAM_LEF)
-export ADDITIONAL_LIBS = $(BANK_IDEAL_LIB) $(RAM_LIB)
+export ADDITIONAL_LIBS = $(BANK_SYNTH_LIB) $(RAM_LIB)
 export GDS_ALLOW_EMPTY = fake.*
 
-# The banks' layout is merged from the routed bank's GDS.
+# The banks' layout is merged from the GDS of the bank stage that the views
+# come from (the Makefile passes it).
 BANK_GDS_FILE ?= $(REPO_DIR)/build/lsq_bank/results/asap7/lsq_bank/base/6_final.gds
 export ADDITIONAL_GDS = $(BANK_GDS_FILE)
 
@@ -95,8 +96,9 @@ export MAX_ROUTING_LAYER = M7
 # ============================================================================
 
 # The SDC written between stages loses the derates, so every timing stage
-# reads the project's SDC again.
-READ_CONSTRAINTS = $(COMMON_FLOW_DIR)/read_constraints.tcl
+# reads the project's SDC again, with the bank clock pins early by the
+# bank's insertion while the clock is ideal.
+READ_CONSTRAINTS = $(TOP_FLOW_DIR)/read_constraints.tcl
 export PRE_GLOBAL_PLACE_TCL              = $(READ_CONSTRAINTS)
 export PRE_RESIZE_TCL                    = $(READ_CONSTRAINTS)
 export PRE_DETAIL_PLACE_TCL              = $(READ_CONSTRAINTS)
@@ -109,7 +111,7 @@ export PRE_DETAIL_ROUTE_TCL              = $(READ_CONSTRAINTS)
 CONNECT_SUPPLIES = $(COMMON_FLOW_DIR)/connect_supplies.tcl
 export POST_GLOBAL_PLACE_TCL = $(CONNECT_SUPPLIES)
 export POST_RESIZE_TCL       = $(CONNECT_SUPPLIES)
-export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/post_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_grt.tcl
 export POST_DETAIL_ROUTE_TCL = $(CONNECT_SUPPLIES)
 
 # West pins on M4 and M6, north and south pins on M5 and M7.
@@ -122,7 +124,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = {0 clk} {1 clk} {2 clk_ring}
 export SCAN_BUFFER = BUFx2_ASAP7_75t_L
 
-export POST_DETAIL_PLACE_TCL         = $(COMMON_FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL         = $(TOP_FLOW_DIR)/place_repair.tcl
 
 export PLACE_DENSITY       = 0.60
 export SKIP_REPORT_METRICS = 1
@@ -148,7 +150,7 @@ export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/clock_tree_post.tcl
 # pin at SS. A first tree at 250 ps put the banks' registers 65 ps after the
 # top's in flat timing (scripts/clock_report.sh), so the figure is 315 ps.
 export LSQ_CLOCK_TRUNK_TCL      = $(TOP_FLOW_DIR)/clock_trunk.tcl
-export LSQ_BANK_CLOCK_INSERTION = 315
+export LSQ_BANK_CLOCK_INSERTION ?= 315
 
 # Setup is repaired in func, since the flow's mode times the ring chains'
 # scan outputs against a bound no repair can meet.
