@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(WORK_HOME)/results/asap7/lsq_bank/base
 
-.PHONY: synth floorplan global_place place place_report cts route final ci ci_checks clean
+.PHONY: synth floorplan global_place place place_report cts route final eco ci ci_checks clean
 
 # ============================================================================
 # Flow
@@ -52,6 +52,34 @@ route:
 # Fill, final report, GDS
 final:
 	$(ORFS) finish
+
+# ============================================================================
+# Post-route ECO
+# ============================================================================
+
+# Repair on the routed database of the base variant, saved as the variant
+# eco, which ORFS then reports and streams. The thread count is fixed, so
+# that a repeated run gives the same database.
+ECO_VARIANT = eco
+ECO_CORES   = 3
+ECO_RESULTS = $(WORK_HOME)/results/asap7/lsq_bank/$(ECO_VARIANT)
+ECO_ORFS    = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES)
+ECO_MODES   = func shift
+
+# Slew is repaired with a margin, because the resizer's estimate of a
+# routed net falls short of the extracted one.
+eco:
+	test -f $(RESULTS)/6_final.odb
+	LSQ_ECO_ODB=$(RESULTS)/6_final.odb LSQ_ECO_SPEF=$(RESULTS)/6_final.spef \
+	  LSQ_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L LSQ_ECO_SPLIT_BUFFER=BUFx4_ASAP7_75t_L \
+	  SLEW_MARGIN=20 CAP_MARGIN=20 \
+	  $(ECO_ORFS) RUN_SCRIPT=$(BANK_FLOW_DIR)/../common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(ECO_ORFS) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	for mode in $(ECO_MODES); do \
+	  LSQ_ECO_REPORT_MODE=$$mode $(ECO_ORFS) RUN_SCRIPT=$(BANK_FLOW_DIR)/../common/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_eco_report_$$mode run || exit 1; \
+	done
 
 # One ORFS step alone, without its dependencies, e.g. make do-3_4_place_resized
 do-%:

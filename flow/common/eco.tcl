@@ -1,0 +1,545 @@
+# ============================================================================
+# eco.tcl - timing and slew repair on the routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set hold_margin  [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+set setup_margin [expr {[env_var_exists_and_non_empty LSQ_HOLD_SETUP_MARGIN] ? $::env(LSQ_HOLD_SETUP_MARGIN) : 0}]
+
+# Extraction with the platform's rules, one set for every corner
+proc eco_extract {spef} {
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  log_cmd write_spef $spef
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $spef
+  }
+}
+
+# Worst slack at one pin over every corner, in ps
+proc eco_pin_slack {pin side} {
+  set worst ""
+  foreach path [sta::find_timing_paths -path_delay $side -to $pin -group_path_count 1 -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$path slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Timing table of the session's mode
+proc eco_report {mode} {
+  puts [format "%-6s %-5s %12s %10s %10s %12s %10s %10s" \
+    mode corner "setup ps" "tns ps" "failing" "hold ps" "failing" "slew pins"]
+  foreach corner $::env(CORNERS) {
+    set results {}
+    foreach side {max min} {
+      # A search frees the paths of the one before, so each list is read
+      # before the next search.
+      set total 0.0
+      set failing 0
+      foreach path [sta::find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set total [expr {$total + [sta::time_sta_ui [$path slack]]}]
+        incr failing
+      }
+      set worst ""
+      foreach path [sta::find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 \
+                      -endpoint_path_count 1] {
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      lappend results $worst $total $failing
+    }
+    set slew_report $::env(OBJECTS_DIR)/eco_slew_$corner.rpt
+    report_check_types -max_slew -violators -scenes $corner > $slew_report
+    set handle [open $slew_report]
+    set slew_pins [regexp -all -line {VIOLATED} [read $handle]]
+    close $handle
+    lassign $results setup_worst setup_total setup_count hold_worst hold_total hold_count
+    puts [format "%-6s %-5s %12.1f %10.1f %10d %12.1f %10d %10d" \
+      $mode $corner $setup_worst $setup_total $setup_count $hold_worst $hold_count $slew_pins]
+  }
+  foreach corner $::env(CORNERS) {
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -format end
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
+    report_checks -path_delay max -scenes $corner -fields {slew capacitance fanout} -digits 1
+    report_checks -path_delay min -scenes $corner -fields {slew capacitance fanout} -digits 1
+    report_check_types -max_slew -max_capacitance -violators -scenes $corner -max_count 20
+  }
+}
+
+# ============================================================================
+# Report of one sign-off mode on the finished variant
+# ============================================================================
+
+# The port delays hold reference pins, which OpenSTA can't replace in a
+# session, so each mode is timed in a session of its own.
+if {[env_var_exists_and_non_empty LSQ_ECO_REPORT_MODE]} {
+  log_cmd read_db $::env(RESULTS_DIR)/6_final.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+  set ::clock_tree_built 1
+  set ::env(LSQ_SDC_MODE) $::env(LSQ_ECO_REPORT_MODE)
+  log_cmd read_sdc $::env(LSQ_SDC_FILE)
+  eco_report $::env(LSQ_ECO_REPORT_MODE)
+  exit
+}
+
+# ============================================================================
+# Routed database, parasitics and constraints
+# ============================================================================
+
+if {![env_var_exists_and_non_empty LSQ_ECO_ODB] || ![file exists $::env(LSQ_ECO_ODB)]} {
+  error "LSQ_ECO_ODB names no routed database"
+}
+log_cmd read_db $::env(LSQ_ECO_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Extraction rewrites the wires of the nets it reads, after which the
+# router finds shorts and min-area faults all over the block. The repair
+# therefore reads the final report's SPEF, and the ECO's own database is
+# extracted only after it has been saved.
+if {![env_var_exists_and_non_empty LSQ_ECO_SPEF] || ![file exists $::env(LSQ_ECO_SPEF)]} {
+  error "LSQ_ECO_SPEF names no SPEF of the routed database"
+}
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $::env(LSQ_ECO_SPEF)
+}
+
+# Repair runs in the flow's own mode, with the scan controls free, so that
+# shift paths are repaired with the functional ones.
+set ::clock_tree_built 1
+set ::env(LSQ_SDC_MODE) flow
+log_cmd read_sdc $::env(LSQ_SDC_FILE)
+eco_report flow
+
+# Nets that repair changes get placement estimates. Every other net keeps
+# its extracted parasitics.
+est::set_parasitics_src placement
+
+# ============================================================================
+# Snapshot of placement and connectivity
+# ============================================================================
+
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set placement_before {}
+foreach inst [$block getInsts] {
+  dict set placement_before [$inst getName] \
+    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [eco_net_pins $net]
+  }
+}
+
+# ============================================================================
+# Slew, capacitance, setup and hold
+# ============================================================================
+
+log_cmd remove_fillers
+set cells_before [llength [$block getInsts]]
+set_dont_use $::env(DONT_USE_CELLS)
+
+repair_design_helper
+
+# The resizer judges a routed net by its own estimate, and misses load pins
+# that the extracted wire leaves too slow. Each such net gets a buffer at
+# the middle of its slow loads, and a driver over the limit one size more.
+proc eco_slew_pins {} {
+  set report $::env(OBJECTS_DIR)/eco_slew_pins.rpt
+  report_check_types -max_slew -violators > $report
+  set handle [open $report]
+  set pins [lsort -unique [regexp -all -line -inline {^\S+(?=\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\))} [read $handle]]]
+  close $handle
+  return $pins
+}
+
+proc eco_dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc eco_upsize {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.+?)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> base drive suffix flavor]} {
+    return 0
+  }
+  set best ""
+  foreach cell [get_lib_cells -quiet ${base}x*${suffix}_$flavor] {
+    set name [get_name $cell]
+    if {[regexp "^${base}x(\[0-9\]+)${suffix}_$flavor\$" $name -> other] && $other > $drive
+        && ![eco_dont_use $name] && ($best eq "" || $other < [lindex $best 1])} {
+      set best [list $name $other]
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  return 1
+}
+
+set slow_loads {}
+set upsized 0
+foreach pin_name [eco_slew_pins] {
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[$iterm isOutputSignal]} {
+    incr upsized [eco_upsize [$iterm getInst]]
+  } elseif {[$iterm getNet] ne "NULL"} {
+    dict lappend slow_loads [[$iterm getNet] getName] $pin
+  }
+}
+dict for {net_name pins} $slow_loads {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set count [llength $pins]
+  log_cmd insert_buffer -buffer_cell $::env(LSQ_ECO_SPLIT_BUFFER) -load_pins $pins \
+    -buffer_name slew_split_ -net_name slew_split_net_ \
+    -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]]
+}
+puts "ECO: [dict size $slow_loads] nets split at their slow loads, $upsized drivers upsized"
+
+# Every failing endpoint is worked, not the flow's share of them.
+log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+
+# Hold repair gets the delay cells that the platform bars. The setup margin
+# keeps it from taking slack that setup needs.
+unset_dont_use [get_lib_cells HB*xp*]
+log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_passes 2 -verbose
+
+# ============================================================================
+# Hold endpoints left by repair
+# ============================================================================
+
+# Repair can give up on an endpoint (RSZ-0064). Each one left gets delay
+# cells in front of its pin, one at a time. A cell that takes the pin's
+# setup slack below the margin is taken out again, and the pin is left.
+proc eco_remove_delay {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set delay_cell [lindex [get_lib_cells $::env(LSQ_ECO_DELAY_CELL)] 0]
+set hold_pins [lmap path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                            -slack_max 0] {$path pin}]
+foreach pin $hold_pins {
+  set pin_name [get_full_name $pin]
+  if {[$pin is_top_level_port]} {
+    utl::warn FLW 951 "hold miss at port $pin_name left as it is"
+    continue
+  }
+  for {set stage 0} {$stage < 6} {incr stage} {
+    set hold  [eco_pin_slack $pin min]
+    set setup [eco_pin_slack $pin max]
+    if {$hold >= $hold_margin} {
+      break
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    # insert_buffer appends a number to both names.
+    set inst [sta::sta_to_db_inst [log_cmd insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+      -buffer_name hold_delay_ -net_name hold_delay_net_ \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]]
+    set name [$inst getName]
+    set new_hold  [eco_pin_slack $pin min]
+    set new_setup [eco_pin_slack $pin max]
+    puts [format "%s: %s moves hold from %.1f to %.1f ps and setup from %.1f to %.1f ps" \
+      $pin_name $name $hold $new_hold $setup $new_setup]
+    if {$new_setup < $setup_margin} {
+      eco_remove_delay $inst
+      utl::warn FLW 952 [format "%s: hold %.1f ps left, no setup slack for another delay cell" $pin_name $hold]
+      break
+    }
+  }
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ============================================================================
+# Legalization of new and resized cells
+# ============================================================================
+
+# Two masters have the same pins when their outlines and pin boxes match,
+# as for a swap of threshold voltage. Such a cell keeps its wires.
+proc eco_same_pins {old_name new_name} {
+  if {$old_name eq $new_name} {
+    return 1
+  }
+  set db  [ord::get_db]
+  set old [$db findMaster $old_name]
+  set new [$db findMaster $new_name]
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    return 0
+  }
+  foreach mterm [$old getMTerms] {
+    set other [$new findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    set box [$mterm getBBox]
+    set other_box [$other getBBox]
+    foreach side {xMin yMin xMax yMax} {
+      if {[$box $side] != [$other_box $side]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Global routing follows the ECO incrementally. It is started only now,
+# because its callbacks stop repair_timing with GRT-0703 when a buffer is
+# removed. The nets that repair changed are marked for it by taking one pin
+# off and back on. A net that repair made has no guides and is unknown to
+# the router, so a new net inside the window takes over its pins and name.
+proc eco_changed_nets {block placement_before pins_before} {
+  set changed_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placement_before $name]} {
+      dict set changed_cells $name 1
+      continue
+    }
+    lassign [dict get $placement_before $name] master location orient status
+    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]
+        || ![eco_same_pins $master [[$inst getMaster] getName]]} {
+      dict set changed_cells $name 1
+    }
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {$changed} {
+        break
+      }
+      set changed [dict exists $changed_cells [[$iterm getInst] getName]]
+    }
+    if {$changed} {
+      lappend nets $net
+    }
+  }
+  return [list [dict size $changed_cells] $nets]
+}
+
+log_cmd global_route -start_incremental
+lassign [eco_changed_nets $block $placement_before $pins_before] changed_count nets
+set rebuilt 0
+foreach net $nets {
+  if {[llength [$net getGuides]]} {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    continue
+  }
+  set name [$net getName]
+  set copy [odb::dbNet_create $block ${name}_eco]
+  $copy setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $copy
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $copy
+  }
+  odb::dbNet_destroy $net
+  $copy rename $name
+  incr rebuilt
+}
+puts "ECO: $rebuilt nets made by repair built again for the global router"
+
+# Unchanged cells are LOCKED around the placer, so that only new and resized
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placement_before $name]} {
+    continue
+  }
+  lassign [dict get $placement_before $name] master location orient status
+  if {$status in {PLACED LOCKED} && [eco_same_pins $master [[$inst getMaster] getName]]} {
+    lappend locked $inst $status
+    $inst setPlacementStatus LOCKED
+  }
+}
+log_cmd detailed_placement
+foreach {inst status} $locked {
+  $inst setPlacementStatus $status
+}
+log_cmd check_placement -verbose
+
+# ============================================================================
+# Nets to route again
+# ============================================================================
+
+# A net is routed again when its pins changed, or when one of its cells is
+# new, moved or has pins of another shape.
+proc eco_destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+lassign [eco_changed_nets $block $placement_before $pins_before] changed_count nets
+foreach net $nets {
+  eco_destroy_wire $net
+}
+puts "ECO: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $changed_count new or changed, [llength $nets] nets to route"
+
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set unguided {}
+foreach net $nets {
+  if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "[llength $unguided] nets to route have no guides, the first [lrange $unguided 0 9]"
+}
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+
+set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+file delete -force $drc_report
+set route_args [list -output_drc $drc_report -verbose 1 \
+  -droute_end_iter [expr {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]]
+
+# The router routes every net that has guides, wired or not, which on this
+# block is a full route of several hours. Only the nets without wires keep
+# their guides.
+proc eco_keep_guides_of_unrouted {block} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      $net clearGuides
+    }
+  }
+}
+
+# DRT-1231 (a pin without an access point) can stop the router on nets the
+# ECO never touched. Their wires are destroyed too, the global router gives
+# them guides again, and the router runs again.
+eco_keep_guides_of_unrouted $block
+set attempt 0
+while {[catch {log_cmd detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message] || [incr attempt] > 3} {
+    error $message
+  }
+  set nets {}
+  foreach word [regexp -all -inline {[^\s{}()',]+} $message] {
+    set net [$block findNet $word]
+    if {$net eq "NULL"} {
+      set iterm [$block findITerm $word]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  if {![dict size $nets]} {
+    error "no net found in: $message"
+  }
+  log_cmd global_route -start_incremental
+  dict for {name net} $nets {
+    puts "ECO: routing $name again after DRT-1231"
+    eco_destroy_wire $net
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  log_cmd global_route -end_incremental
+  eco_keep_guides_of_unrouted $block
+}
+
+# Router markers
+if {![file exists $drc_report]} {
+  error "detailed routing wrote no report $drc_report"
+}
+set handle [open $drc_report]
+set markers [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+if {$markers} {
+  error "detailed routing left $markers violations ($drc_report)"
+}
+
+# Unrouted nets
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets have no wire, the first [lrange $unrouted 0 9]"
+}
+
+# ============================================================================
+# Fill, supplies, extraction and save
+# ============================================================================
+
+log_cmd filler_placement $::env(FILL_CELLS)
+log_cmd check_placement
+global_connect
+
+log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+define_process_corner -ext_model_index 0 X
+eco_extract $::env(OBJECTS_DIR)/6_1_fill.spef
+eco_report flow
