@@ -54,7 +54,8 @@ top-views: bank-place
 top-synth: top-views
 	$(TOP_FLOW) synth
 
-top-place: top-views
+# From the floorplan on, the top reads the routed bank's views.
+top-place: top-views bank-final
 	$(TOP_FLOW) place_report
 
 # The top on views of the routed bank, to GDS
@@ -70,7 +71,8 @@ top-final: bank-final
 signoff: top-final
 	$(SIGNOFF) run signoff/lsq_bank.toml -j $(NUM_CORES) || true
 	$(SIGNOFF) run signoff/freight_lsq.toml -j $(NUM_CORES) || true
-	scripts/final_checks.sh
+	$(MAKE) --no-print-directory handoff
+	HANDOFF_DIR=$(HANDOFF_DIR) scripts/final_checks.sh
 
 # The README's layout picture, from the top's placed database (make top-place first)
 picture:

@@ -7,6 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=${FINAL_CHECKS_OUT:-build/final_checks}
+handoff=${HANDOFF_DIR:-build/handoff}
 bank_odb=build/lsq_bank/results/asap7/lsq_bank/base/6_final.odb
 top_odb=build/freight_lsq/results/asap7/freight_lsq/base/6_final.odb
 bank_results=build/lsq_bank/results/asap7/lsq_bank/base
@@ -66,6 +67,17 @@ check floorplan_top openroad -python -no_init -exit scripts/floorplan_report.py 
 
 # Isolation of the switched pair
 check clamps scripts/check_clamps.sh "$top_odb"
+check upf_names python3 scripts/check_upf.py upf/freight_lsq.upf "$top_results/6_final.v" \
+  "$bank_results/6_final.v" "$top_results/6_final.def"
+check power_off_zero env POWER_BUILD="$out/power_zero" tb/power/run_power_off.sh
+for seed in 1 2; do
+  check "power_off_random_$seed" env POWER_BUILD="$out/power_random_$seed" \
+    tb/power/run_power_off.sh +random_start +seed=$seed
+done
+
+# The top's timing model, from make handoff, against flat timing
+check timing_model scripts/check_timing_model.sh -o "$out/timing_model" "$handoff/freight_lsq" \
+  "$top_results/6_final.v" "$top_spef" "$bank_results/6_final.v" "$bank_spef"
 
 echo "final: failed checks: ${names[*]:-none}"
 echo "$passed passed, $failed failed"
