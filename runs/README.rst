@@ -34,10 +34,17 @@ top F, half              detailed placement         +4.3         0.0         n/a
 bank G, routed           sign-off, extracted        -87.5        n/a         -23.3       0 (GRT)        0      7,441 (1)    first_full_pass
 top G, func, routed      sign-off, extracted        -215.2       n/a         met         0 (GRT)        0      n/a          first_full_pass
 top G, half, routed      sign-off, extracted        -71.0        n/a         met         0 (GRT)        0      n/a          first_full_pass
+bank H, rebuilt          global route               +0.1 (2)     n/a         met (2)     0              n/a    n/a          bank_closure
+top C, func              global route               -265.6 (3)   n/a         +9.3 (3)    0              n/a    n/a          top_closure
+top C, half              global route               -165.2 (3)   n/a         +9.3 (3)    0              n/a    n/a          top_closure
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
 
 (1) At synthesis, without wires, against -269.7 ps for the flat synthesis
 of the same RTL; for run G, the bank's whole cell area as sign-off gives it.
+(2) The repair tool's figure on global-route parasitics after its own
+repair, all modes together.
+(3) Single-corner sessions on the flow's global-route SPEF, on views of
+run G's bank.
 
 Areas are standard-cell areas of the level's own cells (the top's exclude
 the banks and SRAMs). Bank runs R1 to R5 are at 32 store entries, R6 and

@@ -39,8 +39,10 @@ Window   Scan wire    Links between leaves
 160      25.1 mm      1,616
 400      26.3 mm      1,379
 1000     26.9 mm      1,192
-whole    64.1 mm      899
+whole    64.1 mm (1)  899
 =======  ===========  ==================
+
+(1) On the rebuilt bank's tree; the other figures are on the first pass's.
 
 The reorder runs once the tree is built, before hold repair, and keeps the
 first and last flop of each chain so that the scan ports' nets stay as they
@@ -114,6 +116,62 @@ on VSS, and 142 more VDD vias.
 
 The first pass's global routing filled M2 to 66% and M3 to 75% while M6
 carried 15%, and detailed routing spent 100 minutes on its first three
-passes. The layer adjustments are now 0.45, 0.35, 0.20, 0.20 and 0.10 on
-M2 to M6, set just before global routing so that the placer is not
-affected.
+passes with two thirds of its markers on M2. Adjustments of 0.40 or 0.30
+on M2, or 0.35 on M3, left global routing with overflow after 30 extra
+iterations (as did the whole-leaf scan order), so M2 and M3 stay at the
+platform's 0.25, and M4, M5 and M6 were opened to 0.15, 0.15 and 0.05.
+Global routing then finished without overflow:
+
+=====  ==========  ==========  ===========
+Layer  Resource    Demand      Usage
+=====  ==========  ==========  ===========
+M2     295,684     174,507     59.02%
+M3     423,035     281,851     66.63%
+M4     360,841     140,137     38.84%
+M5     351,017     180,261     51.35%
+M6     262,888     34,563      13.15%
+=====  ==========  ==========  ===========
+
+Repair after global routing (slew a fifth below the limit, setup, then
+hold with the setup margin) ended at +0.129 ps setup with 107 buffers, 87
+hold buffers and one branch delay cell. The hold-buffer census of the
+global-routed database (``scripts/hold_buffers.tcl``) is:
+
+===============================  ============  ===========
+Class                            First pass    This run
+===============================  ============  ===========
+Scan links (end at SI)           4,172         422
+Register-file inputs             39            20
+Functional paths                 546           350
+Repair buffers                   5,323         4,825
+Utilization                      64.70%        60.60%
+Without hold buffers             60.69%        59.93%
+Without hold or repair buffers   56.66%        56.30%
+===============================  ============  ===========
+
+The floorplan's utilization is 53.8% against the specification's 54%.
+
+5. Detailed routing
+===================
+
+Detailed routing at 8 threads converged more slowly than the first
+pass's, and was still running when this record was written:
+
+==========  ====================  ====================
+Pass        First pass markers    This run
+==========  ====================  ====================
+0           31,655                37,318
+1           8,142                 13,374
+2           7,516                 12,752
+3           558                   3,205
+4           96                    2,025
+5           64                    1,578
+6           (not recorded)        1,215
+==========  ====================  ====================
+
+Each pass took 15 to 25 minutes. The cause of the slower convergence was
+not isolated: the three changes that touch routing are the upper layers'
+adjustments, the M5 straps over the register files and the reordered scan
+links. The markers of pass 6 are spread over M2 to M5 (shorts 287,
+eolKeepOut 440, metal spacing 291). The run was not carried to the end, so
+there are no routed, extracted or sign-off figures of the rebuilt bank.

@@ -22,26 +22,42 @@ runs/bank_final.png.*
 
 ## Status
 
-Both levels have been taken from RTL to GDS once and judged by `signoff`
-in every mode and corner. The design is **not signed off**: every miss is
-listed in `signoff/pending` with its figure. **RTL freeze** is declared at
-commit 9863bc5, the last change under rtl/ (runs/rtl_freeze.rst gives the
-outlines and utilization at freeze).
-The layouts were built stage by stage over commits 9863bc5 to e0b91f0,
-and "first full pass" below names the `signoff run` of each level on
-them (runs/first_full_pass.rst). The top's clock tree and routing ran on
-views of the bank's database after its tree, since the bank was still
-routing; its final report and sign-off use the routed bank's views.
-`make signoff` uses the routed views throughout and has not been run from
-a clean checkout end to end.
+The design is **not signed off**. Both levels were taken from RTL to GDS
+once and judged by `signoff` in every mode and corner (the first full
+pass, commits 9863bc5 to e0b91f0, runs/first_full_pass.rst); every miss
+of that pass is in `signoff/pending` with its figure. RTL freeze is at
+9863bc5, with two RTL changes since that reports of the first pass called
+for (commit 37651b5, runs/rtl_after_freeze.rst): gated register-file and
+SRAM clocks, and a request data register that loads only outside reset.
+
+The closure pass on that RTL has these results so far:
+
+- The bank was rebuilt to global route at commit 5c99caf: 792 hold
+  buffers instead of 4,757, the latest register clocked at 330 ps instead
+  of 357, setup +0.1 ps at SS after global route, no overflow
+  (runs/bank_closure.rst). Its detailed routing converged more slowly
+  than the first pass's (1,215 markers after six passes) and was not run to
+  the end, so the bank has no new routed or sign-off figures.
+- The top's clamp, abstract and clock fixes were judged to global route on
+  the first pass's routed bank views (runs/top_closure.rst): clamps within
+  9.1 um of their pins, no clock pin over 60 ps at TT, flat insertion
+  635.7 ps, but setup -265.6 ps in func and -165.2 ps in half on the east
+  banks' response paths. The top was not routed again.
+- The post-route ECO stage (`make -f flow/lsq_bank/Makefile eco`) is
+  written and its repair ran on the first pass's database, but its detailed
+  routing has not been run to the end.
+- `make handoff`, the timing model check, the UPF name check and the IR
+  report by rail exist; the timing model check fails by design of the
+  model writer (one delay per output arc, the latest). `make signoff` has
+  not been run from a clean checkout end to end, so there is no release.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Throughput, store-heavy workload | >= 195 ops / 100 cycles | 200 | first full pass, signoff bench (both levels) |
-| Throughput, load stream | >= 195 results / 100 cycles | 200 | first full pass, signoff bench |
-| Forwarded-load latency | <= 9 cycles | 8 | first full pass, signoff bench |
-| Squash latency | <= 7 cycles | 6 | first full pass, signoff bench |
-| Half-capacity rate (stated) | measured and stated | 145 ops / 100 cycles | first full pass, signoff bench |
+| Throughput, store-heavy workload | >= 195 ops / 100 cycles | 200 | 37651b5, signoff bench (both levels) |
+| Throughput, load stream | >= 195 results / 100 cycles | 200 | 37651b5, signoff bench |
+| Forwarded-load latency | <= 9 cycles | 8 | 37651b5, signoff bench |
+| Squash latency | <= 7 cycles | 6 | 37651b5, signoff bench |
+| Half-capacity rate (stated) | measured and stated | 145 ops / 100 cycles | 37651b5, signoff bench |
 | Mutants, bank | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | eeeb5b8, signoff mutants |
 | Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | eeeb5b8 and the first full pass, signoff mutants |
 | Coverage, lines and branches | 90% | bank 100% / 100%, top 100% / 99.6% | first full pass, signoff coverage |
@@ -53,17 +69,25 @@ a clean checkout end to end.
 | Top routed hold | >= 0 | met at every corner | first full pass, signoff slack |
 | Clock skew, insertion (clk port to every register and SRAM) | 100 ps, 595 ps | bank 81.7 / 415.2 ps; top flat 155.5 / 719.4 ps (open) | scripts/clock_report.sh on the final netlists, SS |
 | Clock-pin slew at TT | 60 ps | bank passes; top 261 ps on 127 pins (open) | first full pass, signoff clocks |
-| IR drop | bank 0.5%, top 1.9% | bank 2.07% (open); top passes | first full pass, signoff ir |
+| IR drop by rail | bank 0.5%, top 1.9% (3% in all at 1.25 times the workload) | bank VDD 2.07%, VSS 1.99% (open); top VDD 0.73%, VSS 1.26%, VDD_SW 0, with the banks charged 0 W because the bank's own run gave no power figure, so the top's figures leave the banks out (open) | first full pass, signoff ir, scripts/ir_report.py |
 | Power at the workload | stated | bank 21.8 mW (15.0 mW of it the register files); top 16.3 mW with the banks as their Liberty views give them | first full pass, signoff power |
 | Routing, DRC and LVS | clean | router clean at both levels; bank DRC and LVS pass; top 10 DRC markers and 8 LVS shorts at the bank edges (open) | first full pass, signoff routing, drc, lvs |
 | Scan shift through every chain | passes | every chain passes on the routed netlists: 3 in the bank, 15 at the top with four bank netlists | scripts/scan_sim.sh |
-| Four-state power-off simulation | no unknown at outputs or always-on flops | passes; each clamp group forced open fails | tb/power/run_power_off.sh, in CI |
+| Four-state power-off simulation | no unknown at outputs or always-on flops | passes from a zero start and from random starts (seeds 1 and 2); each clamp group forced open fails | 37651b5, tb/power/run_power_off.sh, in CI |
 | Clamp check on the final top | every east output through an always-on clamp | passes on the routed top (538 outputs, 538 clamps) | scripts/check_clamps.sh |
 | Flat timing, both netlists and SPEFs | met in every mode and corner | func SS setup -222.3 ps, FF hold -21.8 ps; shift FF hold -6.4 ps (open) | scripts/flat_timing.sh |
 | SLVT share | at most 32% of cells | bank 13.4%, top 15.4% | scripts/slvt_share.py |
 | Bank cells | planned 25,000 (limit 50,000) | 41,860 at synthesis | first full pass, signoff size |
 | Top's own cells | planned 17,000 (limit 34,000) | 25,348 at synthesis | first full pass, signoff size |
 | Channels between partitions | <= 12 um | 10.152 um | scripts/floorplan_report.py |
+| Outline | bank 12,200 to 12,950 um2, top at most 90,200 um2, about 2:1 | bank 75.384 x 166.860 um (12,578.6 um2, 2.21:1), top 412.128 x 212.490 um (87,573.1 um2, 1.94:1) | RTL freeze, runs/rtl_freeze.rst |
+| Bank utilization | 54% at the floorplan | 53.8% at the floorplan; 60.6% after global route, 59.9% without hold buffers, 56.3% without hold or repair buffers (first pass final 64.70%) | 5c99caf, floorplan log and scripts/hold_buffers.tcl |
+| Hold buffers in the bank | none set | 792 after global route: 422 on scan links, 20 at register-file inputs, 350 functional (first pass 4,757: 4,172, 39, 546) | 5c99caf, scripts/hold_buffers.tcl |
+| Routing layers | none set | bank M2 to M6 with its supply pins on M6; top M2 to M7 | flow configuration |
+| Hold at FF, every mode | >= 0 | bank func -23.3 ps (open); top met in func, half and shift | first full pass, signoff slack |
+| Cells as placed | about 117,000 with 14 macros | about 204,000 with 14 macros: four banks of 43,576 and the top's 29,691 | bank placement at 5c99caf, top placement of runs/top_closure.rst |
+| Timing model against flat timing | within 1% of the port's period | setup and latest outputs within it; earliest outputs up to 273 ps earlier than the model's single arc (open) | first full pass, scripts/check_timing_model.sh |
+| UPF names against the netlist | every name found, every east output under a rule | passes (538 clamps under four rules) | first full pass netlist, scripts/check_upf.py |
 
 ## Closed and open
 
@@ -73,38 +97,41 @@ Closed:
   design review (doc/), the Murphi protocol models (`make model`), the RTL
   of both levels at full size, the self-checking testbench and reference
   model, the UPF of both domains (upf/).
-- Both levels placed within the placement margin, with each bank's own
-  reset on its cache-link outputs and a second clamp-enable register for
-  the north clamp groups.
-- The bank's mutant bar and line and branch coverage at both levels, both
-  in CI, and RTL freeze at 9863bc5: none of the misses below calls for an
-  RTL change.
-- Scan: chains per partition and clock stitched by location with no chain
-  ending on a synchronizer's first stage, scan ports in the RTL and under
-  `[[inserted]]`, and the shift simulation of every chain
-  (`scripts/scan_sim.sh`).
-- Clock trees: the bank's, with the SRAM clock pins hung on the register
-  tree, and the top's trunk along the south strip with balanced taps.
-- The bank routed to GDS, its views per corner in sessions of their own,
-  and the top on those views with banks 2 and 3 on VDD_SW, routed to GDS.
-- The four-state power-off simulation (in CI), the clamp check, the bumps
-  as IR sources, the project's own flat timing, clock, SLVT and floorplan
-  scripts, and `make signoff`.
+- Both levels placed within the placement margin; the bank's mutant bar
+  and line and branch coverage at both levels, in CI.
+- Scan: chains per partition and clock stitched by location, reordered
+  after the tree so that neighbours share a clock leaf, and the shift
+  simulation of every chain (`scripts/scan_sim.sh`).
+- The register-file and SRAM clocks gated with their enables, and the
+  power-off simulation passing from zero and random starts (in CI).
+- The bank's flow: hold repair with a setup margin and on short branches,
+  no flow hold margin, a faster tree, straps over the register files.
+- The top's flow: clamps fixed beside their bank pins, the routed bank's
+  full-outline abstract with a stage guard, clock gates split by cluster.
+- `make handoff` (views of both levels with a manifest), the UPF name check
+  and the IR report by rail; CI runs its steps side by side in about 20
+  minutes.
 
 Open, with their figures in `signoff/pending`:
 
-- Bank timing after routing: setup -87.5 ps, hold -23.3 ps at one
-  register-file address pin, and 91 slew misses. No repair runs after
-  detailed routing yet; the post-route ECO stage is the next step.
-- Bank IR drop 2.07% against 0.5%, with the register files at the kit
-  view's 4.98 mW each.
-- Top: the east clamps drift from their bank pins during placement while
-  their input nets are held from buffering, which costs -215 ps of setup
-  and 125 slew misses; the clamps must be fixed at their pins. The top was
-  built on the placed bank's LEF, which leaves a 0.768 um edge margin that
-  the routed bank uses, hence 8 LVS shorts, 10 DRC markers at two bank
-  corners and the LEF mismatch. The dispatch queues' gated clock leaves
-  reach 87 um, hence the clock-pin slew, skew and insertion misses.
+- Bank: the rebuilt bank's detailed routing (1,215 markers after six
+  passes) and its sign-off; the first pass's setup -87.5 ps, hold -23.3 ps
+  at a register-file address pin, 91 slew misses and IR 2.07% stand as the
+  figures of record. The register files' power after clock gating, and
+  with it `macro_mw` from the specification's 1.5 mW, are not yet measured.
+- Top: setup -265.6 ps in func and -165.2 ps in half after global route on
+  the east banks' `rsp_data` paths through the clamps to `u_return` (about
+  15 logic levels across the die after 615 ps inside the bank), 30 slew
+  misses (19 on one scan-enable branch of the split clock gates), and flat
+  insertion 635.7 ps against 595 ps. The top's routed layout, DRC, LVS and
+  sign-off figures are still those of the first full pass.
+- The top's IR figures leave the banks' current out until the bank's own
+  run gives a power figure.
+- The timing model carries one delay per output arc (the latest), so the
+  earliest outputs for a receiver's hold check are given only in the
+  integration notes.
+- The post-route ECO stage has not run to the end; `make signoff` has not
+  run from a clean checkout; release 1.0 is not made.
 
 ## Tools
 
@@ -124,7 +151,9 @@ Icarus Verilog and the ASAP7 kit as installed under `$FLOW_HOME` and
 | `make model` | the Murphi models |
 | `make bank-place`, `make top-place` | both levels through placement, with the placement judgement |
 | `make bank-final`, `make top-final` | clock trees, routing, fill and GDS of the bank, then of the top on the routed bank's views |
-| `make signoff` | both levels to GDS from a clean checkout, `signoff run` on each, then `scripts/final_checks.sh` (scan shift, clock skew and insertion, flat timing, SLVT share, floorplan, clamps) |
+| `make signoff` | both levels to GDS from a clean checkout, `signoff run` on each, then `make handoff` and `scripts/final_checks.sh` (scan shift, clock skew and insertion, flat timing, SLVT share, floorplan, clamps, UPF names, power-off from zero and random starts, timing model) |
+| `make -f flow/lsq_bank/Makefile eco` | the bank's post-route ECO on its routed database, as the variant eco (not yet run to the end) |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of both levels, with a manifest, into build/handoff (`HANDOFF_BANK_VARIANT=eco` selects the bank's ECO) |
 
 Build output goes to `build/`. The figures above come from the commits and
 runs named in the table; run records are in runs/.
