@@ -175,3 +175,11 @@ adjustments, the M5 straps over the register files and the reordered scan
 links. The markers of pass 6 are spread over M2 to M5 (shorts 287,
 eolKeepOut 440, metal spacing 291). The run was not carried to the end, so
 there are no routed, extracted or sign-off figures of the rebuilt bank.
+
+The picture of the global-routed database (``runs/bank_closure_grt.png``,
+from ``scripts/layout_picture.py``) shows the cells packed into the middle
+of the core at the placer's target density of 0.64, with empty rows along
+the west, east and south edges, so the local density that detailed
+routing meets is well above the 60.6% of the whole core. Spreading the
+cells over the core (a lower target density) is the first change to judge
+at global route in the next run.
