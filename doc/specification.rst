@@ -202,10 +202,14 @@ the cache when its store leaves, and then sends its cache read.
 ----------
 
 The top keeps ``RETURN_SLOTS`` entries for each bank and returns a credit
-for each entry that it frees. Each cycle the return stage fills the free
-result registers from the banks' return entries in a rotating order, so
-that every bank is served in turn. The fabric drains the two result
-registers through ``rsp0`` and ``rsp1``, and the order of results is free.
+for each entry that it frees. The bank holds as many return credits as
+there are entries, so every arriving result finds a free entry. Each cycle
+every return buffer offers its oldest entry or, when it holds none, the
+result that arrives in that cycle. The return stage fills the free result
+registers from these offers in a rotating order, so that every bank is
+served in turn. An arriving result that is not taken is stored. The fabric
+drains the two result registers through ``rsp0`` and ``rsp1``, and the
+order of results is free.
 
 3 Pipeline
 ==========
@@ -265,11 +269,16 @@ registers, and the banks register it. Each bank removes such operations
 from its input register, its queues, its pipeline and its response register
 one cycle later. A flushed load whose cache read is outstanding keeps its
 entry until the response returns, and the response is then discarded. The
-return path drops results at or after the squash point for three cycles
-after the flush, until the banks have applied it. A result register that
-holds a flushed load drops its valid without a transfer. Freed entries
-return their credits as usual. ``squash_valid`` is raised with the flush,
-so that no result of a flushed load can follow the squash.
+return path drops arriving results at or after the squash point in the
+flush cycle and the two cycles after it, until the banks have applied it.
+In these three cycles no arriving result is offered at once. Any result
+that is not dropped is stored and offered from its entry in the next
+cycle, so that no sequence compare lies between a bank's response register
+and the result registers. An entry at or after the squash point is removed
+in the flush cycle without reaching a result register. A result register
+that holds a flushed load drops its valid without a transfer. Freed
+entries return their credits as usual. ``squash_valid`` is raised with the
+flush, so that no result of a flushed load can follow the squash.
 
 4.3 Epoch
 ---------

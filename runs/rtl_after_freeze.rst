@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. rtl_after_freeze.rst - the two RTL changes allowed after the freeze
+.. rtl_after_freeze.rst - RTL changes allowed after the freeze
 .. ==========================================================================
 
 ========================
@@ -11,7 +11,9 @@ a report of the first full pass. The bench, coverage and mutant checks of
 both levels were run again on them (``signoff run --only
 lock,design,bench,coverage,mutants``), and all passed with the figures of
 the first pass (200 ops and 200 responses per 100 cycles, forward latency
-8, squash latency 6, half mode 145).
+8, squash latency 6, half mode 145). A third change, to the top's return
+buffer, was called for by the top's global route in the closure pass
+(section 3).
 
 1. Register-file and SRAM clocks
 ================================
@@ -51,3 +53,80 @@ clock gate now opens only outside reset, so the register loads only in
 cycles that can set its valid. The simulation then passed from random
 starts with seeds 3 and 7 and from a zero start, and CI runs it from a zero
 start and from random starts with seeds 1 and 2.
+
+3. Flush compare on the return path
+===================================
+
+At global route the top missed setup by 265.6 ps in ``func`` and 165.2 ps
+in ``half`` at SS. The worst path leaves the response register of
+``u_bank3``, passes its isolation clamp and crosses the die to
+``lsq_return_buffer``, where the response's ``seq`` was compared with
+``flush_seq`` (``dropped``). The compare then ran through ``offer_dead``,
+``first_live`` and ``second_live`` to ``load0`` and ``load1``, the enables
+of the result registers, about 15 logic levels after some 350 um of wire:
+
+.. code-block:: text
+
+   u_bank3/clk                  255.1
+   u_bank3/rsp_data[89]         841.2
+   ...                          XNOR/MAJ compare chain
+   u_return.rsp1_data[38]/D    1819.6
+   required                    1554.0
+   slack                       -265.6 (VIOLATED)
+
+A second group, from the ring's configuration bits through the clamp
+enables into the same logic, missed its 1.111 ns bound by 105 ps.
+
+The compare matters only while the flush guard (``guard_valid``) is high,
+since ``dropped`` is 0 outside it. During the guard an arriving result is
+no longer offered straight from the bank. It is stored in a free slot,
+unless ``dropped`` removes it, and offered from the slot in the next
+cycle. The offer is now
+
+.. code-block:: systemverilog
+
+   assign offer_valid = held | (in_valid & ~guard_valid);
+   assign offer_dead  = held & |(killed & {~first_slot, first_slot});
+
+so ``dropped`` feeds only registers (the slot valid bits, the slot order
+and the return credits). A slot at or after the squash point is still
+removed by ``killed`` in the flush cycle. The bank's two return credits
+still match the buffer's two slots, so every arrival finds a free slot. A
+result that arrives during the guard leaves one cycle later. No other
+result is delayed.
+
+A cone trace of the return stage alone (Yosys, combinational cells, from
+bits 95 to 80 of every bank's response) reached ``offer_dead``,
+``first_live``, ``second_live``, ``load0`` and ``load1`` before the change
+and only ``dropped``, ``stored``, the credit count and the data
+multiplexers after it.
+
+The bench, coverage and mutant checks of the top were run on the change
+(``signoff run signoff/freight_lsq.toml --only
+lock,design,bench,coverage,mutants -j 3``) in a build folder, where the
+lock check had no locked copy to compare with and was not applicable. The
+power-off simulation was run from a zero start and from random starts with
+seeds 1 and 2. All passed. Mutants were caught 27 of 30 and 18 of 20
+(bars 26 of 30 and 14 of 20), and coverage reached 100% of lines and
+99.6% of branches. The bench figures before the change (``make bench`` at
+f75a596) and after it (the same, and the sign-off bench) are
+listed below.
+
+==============================  ======  ======  =====
+Figure                          Limit   Before  After
+==============================  ======  ======  =====
+``ops_per_100_cycles``          >= 195  200     200
+``responses_per_100_cycles``    >= 195  200     200
+``forward_latency_cycles``      <= 9    8       8
+``squash_latency_cycles``       <= 7    6       6
+``half_ops_per_100_cycles``     stated  145     145
+==============================  ======  ======  =====
+
+Every directed case passed, among them ``r3_replaced_squash``,
+``r4_result_flush``, ``model_same_edge_squash``, ``model_safe_head_flush``
+and ``safe_lag_replay``. Two hand-made faults confirmed that the bench
+reaches the new path: offering an arrival during the guard, and losing a
+live arrival during the guard, each failed seven of the ten runs. The
+surviving mutants are in the wait buffer, the predictor and the bank, none
+in the return stage. The layout has not been rebuilt on this RTL, so the
+setup figures above are still those of the closure pass.

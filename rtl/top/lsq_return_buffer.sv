@@ -60,12 +60,14 @@ module lsq_return_buffer
   // --------------------------------------------------------------------------
   // Offer, bypassed when no slot is held
   // --------------------------------------------------------------------------
-  // The offer ignores the flush so that the arbiter does not wait for the
-  // compare. A dead offer is discarded by the arbiter instead of loaded.
+  // No sequence compare on the bank result may reach the arbiter, because it
+  // follows a wire across the die. During the guard an arrival is therefore
+  // stored and offered a cycle later, and the bypass never needs the flush.
+  // A dead slot is discarded by the arbiter instead of loaded.
   assign held        = |valid;
   assign first_slot  = valid[0] & (~valid[1] | ~slot1_older);
-  assign offer_valid = held | in_valid;
-  assign offer_dead  = held ? |(killed & {~first_slot, first_slot}) : dropped;
+  assign offer_valid = held | (in_valid & ~guard_valid);
+  assign offer_dead  = held & |(killed & {~first_slot, first_slot});
 
   always_comb begin
     if (!held) begin
