@@ -5,15 +5,10 @@
 source [file join [file dirname [info script]] .. common read_constraints.tcl]
 
 # Layer adjustments
-# With the platform's 0.25 on every layer, global routing filled M2 to 66%
-# and M3 to 75% while M6 carried 15%, and detailed routing spent 100 minutes
-# on its first three passes, two thirds of its markers on M2. M2 and M3 stay
-# at 0.25, since 0.30 on M2 or 0.35 on M3 left global routing with overflow,
-# and the upper layers are opened to take more of the long nets. The placer
-# has read the platform's setting by then, so cells are not spread for
-# these.
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.05
+# The platform's 0.25 stays on every layer. A run with M4 and M5 at 0.15 and
+# M6 at 0.05 sent more long nets up, through more stacked vias in the band
+# of load-queue clock gates 80 um up the core, where both passes put their
+# markers; detailed routing then stood at 966 markers after eight passes,
+# against 64 after six with 0.25 everywhere (runs/bank_closure.rst). M2 at
+# 0.30 or M3 at 0.35 left global routing with overflow.
+set_global_routing_layer_adjustment M2-M6 0.25
