@@ -155,6 +155,16 @@ export LSQ_BANK_CLOCK_INSERTION ?= 315
 # Setup is repaired in func, since the flow's mode times the ring chains'
 # scan outputs against a bound no repair can meet.
 export LSQ_SETUP_REPAIR_MODE = func
+
+# Repair after the tree worked through all 596 violating endpoints for an
+# hour at 3 threads with the worst stuck at -50.8 ps; the worst fifth
+# carries the slack.
+export TNS_END_PERCENT       = 20
+
+# Flat timing of the first full pass read shift hold 6.4 ps worse at the
+# banks' cache response registers than the bank views did, and the views
+# of a routed bank move by a few ps from run to run, so the top repairs
+# hold with a margin.
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 

@@ -12,13 +12,10 @@ set ::env(LSQ_SDC_MODE) func
 source [file join [file dirname [info script]] read_constraints.tcl]
 estimate_parasitics -placement
 
-set repair_options {}
-if { [info exists ::env(SKIP_PIN_SWAP)] && $::env(SKIP_PIN_SWAP) } {
-  lappend repair_options -skip_pin_swap
-}
-if { [info exists ::env(SKIP_GATE_CLONING)] && $::env(SKIP_GATE_CLONING) } {
-  lappend repair_options -skip_gate_cloning
-}
+# Pin swaps and clones are left out, since either reconnects an east clamp
+# whose input net may not be touched (ODB-0373 on bank_north_raw). The
+# flow's SKIP_PIN_SWAP and SKIP_GATE_CLONING do not reach this hook.
+set repair_options {-skip_pin_swap -skip_gate_cloning}
 repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_options
 
 source [file join [file dirname [info script]] clamp_hold.tcl]
