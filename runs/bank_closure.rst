@@ -154,32 +154,49 @@ The floorplan's utilization is 53.8% against the specification's 54%.
 5. Detailed routing
 ===================
 
-Detailed routing at 8 threads converged more slowly than the first
-pass's, and was still running when this record was written:
+The first detailed routing of the rebuilt bank (run H, 8 threads, the
+upper layers' global-route adjustments at 0.15 on M4 and M5 and 0.05 on M6)
+converged more slowly than the first pass's and was stopped after pass 7.
+The markers that the router wrote after pass 5 were counted in 10 um bins
+of the core. In the first pass and in run H alike they sit in one band 70
+to 100 um up the core, at x = 20 to 60 um:
 
-==========  ====================  ====================
-Pass        First pass markers    This run
-==========  ====================  ====================
-0           31,655                37,318
-1           8,142                 13,374
-2           7,516                 12,752
-3           558                   3,205
-4           96                    2,025
-5           64                    1,578
-6           (not recorded)        1,215
-==========  ====================  ====================
+==================  ===========  ==================  ==================
+Run                 Markers      In the band         Elsewhere
+==================  ===========  ==================  ==================
+First pass          64           60                  4
+Run H               1,578        1,360               218
+==================  ===========  ==================  ==================
 
-Each pass took 15 to 25 minutes. The cause of the slower convergence was
-not isolated: the three changes that touch routing are the upper layers'
-adjustments, the M5 straps over the register files and the reordered scan
-links. The markers of pass 6 are spread over M2 to M5 (shorts 287,
-eolKeepOut 440, metal spacing 291). The run was not carried to the end, so
-there are no routed, extracted or sign-off figures of the rebuilt bank.
+The band holds the load queue's compare logic (203 XNOR2 and 153 MAJ cells
+in 20 x 27 um) and 102 BUFx24 of the payload entries' gated clock trees,
+because each entry's gate drives flops spread over the whole bit range of
+the queue and its tree's root lands at their centre. The clock drivers per
+bin are the same in both runs (51 in the densest bin, 41 of them on root
+nets with the tree's double-spacing rule), so the tree is not the change.
+Run H's global route used 38.8% of M4 against 46.8% in the first pass and
+took more of the long nets up to M5 and M6, through more stacked vias out
+of this band, which is the likely cause of its slower convergence. Run J
+went back to the platform's 0.25 on every layer, from the same tree
+(``flow/lsq_bank/pre_grt.tcl``), at 12 threads:
 
-The picture of the global-routed database (``runs/bank_closure_grt.png``,
-from ``scripts/layout_picture.py``) shows the cells packed into the middle
-of the core at the placer's target density of 0.64, with empty rows along
-the west, east and south edges, so the local density that detailed
-routing meets is well above the 60.6% of the whole core. Spreading the
-cells over the core (a lower target density) is the first change to judge
-at global route in the next run.
+==========  ====================  ====================  ====================
+Pass        First pass markers    Run H                 Run J
+==========  ====================  ====================  ====================
+0           31,655                37,318                37,538
+1           8,142                 13,374                12,299
+2           7,516                 12,752                11,600
+3           558                   3,205                 2,093
+4           96                    2,025                 1,009
+5           64                    1,578                 787
+6           34                    1,215                 663
+7           34                    966 (stopped)         519
+8           0                                           452
+==========  ====================  ====================  ====================
+
+Run J's global route had no overflow (M2 62.4%, M3 71.9%, M4 46.8%) and
+its repair after global routing ended at -0.114 ps setup and -8.3 ps hold
+at one scan input, where the branch repair then added 2 delay cells. After
+pass 5, 730 of its 787 markers were in the band, so the cause that remains is local density of
+the compare logic and the payload gates' roots, which a placement
+blockage or padding over the band would address in a later run.

@@ -82,3 +82,44 @@ passes on the global-routed database.
   global route did not mend.
 - Hold buffers after the tree rose from 910 (run A) to 1,299 (run C).
 - Not seen to fail on a bad input: the abstract's obstruction checks.
+
+4. Return path and placement repair
+===================================
+
+The result registers' enables no longer depend on the arriving seq (RTL
+change of runs/rtl_after_freeze.rst, section 3). The top was then placed
+again on the first pass's routed bank views, at 3 threads (run D). Its
+placement repair stopped at once:
+
+.. code-block:: text
+
+   [INFO RSZ-0100] Repair move sequence: UnbufferMove VTSwapSpeed SizeUpMove SwapPinsMove BufferMove CloneMove SplitLoadMove
+   [ERROR ODB-0373] Attempt to connect iterm to dont_touch net bank_north_raw\[472\]
+
+The flow's SKIP_PIN_SWAP and SKIP_GATE_CLONING do not reach the placement
+hook, so a clone of an east clamp was connected to the clamp's input net,
+which may not be touched. The hook now always leaves out pin swaps and
+clones. Repair then took placement setup from -157.0 ps to the figures
+below in under a minute.
+
+The following table gives run D's placed setup in func at SS, with ideal
+clocks and each bank pin 315 ps early (single-corner session).
+
+=========================================  ===========
+Endpoints                                  Worst slack
+=========================================  ===========
+Top registers and outputs                  -0.4 ps
+``u_bankN/cache_rsp_data`` (bank inputs)   -57.0 ps
+=========================================  ===========
+
+The bank-input figure is a reading of the ideal clock only. With ideal
+clocks the bank view's early clock-tree arc (259 ps on the first pass's
+view) is taken off the capture edge, and sign-off, which propagates the
+clocks, read those inputs at +122.6 ps in the first full pass. The worst
+paths that remained after the tree run through the return buffers'
+credit counts (``u_return.g_buffer[2].u_buffer.owed``, -54.0 ps, still
+fed by the arrival's drop compare) and the dispatch crossbar registers
+(``u_dispatch.bank_op_data``, up to -68.6 ps, from ``bank_op_valid``
+through the credit check and the port pick to 480 mux selects), both of
+which met at placement. Repair after the tree ran for more than an hour at
+3 threads on these.

@@ -26,23 +26,33 @@ The design is **not signed off**. Both levels were taken from RTL to GDS
 once and judged by `signoff` in every mode and corner (the first full
 pass, commits 9863bc5 to e0b91f0, runs/first_full_pass.rst); every miss
 of that pass is in `signoff/pending` with its figure. RTL freeze is at
-9863bc5, with two RTL changes since that reports of the first pass called
-for (commit 37651b5, runs/rtl_after_freeze.rst): gated register-file and
-SRAM clocks, and a request data register that loads only outside reset.
+9863bc5, with three RTL changes since that reports called for
+(runs/rtl_after_freeze.rst): gated register-file and SRAM clocks and a
+request data register that loads only outside reset (37651b5), and a
+return buffer that stores a result arriving during the flush guard
+instead of offering it at once, so that no sequence compare lies between a
+bank's response register and the result registers (0e5834b).
 
 The closure pass on that RTL has these results so far:
 
-- The bank was rebuilt to global route at commit 5c99caf: 792 hold
-  buffers instead of 4,757, the latest register clocked at 330 ps instead
-  of 357, setup +0.1 ps at SS after global route, no overflow
-  (runs/bank_closure.rst). Its detailed routing converged more slowly
-  than the first pass's (1,215 markers after six passes) and was not run to
-  the end, so the bank has no new routed or sign-off figures.
+- The bank was rebuilt at commit 5c99caf: 792 hold buffers instead of
+  4,757, the latest register clocked at 330 ps instead of 357, no
+  overflow at global route. Its first detailed routing, with the upper
+  layers opened at global route, converged slowly and was stopped; with
+  the platform's adjustment on every layer again (4be1e54, run J) the
+  markers fell from 37,538 to 70 in 14 passes, in the same band of
+  load-queue compare logic and gated-clock roots where the first pass had
+  its last markers (runs/bank_closure.rst). Run J was still routing when
+  this was written, so the bank has no new routed or sign-off figures.
 - The top's clamp, abstract and clock fixes were judged to global route on
   the first pass's routed bank views (runs/top_closure.rst): clamps within
   9.1 um of their pins, no clock pin over 60 ps at TT, flat insertion
   635.7 ps, but setup -265.6 ps in func and -165.2 ps in half on the east
-  banks' response paths. The top was not routed again.
+  banks' response paths. The return buffer change removes that path. Placed
+  again on the same views (run D), the top's own paths met within 0.4 ps
+  at placement, and after the tree the return buffers' credit counts and
+  the dispatch crossbar registers stood at -54.0 to -68.6 ps while repair
+  ran. The top was not routed again.
 - The post-route ECO stage (`make -f flow/lsq_bank/Makefile eco`) is
   written and its repair ran on the first pass's database, but its detailed
   routing has not been run to the end.
@@ -105,26 +115,32 @@ Closed:
 - The register-file and SRAM clocks gated with their enables, and the
   power-off simulation passing from zero and random starts (in CI).
 - The bank's flow: hold repair with a setup margin and on short branches,
-  no flow hold margin, a faster tree, straps over the register files.
+  no flow hold margin, a faster tree, straps over the register files, and
+  the platform's global-route adjustment on every layer.
 - The top's flow: clamps fixed beside their bank pins, the routed bank's
-  full-outline abstract with a stage guard, clock gates split by cluster.
+  full-outline abstract with a stage guard, clock gates split by cluster,
+  placement repair that never clones or swaps the pins of a clamp.
 - `make handoff` (views of both levels with a manifest), the UPF name check
   and the IR report by rail; CI runs its steps side by side in about 20
   minutes.
 
 Open, with their figures in `signoff/pending`:
 
-- Bank: the rebuilt bank's detailed routing (1,215 markers after six
-  passes) and its sign-off; the first pass's setup -87.5 ps, hold -23.3 ps
-  at a register-file address pin, 91 slew misses and IR 2.07% stand as the
-  figures of record. The register files' power after clock gating, and
-  with it `macro_mw` from the specification's 1.5 mW, are not yet measured.
-- Top: setup -265.6 ps in func and -165.2 ps in half after global route on
-  the east banks' `rsp_data` paths through the clamps to `u_return` (about
-  15 logic levels across the die after 615 ps inside the bank), 30 slew
-  misses (19 on one scan-enable branch of the split clock gates), and flat
-  insertion 635.7 ps against 595 ps. The top's routed layout, DRC, LVS and
-  sign-off figures are still those of the first full pass.
+- Bank: run J's detailed routing and its sign-off; the first pass's setup
+  -87.5 ps, hold -23.3 ps at a register-file address pin, 91 slew misses
+  and IR 2.07% stand as the figures of record. The register files' power
+  after clock gating, and with it `macro_mw` from the specification's
+  1.5 mW, are not yet measured. The markers that detailed routing fights
+  sit in one band of the load queue, which a placement blockage or padding
+  there would relieve.
+- Top: the return buffer change removed the -265.6 ps response path, but
+  after the tree the return buffers' credit counts (still fed by the
+  arrival's drop compare) and the dispatch crossbar registers stood at
+  -54.0 to -68.6 ps on the first pass's bank views (runs/top_closure.rst,
+  section 4). Flat insertion was 635.7 ps against 595 ps at global route
+  of run C, with the bank's register files the latest sinks. The top's
+  routed layout, DRC, LVS and sign-off figures are still those of the
+  first full pass, and the top has not been built on the rebuilt bank.
 - The top's IR figures leave the banks' current out until the bank's own
   run gives a power figure.
 - The timing model carries one delay per output arc (the latest), so the
