@@ -114,12 +114,32 @@ Top registers and outputs                  -0.4 ps
 
 The bank-input figure is a reading of the ideal clock only. With ideal
 clocks the bank view's early clock-tree arc (259 ps on the first pass's
-view) is taken off the capture edge, and sign-off, which propagates the
-clocks, read those inputs at +122.6 ps in the first full pass. The worst
-paths that remained after the tree run through the return buffers'
-credit counts (``u_return.g_buffer[2].u_buffer.owed``, -54.0 ps, still
-fed by the arrival's drop compare) and the dispatch crossbar registers
-(``u_dispatch.bank_op_data``, up to -68.6 ps, from ``bank_op_valid``
-through the credit check and the port pick to 480 mux selects), both of
-which met at placement. Repair after the tree ran for more than an hour at
-3 threads on these.
+view) is taken off the capture edge. With the tree built the same inputs
+read +128.6 ps, as sign-off's +122.6 ps in the first full pass.
+
+Run D then went through the tree and global route (no overflow, M2 at
+22.5%). The following table compares it with run C, both read in
+single-corner sessions per mode on global-route parasitics
+(``judge_5_1_grt``, first pass's bank views).
+
+================================  ===================  ===================
+Figure                            Run C                Run D
+================================  ===================  ===================
+Setup func SS                     -265.6 ps (1000)     -80.6 ps (10)
+Setup half SS                     -165.2 ps (586)      +1.5 ps
+Setup shift SS                    +655.7 ps            +876.6 ps
+Hold FF, func / half / shift      >= +9.3 ps           -76.6 / -76.6 / -59.5 ps
+Slew over 320 ps at SS            30                   1
+Clock-pin slew at TT              49.0 ps, none > 60   60.1 ps, 1 pin > 60
+================================  ===================  ===================
+
+The worst setup paths are now ``cache3_req_data[97]`` (-80.6 ps, from the
+bank's cache request flop through its clamp to the north port) and the
+return buffers' credit counts (``u_return.g_buffer[3].u_buffer.owed[0]``,
+-70.2 ps, still fed by the arrival's drop compare). The flow's own hold
+repair after global route reported +15.0 ps, while the single-corner
+reading misses hold at the banks' cache inputs (-37.3 ps at
+``u_bank3/cache_rsp_data[27]``) and at the ingress registers (-50.1 ps);
+the two readings were not reconciled. These figures rest on the first
+pass's bank views, whose clock-to-output arcs carry that bank's tree, so
+the top must be judged again on the rebuilt bank's views.

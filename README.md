@@ -48,11 +48,13 @@ The closure pass on that RTL has these results so far:
   the first pass's routed bank views (runs/top_closure.rst): clamps within
   9.1 um of their pins, no clock pin over 60 ps at TT, flat insertion
   635.7 ps, but setup -265.6 ps in func and -165.2 ps in half on the east
-  banks' response paths. The return buffer change removes that path. Placed
-  again on the same views (run D), the top's own paths met within 0.4 ps
-  at placement, and after the tree the return buffers' credit counts and
-  the dispatch crossbar registers stood at -54.0 to -68.6 ps while repair
-  ran. The top was not routed again.
+  banks' response paths. With the return buffer change the top was
+  built again to global route on the same views (run D): setup -80.6 ps
+  in func (10 endpoints, a cache request output of the east bank and the
+  return buffers' credit counts) and +1.5 ps in half, 1 slew miss, while a
+  single-corner reading misses hold by up to 76.6 ps at FF that the flow's
+  own repair reported met. The top was not routed again, nor built on the
+  rebuilt bank.
 - The post-route ECO stage (`make -f flow/lsq_bank/Makefile eco`) is
   written and its repair ran on the first pass's database, but its detailed
   routing has not been run to the end.
@@ -133,14 +135,14 @@ Open, with their figures in `signoff/pending`:
   1.5 mW, are not yet measured. The markers that detailed routing fights
   sit in one band of the load queue, which a placement blockage or padding
   there would relieve.
-- Top: the return buffer change removed the -265.6 ps response path, but
-  after the tree the return buffers' credit counts (still fed by the
-  arrival's drop compare) and the dispatch crossbar registers stood at
-  -54.0 to -68.6 ps on the first pass's bank views (runs/top_closure.rst,
-  section 4). Flat insertion was 635.7 ps against 595 ps at global route
-  of run C, with the bank's register files the latest sinks. The top's
-  routed layout, DRC, LVS and sign-off figures are still those of the
-  first full pass, and the top has not been built on the rebuilt bank.
+- Top: the return buffer change removed the -265.6 ps response path; at
+  global route on the first pass's bank views (run D) setup is -80.6 ps in
+  func and hold readings differ between the flow and a single-corner
+  session (runs/top_closure.rst, section 4). Flat insertion was 635.7 ps
+  against 595 ps at global route of run C, with the bank's register files
+  the latest sinks. The top's routed layout, DRC, LVS and sign-off figures
+  are still those of the first full pass, and the top has not been built
+  on the rebuilt bank.
 - The top's IR figures leave the banks' current out until the bank's own
   run gives a power figure.
 - The timing model carries one delay per output arc (the latest), so the
