@@ -192,11 +192,34 @@ Pass        First pass markers    Run H                 Run J
 6           34                    1,215                 663
 7           34                    966 (stopped)         519
 8           0                                           452
+10                                                      270
+15                                                      43
+21                                                      8
+22 to 27                                                8
 ==========  ====================  ====================  ====================
 
 Run J's global route had no overflow (M2 62.4%, M3 71.9%, M4 46.8%) and
 its repair after global routing ended at -0.114 ps setup and -8.3 ps hold
 at one scan input, where the branch repair then added 2 delay cells. After
-pass 5, 730 of its 787 markers were in the band, so the cause that remains is local density of
-the compare logic and the payload gates' roots, which a placement
-blockage or padding over the band would address in a later run.
+pass 5, 730 of its 787 markers were in the band.
+
+From pass 21 on, run J stood at 8 markers, and it was still routing when
+this record was written, so the rebuilt bank has no routed database yet.
+The router's report after pass 25 places six of the eight between a signal
+wire and a supply shape on M3 or M4, at x = 17.6 to 23.0 um in the band
+(the landing pads of the via stacks from the M2 rails up to the M5
+straps), and two on one payload gate's root net:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:net8686 net:VSS
+           bbox = (17.6250, 82.0630) - (17.6400, 82.0640) on Layer M3
+   violation type: Short
+           srcs: net:VSS net:net10382
+           bbox = (22.9280, 83.7110) - (22.9290, 83.7130) on Layer M4
+
+The cause that remains is the local density of the band: the compare
+logic, the payload gates' roots and the supply via stacks share too few
+tracks. A partial placement blockage or cell padding over the band, judged
+at global route, is the next change, ahead of any further routing run.

@@ -40,10 +40,11 @@ The closure pass on that RTL has these results so far:
   overflow at global route. Its first detailed routing, with the upper
   layers opened at global route, converged slowly and was stopped; with
   the platform's adjustment on every layer again (4be1e54, run J) the
-  markers fell from 37,538 to 70 in 14 passes, in the same band of
-  load-queue compare logic and gated-clock roots where the first pass had
-  its last markers (runs/bank_closure.rst). Run J was still routing when
-  this was written, so the bank has no new routed or sign-off figures.
+  markers fell from 37,538 to 8 in 21 passes and stood at 8 through pass
+  27, in the same band of load-queue compare logic, gated-clock roots and
+  supply via stacks where the first pass had its last markers
+  (runs/bank_closure.rst). Run J was still routing when this was written,
+  so the bank has no new routed or sign-off figures.
 - The top's clamp, abstract and clock fixes were judged to global route on
   the first pass's routed bank views (runs/top_closure.rst): clamps within
   9.1 um of their pins, no clock pin over 60 ps at TT, flat insertion
