@@ -66,13 +66,13 @@ The closure pass on that RTL has these results so far:
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Throughput, store-heavy workload | >= 195 ops / 100 cycles | 200 | 37651b5, signoff bench (both levels) |
-| Throughput, load stream | >= 195 results / 100 cycles | 200 | 37651b5, signoff bench |
-| Forwarded-load latency | <= 9 cycles | 8 | 37651b5, signoff bench |
-| Squash latency | <= 7 cycles | 6 | 37651b5, signoff bench |
-| Half-capacity rate (stated) | measured and stated | 145 ops / 100 cycles | 37651b5, signoff bench |
+| Throughput, store-heavy workload | >= 195 ops / 100 cycles | 200 | 37651b5 and 0e5834b, signoff bench (both levels at 37651b5, the top at 0e5834b) |
+| Throughput, load stream | >= 195 results / 100 cycles | 200 | 37651b5 and 0e5834b, signoff bench |
+| Forwarded-load latency | <= 9 cycles | 8 | 37651b5 and 0e5834b, signoff bench |
+| Squash latency | <= 7 cycles | 6 | 37651b5 and 0e5834b, signoff bench |
+| Half-capacity rate (stated) | measured and stated | 145 ops / 100 cycles | 37651b5 and 0e5834b, signoff bench |
 | Mutants, bank | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | eeeb5b8, signoff mutants |
-| Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | eeeb5b8 and the first full pass, signoff mutants |
+| Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | eeeb5b8, the first full pass and 0e5834b, signoff mutants |
 | Coverage, lines and branches | 90% | bank 100% / 100%, top 100% / 99.6% | first full pass, signoff coverage |
 | Gate-level simulation | every run, four starts | passes at both levels | first full pass, signoff gatesim |
 | Bank placed setup at SS | -55.6 ps | -1.3 ps | 9863bc5, runs/bank_trial_placement.rst R8 |
