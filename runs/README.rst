@@ -37,7 +37,7 @@ top G, half, routed      sign-off, extracted        -71.0        n/a         met
 bank H, rebuilt          global route               +0.1 (2)     n/a         met (2)     0              n/a    n/a          bank_closure
 top C, func              global route               -265.6 (3)   n/a         +9.3 (3)    0              n/a    n/a          top_closure
 top C, half              global route               -165.2 (3)   n/a         +9.3 (3)    0              n/a    n/a          top_closure
-bank J, rebuilt          detailed route, pass 27    -0.1 (2)     n/a         -8.3 (2)    0              8      n/a          bank_closure
+bank J, rebuilt          detailed route, pass 40    -0.1 (2)     n/a         -8.3 (2)    0              2      n/a          bank_closure
 top D, func              global route               -80.6 (4)    -366.6      -76.6 (4)   0              n/a    n/a          top_closure
 top D, half              global route               +1.5 (4)     0.0         -76.6 (4)   0              n/a    n/a          top_closure
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================

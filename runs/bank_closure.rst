@@ -196,6 +196,7 @@ Pass        First pass markers    Run H                 Run J
 15                                                      43
 21                                                      8
 22 to 27                                                8
+28 to 40                                                2
 ==========  ====================  ====================  ====================
 
 Run J's global route had no overflow (M2 62.4%, M3 71.9%, M4 46.8%) and
@@ -203,8 +204,9 @@ its repair after global routing ended at -0.114 ps setup and -8.3 ps hold
 at one scan input, where the branch repair then added 2 delay cells. After
 pass 5, 730 of its 787 markers were in the band.
 
-From pass 21 on, run J stood at 8 markers, and it was still routing when
-this record was written, so the rebuilt bank has no routed database yet.
+Run J stood at 8 markers from pass 21 to pass 27 and at 2 from pass 28 to
+pass 40, and it was still routing when this record was written, so the
+rebuilt bank has no routed database yet.
 The router's report after pass 25 places six of the eight between a signal
 wire and a supply shape on M3 or M4, at x = 17.6 to 23.0 um in the band
 (the landing pads of the via stacks from the M2 rails up to the M5

@@ -40,8 +40,8 @@ The closure pass on that RTL has these results so far:
   overflow at global route. Its first detailed routing, with the upper
   layers opened at global route, converged slowly and was stopped; with
   the platform's adjustment on every layer again (4be1e54, run J) the
-  markers fell from 37,538 to 8 in 21 passes and stood at 8 through pass
-  27, in the same band of load-queue compare logic, gated-clock roots and
+  markers fell from 37,538 to 8 in 21 passes and to 2 by pass 28, where
+  they stood through pass 40, in the same band of load-queue compare logic, gated-clock roots and
   supply via stacks where the first pass had its last markers
   (runs/bank_closure.rst). Run J was still routing when this was written,
   so the bank has no new routed or sign-off figures.
