@@ -36,15 +36,15 @@ bank's response register and the result registers (0e5834b).
 The closure pass on that RTL has these results so far:
 
 - The bank was rebuilt at commit 5c99caf: 792 hold buffers instead of
-  4,757, the latest register clocked at 330 ps instead of 357, no
-  overflow at global route. Its first detailed routing, with the upper
-  layers opened at global route, converged slowly and was stopped; with
-  the platform's adjustment on every layer again (4be1e54, run J) the
-  markers fell from 37,538 to 8 in 21 passes and to 2 by pass 28, where
-  they stood through pass 40, in the same band of load-queue compare logic, gated-clock roots and
-  supply via stacks where the first pass had its last markers
-  (runs/bank_closure.rst). Run J was still routing when this was written,
-  so the bank has no new routed or sign-off figures.
+  4,757, the latest register clocked at 330 ps instead of 357, no overflow
+  at global route. Its first detailed routing, with the upper layers
+  opened at global route, converged slowly and was stopped; with the
+  platform's adjustment on every layer again (4be1e54, run J) the markers
+  fell from 37,538 to 8 in 21 passes and to 2 by pass 28, where they stood
+  through pass 40, in the same band of load-queue compare logic, gated-
+  clock roots and supply via stacks where the first pass had its last
+  markers (runs/bank_closure.rst). Run J was still routing when this was
+  written, so the bank has no new routed or sign-off figures.
 - The top's clamp, abstract and clock fixes were judged to global route on
   the first pass's routed bank views (runs/top_closure.rst): clamps within
   9.1 um of their pins, no clock pin over 60 ps at TT, flat insertion
