@@ -38,8 +38,8 @@ bank H, rebuilt          global route               +0.1 (2)     n/a         met
 top C, func              global route               -265.6 (3)   n/a         +9.3 (3)    0              n/a    n/a          top_closure
 top C, half              global route               -165.2 (3)   n/a         +9.3 (3)    0              n/a    n/a          top_closure
 bank J, rebuilt          detailed route, pass 40    -0.1 (2)     n/a         -8.3 (2)    0              2      n/a          bank_closure
-top D, func              global route               -80.6 (4)    -366.6      -76.6 (4)   0              n/a    n/a          top_closure
-top D, half              global route               +1.5 (4)     0.0         -76.6 (4)   0              n/a    n/a          top_closure
+top D, func              global route               -90.2 (4)    n/a         +14.3 (4)   0              n/a    n/a          top_closure
+top D, half              global route               -54.2 (4)    n/a         +14.3 (4)   0              n/a    n/a          top_closure
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
 
 (1) At synthesis, without wires, against -269.7 ps for the flat synthesis
@@ -48,8 +48,10 @@ of the same RTL; for run G, the bank's whole cell area as sign-off gives it.
 repair, all modes together.
 (3) Single-corner sessions on the flow's global-route SPEF, on views of
 run G's bank.
-(4) Single-corner sessions on global-route parasitics, on views of run
-G's bank, after the return buffer change (0e5834b).
+(4) Single-corner sessions on the flow's global-route SPEF, on views of
+run G's bank, after the return buffer change (0e5834b). A first reading
+with every wire at zero delay (-80.6 and +1.5 ps setup, -76.6 ps hold) is
+withdrawn (top_closure, section 4).
 
 Areas are standard-cell areas of the level's own cells (the top's exclude
 the banks and SRAMs). Bank runs R1 to R5 are at 32 store entries, R6 and

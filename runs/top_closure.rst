@@ -118,28 +118,46 @@ view) is taken off the capture edge. With the tree built the same inputs
 read +128.6 ps, as sign-off's +122.6 ps in the first full pass.
 
 Run D then went through the tree and global route (no overflow, M2 at
-22.5%). The following table compares it with run C, both read in
-single-corner sessions per mode on global-route parasitics
-(``judge_5_1_grt``, first pass's bank views).
+22.5%). Its first reading at global route disagreed with the flow's own
+hold repair, which reported +15.0 ps, by reading -76.6 ps. The reading
+script loaded the router's guides and then asked for global-route
+parasitics, which OpenROAD refuses with a warning, so every wire was timed
+at zero delay:
 
-================================  ===================  ===================
-Figure                            Run C                Run D
-================================  ===================  ===================
-Setup func SS                     -265.6 ps (1000)     -80.6 ps (10)
-Setup half SS                     -165.2 ps (586)      +1.5 ps
-Setup shift SS                    +655.7 ps            +876.6 ps
-Hold FF, func / half / shift      >= +9.3 ps           -76.6 / -76.6 / -59.5 ps
-Slew over 320 ps at SS            30                   1
-Clock-pin slew at TT              49.0 ps, none > 60   60.1 ps, 1 pin > 60
-================================  ===================  ===================
+.. code-block:: text
 
-The worst setup paths are now ``cache3_req_data[97]`` (-80.6 ps, from the
-bank's cache request flop through its clamp to the north port) and the
-return buffers' credit counts (``u_return.g_buffer[3].u_buffer.owed[0]``,
--70.2 ps, still fed by the arrival's drop compare). The flow's own hold
-repair after global route reported +15.0 ps, while the single-corner
-reading misses hold at the banks' cache inputs (-37.3 ps at
-``u_bank3/cache_rsp_data[27]``) and at the ingress registers (-50.1 ps);
-the two readings were not reconciled. These figures rest on the first
-pass's bank views, whose clock-to-output arcs carry that bank's tree, so
-the top must be judged again on the rebuilt bank's views.
+   [WARNING GRT-0008] The read_guides command does not allow parasitics estimation from the guides file.
+
+Without wires, the port budgets' reference register, behind the long
+trunk, arrived about 96 ps early and each bank's clock pin about 27 ps
+early, so every port path into the banks looked short, and setup looked
+better than it is. The reading script now reads the SPEF that the flow
+writes at global route (``5_1_grt_<corner>.spef``) ahead of the SDC, one
+corner per session, and fails if a bank's clock net has no wire
+capacitance. It was seen to fail on a SPEF of one net and on a missing
+SPEF. Run D was read again so, and the same two-corner and one-corner
+sessions then agree (hold +14.3 ps in func at FF in both).
+
+The following table gives run D as first read and as read again, both on
+the first pass's bank views.
+
+================================  ==========================  ==========================
+Figure                            First reading               With the SPEF
+================================  ==========================  ==========================
+Setup func SS                     -80.6 ps (10)               -90.2 ps (176)
+Setup half SS                     +1.5 ps                     -54.2 ps (73)
+Setup shift SS                    +876.6 ps                   +641.2 ps
+Hold FF, func / half / shift      -76.6 / -76.6 / -59.5 ps    +14.3 / +14.3 / +14.5 ps
+Slew and capacitance over limit   1                           64
+Clock-pin slew at TT              60.1 ps, 1 pin > 60         59.1 ps, none > 60
+================================  ==========================  ==========================
+
+The worst setup paths are ``cache3_req_data[97]`` (from the bank's cache
+request flop through its clamp to the north port) and the return buffers'
+credit counts (``u_return.g_buffer[3].u_buffer.owed[0]``), still fed by the
+arrival's drop compare. The 64 slew misses are, as in run C, the gate
+copies' scan-enable pins (up to 575 ps). Run C's database was not kept,
+so its global-route column in section 2 was not read again.
+These figures rest on the first pass's bank views, whose clock-to-output
+arcs carry that bank's tree, so the top must be judged again on the rebuilt
+bank's views.

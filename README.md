@@ -50,11 +50,12 @@ The closure pass on that RTL has these results so far:
   9.1 um of their pins, no clock pin over 60 ps at TT, flat insertion
   635.7 ps, but setup -265.6 ps in func and -165.2 ps in half on the east
   banks' response paths. With the return buffer change the top was
-  built again to global route on the same views (run D): setup -80.6 ps
-  in func (10 endpoints, a cache request output of the east bank and the
-  return buffers' credit counts) and +1.5 ps in half, 1 slew miss, while a
-  single-corner reading misses hold by up to 76.6 ps at FF that the flow's
-  own repair reported met. The top was not routed again, nor built on the
+  built again to global route on the same views (run D): setup -90.2 ps
+  in func (176 endpoints, a cache request output of the east bank and the
+  return buffers' credit counts) and -54.2 ps in half, hold +14.3 ps at
+  FF, 64 slew misses at the clock gate copies' scan-enable pins. A first
+  reading of run D had timed every wire at zero delay and gave better
+  setup and a false hold miss (runs/top_closure.rst, section 4). The top was not routed again, nor built on the
   rebuilt bank.
 - The post-route ECO stage (`make -f flow/lsq_bank/Makefile eco`) is
   written and its repair ran on the first pass's database, but its detailed
@@ -137,9 +138,8 @@ Open, with their figures in `signoff/pending`:
   sit in one band of the load queue, which a placement blockage or padding
   there would relieve.
 - Top: the return buffer change removed the -265.6 ps response path; at
-  global route on the first pass's bank views (run D) setup is -80.6 ps in
-  func and hold readings differ between the flow and a single-corner
-  session (runs/top_closure.rst, section 4). Flat insertion was 635.7 ps
+  global route on the first pass's bank views (run D) setup is -90.2 ps in
+  func and -54.2 ps in half (runs/top_closure.rst, section 4). Flat insertion was 635.7 ps
   against 595 ps at global route of run C, with the bank's register files
   the latest sinks. The top's routed layout, DRC, LVS and sign-off figures
   are still those of the first full pass, and the top has not been built
