@@ -225,3 +225,42 @@ The cause that remains is the local density of the band: the compare
 logic, the payload gates' roots and the supply via stacks share too few
 tracks. A partial placement blockage or cell padding over the band, judged
 at global route, is the next change, ahead of any further routing run.
+
+6. Run K: clock buffers and the register-file clock
+===================================================
+
+The tree builder, left to choose its buffers, made every one of its 1,013
+buffers BUFx24 and gave the gated roots double spacing:
+
+.. code-block:: text
+
+   [INFO CTS-0050] Root buffer is BUFx24_ASAP7_75t_L.
+   [INFO CTS-0051] Sink buffer is BUFx24_ASAP7_75t_L.
+
+Run J's database had 291 of them in the band of section 5 (x = 15 to
+60 um, y = 65 to 105 um), with 69 root nets under the wide rule, where the
+band held 1,273 um2 of cells in 1,800 um2. Run K starts from run J's
+placement and gives the tree builder buffers from BUFx4 to BUFx12f with a
+BUFx16f root and no wide rule (``CTS_ARGS`` in ``flow/lsq_bank/config.mk``).
+The register files' gates, which were the bank's latest sinks, are fed
+two tree levels above a register leaf instead of one
+(``LSQ_MACRO_CLOCK_LEVELS``, ``flow/common/post_cts.tcl``). The tree
+builder's own report at SS gives:
+
+=====================================  ==================  ==================
+Figure after the tree                  Run J               Run K
+=====================================  ==================  ==================
+Clock buffers                          1,013 BUFx24        549 BUFx16f, 374 BUFx12f, 204 BUFx8
+Clock buffer area                      443.1 um2           309.9 um2
+Clock drivers in the band              291, 69 wide nets   307, none wide
+Cell area in the band                  1,272.9 um2         1,229.3 um2
+Latest register, SS                    329.0 ps            297.6 ps
+Latest register file, SS               376.4 ps            325.6 ps
+Earliest register, SS                  143.2 ps            127.3 ps
+Tree step                              263 s               140 s
+=====================================  ==================  ==================
+
+With the register-file gates one level up, the address pins keep their
+setup slack (+113.4 ps at SS after the tree's repair, against +83.1 ps
+with the gates beside the leaf on the same buffers) and hold at FF before
+repair is -9.1 ps at ``u_store_queue.u_data_low.u_macro/raddr_in[0]``.

@@ -134,10 +134,13 @@ if { [info exists ::lsq_sram_clock_pins] && [llength $::lsq_sram_clock_pins] } {
 # Gated macro clocks
 # A macro behind its own clock gate gets the gate fed from the input net of
 # the nearest leaf buffer, so the gate stands in for that buffer and the
-# macro clock arrives about level with the leaf's registers. The gate moves
+# macro clock arrives about level with the leaf's registers.
+# LSQ_MACRO_CLOCK_LEVELS above 1 feeds it that many tree levels higher, for
+# a level whose macro clocks would otherwise be its latest sinks. The gate moves
 # beside the macro's clock pin, where its short output net stays within the
 # clock-pin slew limit.
 if { [info exists ::lsq_sram_clock_gates] && [llength $::lsq_sram_clock_gates] } {
+  set macro_clock_levels [expr { [info exists ::env(LSQ_MACRO_CLOCK_LEVELS)] ? $::env(LSQ_MACRO_CLOCK_LEVELS) : 1 }]
   set leaves [lsq_tree_nets]
   set leaf_roots [lmap net $leaves { [lsq_root_net $net] getName }]
   set dbu [$block getDbUnitsPerMicron]
@@ -176,12 +179,30 @@ if { [info exists ::lsq_sram_clock_gates] && [llength $::lsq_sram_clock_gates] }
         set parent [$input getNet]
       }
     }
+
+    # Further tree levels up, where the level asks for an earlier macro clock
+    for { set level 1 } { $level < $macro_clock_levels && [$parent getName] ne $net_name } { incr level } {
+      set driver NULL
+      foreach iterm [$parent getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver $iterm
+        }
+      }
+      if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+        break
+      }
+      foreach input [[$driver getInst] getITerms] {
+        if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+          set parent [$input getNet]
+        }
+      }
+    }
     [$gate findITerm CLK] connect $parent
     set offset [expr { $pin_x < [lindex [$inst getLocation] 0] + [[$inst getMaster] getWidth] / 2 ? -4 * $dbu : 4 * $dbu }]
     $gate setLocation [expr { $pin_x + $offset }] $pin_y
     $gate setPlacementStatus PLACED
-    puts [format "SRAM clock gate %s for %s/%s on %s, leaf %.1f um away" $gate_name $inst_name $pin_name \
-      [$parent getName] [expr { $best_distance / double($dbu) }]]
+    puts [format "SRAM clock gate %s for %s/%s on %s, %d levels above a leaf %.1f um away" $gate_name $inst_name \
+      $pin_name [$parent getName] $level [expr { $best_distance / double($dbu) }]]
   }
   detailed_placement
 }

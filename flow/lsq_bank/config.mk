@@ -144,9 +144,21 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # as macro sinks, and the free registers are delayed to match the gated
 # branches. An LVT gate of twice the drive and small gate clusters took the
 # latest register from 357 to 331 ps at SS (runs/bank_closure.rst).
+# Left to choose, the tree builder made all of its 1,013 buffers BUFx24, 291
+# of them in the load queue's congested band, and gave the gated roots
+# double spacing there. Buffers up to BUFx16f took the latest register to
+# 295 ps, and the tree's nets in this 167 um partition need no wide rule.
 export LSQ_CLOCK_GATE_MASTER = ICGx2_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -macro_clustering_size 4 -macro_clustering_max_diameter 20
+                  -macro_clustering_size 4 -macro_clustering_max_diameter 20 \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                  -root_buf BUFx16f_ASAP7_75t_L -apply_ndr none
+
+# The register files' gates hang two levels above a register leaf, since
+# fed beside a leaf they were the bank's latest sinks (367 ps at SS against
+# 295 ps for the latest register) with 83 ps of setup to spare at their
+# address pins and a hold miss there at FF (runs/bank_closure.rst).
+export LSQ_MACRO_CLOCK_LEVELS = 2
 
 # Repair after global routing runs in post_grt.tcl, with a bound on hold
 # passes.
