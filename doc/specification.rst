@@ -277,7 +277,9 @@ cycle, so that no sequence compare lies between a bank's response register
 and the result registers. An entry at or after the squash point is removed
 in the flush cycle without reaching a result register. A result register
 that holds a flushed load drops its valid without a transfer. Freed
-entries return their credits as usual. ``squash_valid`` is raised with the
+entries return their credits as usual, and a dropped result returns its
+credit one cycle later than a freed entry, because the drop is registered
+before it is counted. ``squash_valid`` is raised with the
 flush, so that no result of a flushed load can follow the squash.
 
 4.3 Epoch

@@ -35,12 +35,12 @@ module lsq_return_buffer
   logic [RETURN_SLOTS-1:0]                popped;
   logic [RETURN_SLOTS-1:0]                slot_freed;
   logic                                   dropped;
+  logic                                   drop_credit;
   logic                                   held;
   logic                                   first_slot;
   logic                                   slot1_older;
   logic                                   bypass;
   logic                                   stored;
-  logic                                   in_freed;
   logic [1:0]                             freed;
   logic [1:0]                             owed;
   logic [2:0]                             total;
@@ -122,9 +122,20 @@ module lsq_return_buffer
   // --------------------------------------------------------------------------
   // Return credits, one pulse per freed slot
   // --------------------------------------------------------------------------
+  // A dropped arrival is counted a cycle late from a register, because its
+  // sequence compare follows a wire across the die. The bank and this buffer
+  // share RETURN_SLOTS credits, so freed and total never exceed 2 and owed
+  // never exceeds 1.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_credit <= 1'b0;
+    end else begin
+      drop_credit <= dropped;
+    end
+  end
+
   assign slot_freed = killed | popped;
-  assign in_freed   = dropped | bypass;
-  assign freed      = {1'b0, slot_freed[0]} + {1'b0, slot_freed[1]} + {1'b0, in_freed};
+  assign freed      = {1'b0, slot_freed[0]} + {1'b0, slot_freed[1]} + {1'b0, bypass} + {1'b0, drop_credit};
   assign total      = {1'b0, owed} + {1'b0, freed};
 
   always_ff @(posedge clk) begin
