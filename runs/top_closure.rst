@@ -131,11 +131,12 @@ at zero delay:
 Without wires, the port budgets' reference register, behind the long
 trunk, arrived about 96 ps early and each bank's clock pin about 27 ps
 early, so every port path into the banks looked short, and setup looked
-better than it is. The reading script now reads the SPEF that the flow
-writes at global route (``5_1_grt_<corner>.spef``) ahead of the SDC, one
-corner per session, and fails if a bank's clock net has no wire
-capacitance. It was seen to fail on a SPEF of one net and on a missing
-SPEF. Run D was read again so, and the same two-corner and one-corner
+better than it is. Stage timing is now read by ``scripts/stage_timing.sh``,
+which reads the SPEF that the flow writes at global route
+(``5_1_grt_<corner>.spef``) ahead of the SDC, one mode and corner per
+session, and fails if a clock net has no wire capacitance. It was seen to
+fail on a truncated SPEF, on a SPEF without the banks' clock nets and on a
+missing SPEF. Run D was read again so, and the same two-corner and one-corner
 sessions then agree (hold +14.3 ps in func at FF in both).
 
 The following table gives run D as first read and as read again, both on
