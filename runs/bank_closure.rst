@@ -264,3 +264,68 @@ With the register-file gates one level up, the address pins keep their
 setup slack (+113.4 ps at SS after the tree's repair, against +83.1 ps
 with the gates beside the leaf on the same buffers) and hold at FF before
 repair is -9.1 ps at ``u_store_queue.u_data_low.u_macro/raddr_in[0]``.
+
+Run K's global route had no overflow, with less of every layer in use than
+run J (M2 59.8%, M3 67.1%, M4 42.4%, M5 55.2%, M6 18.3%), and the whole
+step, repair included, took 6 min 45 s against 25 min 37 s. Repair ended
+at +0.084 ps setup, and hold repair left -14.2 ps at a scan input, which
+the branch repair then covered with 4 delay cells. Detailed routing
+converged in 34 minutes at 12 threads, with a peak of 10.5 GB against run
+J's 22.3 GB:
+
+==========  ==================  ==================
+Pass        Run J markers       Run K markers
+==========  ==================  ==================
+0           37,538 (19 min)     29,434 (8 min)
+1           12,299 (29 min)     8,959 (8 min)
+2           11,600              7,939
+3           2,093               657
+4           1,009               158
+5           787                 71
+6           663                 57
+end         2 after pass 40     0
+==========  ==================  ==================
+
+The first full pass's and run J's markers in the band came from the wide
+BUFx24 roots and their double spacing as much as from the logic: run K
+left the logic where run J had placed it.
+
+7. Sign-off of run K
+====================
+
+``signoff run signoff/lsq_bank.toml`` on run K's routed database passed
+placement, grid, structure, macros, crossings, equivalence, LVS, DRC,
+routing, clocks, constraints, power, gate-level simulation, bench, coverage
+and mutants. The slew and capacitance limits and the drop limit were met
+for the first time:
+
+=============================  ==========================  ==========================
+Figure                         First full pass             Run K
+=============================  ==========================  ==========================
+Setup, func SS                 -87.5 ps (326 endpoints)    -96.3 ps (278 endpoints)
+Output setup, func SS          -28.5 ps                    -0.7 ps (``rsp_data[65]``)
+Hold, func FF                  -23.3 ps                    -5.4 ps (34 endpoints, scan inputs)
+Hold, func SS                  met                         -9.1 ps (``op_data[119]`` to ``compare_op[119]``)
+Slew over the limit            91 pins                     none
+IR drop, VDD / VSS             2.07% / 1.99%               0.32% / 0.30%
+Power at the workload          21.8 mW                     9.63 mW
+Cell area                      7,440.8 um2                 6,799.2 um2
+Wire length                    511.8 mm                    478.4 mm
+=============================  ==========================  ==========================
+
+The register files' Liberty power at the workload is 1.686 mW
+(``u_store_queue.u_data_high``), 1.690 mW (``u_data_low``) and 0.129 mW
+(``u_load_queue.u_return_tags``, leakage only, since the workload forwards
+every load and never reads the return tags), against 4.98 mW each before
+their clocks were gated.
+
+The worst setup path runs from ``u_load_queue.answered[8]`` through the
+forward select to ``u_request.cache_req_data[83]``, as in the first full
+pass, but without a hold buffer on it. Its launch clock arrives at
+295.7 ps and its capture clock, behind the request register's gate, at
+252.8 ps. Global route had read the same path at +6.8 ps: the data arrival
+was 1,293.1 ps there and 1,398.0 ps on the extracted SPEF. OpenRCX gave
+the nets above 2 fF 12.6% more wire capacitance than the global-route
+estimate (cap-weighted over 11,142 nets), and the delay of every stage of
+the path grew by 3 to 20%. The flow's estimates therefore now scale the
+platform's wire capacitance by 1.13 (``flow/common/set_rc.tcl``, run L).

@@ -15,6 +15,11 @@
 # effort there.
 set ::env(LSQ_SDC_MODE) func
 read_sdc $::env(LSQ_SDC_FILE)
+
+# The detailed placement step sources the platform's wire RC again.
+if { [info exists ::env(LSQ_WIRE_CAP_SCALE)] && $::env(LSQ_WIRE_CAP_SCALE) ne "" } {
+  source [file join [file dirname [info script]] set_rc.tcl]
+}
 estimate_parasitics -placement
 set repair_options {}
 if { [info exists ::env(SKIP_PIN_SWAP)] && $::env(SKIP_PIN_SWAP) } {

@@ -18,3 +18,8 @@ if {[llength [all_clocks]] && [get_property [lindex [all_clocks] 0] is_propagate
 } else {
   read_sdc $::env(LSQ_SDC_FILE)
 }
+
+# Scaled wire capacitance, where the level sets it
+if {[info exists ::env(LSQ_WIRE_CAP_SCALE)] && $::env(LSQ_WIRE_CAP_SCALE) ne ""} {
+  source [file join [file dirname [info script]] set_rc.tcl]
+}

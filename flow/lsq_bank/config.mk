@@ -110,6 +110,10 @@ export PDN_TCL             = $(BANK_FLOW_DIR)/pdn.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 
+# Estimated wire capacitance against the extraction of the routed bank,
+# applied by the constraints hooks (flow/common/set_rc.tcl)
+export LSQ_WIRE_CAP_SCALE = 1.13
+
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
