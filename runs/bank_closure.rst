@@ -305,7 +305,7 @@ Figure                         First full pass             Run K
 Setup, func SS                 -87.5 ps (326 endpoints)    -96.3 ps (278 endpoints)
 Output setup, func SS          -28.5 ps                    -0.7 ps (``rsp_data[65]``)
 Hold, func FF                  -23.3 ps                    -5.4 ps (34 endpoints, scan inputs)
-Hold, func SS                  met                         -9.1 ps (``op_data[119]`` to ``compare_op[119]``)
+Hold, func SS                  (not recorded)              -9.1 ps (``op_data[119]`` to ``compare_op[119]``)
 Slew over the limit            91 pins                     none
 IR drop, VDD / VSS             2.07% / 1.99%               0.32% / 0.30%
 Power at the workload          21.8 mW                     9.63 mW
