@@ -147,10 +147,13 @@ export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/clock_tree_post.tcl
 
 # The core clock runs on a trunk along the south strip. Each bank's tap is
 # made early by the mean register arrival inside the bank behind its clock
-# pin at SS. A first tree at 250 ps put the banks' registers 65 ps after the
-# top's in flat timing (scripts/clock_report.sh), so the figure is 315 ps.
+# pin at SS. On the first full pass's bank a first tree at 250 ps put the
+# banks' registers 65 ps after the top's in flat timing
+# (scripts/clock_report.sh), so the figure was 315 ps. The rebuilt bank's
+# registers on clk arrive 257.5 ps after its pin on average (run K,
+# extracted, SS), so the figure is now 258 ps.
 export LSQ_CLOCK_TRUNK_TCL      = $(TOP_FLOW_DIR)/clock_trunk.tcl
-export LSQ_BANK_CLOCK_INSERTION ?= 315
+export LSQ_BANK_CLOCK_INSERTION ?= 258
 
 # Setup is repaired in func, since the flow's mode times the ring chains'
 # scan outputs against a bound no repair can meet.
