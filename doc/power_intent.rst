@@ -209,36 +209,31 @@ VSS        25     25            75
 
 The specification's estimate for the IR analysis is 1.5 mW for each
 ``fakeregfile_32x46`` and 3 mW for each ``fakeram_256x64``. The kit's
-Liberty views (typical, 0.7 V) already give each clock pin an internal
-energy of 1.345 pJ per rising and per falling edge, and a leakage of
-128.9 uW a macro. The SRAM clocks are not gated, so at 900 MHz each clock
-pin costs a fixed amount::
+Liberty views (typical, 0.7 V) give each clock pin an internal energy of
+1.345 pJ per rising and per falling edge, and a leakage of 128.9 uW a
+macro. Every register-file and SRAM clock is gated with its port's enable,
+so a macro's clock power follows its accesses. Sign-off's power check on
+the bank's run K (workload activity, typical corner) gave the register
+files the following power, against 4.98 mW each while their clocks ran
+free.
 
-    P_clock = 2 x 1.345 pJ x 900 MHz = 2.421 mW
+===================================  ==========  ==========
+Register file                        Ungated     Gated
+===================================  ==========  ==========
+``u_store_queue.u_data_low``         4.98 mW     1.690 mW
+``u_store_queue.u_data_high``        4.98 mW     1.686 mW
+``u_load_queue.u_return_tags``       4.98 mW     0.129 mW
+===================================  ==========  ==========
 
-The data and control inputs add little. OpenSTA on the two macros alone,
-with the clock at 1.111 ns, gave the figures below against the activity of
-every other input.
-
-=====================  ===================  ===================  ===================
-Input activity         0                    0.25                 1.0
-=====================  ===================  ===================  ===================
-``fakeram_256x64``     2.550 mW             2.556 mW             2.574 mW
-``fakeregfile_32x46``  4.971 mW             4.977 mW             4.995 mW
-=====================  ===================  ===================  ===================
-
-Taking 0.25 for the workload, which is within 0.02 mW of either end, the
-power to add to each instance (``macro_mw``) is::
-
-    fakeram_256x64      3.000 - 2.556 = +0.44 mW
-    fakeregfile_32x46   1.500 - 4.977 = -3.48 mW
-
-The register file has two clock pins (``rclk`` and ``wclk``, both on
-``clk``), so Liberty alone puts it at 3.3 times the specification's
-estimate, and the figure to add would be negative. Sign-off takes only a
-positive ``macro_mw``, so the bank's configuration adds nothing and its
-drop is judged at Liberty's 4.98 mW a register file, above the
-specification's figure. Liberty alone gives 12 x 4.98 + 2 x 2.56 =
-64.9 mW for the 14 macros, against the specification's 24 mW. The top
-takes ``macro_mw.fakeram_256x64`` = 0.44, and the power of each bank from
-the bank's own sign-off run.
+The workload forwards every load, so the return tags are never read and
+their file draws only its leakage. Sign-off adds one figure to every
+instance of a macro (``macro_mw``) and takes only a positive one. The
+bank adds 1.5 - 0.129 = 1.371 mW to each register file, so that none is
+judged below the specification's estimate and the two store-queue files
+are judged at 3.06 mW. The bank's power at the workload is then 13.74 mW
+instead of 9.63 mW, and its drop stays 0.32% on VDD and 0.30% on VSS.
+The top takes ``macro_mw.fakeram_256x64`` = 3.000 - 2.556 = 0.44 mW,
+computed while the predictor SRAMs' clocks ran free (2.556 mW a macro).
+Their clocks are now gated as well, and the figure is not yet recomputed
+from a power run of the top. The top takes the power of each bank from the
+bank's own sign-off run.

@@ -85,12 +85,13 @@ reason = "scan chains are stitched by the flow after global placement"
 # Power and IR
 # ============================================================================
 
-# The kit's register file view charges 1.345 pJ for every edge of both
-# clock pins, 4.98 mW at 900 MHz with leakage, above the specification's
-# 1.5 mW. Sign-off adds only positive macro power, so the drop is judged at
-# the view's higher figure (Freight-LSQ power intent, section 5).
+# With their clocks gated, the register files draw 1.690, 1.686 and
+# 0.129 mW by Liberty at the workload. Each instance gets the difference
+# between the specification's 1.5 mW and the least of them, so that none is
+# judged below the estimate (Freight-LSQ power intent, section 5.2).
 [power]
 mode = "func"
+macro_mw.fakeregfile_32x46 = 1.371
 
 # ============================================================================
 # Crossings and structure
