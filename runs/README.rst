@@ -40,10 +40,11 @@ top C, half              global route               -165.2 (3)   n/a         +9.
 bank J, rebuilt          detailed route, pass 40    -0.1 (2)     n/a         -8.3 (2)    0              2      n/a          bank_closure
 top D, func              global route               -90.2 (4)    n/a         +14.3 (4)   0              n/a    n/a          top_closure
 top D, half              global route               -54.2 (4)    n/a         +14.3 (4)   0              n/a    n/a          top_closure
+bank K, routed           sign-off, extracted        -96.3        -6,420      -9.1        0 (GRT)        0      6,799.2 (1)  bank_closure
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
 
 (1) At synthesis, without wires, against -269.7 ps for the flat synthesis
-of the same RTL; for run G, the bank's whole cell area as sign-off gives it.
+of the same RTL; for runs G and K, the bank's whole cell area as sign-off gives it.
 (2) The repair tool's figure on global-route parasitics after its own
 repair, all modes together.
 (3) Single-corner sessions on the flow's global-route SPEF, on views of

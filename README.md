@@ -28,23 +28,26 @@ pass, commits 9863bc5 to e0b91f0, runs/first_full_pass.rst); every miss
 of that pass is in `signoff/pending` with its figure. RTL freeze is at
 9863bc5, with three RTL changes since that reports called for
 (runs/rtl_after_freeze.rst): gated register-file and SRAM clocks and a
-request data register that loads only outside reset (37651b5), and a
-return buffer that stores a result arriving during the flush guard
-instead of offering it at once, so that no sequence compare lies between a
-bank's response register and the result registers (0e5834b).
+request data register that loads only outside reset (37651b5), a return
+buffer that stores a result arriving during the flush guard instead of
+offering it at once (0e5834b), and a registered drop credit, so that no
+sequence compare on a bank's response reaches the return credit count
+(5a1ff93).
 
 The closure pass on that RTL has these results so far:
 
-- The bank was rebuilt at commit 5c99caf: 792 hold buffers instead of
-  4,757, the latest register clocked at 330 ps instead of 357, no overflow
-  at global route. Its first detailed routing, with the upper layers
-  opened at global route, converged slowly and was stopped; with the
-  platform's adjustment on every layer again (4be1e54, run J) the markers
-  fell from 37,538 to 8 in 21 passes and to 2 by pass 28, where they stood
-  through pass 40, in the same band of load-queue compare logic, gated-
-  clock roots and supply via stacks where the first pass had its last
-  markers (runs/bank_closure.rst). Run J was still routing when this was
-  written, so the bank has no new routed or sign-off figures.
+- The bank was rebuilt at commit 5c99caf and its tree rebuilt with
+  buffers up to BUFx16f and no wide rule (run K, 5136a77): detailed
+  routing ended with no marker in 34 minutes, against the 2 markers that
+  run J still had after 40 passes. Sign-off of run K passes every check
+  but slack: setup -96.3 ps at SS (278 endpoints), output setup -0.7 ps,
+  hold -9.1 ps at SS and -5.4 ps at FF. No slew or capacitance limit is
+  broken, the drop is 0.32% on VDD and 0.30% on VSS, and the bank draws
+  13.74 mW with the register files at no less than the specification's
+  1.5 mW (runs/bank_closure.rst, sections 6 and 7). Global route had read
+  the same layout at +0.1 ps, on estimates that fell 12.6% short of the
+  extracted wire capacitance. Run L rebuilds the bank from placement with
+  the estimate scaled (e340acf).
 - The top's clamp, abstract and clock fixes were judged to global route on
   the first pass's routed bank views (runs/top_closure.rst): clamps within
   9.1 um of their pins, no clock pin over 60 ps at TT, flat insertion
