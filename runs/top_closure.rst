@@ -162,3 +162,42 @@ so its global-route column in section 2 was not read again.
 These figures rest on the first pass's bank views, whose clock-to-output
 arcs carry that bank's tree, so the top must be judged again on the rebuilt
 bank's views.
+
+5. Run K on the rebuilt bank
+============================
+
+The top was built again from synthesis at commit c21ff82, with the
+registered drop credit (runs/rtl_after_freeze.rst, section 4), on the views
+of the bank's run K (runs/bank_closure.rst, sections 6 and 7). The views
+were written from run K's routed database, one session per view. Each bank
+tap is made early by 258 ps, the mean arrival of run K's registers on
+``clk`` behind the bank's clock pin at SS (257.5 ps extracted), instead of
+315 ps. The run used 4 threads and stopped at global route. The figures
+below are from ``scripts/stage_timing.sh`` on the flow's global-route SPEF.
+
+The repair after the tree took 16 minutes against 105 in run D, from
+-318.1 ps at the dispatch gate copies' enables to -59.5 ps. The trunk's
+taps were balanced at 481 to 510 ps, so the bank pins are reached at about
+252 ps.
+
+==================================  ==========================  ==========================
+Figure at global route              Run D (first pass's bank)   Run K (rebuilt bank)
+==================================  ==========================  ==========================
+Setup func SS                       -90.2 ps (176)              -94.0 ps (745)
+Setup half SS                       -54.2 ps (73)               -49.6 ps (86)
+Setup shift SS                      +641.2 ps                   +561.1 ps
+Hold FF, func / half / shift        +14.3 / +14.3 / +14.5 ps    +11.8 / +11.8 / +14.0 ps
+Slew and capacitance over limit     64                          44
+Clock-pin slew at TT                59.1 ps, none > 60          98.8 ps, 2 pins > 60
+==================================  ==========================  ==========================
+
+The credit counts no longer appear among the worst paths. The worst path
+in func runs from ``u_bank3/report_data[16]``, which the bank's view
+gives 513.5 ps after its clock pin, through its clamp and about 150 ps of
+wire to the violation compare and ``u_order_control.flush_seq[0]``, whose
+clock arrives at 452.7 ps, about 50 ps before the bank's registers. The
+other groups among the worst hundred paths are the east bank's
+``cache3_req_data`` outputs (launched at ``u_ring_top.north_pass``), the
+ring's shift registers from ``ring_shift``, and ``u_dispatch.bank_op_data``.
+The two clock pins over 60 ps are the ring's status synchronizers. The
+top was not routed on run K's views, since setup is far from met.
