@@ -329,3 +329,49 @@ the nets above 2 fF 12.6% more wire capacitance than the global-route
 estimate (cap-weighted over 11,142 nets), and the delay of every stage of
 the path grew by 3 to 20%. The flow's estimates therefore now scale the
 platform's wire capacitance by 1.13 (``flow/common/set_rc.tcl``, run L).
+
+8. Run L: wire capacitance scaled
+=================================
+
+Run L was placed again from the floorplan of run K with the flow's wire
+capacitance scaled by 1.13, and its register-file gates were hung three
+tree levels above a register leaf (``LSQ_MACRO_CLOCK_LEVELS`` = 3), to
+bring them level with the registers. Global route read -143.1 ps before
+its repair and +0.2 ps after it, and detailed routing again ended with no
+marker. Sign-off of run L:
+
+=============================  ==========================  ==========================
+Figure                         Run K                       Run L
+=============================  ==========================  ==========================
+Setup, func SS                 -96.3 ps (278 endpoints)    -37.0 ps (58 endpoints)
+Output setup, func SS          -0.7 ps                     met
+Hold, func FF                  -5.4 ps (34)                -3.3 ps (29, scan inputs)
+Hold, func SS                  -9.1 ps (3)                 met
+Port register skew, SS         within 55.6 ps              79.0 ps (28 of 598 over)
+IR drop, VDD / VSS             0.32% / 0.30%               0.53% / 0.35%
+Hold buffers                   564                         772
+Repair buffers                 4,822                       5,666
+Utilization, final             59.38%                      60.30%
+=============================  ==========================  ==========================
+
+The scaled estimate took the setup miss from 278 endpoints to 58, which
+are ``u_load_queue.report_data`` (24), ``u_request.cache_req_data`` (20)
+and a few others. The worst of them launches from the register tree at
+317.2 ps and is captured behind the request register's gate at 269.0 ps.
+The register tree and the gates' tree part at the clock port, so the 5%
+derates on both are not taken back by reconvergence.
+
+Two faults came with run L's changes:
+
+- Three levels up, the register files' six gates hung on the first-level
+  net ``clknet_1_1_0_clk_regs``, whose far branch to ``compare_op[58]``
+  then took 135.4 ps through one buffer stage and put 28 port registers up
+  to 79 ps after the mean. The gates hang two levels up again, as in run
+  K, whose port registers were within the band.
+- The drop's worst spot is just below ``u_store_queue.u_data_low``
+  (3.7 mV at ``hold15411``, 72.6 um, 136.35 um). The register files'
+  grid halo of 2 um cut the core's M5 straps at 135.833 um, while cells
+  are placed up to 137.16 um, so the rows between drew their current
+  along the M2 rails from the strap at 60.9 um. The halo is now the
+  placement keep-out above and below and 1 um at the sides, and the
+  straps reach 137.088 um (``flow/lsq_bank/pdn.tcl``, run N).

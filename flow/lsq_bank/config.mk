@@ -161,7 +161,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # The register files' gates hang two levels above a register leaf, since
 # fed beside a leaf they were the bank's latest sinks (367 ps at SS against
 # 295 ps for the latest register) with 83 ps of setup to spare at their
-# address pins and a hold miss there at FF (runs/bank_closure.rst).
+# address pins and a hold miss there at FF. Three levels up, their six
+# loads and wires on a first-level trunk net slowed its far branch by about
+# 100 ps and broke the port registers' skew (run L, runs/bank_closure.rst).
 export LSQ_MACRO_CLOCK_LEVELS = 2
 
 # Repair after global routing runs in post_grt.tcl, with a bound on hold

@@ -30,8 +30,13 @@ add_pdn_connect -grid bank -layers {M5 M6}
 # at the macros' pins (2.07% at 4.98 mW each). Straps at a fifth of the core
 # pitch over each macro give every rail five vias on each net, and the core
 # grid's M6 straps join them above.
+# The core straps stop at the grid's halo around each macro. A 2 um halo
+# cut them 0.92 um short of the rows below the macros, whose cells then
+# drew their current along the M2 rails from straps 11 um away (0.53% on
+# VDD, run L). The halo is the placement keep-out above and below
+# (MACRO_ROWS_HALO_Y) and 1 um at the sides.
 define_pdn_grid -name register_files -voltage_domains CORE -macro \
-  -cells fakeregfile_32x46 -halo {2.0 2.0 2.0 2.0}
+  -cells fakeregfile_32x46 -halo {1.0 1.08 1.0 1.08}
 add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
