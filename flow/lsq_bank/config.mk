@@ -175,7 +175,10 @@ export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/post_cts.tcl
 # setup margin, so that it never lengthens a path that setup needs.
 export HOLD_SLACK_MARGIN      = 0
 export LSQ_HOLD_SETUP_MARGIN  = 20
-export SETUP_SLACK_MARGIN     = 0
+# Setup is repaired 40 ps above zero, since run L's global route read
+# +0.2 ps on the scaled estimate where its extracted layout read -37.0 ps
+# at the same endpoints (runs/bank_closure.rst).
+export SETUP_SLACK_MARGIN     = 40
 
 # The first pass met the 320 ps slew limit after global routing and missed
 # it on 91 pins (up to 403 ps) once routed, so repair aims a fifth below it.
