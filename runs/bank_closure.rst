@@ -375,3 +375,50 @@ Two faults came with run L's changes:
   along the M2 rails from the strap at 60.9 um. The halo is now the
   placement keep-out above and below and 1 um at the sides, and the
   straps reach 137.088 um (``flow/lsq_bank/pdn.tcl``, run N).
+
+9. Post-route ECO
+=================
+
+The ECO stage (``make -f flow/lsq_bank/Makefile eco``,
+``flow/common/eco.tcl``) was run to the end on the first full pass's routed
+bank at 4 threads, in 59 minutes. Its earlier attempts had rerouted the
+whole block in the router's first pass (44 minutes and 18.9 GB with wires
+taken off 516 nets), or taken off too many wires and stood at 1.2 million
+markers. Each routing round now hands the router every wire that is kept
+as fixed special wiring, so that it routes only the nets the ECO changed,
+and the nets take their wires back afterwards. A round ends after eight
+router passes. The nets of the markers that a round leaves, neighbours
+included, lose their wires and get new guides from incremental global
+routing for the next round. The route step clears the access points stored
+in the database first, since the first full attempt crashed (signal 11)
+while the router wrote its own back.
+
+The following table gives each step of that run.
+
+=========================  ========  =================================================
+Step                       Time      Result
+=========================  ========  =================================================
+Repair                     5.7 min   64 slew buffers, 21 resized, 6 hold buffers, 2 delay cells; 514 nets to route
+Routing round 1            22.5 min  514 nets, markers 3,445 to 66, peak 15.5 GB
+Routing round 2            20.3 min  96 nets, markers 1,727 to 1, peak 15.3 GB
+Routing round 3            2 min     2 nets, no marker
+Fill and extraction        1.9 min   no antenna violation
+=========================  ========  =================================================
+
+The timing before and after, per mode and corner on the extracted
+parasitics of each database, is given below (ps).
+
+======  ======  ==================  ===========  ==================  ===========
+Mode    Corner  Setup               Failing      Hold                Slew pins
+======  ======  ==================  ===========  ==================  ===========
+func    slow    -87.5 to -86.7      328 to 183   +35.9 to +21.4      91 to 8
+func    fast    +101.6 to +113.2    0            -23.3 to +0.7       33 to 0
+shift   slow    +985.0 to +985.6    0            +39.9               91 to 8
+shift   fast    +1045.3 to +1045.7  0            +12.7               33 to 0
+======  ======  ==================  ===========  ==================  ===========
+
+Hold and slew were mended, setup was not. The repair judged the nets it
+changed on placement estimates and expected +0.01 ps. 49,628 nets kept
+their wires unchanged, and the 405 others are those the ECO changed. No
+independent DRC was run on the ECO's database (a whole-block check passed
+25 GB and was stopped), and sign-off has not read it.

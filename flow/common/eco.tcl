@@ -7,6 +7,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set hold_margin  [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0}]
 set setup_margin [expr {[env_var_exists_and_non_empty LSQ_HOLD_SETUP_MARGIN] ? $::env(LSQ_HOLD_SETUP_MARGIN) : 0}]
+set eco_step     [expr {[env_var_exists_and_non_empty LSQ_ECO_STEP] ? $::env(LSQ_ECO_STEP) : "repair"}]
 
 # Extraction with the platform's rules, one set for every corner
 proc eco_extract {spef} {
@@ -73,22 +74,286 @@ proc eco_report {mode} {
   }
 }
 
+proc eco_destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# The global router reroutes a net that is marked by taking one pin off and
+# back on. A net without guides is unknown to it, so a new net inside the
+# window takes over its pins and name.
+proc eco_mark_for_global_route {block nets} {
+  set rebuilt 0
+  foreach net $nets {
+    if {[llength [$net getGuides]]} {
+      set iterm [lindex [$net getITerms] 0]
+      if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      continue
+    }
+    set name [$net getName]
+    set copy [odb::dbNet_create $block ${name}_eco]
+    $copy setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $copy
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $copy
+    }
+    odb::dbNet_destroy $net
+    $copy rename $name
+    incr rebuilt
+  }
+  return $rebuilt
+}
+
 # ============================================================================
-# Report of one sign-off mode on the finished variant
+# Report of one sign-off mode
 # ============================================================================
 
 # The port delays hold reference pins, which OpenSTA can't replace in a
-# session, so each mode is timed in a session of its own.
+# session, so each mode is timed in a session of its own. The base variant
+# is reported in the same way before the ECO.
 if {[env_var_exists_and_non_empty LSQ_ECO_REPORT_MODE]} {
-  log_cmd read_db $::env(RESULTS_DIR)/6_final.odb
+  set results [expr {[env_var_exists_and_non_empty LSQ_ECO_REPORT_RESULTS] ? $::env(LSQ_ECO_REPORT_RESULTS) : $::env(RESULTS_DIR)}]
+  log_cmd read_db $results/6_final.odb
   source $::env(PLATFORM_DIR)/setRC.tcl
   foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+    log_cmd read_spef -corner $corner $results/6_final.spef
   }
   set ::clock_tree_built 1
   set ::env(LSQ_SDC_MODE) $::env(LSQ_ECO_REPORT_MODE)
   log_cmd read_sdc $::env(LSQ_SDC_FILE)
   eco_report $::env(LSQ_ECO_REPORT_MODE)
+  exit
+}
+
+# ============================================================================
+# Detailed routing, one round a session
+# ============================================================================
+
+# The router rips up and routes again every net that it may route, wired
+# or not, which on this block is a full route of several hours. Wires that
+# stay are therefore handed to it as special wiring, which it keeps as it
+# is, and the nets take back their own wires afterwards. A marker that the
+# kept wiring leaves is cleared in the next round, which routes the nets
+# named in it again. Each round runs in a session of its own, since the
+# router keeps its view of the block from one call to the next.
+if {$eco_step eq "route"} {
+  set round $::env(LSQ_ECO_ROUND)
+  if {$round == 1} {
+    log_cmd read_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+  } else {
+    log_cmd read_db $::env(RESULTS_DIR)/6_0_eco_route_[expr {$round - 1}].odb
+  }
+  set block [ord::get_db_block]
+
+  # Nets of the last round's markers
+  if {$round > 1} {
+    set handle [open $::env(RESULTS_DIR)/6_0_eco_release_[expr {$round - 1}].txt]
+    set names [split [string trim [read $handle]] \n]
+    close $handle
+    set nets {}
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+    if {![llength $nets]} {
+      error "round [expr {$round - 1}] left markers on no net that can be routed again"
+    }
+    log_cmd global_route -start_incremental
+    foreach net $nets {
+      eco_destroy_wire $net
+    }
+    set rebuilt [eco_mark_for_global_route $block $nets]
+    log_cmd global_route -end_incremental
+    puts "ECO: round $round routes [llength $nets] nets of the last round's markers again, $rebuilt built again"
+  }
+
+  # Nets to route
+  set routed {}
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[llength [$net getGuides]]} {
+      lappend routed $net
+    } else {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided]} {
+    error "[llength $unguided] nets to route have no guides, the first [lrange $unguided 0 9]"
+  }
+
+  # The router takes the access points stored in the database for pins of
+  # the kept nets, and its writer crashed on them once it had replaced the
+  # others. It finds them again itself.
+  foreach iterm [$block getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+  foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+  }
+
+  # Kept wiring
+  set kept {}
+  set path_iterator [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    $net clearGuides
+    set swire [odb::dbSWire_create $net ROUTED]
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getVia]
+          }
+          lassign [$box getViaXY] x y
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+      }
+    }
+    $wire detach
+    $net setSpecial
+    lappend kept $net $wire $swire
+  }
+  puts "ECO: round $round routes [llength $routed] nets beside [expr {[llength $kept] / 3}] kept ones"
+
+  # DRT-1231 (a pin without an access point) can stop the router on nets
+  # the ECO never touched. Those nets are routed again in the next round.
+  set drc_report $::env(REPORTS_DIR)/6_0_eco_route_$round.rpt
+  file delete -force $drc_report
+  set failed [catch {log_cmd detailed_route -output_drc $drc_report -verbose 1 \
+                       -droute_end_iter $::env(LSQ_ECO_ROUTE_ITERATIONS)} message]
+
+  foreach {net wire swire} $kept {
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+  }
+
+  set release {}
+  set markers 0
+  if {$failed} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    foreach word [regexp -all -inline {[^\s{}()',]+} $message] {
+      set net [$block findNet $word]
+      if {$net eq "NULL"} {
+        set iterm [$block findITerm $word]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set release [$net getName] 1
+      }
+    }
+    if {![dict size $release]} {
+      error "no net found in: $message"
+    }
+    puts "ECO: round $round stopped with DRT-1231 on [dict size $release] nets"
+  } else {
+    # Router markers
+    if {![file exists $drc_report]} {
+      error "detailed routing wrote no report $drc_report"
+    }
+    set handle [open $drc_report]
+    set text [read $handle]
+    close $handle
+    set markers [regexp -all -line {^violation type:} $text]
+    foreach {line sources} [regexp -all -line -inline {^\s*srcs:(.*)$} $text] {
+      foreach {word name} [regexp -all -inline {net:(\S+)} $sources] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set release $name 1
+        }
+      }
+    }
+
+    # Unrouted nets
+    set unrouted 0
+    foreach net $routed {
+      if {[$net getWire] eq "NULL"} {
+        dict set release [$net getName] 1
+        incr unrouted
+      }
+    }
+    puts "ECO: round $round left $markers markers and $unrouted unrouted nets"
+  }
+
+  log_cmd write_db $::env(RESULTS_DIR)/6_0_eco_route_$round.odb
+  if {[dict size $release]} {
+    set handle [open $::env(RESULTS_DIR)/6_0_eco_release_$round.txt w]
+    puts $handle [join [dict keys $release] \n]
+    close $handle
+  } elseif {$markers} {
+    error "detailed routing left $markers markers on no net that can be routed again ($drc_report)"
+  } else {
+    file copy -force $::env(RESULTS_DIR)/6_0_eco_route_$round.odb $::env(RESULTS_DIR)/6_0_eco_routed.odb
+  }
+  exit
+}
+
+# ============================================================================
+# Fill, supplies, extraction and save
+# ============================================================================
+
+if {$eco_step eq "finish"} {
+  log_cmd read_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set block [ord::get_db_block]
+
+  # Unrouted nets
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} {
+    error "[llength $unrouted] nets have no wire, the first [lrange $unrouted 0 9]"
+  }
+
+  log_cmd filler_placement $::env(FILL_CELLS)
+  log_cmd check_placement
+  global_connect
+  log_cmd check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+  set ::clock_tree_built 1
+  set ::env(LSQ_SDC_MODE) flow
+  log_cmd read_sdc $::env(LSQ_SDC_FILE)
+  log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+  define_process_corner -ext_model_index 0 X
+  eco_extract $::env(OBJECTS_DIR)/6_1_fill.spef
+  eco_report flow
   exit
 }
 
@@ -246,8 +511,8 @@ log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margi
 # ============================================================================
 
 # Repair can give up on an endpoint (RSZ-0064). Each one left gets delay
-# cells in front of its pin, one at a time. A cell that takes the pin's
-# setup slack below the margin is taken out again, and the pin is left.
+# cells in front of its pin, one at a time, while its setup slack stays
+# above the margin. A cell that takes it below is taken out again.
 proc eco_remove_delay {inst} {
   set input  [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
@@ -274,6 +539,10 @@ foreach pin $hold_pins {
     set hold  [eco_pin_slack $pin min]
     set setup [eco_pin_slack $pin max]
     if {$hold >= $hold_margin} {
+      break
+    }
+    if {$setup < $setup_margin} {
+      utl::warn FLW 953 [format "%s: hold %.1f ps left, setup %.1f ps is below the margin" $pin_name $hold $setup]
       break
     }
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
@@ -329,9 +598,7 @@ proc eco_same_pins {old_name new_name} {
 
 # Global routing follows the ECO incrementally. It is started only now,
 # because its callbacks stop repair_timing with GRT-0703 when a buffer is
-# removed. The nets that repair changed are marked for it by taking one pin
-# off and back on. A net that repair made has no guides and is unknown to
-# the router, so a new net inside the window takes over its pins and name.
+# removed.
 proc eco_changed_nets {block placement_before pins_before} {
   set changed_cells {}
   foreach inst [$block getInsts] {
@@ -368,31 +635,7 @@ proc eco_changed_nets {block placement_before pins_before} {
 
 log_cmd global_route -start_incremental
 lassign [eco_changed_nets $block $placement_before $pins_before] changed_count nets
-set rebuilt 0
-foreach net $nets {
-  if {[llength [$net getGuides]]} {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    continue
-  }
-  set name [$net getName]
-  set copy [odb::dbNet_create $block ${name}_eco]
-  $copy setSigType [$net getSigType]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $copy
-  }
-  foreach bterm [$net getBTerms] {
-    $bterm disconnect
-    $bterm connect $copy
-  }
-  odb::dbNet_destroy $net
-  $copy rename $name
-  incr rebuilt
-}
+set rebuilt [eco_mark_for_global_route $block $nets]
 puts "ECO: $rebuilt nets made by repair built again for the global router"
 
 # Unchanged cells are LOCKED around the placer, so that only new and resized
@@ -421,13 +664,6 @@ log_cmd check_placement -verbose
 
 # A net is routed again when its pins changed, or when one of its cells is
 # new, moved or has pins of another shape.
-proc eco_destroy_wire {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-
 lassign [eco_changed_nets $block $placement_before $pins_before] changed_count nets
 foreach net $nets {
   eco_destroy_wire $net
@@ -445,101 +681,11 @@ foreach net $nets {
 if {[llength $unguided]} {
   error "[llength $unguided] nets to route have no guides, the first [lrange $unguided 0 9]"
 }
-orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 
-# ============================================================================
-# Detailed routing
-# ============================================================================
-
-set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
-file delete -force $drc_report
-set route_args [list -output_drc $drc_report -verbose 1 \
-  -droute_end_iter [expr {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]]
-
-# The router routes every net that has guides, wired or not, which on this
-# block is a full route of several hours. Only the nets without wires keep
-# their guides.
-proc eco_keep_guides_of_unrouted {block} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      $net clearGuides
-    }
-  }
+# Files of an earlier ECO would end the routing rounds early.
+foreach file [glob -nocomplain $::env(RESULTS_DIR)/6_0_eco_route_*.odb $::env(RESULTS_DIR)/6_0_eco_release_*.txt] {
+  file delete $file
 }
+file delete -force $::env(RESULTS_DIR)/6_0_eco_routed.odb
+log_cmd write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 
-# DRT-1231 (a pin without an access point) can stop the router on nets the
-# ECO never touched. Their wires are destroyed too, the global router gives
-# them guides again, and the router runs again.
-eco_keep_guides_of_unrouted $block
-set attempt 0
-while {[catch {log_cmd detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message] || [incr attempt] > 3} {
-    error $message
-  }
-  set nets {}
-  foreach word [regexp -all -inline {[^\s{}()',]+} $message] {
-    set net [$block findNet $word]
-    if {$net eq "NULL"} {
-      set iterm [$block findITerm $word]
-      if {$iterm ne "NULL"} {
-        set net [$iterm getNet]
-      }
-    }
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-  if {![dict size $nets]} {
-    error "no net found in: $message"
-  }
-  log_cmd global_route -start_incremental
-  dict for {name net} $nets {
-    puts "ECO: routing $name again after DRT-1231"
-    eco_destroy_wire $net
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  log_cmd global_route -end_incremental
-  eco_keep_guides_of_unrouted $block
-}
-
-# Router markers
-if {![file exists $drc_report]} {
-  error "detailed routing wrote no report $drc_report"
-}
-set handle [open $drc_report]
-set markers [regexp -all -line {^violation type:} [read $handle]]
-close $handle
-if {$markers} {
-  error "detailed routing left $markers violations ($drc_report)"
-}
-
-# Unrouted nets
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted]} {
-  error "[llength $unrouted] nets have no wire, the first [lrange $unrouted 0 9]"
-}
-
-# ============================================================================
-# Fill, supplies, extraction and save
-# ============================================================================
-
-log_cmd filler_placement $::env(FILL_CELLS)
-log_cmd check_placement
-global_connect
-
-log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
-log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-define_process_corner -ext_model_index 0 X
-eco_extract $::env(OBJECTS_DIR)/6_1_fill.spef
-eco_report flow
