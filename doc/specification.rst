@@ -773,9 +773,28 @@ Clock skew             100 ps
 Insertion delay        595 ps
 =====================  ===========
 
-The insertion delay is planned as at most 250 ps inside a bank, from its
-clock pin to its registers and SRAM clock pins, and 345 ps from the
-``clk`` port to the bank clock pins and the west-column registers.
+The insertion delay is divided between the levels as in the following
+table, at SS. Each bank tap is balanced so that the bank's mean register
+arrival meets the top's registers, so the bank pins are reached at the
+top's register arrival less the bank's mean, and the bank's latest sink
+follows its pin by the bank's whole tree.
+
+==============================================  ==========  =============
+Segment                                         Budget      Run K
+==============================================  ==========  =============
+``clk`` port to the top's registers             510 ps      481 to 510 ps at the taps
+Bank clock pin to the bank's mean register      260 ps      257.5 ps
+``clk`` port to each bank clock pin             250 ps      about 252 ps
+Bank clock pin to its latest register           310 ps      304 ps
+Bank clock pin to its register files            330 ps      326 ps
+``clk`` port to the latest bank sink            580 ps      about 578 ps
+==============================================  ==========  =============
+
+The bank's figures are extracted from the bank's run K and the top's are
+the tree step's estimates of the top's run K, both at SS. The bank's
+register files are its latest sinks, since their gates hang on the
+register tree two levels above a leaf. The 15 ps between the latest bank
+sink and the 595 ps limit is the margin for extraction.
 
 8.8 Timing budgets
 ------------------
