@@ -201,3 +201,19 @@ other groups among the worst hundred paths are the east bank's
 ring's shift registers from ``ring_shift``, and ``u_dispatch.bank_op_data``.
 The two clock pins over 60 ps are the ring's status synchronizers. The
 top was not routed on run K's views, since setup is far from met.
+
+The slew misses were traced on run D's database. From the tree step on,
+the flow's session holds ``scan_en`` and ``test_mode`` at 0, because
+``flow/common/post_cts.tcl`` reads the SDC in func for setup repair and
+then in the flow's mode again, and the second read does not take func's
+case analysis back (``4_cts.sdc`` keeps both ``set_case_analysis`` lines).
+``repair_design`` leaves a constant net alone, so the scan-enable net that
+``clock_trunk.tcl`` extends to the gate copies (50 pins, 46.5 fF of wire
+from one BUFx3) kept its 575 ps slew. On the same database, with the case
+analysis taken off, ``repair_design`` split that net with 2 buffers and
+left 1 miss against 52. The same leak means that hold repair after the
+tree and after global route ran with the scan controls held. A second slew
+repair with the controls free, added to the top's global-route hook, left
+no miss in a stand-alone session on run D, but stopped the flow's own step
+twice with ``[ERROR EST-0104] inconsistent parasitics state``, so it is not
+in the flow. Both faults are open for the top's next run.
