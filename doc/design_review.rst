@@ -61,7 +61,7 @@ covers it.
 |      |          |                                              | it took at or before taking the squash.  |                                      |
 +------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
 | R5   | serious  | The squash needs the load's ``opid``, which  | The load queue keeps ``opid`` in flops,  | ``+test=latency``,                   |
-|      |          | was kept only in the load SRAM. Reading it   | 256 flops per bank.                      | ``squash_latency_cycles`` of 6       |
+|      |          | was kept only in the load SRAM. Reading it   | 256 flops per bank.                      | ``squash_latency_cycles`` of 7       |
 |      |          | there adds a cycle to the squash path, and   |                                          | cycles                               |
 |      |          | the squash latency limit is missed.          |                                          |                                      |
 +------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+

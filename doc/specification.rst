@@ -225,15 +225,18 @@ Cycle  Forwarded load                                  Squashing store
 2      wait decision, bank select, crossbar register   bank select, crossbar register
 3      south-strip wire, bank input register           south-strip wire, bank input register
 4      compare and youngest-older pick, registered     load-queue compare, oldest violator registered
-5      store-data and load SRAM read                   top picks the oldest report, flush and squash registers
-6      byte merge, bank response register              ``squash_valid``
-7      return wire, return arbiter, result register
+5      store-data and load SRAM read                   report wire, top's report register
+6      byte merge, bank response register              top picks the oldest report, flush and squash registers
+7      return wire, return arbiter, result register    ``squash_valid``
 8      ``rsp0_valid`` or ``rsp1_valid``
 =====  ==============================================  =======================================================
 
-The forwarded-load latency is 8 cycles and the squash latency 6, against
-limits of 9 and 7. The squash reads the load's ``seq`` and ``opid`` from
-the load-queue flops, because a read of the load SRAM would add a cycle.
+The forwarded-load latency is 8 cycles and the squash latency 7, against
+limits of 9 and 7. The top registers each bank's report where it arrives
+and picks from the registers, because the pick's sequence compares do not
+fit in the cycle of the wire from the east banks. The squash reads the
+load's ``seq`` and ``opid`` from the load-queue flops, because a read of
+the load SRAM would add a cycle.
 
 4 Ordering and squash
 =====================
@@ -255,7 +258,8 @@ holds the ``seq`` and ``opid`` of the oldest violating load and the
 4.2 Squash and flush
 --------------------
 
-In the cycle after the reports, the ordering control picks the oldest.
+The ordering control registers the report of each bank as it arrives and
+picks the oldest of the registered reports in the next cycle.
 It is taken when no squash is pending or when it is older than the pending
 squash point, and only if it is not at or after the latest squash point
 while that point's flush is still on its way to the banks. A taken report
@@ -303,10 +307,12 @@ enters the line, are lowered one edge later, while the flush register
 holds the point. Each bank registers ``op_safe`` once more and uses it as its
 safe head. An operation older than the safe head has passed its bank's
 compare stage, and any squash that it raised has been flushed in every
-bank. The lag
-covers dispatch, compare, report, pick and the banks' flush, which take
-five cycles, plus one in the bank. The values seen at the port are given in
-*Freight-LSQ interface*, section 4.1.
+bank. ``op_head`` passes an operation two cycles after its crossbar
+register is loaded, so the safe head of its bank passes it ``SAFE_LAG``
+plus three cycles, 8 cycles, after dispatch. The bank input register,
+compare, the top's report register, the pick and the banks' flush take six
+cycles after dispatch, which leaves two cycles of margin. The values seen
+at the port are given in *Freight-LSQ interface*, section 4.1.
 
 5 Bank partition
 ================

@@ -13,7 +13,9 @@ lock,design,bench,coverage,mutants``), and all passed with the figures of
 the first pass (200 ops and 200 responses per 100 cycles, forward latency
 8, squash latency 6, half mode 145). A third and a fourth change, both to
 the top's return buffer, were called for by the top's global routes in the
-closure pass (sections 3 and 4).
+closure pass (sections 3 and 4). A fifth and a sixth, to the top's report
+pick and its bank credits, were called for by run K's global route, and
+the squash latency is now 7 (section 5).
 
 1. Register-file and SRAM clocks
 ================================
@@ -250,3 +252,223 @@ first unknown value the bank's ``cache_req_valid`` is 0 and the enable of
 its request data register's clock gate is low. The failure lies outside the
 return path and is left open. The layout has not been rebuilt on this RTL,
 so run D was timed on the RTL before this change.
+
+5. Report register and credit charges
+=====================================
+
+At global route of run K (*Top closure*, section 5) the top missed setup
+by 94.0 ps in ``func`` at SS, with 745 failing endpoints, and by 49.6 ps in
+``half``, with 86. The worst path to every failing endpoint was listed in a
+single-corner session per mode that loads run K's database, its slow SPEF
+and the bank's views as ``scripts/stage_timing.sh`` does, and gives the same
+worst slacks and counts. The paths were grouped by start and end. Two
+groups hold logic right after a long wire that can be registered without
+moving a figure past its limit, and both were changed. The other groups are
+listed in section 5.3.
+
+5.1 Report register
+-------------------
+
+The worst group leaves a bank's report register and reaches the ordering
+control's squash, flush, training and safe-head registers through the
+east clamp, the wire to the ordering control and the whole report pick in
+one cycle:
+
+.. code-block:: text
+
+   u_bank3/clk                                      247.5
+   u_bank3/report_data[16]                  513.5   761.1
+   u_iso3_south.g_bit[118].u_and/Y           22.8   784.2
+   rebuffer11746/Y                                  968.0
+   ...                                              MAJ chain of the seq compares
+   u_order_control.flush_seq[0]/D                  1594.3
+   required                                        1500.3
+   slack                                            -94.0 (VIOLATED)
+
+The report's 513.5 ps include the bank's tree of about 258 ps, so the bank
+sends its report about 255 ps after its register clock, inside its 750 ps
+output budget. Outside the bank the path takes the clamp (22.8 ps), 264 ps
+of wire and repeaters over about 200 um, and 546 ps of logic in 18 levels,
+mostly the 16-bit sequence compares between the four reports and against
+the pending and latest squash points. The bank's budget (*Freight-LSQ
+load-store ordering queue*, section 5.4) left the top about 200 ps for the
+pick. The capture clock arrives about 53 ps before the bank's registers.
+The group holds 52 endpoints, from ``u_bank3`` and ``u_bank2``, listed
+below.
+
+==================================  =====  ===========
+Endpoints                           Count  Worst slack
+==================================  =====  ===========
+``flush_seq``                       16     -94.0 ps
+``squash_valid``                    1      -85.4 ps
+``train_load_opid``                 7      -76.4 ps
+``train_store_opid``                8      -72.7 ps
+``guard_count``                     2      -59.5 ps
+``squash_data``                     1      -56.7 ps
+``op_safe`` (output stage)          16     -54.7 ps
+``flush_valid``                     1      -51.3 ps
+==================================  =====  ===========
+
+``lsq_order_control`` now registers each bank's report valid and data
+where they arrive (``held_valid`` and ``held_data``), and the pick, the
+acceptance compares and the safe-head compare read the registers. The data
+register loads only with its valid, because a bank's report data has no
+reset and is unknown after power-on once its clamp opens. The pick and the
+squash, flush and training registers move from cycle 5 to cycle 6, and
+``squash_valid`` rises in cycle 7, the specification's limit. The bank is
+unchanged.
+
+The flush guard keeps its three cycles. A bank applies a flush one cycle
+after the flush register is loaded, so only reports from compares up to
+the flush cycle can name a flushed load. They reach the pick in the second
+and third guard cycles and are discarded there. The output stage of the
+safe-head delay line is still lowered at the edge that loads the flush
+register, so ``op_safe`` keeps its exact values relative to the flush
+cycle. ``op_head`` passes a store two cycles after dispatch, so the banks'
+safe head passes it eight cycles after dispatch, while its squash takes
+effect in every bank six cycles after dispatch, one cycle later than
+before.
+
+5.2 Credit charges
+------------------
+
+The largest group, 423 endpoints from -87.3 ps, runs from the crossbar
+valid of bank 3 to the crossbar data registers of all four banks. The
+valid register was placed in the west column, beside the dispatch head
+that also reads it, and the credit check of bank 3 sat by its counter near
+the bank, where the bank's freed counts arrive. The path crosses the die
+three times, as the x positions of its cells in run K's database show:
+
+.. code-block:: text
+
+   u_dispatch.bank_op_valid[3]/CLK                  510.8   x  47 um
+   u_dispatch.bank_op_valid[3]/QN            56.9   567.6
+   _30896_/A (credit check of bank 3)               779.1   x 348 um
+   _31040_/Y (end of the arbitration)              1254.3   x  67 um
+   u_dispatch.bank_op_data[441]/D                  1583.9   x 248 um
+   required                                        1496.6
+   slack                                            -87.3 (VIOLATED)
+
+Wire and repeaters take 642 ps of the path and logic 375 ps in 13 levels,
+and the launch clock arrives 53.5 ps after the capture clock. The first
+crossing alone, from the valid register to the credit check, takes
+211.5 ps over about 300 um. Three clock-gate enables of the dispatch
+queues (down to -56.7 ps) go through the same check.
+
+``lsq_dispatch`` now keeps the charges of each bank's credit counters in
+registers of their own (``store_sent`` and ``load_sent``), loaded at the
+edge that loads the crossbar register from the same arbitration, in place
+of the crossbar valid and kind bit. The counters and their checks read
+only these registers and their bank's freed counts, so the check can sit
+by its counter without the wire from the valid register. Every value is
+as before. A 1-step induction (Yosys ``sat -tempinduct``, on the dispatch
+with every input free) proved that ``store_sent`` and ``load_sent`` always
+equal the crossbar valid and'ed with the kind bit, and it failed when the
+kind was left out of ``load_sent``.
+
+5.3 Other groups
+----------------
+
+The following table lists every group of run K's failing endpoints in
+both modes. Logic, wire and skew are those of each group's worst path, and
+skew is the launch register's clock arrival less the capture register's
+(for a bank, its pin plus the bank's 258 ps). Two return endpoints are
+counted twice, because the configuration bits reach them as well.
+
+==================================================  =====  =====  ========  =====  =====  =====  ========================================
+Start and end                                       Func   Half   Worst     Logic  Wire   Skew   Cause
+==================================================  =====  =====  ========  =====  =====  =====  ========================================
+bank reports to the ordering control (5.1)          52     0      -94.0 ps  546    264    53     RTL, pick after the wire, changed
+bank 3 crossbar valid via its credit check (5.2)    426    0      -87.3 ps  375    642    54     RTL and placement, one valid read at
+                                                                                                 both ends, changed
+bank responses to the return registers              79     0      -56.8 ps  385    425    57     RTL, return offer and arbiter after the
+                                                                                                 wire, left
+flush point, predictor SRAM, valid to clock gates   33     34     -49.6 ps  499    384    129    flow, gates early in the tree
+wait-buffer offers to the crossbar data             2      35     -39.8 ps  636    331    57     RTL, logic depth of the arbitration
+crossbar valid to the dispatch head                 7      7      -38.0 ps  510    473    74     placement, the head reads crossbar
+                                                                                                 registers placed toward the banks
+north clamp enables to ``cache2_*``, ``cache3_*``   137    0      -31.5 ps  11     454    n/a    flow, one enable tree of fanout 111 from
+                                                                                                 the south strip
+reset synchronizer to ``op0_ready``, ``op1_ready``  2      2      -20.9 ps  50     539    1      flow, port gate at the end of the reset
+                                                                                                 tree
+``rsp0_ready`` to ``rsp1_data``                     0      1      -10.9 ps  232    267    70     port budget and the return arbiter
+flush point to the wait buffers' decay registers    7      7      -10.6 ps  533    389    70     RTL and skew, flush compare
+configuration bits via the clamps to ``rsp1_data``  2      0      -4.2 ps   473    500    n/a    flow, clamp enables into the return path
+==================================================  =====  =====  ========  =====  =====  =====  ========================================
+
+The return group was left because registering a bank's response on
+arrival adds a cycle to every forwarded load (8 to 9, the limit) and to
+the loop of each bank's two return credits, which are fixed in the bank.
+Neither was tried. Its two slot-order endpoints (-54.3 ps) carry 748 ps
+of logic after a short wire. The gate group would pass with its clock
+gates at their registers' arrival. The two clamp-enable groups are bound
+by 1.111 ns across the clocks and carry a single gate after their wire.
+The ring's shift registers, fed from ``ring_shift``, meet their 4 ns
+budget with +5465.4 ps and are not among the failing endpoints.
+
+5.4 Verification
+----------------
+
+The bench (``tb/run_bench.sh``, 10 runs, 3 threads) passed on the RTL of
+commit 43b4dcd, after the report register alone and after both changes.
+The sign-off bench on both changes gave the same figures as the last
+column.
+
+==============================  ======  ======  ===========  =====
+Figure                          Limit   Before  Report only  Both
+==============================  ======  ======  ===========  =====
+``ops_per_100_cycles``          >= 195  200     200          200
+``responses_per_100_cycles``    >= 195  200     200          200
+``forward_latency_cycles``      <= 9    8       8            8
+``squash_latency_cycles``       <= 7    6       7            7
+``half_ops_per_100_cycles``     stated  145     145          145
+==============================  ======  ======  ===========  =====
+
+Every directed case passed, among them ``r3_replaced_squash``,
+``r4_result_flush``, ``model_same_edge_squash`` and
+``model_safe_head_flush``. The power-off simulation passed from a zero
+start and from random starts with seeds 1 and 2, after the report register
+alone and after both changes. The design, bench, coverage and mutant checks
+of the top were run one at a time (``signoff run signoff/freight_lsq.toml
+--only design``, then ``bench``, ``coverage`` and ``mutants``, at 3 cores),
+each in its own build folder, after the report register alone and again
+after both changes. All passed. The second set gave:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        14 of 14 items passed, 46 s
+   PASS  coverage     3 of 3 items passed, 66 s
+   PASS  mutants      2 of 2 items passed, 917 s
+
+Coverage reached 100% of lines (828 of 828) and 99.6% of branches (283 of
+284). The branch left is the safe-head lowering at the pick, as before the
+change. Mutants were caught 27 of 30 and 18 of 20 (bars 26 of 30 and 14 of
+20), and the survivors lie in the wait buffer, the predictor and the bank,
+as in section 4. One mutant was drawn in the report data register and
+was caught, and none in the charge registers. After a comment was
+reworded in ``lsq_order_control``, the design and bench checks were run
+once more and passed with the same figures.
+
+A hand-made fault confirmed that the bench reaches the late reports: with
+the pick's guard cut to its first two cycles, five of the ten runs failed,
+the first with ``squash at seq 1436, which is not in flight``. Loading the
+report data in every cycle passed the power-off simulation, which restores
+the east banks' state with known values, so the simulation does not reach
+the unknown report data.
+
+By run K's figures, and not measured, the worst report path would have
+about +180 ps of slack with the report register beside the bank and about
++360 ps with it beside the pick. The credit path gains up to the 211.5 ps
+of its first crossing where the charge registers are placed by their
+counters.
+``func`` would then be limited by the return group (-56.8 ps) and ``half``
+is unchanged at -49.6 ps.
+
+The layout has not been rebuilt on this RTL. The protocol pipeline model
+still picks a bank's report in the cycle after the bank registers it, so it
+does not include the top's report register and was not run again. The
+design review's cover for the squash latency and the README's table still
+give 6 cycles. The top's synthesis in the flow was not run, so its cell
+count is not given here. The RTL adds 140 flops, 132 for the reports and 8
+for the charges.

@@ -249,8 +249,23 @@ module lsq_dispatch
   // counters need nothing from this cycle's arbitration. The operation still
   // in the register is taken off before a credit is granted.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_credit
-    assign store_sent[bank]   = bank_op_valid[bank] & bank_op_data[bank][BOP_STORE];
-    assign load_sent[bank]    = bank_op_valid[bank] & ~bank_op_data[bank][BOP_STORE];
+    logic chosen_store;
+
+    // The counters keep their own copies of the crossbar valid, split by
+    // kind, so that a counter placed by its bank's freed count does not wait
+    // for the valid register that the dispatch head also reads.
+    assign chosen_store = bank_hit[bank][1] ? candidate_op[1][TOP_STORE] : candidate_op[0][TOP_STORE];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        store_sent[bank] <= 1'b0;
+        load_sent[bank]  <= 1'b0;
+      end else begin
+        store_sent[bank] <= |(bank_hit[bank] & ~cancel) & chosen_store;
+        load_sent[bank]  <= |(bank_hit[bank] & ~cancel) & ~chosen_store;
+      end
+    end
+
     assign sq_open[bank]      = ~bank_reset[bank] & (sq_credit[bank] != {{(COUNT_WIDTH - 1){1'b0}}, store_sent[bank]}) & (sq_credit[bank] != '0);
     assign lq_open[bank]      = ~bank_reset[bank] & (lq_credit[bank] != {{(COUNT_WIDTH - 1){1'b0}}, load_sent[bank]}) & (lq_credit[bank] != '0);
     assign dispatch_seq[bank] = bank_op_data[bank][BOP_SEQ +: 16];

@@ -37,15 +37,17 @@ module lsq_order_control
   output logic [15:0]                        op_safe
 );
 
-  logic [BANKS-1:0][15:0]          report_seq;
-  logic [BANKS-1:0]                oldest;
-  logic [BANKS-1:0][BANKS-1:0]     older_pair;
-  logic [BANKS-1:0]                acceptable;
-  logic [BANKS-1:0]                pick;
-  logic                            take;
-  logic [REPORT_WIDTH-1:0]         picked;
-  logic [15:0]                     picked_seq;
-  logic [1:0]                      guard_count;
+  logic [BANKS-1:0]                          held_valid;
+  logic [BANKS-1:0][REPORT_WIDTH-1:0]        held_data;
+  logic [BANKS-1:0][15:0]                    report_seq;
+  logic [BANKS-1:0]                          oldest;
+  logic [BANKS-1:0][BANKS-1:0]               older_pair;
+  logic [BANKS-1:0]                          acceptable;
+  logic [BANKS-1:0]                          pick;
+  logic                                      take;
+  logic [REPORT_WIDTH-1:0]                   picked;
+  logic [15:0]                               picked_seq;
+  logic [1:0]                                guard_count;
 
   logic [SAFE_LAG-1:0][15:0]       safe_stage;
   logic [SAFE_LAG-1:0][15:0]       safe_input;
@@ -55,13 +57,36 @@ module lsq_order_control
   logic [SAFE_LAG-1:0][15:0]       safe_flushed;
 
   // --------------------------------------------------------------------------
+  // Report registers (cycle 5)
+  // --------------------------------------------------------------------------
+  // Each report is registered where it arrives, so that the sequence compares
+  // of the pick start from flops and not after the wire from the east banks.
+  // The data loads only with its valid, because a bank's report data has no
+  // reset and is unknown after power-on once its clamp opens.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_valid <= '0;
+    end else begin
+      held_valid <= report_valid;
+    end
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_held
+    always_ff @(posedge clk) begin
+      if (report_valid[bank]) begin
+        held_data[bank] <= report_data[bank];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Oldest report of the four banks
   // --------------------------------------------------------------------------
   // A load sits in one bank only, so one compare serves a pair. A report
   // must be older than a pending squash, and during the flush guard it must
   // be older than the latest squash point.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_report
-    assign report_seq[bank] = report_data[bank][REPORT_WIDTH-1 -: 16];
+    assign report_seq[bank] = held_data[bank][REPORT_WIDTH-1 -: 16];
 
     for (genvar other = 0; other < BANKS; other++) begin : g_other
       if (other > bank) begin : g_compare
@@ -71,10 +96,10 @@ module lsq_order_control
       end else begin : g_self
         assign older_pair[bank][other] = 1'b1;
       end
-      assign beaten[bank][other] = (other != bank) & report_valid[other] & ~older_pair[bank][other];
+      assign beaten[bank][other] = (other != bank) & held_valid[other] & ~older_pair[bank][other];
     end
 
-    assign oldest[bank]     = report_valid[bank] & ~|beaten[bank];
+    assign oldest[bank]     = held_valid[bank] & ~|beaten[bank];
     assign acceptable[bank] = (~squash_valid | seq_older(report_seq[bank], squash_data[SQUASH_WIDTH-1 -: 16]))
                               & ~(guard_valid & seq_at_or_after(report_seq[bank], flush_seq));
     assign report_below[bank] = seq_older(report_seq[bank], safe_stage[SAFE_LAG-2]);
@@ -86,14 +111,14 @@ module lsq_order_control
   always_comb begin
     picked = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      picked = picked | ({REPORT_WIDTH{pick[bank]}} & report_data[bank]);
+      picked = picked | ({REPORT_WIDTH{pick[bank]}} & held_data[bank]);
     end
   end
 
   assign picked_seq = picked[REPORT_WIDTH-1 -: 16];
 
   // --------------------------------------------------------------------------
-  // Squash, flush and training registers (cycle 5)
+  // Squash, flush and training registers (cycle 6)
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (reset) begin
