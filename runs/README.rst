@@ -41,16 +41,21 @@ bank J, rebuilt          detailed route, pass 40    -0.1 (2)     n/a         -8.
 top D, func              global route               -90.2 (4)    n/a         +14.3 (4)   0              n/a    n/a          top_closure
 top D, half              global route               -54.2 (4)    n/a         +14.3 (4)   0              n/a    n/a          top_closure
 bank K, routed           sign-off, extracted        -96.3        -6,420      -9.1        0 (GRT)        0      6,799.2 (1)  bank_closure
+bank L, routed           sign-off, extracted        -37.0        -827        -3.3        0 (GRT)        0      6,910.5 (1)  bank_closure
+bank N, routed           sign-off, extracted        -23.8        -31         -6.8        0 (GRT)        0      6,952.2 (1)  bank_closure
+top K, func              global route               -94.0 (4)    n/a         +11.8 (4)   0              n/a    n/a          top_closure
+top K, half              global route               -49.6 (4)    n/a         +11.8 (4)   0              n/a    n/a          top_closure
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
 
 (1) At synthesis, without wires, against -269.7 ps for the flat synthesis
-of the same RTL; for runs G and K, the bank's whole cell area as sign-off gives it.
+of the same RTL; for runs G, K, L and N, the bank's whole cell area as sign-off gives it.
 (2) The repair tool's figure on global-route parasitics after its own
 repair, all modes together.
 (3) Single-corner sessions on the flow's global-route SPEF, on views of
 run G's bank.
-(4) Single-corner sessions on the flow's global-route SPEF, on views of
-run G's bank, after the return buffer change (0e5834b). A first reading
+(4) Single-corner sessions on the flow's global-route SPEF
+(``scripts/stage_timing.sh``); run D on views of run G's bank after the
+return buffer change (0e5834b), top run K on views of bank run K. A first reading of run D
 with every wire at zero delay (-80.6 and +1.5 ps setup, -76.6 ps hold) is
 withdrawn (top_closure, section 4).
 

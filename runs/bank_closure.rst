@@ -422,3 +422,43 @@ changed on placement estimates and expected +0.01 ps. 49,628 nets kept
 their wires unchanged, and the 405 others are those the ECO changed. No
 independent DRC was run on the ECO's database (a whole-block check passed
 25 GB and was stopped), and sign-off has not read it.
+
+10. Run N: grid halo and setup margin
+=====================================
+
+Run N was built from the power grid on, with the register files' grid
+halo at the placement keep-out, the gates two levels above a leaf, the
+scaled wire capacitance, and setup repaired 40 ps above zero after the
+tree and after global route. The tree's repair took 21.5 minutes (from
+-76.2 ps to +29.1 ps) and the repair after global route 32 minutes (from
+-68.8 ps to +22.2 ps), and detailed routing again ended with no marker.
+Sign-off of run N (commit 2d9201c, whose top RTL only the bench reads):
+
+=============================  ==========================  ==========================
+Figure                         Run K                       Run N
+=============================  ==========================  ==========================
+Setup, func SS                 -96.3 ps (278 endpoints)    -23.8 ps (2 endpoints)
+Hold, func FF                  -5.4 ps (34)                -6.8 ps (37, scan inputs)
+Hold, func SS / TT             -9.1 ps / -2.6 ps           met / -0.3 ps (1)
+Slew over the limit            none                        2 pins, up to 326.6 ps
+Port register skew             within the band             within the band
+IR drop, VDD / VSS             0.32% / 0.30%               0.27% / 0.38%
+Worst drop, VDD                ``clkbuf_leaf_98_clk_regs`` ``u_store_queue.u_data_low.u_macro``
+Worst drop, VSS                ``hold13340``               ``clkbuf_leaf_104_clk_regs``
+Power at the workload          13.74 mW                    13.96 mW
+Hold buffers                   564                         681
+Repair buffers                 4,822                       6,004
+Utilization, final             59.38%                      60.65%
+=============================  ==========================  ==========================
+
+The two setup misses are the input path from ``op_data[39]`` to
+``compare_op[39]`` (-23.8 ps) and ``compare_op[106]`` to
+``u_load_queue.report_data[30]`` (-7.1 ps), the hold misses are scan links, and
+the slew misses are ``wire9173/A`` and ``hold15979/Y``. Every other check
+passes, DRC and LVS included. The utilization without hold buffers is
+60.08% and without hold or repair buffers 55.42%, against 53.8% at the
+floorplan. From its clock pin, run N's registers on ``clk`` arrive at
+about 254 ps on average and its latest sink, the return tags' register
+file, at about 313 ps (SS, extracted, less the 63 ps that sign-off's
+driving cell puts on the clock port). The post-route ECO was started on
+run N's database.
