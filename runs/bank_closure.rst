@@ -462,3 +462,27 @@ about 254 ps on average and its latest sink, the return tags' register
 file, at about 313 ps (SS, extracted, less the 63 ps that sign-off's
 driving cell puts on the clock port). The post-route ECO was started on
 run N's database.
+
+The ECO stage on run N repaired setup 40 ps above zero on its estimates
+(77 cells resized, 60 of them to a faster threshold voltage, 9 buffers)
+and added 35 hold buffers, leaving 221 nets to route. It did not finish:
+
+.. code-block:: text
+
+   ECO: round 1 routes 221 nets beside 46409 kept ones
+   ECO: round 1 left 82 markers and 0 unrouted nets
+   ECO: round 2 routes 123 nets beside 46507 kept ones
+   ECO: round 2 left 442 markers and 0 unrouted nets
+   Signal 11 received
+
+The third round stopped inside ``global_route -end_incremental``
+(``grt::GlobalRouter::updateDirtyRoutes``) while it built new guides for
+the nets of the markers. The second round had taken wires off 44 more
+nets and ended with more markers than the first, so rerouting the
+markers' neighbours does not converge on this layout. Run N's base
+database stays the bank's database of record. Sign-off of it with the
+pending rows for slack and slew gives:
+
+.. code-block:: text
+
+   SIGNOFF OPEN lsq_bank (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record

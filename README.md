@@ -46,9 +46,10 @@ The closure pass has these results so far:
   scan links, 2 pins up to 326.6 ps against 320 ps. The drop is 0.27% on
   VDD and 0.38% on VSS against 0.5%, with each register file judged at no
   less than the specification's 1.5 mW. DRC, LVS, clocks and port skew
-  pass. The post-route ECO stage (`make -f flow/lsq_bank/Makefile eco`)
-  runs to the end (on the first pass's database it mended hold and slew,
-  not setup) and was started on run N, not yet judged.
+  pass, and sign-off reads `SIGNOFF OPEN` with the slack and slew rows
+  pending. The post-route ECO stage (`make -f flow/lsq_bank/Makefile
+  eco`) ran to the end on the first pass's database (hold and slew mended,
+  not setup) but stopped on run N's.
 - The top (runs/top_closure.rst) was built to global route on run K's
   bank views (top run K): setup -94.0 ps in func and -49.6 ps in half,
   hold met, 44 slew misses. The worst groups were the bank reports into
@@ -126,7 +127,6 @@ Closed:
 - The bank's drop and slew limits (run K), its DRC, LVS, clocks and port
   skew (run N), and `macro_mw` for the register files from the
   specification's 1.5 mW.
-- The post-route ECO stage runs to the end on a routed bank.
 - The top's flow: clamps fixed beside their bank pins, the routed bank's
   full-outline abstract with a stage guard, clock gates split by cluster,
   placement repair that never clones or swaps the pins of a clamp.
@@ -139,8 +139,9 @@ Closed:
 Open, with their figures in `signoff/pending`:
 
 - Bank: setup -23.8 ps at 2 endpoints, hold -6.8 ps on 37 scan links at
-  FF and 2 slew misses (run N). The post-route ECO on run N was started,
-  not judged. In run K the register files' clock pins read 79 to 82 ps of
+  FF and 2 slew misses (run N). The post-route ECO on run N repaired them on
+  its estimates but stopped in its third routing round (signal 11 in
+  incremental global routing, after 82 and then 442 markers). In run K the register files' clock pins read 79 to 82 ps of
   slew at TT in `scripts/stage_timing.sh`, where sign-off's clocks check
   passed.
 - Top: setup -94.0 ps in func and -49.6 ps in half at global route on run
