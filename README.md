@@ -184,7 +184,7 @@ Icarus Verilog and the ASAP7 kit as installed under `$FLOW_HOME` and
 | `make bank-place`, `make top-place` | both levels through placement, with the placement judgement |
 | `make bank-final`, `make top-final` | clock trees, routing, fill and GDS of the bank, then of the top on the routed bank's views |
 | `make signoff` | both levels to GDS from a clean checkout, `signoff run` on each, then `make handoff` and `scripts/final_checks.sh` (scan shift, clock skew and insertion, flat timing, SLVT share, floorplan, clamps, UPF names, power-off from zero and random starts, timing model) |
-| `make -f flow/lsq_bank/Makefile eco` | the bank's post-route ECO on its routed database, as the variant eco (not yet run to the end) |
+| `make -f flow/lsq_bank/Makefile eco` | the bank's post-route ECO on its routed database, as the variant eco (ran to the end on the first pass's database, stopped on run N's) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of both levels, with a manifest, into build/handoff (`HANDOFF_BANK_VARIANT=eco` selects the bank's ECO) |
 
 Build output goes to `build/`. The figures above come from the commits and
