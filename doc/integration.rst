@@ -298,10 +298,10 @@ cells. Sign-off
 solves each rail at the workload's power only and offers no scale for the
 1.25 times case. A static drop on a resistive grid with fixed supplies is
 linear in the load currents, so the drop at 1.25 times the power is 1.25
-times the drop below, which is how the last column is derived. The drops
-of the first full pass are given in the following table, from
-``scripts/ir_report.py`` on sign-off's per-rail pin voltages (0.7 V
-supply, typical corner).
+times the drop below, which is how the last column is derived. The top's
+drops are those of the first full pass and the bank's those of its run N,
+from sign-off's per-rail pin voltages (0.7 V supply, typical corner), as
+given in the following table.
 
 =========  =======  ==========  ==========  ============  =========  ==================================  ===========
 Level      Rail     Power (mW)  Drop (mV)   Drop (%)      Limit (%)  Worst pin                           x1.25 (%)
@@ -309,18 +309,20 @@ Level      Rail     Power (mW)  Drop (mV)   Drop (%)      Limit (%)  Worst pin  
 top        VDD      16.3        5.13        0.73          1.9        ``u_predictor`` SRAM of port 1      0.92
 top        VDD_SW   0           0           0             1.9        none drawn                          0
 top        VSS      16.3        8.83        1.26          1.9        ``u_predictor`` SRAM of port 0      1.58
-bank       VDD      21.8        14.47       2.07          0.5        ``u_store_queue.u_data_high``       2.58
-bank       VSS      21.8        13.96       1.99          0.5        ``u_store_queue.u_data_high``       2.49
+bank       VDD      13.96       1.89        0.27          0.5        ``u_store_queue.u_data_low``        0.34
+bank       VSS      13.96       2.65        0.38          0.5        ``clkbuf_leaf_104_clk_regs``        0.47
 =========  =======  ==========  ==========  ============  =========  ==================================  ===========
 
 The top's figures leave the banks out. In the top's run every bank
 instance was charged 0 W on each rail, because neither the bank's Liberty
 view nor the top's sign-off configuration gives the bank a power. VDD and
 VSS therefore carry only the top's own 16.3 mW, and VDD_SW carries
-nothing. The four banks draw about 87 mW at the workload (21.8 mW
-each in the bank's own run), so the top's drop at the bank pins is not
-known yet, and the sum of both levels cannot be formed. The bank's drop
-is over its 0.5% share (section 14). The voltage maps of the top's rails
+nothing. The four banks draw about 56 mW at the workload (13.96 mW each
+in the bank's run N, with each register file at no less than the
+specification's 1.5 mW), so the top's drop at the bank pins is not known
+yet, and the sum of both levels cannot be formed. The bank's drop is
+within its 0.5% share, also at 1.25 times its power. The bank's figures
+rest on the register files' typical-only views and are estimates. The voltage maps of the top's rails
 are written by the same script.
 
 10 Test
@@ -644,13 +646,13 @@ A copy of the UPF with those two changes passes.
 14.3 Open items
 ---------------
 
-The figures in these notes come from the first full pass, and the closure
-runs will replace them. The items below are open at that pass.
+The top's figures in these notes come from the first full pass, and the
+bank's drop and power from its run N. The items below are open.
 
 * Timing is not closed at either level, and the top's clock misses its
   insertion and skew limits (section 8).
-* The bank's IR drop is over its share, and the top's run gave the banks
-  no current (section 9).
+* The top's IR run gave the banks no current (section 9). The bank's own
+  drop is within its share.
 * The UPF's isolation signals and clamp cells must match the final netlist
   (section 14.1).
 * The timing model's earliest output is optimistic (section 13.2).
