@@ -171,9 +171,11 @@ export LSQ_MACRO_CLOCK_LEVELS = 2
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/post_cts.tcl
 
-# The SDC's hold uncertainty is the only hold margin. Hold repair keeps a
-# setup margin, so that it never lengthens a path that setup needs.
-export HOLD_SLACK_MARGIN      = 0
+# Hold repair keeps a setup margin, so that it never lengthens a path that
+# setup needs. Its own margin of 7 ps is the shift measured on run N's scan
+# links, which global route left at -4.9 ps after repair and the extracted
+# layout read at -6.8 ps (runs/bank_closure.rst).
+export HOLD_SLACK_MARGIN      = 7
 export LSQ_HOLD_SETUP_MARGIN  = 20
 # Setup is repaired 40 ps above zero, since run L's global route read
 # +0.2 ps on the scaled estimate where its extracted layout read -37.0 ps
