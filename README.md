@@ -133,8 +133,8 @@ Closed:
 - Stage timing read the way sign-off reads it (`scripts/stage_timing.sh`),
   which replaced a reading that had timed every wire at zero delay.
 - `make handoff` (views of both levels with a manifest), the UPF name check
-  and the IR report by rail. CI runs its steps side by side (about 23
-  minutes on a loaded machine, at commit ff5f491).
+  and the IR report by rail. CI runs its steps side by side (about 15
+  minutes on a clean clone at commit 4e47112).
 
 Open, with their figures in `signoff/pending`:
 
