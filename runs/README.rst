@@ -43,6 +43,7 @@ top D, half              global route               -54.2 (4)    n/a         +14
 bank K, routed           sign-off, extracted        -96.3        -6,420      -9.1        0 (GRT)        0      6,799.2 (1)  bank_closure
 bank L, routed           sign-off, extracted        -37.0        -827        -3.3        0 (GRT)        0      6,910.5 (1)  bank_closure
 bank N, routed           sign-off, extracted        -23.8        -31         -6.8        0 (GRT)        0      6,952.2 (1)  bank_closure
+bank O, routed           sign-off, extracted        -2.3         -4          -0.9        0 (GRT)        0      n/a          bank_closure
 top K, func              global route               -94.0 (4)    n/a         +11.8 (4)   0              n/a    n/a          top_closure
 top K, half              global route               -49.6 (4)    n/a         +11.8 (4)   0              n/a    n/a          top_closure
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================

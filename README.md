@@ -40,14 +40,15 @@ The closure pass has these results so far:
   uses buffers up to BUFx16f without the wide rule instead of 1,013 BUFx24
   (run K). The flow's wire capacitance is scaled by 1.13 to the
   extraction (run L), setup is repaired 40 ps above zero after the tree
-  and global route, and the register files' grid halo matches the
-  placement keep-out (run N). Sign-off of run N passes every check but
-  slack and slew: setup -23.8 ps at 2 endpoints, hold -6.8 ps at FF on 37
-  scan links, 2 pins up to 326.6 ps against 320 ps. The drop is 0.27% on
-  VDD and 0.38% on VSS against 0.5%, with each register file judged at no
-  less than the specification's 1.5 mW. DRC, LVS, clocks and port skew
-  pass, and sign-off reads `SIGNOFF OPEN` with the slack and slew rows
-  pending. The post-route ECO stage (`make -f flow/lsq_bank/Makefile
+  and global route, the register files' grid halo matches the placement
+  keep-out (run N), and hold is repaired 7 ps above zero (run O).
+  Sign-off of run O passes every check but slack: setup -2.3 ps at 2
+  endpoints and hold -0.9 ps at FF on one scan link, with no slew miss.
+  The drop is 0.27% on VDD and 0.38% on VSS against 0.5%, with each
+  register file judged at no less than the specification's 1.5 mW, and
+  DRC, LVS, clocks and port skew pass. The run's only failure was the
+  slew row still pending from run N, which is now removed. The post-route
+  ECO stage (`make -f flow/lsq_bank/Makefile
   eco`) ran to the end on the first pass's database (hold and slew mended,
   not setup) but stopped on run N's.
 - The top (runs/top_closure.rst) was built to global route on run K's
@@ -76,7 +77,7 @@ The closure pass has these results so far:
 | Gate-level simulation | every run, four starts | passes at both levels | first full pass, signoff gatesim |
 | Bank placed setup at SS | -55.6 ps | -1.3 ps | 9863bc5, runs/bank_trial_placement.rst R8 |
 | Top placed setup at SS, func / half | -55.6 ps | -4.6 ps / +0.8 ps | 8ac1319, top placement with east clamps at their pins |
-| Bank routed setup / hold | >= 0 | -23.8 ps SS (2 endpoints) / -6.8 ps FF (37 scan links) (open) | bank run N at 2d9201c, signoff slack |
+| Bank routed setup / hold | >= 0 | -2.3 ps SS (2 endpoints) / -0.9 ps FF (1 scan link) (open) | bank run O, signoff slack |
 | Top routed setup, func / half | >= 0 | -215.2 ps / -71.0 ps (open) | first full pass, signoff slack |
 | Top routed hold | >= 0 | met at every corner | first full pass, signoff slack |
 | Clock skew, insertion (clk port to every register and SRAM) | 100 ps, 595 ps | bank pin to latest sink about 313 ps, mean register 254 ps (run N); top flat 155.5 / 719.4 ps in the first full pass, not measured since (open) | bank run N extracted; scripts/clock_report.sh on the first pass |
@@ -93,10 +94,10 @@ The closure pass has these results so far:
 | Top's own cells | planned 17,000 (limit 34,000) | 25,348 at synthesis | first full pass, signoff size |
 | Channels between partitions | <= 12 um | 10.152 um | scripts/floorplan_report.py |
 | Outline | bank 12,200 to 12,950 um2, top at most 90,200 um2, about 2:1 | bank 75.384 x 166.860 um (12,578.6 um2, 2.21:1), top 412.128 x 212.490 um (87,573.1 um2, 1.94:1) | RTL freeze, runs/rtl_freeze.rst |
-| Bank utilization | 54% at the floorplan | 53.8% at the floorplan; 60.65% final, 60.08% without hold buffers, 55.42% without hold or repair buffers (first pass final 64.70%) | bank run N, floorplan log and scripts/hold_buffers.tcl |
-| Hold buffers in the bank | none set | 681 final: 292 on scan links, 3 at register-file inputs, 386 functional (first pass 4,757: 4,172, 39, 546) | bank run N, scripts/hold_buffers.tcl |
+| Bank utilization | 54% at the floorplan | 53.8% at the floorplan; 60.93% final, 60.08% without hold buffers, 55.42% without hold or repair buffers (first pass final 64.70%) | bank run O, floorplan log and scripts/hold_buffers.tcl |
+| Hold buffers in the bank | none set | 1,017 final with the 7 ps hold margin: 590 on scan links, 4 at register-file inputs, 423 functional; 681 without it (run N); first pass 4,757 | bank runs O and N, scripts/hold_buffers.tcl |
 | Routing layers | none set | bank M2 to M6 with its supply pins on M6; top M2 to M7 | flow configuration |
-| Hold at FF, every mode | >= 0 | bank func and shift -6.8 ps on scan links (open, run N); top met in func, half and shift (first full pass; +11.8 ps at global route of top run K) | signoff slack |
+| Hold at FF, every mode | >= 0 | bank func and shift -0.9 ps on one scan link (open, run O); top met in func, half and shift (first full pass; +11.8 ps at global route of top run K) | signoff slack |
 | Cells as placed | about 117,000 with 14 macros | about 204,000 with 14 macros: four banks of 43,576 and the top's 29,691 | bank placement at 5c99caf, top placement of runs/top_closure.rst |
 | Timing model against flat timing | within 1% of the port's period | setup and latest outputs within it; earliest outputs up to 273 ps earlier than the model's single arc (open) | first full pass, scripts/check_timing_model.sh |
 | UPF names against the netlist | every name found, every east output under a rule | passes (538 clamps under four rules) | first full pass netlist, scripts/check_upf.py |
@@ -138,10 +139,11 @@ Closed:
 
 Open, with their figures in `signoff/pending`:
 
-- Bank: setup -23.8 ps at 2 endpoints, hold -6.8 ps on 37 scan links at
-  FF and 2 slew misses (run N). The post-route ECO on run N repaired them on
-  its estimates but stopped in its third routing round (signal 11 in
-  incremental global routing, after 82 and then 442 markers). In run K the register files' clock pins read 79 to 82 ps of
+- Bank: setup -2.3 ps at 2 endpoints and hold -0.9 ps on one scan link
+  at FF (run O). The post-route ECO on run N repaired its misses on its
+  estimates but stopped in its third routing round (signal 11 in
+  incremental global routing, after 82 and then 442 markers). The
+  figures in runs/signoff.csv are run N's. In run K the register files' clock pins read 79 to 82 ps of
   slew at TT in `scripts/stage_timing.sh`, where sign-off's clocks check
   passed.
 - Top: setup -94.0 ps in func and -49.6 ps in half at global route on run
