@@ -232,26 +232,8 @@ report_clock_latency
 # this repair only.
 unset_dont_use [get_lib_cells HB*xp*]
 
-# A level may repair setup in one functional mode, when the flow's own mode,
-# with the scan controls free, asks for paths no repair can meet (the top's
-# ring chains to scan_out). Hold is repaired in the flow's mode, which
-# keeps the shift paths.
-if { [info exists ::env(LSQ_SETUP_REPAIR_MODE)] && $::env(LSQ_SETUP_REPAIR_MODE) ne "" } {
-  set flow_mode [expr { [info exists ::env(LSQ_SDC_MODE)] ? $::env(LSQ_SDC_MODE) : "" }]
-  set ::env(LSQ_SDC_MODE) $::env(LSQ_SETUP_REPAIR_MODE)
-  read_sdc $::env(LSQ_SDC_FILE)
-  estimate_parasitics -placement
-  repair_timing_helper -setup
-  if { $flow_mode eq "" } {
-    unset ::env(LSQ_SDC_MODE)
-  } else {
-    set ::env(LSQ_SDC_MODE) $flow_mode
-  }
-  read_sdc $::env(LSQ_SDC_FILE)
-  estimate_parasitics -placement
-} else {
-  repair_timing_helper -setup
-}
+source [file join [file dirname [info script]] setup_repair.tcl]
+lsq_repair_setup
 
 # A hold miss that setup leaves no room to fix (an SRAM read address, say)
 # kept repair inserting and removing buffers for passes on end, while the

@@ -16,20 +16,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells HB*xp*]
-if { [info exists ::env(LSQ_SETUP_REPAIR_MODE)] && $::env(LSQ_SETUP_REPAIR_MODE) ne "" } {
-  set flow_mode [expr { [info exists ::env(LSQ_SDC_MODE)] ? $::env(LSQ_SDC_MODE) : "" }]
-  set ::env(LSQ_SDC_MODE) $::env(LSQ_SETUP_REPAIR_MODE)
-  source [file join [file dirname [info script]] read_constraints.tcl]
-  repair_timing_helper -setup
-  if { $flow_mode eq "" } {
-    unset ::env(LSQ_SDC_MODE)
-  } else {
-    set ::env(LSQ_SDC_MODE) $flow_mode
-  }
-  source [file join [file dirname [info script]] read_constraints.tcl]
-} else {
-  repair_timing_helper -setup
-}
+source [file join [file dirname [info script]] setup_repair.tcl]
+lsq_repair_setup
 set hold_setup_margin [expr { [info exists ::env(LSQ_HOLD_SETUP_MARGIN)] ? $::env(LSQ_HOLD_SETUP_MARGIN) : 20 }]
 repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 2 -verbose
 source [file join [file dirname [info script]] hold_branches.tcl]

@@ -127,6 +127,12 @@ export SCAN_BUFFER = BUFx2_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL         = $(TOP_FLOW_DIR)/place_repair.tcl
 
 export PLACE_DENSITY       = 0.60
+
+# The platform's wire capacitance reads 12.6% under OpenRCX on the routed
+# bank, with the same layers and rules, so the top's estimates are scaled
+# as the bank's are.
+export LSQ_WIRE_CAP_SCALE = 1.13
+
 export SKIP_REPORT_METRICS = 1
 
 # ============================================================================
@@ -150,10 +156,10 @@ export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/clock_tree_post.tcl
 # pin at SS. On the first full pass's bank a first tree at 250 ps put the
 # banks' registers 65 ps after the top's in flat timing
 # (scripts/clock_report.sh), so the figure was 315 ps. The rebuilt bank's
-# registers on clk arrive 257.5 ps after its pin on average (run K,
-# extracted, SS), so the figure is now 258 ps.
+# registers on clk arrive 253.3 ps after its pin on average (run O,
+# extracted, SS), so the figure is now 254 ps.
 export LSQ_CLOCK_TRUNK_TCL      = $(TOP_FLOW_DIR)/clock_trunk.tcl
-export LSQ_BANK_CLOCK_INSERTION ?= 258
+export LSQ_BANK_CLOCK_INSERTION ?= 254
 
 # Setup is repaired in func, since the flow's mode times the ring chains'
 # scan outputs against a bound no repair can meet.
