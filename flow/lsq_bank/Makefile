@@ -70,6 +70,13 @@ ECO_MODES      = func shift
 ECO_ROUNDS     = 1 2 3 4
 ECO_ITERATIONS = 8
 
+# The ECO reads extracted parasitics, so its margins cover only the nets it
+# changes, which it judges on placement estimates. Hold keeps 5 ps, since
+# flat timing of the first full pass read hold 6.4 ps worse inside the
+# banks than the bank views did.
+ECO_SETUP_MARGIN = 5
+ECO_HOLD_MARGIN  = 5
+
 # Slew is repaired with a margin, because the resizer's estimate of a
 # routed net falls short of the extracted one. Past the eighth pass the
 # router took the whole block again and over 18 GB, so a round ends there.
@@ -81,8 +88,8 @@ eco:
 	done
 	LSQ_ECO_STEP=repair LSQ_ECO_ODB=$(RESULTS)/6_final.odb LSQ_ECO_SPEF=$(RESULTS)/6_final.spef \
 	  LSQ_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L LSQ_ECO_SPLIT_BUFFER=BUFx4_ASAP7_75t_L \
-	  SLEW_MARGIN=20 CAP_MARGIN=20 \
-	  $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco run
+	  $(ECO_ORFS) SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco run
 	for round in $(ECO_ROUNDS); do \
 	  LSQ_ECO_STEP=route LSQ_ECO_ROUND=$$round LSQ_ECO_ROUTE_ITERATIONS=$(ECO_ITERATIONS) \
 	    $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_route_$$round run || exit 1; \
