@@ -134,11 +134,13 @@ line is ``POWER PASS`` or ``POWER FAIL``, and the script exits non-zero on a
 failure. ``+bad_clamp=GROUP`` forces one group's enable high from the
 moment VDD_SW goes off, which must fail.
 
-The start is all zeros by default. From a random start an SRAM model's
-unknown read can reach a data register whose valid is low while the
-block is in reset (``+random_start +seed=3`` shows it in the request
-register of ``u_bank0`` at 40 ns), and the check reports that as well.
-Random starts are therefore not part of the pass.
+The start is all zeros by default. ``+random_start +seed=N`` draws every
+flop, latch and memory word at random instead, at time zero and again for
+the east pair when VDD_SW returns. A flop whose asynchronous reset is
+asserted is then set to its reset value, and a clock-gate latch whose clock
+is low to its enable, as the silicon would hold them, because the
+simulator evaluates neither until an input changes. CI runs the zero start
+and seeds 1, 2, 5 and 21.
 
 4.2 Clamp check
 ---------------
@@ -165,8 +167,9 @@ the RTL has no such net. A missing or unreadable database fails the check.
 4.3 Status
 ----------
 
-The power-off simulation passes on the present RTL, and fails with
-``+bad_clamp`` set to a north or a south group. The clamp check passes on
+The power-off simulation passes on the present RTL from a zero start and
+from random starts with seeds 1 to 40, and fails with ``+bad_clamp`` set
+to a north or a south group. The clamp check passes on
 a copy of the trial placement with the buffers ahead of the clamps
 removed, and fails on the same copy with one clamp moved into the VDD_SW
 region. On the trial placement itself it fails, because the placer's

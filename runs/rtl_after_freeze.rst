@@ -15,7 +15,9 @@ the first pass (200 ops and 200 responses per 100 cycles, forward latency
 the top's return buffer, were called for by the top's global routes in the
 closure pass (sections 3 and 4). A fifth and a sixth, to the top's report
 pick and its bank credits, were called for by run K's global route, and
-the squash latency is now 7 (section 5).
+the squash latency is now 7 (section 5). The power-off simulation's
+failure on the way back on, left open in section 4, came from the bench's
+start state and was mended in the bench, with no RTL change (section 6).
 
 1. Register-file and SRAM clocks
 ================================
@@ -472,3 +474,146 @@ design review's cover for the squash latency and the README's table still
 give 6 cycles. The top's synthesis in the flow was not run, so its cell
 count is not given here. The RTL adds 140 flops, 132 for the reports and 8
 for the charges.
+
+6. Unknown request data on the way back on
+==========================================
+
+Section 4 left open a failure of the power-off simulation from random
+starts. It appears on the way back on, while the east pair is still held in
+reset. At f3e4fd8 it came from a random start with seed 5, and from 8 of
+the 30 seeds 11 to 40. The seed that fails moves whenever the state list
+changes (section 4). Seed 5 gave:
+
+.. code-block:: text
+
+   ERROR:  4349.0 ns [on again] cache2_req_data unknown
+   ERROR:  4350.1 ns [on again] cache2_req_data unknown
+   POWER FAIL (501 errors) in 22 s
+
+6.1 Cause
+---------
+
+When the rail returns, the bench deposits a value in every flop, latch and
+register-file word of the east pair, and then starts the pair's clocks. In
+seed 5 the held read index of bank 2's store queue
+(``read_entry_held``, 5 bits) came up at 25, beyond the last of the 24
+payload entries, so the store tag read through it (``read_tag``, 41 bits)
+is unknown in simulation. The request register would take that tag only at
+an edge that its clock gate passes. The gate's enable,
+``(data_valid | send_valid) & ~reset``, was 0, because the bank was held
+in reset, but the deposit had left the gate's latch at 1. The bank's clock
+was low, so the latch was transparent and should have followed its enable.
+Icarus evaluates a latch only when one of its inputs changes, and none did,
+so the gate passed the first edge and ``cache_req_data`` took the unknown
+tag in bits 118 to 78. The register loads again only with a request. The
+unknown therefore stayed through the hold and until the bank's first
+request, and reached the port when the *East held* write opened the north
+clamps.
+
+The trace of seed 5 at f3e4fd8 gives the following values for bank 2. The
+last two rows come from a run in a build folder that kept the bench going
+past its error limit.
+
+==========  ==================================================================
+Time (ns)   Event
+==========  ==================================================================
+4123.7      VDD_SW restored, deposit with ``reset`` 1, ``data_valid`` 1, gate
+            enable 0, gate latch 1 and ``read_entry_held`` 25
+4123.852    first edge, ``cache_req_data`` bits 118 to 78 unknown
+4348.7      ``clamp_pass_north`` 11 at the *East held* update
+4349.0      first error at ``cache2_req_data``
+4617.6      ``bank_reset`` of banks 2 and 3 falls
+5741.8      first request of bank 2, ``cache_req_data`` known again
+==========  ==================================================================
+
+In the other failures that were traced the deposit left a bank's reset
+synchronizer released (``stage2_n`` at 1) although its ``rst_n`` was low.
+The bank then counted as out of reset until the first edge, and the gate
+passed that edge with its enable at 1. Seed 3 at 5a1ff93 (bank 3, index
+28) and seed 6 at c09bbb2 (bank 2, index 27) failed this way, and seed 4
+at c09bbb2 (bank 3, index 29) through a latch, as seed 5 does. In seed 21
+at f3e4fd8 a released synchronizer let the result register of bank 3 take
+an unknown register-file read at the second edge. The return buffer's free
+slot follows the bank's output, so the unknown entered always-on state when
+the south clamps opened:
+
+.. code-block:: text
+
+   ERROR:  4350.1 ns [on again] unknown value in always-on state dut.u_return.g_buffer[3].u_buffer.slot_data[0]
+
+Neither state can arise in the silicon. The bank's reset synchronizer
+clears asynchronously, and ``bank_rst_n`` is low from the *East off* write
+until after the rail returns, so the bank's reset is asserted as soon as it
+has supply. A transparent latch follows its input, so the request gate stays
+closed. The request register then holds 0s and 1s from power-up until its
+first request, which the interface allows while ``cacheB_req_valid`` is
+low. The design and the on sequence do what the architecture asks (hold
+the bank in reset, open the clamps while it is held, then release it). The
+check follows the requirement that a four-state simulation shows no unknown
+at any block output, and was not changed. The bench's start state was at
+fault.
+
+No change at the top would remove the failure. Opening the clamps later
+or holding the banks longer does not help, because the unknown stays until
+the bank's first request, 1,124.2 ns after the reset's release in seed 5.
+Masking the east pair's ``cache_req_data`` with its valid would add 240
+AND2 cells and a fan-out of 120 from each valid on the cache-port path, to
+hide a value that the silicon cannot produce.
+
+6.2 Fix
+-------
+
+``power_state.py`` now also writes the tasks ``settle_always_on`` and
+``settle_east``. Each sets every flop with an asynchronous reset to its
+reset value while that reset is asserted, in two passes because a bank's
+reset comes from the top's synchronizer. Each then sets every clock-gate
+latch whose clock is low to its input, ``ENA | SE``. The bench calls both
+after the deposit at time zero, and ``settle_east`` after the deposit at
+the rail's return, while the east pair's clocks are still stopped. The
+design holds 22 flops with an asynchronous reset and 558 clock-gate
+latches, 8 and 270 of them in the east pair. Every other value keeps its
+random draw.
+
+.. code-block:: text
+
+   power_state: 2726 always-on flops and latches (18341 bits), 8 macro read registers, 2490 east-pair elements, 14 memories, 24 without deposit, 22 asynchronous resets and 558 latches settled
+    5949.8 ns [four banks again] 250 operations, 297 loads answered in all
+   checked 5723 cycles, 2726 always-on flops and latches (18341 bits), 8 always-on memories
+   POWER PASS in 27 s
+
+6.3 Verification
+----------------
+
+The power-off simulation was run at f3e4fd8 before and after the change.
+The results are listed below.
+
+======================  =========================================  ========
+Start                   Before                                     After
+======================  =========================================  ========
+zero                    pass                                       pass
+seeds 1 to 4            pass                                       pass
+seed 5                  fail, ``cache2_req_data`` at 4349.0 ns     pass
+seeds 6 to 10           pass                                       pass
+seeds 11 to 40          8 fail (13, 19, 21, 22, 23, 29, 36, 38)    30 pass
+======================  =========================================  ========
+
+Three faults confirmed that the bench still reaches the cause. The request
+gate's enable without ``~reset``, the fault that section 2 mended, in a
+copy of the bank RTL in a build folder, failed seeds 1, 2, 4, 5, 6 and 7,
+at 40.0 ns in bank 0 or 1, at 549.3 ns in bank 2 and at 4349.0 and
+4359.0 ns on the way back on. The zero start and seeds 3, 8, 9 and 10
+passed. The bench without ``settle_east`` at the rail's return is the bench
+of f3e4fd8, which fails as listed above. Each clamp group forced open
+(``+bad_clamp``, zero start) failed at 3283.7 ns, when VDD_SW went off.
+``power_state.py`` stopped with an error on a copy of the design's JSON
+with one latch's enable polarity inverted, and on another with a constant
+reset value replaced by a net.
+
+The held index of the store queue can still stand beyond its 24 entries
+after power-up and read unknown in simulation. It reaches no output while
+the request gate is closed in reset, and the bank was not changed. No RTL
+was changed, so the bench, coverage, mutants and sign-off were not run
+again, and the top's cell count is unchanged. CI now runs the power-off
+simulation from a zero start and from random starts with seeds 1, 2, 5 and
+21, the last two of which failed before the change. No gate-level
+power-off simulation was run.

@@ -35,7 +35,7 @@ step() {
 
 power_off() {
   env POWER_BUILD="$out/power" tb/power/run_power_off.sh || return 1
-  for seed in 1 2; do
+  for seed in 1 2 5 21; do
     env POWER_BUILD="$out/power_random_$seed" tb/power/run_power_off.sh +random_start +seed=$seed || return 1
   done
 }

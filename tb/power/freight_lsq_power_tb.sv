@@ -458,8 +458,11 @@ module freight_lsq_power_tb;
     end
   endtask
 
+  // The deposit is settled before the clocks run, because the pair comes
+  // back with its reset asserted and its clock-gate latches transparent.
   task automatic restore_rail();
     deposit_east(random_start);
+    settle_east();
     rail_off = 1'b0;
   endtask
 
@@ -592,6 +595,8 @@ module freight_lsq_power_tb;
     deposit_east(random_start);
     rst_n      = 1'b0;
     rst_ring_n = 1'b0;
+    settle_always_on();
+    settle_east();
     #40;
     rst_n      = 1'b1;
     rst_ring_n = 1'b1;

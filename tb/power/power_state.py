@@ -17,16 +17,22 @@ FILL_BITS = 4096
 GROUP = 64
 
 
-def state_elements(module):
-    """Return flops and latches as (path, width), and memories as (path, words)."""
-    netnames = module["netnames"]
+def net_names(module):
+    """Return the visible names of every bit."""
     bit_names = {}
-    for name, net in netnames.items():
+    for name, net in module["netnames"].items():
         if net["hide_name"]:
             continue
         for bit in net["bits"]:
             if isinstance(bit, int):
                 bit_names.setdefault(bit, []).append(name)
+    return bit_names
+
+
+def state_elements(module):
+    """Return flops and latches as (path, width), and memories as (path, words)."""
+    netnames = module["netnames"]
+    bit_names = net_names(module)
 
     widths = {}
     for cell_name, cell in module["cells"].items():
@@ -59,6 +65,56 @@ def state_elements(module):
 
     memories = {name: memory["size"] for name, memory in module.get("memories", {}).items()}
     return widths, memories, mixed
+
+
+def forced_state(module):
+    """Return the state that its own inputs force while the clocks are low.
+
+    A flop under its asynchronous reset can hold only its reset value, and a
+    clock-gate latch is transparent while its clock is low. Returns
+    (flop, reset net, active level, value) and the latches' instance paths.
+    """
+    bit_names = net_names(module)
+    clears = []
+    latches = []
+    for cell_name, cell in module["cells"].items():
+        kind = cell["type"]
+        connections = cell["connections"]
+        parameters = cell["parameters"]
+        if kind in ("$adff", "$aldff"):
+            if not cell_name.startswith("$driver$"):
+                raise SystemExit(f"power_state: cannot name flop {cell_name}")
+            name = cell_name[len("$driver$"):]
+            reset_bits = connections["ARST" if kind == "$adff" else "ALOAD"]
+            if kind == "$adff":
+                value_bits = list(reversed(parameters["ARST_VALUE"]))
+                active = int(parameters["ARST_POLARITY"], 2)
+            else:
+                value_bits = [str(bit) for bit in connections["AD"]]
+                active = int(parameters["ALOAD_POLARITY"], 2)
+            if any(bit not in ("0", "1") for bit in value_bits):
+                raise SystemExit(f"power_state: {name} has no constant reset value")
+            # The reset net is named in the flop's own instance
+            scope = name.rsplit(".", 1)[0] + "." if "." in name else ""
+            candidates = [n for n in bit_names.get(reset_bits[0], [])
+                          if n.startswith(scope) and "." not in n[len(scope):]]
+            if not candidates:
+                raise SystemExit(f"power_state: cannot name the reset of {name}")
+            value = f"{len(value_bits)}'b" + "".join(reversed(value_bits))
+            clears.append((name, sorted(candidates)[0], active, value))
+        elif kind == "$dlatch":
+            names = {n for bit in connections["Q"] for n in bit_names.get(bit, [])}
+            names = sorted(n for n in names if n.endswith("enable_latched"))
+            if len(names) != 1:
+                raise SystemExit(f"power_state: cannot name state element {cell_name}")
+            prefix = names[0][:-len("enable_latched")]
+            clock_names = bit_names.get(connections["EN"][0], [])
+            if prefix + "CLK" not in clock_names or int(parameters["EN_POLARITY"], 2) != 0:
+                raise SystemExit(f"power_state: {names[0]} is not the clock-gate latch")
+            if prefix + "ENA" not in module["netnames"] or prefix + "SE" not in module["netnames"]:
+                raise SystemExit(f"power_state: {names[0]} has no ENA or SE")
+            latches.append(prefix)
+    return sorted(clears), sorted(latches)
 
 
 def sim_path(name):
@@ -109,6 +165,29 @@ def main():
         emit("endtask")
         emit("")
 
+    # State forced by its inputs
+    # Icarus sees an asynchronous reset or a latch input only when it changes,
+    # so a deposit can leave a flop set under its asserted reset, or a
+    # transparent latch apart from its input, which the silicon cannot hold.
+    # The resets settle in two passes, since a bank's reset comes from the
+    # top's reset synchronizer.
+    clears, latches = forced_state(module)
+    for task, east in (("settle_always_on", False), ("settle_east", True)):
+        emit(f"task automatic {task}();")
+        emit("  for (int pass = 0; pass < 2; pass++) begin")
+        for name, reset, active, value in clears:
+            if name.startswith(EAST) == east:
+                emit(f"    if (dut.{sim_path(reset)} === 1'b{active}) dut.{sim_path(name)} = {value};")
+        emit("    #0.001;")
+        emit("  end")
+        for prefix in latches:
+            if prefix.startswith(EAST) == east:
+                path = "dut." + sim_path(prefix)
+                emit(f"  if ({path}CLK === 1'b0) {path}enable_latched = {path}ENA | {path}SE;")
+        emit("  #0.001;")
+        emit("endtask")
+        emit("")
+
     # X checks
     # Each group has a parity wire, which the simulator updates only when a
     # member changes, so a clean cycle costs one reduction over the groups.
@@ -148,7 +227,7 @@ def main():
     print(f"power_state: {len(always_on)} always-on flops and latches "
           f"({sum(widths[n] for n in always_on)} bits), {len(macro_regs)} macro read registers, "
           f"{len(widths) - len(always_on) - len(macro_regs)} east-pair elements, {len(memories)} memories, "
-          f"{len(mixed)} without deposit")
+          f"{len(mixed)} without deposit, {len(clears)} asynchronous resets and {len(latches)} latches settled")
 
 
 if __name__ == "__main__":
