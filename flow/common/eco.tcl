@@ -9,6 +9,15 @@ set hold_margin  [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::en
 set setup_margin [expr {[env_var_exists_and_non_empty LSQ_HOLD_SETUP_MARGIN] ? $::env(LSQ_HOLD_SETUP_MARGIN) : 0}]
 set eco_step     [expr {[env_var_exists_and_non_empty LSQ_ECO_STEP] ? $::env(LSQ_ECO_STEP) : "repair"}]
 
+# Extraction with the platform's rules, one set for every corner
+proc eco_extract {spef} {
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  log_cmd write_spef $spef
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $spef
+  }
+}
+
 # Worst slack at one pin over every corner, in ps
 proc eco_pin_slack {pin side} {
   set worst ""
@@ -126,38 +135,225 @@ if {[env_var_exists_and_non_empty LSQ_ECO_REPORT_MODE]} {
 }
 
 # ============================================================================
-# Wires off for the flow's detailed routing
+# Detailed routing, one round a session
 # ============================================================================
 
-# Partial routing beside the kept wires left 31 markers on run O's ECO,
-# then 733 after the marker nets were taken up again, and crashed in the
-# third round (signal 11 in global_route -end_incremental, as on run N).
-# The repaired block is therefore routed whole again from its guides by
-# the flow's own detailed routing step, which routed run O in 17 minutes.
-if {$eco_step eq "unroute"} {
-  log_cmd read_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+# The router rips up and routes again every net that it may route, wired
+# or not, which on this block is a full route of several hours. Wires that
+# stay are therefore handed to it as special wiring, which it keeps as it
+# is, and the nets take back their own wires afterwards. A marker that the
+# kept wiring leaves is cleared in the next round, which routes the nets
+# named in it again. Each round runs in a session of its own, since the
+# router keeps its view of the block from one call to the next.
+if {$eco_step eq "route"} {
+  set round $::env(LSQ_ECO_ROUND)
+  if {$round == 1} {
+    log_cmd read_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+  } else {
+    log_cmd read_db $::env(RESULTS_DIR)/6_0_eco_route_[expr {$round - 1}].odb
+  }
   set block [ord::get_db_block]
 
+  # Nets of the last round's markers
+  if {$round > 1} {
+    set handle [open $::env(RESULTS_DIR)/6_0_eco_release_[expr {$round - 1}].txt]
+    set names [split [string trim [read $handle]] \n]
+    close $handle
+    set nets {}
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+    if {![llength $nets]} {
+      error "round [expr {$round - 1}] left markers on no net that can be routed again"
+    }
+    log_cmd global_route -start_incremental
+    foreach net $nets {
+      eco_destroy_wire $net
+    }
+    set rebuilt [eco_mark_for_global_route $block $nets]
+    log_cmd global_route -end_incremental
+    puts "ECO: round $round routes [llength $nets] nets of the last round's markers again, $rebuilt built again"
+  }
+
+  # Nets to route
+  set routed {}
   set unguided {}
-  set wires 0
   foreach net [$block getNets] {
-    if {[$net isSpecial]} {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
       continue
     }
-    if {[$net getWire] ne "NULL"} {
-      eco_destroy_wire $net
-      incr wires
-    }
-    if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    if {[llength [$net getGuides]]} {
+      lappend routed $net
+    } else {
       lappend unguided [$net getName]
     }
   }
   if {[llength $unguided]} {
-    error "[llength $unguided] nets have no guides, the first [lrange $unguided 0 9]"
+    error "[llength $unguided] nets to route have no guides, the first [lrange $unguided 0 9]"
   }
-  puts "ECO: wires of $wires nets taken off, every net to route has guides"
 
-  log_cmd write_db $::env(RESULTS_DIR)/5_1_grt.odb
+  # The router takes the access points stored in the database for pins of
+  # the kept nets, and its writer crashed on them once it had replaced the
+  # others. It finds them again itself.
+  foreach iterm [$block getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+  foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+  }
+
+  # Kept wiring
+  set kept {}
+  set path_iterator [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    $net clearGuides
+    set swire [odb::dbSWire_create $net ROUTED]
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getVia]
+          }
+          lassign [$box getViaXY] x y
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+      }
+    }
+    $wire detach
+    $net setSpecial
+    lappend kept $net $wire $swire
+  }
+  puts "ECO: round $round routes [llength $routed] nets beside [expr {[llength $kept] / 3}] kept ones"
+
+  # DRT-1231 (a pin without an access point) can stop the router on nets
+  # the ECO never touched. Those nets are routed again in the next round.
+  set drc_report $::env(REPORTS_DIR)/6_0_eco_route_$round.rpt
+  file delete -force $drc_report
+  set failed [catch {log_cmd detailed_route -output_drc $drc_report -verbose 1 \
+                       -droute_end_iter $::env(LSQ_ECO_ROUTE_ITERATIONS)} message]
+
+  foreach {net wire swire} $kept {
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+  }
+
+  set release {}
+  set markers 0
+  if {$failed} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    foreach word [regexp -all -inline {[^\s{}()',]+} $message] {
+      set net [$block findNet $word]
+      if {$net eq "NULL"} {
+        set iterm [$block findITerm $word]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set release [$net getName] 1
+      }
+    }
+    if {![dict size $release]} {
+      error "no net found in: $message"
+    }
+    puts "ECO: round $round stopped with DRT-1231 on [dict size $release] nets"
+  } else {
+    # Router markers
+    if {![file exists $drc_report]} {
+      error "detailed routing wrote no report $drc_report"
+    }
+    set handle [open $drc_report]
+    set text [read $handle]
+    close $handle
+    set markers [regexp -all -line {^violation type:} $text]
+    foreach {line sources} [regexp -all -line -inline {^\s*srcs:(.*)$} $text] {
+      foreach {word name} [regexp -all -inline {net:(\S+)} $sources] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set release $name 1
+        }
+      }
+    }
+
+    # Unrouted nets
+    set unrouted 0
+    foreach net $routed {
+      if {[$net getWire] eq "NULL"} {
+        dict set release [$net getName] 1
+        incr unrouted
+      }
+    }
+    puts "ECO: round $round left $markers markers and $unrouted unrouted nets"
+  }
+
+  log_cmd write_db $::env(RESULTS_DIR)/6_0_eco_route_$round.odb
+  if {[dict size $release]} {
+    set handle [open $::env(RESULTS_DIR)/6_0_eco_release_$round.txt w]
+    puts $handle [join [dict keys $release] \n]
+    close $handle
+  } elseif {$markers} {
+    error "detailed routing left $markers markers on no net that can be routed again ($drc_report)"
+  } else {
+    file copy -force $::env(RESULTS_DIR)/6_0_eco_route_$round.odb $::env(RESULTS_DIR)/6_0_eco_routed.odb
+  }
+  exit
+}
+
+# ============================================================================
+# Fill, supplies, extraction and save
+# ============================================================================
+
+if {$eco_step eq "finish"} {
+  log_cmd read_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set block [ord::get_db_block]
+
+  # Unrouted nets
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} {
+    error "[llength $unrouted] nets have no wire, the first [lrange $unrouted 0 9]"
+  }
+
+  log_cmd filler_placement $::env(FILL_CELLS)
+  log_cmd check_placement
+  global_connect
+  log_cmd check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+  set ::clock_tree_built 1
+  set ::env(LSQ_SDC_MODE) flow
+  log_cmd read_sdc $::env(LSQ_SDC_FILE)
+  log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+  define_process_corner -ext_model_index 0 X
+  eco_extract $::env(OBJECTS_DIR)/6_1_fill.spef
+  eco_report flow
   exit
 }
 
@@ -301,6 +497,68 @@ dict for {net_name pins} $slow_loads {
     -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]]
 }
 puts "ECO: [dict size $slow_loads] nets split at their slow loads, $upsized drivers upsized"
+
+# ============================================================================
+# Delay cells on setup misses
+# ============================================================================
+
+# Hold repair after the tree left HB4 delay cells on op_data inputs that
+# kept over 80 ps of hold slack at FF (compare_op[39] +82.5 ps in run O)
+# while missing setup by 2 ps at SS. Setup repair may not resize them, as
+# the platform bars every xp cell, so each delay cell on a setup miss is
+# swapped here for the smallest one that keeps its hold slack above the
+# margin.
+proc eco_worst_slack {inst side} {
+  set worst ""
+  foreach path [sta::find_timing_paths -path_delay $side -through [get_pins [get_full_name $inst]/Y] \
+                  -group_path_count 1 -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$path slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set delay_cells {}
+foreach path [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max $::env(SETUP_SLACK_MARGIN)] {
+  foreach pin [[$path path] pins] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [$pin instance]
+    if {[string match HB*xp* [get_property [get_cells [get_full_name $inst]] ref_name]]} {
+      dict set delay_cells [get_full_name $inst] 1
+    }
+  }
+}
+
+set delay_swaps 0
+foreach name [dict keys $delay_cells] {
+  set inst   [get_cells $name]
+  set master [get_property $inst ref_name]
+  set flavor [lindex [split $master _] end]
+  set setup  [eco_worst_slack $inst max]
+  set hold   [eco_worst_slack $inst min]
+  foreach size {1 2 3} {
+    set smaller HB${size}xp67_ASAP7_75t_$flavor
+    if {$smaller eq $master || ![llength [get_lib_cells -quiet */$smaller]]} {
+      continue
+    }
+    replace_cell $inst $smaller
+    set new_hold  [eco_worst_slack $inst min]
+    set new_setup [eco_worst_slack $inst max]
+    if {$new_hold >= $hold_margin && $new_setup > $setup} {
+      puts [format "%s: %s for %s, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+        $name $smaller $master $setup $new_setup $hold $new_hold]
+      incr delay_swaps
+      break
+    }
+    replace_cell $inst $master
+  }
+}
+puts "ECO: [dict size $delay_cells] delay cells on setup misses, $delay_swaps swapped for smaller ones"
 
 # Every failing endpoint is worked, not the flow's share of them.
 log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
@@ -486,5 +744,10 @@ if {[llength $unguided]} {
   error "[llength $unguided] nets to route have no guides, the first [lrange $unguided 0 9]"
 }
 
+# Files of an earlier ECO would end the routing rounds early.
+foreach file [glob -nocomplain $::env(RESULTS_DIR)/6_0_eco_route_*.odb $::env(RESULTS_DIR)/6_0_eco_release_*.txt] {
+  file delete $file
+}
+file delete -force $::env(RESULTS_DIR)/6_0_eco_routed.odb
 log_cmd write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 

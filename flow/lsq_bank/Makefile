@@ -58,25 +58,29 @@ final:
 # ============================================================================
 
 # Repair on the routed database of the base variant, saved as the variant
-# eco, which ORFS then routes, reports and streams. The thread count is
-# fixed, so that a repeated run gives the same database.
+# eco, which ORFS then reports and streams. The thread count is fixed, so
+# that a repeated run gives the same database. Each routing round runs in
+# a session of its own, until one leaves no marker.
 ECO_VARIANT    = eco
 ECO_CORES      = 4
 ECO_RESULTS    = $(WORK_HOME)/results/asap7/lsq_bank/$(ECO_VARIANT)
 ECO_ORFS       = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES)
 ECO_SCRIPT     = $(BANK_FLOW_DIR)/../common/eco.tcl
 ECO_MODES      = func shift
+ECO_ROUNDS     = 1 2 3 4
+ECO_ITERATIONS = 8
 
-# The ECO reads extracted parasitics, so its margins cover only the nets it
-# changes, which it judges on placement estimates. Hold keeps 5 ps, since
-# flat timing of the first full pass read hold 6.4 ps worse inside the
-# banks than the bank views did.
-ECO_SETUP_MARGIN = 5
-ECO_HOLD_MARGIN  = 5
+# The ECO repairs on the flow's extraction, which read run O within 0.1 ps
+# of sign-off (setup -2.4 ps against -2.3, hold -0.9 ps against -0.9), so
+# its margins are small. Every net it changes must be routed beside the
+# kept wires: with margins of 5 ps and 20% of slew it changed 111 nets on
+# run O, and the rounds left 31 markers, then 733, then crashed.
+ECO_SETUP_MARGIN = 2
+ECO_HOLD_MARGIN  = 2
+ECO_SLEW_MARGIN  = 0
 
-# Slew is repaired with a margin, because the resizer's estimate of a
-# routed net falls short of the extracted one. The repaired block is then
-# routed, filled, reported and streamed by the flow's own steps.
+# Past the eighth pass the router took the whole block again and over
+# 18 GB, so a round ends there.
 eco:
 	test -f $(RESULTS)/6_final.odb
 	for mode in $(ECO_MODES); do \
@@ -85,11 +89,17 @@ eco:
 	done
 	LSQ_ECO_STEP=repair LSQ_ECO_ODB=$(RESULTS)/6_final.odb LSQ_ECO_SPEF=$(RESULTS)/6_final.spef \
 	  LSQ_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L LSQ_ECO_SPLIT_BUFFER=BUFx4_ASAP7_75t_L \
-	  $(ECO_ORFS) SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(ECO_ORFS) SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=$(ECO_SLEW_MARGIN) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco run
-	LSQ_ECO_STEP=unroute $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_unroute run
-	cp $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
-	$(ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	for round in $(ECO_ROUNDS); do \
+	  LSQ_ECO_STEP=route LSQ_ECO_ROUND=$$round LSQ_ECO_ROUTE_ITERATIONS=$(ECO_ITERATIONS) \
+	    $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_route_$$round run || exit 1; \
+	  test -f $(ECO_RESULTS)/6_0_eco_routed.odb && break; \
+	done; \
+	test -f $(ECO_RESULTS)/6_0_eco_routed.odb
+	LSQ_ECO_STEP=finish $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_finish run
+	$(ECO_ORFS) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	for mode in $(ECO_MODES); do \
 	  LSQ_ECO_REPORT_MODE=$$mode $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) \
 	    RUN_LOG_NAME_STEM=6_eco_report_$$mode run || exit 1; \
