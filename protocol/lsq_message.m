@@ -149,6 +149,7 @@ var
   sq_credit      : array [bank_t] of sq_count;
   lq_credit      : array [bank_t] of lq_count;
   return_slot    : array [bank_t] of result_t;
+  return_pulse   : array [bank_t] of ret_count;
   flush          : array [bank_t] of point_t;
   half_mode      : boolean;
 
@@ -475,10 +476,12 @@ begin
   lq_credit[b] := lq_credit[b] + 1;
 end;
 
+-- A return credit is a pulse on its way to the bank, which stands for the
+-- credit register and, for a dropped result, the drop register before it.
 procedure return_result_credit(b: bank_t);
 begin
-  assert return_credit[b] < RETURN_SLOTS "return credit beyond the slots";
-  return_credit[b] := return_credit[b] + 1;
+  assert return_pulse[b] < RETURN_SLOTS "return credit beyond the slots";
+  return_pulse[b] := return_pulse[b] + 1;
 end;
 
 procedure free_store(b: bank_t; e: sq_t);
@@ -679,6 +682,7 @@ begin
     sq_credit[b] := SQ_DEPTH;
     lq_credit[b] := LQ_DEPTH;
     clear_result(return_slot[b]);
+    return_pulse[b] := 0;
     clear_point(flush[b]);
     request_pulse[b] := 0;
     request_count[b] := 0;
@@ -880,6 +884,8 @@ begin
   rebase_seqs();
 end;
 
+-- A report stands for the bank's report register and the top's register
+-- after it, whose latency the pipeline model checks.
 ruleset b: bank_t do
   rule "top takes a report"
     report[b].valid
@@ -1233,6 +1239,17 @@ ruleset b: bank_t do
 end;
 
 ruleset b: bank_t do
+  rule "return credit arrives at the bank"
+    return_pulse[b] > 0
+  ==>
+  begin
+    return_pulse[b] := return_pulse[b] - 1;
+    assert return_credit[b] < RETURN_SLOTS "return credit beyond the slots";
+    return_credit[b] := return_credit[b] + 1;
+  end;
+end;
+
+ruleset b: bank_t do
   rule "response credit arrives at the cache"
     cache_pulse[b] > 0
   ==>
@@ -1261,7 +1278,7 @@ invariant "response credits conserved"
 
 invariant "return credits conserved"
   forall b: bank_t do
-    return_credit[b] + (return_slot[b].valid ? 1 : 0) = RETURN_SLOTS
+    return_credit[b] + return_pulse[b] + (return_slot[b].valid ? 1 : 0) = RETURN_SLOTS
   end;
 
 invariant "squash point not older than op_safe"

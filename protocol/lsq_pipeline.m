@@ -18,6 +18,7 @@ const
   SAFE_LAG     : 5;
   FLUSH_WINDOW : 3;
   REPLAY_DELAY : 3;
+  SQUASH_LIMIT : 7;
 
   -- Same-cycle rules. Each is set to the rule that passes, and clearing it
   -- replays the counterexample of the rule without it.
@@ -52,6 +53,9 @@ type
   req_count : 0..REQ_CREDITS;
   rsp_count : 0..RSP_CREDITS;
   ret_count : 0..RETURN_SLOTS;
+  slot_t    : 0..RETURN_SLOTS-1;
+  total_t   : 0..RETURN_SLOTS+3;
+  cycle_t   : 0..SQUASH_LIMIT+2;
   window_t  : 0..FLUSH_WINDOW;
   replay_t  : 0..REPLAY_DELAY;
 
@@ -77,11 +81,14 @@ type
     result         : word_t;
   end;
 
-  -- stale marks an operation or result that a flush has already covered
+  -- stale marks an operation, report or result that a flush has already
+  -- covered, and cycle counts from the port's acceptance with the
+  -- uncontended front end.
   op_register_t : record
     valid : boolean;
     seq   : seq_t;
     stale : boolean;
+    cycle : cycle_t;
   end;
 
   store_entry_t : record
@@ -106,6 +113,8 @@ type
   point_t : record
     valid : boolean;
     seq   : seq_t;
+    stale : boolean;
+    cycle : cycle_t;
   end;
 
   result_t : record
@@ -151,18 +160,25 @@ type
 
   top_t : record
     crossbar       : op_register_t;
+    store_sent     : boolean;
+    load_sent      : boolean;
     head           : seq_t;
     delay          : array [stage_t] of seq_t;
     sq_credit      : sq_count;
     lq_credit      : lq_count;
+    held           : point_t;
+    held_other     : point_t;
     squash         : point_t;
     flush          : point_t;
     latest         : seq_t;
     flush_window   : window_t;
     recorded       : seq_t;
     replay_wait    : replay_t;
-    return_slot    : result_t;
-    return_pulse   : ret_count;
+    buffer         : array [slot_t] of result_t;
+    drop_credit    : boolean;
+    owed           : ret_count;
+    return_pulse   : bit_t;
+    result         : result_t;
   end;
 
   cache_t : record
@@ -304,11 +320,16 @@ begin
     for d: stage_t do
       shift_seq(top.delay[d], amount);
     end;
+    shift_seq(top.held.seq, amount);
+    shift_seq(top.held_other.seq, amount);
     shift_seq(top.squash.seq, amount);
     shift_seq(top.flush.seq, amount);
     shift_seq(top.latest, amount);
     shift_seq(top.recorded, amount);
-    shift_seq(top.return_slot.seq, amount);
+    for k: slot_t do
+      shift_seq(top.buffer[k].seq, amount);
+    end;
+    shift_seq(top.result.seq, amount);
     for k: fifo_t do
       shift_seq(cache.fifo[k].seq, amount);
     end;
@@ -317,6 +338,15 @@ end;
 
 procedure mark_stale(point: seq_t);
 begin
+  if bank.report.valid & at_or_after(bank.report.seq, point) then
+    bank.report.stale := true;
+  end;
+  if top.held.valid & at_or_after(top.held.seq, point) then
+    top.held.stale := true;
+  end;
+  if top.held_other.valid & at_or_after(top.held_other.seq, point) then
+    top.held_other.stale := true;
+  end;
   if top.crossbar.valid & at_or_after(top.crossbar.seq, point) then
     top.crossbar.stale := true;
   end;
@@ -334,8 +364,13 @@ begin
   if bank.response.valid & at_or_after(bank.response.seq, point) then
     bank.response.stale := true;
   end;
-  if top.return_slot.valid & at_or_after(top.return_slot.seq, point) then
-    top.return_slot.stale := true;
+  for k: slot_t do
+    if top.buffer[k].valid & at_or_after(top.buffer[k].seq, point) then
+      top.buffer[k].stale := true;
+    end;
+  end;
+  if top.result.valid & at_or_after(top.result.seq, point) then
+    top.result.stale := true;
   end;
 end;
 
@@ -363,20 +398,65 @@ begin
        & !bank.flush.valid
        & top.sq_credit = SQ_DEPTH
        & top.lq_credit = LQ_DEPTH
+       & !top.store_sent
+       & !top.load_sent
+       & !top.held.valid
        & !top.squash.valid
        & !top.flush.valid
-       & !top.return_slot.valid
+       & (forall k: slot_t do !top.buffer[k].valid end)
+       & !top.drop_credit
+       & top.owed = 0
        & top.return_pulse = 0
+       & !top.result.valid
        & cache.count = 0
        & !cache.response.valid
        & cache.request_pulse = 0
        & cache.credit = RSP_CREDITS;
 end;
 
+-- Operations charged to the queue credits, from the bank input register on
+function stores_held(): 0..SQ_DEPTH+1;
+var count: 0..SQ_DEPTH+1;
+begin
+  count := 0;
+  if bank.input.valid & program[bank.input.seq].kind = LOCAL_STORE then count := count + 1; end;
+  for e: sq_t do
+    if bank.store_queue[e].valid then count := count + 1; end;
+  end;
+  return count;
+end;
+
+function loads_held(): 0..LQ_DEPTH+1;
+var count: 0..LQ_DEPTH+1;
+begin
+  count := 0;
+  if bank.input.valid & program[bank.input.seq].kind = LOCAL_LOAD then count := count + 1; end;
+  for i: lq_t do
+    if bank.load_queue[i].valid then count := count + 1; end;
+  end;
+  return count;
+end;
+
+-- Return credits away from the bank, from the read stage to the pulse
+function results_held(): 0..RETURN_SLOTS+6;
+var count: 0..RETURN_SLOTS+6;
+begin
+  count := 0;
+  if bank.read_stage.valid then count := count + 1; end;
+  if bank.response.valid then count := count + 1; end;
+  for k: slot_t do
+    if top.buffer[k].valid then count := count + 1; end;
+  end;
+  if top.drop_credit then count := count + 1; end;
+  count := count + top.owed + top.return_pulse;
+  return count;
+end;
+
 function all_done(): boolean;
 begin
   return bank_empty()
        & !external.valid
+       & !top.held_other.valid
        & (forall s: seq_t do !program[s].live end)
        & (forall d: stage_t do top.delay[d] = top.head end)
        & bank.safe = top.head;
@@ -443,9 +523,9 @@ begin
   s := (top.head + offset) % SEQ_MOD;
   if !dispatchable(s) | !is_local(s) then return false; end;
   if program[s].kind = LOCAL_STORE then
-    return top.sq_credit > 0;
+    return top.sq_credit > (top.store_sent ? 1 : 0);
   else
-    return top.lq_credit > 0;
+    return top.lq_credit > (top.load_sent ? 1 : 0);
   end;
 end;
 
@@ -472,6 +552,15 @@ begin
          & older(s, l)
          & !older(s, top.delay[3])
          end;
+end;
+
+-- The return buffer offers a held result, or an arrival outside the flush
+-- guard. Whether the arbiter serves this bank is free, because the other
+-- banks' offers are left out.
+function return_offer(): boolean;
+begin
+  return (exists k: slot_t do top.buffer[k].valid end)
+       | (bank.response.valid & top.flush_window = 0);
 end;
 
 -- ----------------------------------------------------------------------------
@@ -515,18 +604,27 @@ begin
 
   undefine top;
   top.crossbar.valid := false;
+  top.store_sent := false;
+  top.load_sent := false;
   top.head := 0;
   for d: stage_t do
     top.delay[d] := 0;
   end;
   top.sq_credit := SQ_DEPTH;
   top.lq_credit := LQ_DEPTH;
+  top.held.valid := false;
+  top.held_other.valid := false;
   top.squash.valid := false;
   top.flush.valid := false;
   top.flush_window := 0;
   top.replay_wait := 0;
-  top.return_slot.valid := false;
+  for k: slot_t do
+    top.buffer[k].valid := false;
+  end;
+  top.drop_credit := false;
+  top.owed := 0;
   top.return_pulse := 0;
+  top.result.valid := false;
 
   undefine cache;
   for k: fifo_t do
@@ -588,6 +686,8 @@ ruleset l: seq_t do
   begin
     external.valid := true;
     external.seq := l;
+    external.stale := false;
+    external.cycle := 5;
   end;
 end;
 
@@ -596,14 +696,16 @@ end;
 -- ----------------------------------------------------------------------------
 
 ruleset local_offset: offset_t; other_offset: offset_t;
-        cache_serves: boolean; squash_ready: boolean; rsp_ready: boolean do
+        cache_serves: boolean; squash_ready: boolean; rsp_ready: boolean;
+        served: boolean do
   rule "clock"
     local_candidate(local_offset)
   & other_candidate(other_offset)
   & (local_offset = WINDOW | other_offset = WINDOW | local_offset != other_offset)
   & (cache_serves -> (cache.count > 0 & (cache.fifo[0].store | cache.credit > 0)))
   & (squash_ready -> top.squash.valid)
-  & (rsp_ready -> top.return_slot.valid)
+  & (rsp_ready -> top.result.valid)
+  & (served -> (return_offer() & (!top.result.valid | rsp_ready)))
   ==>
   var
     now_bank   : bank_t;
@@ -613,6 +715,7 @@ ruleset local_offset: offset_t; other_offset: offset_t;
     flushing   : boolean;
     taken      : boolean;
     pick       : point_t;
+    other_report : point_t;
     s          : seq_t;
     e          : sq_index;
     i          : lq_index;
@@ -628,9 +731,15 @@ ruleset local_offset: offset_t; other_offset: offset_t;
     request_credit : req_count;
     reads_blocked  : boolean;
     old_safe   : seq_t;
-    pulse      : ret_count;
     ok         : boolean;
     slot       : 0..RSP_CREDITS;
+    guard      : boolean;
+    dropped    : boolean;
+    first      : ret_count;
+    target     : ret_count;
+    offer      : result_t;
+    freed      : total_t;
+    total      : total_t;
   begin
     now_bank := bank;
     now_top := top;
@@ -646,7 +755,6 @@ ruleset local_offset: offset_t; other_offset: offset_t;
 
     -- The fabric counts a result taken at the same edge as a squash as
     -- taken before it.
-    pulse := 0;
     if squash_ready then
       for t: seq_t do
         if program[t].live & at_or_after(t, now_top.squash.seq) then
@@ -658,27 +766,26 @@ ruleset local_offset: offset_t; other_offset: offset_t;
     end;
 
     if rsp_ready then
-      s := now_top.return_slot.seq;
+      s := now_top.result.seq;
       if !(SAME_EDGE_DISCARD & squash_ready & at_or_after(s, now_top.squash.seq)) then
         assert program[s].live & program[s].kind = LOCAL_LOAD "result for no live load";
         -- A result of a flushed load may be taken only while the squash that
         -- covers it is still pending, because the fabric then discards it.
-        if now_top.return_slot.stale then
+        if now_top.result.stale then
           assert now_top.squash.valid & !squash_ready & at_or_after(s, now_top.squash.seq)
             "result of a flushed load taken after its squash";
         end;
         assert !program[s].answered "second result for one load";
         program[s].answered := true;
-        program[s].result := now_top.return_slot.value;
+        program[s].result := now_top.result.value;
         if program[s].final then
           assert program[s].result = program[s].value "final load value differs from program order";
           undefine program[s];
           program[s].live := false;
         end;
       end;
-      undefine top.return_slot;
-      top.return_slot.valid := false;
-      pulse := 1;
+      undefine top.result;
+      top.result.valid := false;
     end;
 
     if squash_ready then
@@ -694,29 +801,33 @@ ruleset local_offset: offset_t; other_offset: offset_t;
     end;
 
     -- ------------------------------------------------------------------
-    -- Report pick and flush issue
+    -- Report pick from the report registers and flush issue
     -- ------------------------------------------------------------------
 
-    undefine pick;
-    pick.valid := false;
-    if now_bank.report.valid
-     & !(now_top.flush_window > 0 & at_or_after(now_bank.report.seq, now_top.latest)) then
-      pick := now_bank.report;
-    end;
-    if external.valid
-     & external_report_allowed(external.seq)
-     & !(now_top.flush_window > 0 & at_or_after(external.seq, now_top.latest)) then
-      if !pick.valid then
-        pick := external;
-      elsif older(external.seq, pick.seq) then
-        pick := external;
-      end;
+    -- Another bank's report is checked against the dispatch state of the
+    -- cycle in which its bank holds it.
+    undefine other_report;
+    other_report.valid := false;
+    if external.valid & external_report_allowed(external.seq) then
+      other_report := external;
     end;
     undefine external;
     external.valid := false;
 
-    taken := pick.valid & (!now_top.squash.valid | older(pick.seq, now_top.squash.seq));
+    pick := now_top.held;
+    if now_top.held_other.valid then
+      if !pick.valid then
+        pick := now_top.held_other;
+      elsif older(now_top.held_other.seq, pick.seq) then
+        pick := now_top.held_other;
+      end;
+    end;
+
+    taken := pick.valid
+           & (!now_top.squash.valid | older(pick.seq, now_top.squash.seq))
+           & !(now_top.flush_window > 0 & at_or_after(pick.seq, now_top.latest));
     if taken then
+      assert !pick.stale "report of a flushed load picked";
       assert !older(pick.seq, now_top.delay[SAFE_LAG]) "squash point older than op_safe";
       assert !older(pick.seq, now_bank.safe) "squash point older than the bank's safe head";
       for t: seq_t do
@@ -726,7 +837,10 @@ ruleset local_offset: offset_t; other_offset: offset_t;
         end;
       end;
       top.squash := pick;
+      top.squash.cycle := pick.cycle + 1;
       top.flush := pick;
+      undefine top.flush.stale;
+      undefine top.flush.cycle;
       top.latest := pick.seq;
       top.flush_window := FLUSH_WINDOW;
     else
@@ -740,22 +854,32 @@ ruleset local_offset: offset_t; other_offset: offset_t;
       end;
     end;
 
+    -- report registers
+    top.held := now_bank.report;
+    if top.held.valid then
+      top.held.cycle := now_bank.report.cycle + 1;
+    end;
+    top.held_other := other_report;
+    if top.held_other.valid then
+      top.held_other.cycle := other_report.cycle + 1;
+    end;
+
     -- ------------------------------------------------------------------
     -- Dispatch, head and op_safe delay
     -- ------------------------------------------------------------------
 
     undefine top.crossbar;
     top.crossbar.valid := false;
+    top.store_sent := false;
+    top.load_sent := false;
     if local_offset != WINDOW then
       s := (now_top.head + local_offset) % SEQ_MOD;
       top.crossbar.valid := true;
       top.crossbar.seq := s;
       top.crossbar.stale := false;
-      if program[s].kind = LOCAL_STORE then
-        top.sq_credit := top.sq_credit - 1;
-      else
-        top.lq_credit := top.lq_credit - 1;
-      end;
+      top.crossbar.cycle := 3;
+      top.store_sent := program[s].kind = LOCAL_STORE;
+      top.load_sent := program[s].kind = LOCAL_LOAD;
       program[s].dispatched := !(taken & at_or_after(s, pick.seq));
     end;
     if other_offset != WINDOW then
@@ -773,6 +897,8 @@ ruleset local_offset: offset_t; other_offset: offset_t;
       top.head := oldest_of(top.head, now_top.flush.seq);
     end;
 
+    -- Only the output stage takes a new squash point at the pick. Every
+    -- stage takes it from the flush register at the next edge.
     top.delay[1] := now_top.head;
     if SAFE_INPUT_CLIPPED & now_top.flush.valid then
       top.delay[1] := oldest_of(top.delay[1], now_top.flush.seq);
@@ -780,15 +906,19 @@ ruleset local_offset: offset_t; other_offset: offset_t;
     for d: stage_t do
       if d > 1 then
         top.delay[d] := now_top.delay[d - 1];
+        if now_top.flush.valid then
+          top.delay[d] := oldest_of(top.delay[d], now_top.flush.seq);
+        end;
       end;
     end;
     if taken then
-      for d: stage_t do
-        top.delay[d] := oldest_of(top.delay[d], pick.seq);
-      end;
+      top.delay[SAFE_LAG] := oldest_of(top.delay[SAFE_LAG], pick.seq);
     end;
 
-    -- credits back from the bank
+    -- Queue credits. An operation is charged from the charge registers as
+    -- it leaves the crossbar register.
+    top.sq_credit := now_top.sq_credit - (now_top.store_sent ? 1 : 0);
+    top.lq_credit := now_top.lq_credit - (now_top.load_sent ? 1 : 0);
     top.sq_credit := top.sq_credit + now_bank.sq_freed;
     top.lq_credit := top.lq_credit + now_bank.lq_freed;
     assert top.sq_credit <= SQ_DEPTH & top.lq_credit <= LQ_DEPTH "queue credit beyond the depth";
@@ -797,28 +927,86 @@ ruleset local_offset: offset_t; other_offset: offset_t;
     -- Return path at the top
     -- ------------------------------------------------------------------
 
-    if now_top.flush.valid & top.return_slot.valid & at_or_after(top.return_slot.seq, now_top.flush.seq) then
-      undefine top.return_slot;
-      top.return_slot.valid := false;
-      assert pulse = 0 "two return credits in one cycle";
-      pulse := 1;
+    -- Arrivals at or after the latest squash point are dropped during the
+    -- guard, and their credit is counted one cycle later.
+    guard := now_top.flush_window > 0;
+    dropped := now_bank.response.valid & guard & at_or_after(now_bank.response.seq, now_top.latest);
+    freed := 0;
+    if now_top.drop_credit then
+      freed := freed + 1;
     end;
-    if now_bank.response.valid then
-      if now_top.flush_window > 0 & at_or_after(now_bank.response.seq, now_top.latest) then
-        assert pulse = 0 "two return credits in one cycle";
-        pulse := 1;
-      else
-        assert !top.return_slot.valid "result without a return slot";
-        top.return_slot := now_bank.response;
+    top.drop_credit := dropped;
+
+    -- result register, cleared by the flush without a credit
+    if now_top.flush.valid & top.result.valid & at_or_after(top.result.seq, now_top.flush.seq) then
+      undefine top.result;
+      top.result.valid := false;
+    end;
+
+    -- offer of the oldest held entry, else of an arrival outside the guard
+    first := RETURN_SLOTS;
+    for k: slot_t do
+      if now_top.buffer[k].valid then
+        if first = RETURN_SLOTS then
+          first := k;
+        elsif older(now_top.buffer[k].seq, now_top.buffer[first].seq) then
+          first := k;
+        end;
       end;
     end;
-    top.return_pulse := pulse;
+    undefine offer;
+    offer.valid := false;
+    if first != RETURN_SLOTS then
+      offer := now_top.buffer[first];
+    elsif !guard then
+      offer := now_bank.response;
+    end;
+
+    -- Entries at or after the flush point are removed in the flush cycle. A
+    -- served offer is popped, into the result register unless it is removed.
+    for k: slot_t do
+      if now_top.buffer[k].valid
+       & ((now_top.flush.valid & at_or_after(now_top.buffer[k].seq, now_top.flush.seq)) | (served & k = first)) then
+        undefine top.buffer[k];
+        top.buffer[k].valid := false;
+        freed := freed + 1;
+      end;
+    end;
+    if served then
+      assert offer.valid "arbiter served no offer";
+      if first = RETURN_SLOTS then
+        freed := freed + 1;
+      end;
+      if !(first != RETURN_SLOTS & now_top.flush.valid & at_or_after(offer.seq, now_top.flush.seq)) then
+        top.result := offer;
+      end;
+    end;
+
+    -- An arrival that is neither dropped nor passed on takes a free entry.
+    if now_bank.response.valid & !dropped & !(served & first = RETURN_SLOTS) then
+      target := RETURN_SLOTS;
+      for k: slot_t do
+        if target = RETURN_SLOTS & !now_top.buffer[k].valid then
+          target := k;
+        end;
+      end;
+      assert target != RETURN_SLOTS "result without a return slot";
+      top.buffer[target] := now_bank.response;
+    end;
+
+    -- one credit pulse per cycle, the rest owed
+    total := now_top.owed + freed;
+    top.return_pulse := (total != 0 ? 1 : 0);
+    top.owed := total - top.return_pulse;
 
     -- ------------------------------------------------------------------
     -- Bank: registers from the top
     -- ------------------------------------------------------------------
 
     bank.input := now_top.crossbar;
+    if bank.input.valid then
+      bank.input.cycle := now_top.crossbar.cycle + 1;
+    end;
     bank.flush := now_top.flush;
     bank.safe := now_top.delay[SAFE_LAG];
 
@@ -877,9 +1065,13 @@ ruleset local_offset: offset_t; other_offset: offset_t;
         bank.store_queue[e].mask := program[s].mask;
         bank.store_queue[e].value := program[s].value;
 
+        -- Flushed loads, and loads that this cycle's flush removes, are not
+        -- reported.
         violator := LQ_DEPTH;
         for t: lq_t do
           if now_bank.load_queue[t].valid
+           & !now_bank.load_queue[t].flushed
+           & !(flushing & at_or_after(now_bank.load_queue[t].seq, point))
            & older(s, now_bank.load_queue[t].seq)
            & overlaps(program[s].mask, now_bank.load_queue[t].mask) then
             if now_bank.load_queue[t].source = SRC_CACHE
@@ -895,6 +1087,8 @@ ruleset local_offset: offset_t; other_offset: offset_t;
         if violator != LQ_DEPTH then
           bank.report.valid := true;
           bank.report.seq := now_bank.load_queue[violator].seq;
+          bank.report.stale := now_bank.load_queue[violator].stale;
+          bank.report.cycle := now_bank.input.cycle + 1;
         end;
       else
         i := LQ_DEPTH;
@@ -1240,6 +1434,22 @@ end;
 
 invariant "op_safe never passes the head"
   !older(top.head, top.delay[SAFE_LAG]);
+
+invariant "squash latency within the limit"
+  top.squash.valid -> top.squash.cycle <= SQUASH_LIMIT;
+
+invariant "charge registers follow the crossbar register"
+  top.store_sent = (top.crossbar.valid & program[top.crossbar.seq].kind = LOCAL_STORE)
+& top.load_sent = (top.crossbar.valid & program[top.crossbar.seq].kind = LOCAL_LOAD);
+
+invariant "store credits conserved"
+  top.sq_credit + bank.sq_freed + stores_held() = SQ_DEPTH;
+
+invariant "load credits conserved"
+  top.lq_credit + bank.lq_freed + loads_held() = LQ_DEPTH;
+
+invariant "return credits conserved"
+  bank.return_credit + results_held() = RETURN_SLOTS;
 
 liveness "every operation completes"
   !CHECK_LIVENESS | all_done();

@@ -7,7 +7,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${MODEL_BUILD:-$root/build/protocol}
 threads=${MODEL_THREADS:-2}
-limit=${MODEL_TIMEOUT:-600}
+limit=${MODEL_TIMEOUT:-1200}
 
 command -v rumur > /dev/null || { echo "rumur not found (apt-get install rumur)"; exit 1; }
 command -v cc > /dev/null || { echo "cc not found"; exit 1; }
@@ -19,8 +19,10 @@ runs=(
   "message_liveness:lsq_message.m MARKED_DATA=false CHECK_LIVENESS=true"
   "pipeline_waits:lsq_pipeline.m"
   "pipeline_banks:lsq_pipeline.m LOW_BYTE_STORES=false OTHER_BANK_OPS=true"
+  "pipeline_reports:lsq_pipeline.m WINDOW=3 LOW_BYTE_STORES=false"
   "pipeline_waits_liveness:lsq_pipeline.m MARKED_DATA=false CHECK_LIVENESS=true"
   "pipeline_banks_liveness:lsq_pipeline.m LOW_BYTE_STORES=false OTHER_BANK_OPS=true MARKED_DATA=false CHECK_LIVENESS=true"
+  "pipeline_reports_liveness:lsq_pipeline.m WINDOW=3 LOW_BYTE_STORES=false MARKED_DATA=false CHECK_LIVENESS=true"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
