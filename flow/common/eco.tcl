@@ -143,8 +143,10 @@ if {[env_var_exists_and_non_empty LSQ_ECO_REPORT_MODE]} {
 # stay are therefore handed to it as special wiring, which it keeps as it
 # is, and the nets take back their own wires afterwards. A marker that the
 # kept wiring leaves is cleared in the next round, which routes the nets
-# named in it again. Each round runs in a session of its own, since the
-# router keeps its view of the block from one call to the next.
+# named in it again on the guides they keep. Guides made again by
+# incremental global routing for those nets took run O's markers from 2 to
+# 5 and then 37. Each round runs in a session of its own, since the router
+# keeps its view of the block from one call to the next.
 if {$eco_step eq "route"} {
   set round $::env(LSQ_ECO_ROUND)
   if {$round == 1} {
@@ -169,13 +171,10 @@ if {$eco_step eq "route"} {
     if {![llength $nets]} {
       error "round [expr {$round - 1}] left markers on no net that can be routed again"
     }
-    log_cmd global_route -start_incremental
     foreach net $nets {
       eco_destroy_wire $net
     }
-    set rebuilt [eco_mark_for_global_route $block $nets]
-    log_cmd global_route -end_incremental
-    puts "ECO: round $round routes [llength $nets] nets of the last round's markers again, $rebuilt built again"
+    puts "ECO: round $round routes [llength $nets] nets of the last round's markers again on their own guides"
   }
 
   # Nets to route
@@ -216,7 +215,6 @@ if {$eco_step eq "route"} {
     if {[$net isSpecial] || $wire eq "NULL"} {
       continue
     }
-    $net clearGuides
     set swire [odb::dbSWire_create $net ROUTED]
     $path_iterator begin $wire
     while {[$path_iterator getNextPath $path]} {
