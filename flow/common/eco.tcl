@@ -234,9 +234,17 @@ if {$eco_step eq "route"} {
     }
     $wire detach
     $net setSpecial
-    lappend kept $net $wire $swire
+
+    # The router stops on the guides of special nets (DRT-0218), so a kept
+    # net's guides are taken off for the route and made again after it.
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    $net clearGuides
+    lappend kept $net $wire $swire $guides
   }
-  puts "ECO: round $round routes [llength $routed] nets beside [expr {[llength $kept] / 3}] kept ones"
+  puts "ECO: round $round routes [llength $routed] nets beside [expr {[llength $kept] / 4}] kept ones"
 
   # DRT-1231 (a pin without an access point) can stop the router on nets
   # the ECO never touched. Those nets are routed again in the next round.
@@ -245,10 +253,14 @@ if {$eco_step eq "route"} {
   set failed [catch {log_cmd detailed_route -output_drc $drc_report -verbose 1 \
                        -droute_end_iter $::env(LSQ_ECO_ROUTE_ITERATIONS)} message]
 
-  foreach {net wire swire} $kept {
+  foreach {net wire swire guides} $kept {
     odb::dbSWire_destroy $swire
     $net clearSpecial
     $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+    }
   }
 
   set release {}
