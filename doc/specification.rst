@@ -227,14 +227,15 @@ Cycle  Forwarded load                                  Squashing store
 4      compare and youngest-older pick, registered     load-queue compare, oldest violator registered
 5      store-data and load SRAM read                   report wire, top's report register
 6      byte merge, bank response register              top picks the oldest report, flush and squash registers
-7      return wire, return arbiter, result register    ``squash_valid``
-8      ``rsp0_valid`` or ``rsp1_valid``
+7      return wire, return buffer's offer register     ``squash_valid``
+8      return arbiter, result register
+9      ``rsp0_valid`` or ``rsp1_valid``
 =====  ==============================================  =======================================================
 
-The forwarded-load latency is 8 cycles and the squash latency 7, against
-limits of 9 and 7. The top registers each bank's report where it arrives
-and picks from the registers, because the pick's sequence compares do not
-fit in the cycle of the wire from the east banks. The squash reads the
+The forwarded-load latency is 9 cycles and the squash latency 7, both at
+their limits. The top registers each bank's report where it arrives and
+picks from the registers, because the pick's sequence compares do not fit
+in the cycle of the wire from the east banks. The squash reads the
 load's ``seq`` and ``opid`` from the load-queue flops, because a read of
 the load SRAM would add a cycle.
 

@@ -617,3 +617,264 @@ again, and the top's cell count is unchanged. CI now runs the power-off
 simulation from a zero start and from random starts with seeds 1, 2, 5 and
 21, the last two of which failed before the change. No gate-level
 power-off simulation was run.
+
+7. Return entries and held banks
+================================
+
+At global route of run P (the flow of ddd1ad4 on the RTL of 2d9201c,
+with bench changes only after it) the top missed setup by 68.1 ps in
+``func`` at SS, with 208 failing endpoints, and by 39.5 ps in ``half``,
+with 77. The figures come from the stage timing reports of that global
+route, one session for each mode with the flow's SPEF. Three groups end in
+the return stage and one in the crossbar data, and these four were changed
+on the RTL of ba8549a. Two other groups were left (section 7.4).
+
+7.1 Cause
+---------
+
+The worst group leaves the response register of ``u_bank3``, crosses the
+die and then passes the return buffer's offer and the rotating pick before
+the result register. The pick's one-hot select fans out to the 96 bits of
+both result registers:
+
+.. code-block:: text
+
+   u_bank3/clk                                       254.6
+   u_bank3/rsp_valid                         486.3   741.0
+   u_iso3_south.g_bit[101].u_and/Y            20.9   761.9
+   ...                                               offer and pick, 6 levels
+   place10264/Y (fanout 15)                   92.5  1197.3
+   _25411_/Y (AO222x2)                        73.2  1307.1
+   u_return.rsp1_data[69]/D                         1575.8
+   required                                         1507.6
+   slack                                             -68.1 (VIOLATED)
+
+The bank sends its result 741.0 ps after the edge, inside its 750 ps
+output budget, so the top keeps about 770 ps for the clamp, the wire, the
+offer, the pick and the fan-out. The second group starts at a slot order
+register of the return buffer and runs through the buffer's slot select,
+with fan-out trees of 26 and 12, to the same result registers. The third
+starts at the result port's ready and reaches the return credit through
+the arbiter's pop and the sum of freed slots:
+
+.. code-block:: text
+
+   u_return.g_buffer[2].u_buffer.slot1_older/CLK            538.3
+   place10521/Y (slot select, fanout 26)                   1023.8
+   _26113_/Y (AO222x2)                             143.0   1286.9
+   u_return.rsp1_data[40]/D                                1561.2
+   slack                                                    -39.5 (VIOLATED)
+
+   rsp1_ready (500 ps input delay)                         1016.5
+   _30019_/Y (AO22x2, pop of bank 3)                       1223.0
+   u_return.g_buffer[3].u_buffer.rsp_credit/D              1547.9
+   slack                                                    -26.0 (VIOLATED)
+
+Section 5.3 left the return group because a register on arrival adds a
+cycle to every forwarded load, 8 to 9, the limit, and to the loop of each
+bank's two return credits. That loop is 4 cycles from the bank's select to
+the credit's return to its count, so two credits carry exactly the half
+result per cycle and bank that the load stream needs for 200 results per
+100 cycles. A fifth cycle would cap the block at 160.
+
+7.2 Return entries
+------------------
+
+Each return buffer now registers every arrival. It has an offer register
+and ``RETURN_SPARES`` (3) spares, ``RETURN_ENTRIES`` (4) entries in all. An
+arrival goes to the offer register when that register is free or leaving
+and no spare is held, and otherwise to the free spare of lowest index. The
+offer register refills from the oldest spare by an arrival-order matrix, so
+it is empty only while every spare is. The arbiter and the result
+registers read only the offer registers, and the data of a free spare
+follows the bank output as before. The bank and its interface are
+unchanged.
+
+The return credit no longer waits for the result to leave. Every arrival,
+kept or dropped, brings its credit to the buffer's ``owed`` count. A
+credit goes back while the entries held, together with every credit that
+the bank may still spend, fit in the four entries. The rule reads only
+registered counts and the arrival's valid:
+
+.. code-block:: systemverilog
+
+   assign offer_valid = head_valid & ~head_dead & ~flush_valid;
+   assign head_leave  = pop | (head_dead & ~flush_valid);
+   assign head_take   = ~head_valid | head_leave;
+
+   assign send = (in_valid | (owed != '0))
+               & (SUM_WIDTH'(occupied) + SUM_WIDTH'(RETURN_SLOTS) < SUM_WIDTH'(RETURN_ENTRIES) + SUM_WIDTH'(owed));
+
+A result arriving while at most one entry is held returns its credit at
+the arrival edge, as a bypassed result did before, so the credit loop keeps
+its 4 cycles and each bank its half result per cycle. The results leave one
+cycle later than before. With one spare (two entries) the rule can return
+no credit on arrival, and the load stream fell to 133 results per 100
+cycles. With two spares it reached 200 on the bench, but a bank's second
+result of two in consecutive cycles would wait a cycle for its credit. The
+port's ready and the arbiter's pop now reach only the offer register's load
+and the valid bits, and no longer the credit. The drop credit register of
+section 4 is removed, since a dropped result's credit comes home with its
+arrival.
+
+Nothing is offered in the flush cycle. An offer register that the flush
+covers is marked dead and leaves in the next cycle without reaching a
+result register, and the spares that it covers are freed. Arrivals in the
+flush cycle and the two cycles after it are still dropped by their
+sequence compare, which now feeds only the valid bits. A flush therefore
+costs the return stage one cycle of offers. With no entry held every owed
+credit goes back in the next two cycles, so the bank's idle, which waits for
+all its return credits, still holds the drain before a change of mode, an
+isolation or a bank hold. The bank's reset clears the buffer, ``owed`` and
+``rsp_credit`` as before.
+
+7.3 Held banks
+--------------
+
+The held-bank group runs from ``u_power_control.bank_held[3]`` through the
+bank reset into the credit checks of the dispatch and the arbitration to
+the crossbar data of ``u_dispatch`` (-33.3 ps at ``bank_op_data[321]``,
+-25.2 ps at ``bank_op_data[357]``). A held bank is now closed by its
+credit counters. The power control gives the hold bit's next value
+(``bank_hold_next``), and the counters are emptied at the edge that raises
+the hold and filled at the edge that ends it:
+
+.. code-block:: systemverilog
+
+   assign sq_open[bank] = (sq_credit[bank] != {{(COUNT_WIDTH - 1){1'b0}}, store_sent[bank]}) & (sq_credit[bank] != '0);
+
+   if (bank_hold_next[bank] && !reset) begin
+     sq_credit[bank] <= '0;
+     lq_credit[bank] <= '0;
+   end else if (bank_reset[bank]) begin
+     sq_credit[bank] <= COUNT_WIDTH'(SQ_DEPTH);
+
+The checks no longer read the bank reset. In the core reset the counters
+stay full and the checks may open, but every register that a pick loads is
+reset in the same cycle. Outside the core reset the checks open in exactly
+the cycles in which they opened before.
+
+7.4 Other groups
+----------------
+
+The flush group, from ``u_order_control.flush_seq[5]`` to
+``u_predictor.g_port[1].u_wait.decay_opid[7]`` (-25.1 ps), was not
+changed. The flush compare removes a killed entry from the one-hot select
+of the confidence decay. Taking it out of the select and applying it to
+``decay_valid`` alone would let a killed entry that matches the head
+overwrite a pending decay's ``opid`` in the flush cycle. That pending decay
+would then have to be dropped, which changes the predictor's training in a
+case that the bench does not cover. The path spends 318 ps in four
+buffers on the fan-out of ``flush_seq`` before its first compare gate,
+which a copy of the flush register beside the wait buffers would shorten.
+
+The north clamp group, from ``u_ring_top.north_pass[1]`` to
+``cache3_req_data`` (-16.1 ps to -10.7 ps), was not changed. The ring's
+north pass bit reaches the clamps of bank 3 through a tree of fan-out 111
+and one AND gate, against the 1.111 ns crossing bound less the port's
+555 ps budget. A longer bound on these paths would be functionally safe.
+The cache reads ``cacheB_req_data`` only with ``cacheB_req_valid``, and
+that valid and ``cacheB_rsp_credit`` pass the same clamps, so while the
+bank drives both at 0 the clamped values are 0 with the clamp open or
+closed and cannot glitch. The off sequence closes the clamps after the
+drain, with no request or response credit outstanding, and the on sequence
+opens them while the bank is held in reset, which holds both at 0. The
+next ring write, which releases the bank or removes the rail, follows
+only after another shift of the ring at 10 ns a bit. Nothing in the RTL enforces this order for the north
+pass bits, unlike the interleave mode, which waits for the drain. The
+bound is also the one that the specification gives to every crossing
+(section 10), so an exception would need that section changed for these
+paths, with the sequence as its written reason.
+
+Such an exception would be proved by a bench check at the ports. For each
+ring update that changes a north pass bit of bank B, the bench would check
+that ``cacheB_req_valid`` and ``cacheB_rsp_credit`` are 0 at every ``clk``
+edge from N cycles before the update to N cycles after it, where N is the
+bound in ``clk`` cycles. The power-off bench could also check the bank's
+own outputs inside the clamps over the same window, and that the bank is
+held in reset when its clamps open. The check should fail on a sequence
+that opens the clamps after the bank's reset is released with traffic
+running. No SDC was added and no such check was written.
+
+7.5 Verification
+----------------
+
+The bench (``tb/run_bench.sh``, 10 runs, 3 threads) passed at ba8549a
+before the change, after the return entries alone and after both changes.
+The sign-off checks of the top (``signoff run signoff/freight_lsq.toml
+--only lock,design,bench,coverage,mutants -j 3``, each set in its own build
+folder) passed after the return entries alone and again after both
+changes. The second set gave:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        14 of 14 items passed, 104 s
+   PASS  coverage     3 of 3 items passed, 148 s
+   PASS  mutants      2 of 2 items passed, 981 s
+
+Coverage reached 100% of lines (845 of 845) and 99.7% of branches (286 of
+287), with the same branch left as in section 5. Mutants were caught 26 of
+30 and 19 of 20 (bars 26 of 30 and 14 of 20), so the first draw now stands
+at its bar, against 27 of 30 before. The new code moved the draw. Six
+mutants fell on the return stage and all were caught. The survivors
+lie in the wait buffer, the predictor and the bank. The bench figures
+before (``make bench`` at ba8549a) and after both changes (the same, and
+the sign-off bench) are listed below.
+
+==============================  ======  ======  =====
+Figure                          Limit   Before  After
+==============================  ======  ======  =====
+``ops_per_100_cycles``          >= 195  200     200
+``responses_per_100_cycles``    >= 195  200     200
+``forward_latency_cycles``      <= 9    8       9
+``squash_latency_cycles``       <= 7    7       7
+``half_ops_per_100_cycles``     stated  145     145
+==============================  ======  ======  =====
+
+The power-off simulation passed from a zero start and from random starts
+with seeds 1, 2, 5 and 21, after the return entries alone and after both
+changes. Its state list grew from 2726 to 2738 always-on elements and from
+18,341 to 19,149 bits.
+
+A proof of one return buffer (SymbiYosys, induction, a script that is not
+part of the repository) against a bank that selects whenever it holds a
+credit, with any flush, drop and pop, showed that the credits of the bank,
+its pipeline and the buffer always add up to two, that every arrival finds
+a free entry, that the held entries and the credits that the bank can
+still spend never exceed four, and that no result at or after the flush
+point is offered in the three cycles after the flush cycle. It failed when
+every arrival returned its credit at once and when the offer register was
+not marked dead. A second proof, of the dispatch with its queues left
+free, showed that outside the core reset the new checks equal the former
+ones on shadow copies of the former counters, and that the counters are
+empty while the hold stands. It failed with the emptying left out.
+
+Three hand-made faults were run on the bench. Offering in the flush cycle
+failed seven of the ten runs, the first with ``rsp0 presents seq 99 after
+the flush at 19``. Returning every credit on arrival failed the pressure
+and cases runs with results lost. The held-bank counters left full passed
+every run, because the bench never sends an operation toward a held bank,
+so only the proof covers that change.
+
+A generic synthesis of the return stage alone (Yosys ``synth``) gave the
+following counts. The held-bank change adds no register.
+
+==============================  ======  =====
+Figure                          Before  After
+==============================  ======  =====
+Cells of ``u_return``           4,954   7,777
+Flops of ``u_return``           992     1,788
+==============================  ======  =====
+
+The layout has not been rebuilt on this RTL, so the slacks above are still
+those of run P, and the top's synthesis in the flow was not run. Gate-level
+simulation and the equivalence check need netlists and were not run. The
+protocol pipeline model still holds the return buffer of section 4, with
+its bypass and delayed drop credit, and was neither changed nor run. The
+table in section 3 of the specification now gives the forwarded load 9
+cycles, the limit. The return paths that start at ``rsp1_ready`` in
+``half`` (-19.5 ps at ``rsp1_data[83]``) still pass the loads of the
+result registers, now without the dead-offer terms, and were not
+otherwise changed.

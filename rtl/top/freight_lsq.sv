@@ -132,6 +132,7 @@ module freight_lsq
   logic                               drained;
   logic                               top_empty;
   logic [BANKS-1:0]                   bank_reset;
+  logic [BANKS-1:0]                   bank_hold_next;
   logic [BANKS-1:0]                   bank_rst_n;
   logic [BANKS-1:0]                   status_bank_reset;
   logic [1:0]                         clamp_pass;
@@ -259,33 +260,34 @@ module freight_lsq
   // Dispatch and crossbar
   // ==========================================================================
   lsq_dispatch u_dispatch (
-    .clk           (clk),
-    .reset         (core_reset),
-    .scan_en       (scan_en),
-    .walk_done     (walk_done),
-    .mode_half     (mode_half),
-    .mode_hold     (mode_hold),
-    .bank_reset    (bank_reset),
-    .op_ready      (port_ready),
-    .ingress_valid (ingress_valid),
-    .stage_busy    (stage_busy),
-    .stage_valid   (stage_valid),
-    .stage_wait    (stage_wait),
-    .stage_op      (stage_op),
-    .wait_valid    (wait_valid),
-    .wait_op       (wait_op),
-    .wait_grant    (wait_grant),
-    .flush_valid   (flush_valid),
-    .flush_seq     (flush_seq),
-    .sq_freed      (bank_sq_freed),
-    .lq_freed      (bank_lq_freed),
-    .bank_op_valid (bank_op_valid),
-    .bank_op_data  (bank_op_data),
-    .sent_valid    (sent_valid),
-    .sent_opid     (sent_opid),
-    .sent_seq      (sent_seq),
-    .head          (op_head),
-    .empty         (dispatch_empty)
+    .clk            (clk),
+    .reset          (core_reset),
+    .scan_en        (scan_en),
+    .walk_done      (walk_done),
+    .mode_half      (mode_half),
+    .mode_hold      (mode_hold),
+    .bank_reset     (bank_reset),
+    .bank_hold_next (bank_hold_next),
+    .op_ready       (port_ready),
+    .ingress_valid  (ingress_valid),
+    .stage_busy     (stage_busy),
+    .stage_valid    (stage_valid),
+    .stage_wait     (stage_wait),
+    .stage_op       (stage_op),
+    .wait_valid     (wait_valid),
+    .wait_op        (wait_op),
+    .wait_grant     (wait_grant),
+    .flush_valid    (flush_valid),
+    .flush_seq      (flush_seq),
+    .sq_freed       (bank_sq_freed),
+    .lq_freed       (bank_lq_freed),
+    .bank_op_valid  (bank_op_valid),
+    .bank_op_data   (bank_op_data),
+    .sent_valid     (sent_valid),
+    .sent_opid      (sent_opid),
+    .sent_seq       (sent_seq),
+    .head           (op_head),
+    .empty          (dispatch_empty)
   );
 
   // ==========================================================================
@@ -353,6 +355,7 @@ module freight_lsq
     .mode_hold         (mode_hold),
     .drained           (drained),
     .bank_reset        (bank_reset),
+    .bank_hold_next    (bank_hold_next),
     .bank_rst_n        (bank_rst_n),
     .status_bank_reset (status_bank_reset),
     .clamp_pass        (clamp_pass),

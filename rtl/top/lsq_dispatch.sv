@@ -15,6 +15,7 @@ module lsq_dispatch
   input  logic                            mode_half,
   input  logic                            mode_hold,
   input  logic [BANKS-1:0]                bank_reset,
+  input  logic [BANKS-1:0]                bank_hold_next,
 
   // Ports
   output logic [1:0]                      op_ready,
@@ -266,12 +267,19 @@ module lsq_dispatch
       end
     end
 
-    assign sq_open[bank]      = ~bank_reset[bank] & (sq_credit[bank] != {{(COUNT_WIDTH - 1){1'b0}}, store_sent[bank]}) & (sq_credit[bank] != '0);
-    assign lq_open[bank]      = ~bank_reset[bank] & (lq_credit[bank] != {{(COUNT_WIDTH - 1){1'b0}}, load_sent[bank]}) & (lq_credit[bank] != '0);
+    assign sq_open[bank]      = (sq_credit[bank] != {{(COUNT_WIDTH - 1){1'b0}}, store_sent[bank]}) & (sq_credit[bank] != '0);
+    assign lq_open[bank]      = (lq_credit[bank] != {{(COUNT_WIDTH - 1){1'b0}}, load_sent[bank]}) & (lq_credit[bank] != '0);
     assign dispatch_seq[bank] = bank_op_data[bank][BOP_SEQ +: 16];
 
+    // A held bank closes through its counters, which are emptied at the edge
+    // that raises the hold and filled at the edge that ends it, so the checks
+    // read no wire from the power control. In the core reset the counters
+    // stay full, because every register that a pick loads is reset with them.
     always_ff @(posedge clk) begin
-      if (bank_reset[bank]) begin
+      if (bank_hold_next[bank] && !reset) begin
+        sq_credit[bank] <= '0;
+        lq_credit[bank] <= '0;
+      end else if (bank_reset[bank]) begin
         sq_credit[bank] <= COUNT_WIDTH'(SQ_DEPTH);
         lq_credit[bank] <= COUNT_WIDTH'(LQ_DEPTH);
       end else begin

@@ -25,6 +25,7 @@ module lsq_power_control
   output logic             mode_hold,
   output logic             drained,
   output logic [BANKS-1:0] bank_reset,
+  output logic [BANKS-1:0] bank_hold_next,
   output logic [BANKS-1:0] bank_rst_n,
   output logic [BANKS-1:0] status_bank_reset,
   output logic [1:0]       clamp_pass,
@@ -76,11 +77,13 @@ module lsq_power_control
       end
     end
 
+    assign bank_hold_next[bank] = hold_request[bank] | (hold_count[bank] != '0);
+
     always_ff @(posedge clk) begin
       if (reset) begin
         bank_held[bank] <= 1'b0;
       end else begin
-        bank_held[bank] <= hold_request[bank] | (hold_count[bank] != '0);
+        bank_held[bank] <= bank_hold_next[bank];
       end
     end
   end

@@ -32,7 +32,6 @@ module lsq_return
 );
 
   logic [BANKS-1:0]                offer_valid;
-  logic [BANKS-1:0]                offer_dead;
   logic [BANKS-1:0][RSP_WIDTH-1:0] offer_data;
   logic [BANKS-1:0]                buffer_empty;
   logic [BANKS-1:0]                pop;
@@ -42,8 +41,6 @@ module lsq_return
   logic [BANKS-1:0]                second;
   logic                            first_valid;
   logic                            second_valid;
-  logic                            first_live;
-  logic                            second_live;
   logic [RSP_WIDTH-1:0]            first_data;
   logic [RSP_WIDTH-1:0]            second_data;
   logic                            free0;
@@ -67,7 +64,6 @@ module lsq_return
       .flush_seq   (flush_seq),
       .guard_valid (guard_valid),
       .offer_valid (offer_valid[bank]),
-      .offer_dead  (offer_dead[bank]),
       .offer_data  (offer_data[bank]),
       .pop         (pop[bank]),
       .empty       (buffer_empty[bank])
@@ -114,18 +110,15 @@ module lsq_return
 
   assign first_valid  = |first;
   assign second_valid = |second;
-  assign first_live   = first_valid & ~|(first & offer_dead);
-  assign second_live  = second_valid & ~|(second & offer_dead);
 
   // --------------------------------------------------------------------------
   // Result registers
   // --------------------------------------------------------------------------
-  // Ready only enables the loads and pops here, because it arrives late. A
-  // dead offer is popped where a live one would be loaded.
+  // Ready only enables the loads and pops here, because it arrives late.
   assign free0 = ~rsp0_valid | rsp0_ready;
   assign free1 = ~rsp1_valid | rsp1_ready;
-  assign load0 = free0 & first_live;
-  assign load1 = free1 & (free0 ? second_live : first_live);
+  assign load0 = free0 & first_valid;
+  assign load1 = free1 & (free0 ? second_valid : first_valid);
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin

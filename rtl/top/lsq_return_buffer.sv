@@ -1,5 +1,5 @@
 // ============================================================================
-// lsq_return_buffer.sv - per-bank result slots and return credits
+// lsq_return_buffer.sv - per-bank result entries and return credits
 // ============================================================================
 
 module lsq_return_buffer
@@ -21,133 +21,174 @@ module lsq_return_buffer
 
   // Offer to the arbiter
   output logic                 offer_valid,
-  output logic                 offer_dead,
   output logic [RSP_WIDTH-1:0] offer_data,
   input  logic                 pop,
 
   output logic                 empty
 );
 
-  logic [RETURN_SLOTS-1:0]                valid;
-  logic [RETURN_SLOTS-1:0][RSP_WIDTH-1:0] slot_data;
-  logic [RETURN_SLOTS-1:0]                killed;
-  logic [RETURN_SLOTS-1:0]                target;
-  logic [RETURN_SLOTS-1:0]                popped;
-  logic [RETURN_SLOTS-1:0]                slot_freed;
-  logic                                   dropped;
-  logic                                   drop_credit;
-  logic                                   held;
-  logic                                   first_slot;
-  logic                                   slot1_older;
-  logic                                   bypass;
-  logic                                   stored;
-  logic [1:0]                             freed;
-  logic [1:0]                             owed;
-  logic [2:0]                             total;
+  localparam int OCCUPIED_WIDTH = $clog2(RETURN_ENTRIES + 1);
+  localparam int OWED_WIDTH     = $clog2(RETURN_SLOTS + 1);
+  localparam int SUM_WIDTH      = OCCUPIED_WIDTH + 1;
+
+  logic                                        head_valid;
+  logic                                        head_dead;
+  logic                                        head_killed;
+  logic                                        head_leave;
+  logic                                        head_take;
+  logic [RETURN_SPARES-1:0]                    spare_valid;
+  logic [RETURN_SPARES-1:0][RSP_WIDTH-1:0]     spare_data;
+  logic [RETURN_SPARES*RETURN_SPARES-1:0]      spare_before;
+  logic [RETURN_SPARES-1:0]                    spare_killed;
+  logic [RETURN_SPARES-1:0]                    oldest;
+  logic [RETURN_SPARES-1:0]                    target;
+  logic                                        spare_held;
+  logic [RSP_WIDTH-1:0]                        oldest_data;
+  logic                                        dropped;
+  logic                                        stored;
+  logic                                        to_head;
+  logic                                        to_spare;
+  logic [OCCUPIED_WIDTH-1:0]                   occupied;
+  logic [OWED_WIDTH-1:0]                       owed;
+  logic                                        send;
 
   // --------------------------------------------------------------------------
   // Flush
   // --------------------------------------------------------------------------
   // Results at or after the squash point are dropped on arrival until the
-  // banks have applied the flush, and held ones are removed in the flush
-  // cycle.
+  // banks have applied the flush. Held ones are marked in the flush cycle,
+  // the offer register as dead and the spares as free.
   assign dropped = in_valid & guard_valid & seq_at_or_after(in_data[RSP_WIDTH-1 -: 16], flush_seq);
+  assign stored  = in_valid & ~dropped;
 
-  for (genvar slot = 0; slot < RETURN_SLOTS; slot++) begin : g_slot
-    assign killed[slot] = valid[slot] & flush_valid & seq_at_or_after(slot_data[slot][RSP_WIDTH-1 -: 16], flush_seq);
+  assign head_killed = head_valid & flush_valid & seq_at_or_after(offer_data[RSP_WIDTH-1 -: 16], flush_seq);
+
+  for (genvar spare = 0; spare < RETURN_SPARES; spare++) begin : g_kill
+    assign spare_killed[spare] = spare_valid[spare] & flush_valid & seq_at_or_after(spare_data[spare][RSP_WIDTH-1 -: 16], flush_seq);
   end
 
   // --------------------------------------------------------------------------
-  // Offer, bypassed when no slot is held
+  // Offer register
   // --------------------------------------------------------------------------
-  // No sequence compare on the bank result may reach the arbiter, because it
-  // follows a wire across the die. During the guard an arrival is therefore
-  // stored and offered a cycle later, and the bypass never needs the flush.
-  // A dead slot is discarded by the arbiter instead of loaded.
-  assign held        = |valid;
-  assign first_slot  = valid[0] & (~valid[1] | ~slot1_older);
-  assign offer_valid = held | (in_valid & ~guard_valid);
-  assign offer_dead  = held & |(killed & {~first_slot, first_slot});
+  // Every arrival is registered before it is offered, so the arbiter starts
+  // from this register and never from the bank's wire. Nothing is offered in
+  // the flush cycle, and a dead entry leaves on its own after it. The offer
+  // register refills from the oldest spare, or from the arrival when no spare
+  // is held, so it is empty only while the spares are.
+  assign offer_valid = head_valid & ~head_dead & ~flush_valid;
+  assign head_leave  = pop | (head_dead & ~flush_valid);
+  assign head_take   = ~head_valid | head_leave;
+  assign spare_held  = |spare_valid;
+  assign to_head     = stored & head_take & ~spare_held;
+  assign to_spare    = stored & ~to_head;
 
   always_comb begin
-    if (!held) begin
-      offer_data = in_data;
-    end else if (first_slot) begin
-      offer_data = slot_data[0];
-    end else begin
-      offer_data = slot_data[1];
+    oldest_data = '0;
+    for (int spare = 0; spare < RETURN_SPARES; spare++) begin
+      oldest_data = oldest_data | ({RSP_WIDTH{oldest[spare]}} & spare_data[spare]);
     end
   end
 
-  assign popped[0] = pop & first_slot;
-  assign popped[1] = pop & held & ~first_slot;
-  assign bypass    = pop & ~held;
-  assign stored    = in_valid & ~dropped & ~bypass;
-
-  // --------------------------------------------------------------------------
-  // Slots
-  // --------------------------------------------------------------------------
-  // A free slot follows the bank output, so a stored result needs no enable
-  // from the late pop. The credits guarantee a free slot for every arrival.
-  assign target[0] = ~valid[0];
-  assign target[1] = valid[0] & ~valid[1];
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+      head_dead  <= 1'b0;
+    end else if (head_take) begin
+      head_valid <= spare_held | to_head;
+      head_dead  <= 1'b0;
+    end else begin
+      head_dead  <= head_dead | head_killed;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < RETURN_SLOTS; slot++) begin
-      if (!valid[slot]) begin
-        slot_data[slot] <= in_data;
+    if (head_take) begin
+      offer_data <= spare_held ? oldest_data : in_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Spares
+  // --------------------------------------------------------------------------
+  // A free spare follows the bank output, so a stored result needs no enable
+  // from the wire. Bit i * RETURN_SPARES + j of spare_before is set when
+  // spare i was filled before spare j, so the offer register takes the
+  // spares in arrival order.
+  always_comb begin
+    target = '0;
+    for (int spare = RETURN_SPARES - 1; spare >= 0; spare--) begin
+      if (!spare_valid[spare]) begin
+        target = '0;
+        target[spare] = 1'b1;
+      end
+    end
+  end
+
+  for (genvar spare = 0; spare < RETURN_SPARES; spare++) begin : g_oldest
+    logic [RETURN_SPARES-1:0] earlier;
+    for (genvar other = 0; other < RETURN_SPARES; other++) begin : g_other
+      assign earlier[other] = (other != spare) & spare_valid[other] & spare_before[other * RETURN_SPARES + spare];
+    end
+    assign oldest[spare] = spare_valid[spare] & ~|earlier;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int spare = 0; spare < RETURN_SPARES; spare++) begin
+      if (!spare_valid[spare]) begin
+        spare_data[spare] <= in_data;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      valid <= '0;
+      spare_valid <= '0;
     end else begin
-      valid <= (valid & ~killed & ~popped) | ({RETURN_SLOTS{stored}} & target);
+      spare_valid <= (spare_valid & ~spare_killed & ~({RETURN_SPARES{head_take}} & oldest))
+                   | ({RETURN_SPARES{to_spare}} & target);
     end
   end
 
-  // Slot order, found when a result is stored beside a held one
   always_ff @(posedge clk) begin
-    if (reset) begin
-      slot1_older <= 1'b0;
-    end else if (stored && target[1]) begin
-      slot1_older <= seq_older(in_data[RSP_WIDTH-1 -: 16], slot_data[0][RSP_WIDTH-1 -: 16]);
-    end else if (stored) begin
-      slot1_older <= ~seq_older(in_data[RSP_WIDTH-1 -: 16], slot_data[1][RSP_WIDTH-1 -: 16]);
+    for (int spare = 0; spare < RETURN_SPARES; spare++) begin
+      for (int other = 0; other < RETURN_SPARES; other++) begin
+        if (to_spare && target[spare]) begin
+          spare_before[other * RETURN_SPARES + spare] <= 1'b1;
+          spare_before[spare * RETURN_SPARES + other] <= 1'b0;
+        end
+      end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Return credits, one pulse per freed slot
+  // Return credits
   // --------------------------------------------------------------------------
-  // A dropped arrival is counted a cycle late from a register, because its
-  // sequence compare follows a wire across the die. The bank and this buffer
-  // share RETURN_SLOTS credits, so freed and total never exceed 2 and owed
-  // never exceeds 1.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      drop_credit <= 1'b0;
-    end else begin
-      drop_credit <= dropped;
+  // Each arrival brings its credit home to owed. A credit goes back at once
+  // while the entries held, together with every credit the bank may still
+  // spend, fit in RETURN_ENTRIES. The rule reads registered counts and no
+  // pop, so neither the port's ready nor the arbiter reaches the credit. With
+  // two entries beyond RETURN_SLOTS both credits go back on arrival while the
+  // results leave a cycle after they arrive.
+  always_comb begin
+    occupied = OCCUPIED_WIDTH'(head_valid);
+    for (int spare = 0; spare < RETURN_SPARES; spare++) begin
+      occupied = occupied + OCCUPIED_WIDTH'(spare_valid[spare]);
     end
   end
 
-  assign slot_freed = killed | popped;
-  assign freed      = {1'b0, slot_freed[0]} + {1'b0, slot_freed[1]} + {1'b0, bypass} + {1'b0, drop_credit};
-  assign total      = {1'b0, owed} + {1'b0, freed};
+  assign send = (in_valid | (owed != '0))
+              & (SUM_WIDTH'(occupied) + SUM_WIDTH'(RETURN_SLOTS) < SUM_WIDTH'(RETURN_ENTRIES) + SUM_WIDTH'(owed));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       owed       <= '0;
       rsp_credit <= 1'b0;
     end else begin
-      owed       <= 2'(total - {2'b00, total != 3'd0});
-      rsp_credit <= total != 3'd0;
+      owed       <= owed + OWED_WIDTH'(in_valid) - OWED_WIDTH'(send);
+      rsp_credit <= send;
     end
   end
 
-  assign empty = ~held;
+  assign empty = ~head_valid;
 
 endmodule

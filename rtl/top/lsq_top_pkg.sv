@@ -30,6 +30,11 @@ package lsq_top_pkg;
   localparam int DRAIN_SETTLE = 3;
   localparam int PRED_WIDTH   = 11;
 
+  // Return entries of each bank, the offer register and its spares. Two more
+  // entries than RETURN_SLOTS let the credit go back on arrival.
+  localparam int RETURN_SPARES  = 3;
+  localparam int RETURN_ENTRIES = RETURN_SPARES + 1;
+
   // Every live sequence number lies within 2**14 of the head, so a distance
   // of exactly 2**15 never occurs and the sign of a - b orders a and b.
   function automatic logic seq_older(input logic [15:0] a, input logic [15:0] b);
