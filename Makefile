@@ -10,7 +10,7 @@ TOP_FLOW   = $(MAKE) --no-print-directory -f flow/freight_lsq/Makefile NUM_CORES
 BANK_RESULTS = build/lsq_bank/results/asap7/lsq_bank/base
 TOP_RESULTS  = build/freight_lsq/results/asap7/freight_lsq/base
 
-.PHONY: all picture bench power-off model bank-synth bank-place bank-gp bank-final top-views top-synth top-place \
+.PHONY: all picture bench power-off model bank-synth bank-place bank-gp bank-final bank-eco top-views top-synth top-place \
         top-final signoff ci clean
 
 all: top-place
@@ -48,6 +48,10 @@ bank-place:
 bank-final:
 	$(BANK_FLOW) final
 
+# Post-route ECO of the bank, the database that the top and sign-off read
+bank-eco: bank-final
+	$(BANK_FLOW) eco
+
 top-views: bank-place
 	$(TOP_FLOW) ideal_views
 
@@ -55,11 +59,11 @@ top-synth: top-views
 	$(TOP_FLOW) synth
 
 # From the floorplan on, the top reads the routed bank's views.
-top-place: top-views bank-final
+top-place: top-views bank-eco
 	$(TOP_FLOW) place_report
 
 # The top on views of the routed bank, to GDS
-top-final: bank-final
+top-final: bank-eco
 	$(TOP_FLOW) BANK_STAGE=6_final final
 
 # ============================================================================
@@ -85,7 +89,7 @@ picture:
 
 HANDOFF_DIR          ?= build/handoff
 HANDOFF_TOP_VARIANT  ?= base
-HANDOFF_BANK_VARIANT ?= base
+HANDOFF_BANK_VARIANT ?= eco
 HANDOFF_TOP_ODB      ?= build/freight_lsq/results/asap7/freight_lsq/$(HANDOFF_TOP_VARIANT)/6_final.odb
 HANDOFF_BANK_ODB     ?= build/lsq_bank/results/asap7/lsq_bank/$(HANDOFF_BANK_VARIANT)/6_final.odb
 

@@ -7,8 +7,9 @@ design  = "designs/lsq_bank.json"
 
 [files]
 synth = "build/lsq_bank/results/asap7/lsq_bank/base/1_2_yosys.v"
-odb   = "build/lsq_bank/results/asap7/lsq_bank/base/6_final.odb"
-gds   = "build/lsq_bank/results/asap7/lsq_bank/base/6_final.gds"
+# The post-route ECO's database (make -f flow/lsq_bank/Makefile eco)
+odb   = "build/lsq_bank/results/asap7/lsq_bank/eco/6_final.odb"
+gds   = "build/lsq_bank/results/asap7/lsq_bank/eco/6_final.gds"
 
 # ============================================================================
 # Modes

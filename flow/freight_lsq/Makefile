@@ -17,7 +17,7 @@ NUM_CORES           ?= 4
 # that is merged into the GDS (6_final of base, or of an ECO variant).
 BANK_PLACE_VARIANT ?= base
 BANK_PLACE_STAGE   ?= 3_place
-BANK_VARIANT       ?= base
+BANK_VARIANT       ?= eco
 BANK_STAGE         ?= 6_final
 BANK_PLACE_RESULTS  = $(BANK_WORK_HOME)/results/asap7/lsq_bank/$(BANK_PLACE_VARIANT)
 BANK_RESULTS        = $(BANK_WORK_HOME)/results/asap7/lsq_bank/$(BANK_VARIANT)
