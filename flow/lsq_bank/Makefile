@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(WORK_HOME)/results/asap7/lsq_bank/base
 
-.PHONY: synth floorplan global_place place place_report cts route final eco ci ci_checks clean
+.PHONY: synth floorplan global_place place place_report cts route final eco eco_release ci ci_checks clean
 
 # ============================================================================
 # Flow
@@ -62,7 +62,7 @@ final:
 # that a repeated run gives the same database. Each routing round runs in
 # a session of its own, until one leaves no marker.
 ECO_VARIANT    = eco
-ECO_CORES      = 4
+ECO_CORES      = 8
 ECO_RESULTS    = $(WORK_HOME)/results/asap7/lsq_bank/$(ECO_VARIANT)
 ECO_ORFS       = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES)
 ECO_SCRIPT     = $(BANK_FLOW_DIR)/../common/eco.tcl
@@ -96,6 +96,34 @@ eco:
 	    $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_route_$$round run || exit 1; \
 	  test -f $(ECO_RESULTS)/6_0_eco_routed.odb && break; \
 	done; \
+	test -f $(ECO_RESULTS)/6_0_eco_routed.odb
+	LSQ_ECO_STEP=finish $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_finish run
+	$(ECO_ORFS) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	for mode in $(ECO_MODES); do \
+	  LSQ_ECO_REPORT_MODE=$$mode $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) \
+	    RUN_LOG_NAME_STEM=6_eco_report_$$mode run || exit 1; \
+	done
+
+# Nets of the routing check's violations routed again in one more round.
+# The router keeps the kept wiring as special nets and checks neither
+# corner spacing nor end-of-line keep-out against them, so a route that
+# the router left clean can still break those rules beside a kept wire.
+# ECO_RELEASE names a file of the violations' lines, "RULE: NET and NET at
+# X Y um", as sign-off's routing check writes them.
+ECO_RELEASE ?= $(BANK_FLOW_DIR)/eco_release.txt
+ECO_RELEASE_ROUND = 5
+
+eco_release:
+	test -f $(ECO_RESULTS)/6_0_eco_routed.odb
+	test -f "$(ECO_RELEASE)"
+	sed -nE 's/^[^:]+: (\S+) and (\S+) at .*/\1\n\2/p' "$(ECO_RELEASE)" | sort -u \
+	  > $(ECO_RESULTS)/6_0_eco_release_$$(($(ECO_RELEASE_ROUND) - 1)).txt
+	test -s $(ECO_RESULTS)/6_0_eco_release_$$(($(ECO_RELEASE_ROUND) - 1)).txt
+	cp $(ECO_RESULTS)/6_0_eco_routed.odb $(ECO_RESULTS)/6_0_eco_route_$$(($(ECO_RELEASE_ROUND) - 1)).odb
+	rm -f $(ECO_RESULTS)/6_0_eco_routed.odb
+	LSQ_ECO_STEP=route LSQ_ECO_ROUND=$(ECO_RELEASE_ROUND) LSQ_ECO_ROUTE_ITERATIONS=$(ECO_ITERATIONS) \
+	  $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_route_$(ECO_RELEASE_ROUND) run
 	test -f $(ECO_RESULTS)/6_0_eco_routed.odb
 	LSQ_ECO_STEP=finish $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_finish run
 	$(ECO_ORFS) do-6_report do-gds
