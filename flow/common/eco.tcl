@@ -436,7 +436,12 @@ log_cmd remove_fillers
 set cells_before [llength [$block getInsts]]
 set_dont_use $::env(DONT_USE_CELLS)
 
-repair_design_helper
+# A level whose extracted layout has no slew or capacitance miss can skip
+# this repair. On run O it split a 92 um register-file data net that
+# sign-off had passed, and the new wire left 7 markers in routing.
+if {![env_var_exists_and_non_empty LSQ_ECO_REPAIR_DESIGN] || $::env(LSQ_ECO_REPAIR_DESIGN)} {
+  repair_design_helper
+}
 
 # The resizer judges a routed net by its own estimate, and misses load pins
 # that the extracted wire leaves too slow. Each such net gets a buffer at
