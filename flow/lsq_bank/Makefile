@@ -115,7 +115,8 @@ eco:
 # ECO_RELEASE names a file of the violations' lines, "RULE: NET and NET at
 # X Y um", as sign-off's routing check writes them.
 ECO_RELEASE ?= $(BANK_FLOW_DIR)/eco_release.txt
-ECO_RELEASE_ROUND = 5
+ECO_RELEASE_ROUND  = 5
+ECO_RELEASE_ROUNDS = 5 6 7 8
 
 eco_release:
 	test -f $(ECO_RESULTS)/6_0_eco_routed.odb
@@ -125,8 +126,11 @@ eco_release:
 	test -s $(ECO_RESULTS)/6_0_eco_release_$$(($(ECO_RELEASE_ROUND) - 1)).txt
 	cp $(ECO_RESULTS)/6_0_eco_routed.odb $(ECO_RESULTS)/6_0_eco_route_$$(($(ECO_RELEASE_ROUND) - 1)).odb
 	rm -f $(ECO_RESULTS)/6_0_eco_routed.odb
-	LSQ_ECO_STEP=route LSQ_ECO_ROUND=$(ECO_RELEASE_ROUND) LSQ_ECO_ROUTE_ITERATIONS=$(ECO_ITERATIONS) \
-	  $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_route_$(ECO_RELEASE_ROUND) run
+	for round in $(ECO_RELEASE_ROUNDS); do \
+	  LSQ_ECO_STEP=route LSQ_ECO_ROUND=$$round LSQ_ECO_ROUTE_ITERATIONS=$(ECO_ITERATIONS) \
+	    $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_route_$$round run || exit 1; \
+	  test -f $(ECO_RESULTS)/6_0_eco_routed.odb && break; \
+	done; \
 	test -f $(ECO_RESULTS)/6_0_eco_routed.odb
 	LSQ_ECO_STEP=finish $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_finish run
 	$(ECO_ORFS) do-6_report do-gds
