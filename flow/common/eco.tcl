@@ -74,6 +74,34 @@ proc eco_report {mode} {
   }
 }
 
+# Two masters have the same pins when their outlines and pin boxes match,
+# as for a swap of threshold voltage. Such a cell keeps its wires.
+proc eco_same_pins {old_name new_name} {
+  if {$old_name eq $new_name} {
+    return 1
+  }
+  set db  [ord::get_db]
+  set old [$db findMaster $old_name]
+  set new [$db findMaster $new_name]
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    return 0
+  }
+  foreach mterm [$old getMTerms] {
+    set other [$new findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    set box [$mterm getBBox]
+    set other_box [$other getBBox]
+    foreach side {xMin yMin xMax yMax} {
+      if {[$box $side] != [$other_box $side]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 proc eco_destroy_wire {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -368,6 +396,56 @@ if {$eco_step eq "finish"} {
 }
 
 # ============================================================================
+# Threshold swaps on the routed block
+# ============================================================================
+
+# A cell of a faster threshold voltage has the same outline and pins, so
+# its wires stay. The misses left after routing are repaired by such swaps
+# alone, because every new wire beside the kept ones needed routing rounds
+# of its own and moved the slack of its neighbours.
+if {$eco_step eq "vt"} {
+  log_cmd read_db $::env(RESULTS_DIR)/6_final.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+  set ::clock_tree_built 1
+  set ::env(LSQ_SDC_MODE) flow
+  log_cmd read_sdc $::env(LSQ_SDC_FILE)
+  eco_report flow
+
+  set block [ord::get_db_block]
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  log_cmd repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      error "threshold swaps added $name"
+    }
+    set old [dict get $masters $name]
+    set new [[$inst getMaster] getName]
+    if {$old ne $new} {
+      if {![eco_same_pins $old $new]} {
+        error "$name: $old and $new differ in outline or pins"
+      }
+      puts "ECO: $name from $old to $new"
+      incr swapped
+    }
+  }
+  puts "ECO: $swapped cells swapped to a faster threshold voltage"
+  eco_report flow
+
+  log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
+# ============================================================================
 # Routed database, parasitics and constraints
 # ============================================================================
 
@@ -644,34 +722,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 # ============================================================================
 # Legalization of new and resized cells
 # ============================================================================
-
-# Two masters have the same pins when their outlines and pin boxes match,
-# as for a swap of threshold voltage. Such a cell keeps its wires.
-proc eco_same_pins {old_name new_name} {
-  if {$old_name eq $new_name} {
-    return 1
-  }
-  set db  [ord::get_db]
-  set old [$db findMaster $old_name]
-  set new [$db findMaster $new_name]
-  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-    return 0
-  }
-  foreach mterm [$old getMTerms] {
-    set other [$new findMTerm [$mterm getName]]
-    if {$other eq "NULL"} {
-      return 0
-    }
-    set box [$mterm getBBox]
-    set other_box [$other getBBox]
-    foreach side {xMin yMin xMax yMax} {
-      if {[$box $side] != [$other_box $side]} {
-        return 0
-      }
-    }
-  }
-  return 1
-}
 
 # Global routing follows the ECO incrementally. It is started only now,
 # because its callbacks stop repair_timing with GRT-0703 when a buffer is
