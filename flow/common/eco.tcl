@@ -419,6 +419,9 @@ if {$eco_step eq "vt"} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  # With the global-route source, a swap stopped in the router's callback
+  # (signal 11 in GlobalRouter::addDirtyNet), since no routes are loaded.
+  est::set_parasitics_src placement
   log_cmd repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 
   set swapped 0
