@@ -50,7 +50,7 @@ bank-final:
 
 # Post-route ECO of the bank, the database that the top and sign-off read
 bank-eco: bank-final
-	$(BANK_FLOW) eco
+	$(BANK_FLOW) eco eco_release
 
 top-views: bank-place
 	$(TOP_FLOW) ideal_views

@@ -656,6 +656,13 @@ foreach name [dict keys $delay_cells] {
 }
 puts "ECO: [dict size $delay_cells] delay cells on setup misses, $delay_swaps swapped for smaller ones"
 
+# Threshold swaps keep every wire, so they are made first and with a wider
+# margin, which covers the slack that later routing rounds move on
+# neighbouring nets (12 ps at report_data[30] on run O's release round).
+if {[env_var_exists_and_non_empty LSQ_ECO_VT_MARGIN]} {
+  log_cmd repair_timing -setup -sequence vt_swap -setup_margin $::env(LSQ_ECO_VT_MARGIN) -repair_tns 100 -verbose
+}
+
 # Every failing endpoint is worked, not the flow's share of them.
 log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 

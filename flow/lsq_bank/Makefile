@@ -80,6 +80,7 @@ ECO_SETUP_MARGIN = 2
 ECO_HOLD_MARGIN  = 2
 ECO_SLEW_MARGIN  = 0
 ECO_REPAIR_DESIGN = 0
+ECO_VT_MARGIN    = 15
 
 # Past the eighth pass the router took the whole block again and over
 # 18 GB, so a round ends there.
@@ -90,7 +91,7 @@ eco:
 	    RUN_LOG_NAME_STEM=6_eco_before_$$mode run || exit 1; \
 	done
 	LSQ_ECO_STEP=repair LSQ_ECO_ODB=$(RESULTS)/6_final.odb LSQ_ECO_SPEF=$(RESULTS)/6_final.spef \
-	  LSQ_ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
+	  LSQ_ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) LSQ_ECO_VT_MARGIN=$(ECO_VT_MARGIN) \
 	  LSQ_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L LSQ_ECO_SPLIT_BUFFER=BUFx4_ASAP7_75t_L \
 	  $(ECO_ORFS) SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=$(ECO_SLEW_MARGIN) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco run
