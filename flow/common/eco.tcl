@@ -396,59 +396,6 @@ if {$eco_step eq "finish"} {
 }
 
 # ============================================================================
-# Threshold swaps on the routed block
-# ============================================================================
-
-# A cell of a faster threshold voltage has the same outline and pins, so
-# its wires stay. The misses left after routing are repaired by such swaps
-# alone, because every new wire beside the kept ones needed routing rounds
-# of its own and moved the slack of its neighbours.
-if {$eco_step eq "vt"} {
-  log_cmd read_db $::env(RESULTS_DIR)/6_final.odb
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-  }
-  set ::clock_tree_built 1
-  set ::env(LSQ_SDC_MODE) flow
-  log_cmd read_sdc $::env(LSQ_SDC_FILE)
-  eco_report flow
-
-  set block [ord::get_db_block]
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  # With the global-route source, a swap stopped in the router's callback
-  # (signal 11 in GlobalRouter::addDirtyNet), since no routes are loaded.
-  est::set_parasitics_src placement
-  log_cmd repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-
-  set swapped 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-      error "threshold swaps added $name"
-    }
-    set old [dict get $masters $name]
-    set new [[$inst getMaster] getName]
-    if {$old ne $new} {
-      if {![eco_same_pins $old $new]} {
-        error "$name: $old and $new differ in outline or pins"
-      }
-      puts "ECO: $name from $old to $new"
-      incr swapped
-    }
-  }
-  puts "ECO: $swapped cells swapped to a faster threshold voltage"
-  eco_report flow
-
-  log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-  exit
-}
-
-# ============================================================================
 # Routed database, parasitics and constraints
 # ============================================================================
 
@@ -659,8 +606,53 @@ puts "ECO: [dict size $delay_cells] delay cells on setup misses, $delay_swaps sw
 # Threshold swaps keep every wire, so they are made first and with a wider
 # margin, which covers the slack that later routing rounds move on
 # neighbouring nets (12 ps at report_data[30] on run O's release round).
+# Each gate on an endpoint's worst path takes its SLVT twin until the
+# endpoint clears the margin, unless a path through the gate
+# then misses hold. repair_timing's own threshold move stopped in the
+# global router's callback (signal 11 in GlobalRouter::addDirtyNet).
+proc eco_vt_swaps {margin hold_margin} {
+  # A search frees the paths of the one before, so the paths are read into
+  # names first.
+  set work {}
+  foreach path [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    set cells {}
+    foreach pin [[$path path] pins] {
+      if {![$pin is_top_level_port]} {
+        lappend cells [get_full_name [$pin instance]]
+      }
+    }
+    lappend work [get_full_name [$path pin]] [lsort -unique $cells]
+  }
+
+  set swaps 0
+  foreach {endpoint cells} $work {
+    foreach name $cells {
+      if {[eco_pin_slack [get_pins $endpoint] max] >= $margin} {
+        break
+      }
+      set inst   [get_cells $name]
+      set master [get_property $inst ref_name]
+      if {![llength [get_pins -quiet $name/Y]]
+          || ![regexp {^(.+)_ASAP7_75t_(R|L)$} $master -> base flavor]
+          || ![llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]]
+          || ![eco_same_pins $master ${base}_ASAP7_75t_SL]} {
+        continue
+      }
+      replace_cell $inst ${base}_ASAP7_75t_SL
+      if {[eco_worst_slack $inst min] < $hold_margin} {
+        replace_cell $inst $master
+        continue
+      }
+      puts "ECO: $name from $master to ${base}_ASAP7_75t_SL for $endpoint"
+      incr swaps
+    }
+  }
+  return $swaps
+}
+
 if {[env_var_exists_and_non_empty LSQ_ECO_VT_MARGIN]} {
-  log_cmd repair_timing -setup -sequence vt_swap -setup_margin $::env(LSQ_ECO_VT_MARGIN) -repair_tns 100 -verbose
+  puts "ECO: [eco_vt_swaps $::env(LSQ_ECO_VT_MARGIN) $hold_margin] cells swapped to SLVT"
 }
 
 # Every failing endpoint is worked, not the flow's share of them.

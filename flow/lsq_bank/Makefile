@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(WORK_HOME)/results/asap7/lsq_bank/base
 
-.PHONY: synth floorplan global_place place place_report cts route final eco eco_release eco_vt ci ci_checks clean
+.PHONY: synth floorplan global_place place place_report cts route final eco eco_release ci ci_checks clean
 
 # ============================================================================
 # Flow
@@ -134,18 +134,6 @@ eco_release:
 	done; \
 	test -f $(ECO_RESULTS)/6_0_eco_routed.odb
 	LSQ_ECO_STEP=finish $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_finish run
-	$(ECO_ORFS) do-6_report do-gds
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	for mode in $(ECO_MODES); do \
-	  LSQ_ECO_REPORT_MODE=$$mode $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) \
-	    RUN_LOG_NAME_STEM=6_eco_report_$$mode run || exit 1; \
-	done
-
-# Threshold swaps on the ECO's routed database, which keep every wire
-eco_vt:
-	test -f $(ECO_RESULTS)/6_final.odb
-	LSQ_ECO_STEP=vt $(ECO_ORFS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
-	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_vt run
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	for mode in $(ECO_MODES); do \
