@@ -201,15 +201,40 @@ the cache when its store leaves, and then sends its cache read.
 2.6 Return
 ----------
 
-The top keeps ``RETURN_SLOTS`` entries for each bank and returns a credit
-for each entry that it frees. The bank holds as many return credits as
-there are entries, so every arriving result finds a free entry. Each cycle
-every return buffer offers its oldest entry or, when it holds none, the
-result that arrives in that cycle. The return stage fills the free result
-registers from these offers in a rotating order, so that every bank is
-served in turn. An arriving result that is not taken is stored. The fabric
-drains the two result registers through ``rsp0`` and ``rsp1``, and the
-order of results is free.
+A bank sends a result to the top only against one of its return credits.
+The top keeps a return buffer for each bank, made of an offer register and
+its spares. The sizes are given in the following table.
+
+==================  =====  ====================================================
+Parameter           Value  Meaning
+==================  =====  ====================================================
+``RETURN_SLOTS``    2      return credits of each bank
+``RETURN_SPARES``   3      spares behind the offer register of each bank
+``RETURN_ENTRIES``  4      entries of each return buffer, the offer register
+                           and the spares
+==================  =====  ====================================================
+
+Every arriving result is registered before it is offered. It goes to the
+offer register when that register is free or leaving and no spare is held,
+and otherwise to the free spare of lowest index. The offer register
+refills from the oldest spare in order of arrival, so it is empty only
+while every spare is. Each cycle the return stage fills the free result
+registers from the offer registers in a rotating order, so that every bank
+is served in turn. The fabric drains the two result registers through
+``rsp0`` and ``rsp1``, and the order of results is free.
+
+Every arriving result brings its credit to the buffer's owed count. A
+credit goes back to the bank on ``rsp_credit`` while the entries held,
+together with every credit that the bank may still spend, fit in the
+``RETURN_ENTRIES`` entries. One credit is sent in a cycle in which a result
+arrives or the owed count is above zero, and in which the registered count
+of entries held plus ``RETURN_SLOTS``, less the owed count, is below
+``RETURN_ENTRIES``. The rule reads neither the arbiter nor the fabric's
+ready, and every arriving result finds a free entry. A result that arrives
+while at most one entry is held returns its credit at the arrival edge, so
+each bank's two credits carry half a result per cycle. With no entry held,
+every owed credit goes back within two cycles, and the bank's ``idle``
+(section 5.2) waits for it.
 
 3 Pipeline
 ==========
@@ -235,7 +260,9 @@ Cycle  Forwarded load                                  Squashing store
 The forwarded-load latency is 9 cycles and the squash latency 7, both at
 their limits. The top registers each bank's report where it arrives and
 picks from the registers, because the pick's sequence compares do not fit
-in the cycle of the wire from the east banks. The squash reads the
+in the cycle of the wire from the east banks. Each bank's result is also
+registered where it arrives, because the return pick and its fan-out to the
+result registers do not fit after that wire either. The squash reads the
 load's ``seq`` and ``opid`` from the load-queue flops, because a read of
 the load SRAM would add a cycle.
 
@@ -276,16 +303,17 @@ one cycle later. A flushed load whose cache read is outstanding keeps its
 entry until the response returns, and the response is then discarded. The
 return path drops arriving results at or after the squash point in the
 flush cycle and the two cycles after it, until the banks have applied it.
-In these three cycles no arriving result is offered at once. Any result
-that is not dropped is stored and offered from its entry in the next
-cycle, so that no sequence compare lies between a bank's response register
-and the result registers. An entry at or after the squash point is removed
-in the flush cycle without reaching a result register. A result register
-that holds a flushed load drops its valid without a transfer. Freed
-entries return their credits as usual, and a dropped result returns its
-credit one cycle later than a freed entry, because the drop is registered
-before it is counted. ``squash_valid`` is raised with the
-flush, so that no result of a flushed load can follow the squash.
+The drop's sequence compare sets only the valid bits of the return buffer,
+so that no sequence compare lies between a bank's response register and
+the result registers. A dropped result returns its credit by the rule of
+section 2.6, as a stored one does. Nothing is offered in the flush cycle.
+An offer register at or after the squash point is marked dead in the flush
+cycle and leaves in the next cycle without a flush, without reaching a
+result register. Spares at or after the squash point are freed in the
+flush cycle. A flush therefore costs the return stage one cycle of offers.
+A result register that holds a flushed load drops its valid without a
+transfer. ``squash_valid`` is raised with the flush, so that no result of
+a flushed load can follow the squash.
 
 4.3 Epoch
 ---------
@@ -343,7 +371,7 @@ Port                      Dir   Width  Description
 ``report_data``           out   32     ``{load seq, load opid, store opid}``
 ``rsp_valid``             out   1      result, one cycle per result
 ``rsp_data``              out   96     result format
-``rsp_credit``            in    1      the top freed one return slot of this bank
+``rsp_credit``            in    1      one return credit from the top
 ``idle``                  out   1      bank drained (section 5.2)
 ``cache_req_valid``       out   1      cache request
 ``cache_req_data``        out   120    request format
@@ -864,7 +892,7 @@ replacement, the flush, the fabric's discard rule, queue credits, the
 cache-link credits and a bank power cycle. The pipeline model follows one
 bank cycle by cycle, from its input register to its cache link and
 response register, with the top's dispatch head, ``op_safe`` delay line,
-report pick, flush and return slot around it. Both check that no queue,
+report pick, flush and return buffer around it. Both check that no queue,
 buffer or credit counter overflows and credits are conserved, that every
 load returns its value in program order, that stores reach the cache in
 program order, and that every state can still reach a state with every

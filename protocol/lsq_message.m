@@ -477,7 +477,7 @@ begin
 end;
 
 -- A return credit is a pulse on its way to the bank, which stands for the
--- credit register and, for a dropped result, the drop register before it.
+-- top's credit register.
 procedure return_result_credit(b: bank_t);
 begin
   assert return_pulse[b] < RETURN_SLOTS "return credit beyond the slots";

@@ -12,13 +12,22 @@ const
   LQ_DEPTH     : 2;
   REQ_CREDITS  : 2;
   RSP_CREDITS  : 1;
-  RETURN_SLOTS : 1;
   SEQ_MOD      : 8;
   HALF         : 4;
   SAFE_LAG     : 5;
   FLUSH_WINDOW : 3;
   REPLAY_DELAY : 3;
   SQUASH_LIMIT : 7;
+
+  -- Return credits of the bank, and its entries at the top, the offer
+  -- register and its spares. The credit rule compares the entries held
+  -- less the owed credits with RETURN_ENTRIES - RETURN_SLOTS, which is 2
+  -- here as in the RTL. The RTL's 2 credits and 3 spares reach neither a
+  -- full buffer nor a second owed credit in the waits run, and one credit
+  -- with two spares reaches both.
+  RETURN_SLOTS   : 1;
+  RETURN_SPARES  : 2;
+  RETURN_ENTRIES : RETURN_SPARES + 1;
 
   -- Same-cycle rules. Each is set to the rule that passes, and clearing it
   -- replays the counterexample of the rule without it.
@@ -35,29 +44,30 @@ const
   CHECK_LIVENESS  : false;
 
 type
-  seq_t     : 0..SEQ_MOD-1;
-  mask_t    : 1..3;
-  word_t    : 0..3;
-  bit_t     : 0..1;
-  sq_t      : 0..SQ_DEPTH-1;
-  lq_t      : 0..LQ_DEPTH-1;
-  sq_index  : 0..SQ_DEPTH;
-  lq_index  : 0..LQ_DEPTH;
-  fifo_t    : 0..REQ_CREDITS-1;
-  rspbuf_t  : 0..RSP_CREDITS-1;
-  stage_t   : 1..SAFE_LAG;
-  offset_t  : 0..WINDOW;
-  sq_count  : 0..SQ_DEPTH;
-  lq_count  : 0..LQ_DEPTH;
-  freed_t   : 0..3;
-  req_count : 0..REQ_CREDITS;
-  rsp_count : 0..RSP_CREDITS;
-  ret_count : 0..RETURN_SLOTS;
-  slot_t    : 0..RETURN_SLOTS-1;
-  total_t   : 0..RETURN_SLOTS+3;
-  cycle_t   : 0..SQUASH_LIMIT+2;
-  window_t  : 0..FLUSH_WINDOW;
-  replay_t  : 0..REPLAY_DELAY;
+  seq_t       : 0..SEQ_MOD-1;
+  mask_t      : 1..3;
+  word_t      : 0..3;
+  bit_t       : 0..1;
+  sq_t        : 0..SQ_DEPTH-1;
+  lq_t        : 0..LQ_DEPTH-1;
+  sq_index    : 0..SQ_DEPTH;
+  lq_index    : 0..LQ_DEPTH;
+  fifo_t      : 0..REQ_CREDITS-1;
+  rspbuf_t    : 0..RSP_CREDITS-1;
+  stage_t     : 1..SAFE_LAG;
+  offset_t    : 0..WINDOW;
+  sq_count    : 0..SQ_DEPTH;
+  lq_count    : 0..LQ_DEPTH;
+  freed_t     : 0..3;
+  req_count   : 0..REQ_CREDITS;
+  rsp_count   : 0..RSP_CREDITS;
+  ret_count   : 0..RETURN_SLOTS;
+  spare_t     : 0..RETURN_SPARES-1;
+  spare_count : 0..RETURN_SPARES;
+  entry_count : 0..RETURN_ENTRIES;
+  cycle_t     : 0..SQUASH_LIMIT+2;
+  window_t    : 0..FLUSH_WINDOW;
+  replay_t    : 0..REPLAY_DELAY;
 
   kind_t   : enum { LOCAL_STORE, LOCAL_LOAD, OTHER };
   source_t : enum { SRC_STORE, SRC_WAIT, SRC_CACHE };
@@ -174,8 +184,9 @@ type
     flush_window   : window_t;
     recorded       : seq_t;
     replay_wait    : replay_t;
-    buffer         : array [slot_t] of result_t;
-    drop_credit    : boolean;
+    offer          : result_t;
+    offer_dead     : boolean;
+    spares         : array [spare_t] of result_t;
     owed           : ret_count;
     return_pulse   : bit_t;
     result         : result_t;
@@ -326,8 +337,9 @@ begin
     shift_seq(top.flush.seq, amount);
     shift_seq(top.latest, amount);
     shift_seq(top.recorded, amount);
-    for k: slot_t do
-      shift_seq(top.buffer[k].seq, amount);
+    shift_seq(top.offer.seq, amount);
+    for k: spare_t do
+      shift_seq(top.spares[k].seq, amount);
     end;
     shift_seq(top.result.seq, amount);
     for k: fifo_t do
@@ -364,9 +376,12 @@ begin
   if bank.response.valid & at_or_after(bank.response.seq, point) then
     bank.response.stale := true;
   end;
-  for k: slot_t do
-    if top.buffer[k].valid & at_or_after(top.buffer[k].seq, point) then
-      top.buffer[k].stale := true;
+  if top.offer.valid & at_or_after(top.offer.seq, point) then
+    top.offer.stale := true;
+  end;
+  for k: spare_t do
+    if top.spares[k].valid & at_or_after(top.spares[k].seq, point) then
+      top.spares[k].stale := true;
     end;
   end;
   if top.result.valid & at_or_after(top.result.seq, point) then
@@ -403,8 +418,8 @@ begin
        & !top.held.valid
        & !top.squash.valid
        & !top.flush.valid
-       & (forall k: slot_t do !top.buffer[k].valid end)
-       & !top.drop_credit
+       & !top.offer.valid
+       & (forall k: spare_t do !top.spares[k].valid end)
        & top.owed = 0
        & top.return_pulse = 0
        & !top.result.valid
@@ -437,19 +452,41 @@ begin
   return count;
 end;
 
--- Return credits away from the bank, from the read stage to the pulse
-function results_held(): 0..RETURN_SLOTS+6;
-var count: 0..RETURN_SLOTS+6;
+-- Return credits away from the bank, from the read stage to the pulse. A
+-- result held at the top holds no credit, because its credit came home to
+-- the owed count when it arrived.
+function results_held(): 0..RETURN_SLOTS+4;
+var count: 0..RETURN_SLOTS+4;
 begin
   count := 0;
   if bank.read_stage.valid then count := count + 1; end;
   if bank.response.valid then count := count + 1; end;
-  for k: slot_t do
-    if top.buffer[k].valid then count := count + 1; end;
-  end;
-  if top.drop_credit then count := count + 1; end;
   count := count + top.owed + top.return_pulse;
   return count;
+end;
+
+function spares_held(t: top_t): spare_count;
+var count: spare_count;
+begin
+  count := 0;
+  for k: spare_t do
+    if t.spares[k].valid then count := count + 1; end;
+  end;
+  return count;
+end;
+
+function entries_held(t: top_t): entry_count;
+begin
+  return (t.offer.valid ? 1 : 0) + spares_held(t);
+end;
+
+-- Results that the bank can still send, from its credit count to the pulse
+function credits_to_spend(): 0..RETURN_SLOTS+3;
+begin
+  return bank.return_credit
+       + (bank.read_stage.valid ? 1 : 0)
+       + (bank.response.valid ? 1 : 0)
+       + top.return_pulse;
 end;
 
 function all_done(): boolean;
@@ -554,13 +591,12 @@ begin
          end;
 end;
 
--- The return buffer offers a held result, or an arrival outside the flush
--- guard. Whether the arbiter serves this bank is free, because the other
--- banks' offers are left out.
-function return_offer(): boolean;
+-- The return buffer offers only its offer register, and nothing in the
+-- flush cycle. Whether the arbiter serves this bank is free, because the
+-- other banks' offers are left out.
+function return_offer(t: top_t): boolean;
 begin
-  return (exists k: slot_t do top.buffer[k].valid end)
-       | (bank.response.valid & top.flush_window = 0);
+  return t.offer.valid & !t.offer_dead & !t.flush.valid;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -618,10 +654,11 @@ begin
   top.flush.valid := false;
   top.flush_window := 0;
   top.replay_wait := 0;
-  for k: slot_t do
-    top.buffer[k].valid := false;
+  top.offer.valid := false;
+  top.offer_dead := false;
+  for k: spare_t do
+    top.spares[k].valid := false;
   end;
-  top.drop_credit := false;
   top.owed := 0;
   top.return_pulse := 0;
   top.result.valid := false;
@@ -705,7 +742,7 @@ ruleset local_offset: offset_t; other_offset: offset_t;
   & (cache_serves -> (cache.count > 0 & (cache.fifo[0].store | cache.credit > 0)))
   & (squash_ready -> top.squash.valid)
   & (rsp_ready -> top.result.valid)
-  & (served -> (return_offer() & (!top.result.valid | rsp_ready)))
+  & (served -> (return_offer(top) & (!top.result.valid | rsp_ready)))
   ==>
   var
     now_bank   : bank_t;
@@ -735,11 +772,16 @@ ruleset local_offset: offset_t; other_offset: offset_t;
     slot       : 0..RSP_CREDITS;
     guard      : boolean;
     dropped    : boolean;
-    first      : ret_count;
-    target     : ret_count;
-    offer      : result_t;
-    freed      : total_t;
-    total      : total_t;
+    stored     : boolean;
+    offering   : boolean;
+    leave      : boolean;
+    take       : boolean;
+    spare_held : boolean;
+    to_offer   : boolean;
+    held       : spare_count;
+    kept       : spare_count;
+    spares     : array [spare_t] of result_t;
+    send       : boolean;
   begin
     now_bank := bank;
     now_top := top;
@@ -928,14 +970,11 @@ ruleset local_offset: offset_t; other_offset: offset_t;
     -- ------------------------------------------------------------------
 
     -- Arrivals at or after the latest squash point are dropped during the
-    -- guard, and their credit is counted one cycle later.
+    -- guard. Every arrival, kept or dropped, brings its credit home to the
+    -- owed count.
     guard := now_top.flush_window > 0;
     dropped := now_bank.response.valid & guard & at_or_after(now_bank.response.seq, now_top.latest);
-    freed := 0;
-    if now_top.drop_credit then
-      freed := freed + 1;
-    end;
-    top.drop_credit := dropped;
+    stored := now_bank.response.valid & !dropped;
 
     -- result register, cleared by the flush without a credit
     if now_top.flush.valid & top.result.valid & at_or_after(top.result.seq, now_top.flush.seq) then
@@ -943,61 +982,61 @@ ruleset local_offset: offset_t; other_offset: offset_t;
       top.result.valid := false;
     end;
 
-    -- offer of the oldest held entry, else of an arrival outside the guard
-    first := RETURN_SLOTS;
-    for k: slot_t do
-      if now_top.buffer[k].valid then
-        if first = RETURN_SLOTS then
-          first := k;
-        elsif older(now_top.buffer[k].seq, now_top.buffer[first].seq) then
-          first := k;
-        end;
-      end;
-    end;
-    undefine offer;
-    offer.valid := false;
-    if first != RETURN_SLOTS then
-      offer := now_top.buffer[first];
-    elsif !guard then
-      offer := now_bank.response;
-    end;
-
-    -- Entries at or after the flush point are removed in the flush cycle. A
-    -- served offer is popped, into the result register unless it is removed.
-    for k: slot_t do
-      if now_top.buffer[k].valid
-       & ((now_top.flush.valid & at_or_after(now_top.buffer[k].seq, now_top.flush.seq)) | (served & k = first)) then
-        undefine top.buffer[k];
-        top.buffer[k].valid := false;
-        freed := freed + 1;
-      end;
-    end;
+    -- Offer register. Nothing is offered in the flush cycle, and a dead
+    -- offer leaves in the first cycle without a flush. The register refills
+    -- from the oldest spare, or from the arrival when no spare is held.
+    offering := return_offer(now_top);
+    leave := served | (now_top.offer_dead & !now_top.flush.valid);
+    take := !now_top.offer.valid | leave;
+    spare_held := now_top.spares[0].valid;
+    to_offer := stored & take & !spare_held;
     if served then
-      assert offer.valid "arbiter served no offer";
-      if first = RETURN_SLOTS then
-        freed := freed + 1;
+      assert offering "arbiter served no offer";
+      top.result := now_top.offer;
+    end;
+    if take then
+      if spare_held then
+        top.offer := now_top.spares[0];
+      elsif to_offer then
+        top.offer := now_bank.response;
+      else
+        undefine top.offer;
+        top.offer.valid := false;
       end;
-      if !(first != RETURN_SLOTS & now_top.flush.valid & at_or_after(offer.seq, now_top.flush.seq)) then
-        top.result := offer;
-      end;
+      top.offer_dead := false;
+    elsif now_top.flush.valid & at_or_after(now_top.offer.seq, now_top.flush.seq) then
+      top.offer_dead := true;
     end;
 
-    -- An arrival that is neither dropped nor passed on takes a free entry.
-    if now_bank.response.valid & !dropped & !(served & first = RETURN_SLOTS) then
-      target := RETURN_SLOTS;
-      for k: slot_t do
-        if target = RETURN_SLOTS & !now_top.buffer[k].valid then
-          target := k;
-        end;
-      end;
-      assert target != RETURN_SLOTS "result without a return slot";
-      top.buffer[target] := now_bank.response;
+    -- Spares, kept in arrival order. The flush frees those that it covers.
+    -- An arrival finds a free spare only among those free at the start of
+    -- the cycle, as in the RTL, whose target ignores this cycle's frees.
+    held := spares_held(now_top);
+    kept := 0;
+    for k: spare_t do
+      undefine spares[k];
+      spares[k].valid := false;
     end;
+    for k: spare_t do
+      if now_top.spares[k].valid
+       & !(now_top.flush.valid & at_or_after(now_top.spares[k].seq, now_top.flush.seq))
+       & !(take & k = 0) then
+        spares[kept] := now_top.spares[k];
+        kept := kept + 1;
+      end;
+    end;
+    if stored & !to_offer then
+      assert held < RETURN_SPARES "result without a free return entry";
+      spares[kept] := now_bank.response;
+    end;
+    top.spares := spares;
 
-    -- one credit pulse per cycle, the rest owed
-    total := now_top.owed + freed;
-    top.return_pulse := (total != 0 ? 1 : 0);
-    top.owed := total - top.return_pulse;
+    -- A credit goes back while the entries held and the owed credits leave
+    -- room, from registered counts.
+    send := (now_bank.response.valid | now_top.owed != 0)
+          & entries_held(now_top) + RETURN_SLOTS < RETURN_ENTRIES + now_top.owed;
+    top.owed := now_top.owed + (now_bank.response.valid ? 1 : 0) - (send ? 1 : 0);
+    top.return_pulse := (send ? 1 : 0);
 
     -- ------------------------------------------------------------------
     -- Bank: registers from the top
@@ -1450,6 +1489,15 @@ invariant "load credits conserved"
 
 invariant "return credits conserved"
   bank.return_credit + results_held() = RETURN_SLOTS;
+
+invariant "return entries and the bank's credits within the entries"
+  entries_held(top) + credits_to_spend() <= RETURN_ENTRIES;
+
+invariant "spares held only behind the offer register"
+  top.spares[0].valid -> top.offer.valid;
+
+invariant "no flushed result offered"
+  return_offer(top) -> !top.offer.stale;
 
 liveness "every operation completes"
   !CHECK_LIVENESS | all_done();
