@@ -38,7 +38,7 @@ Parameter          Value    Meaning
 ``WINDOW``         24       ``min(SQ_DEPTH, LQ_DEPTH)``
 ``REQ_CREDITS``    4        cache request buffer depth per link
 ``RSP_CREDITS``    4        bank cache-response buffer depth
-``RETURN_SLOTS``   2        top return buffer per bank
+``RETURN_SLOTS``   2        return credits per bank
 ``WAIT_DEPTH``     4        predictor wait-buffer entries per port
 ``RECENT_DEPTH``   8        recently dispatched stores checked at the wait decision
 ``SAFE_LAG``       5        cycles from the dispatch head to ``op_safe``
