@@ -102,6 +102,61 @@ proc eco_same_pins {old_name new_name} {
   return 1
 }
 
+# Worst slack of the paths through a gate's output, in ps
+proc eco_worst_slack {inst side} {
+  set worst ""
+  foreach path [sta::find_timing_paths -path_delay $side -through [get_pins [get_full_name $inst]/Y] \
+                  -group_path_count 1 -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$path slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# SLVT twins for the gates of the worst paths below the margin
+proc eco_vt_swaps {margin hold_margin} {
+  # A search frees the paths of the one before, so the paths are read into
+  # names first.
+  set work {}
+  foreach path [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    set cells {}
+    foreach pin [[$path path] pins] {
+      if {![$pin is_top_level_port]} {
+        lappend cells [get_full_name [$pin instance]]
+      }
+    }
+    lappend work [get_full_name [$path pin]] [lsort -unique $cells]
+  }
+
+  set swaps 0
+  foreach {endpoint cells} $work {
+    foreach name $cells {
+      if {[eco_pin_slack [get_pins $endpoint] max] >= $margin} {
+        break
+      }
+      set inst   [get_cells $name]
+      set master [get_property $inst ref_name]
+      if {![llength [get_pins -quiet $name/Y]]
+          || ![regexp {^(.+)_ASAP7_75t_(R|L)$} $master -> base flavor]
+          || ![llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]]
+          || ![eco_same_pins $master ${base}_ASAP7_75t_SL]} {
+        continue
+      }
+      replace_cell $inst ${base}_ASAP7_75t_SL
+      if {[eco_worst_slack $inst min] < $hold_margin} {
+        replace_cell $inst $master
+        continue
+      }
+      puts "ECO: $name from $master to ${base}_ASAP7_75t_SL for $endpoint"
+      incr swaps
+    }
+  }
+  return $swaps
+}
+
 proc eco_destroy_wire {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -396,6 +451,65 @@ if {$eco_step eq "finish"} {
 }
 
 # ============================================================================
+# Wires off for the flow's detailed routing
+# ============================================================================
+
+# The router checks neither corner spacing nor the end-of-line keep-out
+# against kept wiring, so every round of partial routing left such faults
+# beside the kept wires, and a round on their nets left new ones further
+# out. The repaired block is therefore routed whole again from its guides
+# by the flow's own detailed routing step.
+if {$eco_step eq "unroute"} {
+  log_cmd read_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+  set block [ord::get_db_block]
+
+  set unguided {}
+  set wires 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      eco_destroy_wire $net
+      incr wires
+    }
+    if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided]} {
+    error "[llength $unguided] nets have no guides, the first [lrange $unguided 0 9]"
+  }
+  puts "ECO: wires of $wires nets taken off, every net to route has guides"
+
+  log_cmd write_db $::env(RESULTS_DIR)/5_1_grt.odb
+  exit
+}
+
+# ============================================================================
+# Threshold swaps after the route
+# ============================================================================
+
+# A route of the whole block moves slack on some paths, and swaps to SLVT
+# twins, which keep every wire, mend what it leaves below the margin.
+if {$eco_step eq "vt"} {
+  log_cmd read_db $::env(RESULTS_DIR)/6_final.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+  set ::clock_tree_built 1
+  set ::env(LSQ_SDC_MODE) flow
+  log_cmd read_sdc $::env(LSQ_SDC_FILE)
+  eco_report flow
+  est::set_parasitics_src placement
+  puts "ECO: [eco_vt_swaps $::env(SETUP_SLACK_MARGIN) $hold_margin] cells swapped to SLVT after the route"
+  log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
+# ============================================================================
 # Routed database, parasitics and constraints
 # ============================================================================
 
@@ -550,18 +664,9 @@ puts "ECO: [dict size $slow_loads] nets split at their slow loads, $upsized driv
 # while missing setup by 2 ps at SS. Setup repair may not resize them, as
 # the platform bars every xp cell, so each delay cell on a setup miss is
 # swapped here for the smallest one that keeps its hold slack above the
-# margin.
-proc eco_worst_slack {inst side} {
-  set worst ""
-  foreach path [sta::find_timing_paths -path_delay $side -through [get_pins [get_full_name $inst]/Y] \
-                  -group_path_count 1 -endpoint_path_count 1] {
-    set slack [sta::time_sta_ui [$path slack]]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
+# margin. With LSQ_ECO_DELAY_HOLD_SLACK set, every delay cell with at least
+# that much hold slack is tried too, since a route of the whole block moved
+# another such path by 60 ps (compare_op[63], 292 ps of slew on a new wire).
 
 set delay_cells {}
 foreach path [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
@@ -572,6 +677,13 @@ foreach path [sta::find_timing_paths -path_delay max -group_path_count 1000 -end
     }
     set inst [$pin instance]
     if {[string match HB*xp* [get_property [get_cells [get_full_name $inst]] ref_name]]} {
+      dict set delay_cells [get_full_name $inst] 1
+    }
+  }
+}
+if {[env_var_exists_and_non_empty LSQ_ECO_DELAY_HOLD_SLACK]} {
+  foreach inst [get_cells -quiet -filter "ref_name =~ HB*xp*" *] {
+    if {[eco_worst_slack $inst min] >= $::env(LSQ_ECO_DELAY_HOLD_SLACK)} {
       dict set delay_cells [get_full_name $inst] 1
     }
   }
@@ -601,7 +713,7 @@ foreach name [dict keys $delay_cells] {
     replace_cell $inst $master
   }
 }
-puts "ECO: [dict size $delay_cells] delay cells on setup misses, $delay_swaps swapped for smaller ones"
+puts "ECO: [dict size $delay_cells] delay cells tried, $delay_swaps swapped for smaller ones"
 
 # Threshold swaps keep every wire, so they are made first and with a wider
 # margin, which covers the slack that later routing rounds move on
@@ -610,46 +722,6 @@ puts "ECO: [dict size $delay_cells] delay cells on setup misses, $delay_swaps sw
 # endpoint clears the margin, unless a path through the gate
 # then misses hold. repair_timing's own threshold move stopped in the
 # global router's callback (signal 11 in GlobalRouter::addDirtyNet).
-proc eco_vt_swaps {margin hold_margin} {
-  # A search frees the paths of the one before, so the paths are read into
-  # names first.
-  set work {}
-  foreach path [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                  -slack_max $margin] {
-    set cells {}
-    foreach pin [[$path path] pins] {
-      if {![$pin is_top_level_port]} {
-        lappend cells [get_full_name [$pin instance]]
-      }
-    }
-    lappend work [get_full_name [$path pin]] [lsort -unique $cells]
-  }
-
-  set swaps 0
-  foreach {endpoint cells} $work {
-    foreach name $cells {
-      if {[eco_pin_slack [get_pins $endpoint] max] >= $margin} {
-        break
-      }
-      set inst   [get_cells $name]
-      set master [get_property $inst ref_name]
-      if {![llength [get_pins -quiet $name/Y]]
-          || ![regexp {^(.+)_ASAP7_75t_(R|L)$} $master -> base flavor]
-          || ![llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]]
-          || ![eco_same_pins $master ${base}_ASAP7_75t_SL]} {
-        continue
-      }
-      replace_cell $inst ${base}_ASAP7_75t_SL
-      if {[eco_worst_slack $inst min] < $hold_margin} {
-        replace_cell $inst $master
-        continue
-      }
-      puts "ECO: $name from $master to ${base}_ASAP7_75t_SL for $endpoint"
-      incr swaps
-    }
-  }
-  return $swaps
-}
 
 if {[env_var_exists_and_non_empty LSQ_ECO_VT_MARGIN]} {
   puts "ECO: [eco_vt_swaps $::env(LSQ_ECO_VT_MARGIN) $hold_margin] cells swapped to SLVT"
