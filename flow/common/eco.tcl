@@ -665,8 +665,9 @@ puts "ECO: [dict size $slow_loads] nets split at their slow loads, $upsized driv
 # the platform bars every xp cell, so each delay cell on a setup miss is
 # swapped here for the smallest one that keeps its hold slack above the
 # margin. With LSQ_ECO_DELAY_HOLD_SLACK set, every delay cell with at least
-# that much hold slack is tried too, since a route of the whole block moved
-# another such path by 60 ps (compare_op[63], 292 ps of slew on a new wire).
+# that much hold slack and less than 100 ps of setup slack is tried too,
+# since a route of the whole block moved another such path by 60 ps
+# (compare_op[63], 292 ps of slew on a new wire).
 
 set delay_cells {}
 foreach path [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
@@ -683,7 +684,8 @@ foreach path [sta::find_timing_paths -path_delay max -group_path_count 1000 -end
 }
 if {[env_var_exists_and_non_empty LSQ_ECO_DELAY_HOLD_SLACK]} {
   foreach inst [get_cells -quiet -filter "ref_name =~ HB*xp*" *] {
-    if {[eco_worst_slack $inst min] >= $::env(LSQ_ECO_DELAY_HOLD_SLACK)} {
+    if {[eco_worst_slack $inst min] >= $::env(LSQ_ECO_DELAY_HOLD_SLACK)
+        && [eco_worst_slack $inst max] < 100} {
       dict set delay_cells [get_full_name $inst] 1
     }
   }
