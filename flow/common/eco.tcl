@@ -157,6 +157,69 @@ proc eco_vt_swaps {margin hold_margin} {
   return $swaps
 }
 
+# Worst slack of the paths through any output of a cell, in ps
+proc eco_output_slack {inst side} {
+  set worst ""
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    foreach path [sta::find_timing_paths -path_delay $side -through $pin -group_path_count 1 -endpoint_path_count 1] {
+      set slack [sta::time_sta_ui [$path slack]]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Slower threshold twins for the cells of the worst hold paths below the
+# margin, the launching flop among them, each kept only while the setup
+# slack through it stays above the setup margin
+proc eco_hold_vt_swaps {setup_margin hold_margin} {
+  set work {}
+  foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $hold_margin] {
+    set cells {}
+    foreach pin [[$path path] pins] {
+      if {![$pin is_top_level_port]} {
+        lappend cells [get_full_name [$pin instance]]
+      }
+    }
+    lappend work [get_full_name [$path pin]] [lsort -unique $cells]
+  }
+
+  set swaps 0
+  foreach {endpoint cells} $work {
+    foreach name $cells {
+      set hold [eco_pin_slack [get_pins $endpoint] min]
+      if {$hold >= $hold_margin} {
+        break
+      }
+      set inst   [get_cells $name]
+      set master [get_property $inst ref_name]
+      if {![regexp {^(.+)_ASAP7_75t_(SL|L)$} $master -> base flavor]} {
+        continue
+      }
+      foreach slower {R L} {
+        set candidate ${base}_ASAP7_75t_$slower
+        if {$candidate eq $master || ($flavor eq "L" && $slower eq "L")
+            || ![llength [get_lib_cells -quiet */$candidate]] || ![eco_same_pins $master $candidate]} {
+          continue
+        }
+        replace_cell $inst $candidate
+        set new_hold [eco_pin_slack [get_pins $endpoint] min]
+        set setup    [eco_output_slack $inst max]
+        if {$new_hold > $hold && ($setup eq "" || $setup >= $setup_margin)} {
+          puts [format "ECO: %s from %s to %s for %s, hold %.1f to %.1f ps" $name $master $candidate $endpoint $hold $new_hold]
+          incr swaps
+          break
+        }
+        replace_cell $inst $master
+      }
+    }
+  }
+  return $swaps
+}
+
 proc eco_destroy_wire {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -490,8 +553,9 @@ if {$eco_step eq "unroute"} {
 # Threshold swaps after the route
 # ============================================================================
 
-# A route of the whole block moves slack on some paths, and swaps to SLVT
-# twins, which keep every wire, mend what it leaves below the margin.
+# A route of the whole block moves slack on some paths. Swaps to another
+# threshold voltage keep every wire, so SLVT twins mend the setup misses
+# that it leaves and slower twins the hold misses.
 if {$eco_step eq "vt"} {
   log_cmd read_db $::env(RESULTS_DIR)/6_final.odb
   source $::env(PLATFORM_DIR)/setRC.tcl
@@ -504,6 +568,8 @@ if {$eco_step eq "vt"} {
   eco_report flow
   est::set_parasitics_src placement
   puts "ECO: [eco_vt_swaps $::env(SETUP_SLACK_MARGIN) $hold_margin] cells swapped to SLVT after the route"
+  puts "ECO: [eco_hold_vt_swaps $::env(SETUP_SLACK_MARGIN) $hold_margin] cells swapped to a slower threshold for hold"
+  eco_report flow
   log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
   log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
   exit

@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(WORK_HOME)/results/asap7/lsq_bank/base
 
-.PHONY: synth floorplan global_place place place_report cts route final eco eco_whole eco_release ci ci_checks clean
+.PHONY: synth floorplan global_place place place_report cts route final eco eco_whole eco_threshold eco_release ci ci_checks clean
 
 # ============================================================================
 # Flow
@@ -126,6 +126,11 @@ eco_whole:
 	LSQ_ECO_STEP=unroute $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_unroute run
 	cp $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	$(ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(MAKE) --no-print-directory -f $(BANK_FLOW_DIR)/Makefile WORK_HOME=$(WORK_HOME) eco_threshold
+
+# Threshold swaps on the ECO's routed database, which keep every wire
+eco_threshold:
+	test -f $(ECO_RESULTS)/6_final.odb
 	LSQ_ECO_STEP=vt $(ECO_ORFS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_vt run
 	$(ECO_ORFS) do-6_report do-gds
