@@ -139,7 +139,7 @@ proc eco_vt_swaps {margin hold_margin} {
       }
       set inst   [get_cells $name]
       set master [get_property $inst ref_name]
-      if {![llength [get_pins -quiet $name/Y]]
+      if {[eco_on_clock_tree $name] || ![llength [get_pins -quiet $name/Y]]
           || ![regexp {^(.+)_ASAP7_75t_(R|L)$} $master -> base flavor]
           || ![llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]]
           || ![eco_same_pins $master ${base}_ASAP7_75t_SL]} {
@@ -155,6 +155,18 @@ proc eco_vt_swaps {margin hold_margin} {
     }
   }
   return $swaps
+}
+
+# A path's pins include its clock tree, whose buffers a swap must not touch
+# (a swap of the root buffer moved hold at 13 other endpoints).
+proc eco_on_clock_tree {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Worst slack of the paths through any output of a cell, in ps
@@ -196,7 +208,7 @@ proc eco_hold_vt_swaps {setup_margin hold_margin} {
       }
       set inst   [get_cells $name]
       set master [get_property $inst ref_name]
-      if {![regexp {^(.+)_ASAP7_75t_(SL|L)$} $master -> base flavor]} {
+      if {[eco_on_clock_tree $name] || ![regexp {^(.+)_ASAP7_75t_(SL|L)$} $master -> base flavor]} {
         continue
       }
       foreach slower {R L} {
