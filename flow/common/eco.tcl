@@ -160,7 +160,7 @@ proc eco_vt_swaps {margin hold_margin} {
 # A path's pins include its clock tree, whose buffers a swap must not touch
 # (a swap of the root buffer moved hold at 13 other endpoints).
 proc eco_on_clock_tree {name} {
-  set inst [[ord::get_db_block] findInst $name]
+  set inst [sta::sta_to_db_inst [get_cells $name]]
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
       return 1
