@@ -48,9 +48,10 @@ bank-place:
 bank-final:
 	$(BANK_FLOW) final
 
-# Post-route ECO of the bank, the database that the top and sign-off read
+# Post-route ECO of the bank, the database that the top and sign-off read.
+# Run O2 took a second pass of threshold swaps.
 bank-eco: bank-final
-	$(BANK_FLOW) eco eco_release
+	$(BANK_FLOW) eco eco_threshold
 
 top-views: bank-place
 	$(TOP_FLOW) ideal_views

@@ -9,15 +9,6 @@ set hold_margin  [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::en
 set setup_margin [expr {[env_var_exists_and_non_empty LSQ_HOLD_SETUP_MARGIN] ? $::env(LSQ_HOLD_SETUP_MARGIN) : 0}]
 set eco_step     [expr {[env_var_exists_and_non_empty LSQ_ECO_STEP] ? $::env(LSQ_ECO_STEP) : "repair"}]
 
-# Extraction with the platform's rules, one set for every corner
-proc eco_extract {spef} {
-  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-  log_cmd write_spef $spef
-  foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner $spef
-  }
-}
-
 # Worst slack at one pin over every corner, in ps
 proc eco_pin_slack {pin side} {
   set worst ""
@@ -293,247 +284,15 @@ if {[env_var_exists_and_non_empty LSQ_ECO_REPORT_MODE]} {
 }
 
 # ============================================================================
-# Detailed routing, one round a session
-# ============================================================================
-
-# The router rips up and routes again every net that it may route, wired
-# or not, which on this block is a full route of several hours. Wires that
-# stay are therefore handed to it as special wiring, which it keeps as it
-# is, and the nets take back their own wires afterwards. A marker that the
-# kept wiring leaves is cleared in the next round, which routes the nets
-# named in it again on the guides they keep. Guides made again by
-# incremental global routing for those nets took run O's markers from 2 to
-# 5 and then 37. Each round runs in a session of its own, since the router
-# keeps its view of the block from one call to the next.
-if {$eco_step eq "route"} {
-  set round $::env(LSQ_ECO_ROUND)
-  if {$round == 1} {
-    log_cmd read_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
-  } else {
-    log_cmd read_db $::env(RESULTS_DIR)/6_0_eco_route_[expr {$round - 1}].odb
-  }
-  set block [ord::get_db_block]
-
-  # Nets of the last round's markers
-  if {$round > 1} {
-    set handle [open $::env(RESULTS_DIR)/6_0_eco_release_[expr {$round - 1}].txt]
-    set names [split [string trim [read $handle]] \n]
-    close $handle
-    set nets {}
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets $net
-      }
-    }
-    if {![llength $nets]} {
-      error "round [expr {$round - 1}] left markers on no net that can be routed again"
-    }
-    foreach net $nets {
-      eco_destroy_wire $net
-    }
-    puts "ECO: round $round routes [llength $nets] nets of the last round's markers again on their own guides"
-  }
-
-  # Nets to route
-  set routed {}
-  set unguided {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"
-        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-      continue
-    }
-    if {[llength [$net getGuides]]} {
-      lappend routed $net
-    } else {
-      lappend unguided [$net getName]
-    }
-  }
-  if {[llength $unguided]} {
-    error "[llength $unguided] nets to route have no guides, the first [lrange $unguided 0 9]"
-  }
-
-  # The router takes the access points stored in the database for pins of
-  # the kept nets, and its writer crashed on them once it had replaced the
-  # others. It finds them again itself.
-  foreach iterm [$block getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-  foreach access_point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $access_point
-  }
-
-  # Kept wiring
-  set kept {}
-  set path_iterator [odb::dbWirePathItr]
-  set path  [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-      continue
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
-    $path_iterator begin $wire
-    while {[$path_iterator getNextPath $path]} {
-      while {[$path_iterator getNextShape $shape]} {
-        set box [$shape cget -shape]
-        if {[$box isVia]} {
-          set via [$box getTechVia]
-          if {$via eq "NULL"} {
-            set via [$box getVia]
-          }
-          lassign [$box getViaXY] x y
-          odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-          odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-        }
-      }
-    }
-    $wire detach
-    $net setSpecial
-
-    # The router stops on the guides of special nets (DRT-0218), so a kept
-    # net's guides are taken off for the route and made again after it.
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-    }
-    $net clearGuides
-    lappend kept $net $wire $swire $guides
-  }
-  puts "ECO: round $round routes [llength $routed] nets beside [expr {[llength $kept] / 4}] kept ones"
-
-  # DRT-1231 (a pin without an access point) can stop the router on nets
-  # the ECO never touched. Those nets are routed again in the next round.
-  set drc_report $::env(REPORTS_DIR)/6_0_eco_route_$round.rpt
-  file delete -force $drc_report
-  set failed [catch {log_cmd detailed_route -output_drc $drc_report -verbose 1 \
-                       -droute_end_iter $::env(LSQ_ECO_ROUTE_ITERATIONS)} message]
-
-  foreach {net wire swire guides} $kept {
-    odb::dbSWire_destroy $swire
-    $net clearSpecial
-    $wire attach $net
-    foreach guide $guides {
-      lassign $guide layer via_layer box congested
-      odb::dbGuide_create $net $layer $via_layer $box $congested
-    }
-  }
-
-  set release {}
-  set markers 0
-  if {$failed} {
-    if {![string match *DRT-1231* $message]} {
-      error $message
-    }
-    foreach word [regexp -all -inline {[^\s{}()',]+} $message] {
-      set net [$block findNet $word]
-      if {$net eq "NULL"} {
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
-        }
-      }
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set release [$net getName] 1
-      }
-    }
-    if {![dict size $release]} {
-      error "no net found in: $message"
-    }
-    puts "ECO: round $round stopped with DRT-1231 on [dict size $release] nets"
-  } else {
-    # Router markers
-    if {![file exists $drc_report]} {
-      error "detailed routing wrote no report $drc_report"
-    }
-    set handle [open $drc_report]
-    set text [read $handle]
-    close $handle
-    set markers [regexp -all -line {^violation type:} $text]
-    foreach {line sources} [regexp -all -line -inline {^\s*srcs:(.*)$} $text] {
-      foreach {word name} [regexp -all -inline {net:(\S+)} $sources] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set release $name 1
-        }
-      }
-    }
-
-    # Unrouted nets
-    set unrouted 0
-    foreach net $routed {
-      if {[$net getWire] eq "NULL"} {
-        dict set release [$net getName] 1
-        incr unrouted
-      }
-    }
-    puts "ECO: round $round left $markers markers and $unrouted unrouted nets"
-  }
-
-  log_cmd write_db $::env(RESULTS_DIR)/6_0_eco_route_$round.odb
-  if {[dict size $release]} {
-    set handle [open $::env(RESULTS_DIR)/6_0_eco_release_$round.txt w]
-    puts $handle [join [dict keys $release] \n]
-    close $handle
-  } elseif {$markers} {
-    error "detailed routing left $markers markers on no net that can be routed again ($drc_report)"
-  } else {
-    file copy -force $::env(RESULTS_DIR)/6_0_eco_route_$round.odb $::env(RESULTS_DIR)/6_0_eco_routed.odb
-  }
-  exit
-}
-
-# ============================================================================
-# Fill, supplies, extraction and save
-# ============================================================================
-
-if {$eco_step eq "finish"} {
-  log_cmd read_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set block [ord::get_db_block]
-
-  # Unrouted nets
-  set unrouted {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend unrouted [$net getName]
-    }
-  }
-  if {[llength $unrouted]} {
-    error "[llength $unrouted] nets have no wire, the first [lrange $unrouted 0 9]"
-  }
-
-  log_cmd filler_placement $::env(FILL_CELLS)
-  log_cmd check_placement
-  global_connect
-  log_cmd check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
-
-  set ::clock_tree_built 1
-  set ::env(LSQ_SDC_MODE) flow
-  log_cmd read_sdc $::env(LSQ_SDC_FILE)
-  log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-  define_process_corner -ext_model_index 0 X
-  eco_extract $::env(OBJECTS_DIR)/6_1_fill.spef
-  eco_report flow
-  exit
-}
-
-# ============================================================================
 # Wires off for the flow's detailed routing
 # ============================================================================
 
-# The router checks neither corner spacing nor the end-of-line keep-out
-# against kept wiring, so every round of partial routing left such faults
-# beside the kept wires, and a round on their nets left new ones further
-# out. The repaired block is therefore routed whole again from its guides
-# by the flow's own detailed routing step.
+# Routing only the changed nets, with every other wire handed to the router
+# as fixed special wiring, left corner-spacing and end-of-line faults beside
+# the kept wires, which the router does not check against special nets, and
+# a round on their nets left new ones further out. The repaired block is
+# therefore routed whole again from its guides by the flow's own detailed
+# routing step.
 if {$eco_step eq "unroute"} {
   log_cmd read_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
   set block [ord::get_db_block]
@@ -796,8 +555,8 @@ foreach name [dict keys $delay_cells] {
 puts "ECO: [dict size $delay_cells] delay cells tried, $delay_swaps swapped for smaller ones"
 
 # Threshold swaps keep every wire, so they are made first and with a wider
-# margin, which covers the slack that later routing rounds move on
-# neighbouring nets (12 ps at report_data[30] on run O's release round).
+# margin, which covers the slack that the route moves on neighbouring
+# nets (12 ps at report_data[30] when nets beside it were routed again).
 # Each gate on an endpoint's worst path takes its SLVT twin until the
 # endpoint clears the margin, unless a path through the gate
 # then misses hold. repair_timing's own threshold move stopped in the
@@ -963,10 +722,5 @@ if {[llength $unguided]} {
   error "[llength $unguided] nets to route have no guides, the first [lrange $unguided 0 9]"
 }
 
-# Files of an earlier ECO would end the routing rounds early.
-foreach file [glob -nocomplain $::env(RESULTS_DIR)/6_0_eco_route_*.odb $::env(RESULTS_DIR)/6_0_eco_release_*.txt] {
-  file delete $file
-}
-file delete -force $::env(RESULTS_DIR)/6_0_eco_routed.odb
 log_cmd write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 

@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(WORK_HOME)/results/asap7/lsq_bank/base
 
-.PHONY: synth floorplan global_place place place_report cts route final eco eco_whole eco_threshold eco_release ci ci_checks clean
+.PHONY: synth floorplan global_place place place_report cts route final eco eco_threshold ci ci_checks clean
 
 # ============================================================================
 # Flow
@@ -58,56 +58,24 @@ final:
 # ============================================================================
 
 # Repair on the routed database of the base variant, saved as the variant
-# eco, which ORFS then reports and streams. The thread count is fixed, so
-# that a repeated run gives the same database. Each routing round runs in
-# a session of its own, until one leaves no marker.
+# eco, which ORFS then routes, reports and streams. The thread count is
+# fixed, so that a repeated run gives the same database.
 ECO_VARIANT    = eco
 ECO_CORES      = 8
 ECO_RESULTS    = $(WORK_HOME)/results/asap7/lsq_bank/$(ECO_VARIANT)
 ECO_ORFS       = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES)
 ECO_SCRIPT     = $(BANK_FLOW_DIR)/../common/eco.tcl
 ECO_MODES      = func shift
-ECO_ROUNDS     = 1 2 3 4
-ECO_ITERATIONS = 8
 
 # The ECO repairs on the flow's extraction, which read run O within 0.1 ps
 # of sign-off (setup -2.4 ps against -2.3, hold -0.9 ps against -0.9), so
-# its margins are small. Every net it changes must be routed beside the
-# kept wires: with margins of 5 ps and 20% of slew it changed 111 nets on
-# run O, and the rounds left 31 markers, then 733, then crashed. Run O's
-# sign-off found no slew or capacitance miss, so slew is not repaired.
+# its margins are small. Run O's sign-off found no slew or capacitance
+# miss, so slew is not repaired.
 ECO_SETUP_MARGIN = 2
 ECO_HOLD_MARGIN  = 2
 ECO_SLEW_MARGIN  = 0
 ECO_REPAIR_DESIGN = 0
 ECO_VT_MARGIN    = 15
-
-# Past the eighth pass the router took the whole block again and over
-# 18 GB, so a round ends there.
-eco:
-	test -f $(RESULTS)/6_final.odb
-	for mode in $(ECO_MODES); do \
-	  LSQ_ECO_REPORT_MODE=$$mode LSQ_ECO_REPORT_RESULTS=$(RESULTS) $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) \
-	    RUN_LOG_NAME_STEM=6_eco_before_$$mode run || exit 1; \
-	done
-	LSQ_ECO_STEP=repair LSQ_ECO_ODB=$(RESULTS)/6_final.odb LSQ_ECO_SPEF=$(RESULTS)/6_final.spef \
-	  LSQ_ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) LSQ_ECO_VT_MARGIN=$(ECO_VT_MARGIN) \
-	  LSQ_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L LSQ_ECO_SPLIT_BUFFER=BUFx4_ASAP7_75t_L \
-	  $(ECO_ORFS) SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=$(ECO_SLEW_MARGIN) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
-	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco run
-	for round in $(ECO_ROUNDS); do \
-	  LSQ_ECO_STEP=route LSQ_ECO_ROUND=$$round LSQ_ECO_ROUTE_ITERATIONS=$(ECO_ITERATIONS) \
-	    $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_route_$$round run || exit 1; \
-	  test -f $(ECO_RESULTS)/6_0_eco_routed.odb && break; \
-	done; \
-	test -f $(ECO_RESULTS)/6_0_eco_routed.odb
-	LSQ_ECO_STEP=finish $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_finish run
-	$(ECO_ORFS) do-6_report do-gds
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	for mode in $(ECO_MODES); do \
-	  LSQ_ECO_REPORT_MODE=$$mode $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) \
-	    RUN_LOG_NAME_STEM=6_eco_report_$$mode run || exit 1; \
-	done
 
 # The repaired block routed whole by the flow's own steps, then threshold
 # swaps for what the route leaves below the margin. Partial routing beside
@@ -115,7 +83,7 @@ eco:
 # does not check against special nets (runs/bank_closure.rst, section 12).
 ECO_DELAY_HOLD_SLACK = 30
 
-eco_whole:
+eco:
 	test -f $(RESULTS)/6_final.odb
 	LSQ_ECO_STEP=repair LSQ_ECO_ODB=$(RESULTS)/6_final.odb LSQ_ECO_SPEF=$(RESULTS)/6_final.spef \
 	  LSQ_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L LSQ_ECO_SPLIT_BUFFER=BUFx4_ASAP7_75t_L \
@@ -133,38 +101,6 @@ eco_threshold:
 	test -f $(ECO_RESULTS)/6_final.odb
 	LSQ_ECO_STEP=vt $(ECO_ORFS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_vt run
-	$(ECO_ORFS) do-6_report do-gds
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	for mode in $(ECO_MODES); do \
-	  LSQ_ECO_REPORT_MODE=$$mode $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) \
-	    RUN_LOG_NAME_STEM=6_eco_report_$$mode run || exit 1; \
-	done
-
-# Nets of the routing check's violations routed again in one more round.
-# The router keeps the kept wiring as special nets and checks neither
-# corner spacing nor end-of-line keep-out against them, so a route that
-# the router left clean can still break those rules beside a kept wire.
-# ECO_RELEASE names a file of the violations' lines, "RULE: NET and NET at
-# X Y um", as sign-off's routing check writes them.
-ECO_RELEASE ?= $(BANK_FLOW_DIR)/eco_release.txt
-ECO_RELEASE_ROUND  = 5
-ECO_RELEASE_ROUNDS = 5 6 7 8
-
-eco_release:
-	test -f $(ECO_RESULTS)/6_0_eco_routed.odb
-	test -f "$(ECO_RELEASE)"
-	sed -nE 's/^[^:]+: (\S+) and (\S+) at .*/\1\n\2/p' "$(ECO_RELEASE)" | sort -u \
-	  > $(ECO_RESULTS)/6_0_eco_release_$$(($(ECO_RELEASE_ROUND) - 1)).txt
-	test -s $(ECO_RESULTS)/6_0_eco_release_$$(($(ECO_RELEASE_ROUND) - 1)).txt
-	cp $(ECO_RESULTS)/6_0_eco_routed.odb $(ECO_RESULTS)/6_0_eco_route_$$(($(ECO_RELEASE_ROUND) - 1)).odb
-	rm -f $(ECO_RESULTS)/6_0_eco_routed.odb
-	for round in $(ECO_RELEASE_ROUNDS); do \
-	  LSQ_ECO_STEP=route LSQ_ECO_ROUND=$$round LSQ_ECO_ROUTE_ITERATIONS=$(ECO_ITERATIONS) \
-	    $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_route_$$round run || exit 1; \
-	  test -f $(ECO_RESULTS)/6_0_eco_routed.odb && break; \
-	done; \
-	test -f $(ECO_RESULTS)/6_0_eco_routed.odb
-	LSQ_ECO_STEP=finish $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_finish run
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	for mode in $(ECO_MODES); do \
