@@ -46,19 +46,30 @@ bank N, routed           sign-off, extracted        -23.8        -31         -6.
 bank O, routed           sign-off, extracted        -2.3         -4          -0.9        0 (GRT)        0      n/a          bank_closure
 top K, func              global route               -94.0 (4)    n/a         +11.8 (4)   0              n/a    n/a          top_closure
 top K, half              global route               -49.6 (4)    n/a         +11.8 (4)   0              n/a    n/a          top_closure
+bank O, ECO rounds       sign-off, extracted        +3.8         0           +3.0        0 (GRT)        19     n/a          bank_closure (5)
+bank O2, ECO, routed     sign-off, extracted        +2.4         0           +2.3        0 (GRT)        0      6,983.7 (1)  bank_closure
+top P, func              global route               -68.1 (4)    n/a         +3.5 (4)    0              n/a    n/a          top_closure
+top P, half              global route               -39.5 (4)    n/a         +3.5 (4)    0              n/a    n/a          top_closure
+top P, func, routed      sign-off, extracted        -32.4        n/a         -10.5       0 (GRT)        0      n/a          top_closure
+top P, half, routed      sign-off, extracted        -16.4        n/a         -10.5       0 (GRT)        0      n/a          top_closure
+top Q, func              global route               -17.5 (4)    n/a         +13.1 (4)   0              n/a    n/a          top_closure
+top Q, half              global route               -17.5 (4)    n/a         +13.1 (4)   0              n/a    n/a          top_closure
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
 
 (1) At synthesis, without wires, against -269.7 ps for the flat synthesis
-of the same RTL; for runs G, K, L and N, the bank's whole cell area as sign-off gives it.
+of the same RTL; for runs G, K, L, N and O2, the bank's whole cell area as sign-off gives it.
 (2) The repair tool's figure on global-route parasitics after its own
 repair, all modes together.
 (3) Single-corner sessions on the flow's global-route SPEF, on views of
 run G's bank.
 (4) Single-corner sessions on the flow's global-route SPEF
 (``scripts/stage_timing.sh``); run D on views of run G's bank after the
-return buffer change (0e5834b), top run K on views of bank run K. A first reading of run D
+return buffer change (0e5834b), top run K on views of bank run K, top run
+P on views of bank run O and top run Q on views of the bank's ECO. A first reading of run D
 with every wire at zero delay (-80.6 and +1.5 ps setup, -76.6 ps hold) is
 withdrawn (top_closure, section 4).
+(5) Violations of sign-off's routing check beside the ECO's kept wiring;
+the router itself ended with no marker (bank_closure, section 12).
 
 Areas are standard-cell areas of the level's own cells (the top's exclude
 the banks and SRAMs). Bank runs R1 to R5 are at 32 store entries, R6 and

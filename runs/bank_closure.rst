@@ -434,22 +434,22 @@ tree and after global route. The tree's repair took 21.5 minutes (from
 -68.8 ps to +22.2 ps), and detailed routing again ended with no marker.
 Sign-off of run N (commit 2d9201c, whose top RTL only the bench reads):
 
-=============================  ==========================  ==========================
-Figure                         Run K                       Run N
-=============================  ==========================  ==========================
-Setup, func SS                 -96.3 ps (278 endpoints)    -23.8 ps (2 endpoints)
-Hold, func FF                  -5.4 ps (34)                -6.8 ps (37, scan inputs)
-Hold, func SS / TT             -9.1 ps / -2.6 ps           met / -0.3 ps (1)
-Slew over the limit            none                        2 pins, up to 326.6 ps
-Port register skew             within the band             within the band
-IR drop, VDD / VSS             0.32% / 0.30%               0.27% / 0.38%
-Worst drop, VDD                ``clkbuf_leaf_98_clk_regs`` ``u_store_queue.u_data_low.u_macro``
-Worst drop, VSS                ``hold13340``               ``clkbuf_leaf_104_clk_regs``
-Power at the workload          13.74 mW                    13.96 mW
-Hold buffers                   564                         681
-Repair buffers                 4,822                       6,004
-Utilization, final             59.38%                      60.65%
-=============================  ==========================  ==========================
+=======================  =============================  ======================================
+Figure                   Run K                          Run N
+=======================  =============================  ======================================
+Setup, func SS           -96.3 ps (278 endpoints)       -23.8 ps (2 endpoints)
+Hold, func FF            -5.4 ps (34)                   -6.8 ps (37, scan inputs)
+Hold, func SS / TT       -9.1 ps / -2.6 ps              met / -0.3 ps (1)
+Slew over the limit      none                           2 pins, up to 326.6 ps
+Port register skew       within the band                within the band
+IR drop, VDD / VSS       0.32% / 0.30%                  0.27% / 0.38%
+Worst drop, VDD          ``clkbuf_leaf_98_clk_regs``    ``u_store_queue.u_data_low.u_macro``
+Worst drop, VSS          ``hold13340``                  ``clkbuf_leaf_104_clk_regs``
+Power at the workload    13.74 mW                       13.96 mW
+Hold buffers             564                            681
+Repair buffers           4,822                          6,004
+Utilization, final       59.38%                         60.65%
+=======================  =============================  ======================================
 
 The two setup misses are the input path from ``op_data[39]`` to
 ``compare_op[39]`` (-23.8 ps) and ``compare_op[106]`` to
@@ -513,3 +513,138 @@ the hold miss is one scan link, ``u_load_queue.g_payload[6].entry_tag[8]``
 to ``u_load_queue.g_payload[2].entry_tag[33]`` (SI).
 The run failed only on the electrical row still pending from run N, with
 nothing left under it, and that row is removed.
+
+12. Post-route ECO on run O
+===========================
+
+Run O missed setup by 2.3 ps on two input paths and hold by 0.9 ps on one
+scan link. Both setup paths start at an ``op_data`` port and pass an
+HB4xp67 delay cell that hold repair after the tree had put there, which
+drives 12.4 fF at 294 ps of slew:
+
+.. code-block:: text
+
+   0.7000    1.0143 ^ input external delay
+   0.0204    1.0347 ^ op_data[39] (in)
+   0.2130    1.2477 ^ hold15979/Y (HB4xp67_ASAP7_75t_R)
+   0.0873    1.3350 ^ wire9173/Y (BUFx12f_ASAP7_75t_R)
+   0.0120    1.3470 ^ compare_op[39]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                     -0.0023   slack (VIOLATED)
+
+The same path had 82.5 ps of hold slack at FF, so the delay cell was far
+larger than hold needed. Setup repair may not resize it, because the
+platform bars every xp cell. The ECO stage therefore swaps each delay cell
+on a setup miss for the smallest one that keeps hold above the margin. The
+flow's extraction read run O within 0.1 ps of sign-off (setup -2.4 ps,
+hold -0.9 ps), so the ECO's margins are 2 ps, and slew is not repaired
+since sign-off found no slew miss.
+
+Six attempts were made, each from run O's routed database at 8 threads.
+
+==  ===========================================  ==============================================================
+No  Change                                       Result
+==  ===========================================  ==============================================================
+1   margins 5 ps, slew margin 20%                46 cells, 111 nets; routing rounds left 31, then 733 markers,
+                                                 then signal 11 in ``global_route -end_incremental``
+2   whole block routed again from its guides     router 0 markers in 1,602 s; setup -60.2 ps at
+    by the flow's own step                       ``compare_op[63]`` (another HB4xp67 on a new wire), 10 slew pins
+3   margins 2 ps, delay cells swapped            12 nets; rounds with guides from incremental global routing
+                                                 left 2, then 5, then 37 markers
+4   later rounds on the nets' own guides         the router stopped on the guides of the kept special nets
+                                                 (DRT-0218)
+5   guides taken off the kept nets for each      0 markers in three rounds; sign-off slack met, but 19 routing
+    round and made again after it                violations and 10 DRC markers beside kept wires
+6   no slew repair (5 split a 92 um register-    0 markers in two rounds; 18 routing violations beside kept
+    file data net)                               wires, at the same places as in 5
+==  ===========================================  ==============================================================
+
+The repair of attempts 3 to 6 swapped two delay cells and added three hold
+buffers:
+
+.. code-block:: text
+
+   hold15979: HB1xp67_ASAP7_75t_R for HB4xp67_ASAP7_75t_R, setup -2.4 to 57.9 ps, hold 82.4 to 46.8 ps
+   hold16003: HB1xp67_ASAP7_75t_R for HB4xp67_ASAP7_75t_R, setup -2.0 to 60.1 ps, hold 85.3 to 49.2 ps
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+
+Attempt 2 showed that a whole-block route moves slack by tens of ps on
+paths such as these, so the ECO routes only the nets it changed, beside the
+other wires handed to the router as fixed special wiring. The router checks
+ordinary spacing against such wiring, but not corner-to-corner spacing or
+the end-of-line keep-out, which sign-off's routing check and DRC found
+(``Corner Spacing/M3: _02278_ and net11562 at 21.951 82.452 um`` and
+``Lef58EolKeepOut/M4: net13016 and net15981 at 69.635 76.140 um`` among
+them). A round that routed the nets named in those violations again,
+both of each pair, as ordinary nets beside the rest, ended with no marker
+after one more round, but sign-off then found 27 violations of the same
+kinds one net further out, and the rerouted nets had moved
+``report_data[30]`` from +4.2 to -7.8 ps. Partial routing beside kept
+wiring therefore cannot give a clean layout with this router.
+
+The ECO that was kept (``make -f flow/lsq_bank/Makefile eco_whole``,
+run O2, a copy of run O's folder) routes the repaired block whole by the
+flow's own steps and then mends what the route leaves by threshold swaps,
+which keep every wire:
+
+* Before the route, every delay cell on a setup miss, and every one with
+  at least 30 ps of hold slack and less than 100 ps of setup slack, is
+  swapped for the smallest that keeps hold (68 cells), gates on the
+  paths below 15 ps of setup slack take their SLVT twins (9 cells), and
+  hold repair adds 3 buffers.
+* The block is routed whole from its guides (no marker).
+* After the route, SLVT twins mend setup below 2 ps (report_data[30],
+  3 gates in two passes) and slower twins mend hold, the launching and
+  capturing flops of two scan links among them (4 cells). A cell that
+  drives a clock net is never swapped: a first pass that took the root
+  buffer moved hold at 13 endpoints and was discarded.
+
+The flow's extraction of each step read as follows (ps).
+
+==========================  ===========  ==========  ==========  ==========
+Step                        Setup func   Hold func   Setup       Hold
+                            SS           FF          shift SS    shift FF
+==========================  ===========  ==========  ==========  ==========
+Run O                       -2.4         -0.9        +969.1      +0.6
+Whole route                 -0.5         -0.5        n/a         n/a
+Threshold swaps, pass 1     +0.4         -0.5        +968.8      +4.2
+Threshold swaps, pass 2     +2.4         +2.3        +968.8      +4.2
+==========================  ===========  ==========  ==========  ==========
+
+repair_timing's own threshold move stopped with signal 11 in the global
+router's callback (``GlobalRouter::addDirtyNet``), so the swaps are made by
+``replace_cell`` in the ECO script, each kept only while the other side's
+slack through the cell stays above its margin.
+
+Sign-off of run O2 (commit 44cc18e's flow, whose ECO script run O2 used
+as described above, on the RTL of 57f971c) passed every check:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 119 s
+   PASS  routing      6 of 6 items passed, 416 s
+   PASS  drc          3 of 3 items passed, 477 s
+   PASS  ir           2 of 2 items passed, 541 s
+   SIGNOFF PASS lsq_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures below are sign-off's, with run O's for comparison.
+
+===============================  ========================  ===============================
+Figure                           Run O                     Run O2 (ECO)
+===============================  ========================  ===============================
+Setup, func SS                   -2.3 ps (2 endpoints)     +2.4 ps
+Hold, FF                         -0.9 ps (1 scan link)     +2.3 ps
+Slew over the limit              none                      none
+IR drop, VDD / VSS               0.27% / 0.38%             0.27% / 0.38% (0.34% / 0.47% at 1.25 times)
+Worst drop, VDD / VSS            n/a                       ``u_store_queue.u_data_low.u_macro`` / ``clkbuf_leaf_104_clk_regs``
+Power at the workload            13.96 mW                  13.97 mW
+Cell area                        n/a                       6,983.7 um2
+Mutants                          n/a                       27 of 30, 20 of 20
+Router, DRC, LVS                 pass                      pass
+===============================  ========================  ===============================
+
+Run O2 was made by ``make eco`` at a commit whose threshold step made
+only the setup swaps, then by ``make eco_threshold`` with the hold swaps.
+``make bank-eco`` at 44cc18e runs both swaps in each of two passes, so it
+is expected to give a slightly different database; it has not been run
+from a clean checkout. The bank's hold margin for flat timing at the top
+(6.4 ps in the first full pass) is not kept: the ECO holds 2 ps.

@@ -878,3 +878,8 @@ cycles, the limit. The return paths that start at ``rsp1_ready`` in
 ``half`` (-19.5 ps at ``rsp1_data[83]``) still pass the loads of the
 result registers, now without the dead-offer terms, and were not
 otherwise changed.
+
+The protocol models were brought to this RTL afterwards (f623ba7,
+protocol/README.rst, section 9), and top run Q took it to global route,
+where setup reads -17.5 ps in func against run P's -68.1 ps
+(runs/top_closure.rst, section 7).

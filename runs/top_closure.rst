@@ -217,3 +217,91 @@ repair with the controls free, added to the top's global-route hook, left
 no miss in a stand-alone session on run D, but stopped the flow's own step
 twice with ``[ERROR EST-0104] inconsistent parasitics state``, so it is not
 in the flow. Both faults are open for the top's next run.
+
+6. Run P: scan controls free after the tree
+===========================================
+
+The top was built again at commit ddd1ad4, on the RTL of 2d9201c (bank
+reports registered on arrival), on the views of bank run O. Three flow
+changes went in together:
+
+* Setup repair in func holds ``scan_en`` and ``test_mode`` at 0 for that
+  repair only (``flow/common/setup_repair.tcl``), instead of reading the
+  func SDC, whose case analysis had stayed in the session and in
+  ``4_cts.sdc``. Slew and hold repair after the tree and after global
+  route now run with the scan controls free. ``4_cts.sdc`` of run P holds
+  no ``set_case_analysis`` line, against 2 in run K.
+* The bank taps are made early by 254 ps, run O's mean register arrival
+  behind the bank's clock pin at SS (253.3 ps extracted).
+* The top's wire capacitance is scaled by 1.13, as the bank's is
+  (``LSQ_WIRE_CAP_SCALE``).
+
+The run used 6 threads. The tree step took 11 minutes, with 1,383 hold
+buffers, most of them on the scan links that hold repair now sees; global
+route took 32 minutes and detailed routing 107 minutes, which ended with
+no marker. Stage timing at global route and sign-off of the routed top are
+given below (``scripts/stage_timing.sh`` on the flow's global-route SPEF,
+then ``signoff run --only slack,corners,electrical,clocks,ir,power,routing``).
+
+======================  =====================  =====================  ================================
+Figure                  Run K, global route    Run P, global route    Run P, routed, sign-off
+======================  =====================  =====================  ================================
+Setup func SS           -94.0 ps (745)         -68.1 ps (208)         -32.4 ps (145)
+Setup half SS           -49.6 ps (86)          -39.5 ps (77)          -16.4 ps (58)
+Output setup func SS    n/a                    n/a                    -11.4 ps (1, ``squash_valid``)
+Hold FF, every mode     +11.8 ps               +3.5 ps                -10.5 ps (9 input ports)
+Slew over the limit     44                     7                      30 pins, up to 350.2 ps
+Clock-pin slew at TT    98.8 ps, 2 > 60        68.9 ps, 11 > 60       67.1 ps, 12 > 60
+Router markers          n/a                    n/a                    0
+======================  =====================  =====================  ================================
+
+At global route the worst paths ran from ``u_bank3/rsp_valid``, which the
+bank's view gives 486 ps after its clock pin, across the die through the
+return buffer's offer and pick to ``u_return.rsp1_data`` (-68.1 ps), from
+the slot order ``slot1_older`` to the same registers (-39.5 ps), from
+``rsp1_ready`` to the return credit (-26.0 ps), from
+``u_power_control.bank_held`` to ``u_dispatch.bank_op_data`` (-33.3 ps),
+from ``flush_seq`` to the predictor's wait buffers (-25.1 ps), and from
+the ring's ``north_pass`` to ``cache3_req_data`` (-16 to -10 ps). The
+first four groups led to the RTL change of 57f971c (runs/rtl_after_freeze.rst,
+section 7). The routed top's worst setup path runs from a dispatch
+queue's ``count`` to ``u_dispatch.bank_op_data[294]``. Its hold misses are
+fabric inputs (``op1_data[111]`` to ``g_ingress[1].u_ingress.ingress_op``),
+which the flow repaired 15 ps above zero on global-route parasitics. The
+clock-pin slew misses are on ``u_dispatch.sent_seq``. Power and IR were
+not judged on run P, since the sign-off configuration already named the
+bank's ECO database, which did not exist yet. DRC, LVS and the full
+sign-off were not run on run P.
+
+7. Run Q: results registered on arrival
+=======================================
+
+Run Q was built at commit f33ba8e, with the return buffer of 57f971c
+(each bank's result registered on arrival, runs/rtl_after_freeze.rst,
+section 7), on the views of the bank's post-route ECO (runs/bank_closure.rst,
+section 12, the fifth attempt), with run P's flow at 8 threads. The tree
+step took 16 minutes (1,433 hold buffers) and global route 21 minutes.
+Stage timing at global route is compared with run P's below.
+
+================================  ==================  ==================
+Figure at global route            Run P               Run Q
+================================  ==================  ==================
+Setup func SS                     -68.1 ps (208)      -17.5 ps (26)
+Setup half SS                     -39.5 ps (77)       -17.5 ps (16)
+Hold FF, every mode               +3.5 ps             +13.1 ps
+Slew over the limit               7                   11
+Clock-pin slew at TT              68.9 ps, 11 > 60    46.9 ps, none > 60
+Overflow                          0                   0
+================================  ==================  ==================
+
+The return paths left the worst hundred. What remains runs from the
+predictor's wait-buffer offers and the dispatch's ``store_sent`` to
+``u_dispatch.bank_op_data`` (-17.5 to -5.3 ps), and from ``rsp0_ready`` to
+the new offer registers' load enable (``u_return.g_buffer[3].u_buffer.offer_data``,
+-6.5 ps), which is the new path named in section 7 of the RTL record.
+
+Detailed routing of run Q was started at 10 threads and stopped after
+25 minutes, in its second pass, to free the machine for the bank's ECO. Its
+first pass left 15,238 markers, against 2,414 for run P, so the route
+would have taken well over run P's 107 minutes. Run Q has no routed
+figures.
