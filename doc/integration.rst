@@ -299,26 +299,26 @@ solves each rail at the workload's power only and offers no scale for the
 1.25 times case. A static drop on a resistive grid with fixed supplies is
 linear in the load currents, so the drop at 1.25 times the power is 1.25
 times the drop below, which is how the last column is derived. The top's
-drops are those of the first full pass and the bank's those of its run N,
+drops are those of its run P and the bank's those of its run O2,
 from sign-off's per-rail pin voltages (0.7 V supply, typical corner), as
 given in the following table.
 
-=========  =======  ==========  ==========  ============  =========  ==================================  ===========
-Level      Rail     Power (mW)  Drop (mV)   Drop (%)      Limit (%)  Worst pin                           x1.25 (%)
-=========  =======  ==========  ==========  ============  =========  ==================================  ===========
-top        VDD      16.3        5.13        0.73          1.9        ``u_predictor`` SRAM of port 1      0.92
-top        VDD_SW   0           0           0             1.9        none drawn                          0
-top        VSS      16.3        8.83        1.26          1.9        ``u_predictor`` SRAM of port 0      1.58
-bank       VDD      13.96       1.89        0.27          0.5        ``u_store_queue.u_data_low``        0.34
-bank       VSS      13.96       2.65        0.38          0.5        ``clkbuf_leaf_104_clk_regs``        0.47
-=========  =======  ==========  ==========  ============  =========  ==================================  ===========
+=========  =======  ==========  ==========  ============  =========  ======================================  ===========
+Level      Rail     Power (mW)  Drop (mV)   Drop (%)      Limit (%)  Worst pin                               x1.25 (%)
+=========  =======  ==========  ==========  ============  =========  ======================================  ===========
+top        VDD      12.60       3.70        0.53          1.9        ``clkbuf_2_1__f_clock_tap_west_regs``   0.66
+top        VDD_SW   0           0           0             1.9        none drawn                              0
+top        VSS      12.60       4.34        0.62          1.9        a filler cell at (106.6, 32.4) um       0.77
+bank       VDD      14.00       1.89        0.27          0.5        ``u_store_queue.u_data_low``            0.34
+bank       VSS      14.00       2.65        0.38          0.5        ``clkbuf_leaf_104_clk_regs``            0.47
+=========  =======  ==========  ==========  ============  =========  ======================================  ===========
 
 The top's figures leave the banks out. In the top's run every bank
 instance was charged 0 W on each rail, because neither the bank's Liberty
 view nor the top's sign-off configuration gives the bank a power. VDD and
-VSS therefore carry only the top's own 16.3 mW, and VDD_SW carries
-nothing. The four banks draw about 56 mW at the workload (13.96 mW each
-in the bank's run N, with each register file at no less than the
+VSS therefore carry only the top's own 12.6 mW, and VDD_SW carries
+nothing. The four banks draw about 56 mW at the workload (13.97 mW each
+in the bank's run O2, with each register file at no less than the
 specification's 1.5 mW), so the top's drop at the bank pins is not known
 yet, and the sum of both levels cannot be formed. The bank's drop is
 within its 0.5% share, also at 1.25 times its power. The bank's figures
@@ -646,11 +646,13 @@ A copy of the UPF with those two changes passes.
 14.3 Open items
 ---------------
 
-The top's figures in these notes come from the first full pass, and the
-bank's drop and power from its run N. The items below are open.
+The top's drop comes from its run P and the other top figures from the
+first full pass. The bank's drop and power come from its run O2, which
+signs off. The items below are open.
 
-* Timing is not closed at either level, and the top's clock misses its
-  insertion and skew limits (section 8).
+* Timing is not closed at the top (run P misses setup by 32.4 ps in func
+  at SS), and its clock was last measured flat in the first full pass
+  (section 8).
 * The top's IR run gave the banks no current (section 9). The bank's own
   drop is within its share.
 * The UPF's isolation signals and clamp cells must match the final netlist

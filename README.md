@@ -97,7 +97,7 @@ The closure pass has these results so far:
 | Top routed hold | >= 0 | -10.5 ps at FF on 9 fabric inputs (open) | top run P, signoff slack |
 | Clock skew, insertion (clk port to every register and SRAM) | 100 ps, 595 ps | bank pin to latest sink about 313 ps, mean register 254 ps (run N); top flat 155.5 / 719.4 ps in the first full pass, not measured since (open) | bank run N extracted; scripts/clock_report.sh on the first pass |
 | Clock-pin slew at TT | 60 ps | bank passes (run N); top 67.1 ps on 12 pins routed (run P, open), 46.9 ps at global route of run Q | signoff clocks; scripts/stage_timing.sh |
-| IR drop by rail | bank 0.5%, top 1.9% (3% in all at 1.25 times the workload) | bank VDD 0.27%, VSS 0.38% at 13.97 mW (0.34% and 0.47% at 1.25 times, run O2); top passes in run P (figures by rail not yet extracted from the run), first full pass VDD 0.73%, VSS 1.26%, VDD_SW 0 | signoff ir, scripts/ir_report.py |
+| IR drop by rail | bank 0.5%, top 1.9% (3% in all at 1.25 times the workload) | bank VDD 0.27%, VSS 0.38% at 13.97 mW (0.34% and 0.47% at 1.25 times, run O2); top VDD 0.53%, VSS 0.62%, VDD_SW 0 at the top's own 12.6 mW with the banks charged nothing (run P, open until the banks draw current at the top) | signoff ir, scripts/ir_report.py |
 | Power at the workload | stated | bank 13.96 mW with the register files raised to 1.5 mW, 9.63 mW by Liberty alone (run K); top 16.3 mW with the banks as their Liberty views give them (first full pass) | signoff power |
 | Routing, DRC and LVS | clean | bank router, routing check, DRC and LVS pass (run O2); top run P routing check passes with no router marker, DRC 20 M4.W.3 and 6 M5.W.3 markers, LVS not traced since the configuration names the bank's ECO GDS (open) | signoff routing, drc, lvs |
 | Scan shift through every chain | passes | every chain passes on the routed netlists: 3 in the bank, 15 at the top with four bank netlists | scripts/scan_sim.sh |
