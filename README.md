@@ -144,7 +144,8 @@ Closed:
   repair in func that holds the scan controls for that repair only.
 - Stage timing read the way sign-off reads it (`scripts/stage_timing.sh`).
 - `make handoff` (views of both levels with a manifest), the UPF name check
-  and the IR report by rail. CI runs its steps side by side.
+  and the IR report by rail. CI runs its steps side by side (about 16
+  minutes on a clean clone at commit 4921e20).
 
 Open, with their figures in `signoff/pending`:
 
