@@ -141,21 +141,36 @@ if {$sdc_mode eq "shift"} {
 
 } else {
 
+  # The flow reads this file once the tree is built, with placement
+  # parasitics, and keeps the reference register chosen then to the end.
+  # Sign-off chooses it again on the routed layout. In top run P the two
+  # registers differed (a dispatch payload register in the flow, a
+  # predictor wait register at sign-off), and fabric inputs that the flow
+  # had repaired to +15 ps of hold on global-route parasitics read -10.5 ps
+  # at sign-off (FF). The flow therefore takes the data inputs' earliest
+  # arrival LSQ_PORT_HOLD_MARGIN ps earlier than the sign-off modes do.
+  # Their setup budgets leave over 500 ps for the hold buffers.
+  if {$sdc_mode eq "flow" && [info exists ::env(LSQ_PORT_HOLD_MARGIN)]} {
+    set input_min [expr {-$::env(LSQ_PORT_HOLD_MARGIN)}]
+  } else {
+    set input_min 0
+  }
+
   # Fabric, west edge
   set_input_delay  {*}$core_clock -max 500 $fabric_inputs
-  set_input_delay  {*}$core_clock -min 0   $fabric_inputs
+  set_input_delay  {*}$core_clock -min $input_min $fabric_inputs
   set_output_delay {*}$core_clock -max 450 $fabric_outputs
   set_output_delay {*}$core_clock -min 0   $fabric_outputs
 
   # Cache links, north edge
   set_input_delay  {*}$core_clock -max 555 $cache_inputs
-  set_input_delay  {*}$core_clock -min 0   $cache_inputs
+  set_input_delay  {*}$core_clock -min $input_min $cache_inputs
   set_output_delay {*}$core_clock -max 555 $cache_outputs
   set_output_delay {*}$core_clock -min 0   $cache_outputs
 
   # Scan ports, south edge
   set_input_delay  {*}$core_clock -max 500 $scan_inputs
-  set_input_delay  {*}$core_clock -min 0   $scan_inputs
+  set_input_delay  {*}$core_clock -min $input_min $scan_inputs
   set_output_delay {*}$core_clock -max 450 $scan_outputs
   set_output_delay {*}$core_clock -min 0   $scan_outputs
 

@@ -163,9 +163,12 @@ lappend node_banks ""
 # column took 345 ps against 264 ps (placement estimate, SS). The trunk
 # nets are routed at twice the width and spacing, which halves their
 # resistance: the first trunk, routed at the minimum width on M4, took 65
-# to 75 ps for each hop of 85 to 130 um.
+# to 75 ps for each hop of 85 to 130 um. On M4 to M7 the width is three
+# times the minimum: the deck's M4.W.3 to M7.W.3 forbid an even multiple,
+# and top run P, routed at twice the width there, left 20 M4.W.3 and 6
+# M5.W.3 markers at the trunk's wire ends beside its buffers.
 set hop [expr {round([expr {[info exists ::env(LSQ_TRUNK_HOP_UM)] ? $::env(LSQ_TRUNK_HOP_UM) : 150}] * $dbu)}]
-create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
+create_ndr -name clock_trunk -width {M2:M3 *2 M4:M7 *3} -spacing {M2:M7 *2}
 
 # Instances and nets never share a name, since a SPEF reader takes
 # NAME:1 for a pin of instance NAME rather than a node of net NAME.

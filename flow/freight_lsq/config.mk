@@ -175,6 +175,16 @@ export TNS_END_PERCENT       = 20
 # of a routed bank move by a few ps from run to run, so the top repairs
 # hold with a margin.
 export HOLD_SLACK_MARGIN      = 15
+
+# Data inputs' hold in the flow, ps (constraints/freight_lsq.sdc, where the
+# reason is given: a reference register chosen at the tree, another at
+# sign-off, and 25 ps of shift between them in run P)
+export LSQ_PORT_HOLD_MARGIN   = 20
+
+# Slew after routing: run P, repaired to the limit on global-route
+# parasitics, left 30 pins up to 350 ps against 320 ps at SS after routing
+# (9% over), so repair_design aims 12% under the limit.
+export SLEW_MARGIN            = 12
 export SETUP_SLACK_MARGIN     = 0
 
 # ============================================================================
