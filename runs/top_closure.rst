@@ -301,7 +301,9 @@ the new offer registers' load enable (``u_return.g_buffer[3].u_buffer.offer_data
 -6.5 ps), which is the new path named in section 7 of the RTL record.
 
 Detailed routing of run Q was started at 10 threads and stopped after
-25 minutes, in its second pass, to free the machine for the bank's ECO. Its
-first pass left 15,238 markers, against 2,414 for run P, so the route
-would have taken well over run P's 107 minutes. Run Q has no routed
+25 minutes, in its second pass, to free the machine for the bank's ECO.
+Its first pass left 15,238 markers. Run P's log gives 14,310 after its
+first pass and 2,414 after its second (an earlier version of this record
+set Q's first pass against P's second and read it as congestion); the
+router's load was therefore about that of run P. Run Q has no routed
 figures.

@@ -156,7 +156,7 @@ Open, with their figures in `signoff/pending`:
   global route only (run Q, -17.5 ps), where the remaining paths end at
   `u_dispatch.bank_op_data` and at the new offer registers' load enable.
   Run Q's detailed routing was stopped in its second pass (15,238 markers
-  after the first, against 2,414 for run P). The top has not been built
+  after the first, against 14,310 after run P's first). The top has not been built
   and merged on the signed-off bank GDS, so LVS and levels are not judged.
 - Flat timing, the clock report and the timing model check have not been
   run since the first full pass. The timing model carries one delay per
