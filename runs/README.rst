@@ -54,6 +54,8 @@ top P, func, routed      sign-off, extracted        -32.4        n/a         -10
 top P, half, routed      sign-off, extracted        -16.4        n/a         -10.5       0 (GRT)        0      n/a          top_closure
 top Q, func              global route               -17.5 (4)    n/a         +13.1 (4)   0              n/a    n/a          top_closure
 top Q, half              global route               -17.5 (4)    n/a         +13.1 (4)   0              n/a    n/a          top_closure
+top R, func              global route               -17.4 (4)    n/a         +14.0 (4)   0              n/a    n/a          top_closure
+top R, half              global route               +2.9 (4)     n/a         +14.0 (4)   0              n/a    n/a          top_closure
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
 
 (1) At synthesis, without wires, against -269.7 ps for the flat synthesis
@@ -65,7 +67,8 @@ run G's bank.
 (4) Single-corner sessions on the flow's global-route SPEF
 (``scripts/stage_timing.sh``); run D on views of run G's bank after the
 return buffer change (0e5834b), top run K on views of bank run K, top run
-P on views of bank run O and top run Q on views of the bank's ECO. A first reading of run D
+P on views of bank run O, top run Q on views of the bank's ECO and top
+run R on views of bank run O2. A first reading of run D
 with every wire at zero delay (-80.6 and +1.5 ps setup, -76.6 ps hold) is
 withdrawn (top_closure, section 4).
 (5) Violations of sign-off's routing check beside the ECO's kept wiring;

@@ -307,3 +307,52 @@ first pass and 2,414 after its second (an earlier version of this record
 set Q's first pass against P's second and read it as congestion); the
 router's load was therefore about that of run P. Run Q has no routed
 figures.
+
+8. Run R: the top on the signed-off bank
+========================================
+
+Run R was built at commit dbda8f9 (the RTL of 57f971c) on the views of
+bank run O2, the bank's signed-off ECO, at 12 threads. Three flow changes
+answer run P's sign-off.
+
+* Fabric, cache and scan inputs are repaired for hold 20 ps beyond their
+  budget (``LSQ_PORT_HOLD_MARGIN``, flow mode of the SDC only). The flow
+  reads the port budgets once the tree is built and keeps the reference
+  register chosen then, while sign-off chooses the register nearest the
+  mean arrival of the routed layout. In run P these were
+  ``u_dispatch.g_queue[0].u_queue.g_entry[0].payload[64]`` and
+  ``u_predictor.g_port[1].u_wait.g_entry[2].payload[44]``, and inputs that
+  the flow had left at +15 ps read -10.5 ps at sign-off.
+* ``repair_design`` aims 12% under the slew limit (``SLEW_MARGIN``), since
+  run P's slews rose by up to 9% from global to detailed routing.
+* The clock trunk is drawn at three times the minimum width on M4 to M7.
+  The deck forbids a width of an even multiple of the minimum there
+  (M4.W.3, M5.W.3), and run P's 26 width markers lay at the trunk's wire
+  ends beside its buffers.
+
+Run P's GDS was traced by ``signoff run --only lvs`` with its own merged
+bank (run O) named as the bank layout, and showed no fault, so the
+full-outline abstract holds at the bank edges.
+
+The tree step took 16 minutes, with 1,517 hold buffers (1,383 in run P).
+The first 280 of them went to the inputs' first registers
+(``g_ingress[*].u_ingress.ingress_op``), which the margin adds. Global route took 14 minutes,
+with no overflow. Stage timing at global route is compared with run Q's
+below.
+
+================================  ==================  ==================
+Figure at global route            Run Q               Run R
+================================  ==================  ==================
+Setup func SS                     -17.5 ps (26)       -17.4 ps (8)
+Setup half SS                     -17.5 ps (16)       +2.9 ps
+Hold FF, every mode               +13.1 ps            +14.0 ps
+Slew over the limit               11                  3
+Clock-pin slew at TT              46.9 ps, none > 60  42.3 ps, none > 60
+Overflow                          0                   0
+================================  ==================  ==================
+
+Every failing path in func runs from
+``u_predictor.g_port[0].u_wait.offer[1]`` to ``u_dispatch.bank_op_data``.
+Two of the three slew pins (343.5 ps) are the loads of one net that runs
+172 um from a repair buffer in the south strip to the north edge, between
+the east banks, where repair found no site for a buffer along its route.

@@ -223,6 +223,55 @@ proc eco_hold_vt_swaps {setup_margin hold_margin} {
   return $swaps
 }
 
+# SLVT twins for the drivers of nets over the slew limit, each kept only if
+# the slew falls and hold through it stays above the margin
+proc eco_slew_vt_swaps {hold_margin} {
+  set drivers {}
+  foreach corner $::env(CORNERS) {
+    set handle [open $::env(OBJECTS_DIR)/eco_slew_$corner.rpt]
+    foreach line [split [read $handle] \n] {
+      if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        error "eco_slew_vt_swaps: no pin $name"
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        lappend drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
+      }
+    }
+    close $handle
+  }
+
+  set swaps 0
+  set done {}
+  foreach {name pin} $drivers {
+    if {[dict exists $done $name]} {
+      continue
+    }
+    dict set done $name 1
+    set inst   [get_cells $name]
+    set master [get_property $inst ref_name]
+    if {[eco_on_clock_tree $name] || ![regexp {^(.+)_ASAP7_75t_(R|L)$} $master -> base flavor]
+        || ![llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]]
+        || ![eco_same_pins $master ${base}_ASAP7_75t_SL]} {
+      puts "ECO: slew at $pin, driver $name ($master) has no SLVT twin"
+      continue
+    }
+    set before [get_property [get_pins $pin] slew_max]
+    replace_cell $inst ${base}_ASAP7_75t_SL
+    set after [get_property [get_pins $pin] slew_max]
+    if {$after >= $before || [eco_output_slack $inst min] < $hold_margin} {
+      replace_cell $inst $master
+      continue
+    }
+    puts "ECO: $name from $master to ${base}_ASAP7_75t_SL for the slew at $pin, $before to $after"
+    incr swaps
+  }
+  return $swaps
+}
+
 proc eco_destroy_wire {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -328,10 +377,12 @@ if {$eco_step eq "unroute"} {
 # threshold voltage keep every wire, so SLVT twins mend the setup misses
 # that it leaves and slower twins the hold misses.
 if {$eco_step eq "vt"} {
-  log_cmd read_db $::env(RESULTS_DIR)/6_final.odb
+  set routed_odb  [expr {[env_var_exists_and_non_empty LSQ_ECO_ODB] ? $::env(LSQ_ECO_ODB) : "$::env(RESULTS_DIR)/6_final.odb"}]
+  set routed_spef [expr {[env_var_exists_and_non_empty LSQ_ECO_SPEF] ? $::env(LSQ_ECO_SPEF) : "$::env(RESULTS_DIR)/6_final.spef"}]
+  log_cmd read_db $routed_odb
   source $::env(PLATFORM_DIR)/setRC.tcl
   foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+    log_cmd read_spef -corner $corner $routed_spef
   }
   set ::clock_tree_built 1
   set ::env(LSQ_SDC_MODE) flow
@@ -340,6 +391,9 @@ if {$eco_step eq "vt"} {
   est::set_parasitics_src placement
   puts "ECO: [eco_vt_swaps $::env(SETUP_SLACK_MARGIN) $hold_margin] cells swapped to SLVT after the route"
   puts "ECO: [eco_hold_vt_swaps $::env(SETUP_SLACK_MARGIN) $hold_margin] cells swapped to a slower threshold for hold"
+  if {[env_var_exists_and_non_empty LSQ_ECO_SLEW_SWAPS] && $::env(LSQ_ECO_SLEW_SWAPS)} {
+    puts "ECO: [eco_slew_vt_swaps $hold_margin] drivers swapped to SLVT for slew"
+  }
   eco_report flow
   log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
   log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -65,7 +65,7 @@ define mark_bank_stage
 	cp $(BANK_SOURCE) $(TOP_RESULTS)/$(1).bank
 endef
 
-.PHONY: ideal_views views synth floorplan global_place place place_report cts global_route route final cell_count clean \
+.PHONY: ideal_views views synth floorplan global_place place place_report cts global_route route final eco cell_count clean \
         clean_% do-% built-%
 
 # Bank views from its placed and its routed database
@@ -138,6 +138,33 @@ place_report: place
 	  LSQ_SDC_MODE=$$mode $(ORFS_BUILT) RUN_SCRIPT=$(TOP_FLOW_DIR)/../common/place_report.tcl \
 	    RUN_LOG_NAME_STEM=3_place_report_$$mode run || exit 1; \
 	done
+
+# ============================================================================
+# Post-route ECO
+# ============================================================================
+
+# Threshold swaps on the routed top, saved as the variant eco: SLVT twins
+# for setup misses and for the drivers of nets over the slew limit, slower
+# twins for hold misses. A twin has the same outline and pins, so every wire
+# is kept. The ports' hold margin of the flow is left out, because the ECO
+# times the routed layout against its own mean clock arrival, as sign-off
+# does.
+ECO_VARIANT      = eco
+ECO_RESULTS      = $(WORK_HOME)/results/asap7/freight_lsq/$(ECO_VARIANT)
+ECO_SCRIPT       = $(TOP_FLOW_DIR)/../common/eco.tcl
+ECO_SETUP_MARGIN = 2
+ECO_HOLD_MARGIN  = 2
+ECO_ORFS         = $(ORFS_BUILT) FLOW_VARIANT=$(ECO_VARIANT) LSQ_PORT_HOLD_MARGIN=0
+
+eco: final
+	$(call check_bank_stage,6_final)
+	mkdir -p $(ECO_RESULTS)
+	LSQ_ECO_STEP=vt LSQ_ECO_SLEW_SWAPS=1 LSQ_ECO_ODB=$(TOP_RESULTS)/6_final.odb LSQ_ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  $(ECO_ORFS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_vt run
+	$(ECO_ORFS) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(BANK_SOURCE) $(ECO_RESULTS)/6_final.bank
 
 # The top's own cells at synthesis
 cell_count: synth
