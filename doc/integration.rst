@@ -496,15 +496,37 @@ The constraints are read without ``set_driving_cell`` and without
 counted into every arc and the integrating level derates the model like any
 other cell. Each input has a setup and a hold constraint to its clock, each
 output one clock-to-output table over its load, and each clock pin an
-earliest and a latest arc to its sinks. The model has no power tables. It
-cannot carry the following, which the integrating level must take from
+earliest and a latest arc to its sinks. The model has no power tables.
+
+Each output arc of the model carries the delay of its latest path. The
+earliest change of an output comes sooner, by up to 273 ps at SS and
+161 ps at FF at the first full pass (``squash_valid``), so a receiver's
+hold check on the model is optimistic. The top therefore has an early view
+at FF in ``func`` and ``half``, ``freight_lsq_MODE_fast_early.lib``. It has
+the cell, pins, input constraints and clock-tree arcs of the FF model, and
+each output arc holds the earliest arrival at the port from flat timing
+of the routed top, with the banks as their netlists and SPEF, in the same
+mode and constraints. The banks' own models cannot be used for this,
+because their output arcs are latest arcs too. The earliest arrival is
+timed at each load point of the arc's table, and the output transition is
+the port's early slew at that load, so no table of the early view is a
+shifted copy of the FF model's. An arc from a clock whose hold check to
+the port is declared false, such as ``clk_ring`` to the cache requests,
+holds the earliest arrival all the same. The manifest names the top's database as
+its source. The views are used as follows.
+
+=====================  =========  ===================================
+Check at the receiver  Corner     View
+=====================  =========  ===================================
+setup                  SS and FF  ``freight_lsq_MODE_CORNER.lib``
+hold                   FF         ``freight_lsq_MODE_fast_early.lib``
+=====================  =========  ===================================
+
+There is no early view at SS or TT, so a receiver's hold check at those
+corners must take the earliest arrivals of section 13.3. The model cannot
+carry the following either, which the integrating level must take from
 this section instead.
 
-* An output has one clock-to-output delay, from its latest path. Its
-  earliest change comes sooner, by up to 273 ps at SS and 161 ps at FF
-  (``squash_valid``), so a receiver's hold check on the model is
-  optimistic. The earliest arrivals from flat timing are given in
-  section 13.3.
 * Input constraints are taken at an ideal input edge, so a slow edge at
   a pin is not charged to the first stage inside.
 * The resets are bounded by a maximum delay from the pin that ignores
@@ -522,7 +544,9 @@ final top netlist reads the bank netlist under each bank instance, with
 the SPEF of each. Both sides read the mode's constraints as the model was
 written. For every port it compares the latest and the earliest arrival
 that an input may have (input delay plus setup slack, and input delay less
-hold slack), and the latest and the earliest arrival at an output.
+hold slack), and the latest and the earliest arrival at an output. At FF
+the earliest outputs are compared with the early view and every other
+figure with the model. At SS the model is compared on all four.
 
 The tolerance is 1% of the period of the port's clock, which is 11.1 ps on
 ``clk`` and 100 ps on ``clk_ring``. A model cannot match flat timing
@@ -530,9 +554,11 @@ exactly, because its constraints are taken at an ideal edge, its output
 tables are interpolated between load points and the banks inside it are
 models too. An error of 1% of the period stays below a third of the 33 ps
 setup uncertainty. The resets are listed and not judged, for the reason of
-section 13.2. With ``--self-test`` the script also times a copy of the
-first model with the setup arc of ``op0_valid`` 50 ps longer, which must
-fail.
+section 13.2. The check fails if a model or an early view is missing or
+if a line of figures cannot be read. With ``--self-test`` the script also
+times a copy of the first model with the setup arc of ``op0_valid`` 50 ps
+longer and a copy of the first early view with both delay tables of
+``squash_valid`` 50 ps later, and each must fail.
 
 The results of the first full pass are given in the following table, as
 the worst difference (model less flat) on the ports of ``clk`` and then

@@ -336,8 +336,8 @@ full-outline abstract holds at the bank edges.
 
 The tree step took 16 minutes, with 1,517 hold buffers (1,383 in run P).
 The first 280 of them went to the inputs' first registers
-(``g_ingress[*].u_ingress.ingress_op``), which the margin adds. Global route took 14 minutes,
-with no overflow. Stage timing at global route is compared with run Q's
+(``g_ingress[*].u_ingress.ingress_op``), which the margin adds. Global
+route took 14 minutes, with no overflow. Stage timing at global route is compared with run Q's
 below.
 
 ================================  ==================  ==================

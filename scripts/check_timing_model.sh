@@ -9,10 +9,12 @@ usage() {
   cat >&2 <<EOF
 usage: $0 [--self-test] [-o DIR] [-m MODES] [-c CORNERS] [-t PERCENT] MODEL_DIR TOP.v TOP.spef BANK.v BANK.spef
   MODEL_DIR   hand-off folder of the top, with freight_lsq_MODE_CORNER.lib
+              and freight_lsq_MODE_fast_early.lib
   -m          modes (default "func half"), -c corners (default "slow fast")
   -t          tolerance in percent of the port's clock period (default 1)
   --self-test also time a copy of the first model with the setup arc of
-              op0_valid 50 ps longer, which must fail
+              op0_valid 50 ps longer, and a copy of the first early view
+              with the arcs of squash_valid 50 ps later, which must fail
 EOF
   exit 2
 }
@@ -60,6 +62,9 @@ done
 for mode in $modes; do
   for corner in $corners; do
     [ -s "$model_dir/freight_lsq_${mode}_$corner.lib" ] || fail "no model $model_dir/freight_lsq_${mode}_$corner.lib"
+    if [ "$corner" = fast ]; then
+      [ -s "$model_dir/freight_lsq_${mode}_fast_early.lib" ] || fail "no early view $model_dir/freight_lsq_${mode}_fast_early.lib"
+    fi
   done
 done
 
@@ -122,6 +127,9 @@ session() {
 for mode in $modes; do
   for corner in $corners; do
     session model "$mode" "$corner" "$model_dir/freight_lsq_${mode}_$corner.lib" "$work/figures/model_${mode}_$corner.csv"
+    if [ "$corner" = fast ]; then
+      session model "$mode" "$corner" "$model_dir/freight_lsq_${mode}_fast_early.lib" "$work/figures/early_${mode}_$corner.csv"
+    fi
     session flat "$mode" "$corner" "" "$work/figures/flat_${mode}_$corner.csv"
   done
 done
@@ -130,13 +138,17 @@ done
 # Comparison
 # ============================================================================
 
+# At fast the earliest outputs are judged on the early view and the rest on
+# the regular view. At slow there is no early view, and the regular view is
+# judged on all four.
 compare() {
   python3 - "$tolerance" "$@" <<'EOF'
 import csv
 import sys
 
 share = float(sys.argv[1])
-flat_file, model_file, label, failure_file = sys.argv[2:6]
+flat_file, model_file, label, failure_file, judged = sys.argv[2:7]
+judged = judged.split(",")
 
 # The resets are asynchronous inputs, bounded inside the block by a
 # set_max_delay that ignores clock latency. A Liberty arc is relative to the
@@ -144,9 +156,30 @@ flat_file, model_file, label, failure_file = sys.argv[2:6]
 ASYNCHRONOUS = {"rst_n", "rst_ring_n"}
 
 
+COLUMNS = ["port", "direction", "side", "value_ps", "clock", "period_ps"]
+
+
 def read(path):
+    rows = {}
     with open(path) as figures:
-        return {(row["port"], row["side"]): row for row in csv.DictReader(figures)}
+        reader = csv.reader(figures)
+        if next(reader, None) != COLUMNS:
+            sys.exit(f"{label}: {path} does not begin with {','.join(COLUMNS)}")
+        for number, fields in enumerate(reader, 2):
+            row = dict(zip(COLUMNS, fields))
+            try:
+                if len(fields) != len(COLUMNS) or row["direction"] not in ("input", "output") \
+                   or row["side"] not in ("max", "min"):
+                    raise ValueError
+                if row["value_ps"] != "none":
+                    float(row["value_ps"])
+                    float(row["period_ps"])
+            except ValueError:
+                sys.exit(f"{label}: unparsed line {number} of {path}: {','.join(fields)}")
+            rows[(row["port"], row["side"])] = row
+    if not rows:
+        sys.exit(f"{label}: no figures in {path}")
+    return rows
 
 
 flat = read(flat_file)
@@ -156,13 +189,17 @@ if set(flat) != set(model):
     sys.exit(1)
 
 kinds = {("input", "max"): "setup", ("input", "min"): "hold", ("output", "max"): "out max", ("output", "min"): "out min"}
-worst = {kind: (0.0, "") for kind in kinds.values()}
-counts = {kind: 0 for kind in kinds.values()}
+if not set(judged) <= set(kinds.values()):
+    sys.exit(f"{label}: unknown kinds {judged}")
+worst = {kind: (0.0, "") for kind in judged}
+counts = {kind: 0 for kind in judged}
 failures = []
 listed = []
 for key in sorted(flat):
     flat_row, model_row = flat[key], model[key]
     kind = kinds[(flat_row["direction"], flat_row["side"])]
+    if kind not in judged:
+        continue
     if flat_row["value_ps"] == "none" or model_row["value_ps"] == "none":
         if flat_row["value_ps"] != model_row["value_ps"]:
             failures.append(f"{key[0]} {kind}: flat {flat_row['value_ps']}, model {model_row['value_ps']}")
@@ -180,7 +217,7 @@ for key in sorted(flat):
                         f"difference {difference:+.1f} ps, limit {limit:.1f} ps ({flat_row['clock']})")
 
 print(f"{label}: " + "  ".join(f"{kind} {counts[kind]} ports, worst {worst[kind][0]:+.1f} ps ({worst[kind][1] or '-'})"
-                              for kind in kinds.values()))
+                              for kind in judged))
 print(f"{label}: not judged: {', '.join(listed) or 'none'}")
 by_kind = {}
 for failure in failures:
@@ -200,12 +237,19 @@ failed=0
   echo "Model against flat timing, model minus flat, tolerance $tolerance% of the port's clock period"
   echo "model: $model_dir"
   echo "flat: $top_netlist and $bank_netlist under each bank, $top_spef and $bank_spef"
+  echo "judged: at fast the earliest outputs on the early view and the rest on the regular view, at slow all on the regular view"
 } > "$report"
 for mode in $modes; do
   for corner in $corners; do
-    if ! compare "$work/figures/flat_${mode}_$corner.csv" "$work/figures/model_${mode}_$corner.csv" \
-         "$mode $corner" "$work/figures/outside_${mode}_$corner.txt" >> "$report"; then
-      failed=$((failed + 1))
+    flat=$work/figures/flat_${mode}_$corner.csv
+    if [ "$corner" = fast ]; then
+      compare "$flat" "$work/figures/model_${mode}_$corner.csv" "$mode $corner" \
+        "$work/figures/outside_${mode}_$corner.txt" "setup,hold,out max" >> "$report" 2>&1 || failed=$((failed + 1))
+      compare "$flat" "$work/figures/early_${mode}_$corner.csv" "$mode $corner early" \
+        "$work/figures/outside_early_${mode}_$corner.txt" "out min" >> "$report" 2>&1 || failed=$((failed + 1))
+    else
+      compare "$flat" "$work/figures/model_${mode}_$corner.csv" "$mode $corner" \
+        "$work/figures/outside_${mode}_$corner.txt" "setup,hold,out max,out min" >> "$report" 2>&1 || failed=$((failed + 1))
     fi
   done
 done
@@ -237,7 +281,7 @@ EOF
   echo "self-test: setup arc of $pin in $(basename "$altered") made 50 ps longer" >> "$report"
   session model "$mode" "$corner" "$altered" "$work/figures/altered_${mode}_$corner.csv"
   compare "$work/figures/flat_${mode}_$corner.csv" "$work/figures/altered_${mode}_$corner.csv" \
-    "altered $mode $corner" "$work/figures/outside_altered.txt" >> "$report" || true
+    "altered $mode $corner" "$work/figures/outside_altered.txt" "setup,hold,out max,out min" >> "$report" || true
   if grep -q "^$pin setup:" "$work/figures/outside_altered.txt" \
      && ! grep -q "^$pin setup:" "$work/figures/outside_${mode}_$corner.txt"; then
     grep "^$pin setup:" "$work/figures/outside_altered.txt" | sed 's/^/self-test: /' >> "$report"
@@ -248,6 +292,47 @@ EOF
   fi
 fi
 
+# ============================================================================
+# Self-test: one early arc altered
+# ============================================================================
+
+# Both clock-to-output tables of squash_valid are made 50 ps later in a copy
+# of the first mode's early view, and that port must then fail.
+if [ "$self_test" = 1 ]; then
+  mode=${modes%% *}
+  [[ " $corners " == *" fast "* ]] || fail "self-test of the early view needs the fast corner"
+  pin=squash_valid
+  altered=$work/freight_lsq_${mode}_fast_early_altered.lib
+  python3 - "$model_dir/freight_lsq_${mode}_fast_early.lib" "$altered" "$pin" <<'EOF' || fail "self-test could not alter the early view"
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+start = text.index(f'pin("{sys.argv[3]}")')
+end = text.index("pin(", start + 5)
+tables = list(re.compile(r'(cell_rise|cell_fall)\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\("([^"]*)"\)', re.S)
+              .finditer(text, start, end))
+if len(tables) != 2:
+    sys.exit(f"{len(tables)} delay tables of {sys.argv[3]}, not 2")
+for match in reversed(tables):
+    values = ",".join(f"{float(value) + 50:.5f}" for value in match.group(2).split(","))
+    text = text[:match.start(2)] + values + text[match.end(2):]
+open(sys.argv[2], "w").write(text)
+EOF
+  echo "self-test: both delay tables of $pin in $(basename "$altered") made 50 ps later" >> "$report"
+  session model "$mode" fast "$altered" "$work/figures/altered_early_${mode}_fast.csv"
+  compare "$work/figures/flat_${mode}_fast.csv" "$work/figures/altered_early_${mode}_fast.csv" \
+    "altered $mode fast early" "$work/figures/outside_altered_early.txt" "out min" >> "$report" || true
+  if grep -q "^$pin out min:" "$work/figures/outside_altered_early.txt" \
+     && ! grep -q "^$pin out min:" "$work/figures/outside_early_${mode}_fast.txt"; then
+    grep "^$pin out min:" "$work/figures/outside_altered_early.txt" | sed 's/^/self-test: /' >> "$report"
+    echo "self-test: the altered early arc failed, as it must" >> "$report"
+  else
+    cat "$report"
+    fail "self-test: the altered early arc of $pin was not caught"
+  fi
+fi
+
 cat "$report"
-[ "$failed" -eq 0 ] || fail "$failed mode and corner pairs outside $tolerance% of the period"
+[ "$failed" -eq 0 ] || fail "$failed comparisons failed, outside $tolerance% of the period or unread"
 echo "check_timing_model: PASS"

@@ -10,6 +10,7 @@ usage() {
 usage: $0 [-o DIR] TOP.odb BANK.odb
   -o  output folder (default build/handoff)
   GDS, netlist and SPEF are taken from beside each database (same stem).
+  The top also gets an early view at fast in func and half.
   Environment: TOP_MODES (func half shift), BANK_MODES (func shift),
   CORNERS (slow typ fast), NUM_CORES (threads a session, default 2).
 EOF
@@ -33,6 +34,7 @@ top_modes=${TOP_MODES:-func half shift}
 bank_modes=${BANK_MODES:-func shift}
 corners=${CORNERS:-slow typ fast}
 threads=${NUM_CORES:-2}
+early_modes="func half"
 export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 python=${PYTHON_EXE:-python3}
 
@@ -43,6 +45,7 @@ fail() {
 }
 
 command -v openroad >/dev/null || fail "no openroad on the path"
+command -v sta >/dev/null || fail "no sta on the path"
 for database in "$top_odb" "$bank_odb"; do
   for suffix in odb gds v spef; do
     [ -s "${database%.odb}.$suffix" ] || fail "no ${database%.odb}.$suffix"
@@ -87,6 +90,39 @@ view() {
   echo "handoff: wrote $(basename "$output")"
 }
 
+# The early view of the top is its regular view with each clock-to-output
+# table holding the earliest arrivals of flat timing. The banks are read as
+# their netlists and SPEF, because their own views carry latest outputs only.
+early() {
+  local mode=$1 corner=$2 regular=$3 output=$4
+  local name=$(basename "${output%.lib}")
+  local figures=$out/logs/$name.csv
+  local log=$out/logs/$name.log
+  local loads
+  loads=$($python "$repo/scripts/early_view.py" loads "$regular" 2> "$log") \
+    || { cat "$log" >&2; fail "no load points in $regular"; }
+  if ! env HANDOFF_MODE="$mode" HANDOFF_CORNER="$corner" HANDOFF_LOADS="$loads" HANDOFF_OUTPUT="$figures" \
+       HANDOFF_SDC="$repo/constraints/freight_lsq.sdc" \
+       HANDOFF_TOP_NETLIST="${top_odb%.odb}.v" HANDOFF_TOP_SPEF="${top_odb%.odb}.spef" \
+       HANDOFF_BANK_NETLIST="${bank_odb%.odb}.v" HANDOFF_BANK_SPEF="${bank_odb%.odb}.spef" \
+       timeout 3600 sta -no_init -no_splash -threads "$threads" -exit "$repo/scripts/handoff_early.tcl" \
+       >> "$log" 2>&1; then
+    tail -n 20 "$log" >&2
+    fail "early view $mode $corner failed, see $log"
+  fi
+  grep -q "^wrote $figures\$" "$log" && [ -s "$figures" ] || fail "early view $mode $corner gave no figures, see $log"
+  grep -q '^ *time 1ps$' "$log" && grep -q '^ *capacitance 1fF$' "$log" \
+    || fail "early view $mode $corner is not in ps and fF, see $log"
+  if grep -q '^Warning.*\.spef line' "$log"; then
+    fail "early view $mode $corner: the SPEF reader dropped parasitics, see $log"
+  fi
+  $python "$repo/scripts/early_view.py" write --library "$name" "$regular" "$figures" "$output" >> "$log" 2>&1 \
+    || { tail -n 5 "$log" >&2; fail "early view $mode $corner not written, see $log"; }
+  grep -q "^wrote $output\$" "$log" && [ -s "$output" ] || fail "early view gave no $output, see $log"
+  printf '%s,%s\n' "$output" "$top_odb" >> "$sources"
+  echo "handoff: wrote $(basename "$output")"
+}
+
 # Generated-file note on the first line of a Liberty or SDC file
 stamp() {
   local file=$1 note=$2
@@ -126,6 +162,10 @@ level() {
       view "$cell" "$database" lib "$mode" "$corner" "$lib" \
         HANDOFF_LIB_lsq_bank="$out/lsq_bank/lsq_bank_${bank_mode}_$corner.lib"
       stamp "$lib" "$generator, mode $mode, corner $corner"
+      if [ "$cell" = freight_lsq ] && [ "$corner" = fast ] && [[ " $early_modes " == *" $mode "* ]]; then
+        early "$mode" "$corner" "$lib" "${lib%.lib}_early.lib"
+        stamp "${lib%.lib}_early.lib" "$generator and ${bank_odb%.odb}.v, mode $mode, corner $corner, earliest outputs"
+      fi
     done
     view "$cell" "$database" sdc "$mode" slow "$dir/${cell}_$mode.sdc" \
       HANDOFF_LIB_lsq_bank="$out/lsq_bank/lsq_bank_${bank_mode}_slow.lib"
