@@ -156,5 +156,5 @@ foreach port [get_ports *] {
 close $file
 
 report_units
-puts "check_timing_model: $side $mode $corner, $counted port figures"
+puts "check_timing_model: $::env(MODEL_CHECK_SIDE) $mode $corner, $counted port figures"
 puts "check_timing_model: done"

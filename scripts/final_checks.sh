@@ -8,10 +8,12 @@ cd "$(dirname "$0")/.."
 
 out=${FINAL_CHECKS_OUT:-build/final_checks}
 handoff=${HANDOFF_DIR:-build/handoff}
-bank_odb=build/lsq_bank/results/asap7/lsq_bank/base/6_final.odb
-top_odb=build/freight_lsq/results/asap7/freight_lsq/base/6_final.odb
-bank_results=build/lsq_bank/results/asap7/lsq_bank/base
-top_results=build/freight_lsq/results/asap7/freight_lsq/base
+bank_variant=${FINAL_BANK_VARIANT:-eco}
+top_variant=${FINAL_TOP_VARIANT:-eco}
+bank_results=build/lsq_bank/results/asap7/lsq_bank/$bank_variant
+top_results=build/freight_lsq/results/asap7/freight_lsq/$top_variant
+bank_odb=$bank_results/6_final.odb
+top_odb=$top_results/6_final.odb
 
 # The flow's extraction; the kit has one set of RC rules for every corner.
 bank_spef=$bank_results/6_final.spef

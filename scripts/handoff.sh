@@ -91,32 +91,28 @@ view() {
 }
 
 # The early view of the top is its regular view with each clock-to-output
-# table holding the earliest arrivals of flat timing. The banks are read as
+# table moved to the earliest arrival of flat timing. The banks are read as
 # their netlists and SPEF, because their own views carry latest outputs only.
 early() {
   local mode=$1 corner=$2 regular=$3 output=$4
   local name=$(basename "${output%.lib}")
   local figures=$out/logs/$name.csv
   local log=$out/logs/$name.log
-  local loads
-  loads=$($python "$repo/scripts/early_view.py" loads "$regular" 2> "$log") \
-    || { cat "$log" >&2; fail "no load points in $regular"; }
-  if ! env HANDOFF_MODE="$mode" HANDOFF_CORNER="$corner" HANDOFF_LOADS="$loads" HANDOFF_OUTPUT="$figures" \
+  if ! env HANDOFF_MODE="$mode" HANDOFF_CORNER="$corner" HANDOFF_OUTPUT="$figures" \
        HANDOFF_SDC="$repo/constraints/freight_lsq.sdc" \
        HANDOFF_TOP_NETLIST="${top_odb%.odb}.v" HANDOFF_TOP_SPEF="${top_odb%.odb}.spef" \
        HANDOFF_BANK_NETLIST="${bank_odb%.odb}.v" HANDOFF_BANK_SPEF="${bank_odb%.odb}.spef" \
        timeout 3600 sta -no_init -no_splash -threads "$threads" -exit "$repo/scripts/handoff_early.tcl" \
-       >> "$log" 2>&1; then
+       > "$log" 2>&1; then
     tail -n 20 "$log" >&2
     fail "early view $mode $corner failed, see $log"
   fi
   grep -q "^wrote $figures\$" "$log" && [ -s "$figures" ] || fail "early view $mode $corner gave no figures, see $log"
-  grep -q '^ *time 1ps$' "$log" && grep -q '^ *capacitance 1fF$' "$log" \
-    || fail "early view $mode $corner is not in ps and fF, see $log"
+  grep -q '^ *time 1ps$' "$log" || fail "early view $mode $corner is not in ps, see $log"
   if grep -q '^Warning.*\.spef line' "$log"; then
     fail "early view $mode $corner: the SPEF reader dropped parasitics, see $log"
   fi
-  $python "$repo/scripts/early_view.py" write --library "$name" "$regular" "$figures" "$output" >> "$log" 2>&1 \
+  $python "$repo/scripts/early_view.py" --library "$name" "$regular" "$figures" "$output" >> "$log" 2>&1 \
     || { tail -n 5 "$log" >&2; fail "early view $mode $corner not written, see $log"; }
   grep -q "^wrote $output\$" "$log" && [ -s "$output" ] || fail "early view gave no $output, see $log"
   printf '%s,%s\n' "$output" "$top_odb" >> "$sources"

@@ -65,7 +65,7 @@ define mark_bank_stage
 	cp $(BANK_SOURCE) $(TOP_RESULTS)/$(1).bank
 endef
 
-.PHONY: ideal_views views synth floorplan global_place place place_report cts global_route route final eco cell_count clean \
+.PHONY: ideal_views views synth floorplan global_place place place_report cts global_route route final eco tap_arrivals cell_count clean \
         clean_% do-% built-%
 
 # Bank views from its placed and its routed database
@@ -165,6 +165,12 @@ eco: final
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(BANK_SOURCE) $(ECO_RESULTS)/6_final.bank
+
+# Each clock tap's shift from the placement estimate to extraction on the
+# routed top, for LSQ_CLOCK_ROUTE_SHIFT
+tap_arrivals:
+	LSQ_TAP_ROUTED_ODB=$(TOP_RESULTS)/6_final.odb LSQ_TAP_ROUTED_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  $(ORFS_BUILT) RUN_SCRIPT=$(TOP_FLOW_DIR)/tap_arrivals.tcl RUN_LOG_NAME_STEM=6_tap_arrivals run
 
 # The top's own cells at synthesis
 cell_count: synth

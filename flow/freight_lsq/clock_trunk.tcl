@@ -7,6 +7,7 @@
 # east clamps around the repair (clamp_hold.tcl).
 
 source [file join [file dirname [info script]] clamp_hold.tcl]
+source [file join [file dirname [info script]] clock_taps.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -463,57 +464,6 @@ proc bank_clock_insertion {} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Late arrival of each group at the slow corner, in ps. A group is named
-# by the net that its registers reach first among those in stops.
-proc clock_tap_arrivals {stops} {
-  estimate_parasitics -placement
-  set_propagated_clock [get_clocks clk]
-  set sums {}
-  foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "is_clock"] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[$master getName] eq "lsq_bank"} {
-      if {[[$iterm getMTerm] getName] ne "clk"} {
-        continue
-      }
-      set arrival [get_property $pin arrival_max_rise]
-      set tap clock_tap_[[$iterm getInst] getName]
-      dict lappend sums $tap [expr {$arrival + $::bank_insertion}]
-      continue
-    }
-    set net [$iterm getNet]
-    while {$net ne "NULL" && [$net getName] ni $stops} {
-      set driver ""
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set driver [$candidate getInst]
-        }
-      }
-      if {$driver eq "" || ![regexp {^(BUFx|ICG)} [[$driver getMaster] getName]]} {
-        set net NULL
-        break
-      }
-      set net [[$driver findITerm [expr {[regexp {^ICG} [[$driver getMaster] getName]] ? "CLK" : "A"}]] getNet]
-    }
-    if {$net eq "NULL"} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-      continue
-    }
-    dict lappend sums [$net getName] $arrival
-  }
-  set means {}
-  dict for {tap values} $sums {
-    dict set means $tap [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  }
-  return $means
-}
-
 # The buffer that drives a group's net: a tap buffer, or the root of the
 # register tree that the builder splits off behind clock gates
 proc group_driver {group} {
@@ -643,16 +593,20 @@ proc balance_clock_taps {} {
   dict for {tap arrival} [clock_tap_arrivals $::clock_register_taps] {
     puts [format "balanced: %-24s %7.1f ps" $tap $arrival]
   }
-  pad_early_gates [dict get [clock_tap_arrivals $::clock_register_taps] $latest]
+  pad_early_sinks [dict get [clock_tap_arrivals $::clock_register_taps] $latest] $::clock_register_taps
   set_wire_rc -clock -layer M5
 }
 
 # The copies of one gate hang on the tap's macro tree at different depths,
 # and a copy with few registers gets no buffer below it, so the registers
-# of some copies arrived 90 ps before their tap's mean. Each gate whose
-# registers arrive more than 15 ps before the target gets pads in front of
-# its clock pin, at a nominal 18 ps a pad.
-proc pad_early_gates {target} {
+# of some copies arrived 90 ps before their tap's mean. Registers on a free
+# branch of a tap with clock gates come early in the same way: in top run R
+# the dispatch's bank_op_data registers on tap 0 were clocked 67 ps before
+# the tap's mean. Each gate, and each leaf buffer that feeds registers
+# without a gate, whose registers arrive more than 15 ps before the target
+# gets pads in front of its clock input, at a nominal 18 ps a pad. The
+# arrivals carry their tap's shift to extraction.
+proc pad_early_sinks {target stops} {
   estimate_parasitics -placement
   set block [ord::get_db_block]
   set sums {}
@@ -666,8 +620,14 @@ proc pad_early_gates {target} {
       continue
     }
     set net [$iterm getNet]
-    set gate ""
-    for {set depth 0} {$depth < 16 && $gate eq ""} {incr depth} {
+    set sink ""
+    set leaf ""
+    set tap ""
+    for {set depth 0} {$depth < 32 && $tap eq ""} {incr depth} {
+      if {[$net getName] in $stops} {
+        set tap [$net getName]
+        break
+      }
       set driver ""
       foreach candidate [$net getITerms] {
         if {[$candidate isOutputSignal]} {
@@ -679,16 +639,29 @@ proc pad_early_gates {target} {
       }
       set master [[$driver getMaster] getName]
       if {[regexp {^ICG} $master]} {
-        set gate $driver
+        if {$sink eq ""} {
+          set sink $driver
+        }
+        set net [[$driver findITerm CLK] getNet]
       } elseif {[regexp {^BUFx} $master]} {
+        if {$leaf eq ""} {
+          set leaf $driver
+        }
         set net [[$driver findITerm A] getNet]
       } else {
         break
       }
     }
-    if {$gate ne ""} {
-      dict lappend sums [$gate getName] $arrival
+    if {$sink eq ""} {
+      set sink $leaf
     }
+    if {$sink eq "" || $tap eq "" || [regexp {^clock_(tap|trunk|delay)_} [$sink getName]]} {
+      continue
+    }
+    if {[dict exists $::clock_route_shift $tap]} {
+      set arrival [expr {$arrival + [dict get $::clock_route_shift $tap]}]
+    }
+    dict lappend sums [$sink getName] $arrival
   }
   set padded 0
   set pads 0
@@ -698,9 +671,10 @@ proc pad_early_gates {target} {
     if {$target - $mean <= 15.0 || $count < 1} {
       continue
     }
-    set input [[$block findInst $name] findITerm CLK]
+    set inst [$block findInst $name]
+    set input [$inst findITerm [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]]
     set trunk [$input getNet]
-    lassign [[$input getInst] getLocation] x y
+    lassign [$inst getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
       set pad_name clock_delay_[incr ::clock_pad_count]
       set pad [odb::dbInst_create $block $::clock_pad_master $pad_name]
@@ -717,5 +691,5 @@ proc pad_early_gates {target} {
     incr padded
     incr pads $count
   }
-  puts [format "early gates: %d of %d padded with %d buffers toward %.1f ps" $padded [dict size $sums] $pads $target]
+  puts [format "early sinks: %d of %d gates and leaves padded with %d buffers toward %.1f ps" $padded [dict size $sums] $pads $target]
 }

@@ -1,0 +1,66 @@
+# ============================================================================
+# tap_arrivals.tcl - each clock tap's arrival, estimated and extracted
+# ============================================================================
+
+# Each group's mean arrival at SS on a routed database, with the placement
+# estimate that balance_clock_taps uses and with the routed SPEF, and the
+# difference as a value for LSQ_CLOCK_ROUTE_SHIFT.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] clock_taps.tcl]
+set ::clock_route_shift {}
+set ::bank_insertion $::env(LSQ_BANK_CLOCK_INSERTION)
+
+proc tap_groups {} {
+  set taps {}
+  set register_trees {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[regexp {^clock_tap_(west|sram|[0-9]+)$} $name]} {
+      lappend taps $name
+    } elseif {[regexp {^(clock_tap_(west|[0-9]+))_regs$} $name -> tap]} {
+      lappend register_trees $tap
+    }
+  }
+  if {![llength $taps]} {
+    error "tap_arrivals: no clock tap nets"
+  }
+  return [list [lsort $taps] [lsort $register_trees]]
+}
+
+proc measure {parasitics} {
+  lassign [tap_groups] taps register_trees
+  set means [clock_tap_arrivals $taps $parasitics]
+  foreach tap $register_trees {
+    set pair [clock_tap_arrivals [concat $taps ${tap}_regs] $parasitics]
+    dict set means ${tap}_gated [dict get $pair $tap]
+    dict set means ${tap}_regs  [dict get $pair ${tap}_regs]
+  }
+  return $means
+}
+
+# Placement estimate, as the balance sees it, then extraction
+read_db $::env(LSQ_TAP_ROUTED_ODB)
+source [file join [file dirname [info script]] .. common set_rc.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(LSQ_SDC_FILE)
+set_wire_rc -clock -resistance 0.0102 -capacitance 0.19
+set estimated [measure placement]
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(LSQ_TAP_ROUTED_SPEF)
+}
+set extracted [measure spef]
+
+set shift {}
+puts [format "%-28s %10s %10s %8s" group estimated extracted shift]
+dict for {group value} $estimated {
+  if {![dict exists $extracted $group]} {
+    error "tap_arrivals: $group is missing on the routed database"
+  }
+  set difference [expr {[dict get $extracted $group] - $value}]
+  puts [format "%-28s %10.1f %10.1f %8.1f" $group $value [dict get $extracted $group] $difference]
+  lappend shift $group [format %.1f $difference]
+}
+puts "LSQ_CLOCK_ROUTE_SHIFT = $shift"
