@@ -21,6 +21,15 @@ proc eco_pin_slack {pin side} {
   return $worst
 }
 
+# A path's endpoint, a pin or an output port
+proc eco_endpoint {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    return $pin
+  }
+  return [get_ports $name]
+}
+
 # Timing table of the session's mode
 proc eco_report {mode} {
   puts [format "%-6s %-5s %12s %10s %10s %12s %10s %10s" \
@@ -125,7 +134,7 @@ proc eco_vt_swaps {margin hold_margin} {
   set swaps 0
   foreach {endpoint cells} $work {
     foreach name $cells {
-      if {[eco_pin_slack [get_pins $endpoint] max] >= $margin} {
+      if {[eco_pin_slack [eco_endpoint $endpoint] max] >= $margin} {
         break
       }
       set inst   [get_cells $name]
@@ -193,7 +202,7 @@ proc eco_hold_vt_swaps {setup_margin hold_margin} {
   set swaps 0
   foreach {endpoint cells} $work {
     foreach name $cells {
-      set hold [eco_pin_slack [get_pins $endpoint] min]
+      set hold [eco_pin_slack [eco_endpoint $endpoint] min]
       if {$hold >= $hold_margin} {
         break
       }
@@ -209,7 +218,7 @@ proc eco_hold_vt_swaps {setup_margin hold_margin} {
           continue
         }
         replace_cell $inst $candidate
-        set new_hold [eco_pin_slack [get_pins $endpoint] min]
+        set new_hold [eco_pin_slack [eco_endpoint $endpoint] min]
         set setup    [eco_output_slack $inst max]
         if {$new_hold > $hold && ($setup eq "" || $setup >= $setup_margin)} {
           puts [format "ECO: %s from %s to %s for %s, hold %.1f to %.1f ps" $name $master $candidate $endpoint $hold $new_hold]
@@ -384,17 +393,21 @@ if {$eco_step eq "vt"} {
   foreach corner $::env(CORNERS) {
     log_cmd read_spef -corner $corner $routed_spef
   }
+  # The flow's mode leaves the scan controls free with no input budget,
+  # which at the top times test_mode into the outputs; such a level names
+  # a sign-off mode in LSQ_ECO_MODE.
+  set eco_mode [expr {[env_var_exists_and_non_empty LSQ_ECO_MODE] ? $::env(LSQ_ECO_MODE) : "flow"}]
   set ::clock_tree_built 1
-  set ::env(LSQ_SDC_MODE) flow
+  set ::env(LSQ_SDC_MODE) $eco_mode
   log_cmd read_sdc $::env(LSQ_SDC_FILE)
-  eco_report flow
+  eco_report $eco_mode
   est::set_parasitics_src placement
   puts "ECO: [eco_vt_swaps $::env(SETUP_SLACK_MARGIN) $hold_margin] cells swapped to SLVT after the route"
   puts "ECO: [eco_hold_vt_swaps $::env(SETUP_SLACK_MARGIN) $hold_margin] cells swapped to a slower threshold for hold"
   if {[env_var_exists_and_non_empty LSQ_ECO_SLEW_SWAPS] && $::env(LSQ_ECO_SLEW_SWAPS)} {
     puts "ECO: [eco_slew_vt_swaps $hold_margin] drivers swapped to SLVT for slew"
   }
-  eco_report flow
+  eco_report $eco_mode
   log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
   log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
   exit

@@ -146,20 +146,20 @@ place_report: place
 # Threshold swaps on the routed top, saved as the variant eco: SLVT twins
 # for setup misses and for the drivers of nets over the slew limit, slower
 # twins for hold misses. A twin has the same outline and pins, so every wire
-# is kept. The ports' hold margin of the flow is left out, because the ECO
-# times the routed layout against its own mean clock arrival, as sign-off
-# does.
+# is kept. The swaps are timed in func, since the flow's own mode times
+# test_mode into the outputs with no budget, and a swap on a path of the
+# shift mode is checked by sign-off only.
 ECO_VARIANT      = eco
 ECO_RESULTS      = $(WORK_HOME)/results/asap7/freight_lsq/$(ECO_VARIANT)
 ECO_SCRIPT       = $(TOP_FLOW_DIR)/../common/eco.tcl
 ECO_SETUP_MARGIN = 2
 ECO_HOLD_MARGIN  = 2
-ECO_ORFS         = $(ORFS_BUILT) FLOW_VARIANT=$(ECO_VARIANT) LSQ_PORT_HOLD_MARGIN=0
+ECO_ORFS         = $(ORFS_BUILT) FLOW_VARIANT=$(ECO_VARIANT)
 
 eco: final
 	$(call check_bank_stage,6_final)
 	mkdir -p $(ECO_RESULTS)
-	LSQ_ECO_STEP=vt LSQ_ECO_SLEW_SWAPS=1 LSQ_ECO_ODB=$(TOP_RESULTS)/6_final.odb LSQ_ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+	LSQ_ECO_STEP=vt LSQ_ECO_MODE=func LSQ_ECO_SLEW_SWAPS=1 LSQ_ECO_ODB=$(TOP_RESULTS)/6_final.odb LSQ_ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
 	  $(ECO_ORFS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_vt run
 	$(ECO_ORFS) do-6_report do-gds
@@ -170,6 +170,7 @@ eco: final
 # routed top, for LSQ_CLOCK_ROUTE_SHIFT
 tap_arrivals:
 	LSQ_TAP_ROUTED_ODB=$(TOP_RESULTS)/6_final.odb LSQ_TAP_ROUTED_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  LSQ_TAP_SHIFT_FILE=$(WORK_HOME)/clock_route_shift.txt LSQ_CLOCK_ROUTE_SHIFT= \
 	  $(ORFS_BUILT) RUN_SCRIPT=$(TOP_FLOW_DIR)/tap_arrivals.tcl RUN_LOG_NAME_STEM=6_tap_arrivals run
 
 # The top's own cells at synthesis

@@ -605,63 +605,30 @@ proc balance_clock_taps {} {
 # the tap's mean. Each gate, and each leaf buffer that feeds registers
 # without a gate, whose registers arrive more than 15 ps before the target
 # gets pads in front of its clock input, at a nominal 18 ps a pad. The
-# arrivals carry their tap's shift to extraction.
+# arrivals carry their own measured shift to extraction, or their tap's.
+# A leaf buffer that also feeds clock gates or buffers is not padded,
+# since its pads would delay the gated registers below it as well.
+proc clock_buffer_feeds_tree {inst} {
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$load isOutputSignal] && [regexp {^(ICG|BUFx)} [[[$load getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc pad_early_sinks {target stops} {
   estimate_parasitics -placement
   set block [ord::get_db_block]
   set sums {}
-  foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells -clock clk] -filter "is_clock"] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-      continue
-    }
-    set net [$iterm getNet]
-    set sink ""
-    set leaf ""
-    set tap ""
-    for {set depth 0} {$depth < 32 && $tap eq ""} {incr depth} {
-      if {[$net getName] in $stops} {
-        set tap [$net getName]
-        break
-      }
-      set driver ""
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set driver [$candidate getInst]
-        }
-      }
-      if {$driver eq ""} {
-        break
-      }
-      set master [[$driver getMaster] getName]
-      if {[regexp {^ICG} $master]} {
-        if {$sink eq ""} {
-          set sink $driver
-        }
-        set net [[$driver findITerm CLK] getNet]
-      } elseif {[regexp {^BUFx} $master]} {
-        if {$leaf eq ""} {
-          set leaf $driver
-        }
-        set net [[$driver findITerm A] getNet]
-      } else {
-        break
-      }
-    }
-    if {$sink eq ""} {
-      set sink $leaf
-    }
-    if {$sink eq "" || $tap eq "" || [regexp {^clock_(tap|trunk|delay)_} [$sink getName]]} {
-      continue
-    }
-    if {[dict exists $::clock_route_shift $tap]} {
+  dict for {name entry} [clock_sink_arrivals $stops] {
+    lassign $entry tap arrival
+    if {[dict exists $::clock_route_shift $name]} {
+      set arrival [expr {$arrival + [dict get $::clock_route_shift $name]}]
+    } elseif {[dict exists $::clock_route_shift $tap]} {
       set arrival [expr {$arrival + [dict get $::clock_route_shift $tap]}]
     }
-    dict lappend sums [$sink getName] $arrival
+    dict set sums $name [list $arrival]
   }
   set padded 0
   set pads 0
@@ -672,7 +639,11 @@ proc pad_early_sinks {target stops} {
       continue
     }
     set inst [$block findInst $name]
-    set input [$inst findITerm [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set gate [regexp {^ICG} [[$inst getMaster] getName]]
+    if {!$gate && [clock_buffer_feeds_tree $inst]} {
+      continue
+    }
+    set input [$inst findITerm [expr {$gate ? "CLK" : "A"}]]
     set trunk [$input getNet]
     lassign [$inst getLocation] x y
     for {set index 0} {$index < $count} {incr index} {

@@ -161,14 +161,10 @@ export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/clock_tree_post.tcl
 export LSQ_CLOCK_TRUNK_TCL      = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export LSQ_BANK_CLOCK_INSERTION ?= 254
 
-# Shift of each clock tap's mean arrival from the placement estimate to
-# extraction at SS, in ps, measured on top run R by make tap_arrivals
-# (runs/top_closure.rst, section 8). The trunk is extracted at about twice
-# the resistance that the balance assumes, and leaf nets run on M2 and M3,
-# so the taps nearest the clk port shifted least.
-export LSQ_CLOCK_ROUTE_SHIFT ?= clock_tap_west 72.8 clock_tap_3 68.1 clock_tap_u_bank0 59.4 \
-  clock_tap_u_bank1 36.6 clock_tap_u_bank2 23.1 clock_tap_u_bank3 6.7 clock_tap_2 47.6 \
-  clock_tap_1 30.6 clock_tap_0 7.2 clock_tap_sram 66.0 clock_tap_west_gated 74.0 clock_tap_west_regs 70.8
+# Shift of each clock tap's and clock sink's mean arrival from the
+# placement estimate to extraction at SS, measured on top run R by make
+# tap_arrivals (runs/top_closure.rst, section 8)
+export LSQ_CLOCK_ROUTE_SHIFT ?= $(TOP_FLOW_DIR)/clock_route_shift.txt
 
 # Setup is repaired in func, since the flow's mode times the ring chains'
 # scan outputs against a bound no repair can meet.

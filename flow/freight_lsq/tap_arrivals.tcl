@@ -2,9 +2,9 @@
 # tap_arrivals.tcl - each clock tap's arrival, estimated and extracted
 # ============================================================================
 
-# Each group's mean arrival at SS on a routed database, with the placement
-# estimate that balance_clock_taps uses and with the routed SPEF, and the
-# difference as a value for LSQ_CLOCK_ROUTE_SHIFT.
+# Each tap's and clock sink's mean arrival at SS on a routed database, with
+# the placement estimate that balance_clock_taps uses and with the routed
+# SPEF, and the difference as a file for LSQ_CLOCK_ROUTE_SHIFT.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -37,6 +37,9 @@ proc measure {parasitics} {
     dict set means ${tap}_gated [dict get $pair $tap]
     dict set means ${tap}_regs  [dict get $pair ${tap}_regs]
   }
+  dict for {sink entry} [clock_sink_arrivals $taps] {
+    dict set means $sink [lindex $entry 1]
+  }
   return $means
 }
 
@@ -53,14 +56,18 @@ foreach corner $::env(CORNERS) {
 }
 set extracted [measure spef]
 
-set shift {}
-puts [format "%-28s %10s %10s %8s" group estimated extracted shift]
+set handle [open $::env(LSQ_TAP_SHIFT_FILE) w]
+puts $handle "# Clock arrival shift from the placement estimate to extraction, ps, at SS"
+puts $handle "# Written by make -f flow/freight_lsq/Makefile tap_arrivals on"
+puts $handle "# $::env(LSQ_TAP_ROUTED_ODB)"
+puts [format "%-48s %10s %10s %8s" group estimated extracted shift]
 dict for {group value} $estimated {
   if {![dict exists $extracted $group]} {
     error "tap_arrivals: $group is missing on the routed database"
   }
   set difference [expr {[dict get $extracted $group] - $value}]
-  puts [format "%-28s %10.1f %10.1f %8.1f" $group $value [dict get $extracted $group] $difference]
-  lappend shift $group [format %.1f $difference]
+  puts [format "%-48s %10.1f %10.1f %8.1f" $group $value [dict get $extracted $group] $difference]
+  puts $handle [format "%-48s %8.1f" $group $difference]
 }
-puts "LSQ_CLOCK_ROUTE_SHIFT = $shift"
+close $handle
+puts "tap_arrivals: shifts written to $::env(LSQ_TAP_SHIFT_FILE)"
