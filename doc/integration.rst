@@ -502,25 +502,26 @@ Each output arc of the model carries the delay of its latest path. The
 earliest change of an output comes sooner, by up to 273 ps at SS and
 161 ps at FF at the first full pass (``squash_valid``), so a receiver's
 hold check on the model is optimistic. The top therefore has an early view
-at FF in ``func`` and ``half``, ``freight_lsq_MODE_fast_early.lib``. It has
-the cell, pins, input constraints and clock-tree arcs of the FF model, and
-each output arc holds the earliest arrival at the port from flat timing
-of the routed top, with the banks as their netlists and SPEF, in the same
-mode and constraints. The banks' own models cannot be used for this,
-because their output arcs are latest arcs too. The earliest arrival is
-timed at each load point of the arc's table, and the output transition is
-the port's early slew at that load, so no table of the early view is a
-shifted copy of the FF model's. An arc from a clock whose hold check to
-the port is declared false, such as ``clk_ring`` to the cache requests,
-holds the earliest arrival all the same. The manifest names the top's database as
-its source. The views are used as follows.
+at FF in ``func`` and ``half``, ``freight_lsq_MODE_fast_early.lib``, with
+the cell, pins, input constraints and clock-tree arcs of the FF model. Each
+delay table of an output arc is moved by the earliest less the latest
+arrival at the port from that arc's clock, in flat timing of the routed top
+with the banks as their netlists and SPEF, in the same mode and
+constraints and at their 5 fF load. The banks' own models cannot be used
+for this, because their output arcs are latest arcs too. The transition
+tables are kept. The early view is therefore as accurate at 5 fF as the
+model's latest arrival, and it takes the model's load dependence and the
+latest path's output slew. Arrivals are read at the port by clock, so an
+arc from a clock whose hold check to the port is declared false, such as
+``clk_ring`` to the cache requests, is moved as well. The manifest names
+the top's database as its source. The views are used as follows.
 
-=====================  =========  ===================================
-Check at the receiver  Corner     View
-=====================  =========  ===================================
-setup                  SS and FF  ``freight_lsq_MODE_CORNER.lib``
-hold                   FF         ``freight_lsq_MODE_fast_early.lib``
-=====================  =========  ===================================
+=====================  ============  ===================================
+Check at the receiver  Corner        View
+=====================  ============  ===================================
+setup                  every corner  ``freight_lsq_MODE_CORNER.lib``
+hold                   FF            ``freight_lsq_MODE_fast_early.lib``
+=====================  ============  ===================================
 
 There is no early view at SS or TT, so a receiver's hold check at those
 corners must take the earliest arrivals of section 13.3. The model cannot

@@ -356,3 +356,64 @@ Every failing path in func runs from
 Two of the three slew pins (343.5 ps) are the loads of one net that runs
 172 um from a repair buffer in the south strip to the north edge, between
 the east banks, where repair found no site for a buffer along its route.
+
+Detailed routing took 37 minutes at 12 threads and ended with no marker.
+Sign-off of the routed top (``signoff run --only
+slack,corners,parasitics,electrical,clocks`` and ``--only drc,lvs,routing``)
+gives the following, against global route.
+
+================================  ==================  ==============================
+Figure                            Global route        Routed, sign-off
+================================  ==================  ==============================
+Setup func SS                     -17.4 ps (8)        -76.8 ps (147)
+Setup half SS                     +2.9 ps             -21.8 ps (38)
+Hold FF, every mode               +14.0 ps            -2.8 ps (2, ``scan_in[2]``)
+Slew over the limit               3                   4 pins, up to 346.1 ps
+Clock-pin slew at TT              42.3 ps             passes
+LVS and routing check             n/a                 pass
+================================  ==================  ==============================
+
+The fabric inputs' hold and the clock-pin slew are met. The worst setup
+path runs from ``u_predictor.g_port[1].u_wait.offer[0]``, clocked from the
+west tap at 563.9 ps, to ``u_dispatch.bank_op_data[525]``, clocked from
+tap 0 at 458.9 ps (early arrival with the 5% derate). At global route the
+same pair was 520.7 and 440.7 ps apart. ``make tap_arrivals``
+(``flow/freight_lsq/tap_arrivals.tcl``) compares each tap's mean register
+arrival under the placement estimate that ``balance_clock_taps`` uses
+with its extracted arrival on the routed top.
+
+===================  ===========  ===========  ========
+Tap                  Estimate     Extracted    Shift
+===================  ===========  ===========  ========
+clock_tap_west       491.6 ps     564.4 ps     72.8 ps
+clock_tap_3          508.7 ps     576.8 ps     68.1 ps
+clock_tap_2          501.9 ps     549.6 ps     47.6 ps
+clock_tap_1          520.4 ps     551.0 ps     30.6 ps
+clock_tap_0          519.2 ps     526.3 ps     7.2 ps
+clock_tap_u_bank0    501.8 ps     561.2 ps     59.4 ps
+clock_tap_u_bank3    505.4 ps     512.1 ps     6.7 ps
+clock_tap_sram       506.3 ps     572.3 ps     66.0 ps
+===================  ===========  ===========  ========
+
+The shift grows with the distance along the trunk from the ``clk`` port
+at the east end. The trunk net ``clock_trunk_1`` (129 um, mostly M4) is
+extracted at 2,773 ohm, about the minimum-width resistance, while the
+balance assumes 10.2 ohm/um for the wider trunk. Leaf nets run on M2 and
+M3 (``clknet_leaf_29_clock_tap_west_regs``: 56 um, 3,424 ohm), which the
+single estimate wire does not see either. The four slew pins are
+``BUFx2`` drivers of ``flush_seq`` nets that reach three banks over about
+210 um of M5 and M6.
+
+Two fixes follow. The top's post-route ECO (``make -f
+flow/freight_lsq/Makefile eco``) swaps cells to their SLVT or slower
+twins, which keep every wire, and now also the drivers of nets over the
+slew limit. On run R it swapped 118 cells for setup, 2 for hold and the 4
+slew drivers (346.1 to 299.2 ps), which left setup at -74.7 ps on 40
+endpoints, hold at +3.0 ps and no slew pin by its own timing in func. The
+skew is not an ECO's to mend, so the tree step now balances the taps on
+the estimate corrected by each tap's and each clock sink's measured shift
+(``flow/freight_lsq/clock_route_shift.txt``, written by ``make
+tap_arrivals`` on run R), and pads leaf buffers, as well as clock gates,
+whose registers come more than 15 ps early. A tree built again from run
+R's placement has the same buffers, so run S starts from run R's
+placement.

@@ -58,8 +58,10 @@ set extracted [measure spef]
 
 set handle [open $::env(LSQ_TAP_SHIFT_FILE) w]
 puts $handle "# Clock arrival shift from the placement estimate to extraction, ps, at SS"
-puts $handle "# Written by make -f flow/freight_lsq/Makefile tap_arrivals on"
-puts $handle "# $::env(LSQ_TAP_ROUTED_ODB)"
+puts $handle "# Written by make -f flow/freight_lsq/Makefile tap_arrivals on the routed top"
+if {[info exists ::env(LSQ_TAP_RUN)]} {
+  puts $handle "# of $::env(LSQ_TAP_RUN)"
+}
 puts [format "%-48s %10s %10s %8s" group estimated extracted shift]
 dict for {group value} $estimated {
   if {![dict exists $extracted $group]} {
