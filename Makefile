@@ -5,7 +5,9 @@
 NUM_CORES ?= 4
 SIGNOFF   ?= signoff
 BANK_FLOW  = $(MAKE) --no-print-directory -f flow/lsq_bank/Makefile NUM_CORES=$(NUM_CORES)
-TOP_FLOW   = $(MAKE) --no-print-directory -f flow/freight_lsq/Makefile NUM_CORES=$(NUM_CORES)
+# The top's runs R and S used 12 threads; the router's result depends on the count.
+TOP_CORES ?= 12
+TOP_FLOW   = $(MAKE) --no-print-directory -f flow/freight_lsq/Makefile NUM_CORES=$(TOP_CORES)
 
 BANK_RESULTS = build/lsq_bank/results/asap7/lsq_bank/base
 TOP_RESULTS  = build/freight_lsq/results/asap7/freight_lsq/base
@@ -63,9 +65,10 @@ top-synth: top-views
 top-place: top-views bank-eco
 	$(TOP_FLOW) place_report
 
-# The top on views of the routed bank, to GDS
+# The top on views of the routed bank, to GDS, then its post-route ECO,
+# the database that sign-off and the hand-off read
 top-final: bank-eco
-	$(TOP_FLOW) BANK_STAGE=6_final final
+	$(TOP_FLOW) BANK_STAGE=6_final eco
 
 # ============================================================================
 # Sign-off
@@ -89,7 +92,7 @@ picture:
 # ============================================================================
 
 HANDOFF_DIR          ?= build/handoff
-HANDOFF_TOP_VARIANT  ?= base
+HANDOFF_TOP_VARIANT  ?= eco
 HANDOFF_BANK_VARIANT ?= eco
 HANDOFF_TOP_ODB      ?= build/freight_lsq/results/asap7/freight_lsq/$(HANDOFF_TOP_VARIANT)/6_final.odb
 HANDOFF_BANK_ODB     ?= build/lsq_bank/results/asap7/lsq_bank/$(HANDOFF_BANK_VARIANT)/6_final.odb
