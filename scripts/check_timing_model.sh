@@ -9,7 +9,7 @@ usage() {
   cat >&2 <<EOF
 usage: $0 [--self-test] [-o DIR] [-m MODES] [-c CORNERS] [-t PERCENT] MODEL_DIR TOP.v TOP.spef BANK.v BANK.spef
   MODEL_DIR   hand-off folder of the top, with freight_lsq_MODE_CORNER.lib
-              and freight_lsq_MODE_fast_early.lib
+              and freight_lsq_MODE_CORNER_early.lib
   -m          modes (default "func half"), -c corners (default "slow fast")
   -t          tolerance in percent of the port's clock period (default 1)
   --self-test also time a copy of the first model with the setup arc of
@@ -62,9 +62,7 @@ done
 for mode in $modes; do
   for corner in $corners; do
     [ -s "$model_dir/freight_lsq_${mode}_$corner.lib" ] || fail "no model $model_dir/freight_lsq_${mode}_$corner.lib"
-    if [ "$corner" = fast ]; then
-      [ -s "$model_dir/freight_lsq_${mode}_fast_early.lib" ] || fail "no early view $model_dir/freight_lsq_${mode}_fast_early.lib"
-    fi
+    [ -s "$model_dir/freight_lsq_${mode}_${corner}_early.lib" ] || fail "no early view $model_dir/freight_lsq_${mode}_${corner}_early.lib"
   done
 done
 
@@ -127,9 +125,7 @@ session() {
 for mode in $modes; do
   for corner in $corners; do
     session model "$mode" "$corner" "$model_dir/freight_lsq_${mode}_$corner.lib" "$work/figures/model_${mode}_$corner.csv"
-    if [ "$corner" = fast ]; then
-      session model "$mode" "$corner" "$model_dir/freight_lsq_${mode}_fast_early.lib" "$work/figures/early_${mode}_$corner.csv"
-    fi
+    session model "$mode" "$corner" "$model_dir/freight_lsq_${mode}_${corner}_early.lib" "$work/figures/early_${mode}_$corner.csv"
     session flat "$mode" "$corner" "" "$work/figures/flat_${mode}_$corner.csv"
   done
 done
@@ -138,9 +134,8 @@ done
 # Comparison
 # ============================================================================
 
-# At fast the earliest outputs are judged on the early view and the rest on
-# the regular view. At slow there is no early view, and the regular view is
-# judged on all four.
+# The earliest outputs are judged on the early view of the corner, and
+# setup, hold and the latest outputs on the regular view.
 compare() {
   python3 - "$tolerance" "$@" <<'EOF'
 import csv
@@ -155,8 +150,7 @@ judged = judged.split(",")
 # clock pin and cannot carry that bound, so they are listed, not judged.
 ASYNCHRONOUS = {"rst_n", "rst_ring_n"}
 
-
-COLUMNS = ["port", "direction", "side", "value_ps", "clock", "period_ps"]
+COLUMNS = ["port", "direction", "side", "launch", "value_ps", "capture", "period_ps"]
 
 
 def read(path):
@@ -174,9 +168,14 @@ def read(path):
                 if row["value_ps"] != "none":
                     float(row["value_ps"])
                     float(row["period_ps"])
+                    if not row["launch"] or not row["capture"]:
+                        raise ValueError
             except ValueError:
                 sys.exit(f"{label}: unparsed line {number} of {path}: {','.join(fields)}")
-            rows[(row["port"], row["side"])] = row
+            key = (row["port"], row["side"], row["launch"])
+            if key in rows:
+                sys.exit(f"{label}: line {number} of {path} repeats {' '.join(key)}")
+            rows[key] = row
     if not rows:
         sys.exit(f"{label}: no figures in {path}")
     return rows
@@ -184,10 +183,6 @@ def read(path):
 
 flat = read(flat_file)
 model = read(model_file)
-if set(flat) != set(model):
-    print(f"{label}: ports differ: {sorted(set(flat) ^ set(model))[:5]}")
-    sys.exit(1)
-
 kinds = {("input", "max"): "setup", ("input", "min"): "hold", ("output", "max"): "out max", ("output", "min"): "out min"}
 if not set(judged) <= set(kinds.values()):
     sys.exit(f"{label}: unknown kinds {judged}")
@@ -195,38 +190,43 @@ worst = {kind: (0.0, "") for kind in judged}
 counts = {kind: 0 for kind in judged}
 failures = []
 listed = []
-for key in sorted(flat):
-    flat_row, model_row = flat[key], model[key]
-    kind = kinds[(flat_row["direction"], flat_row["side"])]
+for key in sorted(set(flat) | set(model)):
+    port, side, launch = key
+    row = flat.get(key) or model.get(key)
+    kind = kinds[(row["direction"], side)]
     if kind not in judged:
         continue
+    where = f"{port} {kind} from {launch or 'none'}"
+    if key not in flat or key not in model:
+        failures.append((kind, f"{where}: {'flat' if key in flat else 'model'} only"))
+        continue
+    flat_row, model_row = flat[key], model[key]
     if flat_row["value_ps"] == "none" or model_row["value_ps"] == "none":
         if flat_row["value_ps"] != model_row["value_ps"]:
-            failures.append(f"{key[0]} {kind}: flat {flat_row['value_ps']}, model {model_row['value_ps']}")
+            failures.append((kind, f"{where}: flat {flat_row['value_ps']}, model {model_row['value_ps']}"))
         continue
     difference = float(model_row["value_ps"]) - float(flat_row["value_ps"])
-    if key[0] in ASYNCHRONOUS:
-        listed.append(f"{key[0]} {kind} {difference:+.1f} ps")
+    if port in ASYNCHRONOUS:
+        listed.append(f"{where} {difference:+.1f} ps")
         continue
     counts[kind] += 1
     if abs(difference) > abs(worst[kind][0]):
-        worst[kind] = (difference, key[0])
+        worst[kind] = (difference, f"{port} from {launch}")
     limit = share / 100 * float(flat_row["period_ps"])
     if abs(difference) > limit:
-        failures.append(f"{key[0]} {kind}: flat {flat_row['value_ps']} ps, model {model_row['value_ps']} ps, "
-                        f"difference {difference:+.1f} ps, limit {limit:.1f} ps ({flat_row['clock']})")
+        failures.append((kind, f"{where}: flat {flat_row['value_ps']} ps, model {model_row['value_ps']} ps, "
+                               f"difference {difference:+.1f} ps, limit {limit:.1f} ps ({flat_row['capture']})"))
 
-print(f"{label}: " + "  ".join(f"{kind} {counts[kind]} ports, worst {worst[kind][0]:+.1f} ps ({worst[kind][1] or '-'})"
+print(f"{label}: " + "  ".join(f"{kind} {counts[kind]} figures, worst {worst[kind][0]:+.1f} ps ({worst[kind][1] or '-'})"
                               for kind in judged))
 print(f"{label}: not judged: {', '.join(listed) or 'none'}")
 by_kind = {}
-for failure in failures:
-    kind = failure.split(": ")[0].split(" ", 1)[1]
+for kind, failure in failures:
     by_kind.setdefault(kind, []).append(failure)
 for kind, items in by_kind.items():
     print(f"{label}: {len(items)} {kind} figures outside the tolerance, such as {items[0]}")
 with open(failure_file, "w") as output:
-    output.write("".join(failure + "\n" for failure in failures))
+    output.write("".join(failure + "\n" for _, failure in failures))
 sys.exit(1 if failures else 0)
 EOF
 }
@@ -237,20 +237,15 @@ failed=0
   echo "Model against flat timing, model minus flat, tolerance $tolerance% of the port's clock period"
   echo "model: $model_dir"
   echo "flat: $top_netlist and $bank_netlist under each bank, $top_spef and $bank_spef"
-  echo "judged: at fast the earliest outputs on the early view and the rest on the regular view, at slow all on the regular view"
+  echo "judged: the earliest outputs on the early view of each corner, setup, hold and the latest outputs on the regular view"
 } > "$report"
 for mode in $modes; do
   for corner in $corners; do
     flat=$work/figures/flat_${mode}_$corner.csv
-    if [ "$corner" = fast ]; then
-      compare "$flat" "$work/figures/model_${mode}_$corner.csv" "$mode $corner" \
-        "$work/figures/outside_${mode}_$corner.txt" "setup,hold,out max" >> "$report" 2>&1 || failed=$((failed + 1))
-      compare "$flat" "$work/figures/early_${mode}_$corner.csv" "$mode $corner early" \
-        "$work/figures/outside_early_${mode}_$corner.txt" "out min" >> "$report" 2>&1 || failed=$((failed + 1))
-    else
-      compare "$flat" "$work/figures/model_${mode}_$corner.csv" "$mode $corner" \
-        "$work/figures/outside_${mode}_$corner.txt" "setup,hold,out max,out min" >> "$report" 2>&1 || failed=$((failed + 1))
-    fi
+    compare "$flat" "$work/figures/model_${mode}_$corner.csv" "$mode $corner" \
+      "$work/figures/outside_${mode}_$corner.txt" "setup,hold,out max" >> "$report" 2>&1 || failed=$((failed + 1))
+    compare "$flat" "$work/figures/early_${mode}_$corner.csv" "$mode $corner early" \
+      "$work/figures/outside_early_${mode}_$corner.txt" "out min" >> "$report" 2>&1 || failed=$((failed + 1))
   done
 done
 
@@ -281,10 +276,10 @@ EOF
   echo "self-test: setup arc of $pin in $(basename "$altered") made 50 ps longer" >> "$report"
   session model "$mode" "$corner" "$altered" "$work/figures/altered_${mode}_$corner.csv"
   compare "$work/figures/flat_${mode}_$corner.csv" "$work/figures/altered_${mode}_$corner.csv" \
-    "altered $mode $corner" "$work/figures/outside_altered.txt" "setup,hold,out max,out min" >> "$report" || true
-  if grep -q "^$pin setup:" "$work/figures/outside_altered.txt" \
-     && ! grep -q "^$pin setup:" "$work/figures/outside_${mode}_$corner.txt"; then
-    grep "^$pin setup:" "$work/figures/outside_altered.txt" | sed 's/^/self-test: /' >> "$report"
+    "altered $mode $corner" "$work/figures/outside_altered.txt" "setup,hold,out max" >> "$report" || true
+  if grep -q "^$pin setup from " "$work/figures/outside_altered.txt" \
+     && ! grep -q "^$pin setup from " "$work/figures/outside_${mode}_$corner.txt"; then
+    grep "^$pin setup from " "$work/figures/outside_altered.txt" | sed 's/^/self-test: /' >> "$report"
     echo "self-test: the altered arc failed, as it must" >> "$report"
   else
     cat "$report"
@@ -297,13 +292,13 @@ fi
 # ============================================================================
 
 # Both clock-to-output tables of squash_valid are made 50 ps later in a copy
-# of the first mode's early view, and that port must then fail.
+# of the first early view, and that port must then fail.
 if [ "$self_test" = 1 ]; then
   mode=${modes%% *}
-  [[ " $corners " == *" fast "* ]] || fail "self-test of the early view needs the fast corner"
+  corner=${corners%% *}
   pin=squash_valid
-  altered=$work/freight_lsq_${mode}_fast_early_altered.lib
-  python3 - "$model_dir/freight_lsq_${mode}_fast_early.lib" "$altered" "$pin" <<'EOF' || fail "self-test could not alter the early view"
+  altered=$work/freight_lsq_${mode}_${corner}_early_altered.lib
+  python3 - "$model_dir/freight_lsq_${mode}_${corner}_early.lib" "$altered" "$pin" <<'EOF' || fail "self-test could not alter the early view"
 import re
 import sys
 
@@ -320,12 +315,12 @@ for match in reversed(tables):
 open(sys.argv[2], "w").write(text)
 EOF
   echo "self-test: both delay tables of $pin in $(basename "$altered") made 50 ps later" >> "$report"
-  session model "$mode" fast "$altered" "$work/figures/altered_early_${mode}_fast.csv"
-  compare "$work/figures/flat_${mode}_fast.csv" "$work/figures/altered_early_${mode}_fast.csv" \
-    "altered $mode fast early" "$work/figures/outside_altered_early.txt" "out min" >> "$report" || true
-  if grep -q "^$pin out min:" "$work/figures/outside_altered_early.txt" \
-     && ! grep -q "^$pin out min:" "$work/figures/outside_early_${mode}_fast.txt"; then
-    grep "^$pin out min:" "$work/figures/outside_altered_early.txt" | sed 's/^/self-test: /' >> "$report"
+  session model "$mode" "$corner" "$altered" "$work/figures/altered_early_${mode}_$corner.csv"
+  compare "$work/figures/flat_${mode}_$corner.csv" "$work/figures/altered_early_${mode}_$corner.csv" \
+    "altered $mode $corner early" "$work/figures/outside_altered_early.txt" "out min" >> "$report" || true
+  if grep -q "^$pin out min from " "$work/figures/outside_altered_early.txt" \
+     && ! grep -q "^$pin out min from " "$work/figures/outside_early_${mode}_$corner.txt"; then
+    grep "^$pin out min from " "$work/figures/outside_altered_early.txt" | sed 's/^/self-test: /' >> "$report"
     echo "self-test: the altered early arc failed, as it must" >> "$report"
   else
     cat "$report"

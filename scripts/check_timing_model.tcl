@@ -95,24 +95,51 @@ set_clock_latency -source 0 [all_clocks]
 # Port figures
 # ============================================================================
 
-# Inputs: latest and earliest arrival allowed at the port, as input delay
-# plus setup slack and input delay less hold slack. Outputs: latest and
-# earliest arrival at the port. Every figure counts from the clock edge at
-# its clock port.
-proc worst_end {port side} {
+# One figure for each port, side and launching clock. Inputs: latest and
+# earliest arrival allowed at the port, as input delay plus setup slack and
+# input delay less hold slack. Outputs: latest and earliest arrival at the
+# port. Every figure counts from the clock edge at its clock port, and the
+# tolerance is taken on the period of the capturing clock.
+proc constrained_ends {port side} {
   if {[get_property $port direction] eq "input"} {
     set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
   } else {
     set ends [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
   }
-  set worst ""
+  set kept {}
   foreach end $ends {
     if {[$end is_unconstrained]} continue
-    if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
-      set worst $end
+    if {[$end target_clk] eq "NULL"} {
+      error "check_timing_model: [get_full_name $port] has a $side path without a clock"
     }
+    lappend kept $end
   }
-  return $worst
+  return $kept
+}
+
+# Output arrivals are read at the port by tag, as the early view's figures
+# are. A path end would report a maximum delay that ignores clock latency
+# without the tree, and only the clock of the worst slack.
+proc output_arrivals {port side} {
+  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+  set found {}
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) } [$path tag] -> clock clock_edge]} continue
+      set start [$path start_path]
+      if {$clock_edge ne "^" || ([$start pin] ne "NULL" && [[$start pin] is_top_level_port])} {
+        error "check_timing_model: [get_full_name $port] changes on a path that has no clock-to-output arc"
+      }
+      set time [expr {[sta::time_sta_ui [$path arrival]] - [sta::time_sta_ui [[sta::find_clock $clock] time rise]]}]
+      if {![dict exists $found $clock] || [tcl::mathfunc::$side $time [dict get $found $clock]] != [dict get $found $clock]} {
+        dict set found $clock $time
+      }
+    }
+    $paths finish
+  }
+  return $found
 }
 
 set clock_names {}
@@ -122,35 +149,62 @@ foreach clock [get_clocks *] {
   }
 }
 
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 set file [open $figure_file w]
-puts $file "port,direction,side,value_ps,clock,period_ps"
+puts $file "port,direction,side,launch,value_ps,capture,period_ps"
 set counted 0
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {$name in $clock_names} continue
   set direction [get_property $port direction]
   foreach side {max min} {
-    set end [worst_end $port $side]
-    if {$end eq ""} {
-      puts $file "$name,$direction,$side,none,,"
+    set ends [constrained_ends $port $side]
+    if {![llength $ends]} {
+      puts $file "$name,$direction,$side,,none,,"
       continue
     }
-    set slack [get_property $end slack]
-    set target [$end target_clk]
-    if {$target eq "NULL"} {
-      error "check_timing_model: $name has a $side path without a clock"
-    }
-    set clock [get_full_name $target]
-    set period [get_property $target period]
+
+    # Inputs, the worst end of each launching clock. The resets have no
+    # input delay and so no launching clock.
     if {$direction eq "input"} {
-      set start [lindex [get_property $end points] 0]
-      set delay [get_property $start arrival]
-      set value [expr {$side eq "max" ? $delay + $slack : $delay - $slack}]
-    } else {
-      set value [sta::time_sta_ui [$end data_arrival_time]]
+      set worst {}
+      foreach end $ends {
+        set launch [get_property $end startpoint_clock]
+        set launch [expr {$launch eq "NULL" ? "unclocked" : [get_full_name $launch]}]
+        if {![dict exists $worst $launch] || [get_property $end slack] < [get_property [dict get $worst $launch] slack]} {
+          dict set worst $launch $end
+        }
+      }
+      dict for {launch end} $worst {
+        set slack [get_property $end slack]
+        set delay [get_property [lindex [get_property $end points] 0] arrival]
+        set value [expr {$side eq "max" ? $delay + $slack : $delay - $slack}]
+        set target [$end target_clk]
+        puts $file [format "%s,%s,%s,%s,%.2f,%s,%s" $name $direction $side $launch $value \
+          [get_full_name $target] [get_property $target period]]
+        incr counted
+      }
+      continue
     }
-    puts $file [format "%s,%s,%s,%.2f,%s,%s" $name $direction $side $value $clock $period]
-    incr counted
+
+    # Outputs, every launching clock against the shortest capturing period
+    set capture [lindex $ends 0]
+    foreach end $ends {
+      if {[get_property [$end target_clk] period] < [get_property [$capture target_clk] period]} {
+        set capture $end
+      }
+    }
+    set target [$capture target_clk]
+    set arrivals [output_arrivals $port $side]
+    if {![dict size $arrivals]} {
+      error "check_timing_model: $name has a constrained $side path and no clocked arrival"
+    }
+    dict for {launch value} $arrivals {
+      puts $file [format "%s,%s,%s,%s,%.2f,%s,%s" $name $direction $side $launch $value \
+        [get_full_name $target] [get_property $target period]]
+      incr counted
+    }
   }
 }
 close $file

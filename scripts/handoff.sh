@@ -10,7 +10,7 @@ usage() {
 usage: $0 [-o DIR] TOP.odb BANK.odb
   -o  output folder (default build/handoff)
   GDS, netlist and SPEF are taken from beside each database (same stem).
-  The top also gets an early view at fast in func and half.
+  The top also gets an early view at every corner in func and half.
   Environment: TOP_MODES (func half shift), BANK_MODES (func shift),
   CORNERS (slow typ fast), NUM_CORES (threads a session, default 2).
 EOF
@@ -158,7 +158,7 @@ level() {
       view "$cell" "$database" lib "$mode" "$corner" "$lib" \
         HANDOFF_LIB_lsq_bank="$out/lsq_bank/lsq_bank_${bank_mode}_$corner.lib"
       stamp "$lib" "$generator, mode $mode, corner $corner"
-      if [ "$cell" = freight_lsq ] && [ "$corner" = fast ] && [[ " $early_modes " == *" $mode "* ]]; then
+      if [ "$cell" = freight_lsq ] && [[ " $early_modes " == *" $mode "* ]]; then
         early "$mode" "$corner" "$lib" "${lib%.lib}_early.lib"
         stamp "${lib%.lib}_early.lib" "$generator and ${bank_odb%.odb}.v, mode $mode, corner $corner, earliest outputs"
       fi
