@@ -281,6 +281,87 @@ proc eco_slew_vt_swaps {hold_margin} {
   return $swaps
 }
 
+# Threshold twin of a master in one direction, or "" if it has none with
+# the same pins
+proc eco_twin {master direction} {
+  if {![regexp {^(.+)_ASAP7_75t_(SL|L|R)$} $master -> base flavor]} {
+    return ""
+  }
+  set order {SL L R}
+  set index [expr {[lsearch $order $flavor] + ($direction eq "slower" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set twin ${base}_ASAP7_75t_[lindex $order $index]
+  if {![llength [get_lib_cells -quiet */$twin]] || ![eco_same_pins $master $twin]} {
+    return ""
+  }
+  return $twin
+}
+
+# Useful skew by the clock tree's delay pads, which keep every wire: a pad
+# on the capture clock path of the worst setup path goes to its slower
+# twin, a pad on its launch clock path to its faster twin, one swap at a
+# time, each kept only if the worst setup slack rises and the worst hold
+# slack stays above the margin or where it was
+proc eco_clock_pad_swaps {hold_margin rounds} {
+  set swaps 0
+  set tried {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set ends [sta::find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      break
+    }
+    set end [lindex $ends 0]
+    set setup_before [sta::time_sta_ui [$end slack]]
+    if {$setup_before >= 0} {
+      break
+    }
+    set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set hold_floor [expr {min($hold_margin, $hold_before)}]
+    set candidates {}
+    foreach {path direction} [list [$end target_clk_path] slower [$end path] faster] {
+      if {$path eq "NULL"} {
+        continue
+      }
+      foreach pin [$path pins] {
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set name [get_full_name [$pin instance]]
+        if {[regexp {^clock_delay_[0-9]+$} $name] && ![dict exists $tried $name,$direction]} {
+          lappend candidates $name $direction
+        }
+      }
+    }
+    set improved 0
+    foreach {name direction} $candidates {
+      dict set tried $name,$direction 1
+      set inst   [get_cells $name]
+      set master [get_property $inst ref_name]
+      set twin   [eco_twin $master $direction]
+      if {$twin eq ""} {
+        continue
+      }
+      replace_cell $inst $twin
+      set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      set hold_after  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      if {$setup_after > $setup_before + 0.05 && $hold_after >= $hold_floor} {
+        puts [format "ECO: clock pad %s from %s to %s, worst setup %.1f to %.1f ps, hold %.1f ps" \
+          $name $master $twin $setup_before $setup_after $hold_after]
+        incr swaps
+        set improved 1
+        break
+      }
+      replace_cell $inst $master
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  return $swaps
+}
+
 proc eco_destroy_wire {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -404,6 +485,11 @@ if {$eco_step eq "vt"} {
   est::set_parasitics_src placement
   puts "ECO: [eco_vt_swaps $::env(SETUP_SLACK_MARGIN) $hold_margin] cells swapped to SLVT after the route"
   puts "ECO: [eco_hold_vt_swaps $::env(SETUP_SLACK_MARGIN) $hold_margin] cells swapped to a slower threshold for hold"
+  if {[env_var_exists_and_non_empty LSQ_ECO_CLOCK_PADS] && $::env(LSQ_ECO_CLOCK_PADS)} {
+    puts "ECO: [eco_clock_pad_swaps $hold_margin 400] clock pads swapped for useful skew"
+    puts "ECO: [eco_vt_swaps $::env(SETUP_SLACK_MARGIN) $hold_margin] more cells swapped to SLVT"
+    puts "ECO: [eco_hold_vt_swaps $::env(SETUP_SLACK_MARGIN) $hold_margin] more cells swapped to a slower threshold for hold"
+  }
   if {[env_var_exists_and_non_empty LSQ_ECO_SLEW_SWAPS] && $::env(LSQ_ECO_SLEW_SWAPS)} {
     puts "ECO: [eco_slew_vt_swaps $hold_margin] drivers swapped to SLVT for slew"
   }

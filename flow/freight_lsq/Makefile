@@ -145,7 +145,8 @@ place_report: place
 
 # Threshold swaps on the routed top, saved as the variant eco: SLVT twins
 # for setup misses and for the drivers of nets over the slew limit, slower
-# twins for hold misses. A twin has the same outline and pins, so every wire
+# twins for hold misses, and slower or faster twins of the clock tree's
+# delay pads for the skew of the worst setup paths. A twin has the same outline and pins, so every wire
 # is kept. The swaps are timed in func, since the flow's own mode times
 # test_mode into the outputs with no budget, and a swap on a path of the
 # shift mode is checked by sign-off only.
@@ -159,7 +160,7 @@ ECO_ORFS         = $(ORFS_BUILT) FLOW_VARIANT=$(ECO_VARIANT)
 eco: final
 	$(call check_bank_stage,6_final)
 	mkdir -p $(ECO_RESULTS)
-	LSQ_ECO_STEP=vt LSQ_ECO_MODE=func LSQ_ECO_SLEW_SWAPS=1 LSQ_ECO_ODB=$(TOP_RESULTS)/6_final.odb LSQ_ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+	LSQ_ECO_STEP=vt LSQ_ECO_MODE=func LSQ_ECO_SLEW_SWAPS=1 LSQ_ECO_CLOCK_PADS=1 LSQ_ECO_ODB=$(TOP_RESULTS)/6_final.odb LSQ_ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
 	  $(ECO_ORFS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_vt run
 	$(ECO_ORFS) do-6_report do-gds
