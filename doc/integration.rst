@@ -347,28 +347,31 @@ the repository. The views are listed in the following table, for
 ``freight_lsq``. The bank's folder holds the same views for ``lsq_bank``,
 with the modes ``func`` and ``shift``.
 
-================================  =============================================================
-File                              Content
-================================  =============================================================
-``freight_lsq.gds``               layout with the banks' GDS merged; the kit's SRAM cells are empty
-``freight_lsq.lef``               abstract: every signal pin on its edge and layer, supply pins
-                                  on M9, obstructions over the outline on every layer in use
-``freight_lsq_MODE_CORNER.lib``   timing model, modes ``func``, ``half``, ``shift``, corners
-                                  ``slow``, ``typ``, ``fast`` (section 13)
-``freight_lsq.v``                 final netlist, without supply ports
-``freight_lsq_CORNER.spef``       parasitics, corners ``slow``, ``typ``, ``fast``
-``freight_lsq_MODE.sdc``          constraints of one mode as sign-off reads them
-``freight_lsq.upf``               power intent, a copy of the repository's
-================================  =============================================================
+======================================  =============================================================
+File                                    Content
+======================================  =============================================================
+``freight_lsq.gds``                     layout with the banks' GDS merged; the kit's SRAM cells are empty
+``freight_lsq.lef``                     abstract: every signal pin on its edge and layer, supply pins
+                                        on M9, obstructions over the outline on every layer in use
+``freight_lsq_MODE_CORNER.lib``         timing model, modes ``func``, ``half``, ``shift``, corners
+                                        ``slow``, ``typ``, ``fast`` (section 13.2)
+``freight_lsq_MODE_CORNER_early.lib``   early view of the timing model, modes ``func``, ``half``,
+                                        corners ``slow``, ``typ``, ``fast`` (section 13.2)
+``freight_lsq.v``                       final netlist, without supply ports
+``freight_lsq_CORNER.spef``             parasitics, corners ``slow``, ``typ``, ``fast``
+``freight_lsq_MODE.sdc``                constraints of one mode as sign-off reads them
+``freight_lsq.upf``                     power intent, a copy of the repository's
+======================================  =============================================================
 
 The kit has one set of extraction rules, so the three SPEF files are one
 extraction under three names (the manifest shows one checksum). Each SDC
 file is written by the timer from the project's constraints of that mode
 with the clock tree built, so its port delays carry the reference pin of
 the mean clock arrival and it needs no other file. The script stops if a
-view is not written, if a signal pin of a LEF is off the outline, or if
+view is not written, if a signal pin of a LEF is off the outline, if
 the top's GDS does not hold four banks whose layout matches the bank's
-own GDS.
+own GDS, or if flat timing has an output path from a clock that the
+top's model has no arc from.
 
 12 Outline and pins
 ===================
@@ -499,14 +502,15 @@ output one clock-to-output table over its load, and each clock pin an
 earliest and a latest arc to its sinks. The model has no power tables.
 
 Each output arc of the model carries the delay of its latest path. The
-earliest change of an output comes sooner, by up to 273 ps at SS and
-161 ps at FF at the first full pass (``squash_valid``), so a receiver's
-hold check on the model is optimistic. The top therefore has an early view
-at FF in ``func`` and ``half``, ``freight_lsq_MODE_fast_early.lib``, with
-the cell, pins, input constraints and clock-tree arcs of the FF model. Each
-delay table of an output arc is moved by the earliest less the latest
+earliest change of an output comes sooner, on run R by up to 187.4 ps at
+SS (``op0_ready``), 132.2 ps at TT and 103.5 ps at FF (``rsp0_valid``),
+so a receiver's hold check on the model is optimistic. The top therefore
+has an early view at every corner in ``func`` and ``half``,
+``freight_lsq_MODE_CORNER_early.lib``, with the cell, pins, input
+constraints and clock-tree arcs of the model of the same mode and corner.
+Each delay table of an output arc is moved by the earliest less the latest
 arrival at the port from that arc's clock, in flat timing of the routed top
-with the banks as their netlists and SPEF, in the same mode and
+with the banks as their netlists and SPEF, in the same mode, corner and
 constraints and at their 5 fF load. The banks' own models cannot be used
 for this, because their output arcs are latest arcs too. The transition
 tables are kept. The early view is therefore as accurate at 5 fF as the
@@ -514,96 +518,106 @@ model's latest arrival, and it takes the model's load dependence and the
 latest path's output slew. Arrivals are read at the port by clock, so an
 arc from a clock whose hold check to the port is declared false, such as
 ``clk_ring`` to the cache requests, is moved as well. The manifest names
-the top's database as its source. The views are used as follows.
+the top's database as its source.
 
-=====================  ============  ===================================
-Check at the receiver  Corner        View
-=====================  ============  ===================================
-setup                  every corner  ``freight_lsq_MODE_CORNER.lib``
-hold                   FF            ``freight_lsq_MODE_fast_early.lib``
-=====================  ============  ===================================
+The integrating level times each corner with the two views as listed in
+the following table. The input constraints of both views are the same.
 
-There is no early view at SS or TT, so a receiver's hold check at those
-corners must take the earliest arrivals of section 13.3. The model cannot
-carry the following either, which the integrating level must take from
-this section instead.
+=====================================  ======================  =======================================
+Check at the integrating level         Corners                 View
+=====================================  ======================  =======================================
+setup at the block's inputs and at     ``slow``, ``typ``,      ``freight_lsq_MODE_CORNER.lib``
+the receivers of its outputs           ``fast``
+hold at the block's inputs and at      ``slow``, ``typ``,      ``freight_lsq_MODE_CORNER_early.lib``
+the receivers of its outputs           ``fast``
+=====================================  ======================  =======================================
+
+The ``shift`` models have no early view, so a receiver's hold check on
+them in scan shift is optimistic. The views cannot carry the following
+either, which the integrating level must take from this section instead.
 
 * Input constraints are taken at an ideal input edge, so a slow edge at
   a pin is not charged to the first stage inside.
+* The banks' input constraints inside the top's model are taken at an
+  ideal edge at the bank pin as well. The top's hold requirement at a scan
+  input that reaches a bank's hold buffers through the top's input buffer
+  is therefore up to 14.2 ps later than in flat timing at SS on run R
+  (section 13.3), which is pessimistic.
+* The wire of an output net is given to the pin as its capacitance.
+  Where that wire is long, the arc misses part of its delay, by up to
+  12.8 ps at FF on ``rsp1_data`` on run R (section 13.3), in both views.
 * The resets are bounded by a maximum delay from the pin that ignores
   clock latency. The model turns them into setup arcs, which allow
-  208 to 218 ps more at SS than the block's own bound.
+  209.7 ps (``rst_n``) and 210.2 ps (``rst_ring_n``) more at SS than the
+  block's own bound on run R.
 * The clock-tree arcs end at the bank clock pins, which the top's model
   counts as sinks (section 8).
 
 13.3 Check against flat timing
 ------------------------------
 
-``scripts/check_timing_model.sh`` compares the top's model in ``func`` and
-``half`` at SS and FF with flat timing of the routed top, in which the
-final top netlist reads the bank netlist under each bank instance, with
-the SPEF of each. Both sides read the mode's constraints as the model was
-written. For every port it compares the latest and the earliest arrival
-that an input may have (input delay plus setup slack, and input delay less
-hold slack), and the latest and the earliest arrival at an output. At FF
-the earliest outputs are compared with the early view and every other
-figure with the model. At SS the model is compared on all four.
+``scripts/check_timing_model.sh`` compares the top's models and early
+views in ``func`` and ``half`` with flat timing of the routed top, in
+which the final top netlist reads the bank netlist under each bank
+instance, with the SPEF of each. It compares SS and FF by default, and TT
+as well when it is named with ``-c``. Both sides read the mode's
+constraints as the model was written. For every port and every clock that
+launches a path to it, the check compares the latest and the earliest
+arrival that an input may have (input delay plus setup slack, and input
+delay less hold slack), and the latest and the earliest arrival at an
+output. The earliest outputs are compared with the early view of the
+corner and every other figure with the model.
 
-The tolerance is 1% of the period of the port's clock, which is 11.1 ps on
-``clk`` and 100 ps on ``clk_ring``. A model cannot match flat timing
+Output arrivals are read at the port by clock, as for the early view, and
+the later edge is taken for the latest output and the earlier edge for the
+earliest. A path end would not serve here. It leaves the clock tree out of
+a maximum delay that ignores clock latency, and it names only the clock
+of the worst slack, which is not the same clock on the two sides for the
+cache requests of banks 2 and 3. Those outputs change from ``clk`` through
+the request registers and from ``clk_ring`` through the isolation clamps.
+
+The tolerance is 1% of the period of the capturing clock, which is 11.1 ps
+on ``clk`` and 100 ps on ``clk_ring``. A model cannot match flat timing
 exactly, because its constraints are taken at an ideal edge, its output
 tables are interpolated between load points and the banks inside it are
 models too. An error of 1% of the period stays below a third of the 33 ps
 setup uncertainty. The resets are listed and not judged, for the reason of
-section 13.2. The check fails if a model or an early view is missing or
-if a line of figures cannot be read. With ``--self-test`` the script also
-times a copy of the first model with the setup arc of ``op0_valid`` 50 ps
-longer and a copy of the first early view with both delay tables of
-``squash_valid`` 50 ps later, and each must fail.
+section 13.2. The check fails if a model or an early view is missing, if
+a line of figures cannot be read, or if a port has a figure from a clock
+on one side only. With ``--self-test`` the script also times a copy of
+the first model with the setup arc of ``op0_valid`` 50 ps longer and a
+copy of the first early view with both delay tables of ``squash_valid``
+50 ps later, and each must fail.
 
-The results of the first full pass are given in the following table, as
-the worst difference (model less flat) on the ports of ``clk`` and then
-of ``clk_ring``. A positive difference in setup or in the earliest output,
-or a negative one in hold or in the latest output, is optimistic.
+The results of run R after its post-route ECO, on bank run O2, are given
+in the following table at all three corners, as the worst difference
+(model less flat) from ``clk`` and then from ``clk_ring``. A positive
+difference in setup or in the earliest output, or a negative one in hold
+or in the latest output, is optimistic. The ``half`` mode gives the same
+worst differences and misses on its 507 output figures.
 
-=============  ===============  ===============  ===============  ===============  ==========================
+=============  ===============  ===============  ===============  ===============  ===========================
 Mode, corner   Setup (ps)       Hold (ps)        Latest out (ps)  Earliest (ps)    Outside the tolerance
-=============  ===============  ===============  ===============  ===============  ==========================
-func, SS       +10.0, +67.9     +15.2, -25.5     -8.6, -38.7      +273.4, +36.0    751 earliest, 2 hold
-func, FF       +6.9, +34.0      +7.2, -14.8      -10.2, -22.9     +160.9, -15.3    725 earliest
-half, SS       +10.0, +61.5     +15.2, -25.5     -8.6, -38.7      +273.4, -28.2    503 earliest, 2 hold
-half, FF       +6.9, +18.5      +7.2, -14.8      -10.2, -22.9     +160.9, -15.3    478 earliest
-=============  ===============  ===============  ===============  ===============  ==========================
+=============  ===============  ===============  ===============  ===============  ===========================
+func, SS       +9.9, +51.1      +14.2, +10.0     -9.8, -8.9       -10.9, -10.2     5 hold
+func, TT       +8.5, +24.9      +10.0, +6.7      -11.6, -7.3      -12.3, -8.6      2 latest, 2 earliest
+func, FF       +7.1, +14.1      +7.3, +4.6       -12.8, -7.3      -13.1, -7.5      2 latest, 2 earliest
+=============  ===============  ===============  ===============  ===============  ===========================
 
-The check therefore fails at the first full pass. Setup and the latest
-output agree within the tolerance on every port, and on the fabric and
-cache ports within 5.8 ps for inputs and 9.5 ps for the latest output.
-The two hold misses are ``scan_in[3]`` and ``scan_in[6]`` at SS (11.3 and
-15.2 ps, both pessimistic). Each enters a bank through hold buffers whose
-delay depends on the edge at the bank pin (39 ps there), which the bank's
-model takes as ideal. Every other miss is the earliest output, which the
-model cannot carry. The earliest output arrivals from flat timing, in
-``func``, are given below for the receivers' hold checks, counted from the
-clock edge at the ``clk`` port (``clk_ring`` for ``ring_so``).
-
-=========================  ===============  ===============
-Outputs                    At SS (ps)       At FF (ps)
-=========================  ===============  ===============
-``cache*_req_data``        650.3            403.6
-``cache*_req_valid``       771.9            483.4
-``cache*_rsp_credit``      794.0            494.3
-``op0_ready``              843.1            519.4
-``op1_ready``              834.9            513.7
-``op_head``                733.9            473.3
-``op_safe``                782.7            479.0
-``rsp0_data``              694.6            449.9
-``rsp0_valid``             863.4            524.7
-``rsp1_data``              722.1            456.6
-``rsp1_valid``             796.1            485.0
-``squash_data``            815.7            506.2
-``squash_valid``           836.4            505.1
-``ring_so``                391.7            226.9
-=========================  ===============  ===============
+The check therefore fails on run R. The cache requests of banks 2 and 3
+agree on both clocks, within 2.6 ps at every corner. The five hold misses
+are ``scan_in[3]``, ``[4]``, ``[6]``, ``[7]`` and ``[10]`` at SS (+11.4 to
++14.2 ps, pessimistic). Each reaches a bank's hold buffers through an
+input buffer of the top, which gives the first hold buffer an edge of 37.6
+to 45.0 ps at SS. The bank's model takes its hold constraints at an ideal
+edge, at which the first hold buffer behind the bank's ``scan_in[1]``
+takes 68.7 ps against 84.4 ps at 44.6 ps (bank run O2 alone, SS). The
+other misses are ``rsp1_data[49]`` and ``rsp1_data[51]`` at TT and FF.
+Each is driven by a ``BUFx2_ASAP7_75t_L`` through 17.8 and 20.4 fF of
+wire, with 58.1 and 63.8 ps of wire delay and an edge of 189 and 208 ps at
+the pin at FF. The model gives the pin that wire as its capacitance, and
+its arc comes 12.6 and 12.8 ps early at FF. The early view, moved from
+that arc, is early by as much.
 
 14 Checks and open items
 ========================

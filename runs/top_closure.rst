@@ -431,3 +431,37 @@ against 100 and 595 ps. Flat timing reads func setup -74.7 ps at SS,
 hold -7.4 ps at FF (``scan_in[1]`` and ``op0_data[122]`` into the
 ingress registers, whose reference register moves once the banks'
 registers join the mean), half setup +2.8 ps and shift hold -1.1 ps.
+
+9. Run S: taps balanced on the measured shift
+=============================================
+
+Run S started from run R's placement at commit 55ba853 and built the tree
+again, with the taps balanced on the placement estimate plus each tap's
+shift from ``flow/freight_lsq/clock_route_shift.txt``. The balance now
+aims all taps at 565 to 581 ps on the corrected estimate (491.6 to 520.4
+ps uncorrected in run R), and two clock sinks got a pad each. The tree
+step took 10 minutes with 1,715 hold buffers, global route 12 minutes,
+and detailed routing 48 minutes with no marker. Stage timing of the
+routed database (``scripts/stage_timing.sh`` on ``6_final.spef``) is
+compared with run R below.
+
+================================  ==================  ==================
+Routed, before the ECO            Run R               Run S
+================================  ==================  ==================
+Setup func SS                     -76.8 ps (147)      -46.8 ps (110)
+Setup half SS                     -21.8 ps (38)       -10.5 ps (28)
+Hold FF, every mode               -2.8 ps             -2.1 ps (1)
+Slew over the limit               4                   7
+Clock-pin slew at TT              passes              38.7 ps
+================================  ==================  ==================
+
+The worst path still runs from ``u_predictor.g_port[1].u_wait.offer[2]``
+to ``u_dispatch.bank_op_data[531]``. Its launch clock arrives at 556.1 ps
+and its capture clock at 473.6 ps (late and early arrivals with the 5%
+derates, 16.6 ps of reconvergence pessimism given back). The tree shares
+only the first trunk buffer between the two, so the derates alone cost
+about 50 ps over the 500 ps of unshared tree, and the data path takes
+1,022 ps. The ECO therefore also moves the clock: each delay pad on the
+worst path's capture clock may go to its slower threshold twin and each
+on its launch clock to its faster twin, one at a time, kept only if the
+worst setup slack rises and hold holds.

@@ -10,7 +10,9 @@ usage() {
 usage: $0 [-o DIR] TOP.odb BANK.odb
   -o  output folder (default build/handoff)
   GDS, netlist and SPEF are taken from beside each database (same stem).
-  The top also gets an early view at every corner in func and half.
+  The top's models are written from the flat design, with the bank's
+  netlist and SPEF under each bank, and get an early view at every corner
+  in func and half.
   Environment: TOP_MODES (func half shift), BANK_MODES (func shift),
   CORNERS (slow typ fast), NUM_CORES (threads a session, default 2).
 EOF
@@ -73,6 +75,8 @@ sources=$out/logs/sources.txt
 view() {
   local cell=$1 database=$2 view=$3 mode=$4 corner=$5 output=$6
   local log=$out/logs/$(basename "${output%.*}")_$view.log
+  local source=$database
+  [ "$view" = lef ] || source="$database ${database%.odb}.spef"
   shift 6
   if ! env "$@" HANDOFF_ODB="$database" HANDOFF_CELL="$cell" HANDOFF_VIEW="$view" \
        HANDOFF_MODE="$mode" HANDOFF_CORNER="$corner" HANDOFF_OUTPUT="$output" \
@@ -86,37 +90,53 @@ view() {
   if grep -q '^\[ERROR' "$log"; then
     fail "$cell $view $mode $corner: $(grep -m1 '^\[ERROR' "$log")"
   fi
-  printf '%s,%s\n' "$output" "$database" >> "$sources"
+  printf '%s,%s\n' "$output" "$source" >> "$sources"
   echo "handoff: wrote $(basename "$output")"
 }
 
-# The early view of the top is its regular view with each clock-to-output
-# table moved to the earliest arrival of flat timing. The banks are read as
-# their netlists and SPEF, because their own views carry latest outputs only.
-early() {
-  local mode=$1 corner=$2 regular=$3 output=$4
+# The top's model is written from the flat design, with the bank's netlist
+# and SPEF under each bank, because the bank's own views take its input
+# constraints at an ideal edge. The same session takes the earliest and
+# latest arrival at each output, to which output_arcs.py moves the model's
+# output arcs in the regular view and the early view.
+flat_sources="${top_odb%.odb}.v ${top_odb%.odb}.spef ${bank_odb%.odb}.v ${bank_odb%.odb}.spef"
+flat() {
+  local mode=$1 corner=$2 output=$3 early=$4
   local name=$(basename "${output%.lib}")
-  local figures=$out/logs/$name.csv
-  local log=$out/logs/$name.log
-  if ! env HANDOFF_MODE="$mode" HANDOFF_CORNER="$corner" HANDOFF_OUTPUT="$figures" \
+  local model=$out/logs/${name}_written.lib
+  local figures=$out/logs/${name}_arrivals.csv
+  local log=$out/logs/${name}_lib.log
+  if ! env HANDOFF_MODE="$mode" HANDOFF_CORNER="$corner" HANDOFF_MODEL="$model" HANDOFF_FIGURES="$figures" \
        HANDOFF_SDC="$repo/constraints/freight_lsq.sdc" \
        HANDOFF_TOP_NETLIST="${top_odb%.odb}.v" HANDOFF_TOP_SPEF="${top_odb%.odb}.spef" \
        HANDOFF_BANK_NETLIST="${bank_odb%.odb}.v" HANDOFF_BANK_SPEF="${bank_odb%.odb}.spef" \
-       timeout 3600 sta -no_init -no_splash -threads "$threads" -exit "$repo/scripts/handoff_early.tcl" \
+       timeout 3600 sta -no_init -no_splash -threads "$threads" -exit "$repo/scripts/handoff_flat.tcl" \
        > "$log" 2>&1; then
     tail -n 20 "$log" >&2
-    fail "early view $mode $corner failed, see $log"
+    fail "freight_lsq lib $mode $corner failed, see $log"
   fi
-  grep -q "^wrote $figures\$" "$log" && [ -s "$figures" ] || fail "early view $mode $corner gave no figures, see $log"
-  grep -q '^ *time 1ps$' "$log" || fail "early view $mode $corner is not in ps, see $log"
+  grep -q "^wrote $model\$" "$log" && [ -s "$model" ] || fail "freight_lsq lib $mode $corner gave no model, see $log"
+  grep -q "^wrote $figures\$" "$log" && [ -s "$figures" ] || fail "freight_lsq lib $mode $corner gave no arrivals, see $log"
+  grep -q '^ *time 1ps$' "$log" || fail "freight_lsq lib $mode $corner is not in ps, see $log"
+  grep -q '^ *capacitance 1fF$' "$log" || fail "freight_lsq lib $mode $corner is not in fF, see $log"
   if grep -q '^Warning.*\.spef line' "$log"; then
-    fail "early view $mode $corner: the SPEF reader dropped parasitics, see $log"
+    fail "freight_lsq lib $mode $corner: the SPEF reader dropped parasitics, see $log"
   fi
-  $python "$repo/scripts/early_view.py" --library "$name" "$regular" "$figures" "$output" >> "$log" 2>&1 \
-    || { tail -n 5 "$log" >&2; fail "early view $mode $corner not written, see $log"; }
-  grep -q "^wrote $output\$" "$log" && [ -s "$output" ] || fail "early view gave no $output, see $log"
-  printf '%s,%s\n' "$output" "$top_odb" >> "$sources"
-  echo "handoff: wrote $(basename "$output")"
+
+  local side target
+  for side in latest earliest; do
+    target=$output
+    if [ "$side" = earliest ]; then
+      [ -n "$early" ] || continue
+      target=$early
+    fi
+    $python "$repo/scripts/output_arcs.py" --side "$side" --library "$(basename "${target%.lib}")" \
+      "$model" "$figures" "$target" >> "$log" 2>&1 \
+      || { tail -n 5 "$log" >&2; fail "$(basename "$target") not written, see $log"; }
+    grep -q "^wrote $target\$" "$log" && [ -s "$target" ] || fail "no $target, see $log"
+    printf '%s,%s\n' "$target" "$flat_sources" >> "$sources"
+    echo "handoff: wrote $(basename "$target")"
+  done
 }
 
 # Generated-file note on the first line of a Liberty or SDC file
@@ -135,7 +155,7 @@ copy() {
 }
 
 # ============================================================================
-# Bank, then the top on the bank's own views
+# Bank, then the top
 # ============================================================================
 
 level() {
@@ -148,19 +168,24 @@ level() {
   $python "$repo/scripts/pin_table.py" --check "$dir/$cell.lef" > "$out/logs/${cell}_pins.log" 2>&1 \
     || { tail -n 5 "$out/logs/${cell}_pins.log" >&2; fail "pins of $dir/$cell.lef"; }
 
-  # The top reads the bank's views of the same mode, or of func for a mode
-  # that the bank does not have.
+  # The top's SDC view reads the bank's views of the same mode, or of func
+  # for a mode that the bank does not have.
   for mode in $modes; do
     local bank_mode=func
     [[ " $bank_modes " == *" $mode "* ]] && bank_mode=$mode
     for corner in $corners; do
       local lib=$dir/${cell}_${mode}_$corner.lib
-      view "$cell" "$database" lib "$mode" "$corner" "$lib" \
-        HANDOFF_LIB_lsq_bank="$out/lsq_bank/lsq_bank_${bank_mode}_$corner.lib"
-      stamp "$lib" "$generator, mode $mode, corner $corner"
-      if [ "$cell" = freight_lsq ] && [[ " $early_modes " == *" $mode "* ]]; then
-        early "$mode" "$corner" "$lib" "${lib%.lib}_early.lib"
-        stamp "${lib%.lib}_early.lib" "$generator and ${bank_odb%.odb}.v, mode $mode, corner $corner, earliest outputs"
+      if [ "$cell" = lsq_bank ]; then
+        view "$cell" "$database" lib "$mode" "$corner" "$lib"
+        stamp "$lib" "$generator, mode $mode, corner $corner"
+        continue
+      fi
+      local early=""
+      [[ " $early_modes " == *" $mode "* ]] && early=${lib%.lib}_early.lib
+      flat "$mode" "$corner" "$lib" "$early"
+      stamp "$lib" "written by scripts/handoff.sh from $flat_sources, mode $mode, corner $corner, latest outputs"
+      if [ -n "$early" ]; then
+        stamp "$early" "written by scripts/handoff.sh from $flat_sources, mode $mode, corner $corner, earliest outputs"
       fi
     done
     view "$cell" "$database" sdc "$mode" slow "$dir/${cell}_$mode.sdc" \

@@ -165,16 +165,3 @@ set library_name [file rootname [file tail $view_file]]
 write_timing_model -library_name $library_name -cell_name $cell_name $view_file
 puts "wrote $view_file"
 
-# Clock arrival at each hardened block's clock pins, for the notes. This
-# comes after the model, because a timing update ahead of
-# write_timing_model put about 25 ps more into its output arcs. The slack
-# report brings the timing up to date for the queries.
-report_worst_slack -max -digits 1
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] ne "lsq_bank" } continue
-  foreach pin_name {clk clk_ring} {
-    set pin [get_pins [$inst getName]/$pin_name]
-    puts [format "clock arrival %s/%s: rise min %.1f max %.1f ps" [$inst getName] $pin_name \
-      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
-  }
-}

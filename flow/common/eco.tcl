@@ -308,11 +308,16 @@ proc eco_clock_pad_swaps {hold_margin rounds} {
   set swaps 0
   set tried {}
   for {set round 0} {$round < $rounds} {incr round} {
-    set ends [sta::find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $ends]} {
+    # One path for each group, the worst of them first
+    set end ""
+    foreach candidate [sta::find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+      if {$end eq "" || [$candidate slack] < [$end slack]} {
+        set end $candidate
+      }
+    }
+    if {$end eq ""} {
       break
     }
-    set end [lindex $ends 0]
     set setup_before [sta::time_sta_ui [$end slack]]
     if {$setup_before >= 0} {
       break
