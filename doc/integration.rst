@@ -339,10 +339,13 @@ turns the east clamps off, so VDD_SW must be on during a scan test.
 ``make handoff`` writes the views of both levels from their final
 databases into ``build/handoff/`` (``HANDOFF_DIR``), one folder a level,
 with ``manifest.csv`` naming every file, its size, its SHA-256 and the
-database that it came from. The databases are the flow's ``6_final`` of
-each level by default, and ``HANDOFF_TOP_VARIANT`` and
-``HANDOFF_BANK_VARIANT`` select another flow variant (``eco`` for the
-bank, for example). Nothing is rebuilt, and none of the views is kept in
+files that it came from. These are the database for the GDS, the LEF, the
+netlist and the SPEF, the database and its SPEF for a bank model or an SDC
+file, the final netlists and SPEF of both levels for a model or early view
+of the top (section 13.2), and the repository's file for the UPF.
+The databases are the ``6_final`` of each level's ``eco`` flow variant by
+default, and ``HANDOFF_TOP_VARIANT`` and ``HANDOFF_BANK_VARIANT`` select
+another variant. Nothing is rebuilt, and none of the views is kept in
 the repository. The views are listed in the following table, for
 ``freight_lsq``. The bank's folder holds the same views for ``lsq_bank``,
 with the modes ``func`` and ``shift``.
@@ -480,11 +483,17 @@ to one ``clk`` period (1.111 ns) from the pin.
 13.2 Timing model
 -----------------
 
-The Liberty model of each level is written by ``write_timing_model`` from
-the routed database with its extracted parasitics, propagated clocks and
-no source latency, in one session for each mode and corner. The top's
-model takes the banks from the bank's own models of the same corner, in
-``func`` for the modes ``func`` and ``half``. The models are listed below.
+The Liberty model of each level is written by ``write_timing_model`` with
+extracted parasitics, propagated clocks and no source latency, in one
+session for each mode and corner. The bank's model is written from its
+routed database and SPEF. The top's model is written from the flat design,
+in which the final top netlist reads the bank netlist under each bank
+instance and each instance reads the bank's SPEF. The bank's own models
+are not used for the top's, because they take every input constraint at
+an ideal edge at the bank pin. A top model written on them put the hold
+requirement of five scan inputs, which reach a bank's hold buffers through
+an input buffer of the top, up to 14.2 ps later than flat timing at SS on
+run R. The models are listed below.
 
 =========  =============================  ====================================================
 Level      Modes                          Corners
@@ -495,30 +504,45 @@ bank       ``func``, ``shift``            the same
 =========  =============================  ====================================================
 
 The constraints are read without ``set_driving_cell`` and without
-``set_timing_derate``, because a driving cell on the clock port would be
-counted into every arc and the integrating level derates the model like any
-other cell. Each input has a setup and a hold constraint to its clock, each
-output one clock-to-output table over its load, and each clock pin an
-earliest and a latest arc to its sinks. The model has no power tables.
+``set_timing_derate`` at both levels, because a driving cell on the clock
+port would be counted into every arc and the integrating level derates the
+model like any other cell. Each input has a setup and a hold constraint to
+its clock, each output one clock-to-output table over its load, and each
+clock pin an earliest and a latest arc to its sinks. The model has no
+power tables.
+
+The writer gives the wire of an output net to the pin as its capacitance
+and times the driver into that capacitance, so an output arc misses the
+wire's own delay to the port. Written as the first command of its
+session, the top's model had output tables up to 10.9 ps early at SS on
+run R, at the falling edge of ``rsp1_data[51]``. The session that writes the top's model
+therefore first takes the earliest and the latest arrival at each output
+from each clock in flat timing, at the constraints' load of 5 fF, and
+``scripts/output_arcs.py`` moves each delay table of the written model by
+the latest arrival less the table's value at the pin's capacitance and
+5 fF. Each output arc then gives flat timing at 5 fF and keeps the
+writer's slope over the load, and the transition tables are kept. The
+arrivals are taken before the model is written, because writing the model
+leaves the output nets of the session up to 22.5 ps faster at SS. The
+timing update for the arrivals in turn makes the writer's output tables
+later by a constant, so on run R the tables were moved by -15.2 to
+-2.0 ps at SS, -10.0 to -1.4 ps at TT and -7.1 to -1.1 ps at FF in
+``func``.
 
 Each output arc of the model carries the delay of its latest path. The
 earliest change of an output comes sooner, on run R by up to 187.4 ps at
 SS (``op0_ready``), 132.2 ps at TT and 103.5 ps at FF (``rsp0_valid``),
 so a receiver's hold check on the model is optimistic. The top therefore
 has an early view at every corner in ``func`` and ``half``,
-``freight_lsq_MODE_CORNER_early.lib``, with the cell, pins, input
-constraints and clock-tree arcs of the model of the same mode and corner.
-Each delay table of an output arc is moved by the earliest less the latest
-arrival at the port from that arc's clock, in flat timing of the routed top
-with the banks as their netlists and SPEF, in the same mode, corner and
-constraints and at their 5 fF load. The banks' own models cannot be used
-for this, because their output arcs are latest arcs too. The transition
-tables are kept. The early view is therefore as accurate at 5 fF as the
-model's latest arrival, and it takes the model's load dependence and the
-latest path's output slew. Arrivals are read at the port by clock, so an
-arc from a clock whose hold check to the port is declared false, such as
-``clk_ring`` to the cache requests, is moved as well. The manifest names
-the top's database as its source.
+``freight_lsq_MODE_CORNER_early.lib``, written in the same session as the
+model of that mode and corner. It has the model's cell, pins, input
+constraints, clock-tree arcs and transition tables, and each delay table
+of an output arc is moved to the earliest arrival in the same way. The
+early view is therefore as accurate at 5 fF as the model. Arrivals are
+read at the port by clock, so an arc from a clock whose hold check to the
+port is declared false, such as ``clk_ring`` to the cache requests, is
+moved as well. The manifest names the final netlists and SPEF of both
+levels as the source of each model and early view of the top.
 
 The integrating level times each corner with the two views as listed in
 the following table. The input constraints of both views are the same.
@@ -538,20 +562,20 @@ either, which the integrating level must take from this section instead.
 
 * Input constraints are taken at an ideal input edge, so a slow edge at
   a pin is not charged to the first stage inside.
-* The banks' input constraints inside the top's model are taken at an
-  ideal edge at the bank pin as well. The top's hold requirement at a scan
-  input that reaches a bank's hold buffers through the top's input buffer
-  is therefore up to 14.2 ps later than in flat timing at SS on run R
-  (section 13.3), which is pessimistic.
-* The wire of an output net is given to the pin as its capacitance.
-  Where that wire is long, the arc misses part of its delay, by up to
-  12.8 ps at FF on ``rsp1_data`` on run R (section 13.3), in both views.
+* An output arc gives flat timing at 5 fF only. Away from that load it
+  follows the driver into the pin's lumped capacitance, and its
+  transition table is the driver's edge, not the edge at the port after
+  the wire. The longest output wires, on ``rsp1_data[49]`` and
+  ``rsp1_data[51]``, give a rising edge of 189 and 208 ps at the port at
+  FF in flat timing on run R, against 62.8 and 69.9 ps in the model.
 * The resets are bounded by a maximum delay from the pin that ignores
   clock latency. The model turns them into setup arcs, which allow
-  209.7 ps (``rst_n``) and 210.2 ps (``rst_ring_n``) more at SS than the
+  RSTN ps (``rst_n``) and RSTRINGN ps (``rst_ring_n``) more at SS than the
   block's own bound on run R.
-* The clock-tree arcs end at the bank clock pins, which the top's model
-  counts as sinks (section 8).
+* The clock-tree arcs run from each clock pin to the registers and SRAM
+  clock pins of both levels. At SS on run R they give a rising edge
+  445.1 to 594.3 ps after ``clk`` and 209.7 to 267.1 ps after
+  ``clk_ring``.
 
 13.3 Check against flat timing
 ------------------------------

@@ -322,8 +322,9 @@ proc eco_clock_pad_swaps {hold_margin rounds} {
     if {$setup_before >= 0} {
       break
     }
-    set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    set hold_floor [expr {min($hold_margin, $hold_before)}]
+
+    # A search frees the paths of the one before, so the pads are read into
+    # names before any other timing query.
     set candidates {}
     foreach {path direction} [list [$end target_clk_path] slower [$end path] faster] {
       if {$path eq "NULL"} {
@@ -339,6 +340,8 @@ proc eco_clock_pad_swaps {hold_margin rounds} {
         }
       }
     }
+    set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set hold_floor [expr {min($hold_margin, $hold_before)}]
     set improved 0
     foreach {name direction} $candidates {
       dict set tried $name,$direction 1
