@@ -513,21 +513,20 @@ power tables.
 
 The writer gives the wire of an output net to the pin as its capacitance
 and times the driver into that capacitance, so an output arc misses the
-wire's own delay to the port. Written as the first command of its
-session, the top's model had output tables up to 10.9 ps early at SS on
-run R, at the falling edge of ``rsp1_data[51]``. The session that writes the top's model
-therefore first takes the earliest and the latest arrival at each output
-from each clock in flat timing, at the constraints' load of 5 fF, and
-``scripts/output_arcs.py`` moves each delay table of the written model by
-the latest arrival less the table's value at the pin's capacitance and
+wire's own delay to the port. Written as the first command of its session,
+the top's model had output tables up to 10.9 ps early at SS on run R, at
+the falling edge of ``rsp1_data[51]``. The session that writes the top's
+model therefore first takes the earliest and the latest arrival at each
+output from each clock in flat timing, at the constraints' load of 5 fF,
+and ``scripts/output_arcs.py`` moves each delay table of the written model
+by the latest arrival less the table's value at the pin's capacitance and
 5 fF. Each output arc then gives flat timing at 5 fF and keeps the
 writer's slope over the load, and the transition tables are kept. The
 arrivals are taken before the model is written, because writing the model
 leaves the output nets of the session up to 22.5 ps faster at SS. The
 timing update for the arrivals in turn makes the writer's output tables
-later by a constant, so on run R the tables were moved by -15.2 to
--2.0 ps at SS, -10.0 to -1.4 ps at TT and -7.1 to -1.1 ps at FF in
-``func``.
+later by a constant, so on run R the tables were moved by -15.2 to -2.0 ps
+at SS, -10.0 to -1.4 ps at TT and -7.1 to -1.1 ps at FF in ``func``.
 
 Each output arc of the model carries the delay of its latest path. The
 earliest change of an output comes sooner, on run R by up to 187.4 ps at
@@ -570,7 +569,7 @@ either, which the integrating level must take from this section instead.
   FF in flat timing on run R, against 62.8 and 69.9 ps in the model.
 * The resets are bounded by a maximum delay from the pin that ignores
   clock latency. The model turns them into setup arcs, which allow
-  RSTN ps (``rst_n``) and RSTRINGN ps (``rst_ring_n``) more at SS than the
+  209.7 ps (``rst_n``) and 210.2 ps (``rst_ring_n``) more at SS than the
   block's own bound on run R.
 * The clock-tree arcs run from each clock pin to the registers and SRAM
   clock pins of both levels. At SS on run R they give a rising edge
@@ -583,8 +582,11 @@ either, which the integrating level must take from this section instead.
 ``scripts/check_timing_model.sh`` compares the top's models and early
 views in ``func`` and ``half`` with flat timing of the routed top, in
 which the final top netlist reads the bank netlist under each bank
-instance, with the SPEF of each. It compares SS and FF by default, and TT
-as well when it is named with ``-c``. Both sides read the mode's
+instance, with the SPEF of each. This is the design that the top's model
+is written from (section 13.2), so the check confirms the writer's input
+constraints and the move of the output arcs, and it finds a model written
+from another database, mode or corner. It compares SS and FF by default,
+and TT as well when it is named with ``-c``. Both sides read the mode's
 constraints as the model was written. For every port and every clock that
 launches a path to it, the check compares the latest and the earliest
 arrival that an input may have (input delay plus setup slack, and input
@@ -601,47 +603,50 @@ cache requests of banks 2 and 3. Those outputs change from ``clk`` through
 the request registers and from ``clk_ring`` through the isolation clamps.
 
 The tolerance is 1% of the period of the capturing clock, which is 11.1 ps
-on ``clk`` and 100 ps on ``clk_ring``. A model cannot match flat timing
-exactly, because its constraints are taken at an ideal edge, its output
-tables are interpolated between load points and the banks inside it are
-models too. An error of 1% of the period stays below a third of the 33 ps
-setup uncertainty. The resets are listed and not judged, for the reason of
-section 13.2. The check fails if a model or an early view is missing, if
-a line of figures cannot be read, or if a port has a figure from a clock
-on one side only. With ``--self-test`` the script also times a copy of
-the first model with the setup arc of ``op0_valid`` 50 ps longer and a
-copy of the first early view with both delay tables of ``squash_valid``
-50 ps later, and each must fail.
+on ``clk`` and 100 ps on ``clk_ring``. An error of 1% of the period stays
+below a third of the 33 ps setup uncertainty. The resets are listed and
+not judged, for the reason of section 13.2. The check fails if a model or
+an early view is missing, if a line of figures cannot be read, or if a
+port has a figure from a clock on one side only. With ``--self-test`` the
+script also times a copy of the first model with the setup arc of
+``op0_valid`` 50 ps longer and a copy of the first early view with both
+delay tables of ``squash_valid`` 50 ps later, and each must fail.
 
 The results of run R after its post-route ECO, on bank run O2, are given
-in the following table at all three corners, as the worst difference
-(model less flat) from ``clk`` and then from ``clk_ring``. A positive
-difference in setup or in the earliest output, or a negative one in hold
-or in the latest output, is optimistic. The ``half`` mode gives the same
-worst differences and misses on its 507 output figures.
+in the following table at all three corners, with the number of figures
+(setup, hold, latest and earliest output) and the worst difference (model
+less flat) over both clocks. The last column gives, for comparison, the
+misses of a top model written on the bank's own views from the same
+databases.
 
-=============  ===============  ===============  ===============  ===============  ===========================
-Mode, corner   Setup (ps)       Hold (ps)        Latest out (ps)  Earliest (ps)    Outside the tolerance
-=============  ===============  ===============  ===============  ===============  ===========================
-func, SS       +9.9, +51.1      +14.2, +10.0     -9.8, -8.9       -10.9, -10.2     5 hold
-func, TT       +8.5, +24.9      +10.0, +6.7      -11.6, -7.3      -12.3, -8.6      2 latest, 2 earliest
-func, FF       +7.1, +14.1      +7.3, +4.6       -12.8, -7.3      -13.1, -7.5      2 latest, 2 earliest
-=============  ===============  ===============  ===============  ===============  ===========================
+=============  ======================  ================  ========  =======================
+Mode, corner   Figures                 Worst difference  Misses    Misses on bank views
+=============  ======================  ================  ========  =======================
+func, SS       590, 590, 1005, 1005    0.01 ps           none      5 hold
+func, TT       590, 590, 1005, 1005    0.01 ps           none      2 latest, 2 earliest
+func, FF       590, 590, 1005, 1005    0.01 ps           none      2 latest, 2 earliest
+half, SS       590, 590, 507, 507      0.01 ps           none      5 hold
+half, TT       590, 590, 507, 507      0.01 ps           none      2 latest, 2 earliest
+half, FF       590, 590, 507, 507      0.01 ps           none      2 latest, 2 earliest
+=============  ======================  ================  ========  =======================
 
-The check therefore fails on run R. The cache requests of banks 2 and 3
-agree on both clocks, within 2.6 ps at every corner. The five hold misses
-are ``scan_in[3]``, ``[4]``, ``[6]``, ``[7]`` and ``[10]`` at SS (+11.4 to
-+14.2 ps, pessimistic). Each reaches a bank's hold buffers through an
-input buffer of the top, which gives the first hold buffer an edge of 37.6
-to 45.0 ps at SS. The bank's model takes its hold constraints at an ideal
-edge, at which the first hold buffer behind the bank's ``scan_in[1]``
-takes 68.7 ps against 84.4 ps at 44.6 ps (bank run O2 alone, SS). The
-other misses are ``rsp1_data[49]`` and ``rsp1_data[51]`` at TT and FF.
-Each is driven by a ``BUFx2_ASAP7_75t_L`` through 17.8 and 20.4 fF of
-wire, with 58.1 and 63.8 ps of wire delay and an edge of 189 and 208 ps at
-the pin at FF. The model gives the pin that wire as its capacitance, and
-its arc comes 12.6 and 12.8 ps early at FF. The early view, moved from
-that arc, is early by as much.
+The check therefore passes on run R. The figures are written to 0.01 ps,
+so the two sides agree to their rounding. The resets, listed and not
+judged, allow 209.7 and 210.2 ps more in the model than in flat timing at
+SS, 169.6 and 170.0 ps at TT and 147.5 and 148.0 ps at FF. The earlier
+misses had the two causes of section 13.2. The five hold misses were
+``scan_in[3]``, ``[4]``, ``[6]``, ``[7]`` and ``[10]`` at SS (+11.4 to
++14.2 ps, pessimistic), each reaching a bank's hold buffers through an
+input buffer of the top. The bank's model takes its hold constraints at an
+ideal edge, at which the first hold buffer behind the bank's
+``scan_in[1]`` takes 68.7 ps against 84.4 ps at a 44.6 ps edge (bank run
+O2 alone, SS). The output misses were ``rsp1_data[49]`` and
+``rsp1_data[51]``, each driven by a ``BUFx2_ASAP7_75t_L`` through 17.8 and
+20.4 fF of wire with 58.1 and 63.8 ps of wire delay at FF. Their arcs,
+with the wire as the pin's capacitance, came 12.6 and 12.8 ps early at FF.
+With ``--self-test`` the altered setup arc of ``op0_valid`` differs from
+flat timing by -39.1 ps and the altered early arcs of ``squash_valid`` by
++50.0 ps at SS in ``func``, and both fail as they must.
 
 14 Checks and open items
 ========================
@@ -649,22 +654,24 @@ that arc, is early by as much.
 14.1 Checks of the hand-off
 ---------------------------
 
-The project's own checks of the hand-off are listed below with their
-results at the first full pass. Each was seen to fail on a bad input.
+The project's own checks of the hand-off are listed below with their last
+results. Each was seen to fail on a bad input.
 
-=================================  ====================================================  ===========
-Check                              What it requires                                      First pass
-=================================  ====================================================  ===========
-``make handoff``                   every view written, every signal pin of each LEF on   passes
-                                   the outline, four banks in the top's GDS matching
-                                   the bank's own GDS
-``scripts/check_timing_model.sh``  the top's model within 1% of the period of flat       fails
-                                   timing at every port (section 13.3)
-``scripts/check_upf.py``           the UPF's names against the final top netlist and     fails
-                                   its DEF (below)
-``scripts/ir_report.py``           each rail's drop from sign-off's pin voltages, equal  reports
-                                   to sign-off's own figure (section 9)
-=================================  ====================================================  ===========
+=================================  ====================================================  ==================
+Check                              What it requires                                      Last result
+=================================  ====================================================  ==================
+``make handoff``                   every view written, every signal pin of each LEF on   passes, run R on
+                                   the outline, four banks in the top's GDS matching     bank run O2
+                                   the bank's own GDS, an output arc of the top's
+                                   model for every clock that changes the output in
+                                   flat timing
+``scripts/check_timing_model.sh``  the top's models and early views within 1% of the     passes, run R on
+                                   period of flat timing at every port (section 13.3)    bank run O2
+``scripts/check_upf.py``           the UPF's names against the final top netlist and     fails, first full
+                                   its DEF (below)                                       pass
+``scripts/ir_report.py``           each rail's drop from sign-off's pin voltages, equal  reports, first
+                                   to sign-off's own figure (section 9)                  full pass
+=================================  ====================================================  ==================
 
 ``scripts/check_upf.py UPF TOP.v BANK.v TOP.def`` reads the UPF commands
 and requires that every supply port is a supply pin of the DEF on the net
@@ -703,17 +710,19 @@ A copy of the UPF with those two changes passes.
 * The SPEF files of the three corners are one extraction.
 * The SDC files were written by the timer and not read back by another
   tool.
-* The typical models and the ``shift`` models are not compared with flat
-  timing.
+* The ``shift`` models are not compared with flat timing, and the typical
+  models only when ``-c`` names them, as it did for run R.
+* The transition tables of the top's output arcs are not compared with
+  the edge at the port (section 13.2).
 * The LEF obstructions cover the whole outline on every layer that the
   block uses, and they were not compared with the GDS.
 
 14.3 Open items
 ---------------
 
-The top's drop comes from its run P and the other top figures from the
-first full pass. The bank's drop and power come from its run O2, which
-signs off. The items below are open.
+The top's drop comes from its run P, the timing model's figures from run R
+and the other top figures from the first full pass. The bank's drop and
+power come from its run O2, which signs off. The items below are open.
 
 * Timing is not closed at the top (run P misses setup by 32.4 ps in func
   at SS), and its clock was last measured flat in the first full pass
@@ -722,7 +731,9 @@ signs off. The items below are open.
   drop is within its share.
 * The UPF's isolation signals and clamp cells must match the final netlist
   (section 14.1).
-* The timing model's earliest output is optimistic (section 13.2).
+* The ``shift`` models have no early view, and the transition tables of
+  the top's output arcs give the driver's edge rather than the edge at the
+  port (section 13.2).
 * The top's GDS holds the bank layout of the top's own run. After a change
   of the bank, the top must be built again, and ``make handoff`` stops
   while the two differ.

@@ -1,11 +1,12 @@
 # ============================================================================
-# handoff_early.tcl - earliest output arrivals of the flat top
+# handoff_flat.tcl - the top's timing model from the flat design
 # ============================================================================
 
 set platform_dir $::env(PLATFORM_DIR)
 set mode         $::env(HANDOFF_MODE)
 set corner       $::env(HANDOFF_CORNER)
-set figure_file  $::env(HANDOFF_OUTPUT)
+set model_file   $::env(HANDOFF_MODEL)
+set figure_file  $::env(HANDOFF_FIGURES)
 
 set corner_tags {slow SS typ TT fast FF}
 if { ![dict exists $corner_tags $corner] } {
@@ -57,23 +58,28 @@ foreach bank $banks {
 }
 
 # ============================================================================
-# Constraints as the regular view was written
+# Constraints of one mode
 # ============================================================================
 
+# The model takes the SDC without driving cells or derates, as the bank's
+# does, because a driving cell on the clock port would be counted into every
+# arc and the integrating level derates the model like any other cell.
 set ::SIGNOFF_MODE $mode
 set dropped_commands {set_driving_cell set_timing_derate}
 foreach command $dropped_commands {
+  set ::dropped($command) 0
   rename ::$command ::handoff_$command
-  proc ::$command { args } {}
+  proc ::$command { args } [list incr ::dropped($command)]
 }
 read_sdc $::env(HANDOFF_SDC)
 foreach command $dropped_commands {
   rename ::$command {}
   rename ::handoff_$command ::$command
+  puts "dropped $::dropped($command) $command commands"
 }
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-puts "view early: mode $mode, corner $corner, banks as netlists, propagated clocks, extracted parasitics"
+puts "view lib: mode $mode, corner $corner, banks as netlists, propagated clocks, extracted parasitics"
 
 # ============================================================================
 # Earliest and latest arrival at each output from each clock
@@ -118,18 +124,19 @@ foreach clock [get_clocks *] {
   }
 }
 
-# Both arrivals are taken at the constraints' load only. The timer keeps a
-# net's reduced parasitics when the load on its port changes, and reading
-# the top's SPEF again detaches the banks' nets from theirs. The slack
-# reports bring the arrivals up to date for the port queries.
+# The arrivals are taken at the constraints' load, and the model's output
+# arcs are moved to them. They come before the model, because writing the
+# model leaves the output nets up to 22.5 ps faster at SS on run R. The
+# slack reports bring them up to date.
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set file [open $figure_file w]
-puts $file "port,clock_pin,edge,earliest_ps,latest_ps"
+puts $file "port,clock_pin,edge,earliest_ps,latest_ps,load_ff"
 set counted 0
 foreach port [get_ports *] {
   if { [get_property $port direction] ne "output" } continue
   set name [get_full_name $port]
+  set load [expr { [sta::port_ext_pin_cap $port max] * 1e15 }]
   set found [arrivals $port]
   foreach clock [get_clocks *] {
     set clock [get_full_name $clock]
@@ -140,7 +147,7 @@ foreach port [get_ports *] {
       if { $earliest eq "" || $latest eq "" } {
         error "$name changes on $edge from $clock on one side only"
       }
-      puts $file [format "%s,%s,%s,%.4f,%.4f" $name [dict get $clock_ports $clock] $edge $earliest $latest]
+      puts $file [format "%s,%s,%s,%.4f,%.4f,%.4f" $name [dict get $clock_ports $clock] $edge $earliest $latest $load]
       incr counted
     }
   }
@@ -148,5 +155,15 @@ foreach port [get_ports *] {
 close $file
 
 report_units
-puts "early figures: $counted"
+puts "output figures: $counted"
 puts "wrote $figure_file"
+
+# ============================================================================
+# Timing model
+# ============================================================================
+
+# A timing update ahead of write_timing_model adds a constant to each output
+# table, which output_arcs.py takes out with the rest of the output error.
+set library_name [file rootname [file tail $model_file]]
+write_timing_model -library_name $library_name -cell_name freight_lsq $model_file
+puts "wrote $model_file"
