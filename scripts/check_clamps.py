@@ -140,12 +140,17 @@ class Check:
         raise RuntimeError(f"enable tree above {net.getName()} does not end")
 
     def enable_cone(self, root):
-        """Return the flops, ports and east bank pins behind the root net."""
+        """Return the flops, ports and east bank pins behind the root net.
+
+        CONE_DEPTH counts logic gates; buffers and inverters, which repair
+        strings along long enable nets, pass without using a level.
+        """
         flops, ports, east_pins = set(), set(), set()
         frontier, visited = [root], {root.getId()}
         for _ in range(CONE_DEPTH):
             following = []
-            for net in frontier:
+            while frontier:
+                net = frontier.pop()
                 ports.update(bterm.getName() for bterm in net.getBTerms()
                              if bterm.getIoType() == "INPUT")
                 driver = driver_of(net)
@@ -158,11 +163,12 @@ class Check:
                 if inst.getMaster().isSequential() or inst.getMaster().isBlock():
                     flops.add(plain(inst.getName()))
                     continue
+                repeater = is_buffer(inst) or is_inverter(inst)
                 for iterm in signal_inputs(inst):
                     net_in = iterm.getNet()
                     if net_in is not None and net_in.getId() not in visited:
                         visited.add(net_in.getId())
-                        following.append(net_in)
+                        (frontier if repeater else following).append(net_in)
             frontier = following
         return flops, ports, east_pins
 
