@@ -56,6 +56,12 @@ top Q, func              global route               -17.5 (4)    n/a         +13
 top Q, half              global route               -17.5 (4)    n/a         +13.1 (4)   0              n/a    n/a          top_closure
 top R, func              global route               -17.4 (4)    n/a         +14.0 (4)   0              n/a    n/a          top_closure
 top R, half              global route               +2.9 (4)     n/a         +14.0 (4)   0              n/a    n/a          top_closure
+top R, func, routed      sign-off, extracted        -76.8        n/a         -2.8        0 (GRT)        0      n/a          top_closure
+top R, half, routed      sign-off, extracted        -21.8        n/a         -2.8        0 (GRT)        0      n/a          top_closure
+top S, func              global route               +4.2 (4)     n/a         +14.1 (4)   0              n/a    n/a          top_closure
+top S, func, routed      detailed route (7)         -46.8        -968        -2.1        0 (GRT)        0      n/a          top_closure
+top S, ECO, func         sign-off, extracted        -4.0         -25         +4.8        0 (GRT)        0      4,952 (6)    top_closure
+top S, ECO, half         sign-off, extracted        -4.0         -25         +4.8        0 (GRT)        0      4,952 (6)    top_closure
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
 
 (1) At synthesis, without wires, against -269.7 ps for the flat synthesis
@@ -73,6 +79,10 @@ with every wire at zero delay (-80.6 and +1.5 ps setup, -76.6 ps hold) is
 withdrawn (top_closure, section 4).
 (5) Violations of sign-off's routing check beside the ECO's kept wiring;
 the router itself ended with no marker (bank_closure, section 12).
+(6) The top's own standard cells without taps, fillers and decaps
+(``scripts/slvt_share.py``).
+(7) Single-corner sessions on the routed SPEF before the ECO
+(``scripts/stage_timing.sh``).
 
 Areas are standard-cell areas of the level's own cells (the top's exclude
 the banks and SRAMs). Bank runs R1 to R5 are at 32 store entries, R6 and

@@ -465,3 +465,33 @@ about 50 ps over the 500 ps of unshared tree, and the data path takes
 worst path's capture clock may go to its slower threshold twin and each
 on its launch clock to its faster twin, one at a time, kept only if the
 worst setup slack rises and hold holds.
+
+The ECO on run S swapped 134 cells to SLVT and 2 to slower twins for
+hold, then 10 delay pads of one tap's chain from LVT to RVT
+(``clock_delay_49`` to ``clock_delay_57`` and ``clock_delay_83``, about
+5 ps each), which took its own timing in func from -45.8 to +0.9 ps, then
+4 more SLVT swaps and 5 slew drivers. Sign-off of the ECO database
+(``signoff run --only slack,electrical,clocks,corners,parasitics``) reads
+the following.
+
+================================  ====================  =====================
+Figure                            Run S, before ECO     Run S, ECO, sign-off
+================================  ====================  =====================
+Setup func SS                     -46.8 ps (110)        -4.0 ps (12)
+Setup half SS                     -10.5 ps (28)         -4.0 ps (12)
+Hold FF, every mode               -2.1 ps (1)           +4.8 ps
+Slew over the limit               7                     3 pins, up to 330.6 ps
+Port register skew at SS          n/a                   61.1 ps at 9 of 978
+================================  ====================  =====================
+
+The delayed tap also clocks the return buffer's offer registers, which
+are port registers (``rsp0_ready`` reaches their load enable), so nine of
+them now sit 61.1 ps after the mean arrival, against the band of 5% of the
+period, and the mean itself moved, so sign-off's reference register for
+the port budgets moved with it. The remaining setup misses are
+``rsp0_ready`` to ``u_return.g_buffer[0].u_buffer.offer_data``, which the
+ECO's session, with the reference register of the routed database before
+the swaps, read as met. The three slew pins hang on ``place9601``, already
+SLVT, whose net needs a larger driver and so a route. The pad swaps now
+keep every port register within 50 ps of the mean (``eco_port_band`` in
+``flow/common/eco.tcl``).

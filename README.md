@@ -15,10 +15,11 @@ on the switched supply VDD_SW behind isolation clamps.
 
 ![Routed freight_lsq](runs/top_final.png)
 
-*The routed top of run P (runs/top_closure.rst, section 6): the four
-banks along the north, the predictor SRAMs in the west column, the top's
-cells in the west column and the south strip. The signed-off bank of run
-O2 (runs/bank_closure.rst, section 12) is in runs/bank_final.png.*
+*The routed top of run S after its post-route ECO (runs/top_closure.rst,
+section 9): the four banks along the north, the predictor SRAMs in the
+north-west corner, the top's cells in the west column and the south strip.
+The signed-off bank of run O2 (runs/bank_closure.rst, section 12) is in
+runs/bank_final.png.*
 
 ## Status
 
@@ -41,43 +42,49 @@ The closure pass has these results so far:
   run O2, the post-route ECO of run O (runs/bank_closure.rst, section 12),
   with setup +2.4 ps at SS, hold +2.3 ps at FF, DRC, LVS and the routing
   check clean, a drop of 0.27% on VDD and 0.38% on VSS, and 27 of 30 and
-  20 of 20 mutants caught; runs/signoff.csv holds its figures. The ECO
-  downsizes delay cells with spare hold slack, swaps gates to SLVT, routes
-  the block whole again from its guides and mends what the route leaves
-  by threshold swaps, which keep every wire. Routing only the changed
-  nets beside the others' wires left corner-spacing and end-of-line faults
-  that the router does not check against fixed wiring. Earlier runs took
-  the bank from -96.3 ps (run K) through a wire capacitance scaled to the
-  extraction (run L), a setup margin of 40 ps and a grid halo at the
-  placement keep-out (run N) and a hold margin of 7 ps (run O).
-
-- The top (runs/top_closure.rst) was routed on bank run O's views (top
-  run P, RTL of 2d9201c). Setup repair in func now holds the scan
-  controls for that repair only, so slew and hold repair after the tree
-  see the scan-enable nets and the shift paths. Sign-off of the routed top
-  reads setup -32.4 ps in func and -16.4 ps in half at SS, hold -10.5 ps
-  at 9 fabric inputs at FF, 30 slew pins up to 350.2 ps and a clock-pin
-  slew of 67.1 ps on 12 pins at TT, against -215.2 ps, 125 slew pins and
-  261 ps in the first full pass. The router ended with no marker, and the
-  routing, macros, power and IR checks pass. DRC shows 26 width markers,
-  the first near the west clock tap, and LVS was not traced, because the
-  configuration names the bank's ECO GDS while run P merged run O's.
-- The RTL of 57f971c took the top's setup at global route from -68.1 to
-  -17.5 ps in func and from -39.5 to -17.5 ps in half (top run Q, on the
-  bank ECO's views). Run Q was not routed.
-- The power-off simulation's failure from random starts came from the
-  bench's deposit, which left flops under an asserted asynchronous reset
-  and transparent clock-gate latches at values the silicon cannot hold.
-  It passes from a zero start and from random starts with seeds 1 to 40,
-  and CI runs seeds 1, 2, 5 and 21.
-- The Murphi models follow the RTL at HEAD; `make model` passes every run
-  but one configuration, a liveness run with a window larger than the
-  queue depths, which the specification excludes and which stays in as a
-  listed miss.
-- `make handoff`, the timing model check, the UPF name check and the IR
-  report by rail exist; the timing model check fails by design of the
-  model writer (one delay per output arc, the latest). `make signoff` has
-  not been run from a clean checkout end to end, so there is no release.
+  20 of 20 mutants caught; runs/signoff.csv holds its figures. The same
+  database passed again in a second whole run at commit dbda8f9 (29
+  checks passed). The ECO downsizes delay cells with spare hold slack,
+  swaps gates to SLVT, routes the block whole again from its guides and
+  mends what the route leaves by threshold swaps, which keep every wire.
+- The top is **not signed off**. Its best database is run S after its
+  post-route ECO (runs/top_closure.rst, sections 8 and 9), built at
+  commit 55ba853 on the RTL of 57f971c and on bank run O2's views, with the
+  ECO of commit cd493c6. `signoff run` gives SIGNOFF OPEN on it:
+  every check passes but three rows of `signoff/pending`, namely setup
+  -4.0 ps at SS in func and half at 12 endpoints (`rsp0_ready` into the
+  return buffer's offer registers), slew on 3 pins up to 330.6 ps, and the
+  port register skew, 61.1 ps at 9 of 978 port registers against 55.6 ps.
+  Hold, clock-pin slew, DRC, LVS, routing, IR, power, levels and every
+  function check pass.
+- Three causes were found and fixed on the way from run P. The flow kept
+  the port budgets' reference register chosen at the tree while sign-off
+  chooses it on the routed layout, so data inputs are now repaired 20 ps
+  beyond their hold budget (run P: -10.5 ps at 9 inputs, met since). The
+  clock trunk's double width broke the deck's even-multiple rule (26
+  markers in run P); it is drawn at three times the width now, and DRC
+  is clean. The taps, balanced on a placement estimate that saw neither
+  the trunk's extracted resistance nor the leaf nets on M2 and M3, came
+  out of extraction up to 67 ps apart (run R, -76.8 ps); the balance now
+  corrects each tap and clock sink by its shift measured on a routed run
+  (`make tap_arrivals`), which took setup to -46.8 ps before the ECO, and
+  the ECO's useful skew by threshold twins of the clock pads took it to
+  -4.0 ps.
+- The project's own checks on run S's ECO database: scan shift through
+  every chain of both levels, the clamp check, the power-off simulation
+  from a zero start and from two random starts pass; the flat clock report
+  misses at SS (skew 103.7 ps, insertion 643.5 ps against 100 and 595 ps)
+  and passes at FF (79.8 and 424.6 ps); flat timing meets hold everywhere
+  and misses setup at SS by 25.6 ps on the cache response inputs of bank 3
+  and `rsp0_ready`. The timing model check passes on run R's ECO
+  database with the models written from the flat design (every figure
+  within 0.01 ps).
+- The power-off simulation passes from a zero start and from random starts
+  with seeds 1 to 40, and CI runs seeds 1, 2, 5 and 21. The Murphi models
+  follow the RTL at HEAD; `make model` passes every run but one listed
+  liveness configuration that the specification excludes.
+- `make signoff` has not been run from a clean checkout end to end, so
+  there is no release 1.0.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -93,18 +100,18 @@ The closure pass has these results so far:
 | Bank placed setup at SS | -55.6 ps | -1.3 ps | 9863bc5, runs/bank_trial_placement.rst R8 |
 | Top placed setup at SS, func / half | -55.6 ps | -4.6 ps / +0.8 ps | 8ac1319, top placement with east clamps at their pins |
 | Bank routed setup / hold | >= 0 | +2.4 ps SS / +2.3 ps FF (SIGNOFF PASS) | bank run O2 (ECO of run O), signoff slack |
-| Top routed setup, func / half | >= 0 | -32.4 ps / -16.4 ps at SS, output setup -11.4 ps (open); -17.5 ps / -17.5 ps at global route on the RTL of 57f971c | top run P (2d9201c's RTL) and top run Q, signoff slack and scripts/stage_timing.sh |
-| Top routed hold | >= 0 | -10.5 ps at FF on 9 fabric inputs (open) | top run P, signoff slack |
-| Clock skew, insertion (clk port to every register and SRAM) | 100 ps, 595 ps | bank pin to latest sink about 313 ps, mean register 254 ps (run N); top flat 155.5 / 719.4 ps in the first full pass, not measured since (open) | bank run N extracted; scripts/clock_report.sh on the first pass |
-| Clock-pin slew at TT | 60 ps | bank passes (run N); top 67.1 ps on 12 pins routed (run P, open), 46.9 ps at global route of run Q | signoff clocks; scripts/stage_timing.sh |
-| IR drop by rail | bank 0.5%, top 1.9% (3% in all at 1.25 times the workload) | bank VDD 0.27%, VSS 0.38% at 13.97 mW (0.34% and 0.47% at 1.25 times, run O2); top VDD 0.53%, VSS 0.62%, VDD_SW 0 at the top's own 12.6 mW with the banks charged nothing (run P, open until the banks draw current at the top) | signoff ir, scripts/ir_report.py |
-| Power at the workload | stated | bank 13.96 mW with the register files raised to 1.5 mW, 9.63 mW by Liberty alone (run K); top 16.3 mW with the banks as their Liberty views give them (first full pass) | signoff power |
-| Routing, DRC and LVS | clean | bank router, routing check, DRC and LVS pass (run O2); top run P routing check passes with no router marker, DRC 20 M4.W.3 and 6 M5.W.3 markers, LVS not traced since the configuration names the bank's ECO GDS (open) | signoff routing, drc, lvs |
-| Scan shift through every chain | passes | every chain passes on the routed netlists: 3 in the bank, 15 at the top with four bank netlists | scripts/scan_sim.sh |
+| Top routed setup, func / half | >= 0 | -4.0 ps / -4.0 ps at SS after the post-route ECO, 12 endpoints from `rsp0_ready` (open); -46.8 / -10.5 ps before it; run R -76.8 / -21.8 ps; run P -32.4 / -16.4 ps | top run S (55ba853 on bank run O2, ECO of cd493c6), signoff slack |
+| Top routed hold | >= 0 | +4.8 ps at FF, every mode | top run S with its ECO, signoff slack |
+| Clock skew, insertion (clk port to every register and SRAM) | 100 ps, 595 ps | flat through both levels: 103.7 / 643.5 ps at SS (open), 79.8 / 424.6 ps at FF; each bank's own registers spread over 71.6 ps and its register files sit 55 ps behind their mean | top run S with its ECO, scripts/clock_report.sh |
+| Clock-pin slew at TT | 60 ps | passes at both levels | bank run O2, top runs R and S, signoff clocks |
+| IR drop by rail | bank 0.5%, top 1.9% (3% in all at 1.25 times the workload) | bank VDD 0.27%, VSS 0.38% at 13.97 mW (0.34% and 0.47% at 1.25 times, run O2); top VDD 0.66%, VDD_SW 0.84%, VSS 0.90% at 69.8 mW with each bank drawing its own run's 13.97 mW, so 0.93% on VDD and 1.28% on VSS through the hierarchy; the top at 1.25 times not rerun on run S (run P: 0.53% and 0.62% at the top's own 12.6 mW) | bank run O2, top run S with its ECO, signoff ir |
+| Power at the workload | stated | bank 13.97 mW (run O2); whole block 69.8 mW at TT, of which 57.9 mW in the four banks and two predictor SRAMs as macros and 3.7 mW in the top's clock (estimate: the SRAM figures are the specification's) | signoff power |
+| Routing, DRC and LVS | clean | bank router, routing check, DRC and LVS pass (run O2); top router ended with no marker, routing check, DRC (185 of 924 windows) and LVS pass | bank run O2, top run S with its ECO, signoff routing, drc, lvs |
+| Scan shift through every chain | passes | every chain passes on the routed netlists: 3 in the bank, 15 at the top with four bank netlists | bank run O2, top run S with its ECO, scripts/scan_sim.sh |
 | Four-state power-off simulation | no unknown at outputs or always-on flops | passes from a zero start and from random starts with seeds 1 to 40; each clamp group forced open fails | ba8549a and 57f971c, tb/power/run_power_off.sh, in CI with seeds 1, 2, 5 and 21 |
-| Clamp check on the final top | every east output through an always-on clamp | passes on the routed top (538 outputs, 538 clamps) | scripts/check_clamps.sh |
-| Flat timing, both netlists and SPEFs | met in every mode and corner | func SS setup -222.3 ps, FF hold -21.8 ps; shift FF hold -6.4 ps (open) | scripts/flat_timing.sh |
-| SLVT share | at most 32% of cells | bank 13.4%, top 15.4% | scripts/slvt_share.py |
+| Clamp check on the final top | every east output through an always-on clamp | passes (538 outputs, 538 clamps, every enable from its ring register and `test_mode`) | top run S with its ECO, scripts/check_clamps.sh |
+| Flat timing, both netlists and SPEFs | met in every mode and corner | hold met in every mode and corner; setup -25.6 ps at SS in func and half at the cache response inputs of bank 3 and `rsp0_ready` (open); shift met | top run S with its ECO, scripts/flat_timing.sh |
+| SLVT share | at most 32% of cells | bank 18.7%, top 11.1%, whole block 17.6% | bank run O2, top run S with its ECO, scripts/slvt_share.py |
 | Bank cells | planned 25,000 (limit 50,000) | 41,860 at synthesis | first full pass, signoff size |
 | Top's own cells | planned 17,000 (limit 34,000) | 25,348 at synthesis | first full pass, signoff size |
 | Channels between partitions | <= 12 um | 10.152 um | scripts/floorplan_report.py |
@@ -112,10 +119,10 @@ The closure pass has these results so far:
 | Bank utilization | 54% at the floorplan | 53.8% at the floorplan; 60.93% final, 60.08% without hold buffers, 55.42% without hold or repair buffers (first pass final 64.70%) | bank run O, floorplan log and scripts/hold_buffers.tcl |
 | Hold buffers in the bank | none set | 1,017 final with the 7 ps hold margin: 590 on scan links, 4 at register-file inputs, 423 functional; 681 without it (run N); first pass 4,757 | bank runs O and N, scripts/hold_buffers.tcl; the ECO of run O2 adds 3 and downsizes 68 |
 | Routing layers | none set | bank M2 to M6 with its supply pins on M6; top M2 to M7 | flow configuration |
-| Hold at FF, every mode | >= 0 | bank +2.3 ps (run O2); top -10.5 ps on 9 fabric inputs in func, half and shift (run P, open) | signoff slack |
+| Hold at FF, every mode | >= 0 | bank +2.3 ps (run O2); top +4.8 ps (run S with its ECO) | signoff slack |
 | Cells as placed | about 117,000 with 14 macros | about 204,000 with 14 macros: four banks of 43,576 and the top's 29,691 | bank placement at 5c99caf, top placement of runs/top_closure.rst |
-| Timing model against flat timing | within 1% of the port's period | setup and latest outputs within it; earliest outputs up to 273 ps earlier than the model's single arc (open) | first full pass, scripts/check_timing_model.sh |
-| UPF names against the netlist | every name found, every east output under a rule | passes (538 clamps under four rules) | first full pass netlist, scripts/check_upf.py |
+| Timing model against flat timing | within 1% of the port's period | every setup, hold, latest and earliest output figure within 0.01 ps at SS, TT and FF in func and half, with the models written from the flat design | top run R with its ECO, scripts/check_timing_model.sh |
+| UPF names against the netlist | every name found, every east output under a rule | passes (538 clamps under four rules) | top run S with its ECO, scripts/check_upf.py |
 
 ## Closed and open
 
@@ -143,32 +150,38 @@ Closed:
   placement repair that never clones or swaps the pins of a clamp, setup
   repair in func that holds the scan controls for that repair only.
 - Stage timing read the way sign-off reads it (`scripts/stage_timing.sh`).
-- `make handoff` (views of both levels with a manifest), the UPF name check
-  and the IR report by rail. CI runs its steps side by side (about 16
-  minutes on a clean clone at commit 4921e20).
+- The top's flow: data inputs repaired for hold beyond their budget, the
+  clock trunk at an odd multiple of the width, taps balanced on the
+  measured shift to extraction, and a post-route ECO of threshold swaps,
+  slew drivers and clock pads (`make -f flow/freight_lsq/Makefile eco`).
+- `make handoff` (views of both levels with a manifest, the top's timing
+  models and early views written from the flat design), the timing model
+  check, the UPF name check, the clamp check and the IR report by rail. CI
+  runs its steps side by side (13 minutes on a clean clone at commit
+  57efdda).
 
 Open, with their figures in `signoff/pending`:
 
-- Top: the routed top (run P, RTL of 2d9201c, bank run O) misses setup by
-  32.4 ps in func and 16.4 ps in half, hold by 10.5 ps at 9 fabric
-  inputs, slew at 30 pins and clock-pin slew at 12 pins; DRC shows width
-  markers near the west clock tap. The RTL of 57f971c has been taken to
-  global route only (run Q, -17.5 ps), where the remaining paths end at
-  `u_dispatch.bank_op_data` and at the new offer registers' load enable.
-  Run Q's detailed routing was stopped in its second pass (15,238 markers
-  after the first, against 14,310 after run P's first). The top has not been built
-  and merged on the signed-off bank GDS, so LVS and levels are not judged.
-- Flat timing, the clock report and the timing model check have not been
-  run since the first full pass. The timing model carries one delay per
-  output arc (the latest), so the earliest outputs for a receiver's hold
-  check are given only in the integration notes.
-- The bank ECO keeps 2 ps of hold, not the 6.4 ps by which flat timing of
-  the first full pass read hold inside the banks worse than the bank
-  views did.
-- The flow's runs here used 6 to 12 threads while the Makefile default is
-  4, so `make` from a clean checkout will not reproduce them bit for bit.
-  `make signoff` has not run from a clean checkout; release 1.0 is not
-  made.
+- Top, run S with its ECO: setup -4.0 ps at 12 endpoints from
+  `rsp0_ready`, slew at 3 pins up to 330.6 ps behind one driver that is
+  already SLVT, and port register skew of 61.1 ps at 9 return buffer
+  registers, which the ECO's useful skew moved late. The ECO now holds
+  every port register within 50 ps of the mean (eco2 of run S is the trial
+  of that change). A larger driver for the slew pins needs a route, so the
+  next top run should take it at the tree or global route.
+- The flat clock at SS: skew 103.7 ps and insertion 643.5 ps against 100
+  and 595 ps. The trunk runs 400 um from the `clk` port at the south-east
+  corner to the west column, the taps are balanced to the latest one, and
+  each bank adds 313 ps to its latest sink. The budget needs a faster
+  trunk (thicker layers) or an earlier balance target, not yet tried.
+- Flat timing: setup -25.6 ps at SS at bank 3's cache response inputs and
+  at `rsp0_ready`, where the flat mean arrival of both levels' registers
+  sets the port budgets.
+- The bank ECO keeps 2 ps of hold; flat timing reads hold inside the banks
+  met on run S, so the 4 to 6 ps by which a block's hold can read worse
+  flat than alone was not seen here.
+- `make signoff` has not run from a clean checkout; release 1.0 is not
+  made. The top's runs use 12 threads (`TOP_CORES`), the bank's ECO 8.
 
 ## Tools
 
