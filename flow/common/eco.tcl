@@ -299,14 +299,96 @@ proc eco_twin {master direction} {
   return $twin
 }
 
+# Clock pins of the registers at the data ports, which sign-off holds within
+# 5% of the period of the mean clock arrival
+proc eco_port_register_pins {} {
+  set block [ord::get_db_block]
+  set registers {}
+  set seen {}
+
+  # Forward from the data inputs and backward from the data outputs, through
+  # combinational cells, to the first registers
+  set frontier {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(rst|scan|test_mode|ring|clk)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend frontier [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]]
+  }
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier entry]
+    lassign $entry net direction
+    if {[dict exists $seen [$net getId],$direction]} {
+      continue
+    }
+    dict set seen [$net getId],$direction 1
+    foreach iterm [$net getITerms] {
+      set output [$iterm isOutputSignal]
+      if {($direction eq "forward" && $output) || ($direction eq "backward" && !$output)} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        dict set registers [$inst getName] 1
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] ni {SIGNAL}} {
+          continue
+        }
+        if {($direction eq "forward" && [$other isOutputSignal]) || ($direction eq "backward" && [$other isInputSignal])} {
+          lappend frontier [list [$other getNet] $direction]
+        }
+      }
+    }
+  }
+
+  set pins {}
+  foreach name [dict keys $registers] {
+    foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "is_clock"] {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Largest distance of a port register's clock from the mean arrival of all
+# registers, in ps at the slow corner
+proc eco_port_band {port_pins register_pins} {
+  set total 0.0
+  foreach pin $register_pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  set mean [expr {$total / [llength $register_pins]}]
+  set worst 0.0
+  foreach pin $port_pins {
+    set worst [expr {max($worst, abs([get_property $pin arrival_max_rise] - $mean))}]
+  }
+  return $worst
+}
+
 # Useful skew by the clock tree's delay pads, which keep every wire: a pad
 # on the capture clock path of the worst setup path goes to its slower
 # twin, a pad on its launch clock path to its faster twin, one swap at a
 # time, each kept only if the worst setup slack rises and the worst hold
 # slack stays above the margin or where it was
-proc eco_clock_pad_swaps {hold_margin rounds} {
+proc eco_clock_pad_swaps {hold_margin rounds band} {
   set swaps 0
   set tried {}
+  set port_pins [eco_port_register_pins]
+  set register_pins {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells -clock clk] -filter "is_clock"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend register_pins $pin
+    }
+  }
+  puts [format "ECO: %d port registers of %d, %.1f ps from the mean at most" [llength $port_pins] \
+    [llength $register_pins] [eco_port_band $port_pins $register_pins]]
   for {set round 0} {$round < $rounds} {incr round} {
     # One path for each group, the worst of them first
     set end ""
@@ -342,6 +424,7 @@ proc eco_clock_pad_swaps {hold_margin rounds} {
     }
     set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
     set hold_floor [expr {min($hold_margin, $hold_before)}]
+    set band_ceiling [expr {max($band, [eco_port_band $port_pins $register_pins])}]
     set improved 0
     foreach {name direction} $candidates {
       dict set tried $name,$direction 1
@@ -354,9 +437,10 @@ proc eco_clock_pad_swaps {hold_margin rounds} {
       replace_cell $inst $twin
       set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
       set hold_after  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-      if {$setup_after > $setup_before + 0.05 && $hold_after >= $hold_floor} {
-        puts [format "ECO: clock pad %s from %s to %s, worst setup %.1f to %.1f ps, hold %.1f ps" \
-          $name $master $twin $setup_before $setup_after $hold_after]
+      set band_after  [eco_port_band $port_pins $register_pins]
+      if {$setup_after > $setup_before + 0.05 && $hold_after >= $hold_floor && $band_after <= $band_ceiling} {
+        puts [format "ECO: clock pad %s from %s to %s, worst setup %.1f to %.1f ps, hold %.1f ps, port band %.1f ps" \
+          $name $master $twin $setup_before $setup_after $hold_after $band_after]
         incr swaps
         set improved 1
         break
@@ -494,7 +578,10 @@ if {$eco_step eq "vt"} {
   puts "ECO: [eco_vt_swaps $::env(SETUP_SLACK_MARGIN) $hold_margin] cells swapped to SLVT after the route"
   puts "ECO: [eco_hold_vt_swaps $::env(SETUP_SLACK_MARGIN) $hold_margin] cells swapped to a slower threshold for hold"
   if {[env_var_exists_and_non_empty LSQ_ECO_CLOCK_PADS] && $::env(LSQ_ECO_CLOCK_PADS)} {
-    puts "ECO: [eco_clock_pad_swaps $hold_margin 400] clock pads swapped for useful skew"
+    # Sign-off's band is 5% of the period (55.6 ps); the ECO keeps 5 ps
+    # inside it, since the port budgets' reference register moves with the
+    # mean.
+    puts "ECO: [eco_clock_pad_swaps $hold_margin 400 50.0] clock pads swapped for useful skew"
     puts "ECO: [eco_vt_swaps $::env(SETUP_SLACK_MARGIN) $hold_margin] more cells swapped to SLVT"
     puts "ECO: [eco_hold_vt_swaps $::env(SETUP_SLACK_MARGIN) $hold_margin] more cells swapped to a slower threshold for hold"
   }
