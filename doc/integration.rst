@@ -244,32 +244,32 @@ Bank         ``clk`` at SS (ps)    ``clk`` at FF (ps)    ``clk_ring`` at SS (ps)
 
 The insertion delay from the ``clk`` port to the registers and SRAM clock
 pins of both levels is given in the next table, from
-``scripts/clock_report.sh`` on the final netlists and SPEFs of the first
-full pass at SS. The limits are 595 ps of insertion and 100 ps of skew
-(*Freight-LSQ load-store ordering queue*, section 8.7), and both are missed
-at this pass (section 14).
+``scripts/clock_report.sh`` on the final netlists and SPEFs of the top's
+run S after its post-route ECO and the bank's run O2, at SS. The limits
+are 595 ps of insertion and 100 ps of skew (*Freight-LSQ load-store
+ordering queue*, section 8.7), and both are missed at SS (section 14).
 
 =========================  =======  =========  =========  =========
 Sinks                      Pins     Min (ps)   Mean (ps)  Max (ps)
 =========================  =======  =========  =========  =========
-top registers              4572     586.9      617.3      719.4
-predictor SRAMs            2        599.4      599.7      600.1
-``u_bank0`` registers      6612     579.5      603.5      651.8
-``u_bank1`` registers      6612     564.3      588.2      636.5
-``u_bank2`` registers      6612     552.1      576.1      624.3
-``u_bank3`` registers      6612     573.8      597.7      645.9
-register files, 4 banks    24       615.0      639.3      664.6
+top registers              5512     539.0      563.5      630.5
+predictor SRAMs            2        563.8      563.9      563.9
+``u_bank0`` registers      6612     532.6      562.0      611.2
+``u_bank1`` registers      6612     543.0      572.6      621.6
+``u_bank2`` registers      6612     543.0      572.5      621.6
+``u_bank3`` registers      6612     553.7      583.2      632.3
+register files, 4 banks    24       607.4      627.5      643.5
 =========================  =======  =========  =========  =========
 
-At FF the same sinks lie between 350.9 and 508.9 ps. The port budgets of
+At FF the skew is 79.8 ps and the insertion 424.6 ps, within both limits. The port budgets of
 *Freight-LSQ interface*, section 7, count from the mean clock arrival at the
 port registers, not from the ideal clock at the ``clk`` port. The chip's
 clock tree must therefore deliver the partners' clocks aligned with that
 arrival, so the spine tap to this block leads the partners' taps by about
 the mean arrival above, or the difference comes out of the partners'
-share of each budget. Note that the timing model's clock-tree arcs end at
-the bank clock pins, which the model counts as sinks, so their earliest
-value (232.5 ps at SS) is not the insertion at the registers.
+share of each budget. The timing model, written from the flat design,
+carries clock-tree arcs to the registers of both levels (445.1 to
+594.3 ps on ``clk`` at SS on run R).
 
 9 Supplies, bumps and IR drop
 =============================
@@ -299,31 +299,30 @@ solves each rail at the workload's power only and offers no scale for the
 1.25 times case. A static drop on a resistive grid with fixed supplies is
 linear in the load currents, so the drop at 1.25 times the power is 1.25
 times the drop below, which is how the last column is derived. The top's
-drops are those of its run P and the bank's those of its run O2,
-from sign-off's per-rail pin voltages (0.7 V supply, typical corner), as
-given in the following table.
+drops are those of its run S after the post-route ECO and the bank's those
+of its run O2, from sign-off's per-rail pin voltages (0.7 V supply,
+typical corner), as given in the following table.
 
 =========  =======  ==========  ==========  ============  =========  ======================================  ===========
 Level      Rail     Power (mW)  Drop (mV)   Drop (%)      Limit (%)  Worst pin                               x1.25 (%)
 =========  =======  ==========  ==========  ============  =========  ======================================  ===========
-top        VDD      12.60       3.70        0.53          1.9        ``clkbuf_2_1__f_clock_tap_west_regs``   0.66
-top        VDD_SW   0           0           0             1.9        none drawn                              0
-top        VSS      12.60       4.34        0.62          1.9        a filler cell at (106.6, 32.4) um       0.77
+top        VDD      69.76       4.65        0.66          1.9        ``clkbuf_leaf_10_clock_tap_3``          0.83
+top        VDD_SW   69.76       5.86        0.84          1.9        ``u_bank2`` pin at (278.7, 117.8) um    1.05
+top        VSS      69.76       6.28        0.90          1.9        ``clock_tap_u_bank0_buffer``            1.12
 bank       VDD      14.00       1.89        0.27          0.5        ``u_store_queue.u_data_low``            0.34
 bank       VSS      14.00       2.65        0.38          0.5        ``clkbuf_leaf_104_clk_regs``            0.47
 =========  =======  ==========  ==========  ============  =========  ======================================  ===========
 
-The top's figures leave the banks out. In the top's run every bank
-instance was charged 0 W on each rail, because neither the bank's Liberty
-view nor the top's sign-off configuration gives the bank a power. VDD and
-VSS therefore carry only the top's own 12.6 mW, and VDD_SW carries
-nothing. The four banks draw about 56 mW at the workload (13.97 mW each
-in the bank's run O2, with each register file at no less than the
-specification's 1.5 mW), so the top's drop at the bank pins is not known
-yet, and the sum of both levels cannot be formed. The bank's drop is
-within its 0.5% share, also at 1.25 times its power. The bank's figures
-rest on the register files' typical-only views and are estimates. The voltage maps of the top's rails
-are written by the same script.
+The top's power column is the whole block's, of which each bank instance
+draws the 13.97 mW of the bank's own run at its pins. Through the
+hierarchy the drop is 0.93% on VDD and 1.28% on VSS at the workload's
+power, and 1.17% and 1.59% at 1.25 times, within the specification's 2.4%
+and 3%. The east banks' current reaches VDD_SW only, which its own bumps
+over the east pair feed. The figures rest on the register files'
+typical-only views and the SRAM power of the specification, and are
+estimates. The voltage maps of the top's rails were drawn by the same
+script on run P, whose banks drew no current; they were not drawn again
+for run S.
 
 10 Test
 =======
@@ -720,15 +719,16 @@ A copy of the UPF with those two changes passes.
 14.3 Open items
 ---------------
 
-The top's drop comes from its run P, the timing model's figures from run R
-and the other top figures from the first full pass. The bank's drop and
-power come from its run O2, which signs off. The items below are open.
+The top's drop, timing and clock figures come from its run S after the
+post-route ECO, the timing model's figures from run R. The bank's drop
+and power come from its run O2, which signs off. The items below are
+open.
 
-* Timing is not closed at the top (run P misses setup by 32.4 ps in func
-  at SS), and its clock was last measured flat in the first full pass
-  (section 8).
-* The top's IR run gave the banks no current (section 9). The bank's own
-  drop is within its share.
+* Timing is not closed at the top: run S misses setup by 4.0 ps at 12
+  endpoints from ``rsp0_ready``, slew at 3 pins up to 330.6 ps and the
+  port register band at 9 return buffer registers (61.1 ps against
+  55.6 ps). Flat, the clock misses skew (103.7 ps) and insertion
+  (643.5 ps) at SS (section 8).
 * The UPF's isolation signals and clamp cells must match the final netlist
   (section 14.1).
 * The ``shift`` models have no early view, and the transition tables of
