@@ -387,6 +387,14 @@ proc eco_clock_pad_swaps {hold_margin rounds band} {
       lappend register_pins $pin
     }
   }
+
+  # The band is judged for each clock, so the port registers of clk_ring
+  # are left out.
+  set core_pins {}
+  foreach pin $register_pins {
+    dict set core_pins [get_full_name $pin] 1
+  }
+  set port_pins [lmap pin $port_pins { expr {[dict exists $core_pins [get_full_name $pin]] ? $pin : [continue]} }]
   puts [format "ECO: %d port registers of %d, %.1f ps from the mean at most" [llength $port_pins] \
     [llength $register_pins] [eco_port_band $port_pins $register_pins]]
   for {set round 0} {$round < $rounds} {incr round} {
