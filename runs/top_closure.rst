@@ -495,3 +495,28 @@ the swaps, read as met. The three slew pins hang on ``place9601``, already
 SLVT, whose net needs a larger driver and so a route. The pad swaps now
 keep every port register within 50 ps of the mean (``eco_port_band`` in
 ``flow/common/eco.tcl``).
+
+The ECO was run again on run S with that change (commit a2ecd30, saved as
+the variant ``eco2`` beside the first ECO's ``eco``). It found 975 port
+registers on ``clk``, at most 14.4 ps from the mean before the swaps, and
+stopped the capture tap's pads at six (port band 48.6 ps), then took one
+launch pad to SLVT (49.6 ps). Sign-off of ``eco2`` (``signoff run --only
+slack,clocks,electrical``, the configuration pointed at ``eco2`` in a
+scratch tree) reads the following.
+
+================================  =====================  =====================
+Sign-off                          ``eco`` (cd493c6)      ``eco2`` (a2ecd30)
+================================  =====================  =====================
+Setup func SS                     -4.0 ps (12)           -4.7 ps (8)
+Setup half SS                     -4.0 ps (12)           -3.7 ps (7)
+Hold FF, every mode               +4.8 ps                +4.8 ps
+Port register skew at SS          61.1 ps at 9           passes
+Slew over the limit               3 pins                 3 pins
+================================  =====================  =====================
+
+The port band and the worst setup path now bind each other: the capture
+tap of ``u_dispatch.bank_op_data`` also clocks port registers, so the
+useful skew that path needs pushes them out of the band. The next top
+run should give the dispatch's payload registers a leaf of their own, or
+retime the predictor's offer select, and size the slew driver before
+routing.

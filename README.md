@@ -50,13 +50,16 @@ The closure pass has these results so far:
 - The top is **not signed off**. Its best database is run S after its
   post-route ECO (runs/top_closure.rst, sections 8 and 9), built at
   commit 55ba853 on the RTL of 57f971c and on bank run O2's views, with the
-  ECO of commit cd493c6. `signoff run` gives SIGNOFF OPEN on it:
-  every check passes but three rows of `signoff/pending`, namely setup
-  -4.0 ps at SS in func and half at 12 endpoints (`rsp0_ready` into the
-  return buffer's offer registers), slew on 3 pins up to 330.6 ps, and the
-  port register skew, 61.1 ps at 9 of 978 port registers against 55.6 ps.
-  Hold, clock-pin slew, DRC, LVS, routing, IR, power, levels and every
-  function check pass.
+  ECO of commit a2ecd30. Sign-off leaves two items open on it, both in
+  `signoff/pending`: setup -4.7 ps at SS in func at 8 endpoints
+  (`u_predictor` wait offers into `u_dispatch.bank_op_data`) and -3.7 ps
+  in half (`rsp0_ready` into the return buffer's offer registers), and
+  slew on 3 pins up to 330.6 ps behind one driver that is already SLVT.
+  Hold, the port register band, clock-pin slew, DRC, LVS, routing, IR,
+  power, levels and every function check pass; the whole run's verdict is
+  in runs/top_closure.rst, section 9. The first ECO of run S (commit
+  cd493c6) met setup 0.7 ps better but moved 9 port registers 61.1 ps
+  from the mean, outside the 5% band.
 - Three causes were found and fixed on the way from run P. The flow kept
   the port budgets' reference register chosen at the tree while sign-off
   chooses it on the routed layout, so data inputs are now repaired 20 ps
@@ -68,9 +71,9 @@ The closure pass has these results so far:
   out of extraction up to 67 ps apart (run R, -76.8 ps); the balance now
   corrects each tap and clock sink by its shift measured on a routed run
   (`make tap_arrivals`), which took setup to -46.8 ps before the ECO, and
-  the ECO's useful skew by threshold twins of the clock pads took it to
-  -4.0 ps.
-- The project's own checks on run S's ECO database: scan shift through
+  the ECO's useful skew by threshold twins of the clock pads, held within
+  the port band, took it to -4.7 ps.
+- The project's own checks on run S's first ECO database (cd493c6): scan shift through
   every chain of both levels, the clamp check, the power-off simulation
   from a zero start and from two random starts pass; the flat clock report
   misses at SS (skew 103.7 ps, insertion 643.5 ps against 100 and 595 ps)
@@ -100,18 +103,18 @@ The closure pass has these results so far:
 | Bank placed setup at SS | -55.6 ps | -1.3 ps | 9863bc5, runs/bank_trial_placement.rst R8 |
 | Top placed setup at SS, func / half | -55.6 ps | -4.6 ps / +0.8 ps | 8ac1319, top placement with east clamps at their pins |
 | Bank routed setup / hold | >= 0 | +2.4 ps SS / +2.3 ps FF (SIGNOFF PASS) | bank run O2 (ECO of run O), signoff slack |
-| Top routed setup, func / half | >= 0 | -4.0 ps / -4.0 ps at SS after the post-route ECO, 12 endpoints from `rsp0_ready` (open); -46.8 / -10.5 ps before it; run R -76.8 / -21.8 ps; run P -32.4 / -16.4 ps | top run S (55ba853 on bank run O2, ECO of cd493c6), signoff slack |
-| Top routed hold | >= 0 | +4.8 ps at FF, every mode | top run S with its ECO, signoff slack |
-| Clock skew, insertion (clk port to every register and SRAM) | 100 ps, 595 ps | flat through both levels: 103.7 / 643.5 ps at SS (open), 79.8 / 424.6 ps at FF; each bank's own registers spread over 71.6 ps and its register files sit 55 ps behind their mean | top run S with its ECO, scripts/clock_report.sh |
+| Top routed setup, func / half | >= 0 | -4.7 ps / -3.7 ps at SS after the post-route ECO, 8 and 7 endpoints (open); -46.8 / -10.5 ps before it; run R -76.8 / -21.8 ps; run P -32.4 / -16.4 ps | top run S (55ba853 on bank run O2, ECO of a2ecd30), signoff slack |
+| Top routed hold | >= 0 | +4.8 ps at FF, every mode | top run S, ECO of cd493c6, signoff slack |
+| Clock skew, insertion (clk port to every register and SRAM) | 100 ps, 595 ps | flat through both levels: 103.7 / 643.5 ps at SS (open), 79.8 / 424.6 ps at FF; each bank's own registers spread over 71.6 ps and its register files sit 55 ps behind their mean | top run S, ECO of cd493c6, scripts/clock_report.sh |
 | Clock-pin slew at TT | 60 ps | passes at both levels | bank run O2, top runs R and S, signoff clocks |
-| IR drop by rail | bank 0.5%, top 1.9% (3% in all at 1.25 times the workload) | bank VDD 0.27%, VSS 0.38% at 13.97 mW (0.34% and 0.47% at 1.25 times, run O2); top VDD 0.66%, VDD_SW 0.84%, VSS 0.90% at 69.8 mW with each bank drawing its own run's 13.97 mW, so 0.93% on VDD and 1.28% on VSS through the hierarchy; the top at 1.25 times not rerun on run S (run P: 0.53% and 0.62% at the top's own 12.6 mW) | bank run O2, top run S with its ECO, signoff ir |
+| IR drop by rail | bank 0.5%, top 1.9% (3% in all at 1.25 times the workload) | bank VDD 0.27%, VSS 0.38% at 13.97 mW (0.34% and 0.47% at 1.25 times, run O2); top VDD 0.66%, VDD_SW 0.84%, VSS 0.90% at 69.8 mW with each bank drawing its own run's 13.97 mW, so 0.93% on VDD and 1.28% on VSS through the hierarchy; the top at 1.25 times not rerun on run S (run P: 0.53% and 0.62% at the top's own 12.6 mW) | bank run O2, top run S, ECO of cd493c6, signoff ir |
 | Power at the workload | stated | bank 13.97 mW (run O2); whole block 69.8 mW at TT, of which 57.9 mW in the four banks and two predictor SRAMs as macros and 3.7 mW in the top's clock (estimate: the SRAM figures are the specification's) | signoff power |
-| Routing, DRC and LVS | clean | bank router, routing check, DRC and LVS pass (run O2); top router ended with no marker, routing check, DRC (185 of 924 windows) and LVS pass | bank run O2, top run S with its ECO, signoff routing, drc, lvs |
-| Scan shift through every chain | passes | every chain passes on the routed netlists: 3 in the bank, 15 at the top with four bank netlists | bank run O2, top run S with its ECO, scripts/scan_sim.sh |
+| Routing, DRC and LVS | clean | bank router, routing check, DRC and LVS pass (run O2); top router ended with no marker, routing check, DRC (185 of 924 windows) and LVS pass | bank run O2, top run S, ECO of cd493c6, signoff routing, drc, lvs |
+| Scan shift through every chain | passes | every chain passes on the routed netlists: 3 in the bank, 15 at the top with four bank netlists | bank run O2, top run S, ECO of cd493c6, scripts/scan_sim.sh |
 | Four-state power-off simulation | no unknown at outputs or always-on flops | passes from a zero start and from random starts with seeds 1 to 40; each clamp group forced open fails | ba8549a and 57f971c, tb/power/run_power_off.sh, in CI with seeds 1, 2, 5 and 21 |
-| Clamp check on the final top | every east output through an always-on clamp | passes (538 outputs, 538 clamps, every enable from its ring register and `test_mode`) | top run S with its ECO, scripts/check_clamps.sh |
-| Flat timing, both netlists and SPEFs | met in every mode and corner | hold met in every mode and corner; setup -25.6 ps at SS in func and half at the cache response inputs of bank 3 and `rsp0_ready` (open); shift met | top run S with its ECO, scripts/flat_timing.sh |
-| SLVT share | at most 32% of cells | bank 18.7%, top 11.1%, whole block 17.6% | bank run O2, top run S with its ECO, scripts/slvt_share.py |
+| Clamp check on the final top | every east output through an always-on clamp | passes (538 outputs, 538 clamps, every enable from its ring register and `test_mode`) | top run S, ECO of cd493c6, scripts/check_clamps.sh |
+| Flat timing, both netlists and SPEFs | met in every mode and corner | hold met in every mode and corner; setup -25.6 ps at SS in func and half at the cache response inputs of bank 3 and `rsp0_ready` (open); shift met | top run S, ECO of cd493c6, scripts/flat_timing.sh |
+| SLVT share | at most 32% of cells | bank 18.7%, top 11.1%, whole block 17.6% | bank run O2, top run S, ECO of cd493c6, scripts/slvt_share.py |
 | Bank cells | planned 25,000 (limit 50,000) | 41,860 at synthesis | first full pass, signoff size |
 | Top's own cells | planned 17,000 (limit 34,000) | 25,348 at synthesis | first full pass, signoff size |
 | Channels between partitions | <= 12 um | 10.152 um | scripts/floorplan_report.py |
@@ -122,7 +125,7 @@ The closure pass has these results so far:
 | Hold at FF, every mode | >= 0 | bank +2.3 ps (run O2); top +4.8 ps (run S with its ECO) | signoff slack |
 | Cells as placed | about 117,000 with 14 macros | about 204,000 with 14 macros: four banks of 43,576 and the top's 29,691 | bank placement at 5c99caf, top placement of runs/top_closure.rst |
 | Timing model against flat timing | within 1% of the port's period | every setup, hold, latest and earliest output figure within 0.01 ps at SS, TT and FF in func and half, with the models written from the flat design | top run R with its ECO, scripts/check_timing_model.sh |
-| UPF names against the netlist | every name found, every east output under a rule | passes (538 clamps under four rules) | top run S with its ECO, scripts/check_upf.py |
+| UPF names against the netlist | every name found, every east output under a rule | passes (538 clamps under four rules) | top run S, ECO of cd493c6, scripts/check_upf.py |
 
 ## Closed and open
 
@@ -162,13 +165,13 @@ Closed:
 
 Open, with their figures in `signoff/pending`:
 
-- Top, run S with its ECO: setup -4.0 ps at 12 endpoints from
-  `rsp0_ready`, slew at 3 pins up to 330.6 ps behind one driver that is
-  already SLVT, and port register skew of 61.1 ps at 9 return buffer
-  registers, which the ECO's useful skew moved late. The ECO now holds
-  every port register within 50 ps of the mean (eco2 of run S is the trial
-  of that change). A larger driver for the slew pins needs a route, so the
-  next top run should take it at the tree or global route.
+- Top, run S with its ECO: setup -4.7 ps at 8 endpoints in func and
+  -3.7 ps at 7 in half, and slew at 3 pins up to 330.6 ps. The capture tap
+  of `u_dispatch.bank_op_data` also clocks port registers, so the useful
+  skew that its paths need runs into the port band; the next top run
+  should give those payload registers a leaf of their own, or retime the
+  predictor's offer select, and size the slew pins' driver before
+  routing, since a larger driver needs a route.
 - The flat clock at SS: skew 103.7 ps and insertion 643.5 ps against 100
   and 595 ps. The trunk runs 400 um from the `clk` port at the south-east
   corner to the west column, the taps are balanced to the latest one, and
