@@ -12,8 +12,8 @@ freight_lsq,exceptions,11
 freight_lsq,hold_slack_ns,0.00482
 freight_lsq,max_delays_ns,1.111
 freight_lsq,period_ns,1.111
-freight_lsq,power_mw,69.7556
-freight_lsq,setup_slack_ns,-0.004015
+freight_lsq,power_mw,69.7562
+freight_lsq,setup_slack_ns,-0.004686
 freight_lsq,synth_cells,28266
 freight_lsq,timed_endpoints,38601
 freight_lsq,wire_length_um,447222

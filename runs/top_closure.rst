@@ -520,3 +520,15 @@ useful skew that path needs pushes them out of the band. The next top
 run should give the dispatch's payload registers a leaf of their own, or
 retime the predictor's offer select, and size the slew driver before
 routing.
+
+A whole sign-off run of ``eco2`` (``signoff run --record``, from a scratch
+tree with the configuration pointed at ``eco2``, so the lock check was not
+applicable there) gives SIGNOFF OPEN: 26 checks pass, DRC, LVS, levels,
+IR (0.66% on VDD, 0.84% on VDD_SW, 0.90% on VSS) and every function check
+among them, and slack and electrical are open as above. ``eco2`` has since
+been renamed ``eco`` in the build folder and the first ECO's database
+``eco_cd493c6``, since ``make eco`` at a2ecd30 builds the former. The
+timing model check (``scripts/check_timing_model.sh --self-test``) passes
+on the hand-off views of the first ECO's database, every figure within
+0.01 ps, with both altered views failing as they must; the views were not
+written again for ``eco2``.

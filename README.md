@@ -56,8 +56,8 @@ The closure pass has these results so far:
   in half (`rsp0_ready` into the return buffer's offer registers), and
   slew on 3 pins up to 330.6 ps behind one driver that is already SLVT.
   Hold, the port register band, clock-pin slew, DRC, LVS, routing, IR,
-  power, levels and every function check pass; the whole run's verdict is
-  in runs/top_closure.rst, section 9. The first ECO of run S (commit
+  power, levels and every function check pass (SIGNOFF OPEN, 26 checks
+  passed, runs/top_closure.rst, section 9). The first ECO of run S (commit
   cd493c6) met setup 0.7 ps better but moved 9 port registers 61.1 ps
   from the mean, outside the 5% band.
 - Three causes were found and fixed on the way from run P. The flow kept
@@ -79,9 +79,9 @@ The closure pass has these results so far:
   misses at SS (skew 103.7 ps, insertion 643.5 ps against 100 and 595 ps)
   and passes at FF (79.8 and 424.6 ps); flat timing meets hold everywhere
   and misses setup at SS by 25.6 ps on the cache response inputs of bank 3
-  and `rsp0_ready`. The timing model check passes on run R's ECO
+  and `rsp0_ready`. The timing model check passes on run S's first ECO
   database with the models written from the flat design (every figure
-  within 0.01 ps).
+  within 0.01 ps, both self-tests failing as they must).
 - The power-off simulation passes from a zero start and from random starts
   with seeds 1 to 40, and CI runs seeds 1, 2, 5 and 21. The Murphi models
   follow the RTL at HEAD; `make model` passes every run but one listed
@@ -124,7 +124,7 @@ The closure pass has these results so far:
 | Routing layers | none set | bank M2 to M6 with its supply pins on M6; top M2 to M7 | flow configuration |
 | Hold at FF, every mode | >= 0 | bank +2.3 ps (run O2); top +4.8 ps (run S with its ECO) | signoff slack |
 | Cells as placed | about 117,000 with 14 macros | about 204,000 with 14 macros: four banks of 43,576 and the top's 29,691 | bank placement at 5c99caf, top placement of runs/top_closure.rst |
-| Timing model against flat timing | within 1% of the port's period | every setup, hold, latest and earliest output figure within 0.01 ps at SS, TT and FF in func and half, with the models written from the flat design | top run R with its ECO, scripts/check_timing_model.sh |
+| Timing model against flat timing | within 1% of the port's period | every setup, hold, latest and earliest output figure within 0.01 ps in func and half, with the models written from the flat design | top run S, ECO of cd493c6 (run R at SS, TT and FF), scripts/check_timing_model.sh |
 | UPF names against the netlist | every name found, every east output under a rule | passes (538 clamps under four rules) | top run S, ECO of cd493c6, scripts/check_upf.py |
 
 ## Closed and open
