@@ -43,7 +43,7 @@ The closure pass has these results so far:
   with setup +2.4 ps at SS, hold +2.3 ps at FF, DRC, LVS and the routing
   check clean, a drop of 0.27% on VDD and 0.38% on VSS, and 27 of 30 and
   20 of 20 mutants caught; runs/signoff.csv holds its figures. The same
-  database passed again in a second whole run at commit dbda8f9 (29
+  database passed again in a second whole run at commit 33bf2f0 (29
   checks passed). The ECO downsizes delay cells with spare hold slack,
   swaps gates to SLVT, routes the block whole again from its guides and
   mends what the route leaves by threshold swaps, which keep every wire.
