@@ -65,10 +65,12 @@ top-synth: top-views
 top-place: top-views bank-eco
 	$(TOP_FLOW) place_report
 
-# The top on views of the routed bank, to GDS, then its post-route ECO,
-# the database that sign-off and the hand-off read
+# The top on views of the routed bank, to GDS, then its post-route ECO:
+# threshold swaps (variant eco), then a round with new cells routed whole
+# again and threshold swaps after it (variant eco_route), the database that
+# sign-off and the hand-off read
 top-final: bank-eco
-	$(TOP_FLOW) BANK_STAGE=6_final eco
+	$(TOP_FLOW) BANK_STAGE=6_final eco eco_route
 
 # ============================================================================
 # Sign-off
@@ -92,7 +94,7 @@ picture:
 # ============================================================================
 
 HANDOFF_DIR          ?= build/handoff
-HANDOFF_TOP_VARIANT  ?= eco
+HANDOFF_TOP_VARIANT  ?= eco_route
 HANDOFF_BANK_VARIANT ?= eco
 HANDOFF_TOP_ODB      ?= build/freight_lsq/results/asap7/freight_lsq/$(HANDOFF_TOP_VARIANT)/6_final.odb
 HANDOFF_BANK_ODB     ?= build/lsq_bank/results/asap7/lsq_bank/$(HANDOFF_BANK_VARIANT)/6_final.odb

@@ -532,3 +532,73 @@ timing model check (``scripts/check_timing_model.sh --self-test``) passes
 on the hand-off views of the first ECO's database, every figure within
 0.01 ps, with both altered views failing as they must; the views were not
 written again for ``eco2``.
+
+10. Run S: a second ECO round with a route
+==========================================
+
+The threshold ECO leaves one path that swaps alone can't mend: from the
+dispatch queues' counts and the predictor's wait offers to
+``u_dispatch.bank_op_data[531]``, whose last two wires (16.9 fF from
+``_43955_`` to ``place9052`` and 26.1 fF on to the register) put 119 ps
+of slew on the register's D pin and 37 ps of setup time on it. The three
+slew pins need a larger driver or a split net. Both need new cells and so
+a route. ``make -f flow/freight_lsq/Makefile eco_route`` therefore takes
+the threshold ECO's database (variant ``eco``) through a second round,
+saved as the variant ``eco_route``:
+
+1. the repair step of ``flow/common/eco.tcl``, timed in func on the
+   flow's extraction: a buffer at the slow loads of each net over the slew
+   limit, repair_timing for setup, hold repair, every unchanged cell
+   locked around the placer;
+2. routing. Only the changed nets were routed at first, beside the kept
+   wires. That stopped with DRT-1231, a pin without an access point, on
+   nets that the ECO had not touched: ``u_predictor.g_port[1].u_wait.
+   g_entry[1].payload[36]/SE`` after 15 minutes, then, with that net's
+   wires taken off, ``g_ingress[1].u_ingress.ingress_op[104]/SE`` and
+   ``u_return.rsp1_data[11]/SE``, then ``u_predictor.g_port[1].u_wait.
+   g_entry[0].payload[4]/D`` in the router's second iteration (488 and 323
+   markers after its first two). The block is therefore routed whole again
+   from its guides, as the bank's ECO does;
+3. threshold swaps on the routed round, which keep every wire, with the
+   clock pads held within the port band.
+
+The first trial repaired setup 2 ps above zero (1 net split, 4 cells
+resized, 1 pin swap; -4.7 ps to +2.3 ps on the repair's estimate). The
+whole route took 74 minutes at 8 threads and ended with no marker. The
+whole route moved the worst path by 14.4 ps, more than that margin, so the
+round was run again with setup repaired 15 ps above zero (1 net split, 5
+delay cells downsized, 31 cells resized, 28 of them to SLVT, 1 pin swap;
++15.6 ps on the estimate, 18 nets changed) and the clock pads in the
+swaps after the route. Its whole route took 68 minutes with no marker.
+The flow's extraction of each step read as follows (func, ps; the clock
+pad trial on the first round was a scratch variant, not a stage).
+
+===================================  ===========  ===========  ===========
+Step                                 Setup SS     Hold FF      Slew pins
+===================================  ===========  ===========  ===========
+Threshold ECO (``eco``)              -4.7 (2)     +4.8         3
+Round 1, repair (2 ps margin)        +2.3 (est.)  n/a          n/a
+Round 1, whole route                 -12.1 (3)    +4.4         0
+Round 1, swaps                       -11.4 (1)    +4.4         0
+Round 1, swaps with clock pads       -6.3 (1)     +4.4         0
+Round 2, repair (15 ps margin)       +15.6 (est.) n/a          n/a
+Round 2, whole route                 -11.8 (7)    +4.3         0
+Round 2, swaps with clock pads       -4.4 (1)     +4.3         0
+Round 2, register swaps              +3.4         +4.3         0
+===================================  ===========  ===========  ===========
+
+Both whole routes moved the worst endpoint by 14 to 27 ps, so a repair
+margin alone does not carry it through a route. What was left after the
+second round was the same endpoint, ``u_dispatch.bank_op_data[531]``,
+whose last two wires put 115 ps of slew on its D pin and 37.2 ps of setup
+time on an LVT register, with every gate before it already SLVT. The
+threshold step now lets registers take part (``LSQ_ECO_FLOP_SWAPS``,
+``make -f flow/freight_lsq/Makefile eco_route_flops``, the last pass of
+``eco_route``): a register on a failing path takes its SLVT twin if hold
+through its outputs and at its data pins stays above the margin. The one
+swap, that register to ``SDFHx1_ASAP7_75t_SL``, took the endpoint from
+-4.4 to +3.4 ps with hold unchanged. The cause stays in the placement: the
+register sits 155 um east of the last gate of its logic (``_43955_`` at
+x = 157.5 um, ``place9052`` at 214.8 um, the register at 312.8 um, all in
+the south strip), so the next top run should keep the dispatch's payload
+registers nearer their logic.

@@ -8,6 +8,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set hold_margin  [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0}]
 set setup_margin [expr {[env_var_exists_and_non_empty LSQ_HOLD_SETUP_MARGIN] ? $::env(LSQ_HOLD_SETUP_MARGIN) : 0}]
 set eco_step     [expr {[env_var_exists_and_non_empty LSQ_ECO_STEP] ? $::env(LSQ_ECO_STEP) : "repair"}]
+set ::eco_flop_swaps [expr {[env_var_exists_and_non_empty LSQ_ECO_FLOP_SWAPS] && $::env(LSQ_ECO_FLOP_SWAPS)}]
 
 # Worst slack at one pin over every corner, in ps
 proc eco_pin_slack {pin side} {
@@ -139,14 +140,36 @@ proc eco_vt_swaps {margin hold_margin} {
       }
       set inst   [get_cells $name]
       set master [get_property $inst ref_name]
-      if {[eco_on_clock_tree $name] || ![llength [get_pins -quiet $name/Y]]
+      # Registers take part only with LSQ_ECO_FLOP_SWAPS set: a faster
+      # launching register, or a capturing one with a shorter setup time.
+      set is_register [llength [get_pins -quiet $name/CLK]]
+      if {[eco_on_clock_tree $name]
+          || (!$is_register && ![llength [get_pins -quiet $name/Y]])
+          || ($is_register && !$::eco_flop_swaps)
           || ![regexp {^(.+)_ASAP7_75t_(R|L)$} $master -> base flavor]
           || ![llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]]
           || ![eco_same_pins $master ${base}_ASAP7_75t_SL]} {
         continue
       }
       replace_cell $inst ${base}_ASAP7_75t_SL
-      if {[eco_worst_slack $inst min] < $hold_margin} {
+      if {$is_register} {
+        # Hold through its outputs and at its data pins, the scan input
+        # among them where the mode times it
+        set hold [eco_output_slack $inst min]
+        foreach data_pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+          if {[string match */CLK [get_full_name $data_pin]]} {
+            continue
+          }
+          set pin_hold [eco_pin_slack $data_pin min]
+          if {$pin_hold ne "" && ($hold eq "" || $pin_hold < $hold)} {
+            set hold $pin_hold
+          }
+        }
+        if {$hold ne "" && $hold < $hold_margin} {
+          replace_cell $inst $master
+          continue
+        }
+      } elseif {[eco_worst_slack $inst min] < $hold_margin} {
         replace_cell $inst $master
         continue
       }
@@ -626,11 +649,14 @@ foreach corner $::env(CORNERS) {
 }
 
 # Repair runs in the flow's own mode, with the scan controls free, so that
-# shift paths are repaired with the functional ones.
+# shift paths are repaired with the functional ones. A level whose flow mode
+# times test_mode into the outputs with no budget (the top) names a
+# sign-off mode in LSQ_ECO_MODE instead.
 set ::clock_tree_built 1
-set ::env(LSQ_SDC_MODE) flow
+set eco_mode [expr {[env_var_exists_and_non_empty LSQ_ECO_MODE] ? $::env(LSQ_ECO_MODE) : "flow"}]
+set ::env(LSQ_SDC_MODE) $eco_mode
 log_cmd read_sdc $::env(LSQ_SDC_FILE)
-eco_report flow
+eco_report $eco_mode
 
 # Nets that repair changes get placement estimates. Every other net keeps
 # its extracted parasitics.

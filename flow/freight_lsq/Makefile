@@ -65,7 +65,7 @@ define mark_bank_stage
 	cp $(BANK_SOURCE) $(TOP_RESULTS)/$(1).bank
 endef
 
-.PHONY: ideal_views views synth floorplan global_place place place_report cts global_route route final eco tap_arrivals cell_count clean \
+.PHONY: ideal_views views synth floorplan global_place place place_report cts global_route route final eco eco_route eco_route_flops tap_arrivals cell_count clean \
         clean_% do-% built-%
 
 # Bank views from its placed and its routed database
@@ -166,6 +166,55 @@ eco: final
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(BANK_SOURCE) $(ECO_RESULTS)/6_final.bank
+
+# Second round on the threshold-swapped database (variant eco_route): each
+# net over the slew limit gets a buffer at its slow loads or a larger
+# driver, setup is repaired by sizing and buffering and hold by delay cells,
+# all timed in func on the extracted parasitics, with unchanged cells
+# locked. The block is then routed whole again from its guides, as the
+# bank's ECO does: routing only the changed nets beside the kept wires
+# stopped three times with DRT-1231 on pins of untouched nets (scan enable
+# and data pins that the kept wires left without an access point), each
+# after 15 to 25 minutes. Threshold swaps, which keep every wire, then mend
+# what the route moved. The thread count is fixed, so that a repeated run
+# gives the same database. On run S the whole route took the worst path
+# from +2.3 ps on the repair's estimate to -12.1 ps, so setup is repaired
+# 15 ps above zero; the swaps after the route keep the ECO's 2 ps.
+ROUTE_ECO_VARIANT = eco_route
+ROUTE_ECO_CORES   = 8
+ROUTE_ECO_SETUP_MARGIN = 15
+ROUTE_ECO_RESULTS = $(WORK_HOME)/results/asap7/freight_lsq/$(ROUTE_ECO_VARIANT)
+ROUTE_ECO_ORFS    = $(ORFS_BUILT) FLOW_VARIANT=$(ROUTE_ECO_VARIANT) NUM_CORES=$(ROUTE_ECO_CORES)
+
+eco_route:
+	test -f $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(ROUTE_ECO_RESULTS)
+	LSQ_ECO_STEP=repair LSQ_ECO_MODE=func LSQ_ECO_ODB=$(ECO_RESULTS)/6_final.odb LSQ_ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  LSQ_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L LSQ_ECO_SPLIT_BUFFER=BUFx4_ASAP7_75t_L LSQ_ECO_REPAIR_DESIGN=0 \
+	  $(ROUTE_ECO_ORFS) SETUP_SLACK_MARGIN=$(ROUTE_ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_repair run
+	LSQ_ECO_STEP=unroute $(ROUTE_ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_unroute run
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(ROUTE_ECO_RESULTS)/5_1_grt.sdc
+	$(ROUTE_ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	LSQ_ECO_STEP=vt LSQ_ECO_MODE=func LSQ_ECO_SLEW_SWAPS=1 LSQ_ECO_CLOCK_PADS=1 LSQ_ECO_ODB=$(ROUTE_ECO_RESULTS)/6_final.odb LSQ_ECO_SPEF=$(ROUTE_ECO_RESULTS)/6_final.spef \
+	  $(ROUTE_ECO_ORFS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_vt run
+	$(ROUTE_ECO_ORFS) do-6_report do-gds
+	cp $(ROUTE_ECO_RESULTS)/6_1_fill.sdc $(ROUTE_ECO_RESULTS)/6_final.sdc
+	$(MAKE) --no-print-directory -f $(TOP_FLOW_DIR)/Makefile eco_route_flops
+	cp $(BANK_SOURCE) $(ROUTE_ECO_RESULTS)/6_final.bank
+
+# A second pass of swaps in which registers take part too: on run S the
+# worst path after the route ended in a long wire with 115 ps of slew at
+# the capturing register's D pin (37 ps of setup time), and the gates on it
+# were all SLVT already.
+eco_route_flops:
+	test -f $(ROUTE_ECO_RESULTS)/6_final.odb
+	LSQ_ECO_STEP=vt LSQ_ECO_MODE=func LSQ_ECO_FLOP_SWAPS=1 LSQ_ECO_CLOCK_PADS=1 LSQ_ECO_ODB=$(ROUTE_ECO_RESULTS)/6_final.odb LSQ_ECO_SPEF=$(ROUTE_ECO_RESULTS)/6_final.spef \
+	  $(ROUTE_ECO_ORFS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_vt_flops run
+	$(ROUTE_ECO_ORFS) do-6_report do-gds
+	cp $(ROUTE_ECO_RESULTS)/6_1_fill.sdc $(ROUTE_ECO_RESULTS)/6_final.sdc
 
 # Each clock tap's shift from the placement estimate to extraction on the
 # routed top, for LSQ_CLOCK_ROUTE_SHIFT
