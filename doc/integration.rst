@@ -245,23 +245,25 @@ Bank         ``clk`` at SS (ps)    ``clk`` at FF (ps)    ``clk_ring`` at SS (ps)
 The insertion delay from the ``clk`` port to the registers and SRAM clock
 pins of both levels is given in the next table, from
 ``scripts/clock_report.sh`` on the final netlists and SPEFs of the top's
-run S after its post-route ECO and the bank's run O2, at SS. The limits
-are 595 ps of insertion and 100 ps of skew (*Freight-LSQ load-store
-ordering queue*, section 8.7), and both are missed at SS (section 14).
+run S after both post-route ECO stages (commit 2a63d28) and the bank's run
+O2, at SS. The limits are 595 ps of insertion and 100 ps of skew
+(*Freight-LSQ load-store ordering queue*, section 8.7), and both are
+missed at SS (section 14).
 
 =========================  =======  =========  =========  =========
 Sinks                      Pins     Min (ps)   Mean (ps)  Max (ps)
 =========================  =======  =========  =========  =========
-top registers              5512     539.0      563.5      630.5
-predictor SRAMs            2        563.8      563.9      563.9
-``u_bank0`` registers      6612     532.6      562.0      611.2
-``u_bank1`` registers      6612     543.0      572.6      621.6
-``u_bank2`` registers      6612     543.0      572.5      621.6
-``u_bank3`` registers      6612     553.7      583.2      632.3
-register files, 4 banks    24       607.4      627.5      643.5
+top registers              5512     536.8      562.9      613.7
+predictor SRAMs            2        566.6      566.7      566.8
+``u_bank0`` registers      6612     536.4      565.9      615.1
+``u_bank1`` registers      6612     548.4      578.0      627.0
+``u_bank2`` registers      6612     542.4      571.9      621.1
+``u_bank3`` registers      6612     554.5      584.0      633.1
+register files, 4 banks    24       611.3      629.8      644.3
 =========================  =======  =========  =========  =========
 
-At FF the skew is 79.8 ps and the insertion 424.6 ps, within both limits. The port budgets of
+At SS the skew is 102.0 ps and the insertion 644.3 ps; at FF 84.9 ps and
+427.9 ps, within both limits. The port budgets of
 *Freight-LSQ interface*, section 7, count from the mean clock arrival at the
 port registers, not from the ideal clock at the ``clk`` port. The chip's
 clock tree must therefore deliver the partners' clocks aligned with that
@@ -299,7 +301,8 @@ solves each rail at the workload's power only and offers no scale for the
 1.25 times case. A static drop on a resistive grid with fixed supplies is
 linear in the load currents, so the drop at 1.25 times the power is 1.25
 times the drop below, which is how the last column is derived. The top's
-drops are those of its run S after the post-route ECO and the bank's those
+drops are those of its run S after both post-route ECO stages (commit
+2a63d28; the same to 0.01% as after the threshold ECO alone) and the bank's those
 of its run O2, from sign-off's per-rail pin voltages (0.7 V supply,
 typical corner), as given in the following table.
 
@@ -719,16 +722,17 @@ A copy of the UPF with those two changes passes.
 14.3 Open items
 ---------------
 
-The top's drop, timing and clock figures come from its run S after the
-post-route ECO, the timing model's figures from run R. The bank's drop
-and power come from its run O2, which signs off. The items below are
-open.
+The top's drop, timing and clock figures come from its run S after both
+post-route ECO stages (commit 2a63d28), which signs off; the timing model's
+figures from run R and run S. The bank's drop and power come from its run
+O2, which signs off. The items below are open.
 
-* Timing is not closed at the top: run S misses setup by 4.0 ps at 12
-  endpoints from ``rsp0_ready``, slew at 3 pins up to 330.6 ps and the
-  port register band at 9 return buffer registers (61.1 ps against
-  55.6 ps). Flat, the clock misses skew (103.7 ps) and insertion
-  (643.5 ps) at SS (section 8).
+* Timing signs off at both levels on those databases, but release 1.0,
+  one ``make signoff`` from a clean checkout (commit ca90507), does not:
+  its bank misses setup by 6.0 ps at one endpoint with 2 slew pins, and
+  its top had no routed ECO round yet. Flat, the clock misses skew
+  (102.0 ps) and insertion (644.3 ps) at SS (section 8), and flat setup
+  misses by 21.2 ps at bank 3's cache response inputs and ``rsp0_ready``.
 * The UPF's isolation signals and clamp cells must match the final netlist
   (section 14.1).
 * The ``shift`` models have no early view, and the transition tables of

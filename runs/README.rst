@@ -62,6 +62,11 @@ top S, func              global route               +4.2 (4)     n/a         +14
 top S, func, routed      detailed route (7)         -46.8        -968        -2.1        0 (GRT)        0      n/a          top_closure
 top S, ECO, func         sign-off, extracted        -4.0         -25         +4.8        0 (GRT)        0      4,952 (6)    top_closure
 top S, ECO, half         sign-off, extracted        -4.0         -25         +4.8        0 (GRT)        0      4,952 (6)    top_closure
+top S, eco_route, func   sign-off, extracted        +3.4         0           +4.3        0 (GRT)        0      4,952 (6)    top_closure
+top S, eco_route, half   sign-off, extracted        +4.7         0           +4.3        0 (GRT)        0      4,952 (6)    top_closure
+bank, release 1.0        sign-off, extracted        -6.0         -6          +2.4        0 (GRT)        0      6,987.1 (1)  release_1_0
+top, release 1.0, func   sign-off, extracted        -4.6         -9          +5.5        0 (GRT)        0      4,940 (6)    release_1_0
+top, release 1.0, half   sign-off, extracted        -1.4         -3          +5.5        0 (GRT)        0      4,940 (6)    release_1_0
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
 
 (1) At synthesis, without wires, against -269.7 ps for the flat synthesis
