@@ -602,3 +602,43 @@ register sits 155 um east of the last gate of its logic (``_43955_`` at
 x = 157.5 um, ``place9052`` at 214.8 um, the register at 312.8 um, all in
 the south strip), so the next top run should keep the dispatch's payload
 registers nearer their logic.
+
+A whole sign-off run of the result (``signoff run --record`` at commit
+2a63d28, with the lock compared and bank run O2's whole run under
+``levels``) signs the top off:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 414 s
+   PASS  slack        63 of 63 items passed, 418 s
+   PASS  lvs          7 of 7 items passed, 622 s
+   PASS  ir           3 of 3 items passed, 771 s
+   PASS  drc          3 of 3 items passed, 2570 s
+   PASS  mutants      2 of 2 items passed, 2625 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS freight_lsq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================  =====================  =====================
+Sign-off                          ``eco`` (a2ecd30)      ``eco_route`` (2a63d28)
+================================  =====================  =====================
+Setup func SS                     -4.7 ps (8)            +3.4 ps
+Setup half SS                     -3.7 ps (7)            +4.7 ps
+Hold FF, every mode               +4.8 ps                +4.3 ps
+Slew over the limit               3 pins, 330.6 ps       none
+IR VDD / VDD_SW / VSS             0.66 / 0.84 / 0.90%    0.66 / 0.84 / 0.90%
+Power at the workload             69.76 mW               69.76 mW
+Cell area of the top              4,952.1 um2            4,952.2 um2
+Verdict                           SIGNOFF OPEN           SIGNOFF PASS
+================================  =====================  =====================
+
+The project's own checks on it (``scripts/final_checks.sh``, with
+``make handoff`` of the same database): scan shift through every chain,
+the clock report at FF (skew 84.9 ps, insertion 427.9 ps), SLVT share
+(bank 18.7%, top 11.3%, whole block 17.6%), floorplan, clamps, UPF names
+and the power-off simulation from a zero and two random starts pass; the
+clock report at SS (skew 102.0 ps, insertion 644.3 ps) and flat setup at
+SS (-21.2 ps at bank 3's cache response inputs and ``rsp0_ready``) miss,
+as listed in ``signoff/pending``; flat hold is met everywhere (+3.1 ps at
+FF). The timing model check on that hand-off passes, each worst
+difference between the models and flat timing printed as 0.0 ps in func
+and half at SS and FF.

@@ -30,8 +30,10 @@ is **not signed off**: `signoff` gives SIGNOFF FAIL for `lsq_bank` (setup
 limit) and so SIGNOFF FAIL for `freight_lsq` through its levels check, with
 the top's own setup -4.6 ps in func and slew on 2 pins open. The bank rebuilt
 from a clean checkout does not reproduce run O2, which was made by partial
-reruns of the flow; the release's hand-off and own checks are in its
-record.
+reruns of the flow, and the release commit did not yet have the top's
+routed ECO round. The run took 5 h 57 min; `make handoff` built every view,
+and of the own checks 14 passed and 2 failed (the flat clock at SS, skew
+100.1 ps and insertion 644.3 ps, and flat setup -4.6 ps).
 
 The best databases sign off at both levels, but not from one clean run:
 
