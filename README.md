@@ -164,8 +164,8 @@ Closed:
 - `make handoff` (views of both levels with a manifest, the top's timing
   models and early views written from the flat design), the timing model
   check, the UPF name check, the clamp check and the IR report by rail. CI
-  runs its steps side by side (13 minutes on a clean clone at commit
-  57efdda).
+  runs its steps side by side (15 minutes, 7 of 7 steps passing, on a
+  clean clone at commit 02cb60c).
 - Release 1.0 is recorded (runs/release_1_0.rst): one `make signoff` from
   a clean checkout of ca90507, not signed off.
 
