@@ -176,12 +176,12 @@ eco: final
 # stopped three times with DRT-1231 on pins of untouched nets (scan enable
 # and data pins that the kept wires left without an access point), each
 # after 15 to 25 minutes. Threshold swaps, which keep every wire, then mend
-# what the route moved. The thread count is fixed, so that a repeated run
-# gives the same database. On run S the whole route took the worst path
+# what the route moved. The thread count is fixed (the top's 12), so that
+# a repeated run gives the same database. On run S the whole route took the worst path
 # from +2.3 ps on the repair's estimate to -12.1 ps, so setup is repaired
 # 15 ps above zero; the swaps after the route keep the ECO's 2 ps.
 ROUTE_ECO_VARIANT = eco_route
-ROUTE_ECO_CORES   = 8
+ROUTE_ECO_CORES   = 12
 ROUTE_ECO_SETUP_MARGIN = 15
 ROUTE_ECO_RESULTS = $(WORK_HOME)/results/asap7/freight_lsq/$(ROUTE_ECO_VARIANT)
 ROUTE_ECO_ORFS    = $(ORFS_BUILT) FLOW_VARIANT=$(ROUTE_ECO_VARIANT) NUM_CORES=$(ROUTE_ECO_CORES)

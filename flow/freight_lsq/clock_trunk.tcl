@@ -12,8 +12,12 @@ source [file join [file dirname [info script]] clock_taps.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set tap_master   [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+# Trunk and tap buffers are SLVT. The clock enters at the south-east
+# corner, and the path to the west bank and column sets the insertion. On
+# top run S their SLVT twins took the clock at u_bank0/clk from 298.3 to
+# 265.7 ps at SS (extracted, 15 buffers).
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set tap_master   [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set ::clock_pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 # ============================================================================

@@ -75,7 +75,15 @@ ECO_SETUP_MARGIN = 2
 ECO_HOLD_MARGIN  = 2
 ECO_SLEW_MARGIN  = 0
 ECO_REPAIR_DESIGN = 0
-ECO_VT_MARGIN    = 15
+
+# The whole route after the repair moves slack: in release 1.0 the worst
+# endpoint (u_load_queue.report_data[30]) went from +5.9 ps on the
+# repair's estimate to -9.3 ps after it, a shift of 15.2 ps, and the top's
+# routed ECO round measured 14.4 ps on run S. The repair before the route
+# therefore works to 20 ps above zero, with sizing and buffering as well as
+# threshold swaps; the swaps after the route keep the 2 ps above.
+ECO_REPAIR_SETUP_MARGIN = 20
+ECO_VT_MARGIN    = 20
 
 # The repaired block routed whole by the flow's own steps, then threshold
 # swaps for what the route leaves below the margin. Partial routing beside
@@ -89,18 +97,26 @@ eco:
 	  LSQ_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L LSQ_ECO_SPLIT_BUFFER=BUFx4_ASAP7_75t_L \
 	  LSQ_ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) LSQ_ECO_VT_MARGIN=$(ECO_VT_MARGIN) \
 	  LSQ_ECO_DELAY_HOLD_SLACK=$(ECO_DELAY_HOLD_SLACK) \
-	  $(ECO_ORFS) SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=$(ECO_SLEW_MARGIN) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(ECO_ORFS) SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=$(ECO_SLEW_MARGIN) SETUP_SLACK_MARGIN=$(ECO_REPAIR_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco run
 	LSQ_ECO_STEP=unroute $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_unroute run
 	cp $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	$(ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	$(MAKE) --no-print-directory -f $(BANK_FLOW_DIR)/Makefile WORK_HOME=$(WORK_HOME) eco_threshold
 
-# Threshold swaps on the ECO's routed database, which keep every wire
+# Threshold swaps on the ECO's routed database, which keep every wire:
+# gates on the paths below the margin and the drivers of nets over the
+# slew limit first, then a pass in which registers take part too. In
+# release 1.0 the route left two pins over the slew limit (up to 323.3 ps
+# in the flow's extraction) and a worst path whose gates were all SLVT
+# but its registers.
 eco_threshold:
 	test -f $(ECO_RESULTS)/6_final.odb
-	LSQ_ECO_STEP=vt $(ECO_ORFS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	LSQ_ECO_STEP=vt LSQ_ECO_SLEW_SWAPS=1 $(ECO_ORFS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_vt run
+	LSQ_ECO_STEP=vt LSQ_ECO_FLOP_SWAPS=1 LSQ_ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb LSQ_ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  $(ECO_ORFS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_vt_flops run
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	for mode in $(ECO_MODES); do \
