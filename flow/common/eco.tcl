@@ -707,9 +707,20 @@ if {![env_var_exists_and_non_empty LSQ_ECO_REPAIR_DESIGN] || $::env(LSQ_ECO_REPA
 # The resizer judges a routed net by its own estimate, and misses load pins
 # that the extracted wire leaves too slow. Each such net gets a buffer at
 # the middle of its slow loads, and a driver over the limit one size more.
+# A whole route after the repair raises the slew of some long nets, so a
+# level can name a lower limit for this step in LSQ_ECO_SLEW_SPLIT_LIMIT.
 proc eco_slew_pins {} {
   set report $::env(OBJECTS_DIR)/eco_slew_pins.rpt
+  if {[env_var_exists_and_non_empty LSQ_ECO_SLEW_SPLIT_LIMIT]} {
+    if {![env_var_exists_and_non_empty LSQ_ECO_SLEW_LIMIT]} {
+      error "LSQ_ECO_SLEW_SPLIT_LIMIT needs the slew limit in LSQ_ECO_SLEW_LIMIT"
+    }
+    set_max_transition $::env(LSQ_ECO_SLEW_SPLIT_LIMIT) [current_design]
+  }
   report_check_types -max_slew -violators > $report
+  if {[env_var_exists_and_non_empty LSQ_ECO_SLEW_SPLIT_LIMIT]} {
+    set_max_transition $::env(LSQ_ECO_SLEW_LIMIT) [current_design]
+  }
   set handle [open $report]
   set pins [lsort -unique [regexp -all -line -inline {^\S+(?=\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\))} [read $handle]]]
   close $handle

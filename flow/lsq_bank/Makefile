@@ -85,6 +85,13 @@ ECO_REPAIR_DESIGN = 0
 ECO_REPAIR_SETUP_MARGIN = 20
 ECO_VT_MARGIN    = 20
 
+# The same route took the loads of net10477 from 276 to 281 ps to 323 to
+# 334 ps, over the 320 ps limit, where a threshold swap of the driver
+# gained 4 ps. Before the route, each net with a pin over 265 ps is
+# therefore split at its slow loads.
+ECO_SLEW_LIMIT       = 320
+ECO_SLEW_SPLIT_LIMIT = 265
+
 # The repaired block routed whole by the flow's own steps, then threshold
 # swaps for what the route leaves below the margin. Partial routing beside
 # kept wiring left corner-spacing and end-of-line faults that the router
@@ -97,6 +104,7 @@ eco:
 	  LSQ_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L LSQ_ECO_SPLIT_BUFFER=BUFx4_ASAP7_75t_L \
 	  LSQ_ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) LSQ_ECO_VT_MARGIN=$(ECO_VT_MARGIN) \
 	  LSQ_ECO_DELAY_HOLD_SLACK=$(ECO_DELAY_HOLD_SLACK) \
+	  LSQ_ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) LSQ_ECO_SLEW_SPLIT_LIMIT=$(ECO_SLEW_SPLIT_LIMIT) \
 	  $(ECO_ORFS) SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=$(ECO_SLEW_MARGIN) SETUP_SLACK_MARGIN=$(ECO_REPAIR_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco run
 	LSQ_ECO_STEP=unroute $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_unroute run
