@@ -212,12 +212,13 @@ wait for its store and read byte 6 from the cache.""")
     case.blank(start)
     case.comment(start, """Reused store entries in bank 2. With results held and link 2 held, two
 loads of bank 0 fill the result registers, four loads of bank 2 use its
-request credits, and two loads that forward from the first store of bank
-2 use its return credits. Stores then fill the 24 store entries, and load
-F binds to the store at entry 22, which cannot leave while F is not
-answered. Once link 2 is released, the stores before entry 22 leave and
-22 new stores refill entries 0 to 21. When results are taken again, the
-store at entry 23 must leave ahead of the stores below it.""")
+request credits, and four loads that forward from the first store of bank
+2 fill its return buffer and leave it without a return credit. Stores then
+fill the 24 store entries, and load F binds to the store at entry 22, which
+cannot leave while F has not read its data. Once link 2 is released, the
+stores before entry 22 leave and 22 new stores refill entries 0 to 21.
+When results are taken again, the store at entry 23 must leave ahead of
+the stores below it.""")
     case.event(start, "rsp_ready 0 0")
     case.event(start, "rsp_ready 1 0")
     case.event(start, "cache_hold 2 1")
@@ -239,7 +240,7 @@ store at entry 23 must leave ahead of the stores below it.""")
         case.op(cycle, 0, case.new_seq(), "S", word, 0xFF, case.data())
         cycle += 1
         if index == 0:
-            for other in range(2):
+            for other in range(4):
                 case.op(cycle, 1, case.new_seq(), "L", source_word, 0xFF)
                 cycle += 1
     case.op(cycle, 0, case.new_seq(), "L", held_word, 0xFF)
@@ -372,6 +373,168 @@ squashed.""")
     case.write()
 
 
+# ============================================================================
+# Load-queue credits of bank 0
+# ============================================================================
+
+def load_credit_cases():
+    case = Case("load_queue_credits", "load-queue credits at its depth and at the head", 14)
+
+    # More loads than entries while results are held
+    start = 0
+    case.comment(start, """Loads beyond the depth. With results held, 44 loads read fresh words of
+bank 0. The first are answered into the result registers and the return
+buffer of bank 0, the next 32 fill the load queue, and the rest must wait
+at the top for a load-queue credit until results are taken again.""")
+    case.event(start, "rsp_ready 0 0")
+    case.event(start, "rsp_ready 1 0")
+    cycle = start + 1
+    for index in range(44):
+        case.op(cycle, index % 2, case.new_seq(), "L", case.word(0x50), 0xFF)
+        cycle += index % 2
+    case.event(start + 150, "rsp_ready 0 1")
+    case.event(start + 150, "rsp_ready 1 1")
+
+    # Entry of a forwarded load at the head
+    start = 400
+    case.blank(start)
+    case.comment(start, """Forwarded load at the head in entry 29. With link 0 held, 29 loads that
+read the cache fill the entries below 29. Store P and load L, which
+forwards from it, follow, and L is accepted at the dispatch head and takes
+entry 29. Two younger loads fill the last entries, and load M waits at
+the top for a load-queue credit, which comes back only once the safe head
+has passed L. Store Q to the word of M, between L and M in age, is sent
+6 cycles after M. It reaches the compare stage before M, so M forwards
+from it. An entry freed while the safe head still equals the seq of L
+would let M in 4 cycles early, and Q would then squash it.""")
+    case.event(start, "cache_hold 0 1")
+    cycle = start + 1
+    for index in range(29):
+        case.op(cycle, index % 2, case.new_seq(), "L", case.word(0x51), 0xFF)
+        cycle += 1
+    word_l = case.word(0x52)
+    word_m = case.word(0x53)
+    seq_p = case.new_seq()
+    seq_l = case.new_seq()
+    seqs_younger = [case.new_seq() for _ in range(2)]
+    seq_q = case.new_seq()
+    seq_m = case.new_seq()
+    case.op(cycle, 0, seq_p, "S", word_l, 0xFF, case.data())
+    cycle += 4
+    case.op(cycle, 0, seq_l, "L", word_l, 0xFF)
+    for index, seq in enumerate(seqs_younger):
+        case.op(cycle + 1 + index, 1, seq, "L", case.word(0x51), 0xFF)
+    cycle += 3
+    case.op(cycle, 0, seq_m, "L", word_m, 0xFF)
+    case.op(cycle + 6, 1, seq_q, "S", word_m, 0xFF, case.data())
+    case.event(cycle + 6, f"expect_no_squash {seq_m}")
+    case.event(start + 120, "cache_hold 0 0")
+    case.write()
+
+
+# ============================================================================
+# Predictor tables and the wait buffer of port 1
+# ============================================================================
+
+def predictor_cases():
+    case = Case("wait_buffer_port1", "predictor skips, decay and wait slots on port 1", 15)
+    trained = 120
+    first_store = 250
+    second_store = 251
+
+    def recent_fillers(cycle, count):
+        for index in range(count):
+            case.op(cycle, index % 2, case.new_seq(), "S", case.word(0x60, index % 4), 0xFF, case.data(),
+                    opid=200)
+            cycle += index % 2
+        return cycle + 1
+
+    # First training
+    start = 0
+    case.comment(start, f"""Training. Load A reads the cache before its older store, and the squash
+trains opid {trained} to wait for store opid {first_store}.""")
+    seq_s = case.new_seq()
+    seq_a = case.new_seq()
+    word = case.word(0x61)
+    case.op(start, 0, seq_a, "L", word, 0xFF, opid=trained)
+    case.op(start + 10, 1, seq_s, "S", word, 0xFF, case.data(), opid=first_store)
+    case.event(start + 10, f"expect_squash {seq_a}")
+
+    # Lookup skipped for a training write
+    start = 60
+    case.blank(start)
+    case.comment(start, f"""Training write and port-1 lookups. Eight stores push the first store
+out of the recent list. Load O is held back so that the dispatch head stays
+below every load here. Store T of opid {first_store} is dispatched, so that
+load X of opid {trained} finds it in the recent list and issues at once.
+Store Z of opid {second_store}, older than X, then squashes X and trains
+opid {trained} again. Loads of untrained opids arrive on port 1 one a cycle
+around the training write, and the one whose lookup meets the write must
+skip it and issue at once. The word that it would read predicts store opid
+{first_store}, and no such store older than these loads is ever sent, so a
+load that waited would be held until O is sent. Each must be answered long
+before that.""")
+    start = recent_fillers(start, 8)
+    seq_o = case.new_seq()
+    seqs_untrained = [case.new_seq() for _ in range(6)]
+    seq_t = case.new_seq()
+    seq_z = case.new_seq()
+    seq_x = case.new_seq()
+    word_x = case.word(0x62)
+    case.op(start, 0, seq_t, "S", case.word(0x63), 0xFF, case.data(), opid=first_store)
+    case.op(start + 4, 0, seq_x, "L", word_x, 0xFF, opid=trained)
+    case.op(start + 14, 0, seq_z, "S", word_x, 0xFF, case.data(), opid=second_store)
+    case.event(start + 14, f"expect_squash {seq_x}")
+    for index, seq in enumerate(seqs_untrained):
+        case.op(start + 17 + index, 1, seq, "L", case.word(0x64, index % 4), 0xFF, opid=110 + index)
+    for seq in seqs_untrained:
+        case.event(start + 60, f"expect_result {seq}")
+    case.op(start + 80, 0, seq_o, "L", case.word(0x65), 0xFF, opid=109)
+
+    # Decay on port 1
+    start = 160
+    case.blank(start)
+    case.comment(start, f"""Decay and a later wait on port 1. Eight stores push store Z out of the
+recent list. Load B of opid {trained} then waits on port 1 behind the held
+store E, and when E is sent, the dispatch head reaches B and lowers the
+confidence of opid {trained} on port 1. Load C of opid {trained} on port 1
+must still wait, for its older store D of opid {second_store}, and forward
+from it rather than be squashed.""")
+    cycle = recent_fillers(start, 8)
+    seq_e = case.new_seq()
+    seq_b = case.new_seq()
+    seq_d = case.new_seq()
+    seq_c = case.new_seq()
+    word_c = case.word(0x66)
+    case.op(cycle + 4, 1, seq_b, "L", case.word(0x67), 0xFF, opid=trained)
+    case.op(cycle + 30, 0, seq_e, "S", case.word(0x68), 0xFF, case.data(), opid=201)
+    case.op(cycle + 50, 1, seq_c, "L", word_c, 0xFF, opid=trained)
+    case.op(cycle + 60, 0, seq_d, "S", word_c, 0xFF, case.data(), opid=second_store)
+    case.event(cycle + 60, f"expect_no_squash {seq_c}")
+
+    # Wait slot 2 above seq 128
+    start = 300
+    case.blank(start)
+    count = 129 - case.seq
+    case.comment(start, f"""Wait slot 2. {count} stores take the seq numbers up to 128. Load H is
+held back, and loads W0, W1 and W2 of opid {trained} wait on port 1 in
+slots 0, 1 and 2. Store V of opid {second_store} on port 1, older than all
+three and less than 128 below W2, releases them. W2 must be answered long
+before H is sent.""")
+    cycle = recent_fillers(start, count)
+    seq_h = case.new_seq()
+    seq_v = case.new_seq()
+    seqs_waiting = [case.new_seq() for _ in range(3)]
+    for index, seq in enumerate(seqs_waiting):
+        case.op(cycle + 4 + index, 1, seq, "L", case.word(0x69, index), 0xFF, opid=trained)
+    case.op(cycle + 20, 1, seq_v, "S", case.word(0x6A), 0xFF, case.data(), opid=second_store)
+    case.event(cycle + 60, f"expect_result {seqs_waiting[2]}")
+    case.op(cycle + 90, 0, seq_h, "L", case.word(0x6B), 0xFF, opid=108)
+    case.write()
+
+
 load_pairs()
 store_cases()
 load_entry_cases()
+load_credit_cases()
+predictor_cases()
