@@ -648,3 +648,89 @@ only the setup swaps, then by ``make eco_threshold`` with the hold swaps.
 is expected to give a slightly different database; it has not been run
 from a clean checkout. The bank's hold margin for flat timing at the top
 (6.4 ps in the first full pass) is not kept: the ECO holds 2 ps.
+
+13. Run T: the ECO on a clean build
+===================================
+
+The bank built from a clean checkout for release 1.0 came out of routing
+at -26.5 ps (11 endpoints) with hold -2.9 ps at FF, and ``make bank-eco``
+left it at -6.0 ps at ``u_load_queue.report_data[30]`` with two pins over
+the slew limit (runs/release_1_0.rst). The ECO log showed two causes. The
+repair had brought the worst endpoint to +5.9 ps on its estimate, and the
+whole route after it took that endpoint to -9.3 ps, a shift of 15.2 ps
+against the ECO's setup margin of 2 ps. The two slew pins, and a third in
+a later trial, are loads of one net, ``net10477``, whose extracted slew
+rose from 276 to 281 ps before the route to 323 to 334 ps after it, and a
+threshold swap of its driver gained only 4 ps.
+
+Three changes followed (commits ef08d1a and a928f9c).
+
+* The repair before the route works to 20 ps above zero, with sizing and
+  buffering as well as threshold swaps.
+* Before the route, each net with a load over 265 ps is split at its slow
+  loads (``LSQ_ECO_SLEW_SPLIT_LIMIT``), which covers the 53 ps rise seen
+  on ``net10477``.
+* After the route, threshold swaps mend setup, hold and the drivers of
+  nets over the slew limit, and a second pass lets registers take part,
+  since the worst path's gates were all SLVT already.
+
+Run T is the ECO of a928f9c on release 1.0's routed bank, whose flow has
+not changed since ca90507, at the pinned 8 threads, so it is the database
+that ``make bank-eco`` gives from a clean checkout. A trial with the first
+change alone (at ef08d1a) ended at +5.4 ps with the three slew pins of
+``net10477``. The repair of run T split 11 nets, upsized 4 drivers,
+swapped 41 delay cells for smaller ones and 34 gates to SLVT, resized 21
+cells and added 3 buffers and 3 hold buffers. The flow's extraction of
+each step read as follows (ps).
+
+==========================  ===========  ==========  ==========
+Step                        Setup func   Hold func   Slew pins
+                            SS           FF
+==========================  ===========  ==========  ==========
+Routed, before the ECO      -26.5 (11)   -2.9        1
+Whole route                 -25.8 (26)   -0.1        0
+Threshold swaps             -3.1 (1)     +2.2        0
+Swaps with registers        +3.9         +2.2        0
+==========================  ===========  ==========  ==========
+
+The first pass swapped 12 gates to SLVT and one to a slower twin for hold.
+The second swapped ``compare_op[106]`` and ``report_data[30]``, the
+launching and capturing registers of the worst path, with two buffers on
+it. A whole sign-off run of run T at commit a928f9c passed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 519 s
+   PASS  slack        42 of 42 items passed, 522 s
+   PASS  routing      6 of 6 items passed, 649 s
+   PASS  ir           2 of 2 items passed, 831 s
+   PASS  drc          3 of 3 items passed, 1436 s
+   PASS  mutants      2 of 2 items passed, 2013 s
+   SIGNOFF PASS lsq_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The following table gives sign-off's figures against release 1.0 and run
+O2.
+
+===============================  ========================  ========================  ========================
+Figure                           Run O2                    Release 1.0               Run T
+===============================  ========================  ========================  ========================
+Setup, func SS                   +2.4 ps                   -6.0 ps (1 endpoint)      +3.9 ps
+Hold, FF                         +2.3 ps                   +2.4 ps                   +2.2 ps
+Slew over the limit              none                      2 pins, up to 325.8 ps    none
+IR drop, VDD / VSS               0.27% / 0.38%             0.27% / 0.37%             0.27% / 0.37%
+Power at the workload            13.97 mW                  13.94 mW                  13.94 mW
+Cell area                        6,983.7 um2               6,987.1 um2               6,988.7 um2
+Utilization, final               60.93%                    n/a                       60.95%
+Mutants                          27 of 30, 20 of 20        n/a                       27 of 30, 20 of 20
+===============================  ========================  ========================  ========================
+
+A second whole run at commit eb4c88c, whose directed cases catch more
+mutants, recorded these figures in runs/signoff.csv (``signoff run
+--record``) and passed as well, with 29 of 30 and 20 of 20 mutants caught.
+The one survivor, ``ren_in`` of the return-tag register file stuck at 1,
+differs only while the file's read clock is gated off by the same enable.
+
+The worst drops are at ``u_store_queue.u_data_low.u_macro`` (VDD, 1.89 mV)
+and ``clkbuf_leaf_104_clk_regs`` (VSS, 2.61 mV). ``make bank-eco`` runs
+``eco_threshold`` twice, once inside ``eco`` and once as its own goal; the
+second found nothing to swap in run T and only wrote its logs again.
