@@ -779,9 +779,26 @@ dict for {net_name pins} $slow_loads {
     incr y $pin_y
   }
   set count [llength $pins]
+  set x [expr {$x / $count}]
+  set y [expr {$y / $count}]
+
+  # At the top a net's slow loads can sit 260 um from their driver, where a
+  # buffer beside them leaves the whole wire in front of it (top run T: 9
+  # such buffers with 321 to 558 ps at their inputs after the route). With
+  # LSQ_ECO_SPLIT_MIDPOINT set, the buffer goes halfway to the driver.
+  if {[env_var_exists_and_non_empty LSQ_ECO_SPLIT_MIDPOINT] && $::env(LSQ_ECO_SPLIT_MIDPOINT)} {
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found driver_x driver_y
+        set x [expr {($x + $driver_x) / 2}]
+        set y [expr {($y + $driver_y) / 2}]
+        break
+      }
+    }
+  }
   log_cmd insert_buffer -buffer_cell $::env(LSQ_ECO_SPLIT_BUFFER) -load_pins $pins \
     -buffer_name slew_split_ -net_name slew_split_net_ \
-    -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]]
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 puts "ECO: [dict size $slow_loads] nets split at their slow loads, $upsized drivers upsized"
 

@@ -183,9 +183,12 @@ eco: final
 ROUTE_ECO_VARIANT = eco_route
 ROUTE_ECO_CORES   = 12
 ROUTE_ECO_SETUP_MARGIN = 15
-# Nets over 265 ps are split before the route, as in the bank's ECO.
+# Only nets over the limit are split before the route, each with its buffer
+# halfway between the driver and the slow loads. In top run T a split at
+# 265 ps, as in the bank's ECO, with the buffers at the loads, split 68 nets,
+# and the route left 9 of the new buffers with 321 to 558 ps at their inputs.
 ROUTE_ECO_SLEW_LIMIT       = 320
-ROUTE_ECO_SLEW_SPLIT_LIMIT = 265
+ROUTE_ECO_SLEW_SPLIT_LIMIT =
 ROUTE_ECO_RESULTS = $(WORK_HOME)/results/asap7/freight_lsq/$(ROUTE_ECO_VARIANT)
 ROUTE_ECO_ORFS    = $(ORFS_BUILT) FLOW_VARIANT=$(ROUTE_ECO_VARIANT) NUM_CORES=$(ROUTE_ECO_CORES)
 
@@ -194,7 +197,7 @@ eco_route:
 	mkdir -p $(ROUTE_ECO_RESULTS)
 	LSQ_ECO_STEP=repair LSQ_ECO_MODE=func LSQ_ECO_ODB=$(ECO_RESULTS)/6_final.odb LSQ_ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  LSQ_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L LSQ_ECO_SPLIT_BUFFER=BUFx4_ASAP7_75t_L LSQ_ECO_REPAIR_DESIGN=0 \
-	  LSQ_ECO_SLEW_LIMIT=$(ROUTE_ECO_SLEW_LIMIT) LSQ_ECO_SLEW_SPLIT_LIMIT=$(ROUTE_ECO_SLEW_SPLIT_LIMIT) \
+	  LSQ_ECO_SLEW_LIMIT=$(ROUTE_ECO_SLEW_LIMIT) LSQ_ECO_SLEW_SPLIT_LIMIT=$(ROUTE_ECO_SLEW_SPLIT_LIMIT) LSQ_ECO_SPLIT_MIDPOINT=1 \
 	  $(ROUTE_ECO_ORFS) SETUP_SLACK_MARGIN=$(ROUTE_ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_repair run
 	LSQ_ECO_STEP=unroute $(ROUTE_ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_unroute run
