@@ -65,7 +65,7 @@ define mark_bank_stage
 	cp $(BANK_SOURCE) $(TOP_RESULTS)/$(1).bank
 endef
 
-.PHONY: ideal_views views synth floorplan global_place place place_report cts global_route route final eco eco_route eco_route_flops tap_arrivals cell_count clean \
+.PHONY: ideal_views views synth floorplan global_place place place_report cts global_route route final eco eco_route eco_route_flops eco_route_fresh tap_arrivals cell_count clean \
         clean_% do-% built-%
 
 # Bank views from its placed and its routed database
@@ -209,6 +209,7 @@ eco_route:
 	$(ROUTE_ECO_ORFS) do-6_report do-gds
 	cp $(ROUTE_ECO_RESULTS)/6_1_fill.sdc $(ROUTE_ECO_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory -f $(TOP_FLOW_DIR)/Makefile eco_route_flops
+	$(MAKE) --no-print-directory -f $(TOP_FLOW_DIR)/Makefile eco_route_fresh
 	cp $(BANK_SOURCE) $(ROUTE_ECO_RESULTS)/6_final.bank
 
 # A second pass of swaps in which registers take part too: on run S the
@@ -220,6 +221,21 @@ eco_route_flops:
 	LSQ_ECO_STEP=vt LSQ_ECO_MODE=func LSQ_ECO_FLOP_SWAPS=1 LSQ_ECO_CLOCK_PADS=1 LSQ_ECO_ODB=$(ROUTE_ECO_RESULTS)/6_final.odb LSQ_ECO_SPEF=$(ROUTE_ECO_RESULTS)/6_final.spef \
 	  $(ROUTE_ECO_ORFS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_vt_flops run
+	$(ROUTE_ECO_ORFS) do-6_report do-gds
+	cp $(ROUTE_ECO_RESULTS)/6_1_fill.sdc $(ROUTE_ECO_RESULTS)/6_final.sdc
+
+# A last pass of the same swaps with a wider setup margin. Sign-off reads
+# the fabric inputs' paths a little worse than the flow's session: in top
+# run T it read rsp0_ready to u_return.rsp1_data[4] at -0.3 ps where the
+# swaps, and a new session of them, had read +2.1 ps, with two RVT gates
+# left on the path.
+ROUTE_ECO_FINAL_MARGIN = 5
+
+eco_route_fresh:
+	test -f $(ROUTE_ECO_RESULTS)/6_final.odb
+	LSQ_ECO_STEP=vt LSQ_ECO_MODE=func LSQ_ECO_FLOP_SWAPS=1 LSQ_ECO_CLOCK_PADS=1 LSQ_ECO_ODB=$(ROUTE_ECO_RESULTS)/6_final.odb LSQ_ECO_SPEF=$(ROUTE_ECO_RESULTS)/6_final.spef \
+	  $(ROUTE_ECO_ORFS) SETUP_SLACK_MARGIN=$(ROUTE_ECO_FINAL_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_vt_fresh run
 	$(ROUTE_ECO_ORFS) do-6_report do-gds
 	cp $(ROUTE_ECO_RESULTS)/6_1_fill.sdc $(ROUTE_ECO_RESULTS)/6_final.sdc
 
