@@ -642,3 +642,99 @@ as listed in ``signoff/pending``; flat hold is met everywhere (+3.1 ps at
 FF). The timing model check on that hand-off passes, each worst
 difference between the models and flat timing printed as 0.0 ps in func
 and half at SS and FF.
+
+11. Run T: the top on the clean bank build
+==========================================
+
+Run T is the top built from synthesis at commit a928f9c (taps balanced on
+24890b9's shifts, its routed ECO round as at 86d5af4) on the views of bank
+run T (runs/bank_closure.rst, section 13), at 12 threads throughout, so it
+repeats what ``make top-final`` does on a clean checkout. Two changes to
+the tree came from run S:
+
+* The trunk and tap buffers are SLVT. The clock enters at the south-east
+  corner, so the path to the west bank and the west column sets the
+  insertion; on run S's routed database the SLVT twins of its 15 trunk and
+  tap buffers took the clock at ``u_bank0/clk`` from 298.3 to 265.7 ps at
+  SS.
+* The taps are balanced on the shifts measured on run S (``make
+  tap_arrivals``), since run S's taps, balanced on run R's, came out of
+  extraction at 548.5 to 575.8 ps against 561 to 581 ps aimed at.
+
+The tree step took 6 minutes with 1,412 hold buffers (1,715 in run S) and
+aimed every tap at 522 to 549 ps on the corrected estimate (565 to 581 in
+run S). Repair at global route took func setup from -118.5 ps to +0.1 ps
+in the flow's view with 111 more hold buffers and no overflow, and
+detailed routing took 38 minutes with no marker. The flow's extraction of
+each step read as follows (func, ps).
+
+===================================  ===========  ===========  ===========
+Step                                 Setup SS     Hold FF      Slew pins
+===================================  ===========  ===========  ===========
+Routed, before the ECO               -38.4 (106)  +1.5         5
+Threshold ECO (``eco``)              +2.1         +2.8         2
+Round, repair (15 ps margin)         +6.3 (est.)  n/a          n/a
+Round, whole route                   -3.7 (5)     +5.3         1
+Round, swaps with clock pads         +0.8         +5.3         0
+Round, register swaps                +2.1         +5.3         0
+Last swaps at a 5 ps margin          +5.3         +5.3         0
+===================================  ===========  ===========  ===========
+
+The threshold ECO swapped 121 gates to SLVT, 3 to slower twins for hold,
+8 clock pads and 4 slew drivers, and left two loads of ``net10914`` at
+493.7 ps. That net runs 195 um west from its driver, the placement repair
+buffer ``place10916`` at x = 262 um, to its two loads at x = 67 um. The
+routed round's first trial split every net with a load over 265 ps at its
+slow loads, as the bank's ECO does: 68 nets, with 30 drivers upsized. The
+buffer then sat beside the loads with the whole wire in front of it, and
+after the route 9 of the new buffers had 321 to 558 ps at their inputs, so
+the trial was discarded. The round that was kept splits only the nets over
+the limit and puts each buffer halfway between the driver and its slow
+loads (``LSQ_ECO_SPLIT_MIDPOINT``); it split ``net10914`` at (164.7, 36.9)
+um, resized 59 cells (56 of them to SLVT) and added 2 buffers, and its
+whole route took 44 minutes with no marker.
+
+A first whole sign-off run of that round failed ``slack`` by 0.3 ps at one
+endpoint in func and half, ``rsp0_ready`` to ``u_return.rsp1_data[4]``,
+which the swaps had read at +2.1 ps. The path kept two RVT gates
+(``_34394_``, NAND2x1, 108 ps, and ``_34395_``, OA211x2). A new session of
+the same swaps read +2.1 ps too, so the difference does not come from the
+session's reference register. The round therefore ends with a pass of the
+swaps at a 5 ps margin (``eco_route_fresh``, commit 1abb2e6), which took
+15 gates on the return buffer's result paths and the register
+``u_dispatch.bank_op_data[501]`` to SLVT. A whole sign-off run at commit
+1abb2e6 (``signoff run --record``, with bank run T's whole run under
+``levels``) then signs the top off:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 418 s
+   PASS  slack        63 of 63 items passed, 421 s
+   PASS  lvs          7 of 7 items passed, 679 s
+   PASS  ir           3 of 3 items passed, 1001 s
+   PASS  mutants      2 of 2 items passed, 1972 s
+   PASS  drc          3 of 3 items passed, 2236 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS freight_lsq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The table compares it with run S.
+
+================================  =====================  =====================
+Sign-off                          Run S (2a63d28)        Run T (1abb2e6)
+================================  =====================  =====================
+Setup func SS                     +3.4 ps                +3.4 ps
+Setup half SS                     +4.7 ps                +3.4 ps
+Hold FF, every mode               +4.3 ps                +3.6 ps
+Slew over the limit               none                   none (worst 317.2 ps)
+IR VDD / VDD_SW / VSS             0.66 / 0.84 / 0.90%    0.69 / 0.84 / 0.93%
+Power at the workload             69.76 mW               69.78 mW
+Cell area of the top              4,952.2 um2            4,930.1 um2
+Clock power                       3.7 mW                 3.8 mW
+Mutants                           26 of 30, 19 of 20     30 of 30, 20 of 20
+Verdict                           SIGNOFF PASS           SIGNOFF PASS
+================================  =====================  =====================
+
+The worst drops are at ``clkbuf_leaf_9_clock_tap_3`` (VDD, 4.85 mV), a
+``u_bank2`` pin at (278.7, 117.8) um (VDD_SW, 5.85 mV) and
+``clock_tap_u_bank0_buffer`` (VSS, 6.54 mV).
+
