@@ -245,25 +245,25 @@ Bank         ``clk`` at SS (ps)    ``clk`` at FF (ps)    ``clk_ring`` at SS (ps)
 The insertion delay from the ``clk`` port to the registers and SRAM clock
 pins of both levels is given in the next table, from
 ``scripts/clock_report.sh`` on the final netlists and SPEFs of the top's
-run S after both post-route ECO stages (commit 2a63d28) and the bank's run
-O2, at SS. The limits are 595 ps of insertion and 100 ps of skew
-(*Freight-LSQ load-store ordering queue*, section 8.7), and both are
+run T after both post-route ECO stages (commit 1abb2e6) and the bank's run
+T, at SS. The limits are 595 ps of insertion and 100 ps of skew
+(*Freight-LSQ load-store ordering queue*, section 8.7), and insertion is
 missed at SS (section 14).
 
 =========================  =======  =========  =========  =========
 Sinks                      Pins     Min (ps)   Mean (ps)  Max (ps)
 =========================  =======  =========  =========  =========
-top registers              5512     536.8      562.9      613.7
-predictor SRAMs            2        566.6      566.7      566.8
-``u_bank0`` registers      6612     536.4      565.9      615.1
-``u_bank1`` registers      6612     548.4      578.0      627.0
-``u_bank2`` registers      6612     542.4      571.9      621.1
-``u_bank3`` registers      6612     554.5      584.0      633.1
-register files, 4 banks    24       611.3      629.8      644.3
+top registers              5512     529.3      550.0      595.6
+predictor SRAMs            2        539.2      539.3      539.4
+``u_bank0`` registers      6612     519.9      553.9      589.8
+``u_bank1`` registers      6612     535.8      569.8      605.6
+``u_bank2`` registers      6612     513.3      547.3      583.2
+``u_bank3`` registers      6612     523.2      557.2      593.1
+register files, 4 banks    24       579.2      598.6      616.4
 =========================  =======  =========  =========  =========
 
-At SS the skew is 102.0 ps and the insertion 644.3 ps; at FF 84.9 ps and
-427.9 ps, within both limits. The port budgets of
+At SS the skew is 99.6 ps and the insertion 616.4 ps; at FF 90.4 ps and
+424.7 ps, within both limits. The port budgets of
 *Freight-LSQ interface*, section 7, count from the mean clock arrival at the
 port registers, not from the ideal clock at the ``clk`` port. The chip's
 clock tree must therefore deliver the partners' clocks aligned with that
@@ -301,31 +301,30 @@ solves each rail at the workload's power only and offers no scale for the
 1.25 times case. A static drop on a resistive grid with fixed supplies is
 linear in the load currents, so the drop at 1.25 times the power is 1.25
 times the drop below, which is how the last column is derived. The top's
-drops are those of its run S after both post-route ECO stages (commit
-2a63d28; the same to 0.01% as after the threshold ECO alone) and the bank's those
-of its run O2, from sign-off's per-rail pin voltages (0.7 V supply,
-typical corner), as given in the following table.
+drops are those of its run T after both post-route ECO stages (commit
+1abb2e6) and the bank's those of its run T, from sign-off's per-rail pin
+voltages (0.7 V supply, typical corner), as given in the following table.
 
 =========  =======  ==========  ==========  ============  =========  ======================================  ===========
 Level      Rail     Power (mW)  Drop (mV)   Drop (%)      Limit (%)  Worst pin                               x1.25 (%)
 =========  =======  ==========  ==========  ============  =========  ======================================  ===========
-top        VDD      69.76       4.65        0.66          1.9        ``clkbuf_leaf_10_clock_tap_3``          0.83
-top        VDD_SW   69.76       5.86        0.84          1.9        ``u_bank2`` pin at (278.7, 117.8) um    1.05
-top        VSS      69.76       6.28        0.90          1.9        ``clock_tap_u_bank0_buffer``            1.12
-bank       VDD      14.00       1.89        0.27          0.5        ``u_store_queue.u_data_low``            0.34
-bank       VSS      14.00       2.65        0.38          0.5        ``clkbuf_leaf_104_clk_regs``            0.47
+top        VDD      69.78       4.85        0.69          1.9        ``clkbuf_leaf_9_clock_tap_3``           0.87
+top        VDD_SW   69.78       5.85        0.84          1.9        ``u_bank2`` pin at (278.7, 117.8) um    1.05
+top        VSS      69.78       6.54        0.93          1.9        ``clock_tap_u_bank0_buffer``            1.17
+bank       VDD      13.94       1.89        0.27          0.5        ``u_store_queue.u_data_low``            0.34
+bank       VSS      13.94       2.61        0.37          0.5        ``clkbuf_leaf_104_clk_regs``            0.47
 =========  =======  ==========  ==========  ============  =========  ======================================  ===========
 
 The top's power column is the whole block's, of which each bank instance
-draws the 13.97 mW of the bank's own run at its pins. Through the
-hierarchy the drop is 0.93% on VDD and 1.28% on VSS at the workload's
-power, and 1.17% and 1.59% at 1.25 times, within the specification's 2.4%
+draws the 13.94 mW of the bank's own run at its pins. Through the
+hierarchy the drop is 0.96% on VDD and 1.30% on VSS at the workload's
+power, and 1.20% and 1.63% at 1.25 times, within the specification's 2.4%
 and 3%. The east banks' current reaches VDD_SW only, which its own bumps
 over the east pair feed. The figures rest on the register files'
 typical-only views and the SRAM power of the specification, and are
 estimates. The voltage maps of the top's rails were drawn by the same
 script on run P, whose banks drew no current; they were not drawn again
-for run S.
+for runs S and T.
 
 10 Test
 =======
@@ -722,17 +721,18 @@ A copy of the UPF with those two changes passes.
 14.3 Open items
 ---------------
 
-The top's drop, timing and clock figures come from its run S after both
-post-route ECO stages (commit 2a63d28), which signs off; the timing model's
-figures from run R and run S. The bank's drop and power come from its run
-O2, which signs off. The items below are open.
+The top's drop, timing and clock figures come from its run T after both
+post-route ECO stages (commit 1abb2e6), which signs off; the timing model's
+figures from runs R, S and T. The bank's drop and power come from its run
+T, which signs off. The items below are open.
 
-* Timing signs off at both levels on those databases, but release 1.0,
-  one ``make signoff`` from a clean checkout (commit ca90507), does not:
-  its bank misses setup by 6.0 ps at one endpoint with 2 slew pins, and
-  its top had no routed ECO round yet. Flat, the clock misses skew
-  (102.0 ps) and insertion (644.3 ps) at SS (section 8), and flat setup
-  misses by 21.2 ps at bank 3's cache response inputs and ``rsp0_ready``.
+* Timing signs off at both levels on run T, which repeats the stages of
+  ``make signoff`` from release 1.0's clean bank build. Release 1.0 itself
+  (commit ca90507) does not sign off: its bank misses setup by 6.0 ps at
+  one endpoint with 2 slew pins, and its top had no routed ECO round yet.
+  Flat, the clock misses insertion (616.4 ps) at SS (section 8), flat setup
+  misses by 5.2 ps at ``rsp0_ready`` and flat hold by 0.1 ps at bank 0's
+  cache response inputs.
 * The UPF's isolation signals and clamp cells must match the final netlist
   (section 14.1).
 * The ``shift`` models have no early view, and the transition tables of

@@ -67,6 +67,10 @@ top S, eco_route, half   sign-off, extracted        +4.7         0           +4.
 bank, release 1.0        sign-off, extracted        -6.0         -6          +2.4        0 (GRT)        0      6,987.1 (1)  release_1_0
 top, release 1.0, func   sign-off, extracted        -4.6         -9          +5.5        0 (GRT)        0      4,940 (6)    release_1_0
 top, release 1.0, half   sign-off, extracted        -1.4         -3          +5.5        0 (GRT)        0      4,940 (6)    release_1_0
+bank T, ECO, routed      sign-off, extracted        +3.9         0           +2.2        0 (GRT)        0      6,988.7 (1)  bank_closure
+top T, func, routed      detailed route (8)         -38.4        -1,019      +1.5        0 (GRT)        0      n/a          top_closure
+top T, eco_route, func   sign-off, extracted        +3.4         0           +3.6        0 (GRT)        0      4,930 (6)    top_closure
+top T, eco_route, half   sign-off, extracted        +3.4         0           +3.6        0 (GRT)        0      4,930 (6)    top_closure
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
 
 (1) At synthesis, without wires, against -269.7 ps for the flat synthesis
@@ -88,6 +92,8 @@ the router itself ended with no marker (bank_closure, section 12).
 (``scripts/slvt_share.py``).
 (7) Single-corner sessions on the routed SPEF before the ECO
 (``scripts/stage_timing.sh``).
+(8) The flow's extraction before the ECO, as the ECO's report reads it
+in func.
 
 Areas are standard-cell areas of the level's own cells (the top's exclude
 the banks and SRAMs). Bank runs R1 to R5 are at 32 store entries, R6 and

@@ -738,3 +738,19 @@ The worst drops are at ``clkbuf_leaf_9_clock_tap_3`` (VDD, 4.85 mV), a
 ``u_bank2`` pin at (278.7, 117.8) um (VDD_SW, 5.85 mV) and
 ``clock_tap_u_bank0_buffer`` (VSS, 6.54 mV).
 
+
+The project's own checks on run T (``scripts/final_checks.sh``, after
+``make handoff`` of the same databases) pass scan shift through every
+chain, the clock at FF (skew 90.4 ps, insertion 424.7 ps), SLVT share
+(bank 18.4%, top 11.3%, whole block 17.3% of cells), both floorplans, the
+clamps, the UPF names, the power-off simulation from a zero and two
+random starts, and the timing model check on the hand-off (every worst
+difference 0.0 ps). Flat, the clock at SS has 99.6 ps of skew, within the
+limit for the first time, and 616.4 ps of insertion against 595 ps (run
+S: 102.0 and 644.3 ps). The latest sink is a register file of
+``u_bank1``, whose clock pin the trunk reaches at about 264 ps and whose
+register files sit about 41 ps behind its registers. Flat setup misses by
+5.2 ps at ``rsp0_ready`` into ``u_return.rsp1_data[10]`` (run S: 21.2 ps,
+at bank 3's cache response inputs), and flat hold by 0.1 ps at
+``cache0_rsp_data[8]`` into bank 0's arrival register. Both stay in
+``signoff/pending``.

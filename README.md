@@ -15,38 +15,51 @@ on the switched supply VDD_SW behind isolation clamps.
 
 ![Routed freight_lsq](runs/top_final.png)
 
-*The routed top of run S after both of its ECO stages (runs/top_closure.rst,
-section 10), signed off: the four banks along the north, the predictor SRAMs in the
+*The routed top of run T after both of its ECO stages (runs/top_closure.rst,
+section 11): the four banks along the north, the predictor SRAMs in the
 north-west corner, the top's cells in the west column and the south strip.
-The signed-off bank of run O2 (runs/bank_closure.rst, section 12) is in
+The bank of run T (runs/bank_closure.rst, section 13) is in
 runs/bank_final.png.*
 
 ## Release 1.0 and status
+
+**Run T** is the flow of the current commit taken stage by stage from
+release 1.0's clean build of the bank: the bank's ECO on its routed
+database, then the top from synthesis on the ECO's views through both of
+its ECO stages, at the thread counts that the Makefiles pin. The bank's
+flow up to routing has not changed since the release commit, so run T is
+what `make signoff NUM_CORES=8` is expected to give from a clean checkout;
+that one command has not been run again.
+
+- `lsq_bank`, run T (runs/bank_closure.rst, section 13): **SIGNOFF PASS**
+  in two whole runs (commits a928f9c and eb4c88c), setup +3.9 ps at SS,
+  hold +2.2 ps at FF, no slew pin.
+- `freight_lsq`, run T on bank run T (runs/top_closure.rst, section 11):
+  **SIGNOFF PASS** in a whole run at commit 1abb2e6 with bank run T's whole
+  run under `levels`, setup +3.4 ps in func and half at SS, hold +3.6 ps at
+  FF, no slew pin, DRC, LVS, IR (0.69% VDD, 0.84% VDD_SW, 0.93% VSS) and
+  every function check passing, 30 of 30 and 20 of 20 mutants caught.
 
 **Release 1.0** is `make signoff NUM_CORES=8` run once from a clean
 checkout of commit ca90507 with an empty build/ (runs/release_1_0.rst). It
 is **not signed off**: `signoff` gives SIGNOFF FAIL for `lsq_bank` (setup
 -6.0 ps at one endpoint at SS, 2 pins up to 325.8 ps over the 320 ps slew
 limit) and so SIGNOFF FAIL for `freight_lsq` through its levels check, with
-the top's own setup -4.6 ps in func and slew on 2 pins open. The bank rebuilt
-from a clean checkout does not reproduce run O2, which was made by partial
-reruns of the flow, and the release commit did not yet have the top's
-routed ECO round. The run took 5 h 57 min; `make handoff` built every view,
-and of the own checks 14 passed and 2 failed (the flat clock at SS, skew
-100.1 ps and insertion 644.3 ps, and flat setup -4.6 ps).
+the top's own setup -4.6 ps in func and slew on 2 pins open. The run took
+5 h 57 min. Run T answers its bank misses at their causes: the ECO now
+repairs 20 ps above zero before its whole route, which moved the worst
+endpoint by 15.2 ps in the release, splits the nets that the route pushes
+over the slew limit, and lets registers take part in the last threshold
+swaps. Earlier signed-off databases (bank run O2, top run S) were made by
+partial reruns and are superseded.
 
-The best databases sign off at both levels, but not from one clean run:
-
-- `lsq_bank`, run O2 (runs/bank_closure.rst, section 12): **SIGNOFF PASS**,
-  setup +2.4 ps at SS, hold +2.3 ps at FF.
-- `freight_lsq`, run S on bank O2 with the ECO stages `eco` and
-  `eco_route` of commit 2a63d28 (runs/top_closure.rst, section 10):
-  **SIGNOFF PASS** in a whole run at commit 2a63d28, setup +3.4 ps in
-  func and +4.7 ps in half at SS, hold +4.3 ps at FF, no slew pin, DRC,
-  LVS, IR, levels and every function check passing.
-
-The project's own checks still miss on the top (`signoff/pending`): the
-flat clock at SS (skew and insertion) and flat setup at the ports.
+The project's own checks (`scripts/final_checks.sh` with `make handoff` on
+run T) pass scan shift, the clock at FF, SLVT share, floorplans, clamps,
+UPF names, the power-off simulation from a zero and two random starts and
+the timing model against flat timing (every worst difference 0.0 ps). Two miss and stay in `signoff/pending`: the flat clock at SS
+(skew 99.6 ps now within 100 ps, insertion 616.4 ps against 595 ps) and
+flat timing (setup -5.2 ps at `rsp0_ready`, hold -0.1 ps at bank 0's cache
+response inputs, both at the ports).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -55,36 +68,36 @@ flat clock at SS (skew and insertion) and flat setup at the ports.
 | Forwarded-load latency | <= 9 cycles | 9 (8 before the return buffer registered each result on arrival) | 57f971c, signoff bench |
 | Squash latency | <= 7 cycles | 7 | 2d9201c, signoff bench of both levels (6 before it) |
 | Half-capacity rate (stated) | measured and stated | 145 ops / 100 cycles | 57f971c, signoff bench |
-| Mutants, bank | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | bank run O2 at 57f971c, signoff mutants |
-| Mutants, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 (27 and 18 before 57f971c); the survivors lie in the wait buffer, the predictor and the bank | 57f971c, signoff mutants (runs/rtl_after_freeze.rst, section 7), the same on run S with the ECO stages of 2a63d28 |
+| Mutants, bank | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor is `ren_in` of the return-tag register file stuck at 1, which differs only while the file's read clock is gated off by the same enable (27 of 30 before the directed cases of eb4c88c) | bank run T at eb4c88c, signoff mutants |
+| Mutants, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 with the directed cases of eb4c88c (26 of 30 and 19 of 20 before them) | top run T at 1abb2e6, signoff mutants |
 | Coverage, lines and branches | 90% | bank 100% / 100%, top 100% / 99.7% (845 of 845 lines, 286 of 287 branches) | first full pass for the bank, 57f971c for the top, signoff coverage |
 | Gate-level simulation | every run, four starts | passes at both levels | first full pass, signoff gatesim |
 | Bank placed setup at SS | -55.6 ps | -1.3 ps | 9863bc5, runs/bank_trial_placement.rst R8 |
 | Top placed setup at SS, func / half | -55.6 ps | -4.6 ps / +0.8 ps | 8ac1319, top placement with east clamps at their pins |
-| Bank routed setup / hold | >= 0 | +2.4 ps SS / +2.3 ps FF (SIGNOFF PASS) | bank run O2 (ECO of run O), signoff slack |
-| Top routed setup, func / half | >= 0 | +3.4 ps / +4.7 ps at SS after both ECO stages (SIGNOFF PASS); -4.7 / -3.7 ps after the threshold ECO alone; -46.8 / -10.5 ps before the ECO; run R -76.8 / -21.8 ps; run P -32.4 / -16.4 ps; release 1.0 -4.6 / -1.4 ps | top run S (55ba853 on bank run O2) with the ECO stages of 2a63d28, signoff slack |
-| Top routed hold | >= 0 | +4.3 ps at FF, every mode | top run S, ECO stages of 2a63d28, signoff slack |
-| Clock skew, insertion (clk port to every register and SRAM) | 100 ps, 595 ps | flat through both levels: 102.0 / 644.3 ps at SS (open), 84.9 / 427.9 ps at FF; each bank's own registers spread over 71.6 ps and its register files sit 55 ps behind their mean | top run S, ECO stages of 2a63d28, scripts/clock_report.sh |
-| Clock-pin slew at TT | 60 ps | passes at both levels | bank run O2, top run S with the ECO stages of 2a63d28, signoff clocks |
-| IR drop by rail | bank 0.5%, top 1.9% (3% in all at 1.25 times the workload) | bank VDD 0.27%, VSS 0.38% at 13.97 mW (0.34% and 0.47% at 1.25 times, run O2); top VDD 0.66%, VDD_SW 0.84%, VSS 0.90% at 69.8 mW with each bank drawing its own run's 13.97 mW, so 0.93% on VDD and 1.28% on VSS through the hierarchy; the top at 1.25 times not rerun on run S (run P: 0.53% and 0.62% at the top's own 12.6 mW); release 1.0: bank 0.27% / 0.37%, top 0.73% / 0.84% / 0.92% | bank run O2, top run S with the ECO stages of 2a63d28, signoff ir |
-| Power at the workload | stated | bank 13.97 mW (run O2); whole block 69.8 mW at TT, of which 57.9 mW in the four banks and two predictor SRAMs as macros and 3.7 mW in the top's clock (estimate: the SRAM figures are the specification's) | bank run O2, top run S with the ECO stages of 2a63d28, signoff power |
-| Routing, DRC and LVS | clean | bank router, routing check, DRC and LVS pass (run O2); top router ended with no marker after the whole route of the ECO round, routing check, DRC (185 of 924 windows) and LVS pass | bank run O2, top run S with the ECO stages of 2a63d28, signoff routing, drc, lvs |
-| Scan shift through every chain | passes | every chain passes on the routed netlists: 3 in the bank, 15 at the top with four bank netlists | bank run O2, top run S with the ECO stages of 2a63d28, scripts/scan_sim.sh |
+| Bank routed setup / hold | >= 0 | +3.9 ps SS / +2.2 ps FF (SIGNOFF PASS); run O2 +2.4 / +2.3 ps; release 1.0 -6.0 / +2.4 ps | bank run T (the ECO of a928f9c on release 1.0's clean build), signoff slack |
+| Top routed setup, func / half | >= 0 | +3.4 ps / +3.4 ps at SS after both ECO stages (SIGNOFF PASS); -38.4 ps before the ECO (flow's extraction); run S +3.4 / +4.7 ps; release 1.0 -4.6 / -1.4 ps | top run T (1abb2e6 on bank run T), signoff slack |
+| Top routed hold | >= 0 | +3.6 ps at FF, every mode | top run T, signoff slack |
+| Clock skew, insertion (clk port to every register and SRAM) | 100 ps, 595 ps | flat through both levels: 99.6 / 616.4 ps at SS (insertion open), 90.4 / 424.7 ps at FF; each bank's own registers spread over 66.2 ps and its register files sit about 41 ps behind their mean; the bank alone 79.8 / 353.0 ps at SS; run S 102.0 / 644.3 ps | top run T on bank run T, scripts/clock_report.sh |
+| Clock-pin slew at TT | 60 ps | passes at both levels (bank 42.5 ps, top 41.2 ps) | bank and top run T, signoff clocks |
+| IR drop by rail | bank 0.5%, top 1.9% (3% in all at 1.25 times the workload) | bank VDD 0.27%, VSS 0.37% at 13.94 mW; top VDD 0.69%, VDD_SW 0.84%, VSS 0.93% at 69.78 mW with each bank drawing its own run's current, so 0.96% on VDD and 1.30% on VSS through the hierarchy (1.20% and 1.63% at 1.25 times, by linearity); release 1.0: bank 0.27% / 0.37%, top 0.73% / 0.84% / 0.92% | bank and top run T, signoff ir |
+| Power at the workload | stated | bank 13.94 mW; whole block 69.78 mW at TT, of which 3.8 mW in the top's clock (estimate: the SRAM figures are the specification's) | bank and top run T, signoff power |
+| Routing, DRC and LVS | clean | router with no marker after each whole route, routing check, DRC and LVS pass at both levels | bank and top run T, signoff routing, drc, lvs |
+| Scan shift through every chain | passes | every chain passes on the routed netlists: 3 in the bank, 15 at the top with four bank netlists | bank and top run T, scripts/scan_sim.sh |
 | Four-state power-off simulation | no unknown at outputs or always-on flops | passes from a zero start and from random starts with seeds 1 to 40; each clamp group forced open fails | ba8549a and 57f971c, tb/power/run_power_off.sh, in CI with seeds 1, 2, 5 and 21 |
-| Clamp check on the final top | every east output through an always-on clamp | passes (538 outputs, 538 clamps, every enable from its ring register and `test_mode`) | top run S with the ECO stages of 2a63d28, scripts/check_clamps.sh |
-| Flat timing, both netlists and SPEFs | met in every mode and corner | hold met in every mode and corner (+3.1 ps at FF); setup -21.2 ps at SS in func and half at the cache response inputs of bank 3 and `rsp0_ready` (open); shift met | top run S with the ECO stages of 2a63d28, scripts/flat_timing.sh |
-| SLVT share | at most 32% of cells | bank 18.7%, top 11.3%, whole block 17.6% | bank run O2, top run S with the ECO stages of 2a63d28, scripts/slvt_share.py |
+| Clamp check on the final top | every east output through an always-on clamp | passes (538 outputs, 538 clamps, every enable from its ring register and `test_mode`) | top run T, scripts/check_clamps.sh |
+| Flat timing, both netlists and SPEFs | met in every mode and corner | setup -5.2 ps at SS in func and half (`rsp0_ready` to `u_return.rsp1_data[10]`, open); hold -0.1 ps at FF in func and half (`cache0_rsp_data[8]` into bank 0's arrival register, open); shift met; run S -21.2 ps setup, hold met | top run T on bank run T, scripts/flat_timing.sh |
+| SLVT share | at most 32% of cells | bank 18.4%, top 11.3%, whole block 17.3% | bank and top run T, scripts/slvt_share.py |
 | Bank cells | planned 25,000 (limit 50,000) | 41,860 at synthesis | first full pass, signoff size |
 | Top's own cells | planned 17,000 (limit 34,000) | 25,348 at synthesis | first full pass, signoff size |
 | Channels between partitions | <= 12 um | 10.152 um | scripts/floorplan_report.py |
 | Outline | bank 12,200 to 12,950 um2, top at most 90,200 um2, about 2:1 | bank 75.384 x 166.860 um (12,578.6 um2, 2.21:1), top 412.128 x 212.490 um (87,573.1 um2, 1.94:1) | RTL freeze, runs/rtl_freeze.rst |
-| Bank utilization | 54% at the floorplan | 53.8% at the floorplan; 60.93% final, 60.08% without hold buffers, 55.42% without hold or repair buffers (first pass final 64.70%) | bank run O, floorplan log and scripts/hold_buffers.tcl |
+| Bank utilization | 54% at the floorplan | 53.8% at the floorplan; 60.95% final (run T); in run O 60.93% final, 60.08% without hold buffers, 55.42% without hold or repair buffers (first pass final 64.70%) | bank runs T and O, floorplan log, signoff placement and scripts/hold_buffers.tcl |
 | Hold buffers in the bank | none set | 1,017 final with the 7 ps hold margin: 590 on scan links, 4 at register-file inputs, 423 functional; 681 without it (run N); first pass 4,757 | bank runs O and N, scripts/hold_buffers.tcl; the ECO of run O2 adds 3 and downsizes 68 |
 | Routing layers | none set | bank M2 to M6 with its supply pins on M6; top M2 to M7 | flow configuration |
-| Hold at FF, every mode | >= 0 | bank +2.3 ps (run O2); top +4.3 ps (run S with the ECO stages of 2a63d28) | signoff slack |
+| Hold at FF, every mode | >= 0 | bank +2.2 ps, top +3.6 ps | bank and top run T, signoff slack |
 | Cells as placed | about 117,000 with 14 macros | about 204,000 with 14 macros: four banks of 43,576 and the top's 29,691 | bank placement at 5c99caf, top placement of runs/top_closure.rst |
-| Timing model against flat timing | within 1% of the port's period | every setup, hold, latest and earliest output figure within 0.01 ps in func and half, with the models written from the flat design | top run S, ECO of cd493c6 (run R at SS, TT and FF), scripts/check_timing_model.sh |
-| UPF names against the netlist | every name found, every east output under a rule | passes (538 clamps under four rules) | top run S with the ECO stages of 2a63d28, scripts/check_upf.py |
+| Timing model against flat timing | within 1% of the port's period | every setup, hold, latest and earliest output figure within 0.01 ps in func and half at SS and FF, with the models written from the flat design | top run T, scripts/check_timing_model.sh on its hand-off |
+| UPF names against the netlist | every name found, every east output under a rule | passes (538 clamps under four rules) | top run T, scripts/check_upf.py |
 
 ## How the closure went
 
@@ -122,6 +135,15 @@ the limit).
   took the last 7.8 ps (runs/top_closure.rst, section 10). Routing only
   the changed nets beside the kept wires stopped three times with
   DRT-1231 on untouched pins.
+- Run T took the flow from one clean build. The bank's ECO now repairs
+  20 ps above zero before its whole route and splits nets that the route
+  pushes over the slew limit (runs/bank_closure.rst, section 13). The
+  top's trunk and tap buffers are SLVT, its taps balanced on run S's
+  measured shifts, and its routed ECO round splits each net over the slew
+  limit halfway between driver and loads and ends with swaps at a 5 ps
+  margin, where sign-off read an input path 2.4 ps worse than the flow
+  (runs/top_closure.rst, section 11). Directed cases now catch 30 of 30
+  and 20 of 20 mutants at the top and 29 of 30 and 20 of 20 in the bank.
 - The power-off simulation passes from a zero start and from random
   starts with seeds 1 to 40, and CI runs seeds 1, 2, 5 and 21. The Murphi
   models follow the RTL at HEAD; `make model` passes every run but one
@@ -144,9 +166,9 @@ Closed:
 - The register-file and SRAM clocks gated with their enables, and the
   power-off simulation passing from a zero start and from random starts
   (seeds 1 to 40; 1, 2, 5 and 21 in CI).
-- The bank: SIGNOFF PASS on run O2 with its post-route ECO as a scripted
-  stage (`make bank-eco`), each flow setting with its reason in
-  flow/lsq_bank/config.mk, flow/lsq_bank/Makefile and
+- The bank: SIGNOFF PASS on run T, the ECO of a clean build, with its
+  post-route ECO as a scripted stage (`make bank-eco`), each flow setting
+  with its reason in flow/lsq_bank/config.mk, flow/lsq_bank/Makefile and
   runs/bank_closure.rst.
 - The top's flow: clamps fixed beside their bank pins, the routed bank's
   full-outline abstract with a stage guard, clock gates split by cluster,
@@ -159,43 +181,56 @@ Closed:
   swaps, slew drivers and clock pads (`make -f flow/freight_lsq/Makefile
   eco`), then a round with new cells, the block routed whole again and
   swaps in which registers take part (`eco_route`).
-- The top signs off: SIGNOFF PASS on run S with both ECO stages
-  (runs/top_closure.rst, section 10), with bank run O2 passing under it.
+- The top signs off: SIGNOFF PASS on run T with both ECO stages
+  (runs/top_closure.rst, section 11), with bank run T passing under it.
 - `make handoff` (views of both levels with a manifest, the top's timing
   models and early views written from the flat design), the timing model
   check, the UPF name check, the clamp check and the IR report by rail. CI
-  runs its steps side by side (15 minutes, 7 of 7 steps passing, on a
-  clean clone at commit 02cb60c).
+  runs its steps side by side (15 to 18 minutes, 7 of 7 steps passing on
+  clean clones at commits eb4c88c, 86d5af4 and 1abb2e6).
 - Release 1.0 is recorded (runs/release_1_0.rst): one `make signoff` from
   a clean checkout of ca90507, not signed off.
 
 Open:
 
-- One clean `make signoff` that signs off both levels. In release 1.0 the
-  bank missed setup by 6.0 ps at one endpoint with 2 slew pins, since a
-  clean build does not reproduce run O2, and the release commit had no
-  routed ECO round for the top. The next release runs `eco_route` (commit
-  2a63d28 on); the bank needs an ECO that closes a clean build, not only
-  run O.
-- The placement cause of the top's worst path: `u_dispatch.bank_op_data`
-  registers sit up to 155 um from their logic, so their D pins see 115 ps
-  of slew; the routed ECO mends it by an SLVT register. The next top run
-  should keep the payload registers nearer their logic.
-- Own checks, in `signoff/pending`: the flat clock at SS, skew 102.0 ps
-  and insertion 644.3 ps against 100 and 595 ps (the trunk runs 400 um
-  from the `clk` port at the south-east corner to the west column, the
-  taps are balanced to the latest one, and each bank adds 313 ps to its
-  latest sink; a faster trunk on thicker layers or an earlier balance
-  target is not yet tried); flat setup -21.2 ps at SS at bank 3's cache
-  response inputs and at `rsp0_ready`, where the flat mean arrival of both
-  levels' registers sets the port budgets.
-- The bank ECO keeps 2 ps of hold; flat timing reads hold inside the banks
-  met on run S, so the 4 to 6 ps by which a block's hold can read worse
-  flat than alone was not seen here.
+- One `make signoff` from a clean checkout has not been run at the
+  current commit. Run T repeats its stages from release 1.0's clean bank
+  build at the pinned thread counts, and a repeat of the whole command is
+  expected to give the same databases, but that has not been shown.
+- The placement cause of the top's worst paths: `u_dispatch.bank_op_data`
+  registers sit far from their logic, and the routed ECO mends them by
+  SLVT registers (one in run S, one in run T). A placement repair buffer
+  in run T (`place10916`) sat 195 um from its two loads, which the routed
+  ECO split.
+- Own checks, in `signoff/pending`: the flat clock's insertion at SS,
+  616.4 ps against 595 ps, after three attempts (taps balanced on the
+  measured shift in runs R and S, then SLVT trunk and tap buffers in run
+  T). The clock enters at the south-east corner and its trunk runs about
+  300 um west to the west bank and column, and each bank adds up to 353 ps
+  with its register files about 41 ps behind its registers. Flat setup
+  -5.2 ps at `rsp0_ready` and flat hold -0.1 ps at bank 0's cache
+  response inputs: each level's port budget is met alone, and the flat
+  mean arrival of both levels' registers sets the reference. The bank's
+  ECO keeps 2 ps of hold, less than the 4 to 6 ps by which hold can read
+  worse flat than alone.
+- The top's input paths into the banks carry delay cells at both levels
+  (two HB4xp67 at the top and two in the bank on `cache3_rsp_data[31]` in
+  run S), since each level repairs hold against its own budget and the
+  bank's fast view asks for about 110 ps of hold at its cache response
+  pins.
+- The bank register file's `ren_in` stuck at 1 survives the mutant check:
+  it differs only while the file's read clock is gated off by the same
+  enable.
+- The directed cases `flush_at_byte_merge` and `load_queue_credits`
+  catch their mutants by exact timing (one cycle of margin in the first; a
+  store sent 6 cycles after the load in the second, where the design
+  passes for 5 to 8), so an RTL change of timing can make them fail
+  without a fault.
 - `signoff run --release` has not been run, since items are pending.
 
-The top's runs use 12 threads (`TOP_CORES`), its routed ECO round 8, the
-bank's ECO 8; the bank's flow runs at `NUM_CORES`.
+The top's runs use 12 threads (`TOP_CORES`), its routed ECO round 12, the
+bank's ECO 8; the bank's flow runs at `NUM_CORES` (8 for release 1.0 and
+run T).
 
 ## Tools
 
