@@ -4,10 +4,10 @@
 
 NUM_CORES ?= 4
 SIGNOFF   ?= signoff
-BANK_FLOW  = $(MAKE) --no-print-directory -f flow/lsq_bank/Makefile NUM_CORES=$(NUM_CORES)
+BANK_FLOW  = $(MAKE) --no-print-directory -j1 -f flow/lsq_bank/Makefile NUM_CORES=$(NUM_CORES)
 # The top's runs R and S used 12 threads; the router's result depends on the count.
 TOP_CORES ?= 12
-TOP_FLOW   = $(MAKE) --no-print-directory -f flow/freight_lsq/Makefile NUM_CORES=$(TOP_CORES)
+TOP_FLOW   = $(MAKE) --no-print-directory -j1 -f flow/freight_lsq/Makefile NUM_CORES=$(TOP_CORES)
 
 BANK_RESULTS = build/lsq_bank/results/asap7/lsq_bank/base
 TOP_RESULTS  = build/freight_lsq/results/asap7/freight_lsq/base
@@ -51,9 +51,10 @@ bank-final:
 	$(BANK_FLOW) final
 
 # Post-route ECO of the bank, the database that the top and sign-off read.
-# Run O2 took a second pass of threshold swaps.
+# Its last step is a pass of threshold swaps (eco_threshold); a second
+# pass, run up to run T, swapped nothing there.
 bank-eco: bank-final
-	$(BANK_FLOW) eco eco_threshold
+	$(BANK_FLOW) eco
 
 top-views: bank-place
 	$(TOP_FLOW) ideal_views
@@ -77,11 +78,28 @@ top-final: bank-eco
 # ============================================================================
 
 # Both levels from a clean checkout to GDS, signoff on each, then the
-# project's own checks of the final layouts.
-signoff: top-final
-	$(SIGNOFF) run signoff/lsq_bank.toml -j $(NUM_CORES) || true
+# project's own checks of the final layouts. The steps run side by side
+# where their inputs allow: the bank's signoff run beside the top's flow,
+# and the hand-off with the own checks beside the top's signoff run. Each
+# flow stage keeps its pinned thread count (the sub-makes run serially),
+# so the databases are those of the steps run one after another; release
+# 1.0 took 5 h 57 min with the steps in sequence. The bank's run ends
+# before the top's, whose levels check reads it.
+SIGNOFF_BANK_JOBS ?= 3
+
+signoff:
+	$(MAKE) --no-print-directory -j3 signoff-bank signoff-top signoff-checks
+
+.PHONY: signoff-bank signoff-top signoff-checks
+
+signoff-bank: bank-eco
+	$(SIGNOFF) run signoff/lsq_bank.toml -j $(SIGNOFF_BANK_JOBS) || true
+
+signoff-top: top-final signoff-bank
 	$(SIGNOFF) run signoff/freight_lsq.toml -j $(NUM_CORES) || true
-	$(MAKE) --no-print-directory handoff
+
+signoff-checks: top-final
+	$(MAKE) --no-print-directory -j1 handoff
 	HANDOFF_DIR=$(HANDOFF_DIR) scripts/final_checks.sh
 
 # The README's layout picture, from the top's placed database (make top-place first)
