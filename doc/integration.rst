@@ -322,9 +322,13 @@ power, and 1.20% and 1.63% at 1.25 times, within the specification's 2.4%
 and 3%. The east banks' current reaches VDD_SW only, which its own bumps
 over the east pair feed. The figures rest on the register files'
 typical-only views and the SRAM power of the specification, and are
-estimates. The voltage maps of the top's rails were drawn by the same
-script on run P, whose banks drew no current; they were not drawn again
-for runs S and T.
+estimates. The drop maps of the top's VDD and VSS rails on run T,
+runs/top_ir_vdd.png and runs/top_ir_vss.png (generated files), were drawn
+by ``scripts/ir_report.py --map freight_lsq`` from the same sign-off run;
+the grey boxes are the bank instances and the SRAM column, whose current
+enters at their pins, and the worst drops lie along the south strip under
+the clock trunk's taps and the banks' south edges. No map of VDD_SW is
+kept: its run has two pins, one a bank.
 
 10 Test
 =======
