@@ -328,7 +328,7 @@ by ``scripts/ir_report.py --map freight_lsq`` from the same sign-off run;
 the grey boxes are the bank instances and the SRAM column, whose current
 enters at their pins, and the worst drops lie along the south strip under
 the clock trunk's taps and the banks' south edges. No map of VDD_SW is
-kept: its run has two pins, one a bank.
+kept: its run has two pins, the supply pins of the two east banks.
 
 10 Test
 =======
