@@ -71,6 +71,9 @@ bank T, ECO, routed      sign-off, extracted        +3.9         0           +2.
 top T, func, routed      detailed route (8)         -38.4        -1,019      +1.5        0 (GRT)        0      n/a          top_closure
 top T, eco_route, func   sign-off, extracted        +3.4         0           +3.6        0 (GRT)        0      4,930 (6)    top_closure
 top T, eco_route, half   sign-off, extracted        +3.4         0           +3.6        0 (GRT)        0      4,930 (6)    top_closure
+bank, release 1.1        sign-off, extracted        +3.9         0           +2.2        0 (GRT)        0      6,988.7 (1)  release_1_1
+top, release 1.1, func   sign-off, extracted        +3.4         0           +3.6        0 (GRT)        0      4,930 (6)    release_1_1
+top, release 1.1, half   sign-off, extracted        +3.4         0           +3.6        0 (GRT)        0      4,930 (6)    release_1_1
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
 
 (1) At synthesis, without wires, against -269.7 ps for the flat synthesis

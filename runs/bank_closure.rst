@@ -734,3 +734,5 @@ The worst drops are at ``u_store_queue.u_data_low.u_macro`` (VDD, 1.89 mV)
 and ``clkbuf_leaf_104_clk_regs`` (VSS, 2.61 mV). ``make bank-eco`` runs
 ``eco_threshold`` twice, once inside ``eco`` and once as its own goal; the
 second found nothing to swap in run T and only wrote its logs again.
+Since fec7db7 ``make bank-eco`` runs it once; release 1.1 gave the same
+databases (runs/release_1_1.rst).

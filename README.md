@@ -21,40 +21,40 @@ north-west corner, the top's cells in the west column and the south strip.
 The bank of run T (runs/bank_closure.rst, section 13) is in
 runs/bank_final.png.*
 
-## Release 1.0 and status
+## Release 1.1 and status
 
-**Run T** is the flow of the current commit taken stage by stage from
-release 1.0's clean build of the bank: the bank's ECO on its routed
-database, then the top from synthesis on the ECO's views through both of
-its ECO stages, at the thread counts that the Makefiles pin. The bank's
-flow up to routing has not changed since the release commit, so run T is
-what `make signoff NUM_CORES=8` is expected to give from a clean checkout;
-that one command has not been run again.
+**Release 1.1** is `make signoff NUM_CORES=8` run once from a clean
+checkout of commit fec7db7 with an empty build/ (runs/release_1_1.rst).
+It gives **SIGNOFF PASS** for `lsq_bank` and for `freight_lsq` (the top's
+`levels` check on the bank's run of the same command) 5 h 52 min after
+the start; the whole command, with the hand-off and the own checks, took
+6 h 26 min.
+Every stage's routed netlist and SPEF equal those of run T, the flow of
+the same commits taken stage by stage from release 1.0's clean bank
+build, but for the SPEF's date line, so the figures below are run T's and
+the release's alike.
 
-- `lsq_bank`, run T (runs/bank_closure.rst, section 13): **SIGNOFF PASS**
-  in two whole runs (commits a928f9c and eb4c88c), setup +3.9 ps at SS,
-  hold +2.2 ps at FF, no slew pin.
-- `freight_lsq`, run T on bank run T (runs/top_closure.rst, section 11):
-  **SIGNOFF PASS** in a whole run at commit 1abb2e6 with bank run T's whole
-  run under `levels`, setup +3.4 ps in func and half at SS, hold +3.6 ps at
-  FF, no slew pin, DRC, LVS, IR (0.69% VDD, 0.84% VDD_SW, 0.93% VSS) and
-  every function check passing, 30 of 30 and 20 of 20 mutants caught.
+- `lsq_bank` (runs/bank_closure.rst, section 13): setup +3.9 ps at SS,
+  hold +2.2 ps at FF, no slew pin, IR 0.27% VDD and 0.37% VSS.
+- `freight_lsq` (runs/top_closure.rst, section 11): setup +3.4 ps in func
+  and half at SS, hold +3.6 ps at FF, no slew pin, DRC, LVS, IR (0.69%
+  VDD, 0.84% VDD_SW, 0.93% VSS) and every function check passing, 30 of 30
+  and 20 of 20 mutants caught.
 
-**Release 1.0** is `make signoff NUM_CORES=8` run once from a clean
-checkout of commit ca90507 with an empty build/ (runs/release_1_0.rst). It
-is **not signed off**: `signoff` gives SIGNOFF FAIL for `lsq_bank` (setup
--6.0 ps at one endpoint at SS, 2 pins up to 325.8 ps over the 320 ps slew
-limit) and so SIGNOFF FAIL for `freight_lsq` through its levels check, with
-the top's own setup -4.6 ps in func and slew on 2 pins open. The run took
-5 h 57 min. Run T answers its bank misses at their causes: the ECO now
-repairs 20 ps above zero before its whole route, which moved the worst
-endpoint by 15.2 ps in the release, splits the nets that the route pushes
-over the slew limit, and lets registers take part in the last threshold
-swaps. Earlier signed-off databases (bank run O2, top run S) were made by
-partial reruns and are superseded.
+**Release 1.0** (`make signoff NUM_CORES=8` from a clean checkout of
+ca90507, runs/release_1_0.rst) was **not signed off**: SIGNOFF FAIL for
+`lsq_bank` (setup -6.0 ps at one endpoint, 2 slew pins up to 325.8 ps)
+and so for `freight_lsq` through `levels`, with the top's own setup
+-4.6 ps and 2 slew pins open. Release 1.1 answers its misses at their
+causes: the bank's ECO repairs 20 ps above zero before its whole route,
+splits the nets that the route pushes over the slew limit and lets
+registers take part in the last threshold swaps; the top gained SLVT
+trunk and tap buffers and the routed ECO round. Earlier signed-off
+databases (bank run O2, top run S) were made by partial reruns and are
+superseded.
 
-The project's own checks (`scripts/final_checks.sh` with `make handoff` on
-run T) pass scan shift, the clock at FF, SLVT share, floorplans, clamps,
+The project's own checks (`scripts/final_checks.sh` after `make handoff`,
+within release 1.1's `make signoff`) pass scan shift, the clock at FF, SLVT share, floorplans, clamps,
 UPF names, the power-off simulation from a zero and two random starts and
 the timing model against flat timing (every worst difference 0.0 ps). Two miss and stay in `signoff/pending`: the flat clock at SS
 (skew 99.6 ps now within 100 ps, insertion 616.4 ps against 595 ps) and
@@ -74,9 +74,9 @@ response inputs, both at the ports).
 | Gate-level simulation | every run, four starts | passes at both levels | first full pass, signoff gatesim |
 | Bank placed setup at SS | -55.6 ps | -1.3 ps | 9863bc5, runs/bank_trial_placement.rst R8 |
 | Top placed setup at SS, func / half | -55.6 ps | -4.6 ps / +0.8 ps | 8ac1319, top placement with east clamps at their pins |
-| Bank routed setup / hold | >= 0 | +3.9 ps SS / +2.2 ps FF (SIGNOFF PASS); run O2 +2.4 / +2.3 ps; release 1.0 -6.0 / +2.4 ps | bank run T (the ECO of a928f9c on release 1.0's clean build), signoff slack |
-| Top routed setup, func / half | >= 0 | +3.4 ps / +3.4 ps at SS after both ECO stages (SIGNOFF PASS); -38.4 ps before the ECO (flow's extraction); run S +3.4 / +4.7 ps; release 1.0 -4.6 / -1.4 ps | top run T (1abb2e6 on bank run T), signoff slack |
-| Top routed hold | >= 0 | +3.6 ps at FF, every mode | top run T, signoff slack |
+| Bank routed setup / hold | >= 0 | +3.9 ps SS / +2.2 ps FF (SIGNOFF PASS); run O2 +2.4 / +2.3 ps; release 1.0 -6.0 / +2.4 ps | bank run T (the ECO of a928f9c on release 1.0's clean build) and release 1.1 (fec7db7), signoff slack |
+| Top routed setup, func / half | >= 0 | +3.4 ps / +3.4 ps at SS after both ECO stages (SIGNOFF PASS); -38.4 ps before the ECO (flow's extraction); run S +3.4 / +4.7 ps; release 1.0 -4.6 / -1.4 ps | top run T (1abb2e6 on bank run T) and release 1.1 (fec7db7), signoff slack |
+| Top routed hold | >= 0 | +3.6 ps at FF, every mode | top run T and release 1.1, signoff slack |
 | Clock skew, insertion (clk port to every register and SRAM) | 100 ps, 595 ps | flat through both levels: 99.6 / 616.4 ps at SS (insertion open), 90.4 / 424.7 ps at FF; each bank's own registers spread over 66.2 ps and its register files sit about 41 ps behind their mean; the bank alone 79.8 / 353.0 ps at SS; run S 102.0 / 644.3 ps | top run T on bank run T, scripts/clock_report.sh |
 | Clock-pin slew at TT | 60 ps | passes at both levels (bank 42.5 ps, top 41.2 ps) | bank and top run T, signoff clocks |
 | IR drop by rail | bank 0.5%, top 1.9% (3% in all at 1.25 times the workload) | bank VDD 0.27%, VSS 0.37% at 13.94 mW; top VDD 0.69%, VDD_SW 0.84%, VSS 0.93% at 69.78 mW with each bank drawing its own run's current, so 0.96% on VDD and 1.30% on VSS through the hierarchy (1.20% and 1.63% at 1.25 times, by linearity); release 1.0: bank 0.27% / 0.37%, top 0.73% / 0.84% / 0.92% | bank and top run T, signoff ir |
@@ -94,7 +94,7 @@ response inputs, both at the ports).
 | Bank utilization | 54% at the floorplan | 53.8% at the floorplan; 60.95% final (run T); in run O 60.93% final, 60.08% without hold buffers, 55.42% without hold or repair buffers (first pass final 64.70%) | bank runs T and O, floorplan log, signoff placement and scripts/hold_buffers.tcl |
 | Hold buffers in the bank | none set | 1,017 final with the 7 ps hold margin: 590 on scan links, 4 at register-file inputs, 423 functional; 681 without it (run N); first pass 4,757 | bank runs O and N, scripts/hold_buffers.tcl; the ECO of run O2 adds 3 and downsizes 68 |
 | Routing layers | none set | bank M2 to M6 with its supply pins on M6; top M2 to M7 | flow configuration |
-| Hold at FF, every mode | >= 0 | bank +2.2 ps, top +3.6 ps | bank and top run T, signoff slack |
+| Hold at FF, every mode | >= 0 | bank +2.2 ps, top +3.6 ps | bank and top run T and release 1.1, signoff slack |
 | Cells as placed | about 117,000 with 14 macros | about 204,000 with 14 macros: four banks of 43,576 and the top's 29,691 | bank placement at 5c99caf, top placement of runs/top_closure.rst |
 | Timing model against flat timing | within 1% of the port's period | every setup, hold, latest and earliest output figure within 0.01 ps in func and half at SS and FF, with the models written from the flat design | top run T, scripts/check_timing_model.sh on its hand-off |
 | UPF names against the netlist | every name found, every east output under a rule | passes (538 clamps under four rules) | top run T, scripts/check_upf.py |
@@ -190,13 +190,18 @@ Closed:
   clean clones at commits eb4c88c, 86d5af4 and 1abb2e6).
 - Release 1.0 is recorded (runs/release_1_0.rst): one `make signoff` from
   a clean checkout of ca90507, not signed off.
+- Release 1.1 (runs/release_1_1.rst): one `make signoff NUM_CORES=8` from
+  a clean checkout of fec7db7 gives SIGNOFF PASS at both levels (6 h 26
+  min with the own checks), its databases equal to run T's stage by stage. The commits
+  after fec7db7 change only docs, records and pictures.
+- The bank's views are written one corner a session, from the SDC without
+  its driving cell: the fast view's clock-to-output at `cache_req_data[0]`
+  is 283 ps against 490 ps in the slow view (bank run T's views).
 
 Open:
 
-- One `make signoff` from a clean checkout has not been run at the
-  current commit. Run T repeats its stages from release 1.0's clean bank
-  build at the pinned thread counts, and a repeat of the whole command is
-  expected to give the same databases, but that has not been shown.
+- The two own checks below; `make signoff` ends with an error after
+  `scripts/final_checks.sh` for them.
 - The placement cause of the top's worst paths: `u_dispatch.bank_op_data`
   registers sit far from their logic, and the routed ECO mends them by
   SLVT registers (one in run S, one in run T). A placement repair buffer
@@ -212,7 +217,13 @@ Open:
   response inputs: each level's port budget is met alone, and the flat
   mean arrival of both levels' registers sets the reference. The bank's
   ECO keeps 2 ps of hold, less than the 4 to 6 ps by which hold can read
-  worse flat than alone.
+  worse flat than alone. `make tap_arrivals` on run T's routed top reads
+  each tap's shift from the placement estimate to extraction 2 to 16 ps
+  larger than the run S shifts that its balance used (`u_bank1`'s tap
+  35.2 against 19.2 ps); balanced on these, the latest sink would come to
+  about 600 ps by estimate, so the trunk itself has to be about 20 ps
+  faster. The shift file of run T is not committed, since the flow would
+  then no longer give release 1.1's databases.
 - The top's input paths into the banks carry delay cells at both levels
   (two HB4xp67 at the top and two in the bank on `cache3_rsp_data[31]` in
   run S), since each level repairs hold against its own budget and the
@@ -229,8 +240,10 @@ Open:
 - `signoff run --release` has not been run, since items are pending.
 
 The top's runs use 12 threads (`TOP_CORES`), its routed ECO round 12, the
-bank's ECO 8; the bank's flow runs at `NUM_CORES` (8 for release 1.0 and
-run T).
+bank's ECO 8; the bank's flow runs at `NUM_CORES` (8 for releases 1.0 and
+1.1 and run T). `make signoff` runs the bank's `signoff run` at 3 jobs
+(`SIGNOFF_BANK_JOBS`) beside the top's flow, and `make handoff` with the
+own checks beside the top's `signoff run`.
 
 ## Tools
 
@@ -250,7 +263,7 @@ Icarus Verilog and the ASAP7 kit as installed under `$FLOW_HOME` and
 | `make model` | the Murphi models |
 | `make bank-place`, `make top-place` | both levels through placement, with the placement judgement |
 | `make bank-final`, `make top-final` | clock trees, routing, fill and GDS of the bank, its ECO, then the top on the ECO's views with its two ECO stages, `eco` (threshold swaps and clock pads) and `eco_route` (new cells, the block routed whole again, swaps with registers) |
-| `make signoff` | both levels to GDS from a clean checkout, `signoff run` on each, then `make handoff` and `scripts/final_checks.sh` (scan shift, clock skew and insertion, flat timing, SLVT share, floorplan, clamps, UPF names, power-off from zero and random starts, timing model) |
+| `make signoff` | both levels to GDS from a clean checkout, `signoff run` on each (the bank's beside the top's flow), then `make handoff` and `scripts/final_checks.sh` (beside the top's `signoff run`) (scan shift, clock skew and insertion, flat timing, SLVT share, floorplan, clamps, UPF names, power-off from zero and random starts, timing model) |
 | `make bank-eco` (`make -f flow/lsq_bank/Makefile eco eco_threshold`) | the bank's post-route ECO on its routed database, as the variant eco: delay-cell and threshold repair, the block routed whole again, then threshold swaps that keep every wire (runs/bank_closure.rst, section 12) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of both levels, with a manifest, into build/handoff (the bank's ECO variant unless `HANDOFF_BANK_VARIANT` names another) |
 
