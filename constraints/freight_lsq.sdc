@@ -163,8 +163,16 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$core_clock -min 0   $fabric_outputs
 
   # Cache links, north edge
+  # The top alone repairs hold on the cache inputs, for both levels. The
+  # bank's views carry none of the bank's derates in their hold checks, and
+  # the mean over both levels' registers sits 3.5 ps before the top's own,
+  # so flat timing of run T read every cache input 12.8 to 15.9 ps worse
+  # than the top does with the views (FF). Their earliest arrival is
+  # therefore taken 20 ps earlier, or by the flow's port margin where that
+  # is larger.
+  set cache_input_min [expr {min($input_min, -20)}]
   set_input_delay  {*}$core_clock -max 555 $cache_inputs
-  set_input_delay  {*}$core_clock -min $input_min $cache_inputs
+  set_input_delay  {*}$core_clock -min $cache_input_min $cache_inputs
   set_output_delay {*}$core_clock -max 555 $cache_outputs
   set_output_delay {*}$core_clock -min 0   $cache_outputs
 

@@ -101,6 +101,14 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
 #   the top's, with a pin buffer and on the east banks a clamp (about 45 ps).
 #   The cache budget of 555 ps at the top pins becomes 600 ps at the bank's.
 #
+#   Hold on the cache inputs is repaired at the top only, against this
+#   bank's fast view, because what these inputs need depends on where the
+#   bank taps the top's clock trunk (in run T flat timing read them 36 ps
+#   worse to 52 ps better than the bank alone). Their earliest arrival is
+#   therefore taken 55 ps after the mean. The worst of them without delay
+#   cells (cache_rsp_data[31]) reads -38.7 ps at the tree and -46.5 ps
+#   routed, so the bank adds none and keeps its 7 ps repair margin.
+#
 #   The scan ports take the top-side budgets in func. Ring ports keep the
 #   top's 4 ns on clk_ring, and in scan shift every port is given 4 ns
 #   against the 10 ns clocks.
@@ -118,12 +126,14 @@ set ring_outputs  [get_ports {ring_so scan_out[2]}]
 set scan_controls [get_ports {scan_en test_mode}]
 set scan_inputs   [get_ports {scan_in[0] scan_in[1]}]
 set scan_outputs  [get_ports {scan_out[0] scan_out[1]}]
+set cache_input_min 55
 
 if {$sdc_mode eq "shift"} {
 
   # Scan shift
   set_input_delay  {*}$core_clock -max 4000 [concat $top_inputs $cache_inputs $scan_controls $scan_inputs]
-  set_input_delay  {*}$core_clock -min 0    [concat $top_inputs $cache_inputs $scan_controls $scan_inputs]
+  set_input_delay  {*}$core_clock -min 0    [concat $top_inputs $scan_controls $scan_inputs]
+  set_input_delay  {*}$core_clock -min $cache_input_min $cache_inputs
   set_output_delay {*}$core_clock -max 4000 [concat $top_outputs $cache_outputs $scan_outputs]
   set_output_delay {*}$core_clock -min 0    [concat $top_outputs $cache_outputs $scan_outputs]
 
@@ -147,7 +157,7 @@ if {$sdc_mode eq "shift"} {
 
   # Cache link, north edge
   set_input_delay  {*}$core_clock -max 600 $cache_inputs
-  set_input_delay  {*}$core_clock -min 0   $cache_inputs
+  set_input_delay  {*}$core_clock -min $cache_input_min $cache_inputs
   set_output_delay {*}$core_clock -max 600 $cache_outputs
   set_output_delay {*}$core_clock -min 0   $cache_outputs
 }

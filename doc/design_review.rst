@@ -176,3 +176,70 @@ One finding was not taken, for the reason given below.
 |      |                                          | registers of the four banks arrive within the        |                                |
 |      |                                          | sign-off band of their mean.                         |                                |
 +------+------------------------------------------+------------------------------------------------------+--------------------------------+
+
+4 Clock plan of release 1.2
+===========================
+
+The clock plan was changed for release 1.2: both levels build the stages
+below a tap with split clock gates, leaf buffers and taps of their own
+(*Freight-LSQ load-store ordering queue*, section 8.7). The new plan was
+reviewed in the same way, from the requirements, the specification and
+the plan alone, with scan shift, the half mode, hold at FF, the gates of
+the register files and predictor SRAMs and the ring clock worked through
+it. The review found the faults in the following table, each fixed in the
+flow or the specification.
+
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| No.  | Severity | Failing case                                 | Fix                                      | Covered by                           |
++======+==========+==============================================+==========================================+======================================+
+| C1   | serious  | Each level takes its port budgets from the   | Hold on the cache inputs is repaired at  | scripts/flat_timing.sh at FF in func |
+|      |          | mean arrival at its own port registers. The  | the top only, with a margin of 20 ps     | and half (hold at every bank's cache |
+|      |          | bank alone takes it over its 509 port        | against the bank's fast view, which      | and top-side ports)                  |
+|      |          | registers, flat timing over the west         | covers the 12.8 to 15.9 ps by which flat |                                      |
+|      |          | column's fabric registers and the cache-link | timing of run T read these inputs worse  |                                      |
+|      |          | registers of all four banks. With the bank's | than the top with the views. The bank    |                                      |
+|      |          | north band 25 ps early and its south port    | takes their earliest arrival 55 ps after |                                      |
+|      |          | registers 25 ps late, within the 50 ps       | the mean and keeps 6 ps of hold          |                                      |
+|      |          | spread, flat hold at every cache response    | elsewhere.                               |                                      |
+|      |          | input reads about 20 ps worse at SS and 10   |                                          |                                      |
+|      |          | ps worse at FF than the bank alone, past the |                                          |                                      |
+|      |          | bank's 6 ps margin.                          |                                          |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| C2   | moderate | The levelling steps are coarse. ICGx8DC is   | Pads are counted in measured rounds,     | scripts/clock_report.sh on the bank  |
+|      |          | the largest gate, so a late part on it has   | each correcting its count with the delay | at the tree step, after global route |
+|      |          | no stronger master, one BUFx2 pad adds 41 to | that its own pads gave, and the target   | and after routing                    |
+|      |          | 54 ps at SS, and a 13-register part on       | is the arrival that nine in ten gates    |                                      |
+|      |          | ICGx8DC arrives about 20 ps before a         | and leaves reach, so that few parts stay |                                      |
+|      |          | 12-register part on ICGx5 at equal taps.     | late.                                    |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| C3   | moderate | The bank's Liberty view carries only the     | The bank's views carry the mean register | each bank's mean register against    |
+|      |          | earliest and the latest clock-tree path, so  | arrival behind the clk pin at each       | the top's in the flat clock report   |
+|      |          | a tap padded on either, or on their          | corner beside the Liberty view, and the  |                                      |
+|      |          | midpoint, misplaces the bank's mean register | top's balance and ideal-clock placement  |                                      |
+|      |          | by 10 to 22 ps against the top's registers.  | read it.                                 |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| C4   | moderate | The budget table bounds only the latest sink | The budget table gives both edges of     | the flat clock report at SS and FF   |
+|      |          | and has no rows at FF, for the predictor     | each level's spread, the alignment and   |                                      |
+|      |          | SRAMs or for the alignment of the levels, so | the margin for extraction, at SS and FF  |                                      |
+|      |          | a design meeting every row can have 105 ps   | (section 8.7 of the specification).      |                                      |
+|      |          | of skew.                                     |                                          |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| C5   | moderate | Equivalence proves the gate copies in the    | The spine script stops on a copy whose   | scripts/scan_sim.sh on the routed    |
+|      |          | functional mode only, so a copy whose scan   | CLK, ENA or SE net differs from its      | netlists of both levels              |
+|      |          | enable were on another net would pass it and | gate's, and the scan shift simulation    |                                      |
+|      |          | break its bank's chains in shift.            | runs on the final routed netlists.       |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| C6   | minor    | Scan links between leaves that are about 23  | Hold is repaired in the flow's mode,     | signoff slack, hold in shift at FF,  |
+|      |          | ps apart at FF can miss hold by about 5 ps,  | with the scan controls free, so shift    | at both levels                       |
+|      |          | since the plan states no leaf order and no   | paths are repaired with the functional   |                                      |
+|      |          | shift-mode hold repair.                      | ones, and sign-off times shift hold at   |                                      |
+|      |          |                                              | FF.                                      |                                      |
++------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+
+
+The review also worked through points that hold. The band buffers of the
+bank sit symmetrically about its spine buffer, the worst clock-pin slew at
+TT of the plan's sizes is 39.9 ps against the 60 ps limit, enables driven
+by registers keep about 900 ps up to a gate copy, no chain crosses a bank
+or a clock, and in the half mode the bank taps and their pads stay in the
+always-on south strip.

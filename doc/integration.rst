@@ -301,34 +301,43 @@ solves each rail at the workload's power only and offers no scale for the
 1.25 times case. A static drop on a resistive grid with fixed supplies is
 linear in the load currents, so the drop at 1.25 times the power is 1.25
 times the drop below, which is how the last column is derived. The top's
-drops are those of its run T after both post-route ECO stages (commit
-1abb2e6) and the bank's those of its run T, from sign-off's per-rail pin
+drops come from sign-off's power and IR checks on the databases of its run
+T after both post-route ECO stages (the release 1.1 databases), with the
+configuration of commit de54719 and the predictor SRAMs' adder of 2.410 mW
+on top of it (*Freight-LSQ power intent*, section 5.2). The bank's drops
+are those of its run T. Both are read from sign-off's per-rail pin
 voltages (0.7 V supply, typical corner), as given in the following table.
 
-=========  =======  ==========  ==========  ============  =========  ======================================  ===========
-Level      Rail     Power (mW)  Drop (mV)   Drop (%)      Limit (%)  Worst pin                               x1.25 (%)
-=========  =======  ==========  ==========  ============  =========  ======================================  ===========
-top        VDD      69.78       4.85        0.69          1.9        ``clkbuf_leaf_9_clock_tap_3``           0.87
-top        VDD_SW   69.78       5.85        0.84          1.9        ``u_bank2`` pin at (278.7, 117.8) um    1.05
-top        VSS      69.78       6.54        0.93          1.9        ``clock_tap_u_bank0_buffer``            1.17
-bank       VDD      13.94       1.89        0.27          0.5        ``u_store_queue.u_data_low``            0.34
-bank       VSS      13.94       2.61        0.37          0.5        ``clkbuf_leaf_104_clk_regs``            0.47
-=========  =======  ==========  ==========  ============  =========  ======================================  ===========
+=========  =======  ==========  ==========  ============  =========  =========================================  ===========
+Level      Rail     Power (mW)  Drop (mV)   Drop (%)      Limit (%)  Worst pin                                  x1.25 (%)
+=========  =======  ==========  ==========  ============  =========  =========================================  ===========
+top        VDD      73.72       5.20        0.74          1.9        ``u_predictor.g_port[1].u_table.u_macro``  0.93
+top        VDD_SW   73.72       5.85        0.84          1.9        ``u_bank2`` pin at (278.7, 117.8) um       1.05
+top        VSS      73.72       9.06        1.29          1.9        ``u_predictor.g_port[0].u_table.u_macro``  1.62
+bank       VDD      13.94       1.89        0.27          0.5        ``u_store_queue.u_data_low``               0.34
+bank       VSS      13.94       2.61        0.37          0.5        ``clkbuf_leaf_104_clk_regs``               0.47
+=========  =======  ==========  ==========  ============  =========  =========================================  ===========
 
 The top's power column is the whole block's, of which each bank instance
-draws the 13.94 mW of the bank's own run at its pins. Through the
-hierarchy the drop is 0.96% on VDD and 1.30% on VSS at the workload's
-power, and 1.20% and 1.63% at 1.25 times, within the specification's 2.4%
-and 3%. The east banks' current reaches VDD_SW only, which its own bumps
-over the east pair feed. The figures rest on the register files'
-typical-only views and the SRAM power of the specification, and are
-estimates. The drop maps of the top's VDD and VSS rails on run T,
-runs/top_ir_vdd.png and runs/top_ir_vss.png (generated files), were drawn
-by ``scripts/ir_report.py --map freight_lsq`` from the same sign-off run;
-the grey boxes are the bank instances and the SRAM column, whose current
-enters at their pins, and the worst drops lie along the south strip under
-the clock trunk's taps and the banks' south edges. No map of VDD_SW is
-kept: its run has two pins, the supply pins of the two east banks.
+draws the 13.94 mW of the bank's own run at its pins. Each predictor
+SRAM draws the specification's 3 mW at its pins, which puts the worst
+drop of VDD and VSS at the SRAMs in the west column. With the earlier
+adder of 0.44 mW the same databases gave 69.78 mW and drops of 0.69% on
+VDD, 0.84% on VDD_SW and 0.93% on VSS, worst at the clock trunk's taps.
+Through the hierarchy the drop is at most 1.01% on VDD and 1.67% on VSS
+at the workload's power, the sum of the two levels' worst drops, and
+1.27% and 2.08% at 1.25 times, within the specification's 2.4% and 3%.
+The east banks' current reaches VDD_SW only, which its own bumps over the
+east pair feed. The figures rest on the register files' typical-only
+views and the SRAM power of the specification, and are estimates. The
+drop maps of the top's VDD and VSS rails, runs/top_ir_vdd.png and
+runs/top_ir_vss.png (generated files), were drawn by
+``scripts/ir_report.py --map freight_lsq`` from the sign-off run of run T
+with the earlier adder. The grey boxes are the bank instances and the
+SRAM column, whose current enters at their pins, and the worst drops there
+lie along the south strip under the clock trunk's taps and the banks'
+south edges. No map of VDD_SW is kept, because its run has two pins, the
+supply pins of the two east banks.
 
 10 Test
 =======

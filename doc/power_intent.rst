@@ -235,8 +235,23 @@ bank adds 1.5 - 0.129 = 1.371 mW to each register file, so that none is
 judged below the specification's estimate and the two store-queue files
 are judged at 3.06 mW. The bank's power at the workload is then 13.74 mW
 instead of 9.63 mW, and its drop stays 0.32% on VDD and 0.30% on VSS.
-The top takes ``macro_mw.fakeram_256x64`` = 3.000 - 2.556 = 0.44 mW,
-computed while the predictor SRAMs' clocks ran free (2.556 mW a macro).
-Their clocks are now gated as well, and the figure is not yet recomputed
-from a power run of the top. The top takes the power of each bank from the
-bank's own sign-off run.
+
+The top applies the same rule to its predictor SRAMs. Sign-off's power
+check on the top's run T (workload activity, typical corner) gives them
+the following power by Liberty before the adder, against 2.556 mW each
+while their clocks ran free.
+
+=========================================  ==========  ==========
+SRAM                                       Ungated     Gated
+=========================================  ==========  ==========
+``u_predictor.g_port[0].u_table.u_macro``  2.556 mW    0.590 mW
+``u_predictor.g_port[1].u_table.u_macro``  2.556 mW    0.590 mW
+=========================================  ==========  ==========
+
+Both SRAMs are clocked in 18.9% of the workload's cycles and draw the same
+power. The top adds 3.000 - 0.590 = 2.410 mW to each of them
+(``macro_mw.fakeram_256x64``), so that neither is judged below the
+specification's estimate of 3 mW. The earlier adder of 0.44 mW was taken
+from the ungated power and left each gated SRAM at 1.03 mW. The top's
+power at the workload is then 73.72 mW instead of 69.78 mW. The top takes
+the power of each bank from the bank's own sign-off run.

@@ -791,15 +791,16 @@ VSS        25     every other site
 ``clk`` enters at the south-east corner from the accelerator's spine tap,
 far from the west column that holds the fabric and predictor logic. A
 trunk runs west along the south strip for about 350 um, with a tap to the
-clock pin of each bank on its south edge and a tap into the west column.
-The west-column tap is the latest and sets the target, and each bank
-tap is delayed until the bank's registers arrive with the top's. The bank
-clock pins are balanced to each other. ``clk_ring`` enters on the south
-edge and feeds the ring segment and SIBs in the strip and the ring clock
-pin of each bank.
+clock pin of each bank on its south edge and a register tap at each trunk
+node. The taps are padded after the tree so that the top's registers and
+each bank's mean register arrive together, with each bank's mean taken
+from its views. The bank clock pins are so balanced to each other.
+``clk_ring`` enters on the south edge and feeds the ring segment and SIBs
+in the strip and the ring clock pin of each bank, on a tree of its own.
 
 The clock targets are given in the following table. Both are measured from
-the ``clk`` port to every register and SRAM clock pin of both levels.
+the ``clk`` port to every register and SRAM clock pin of both levels, at
+SS and at FF.
 
 =====================  ===========
 Figure                 Limit
@@ -808,28 +809,42 @@ Clock skew             100 ps
 Insertion delay        595 ps
 =====================  ===========
 
-The insertion delay is divided between the levels as in the following
-table, at SS. Each bank tap is balanced so that the bank's mean register
-arrival meets the top's registers, so the bank pins are reached at the
-top's register arrival less the bank's mean, and the bank's latest sink
-follows its pin by the bank's whole tree.
+Both levels build the stages below a tap in the same way. Every clock gate
+is split by the placement of its registers into parts of at most 28
+registers within 22 um, each part driving its registers directly, and the
+free registers get leaf buffers of at most 24 within 20 um. The gates and
+leaves of a band hang on taps of at most eight within 25 um, and the taps
+on band buffers of at most eight within 40 um. In the bank a root buffer
+above the pin feeds a spine buffer at half height, which feeds the band
+buffers of six bands 27.5 um high, placed on the centre line, so that
+every register is five stages from the pin. The
+register files' gates sit beside their clock pins on the taps of the top
+band. At the top each register tap feeds band buffers along the longer
+side of its region, so that every register is four stages below its trunk
+node. After the tree, the gates and leaves of each level are padded
+toward the arrival that nine in ten of them reach, and the register files
+toward the bank's mean register.
 
-==============================================  ==========  =============
-Segment                                         Budget      Run K
-==============================================  ==========  =============
-``clk`` port to the top's registers             510 ps      481 to 510 ps at the taps
-Bank clock pin to the bank's mean register      260 ps      257.5 ps
-``clk`` port to each bank clock pin             250 ps      about 252 ps
-Bank clock pin to its latest register           310 ps      304 ps
-Bank clock pin to its register files            330 ps      326 ps
-``clk`` port to the latest bank sink            580 ps      about 578 ps
-==============================================  ==========  =============
+The skew and insertion are divided between the levels as in the following
+table. The margin for extraction is the largest shift of a tap's mean
+arrival from the tree step's estimate to the extracted layout that
+``make tap_arrivals`` accepts.
 
-The bank's figures are extracted from the bank's run K and the top's are
-the tree step's estimates of the top's run K, both at SS. The bank's
-register files are its latest sinks, since their gates hang on the
-register tree two levels above a leaf. The 15 ps between the latest bank
-sink and the 595 ps limit is the margin for extraction.
+==================================================  ==========  ==========
+Segment                                             SS budget   FF budget
+==================================================  ==========  ==========
+Bank, earliest register before its mean register    25 ps       15 ps
+Bank, latest sink after its mean register           25 ps       15 ps
+Top, earliest register or SRAM before its mean      25 ps       15 ps
+Top, latest register or SRAM after its mean         25 ps       15 ps
+Each bank's mean register against the top's mean    5 ps        5 ps
+Margin for extraction                               25 ps       15 ps
+``clk`` port to the top's mean register             540 ps      380 ps
+==================================================  ==========  ==========
+
+With these budgets the flat skew is at most 25 + 25 + 5 + 25 = 80 ps at
+SS and 50 ps at FF, and the latest sink is at most 540 + 25 + 5 + 25 =
+595 ps at SS and 415 ps at FF.
 
 8.8 Timing budgets
 ------------------

@@ -736,3 +736,68 @@ and ``clkbuf_leaf_104_clk_regs`` (VSS, 2.61 mV). ``make bank-eco`` runs
 second found nothing to swap in run T and only wrote its logs again.
 Since fec7db7 ``make bank-eco`` runs it once; release 1.1 gave the same
 databases (runs/release_1_1.rst).
+
+14. Run U: the bank's own clock spine
+=====================================
+
+Run T's tree was the tree builder's: nine levels from the pin, with most
+registers two or three buffer levels below their clock gates, since the
+registers of one gate spread over as much as 70 x 60 um. Its sinks spread
+over 79.8 ps at SS once routed, with the register files 353.0 ps behind
+the pin, about 48 ps behind the mean register. Run U replaces it with the
+spine of flow/lsq_bank/clock_spine.tcl (*Freight-LSQ load-store ordering
+queue*, section 8.7). Every gate is split into parts that drive their
+registers directly, the free registers get leaf buffers, and every
+register is five stages from the pin. Synthesis and placement gave a
+database byte-identical to run T's, so only the tree and what follows
+differ.
+
+The tree step was judged with ``scripts/clock_report.sh`` on the placement
+estimate, and every version of the spine before it in runs of the tree
+alone of about three minutes each. The 129 gates became 687 parts
+(115 of them ICGx8DC), and the free registers 100 leaves, on 129 taps.
+The following table compares the two trees at the tree step, at SS.
+
+============================  ====================  ====================
+Figure at the tree step, SS   Run T                 Run U
+============================  ====================  ====================
+Registers, min to max         259.5 to 309.3 ps     216.4 to 251.8 ps
+Mean register                 286.7 ps              234.3 ps
+Register files, latest        326.8 ps              250.1 ps
+Latest less earliest sink     67.3 ps               35.4 ps
+Latest sink after the mean    40.1 ps               17.5 ps
+============================  ====================  ====================
+
+Hold repair put 813 buffers in place by global route: 528 on scan links,
+25 at register-file inputs and 260 on functional paths, against run T's
+1,017 and run O's 590, 4 and 423. Global routing had no overflow.
+
+Detailed routing did not settle. With the spine's wide rule on the band
+nets, each of which joins up to 27 taps across the band, the router's
+violations stayed between 30 and 71 for an hour of repair passes, and the
+run was stopped. The band nets' rule was taken off the global-routed
+database by hand, and detailed routing then ended clean in 51 minutes.
+The routed bank read as follows (extracted, before the ECO,
+``scripts/clock_report.sh`` and ``scripts/stage_timing.sh``).
+
+.. code-block:: text
+
+   bank       register     6612    212.6    249.8    304.2     83.2
+   bank       sram            6    249.5    253.9    261.1      9.1
+   worst clock network slew          225.2 ps  clock_tap_3_26_buffer/A
+
+   func   slow       -48.8 ps       11      11.5 ps        0
+   func   fast       131.4 ps        0     -14.8 ps       44
+
+The estimate had hidden the band nets. Band 3's buffer drove 27 taps over
+the width of the bank, and its far taps saw 225 ps of slew once routed,
+against 106 ps on the estimate, so that their registers came out up to
+54 ps after the mean. The flow now hangs the taps of a band on band
+buffers of at most eight taps within 40 um, all on the centre line
+(``clock_band_taps``), and the band nets keep the default rule. At the
+tree step this gave 212.4 to 245.9 ps over the gates and leaves, the same
+stage count and 12 ps less insertion, and on global-route parasitics the
+worst band-net slew fell from 106.4 to 74.0 ps.
+
+Run U's ECO and sign-off were not run: its tree is superseded by the band
+buffers before either would decide anything.

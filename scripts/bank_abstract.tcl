@@ -153,3 +153,33 @@ puts "view $view: stage $stage, $clocks clocks, $parasitics parasitics"
 write_timing_model -library_name ${cell_name}_$view -cell_name $cell_name \
   $view_dir/${cell_name}_$view.lib
 puts "wrote $view_dir/${cell_name}_$view.lib"
+
+# Mean clock arrival at the registers
+# The Liberty model carries only the earliest and the latest clock-tree
+# path, so the mean arrival behind the clk pin, which the top's balance
+# brings level with its own registers, is written beside the view. A view
+# with ideal clocks gets no figure.
+set clock_file $view_dir/${cell_name}_${view}_clock.txt
+if { $clocks eq "ideal" } {
+  set handle [open $clock_file w]
+  puts $handle "clk ideal"
+  close $handle
+  puts "wrote $clock_file"
+  exit
+}
+set arrivals {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells -clock clk] -filter "is_clock"] {
+  set arrival [get_property $pin arrival_max_rise]
+  if { [string is double -strict $arrival] } {
+    lappend arrivals $arrival
+  }
+}
+if { ![llength $arrivals] } {
+  error "no register clock pin on clk has an arrival"
+}
+set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+set handle [open $clock_file w]
+puts $handle [format "clk registers %d min %.1f mean %.1f max %.1f" [llength $arrivals] \
+  [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+close $handle
+puts "wrote $clock_file"

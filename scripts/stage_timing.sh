@@ -94,11 +94,16 @@ case $(basename "$database") in
 esac
 
 # The top's bank clock pins are early by the bank's insertion until the
-# tree is built, by the figure of the top's flow configuration unless the
-# environment gives one, as in the flow.
-bank_insertion=${LSQ_BANK_CLOCK_INSERTION:-$(sed -n \
-  's/^export LSQ_BANK_CLOCK_INSERTION *?\{0,1\}= *\([0-9][0-9]*\)$/\1/p' "$repo/flow/freight_lsq/config.mk")}
-[[ $bank_insertion =~ ^[0-9]+$ ]] || fail "no LSQ_BANK_CLOCK_INSERTION in the environment or flow/freight_lsq/config.mk"
+# tree is built, by the mean register arrival that the bank's views carry
+# unless the environment gives a figure, as in the flow.
+bank_insertion=${LSQ_BANK_CLOCK_INSERTION:-}
+if [ "$level" = freight_lsq ] && [ -z "$bank_insertion" ]; then
+  clock_file=$bank_views/lsq_bank_slow_clock.txt
+  [ -s "$clock_file" ] || fail "no bank clock figures $clock_file"
+  bank_insertion=$(sed -n 's/^clk registers [0-9]* min [0-9.]* mean \([0-9.]*\) max [0-9.]*$/\1/p' "$clock_file")
+  [ -n "$bank_insertion" ] || fail "unread bank clock figures in $clock_file"
+fi
+[ "$level" != freight_lsq ] || [[ $bank_insertion =~ ^[0-9.]+$ ]] || fail "bank insertion '$bank_insertion' is no figure"
 
 # ASAP7 has one RC set, so the flow writes a slow and a fast SPEF alone, and
 # the typical corner reads the slow one where no typical one is written.

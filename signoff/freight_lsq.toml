@@ -129,7 +129,11 @@ sources.VSS = [
   ["M9", 386.413, 32.245], ["M9", 386.413, 100.245], ["M9", 386.413, 106.245], ["M9", 386.413, 112.245],
   ["M9", 386.413, 180.245], ["M9", 386.413, 186.245], ["M9", 386.413, 192.245],
 ]
-macro_mw.fakeram_256x64 = 0.44
+# With their clocks gated, both predictor SRAMs draw 0.590 mW by Liberty at
+# the workload. Each instance gets the difference between the
+# specification's 3 mW and the lesser of them, so that neither is judged
+# below the estimate (Freight-LSQ power intent, section 5.2).
+macro_mw.fakeram_256x64 = 2.410
 
 # ============================================================================
 # Crossings and structure

@@ -51,15 +51,21 @@ input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
+name      = "cache*"           # hold on the cache inputs is repaired at the top, in shift too
+modes     = ["shift"]
+input_ns  = [0.055, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
 name      = "*"                # every port during scan shift at 100 MHz
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name      = "cache*"           # the chip's 555 ps plus the north strip's buffer and clamp
+name      = "cache*"           # the chip's 555 ps plus the north strip's buffer and clamp; input hold repaired at the top
 modes     = ["func"]
-input_ns  = [0.0, 0.6]
+input_ns  = [0.055, 0.6]
 output_ns = [0.0, 0.6]
 
 [[timing.port]]

@@ -30,7 +30,7 @@ set_wire_rc -clock -layer M5
 # clock_tree_post.tcl. A macro behind its own clock gate keeps the gate,
 # and the gate's clock pin is taken off in its place. The pins and their
 # nets are kept in ::lsq_sram_clock_pins and the gates in
-# ::lsq_sram_clock_gates, as pre_cts.tcl does.
+# ::lsq_sram_clock_gates.
 set block [ord::get_db_block]
 set ::lsq_sram_clock_pins {}
 set ::lsq_sram_clock_gates {}

@@ -38,7 +38,7 @@ ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 ORFS_SYNTH = $(ORFS_BASE) BANK_VIEW_DIR=$(BANK_IDEAL_VIEW_DIR)
 ORFS_BUILT = $(ORFS_BASE) BANK_VIEW_DIR=$(BANK_VIEW_DIR)
 
-VIEW_FILES   = lsq_bank.lef lsq_bank_slow.lib lsq_bank_fast.lib lsq_bank_typ.lib bank_source.txt
+VIEW_FILES   = lsq_bank.lef lsq_bank_slow.lib lsq_bank_fast.lib lsq_bank_typ.lib lsq_bank_slow_clock.txt bank_source.txt
 IDEAL_VIEWS  = $(addprefix $(BANK_IDEAL_VIEW_DIR)/,$(VIEW_FILES))
 BANK_VIEWS   = $(addprefix $(BANK_VIEW_DIR)/,$(VIEW_FILES))
 BANK_SOURCE  = $(BANK_VIEW_DIR)/bank_source.txt
@@ -240,10 +240,13 @@ eco_route_fresh:
 	cp $(ROUTE_ECO_RESULTS)/6_1_fill.sdc $(ROUTE_ECO_RESULTS)/6_final.sdc
 
 # Each clock tap's shift from the placement estimate to extraction on the
-# routed top, for LSQ_CLOCK_ROUTE_SHIFT
+# routed top, held to the margin for extraction of the clock budget
+# (Freight-LSQ load-store ordering queue, section 8.7)
+TAP_SHIFT_LIMIT ?= 25
+
 tap_arrivals:
 	LSQ_TAP_ROUTED_ODB=$(TOP_RESULTS)/6_final.odb LSQ_TAP_ROUTED_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  LSQ_TAP_SHIFT_FILE=$(WORK_HOME)/clock_route_shift.txt LSQ_CLOCK_ROUTE_SHIFT= \
+	  LSQ_TAP_SHIFT_FILE=$(WORK_HOME)/clock_shift.txt LSQ_TAP_SHIFT_LIMIT=$(TAP_SHIFT_LIMIT) \
 	  $(ORFS_BUILT) RUN_SCRIPT=$(TOP_FLOW_DIR)/tap_arrivals.tcl RUN_LOG_NAME_STEM=6_tap_arrivals run
 
 # The top's own cells at synthesis

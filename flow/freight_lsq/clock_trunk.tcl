@@ -1,13 +1,18 @@
 # ============================================================================
 # clock_trunk.tcl - core clock trunk and taps along the south strip
 # ============================================================================
-# Sourced by clock_tree_pre.tcl. The trunk is built here, the tree builder
-# then runs on the tap nets only, and balance_clock_taps is called from
-# clock_tree_post.tcl once the tap trees exist, which also releases the
-# east clamps around the repair (clamp_hold.tcl).
+# Sourced by clock_tree_pre.tcl. The trunk, its taps and the bands below
+# the register taps are built here, the tree builder runs on the ring clock
+# only, and balance_clock_taps is called from clock_tree_post.tcl, which
+# also releases the east clamps around the repair (clamp_hold.tcl).
 
 source [file join [file dirname [info script]] clamp_hold.tcl]
-source [file join [file dirname [info script]] clock_taps.tcl]
+source [file join [file dirname [info script]] .. common clock_taps.tcl]
+source [file join [file dirname [info script]] .. common clock_gates.tcl]
+source [file join [file dirname [info script]] .. common clock_bands.tcl]
+source [file join [file dirname [info script]] .. common clock_level.tcl]
+source [file join [file dirname [info script]] bank_insertion.tcl]
+source [file join [file dirname [info script]] clock_estimate.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -52,34 +57,9 @@ set trunk_y [expr {([$core yMin] + $strip_top) / 2}]
 
 # A gate drives its registers over a wire from wherever its enable logic
 # put it, and the dispatch queues' payload registers spread over 140 um of
-# the south strip. Each gate's sinks are therefore halved along the longer
-# side, at the median, until every cluster fits LSQ_GATE_CLUSTER_UM and
-# LSQ_GATE_CLUSTER_SINKS. The first cluster keeps the gate and every other
-# one gets a copy with the same clock, enable and scan enable, each placed
-# at the centre of its cluster. SRAM gates go with their SRAM (below).
-set cluster_diameter [expr {round([expr {[info exists ::env(LSQ_GATE_CLUSTER_UM)] ? $::env(LSQ_GATE_CLUSTER_UM) : 60}] * $dbu)}]
-set cluster_limit [expr {[info exists ::env(LSQ_GATE_CLUSTER_SINKS)] ? $::env(LSQ_GATE_CLUSTER_SINKS) : 80}]
-
-proc clock_sink_clusters {sinks diameter limit} {
-  set points {}
-  foreach iterm $sinks {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend points [list $x $y $iterm]
-  }
-  set xs [lmap point $points { lindex $point 0 }]
-  set ys [lmap point $points { lindex $point 1 }]
-  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] < 2 || ([llength $sinks] <= $limit && $dx <= $diameter && $dy <= $diameter)} {
-    return [list $sinks]
-  }
-  set points [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $points]
-  set half [expr {[llength $points] / 2}]
-  set first  [lmap point [lrange $points 0 [expr {$half - 1}]] { lindex $point 2 }]
-  set second [lmap point [lrange $points $half end] { lindex $point 2 }]
-  return [concat [clock_sink_clusters $first $diameter $limit] [clock_sink_clusters $second $diameter $limit]]
-}
-
+# the south strip. Each gate is split by its sinks (clock_gates.tcl) into
+# clusters of at most 28 within 22 um, which each part drives directly, as
+# in the bank. SRAM gates go with their SRAM (below).
 set sram_gates [lmap entry $::lsq_sram_clock_gates { lindex $entry 0 }]
 set gates {}
 foreach inst [$block getInsts] {
@@ -87,53 +67,7 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
-set gate_copies 0
-foreach gate $gates {
-  set net [[$gate findITerm GCLK] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend sinks $iterm
-    }
-  }
-  if {![llength $sinks]} {
-    continue
-  }
-  set clusters [clock_sink_clusters $sinks $cluster_diameter $cluster_limit]
-  set index 0
-  foreach cluster $clusters {
-    if {$index == 0} {
-      set part $gate
-    } else {
-      set part [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_part$index"]
-      foreach pin {CLK ENA SE} {
-        [$part findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set part_net [odb::dbNet_create $block "[$net getName]_part$index"]
-      $part_net setSigType CLOCK
-      [$part findITerm GCLK] connect $part_net
-      foreach iterm $cluster {
-        $iterm disconnect
-        $iterm connect $part_net
-      }
-      incr gate_copies
-    }
-    set x 0
-    set y 0
-    foreach iterm $cluster {
-      lassign [[$iterm getInst] getLocation] sink_x sink_y
-      incr x $sink_x
-      incr y $sink_y
-    }
-    $part setLocation [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]
-    $part setPlacementStatus PLACED
-    incr index
-  }
-}
-puts "clock gates: [llength $gates], split into [expr {[llength $gates] + $gate_copies}] by their sinks"
+split_clock_gates $gates
 
 # The entries of one queue spread alike, so their gates land on one point.
 # They are legalized before the tree builder clusters them: it aborted in
@@ -284,39 +218,64 @@ foreach iterm [$clock_net getITerms] {
   dict lappend region_sinks $nearest $iterm
 }
 
+# Each region's tap buffer sits at the centre of its sinks and feeds the
+# band buffers of bands 27.5 um wide across the region's longer side. The
+# gates and leaves of a band hang on its taps (clock_bands.tcl), as in the
+# bank, so that every register is four stages below its trunk node.
+set band_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set band_pitch [expr {round(27.5 * $dbu)}]
 set ::clock_register_taps {}
+set ::clock_leaf_count 0
+set branches 0
 dict for {node iterms} $region_sinks {
-  set name clock_tap_$node
+  set region $node
   if {$node == [llength $node_x] - 1} {
-    set name clock_tap_west
+    set region west
   }
+  set name clock_tap_$region
 
-  # Tap buffer at the centre of its sinks
-  set x 0
-  set y 0
+  lassign [cluster_centre $iterms] x y
+  set net [clock_buffer $tap_master $name [lindex $::clock_node_nets $node] $x $y]
+  lappend ::clock_register_taps $name
+
+  # Bands along the longer side of the region's sinks
+  set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
+  set low_x [tcl::mathfunc::min {*}$xs]
+  set low_y [tcl::mathfunc::min {*}$ys]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - $low_x}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - $low_y}]
+  set along_x [expr {$width >= $height}]
+  set length [expr {$along_x ? $width : $height}]
+  set low [expr {$along_x ? $low_x : $low_y}]
+  set count [expr {max(1, int(ceil($length / double($band_pitch))))}]
+  set size [expr {max(1, $length / double($count))}]
+  set gated {}
+  set free {}
   foreach iterm $iterms {
     lassign [[$iterm getInst] getLocation] sink_x sink_y
-    incr x $sink_x
-    incr y $sink_y
+    set band [expr {min($count - 1, int((($along_x ? $sink_x : $sink_y) - $low) / $size))}]
+    if {[regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+      dict lappend gated $band $iterm
+    } else {
+      dict lappend free $band $iterm
+    }
   }
-  set x [expr {$x / [llength $iterms]}]
-  set y [expr {$y / [llength $iterms]}]
-
-  set buffer [odb::dbInst_create $block $tap_master ${name}_buffer]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [lindex $::clock_node_nets $node]
-  [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
+  for {set band 0} {$band < $count} {incr band} {
+    if {![dict exists $gated $band] && ![dict exists $free $band]} {
+      continue
+    }
+    set band_gated [expr {[dict exists $gated $band] ? [dict get $gated $band] : {}}]
+    set band_free [expr {[dict exists $free $band] ? [dict get $free $band] : {}}]
+    incr branches [llength [clock_band_taps $net $band_gated $band_free $band_master $leaf_master $branch_master \
+      clock_band_${region}_$band clock_leaf_${region}_$band clock_branch_${region}_$band]]
   }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend ::clock_register_taps $name
-  puts [format "%s: %d sinks at %.1f %.1f um" $name [llength $iterms] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  puts [format "%s: %d sinks at %.1f %.1f um, %d bands" $name [llength $iterms] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $count]
 }
+puts "register taps: [llength $::clock_register_taps], $branches branches, $::clock_leaf_count leaves"
 if {[llength [$clock_net getITerms]] != 1} {
   error "clk still drives [expr {[llength [$clock_net getITerms]] - 1}] pins besides the trunk"
 }
@@ -416,60 +375,43 @@ puts "clock_tap_sram: [llength $sram_targets] SRAM clock pins ([llength $::clock
 # Tree builder on the tap nets
 # ============================================================================
 
-# With -clk_nets the builder touches only the listed nets, so the trunk and
-# the bank taps stay as built. Nets behind the clock gates are listed too,
-# since an unlisted gated net gets no tree at all, and clk_ring gets the
-# stock tree. The builder takes the names as one string, split at spaces.
-set tree_nets [lsearch -all -inline -not $::clock_register_taps clock_tap_sram]
+# With -clk_nets the builder touches only the listed nets, so the core
+# clock stays as built and clk_ring gets the stock tree. The builder takes
+# the names as one string, split at spaces.
+set tree_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   set name [$net getName]
-  if {$name eq "clk" || [regexp {^clock_(trunk|tap|sram|ring)_} $name] || $net in $::clock_sram_gate_nets} {
+  if {$name eq "clk" || [regexp {^clock_(trunk|tap|sram|ring|band|branch|leaf)_} $name]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {[regexp {^ICG} $driver]} {
     continue
   }
   lappend tree_nets $name
 }
-# The dispatch queues' gated nets reach from the west column along the south
-# strip; with the default cluster diameter one leaf spanned 87 um and left
-# 124 ps of slew at SS on its registers.
-set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] -sink_clustering_enable -repair_clock_nets \
-  -sink_clustering_max_diameter 30 -distance_between_buffers 40 \
-  -macro_clustering_size 16 -macro_clustering_max_diameter 100]
-puts "tree nets: [llength $tree_nets]"
+set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] -sink_clustering_enable -repair_clock_nets]
+puts "tree nets: [join $tree_nets { }]"
 
 # ============================================================================
 # Tap balancing after the tree
 # ============================================================================
 
 # The mean late arrival of the registers behind each register tap, and of
-# each bank pin plus the bank's own insertion, are brought to the latest of
-# them by a chain of small buffers in front of the tap buffer. The bank's
-# insertion is LSQ_BANK_CLOCK_INSERTION (ps, from its clk pin to the mean of
-# its registers at SS), or else the middle of the clock tree arcs of its
-# slow Liberty view.
-proc bank_clock_insertion {} {
-  if {[info exists ::env(LSQ_BANK_CLOCK_INSERTION)] && $::env(LSQ_BANK_CLOCK_INSERTION) ne ""} {
-    return $::env(LSQ_BANK_CLOCK_INSERTION)
-  }
-  set path $::env(BANK_VIEW_DIR)/lsq_bank_slow.lib
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  if {![regexp {pin\("clk"\)\s*\{(.*?)\n    \}} $text -> body] ||
-      ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $body -> early] ||
-      ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $body -> late]} {
-    error "$path has no clock tree arcs on clk; set LSQ_BANK_CLOCK_INSERTION"
-  }
-  if {$early <= 0} {
-    error "$path was written with ideal clocks; set LSQ_BANK_CLOCK_INSERTION"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
+# each bank pin plus the bank's own mean insertion at SS
+# (bank_insertion.tcl), are brought to the latest of them by a chain of
+# small buffers in front of the tap buffer, once the gates and leaves below
+# each register tap are levelled (clock_level.tcl).
 
-# The buffer that drives a group's net: a tap buffer, or the root of the
-# register tree that the builder splits off behind clock gates
+# The buffer that drives a group's net
 proc group_driver {group} {
   set net [[ord::get_db_block] findNet $group]
   foreach iterm [$net getITerms] {
@@ -480,52 +422,9 @@ proc group_driver {group} {
   error "no driver on $group"
 }
 
-# Buffers in front of a tap buffer, from the trunk side. The tap buffer
-# stays the driver of the tap net, since a small buffer there slows the
-# bank's own input wire. The trunk then sees a small pad in place of the
-# tap buffer, about 1.5 fF less.
-proc pad_clock_tap {tap count} {
-  set block [ord::get_db_block]
-  set input [[group_driver $tap] findITerm A]
-  set trunk [$input getNet]
-  lassign [[$input getInst] getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set name clock_delay_[incr ::clock_pad_count]
-    set pad [odb::dbInst_create $block $::clock_pad_master $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    $input disconnect
-    [$pad findITerm A] connect $trunk
-    [$pad findITerm Y] connect $net
-    $input connect $net
-    $pad setLocation $x $y
-    $pad setPlacementStatus PLACED
-    set trunk $net
-  }
-}
-
-# The pads next to a tap buffer are taken out again.
-proc unpad_clock_tap {tap count} {
-  set input [[group_driver $tap] findITerm A]
-  for {set index 0} {$index < $count} {incr index} {
-    set net [$input getNet]
-    set pad ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set pad [$iterm getInst]
-      }
-    }
-    if {$pad eq "" || ![regexp {^clock_delay_} [$pad getName]]} {
-      return
-    }
-    set trunk [[$pad findITerm A] getNet]
-    odb::dbInst_destroy $pad
-    $input disconnect
-    odb::dbNet_destroy $net
-    $input connect $trunk
-  }
-}
-
+# Pads go in front of a tap buffer, from the trunk side (clock_level.tcl).
+# The tap buffer stays the driver of the tap net, since a small buffer
+# there slows the bank's own input wire.
 # Two rounds of padding bring the groups up to the reference group, which
 # is measured again in each round because the pads change the trunk's loads
 # a little. The first round pads at a nominal 20 ps a buffer, the second
@@ -551,42 +450,76 @@ proc pad_groups {stops groups reference} {
       }
       puts [format "round %d: %-28s %7.1f ps, %+d buffers of %.1f ps" $round $group $arrival $count $per_buffer]
       if {$count > 0} {
-        pad_clock_tap $group $count
+        add_sink_pads [group_driver $group] $count
       } elseif {$count < 0} {
         set count [expr {-min(-$count, [dict get $added $group])}]
-        unpad_clock_tap $group [expr {-$count}]
+        remove_sink_pads [group_driver $group] [expr {-$count}]
       }
       dict incr added $group $count
     }
   }
 }
 
+# A pad of 20 ps leaves each group up to 10 ps off. The pads in front of a
+# tap are then swapped between the LVT, RVT and SLVT twins of the pad
+# buffer, about 4 ps apart, toward the mean of the groups, in two rounds.
+proc trim_groups {stops groups} {
+  set slower [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set faster [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+  for {set round 0} {$round < 2} {incr round} {
+    set arrivals [clock_tap_arrivals $stops]
+    set values [lmap group $groups { dict get $arrivals $group }]
+    set target [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set swapped 0
+    foreach group $groups {
+      set error [expr {[dict get $arrivals $group] - $target}]
+      set count [expr {round(abs($error) / 4.0)}]
+      set input [[group_driver $group] findITerm A]
+      while {$count > 0} {
+        set pad ""
+        foreach iterm [[$input getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set pad [$iterm getInst]
+          }
+        }
+        if {$pad eq "" || ![regexp {^clock_delay_} [$pad getName]]} {
+          break
+        }
+        set master [expr {$error < 0 ? $slower : $faster}]
+        if {[$pad getMaster] eq $::clock_pad_master} {
+          $pad swapMaster $master
+          incr swapped
+          incr count -1
+        }
+        set input [$pad findITerm A]
+      }
+    }
+    puts [format "trim round %d: %d pads swapped toward %.1f ps" $round $swapped $target]
+  }
+}
+
+# The balance reads the clock on the estimate of clock_estimate.tcl, whose
+# wire RC of each class of clock net is fitted to extraction. Balanced on
+# one wire setting for every clock net (M5 at the minimum width, or 10
+# ohm/um for the trunk), the far taps came out of extraction up to 79 ps
+# late against the near ones (run T).
 proc balance_clock_taps {} {
-  # The placement estimate has one wire for every clock net, M5 at the
-  # minimum width (19 ohm/um), while the trunk runs at twice the width.
-  # Balanced on M5, the far taps of the first double-width trunk came out
-  # 30 to 35 ps early against the near ones. The taps are balanced on the
-  # trunk's wire instead (10 ohm/um), which the short wires of the tap
-  # trees bear with a few ps.
-  set_wire_rc -clock -resistance 0.0102 -capacitance 0.19
   set ::clock_pad_count 0
   set ::bank_insertion [bank_clock_insertion]
   puts [format "bank insertion %.1f ps" $::bank_insertion]
 
-  # Registers that the builder put on a tree of their own beside the
-  # clock gates of a tap are brought to the gated registers of that tap.
-  set block [ord::get_db_block]
-  foreach tap $::clock_register_taps {
-    if {[$block findNet ${tap}_regs] eq "NULL"} {
+  # Gates and leaves of each register tap, levelled to the arrival that
+  # nine in ten of them reach
+  foreach tap [lsearch -all -inline -not $::clock_register_taps clock_tap_sram] {
+    set means [lsort -real [lmap {name entry} [clock_sink_arrivals [list $tap]] { lindex $entry 1 }]]
+    if {![llength $means]} {
       continue
     }
-    set stops [concat $::clock_register_taps ${tap}_regs]
-    set arrivals [clock_tap_arrivals $stops]
-    if {![dict exists $arrivals $tap] || ![dict exists $arrivals ${tap}_regs]} {
-      continue
-    }
-    puts [format "%s: gated %.1f ps, registers %.1f ps" $tap [dict get $arrivals $tap] [dict get $arrivals ${tap}_regs]]
-    pad_groups $stops [list ${tap}_regs] $tap
+    set target [lindex $means [expr {int(0.9 * ([llength $means] - 1))}]]
+    puts [format "%s: %d gates and leaves from %.1f to %.1f ps, target %.1f ps" $tap [llength $means] \
+      [lindex $means 0] [lindex $means end] $target]
+    speed_late_sinks $target [list $tap]
+    level_sinks $target 3 [list $tap]
   }
 
   # Taps against the latest of them
@@ -594,77 +527,11 @@ proc balance_clock_taps {} {
   set latest [lindex [lsort -real -stride 2 -index 1 $arrivals] end-1]
   puts [format "latest tap %s at %.1f ps" $latest [dict get $arrivals $latest]]
   pad_groups $::clock_register_taps [dict keys $arrivals] $latest
+  trim_groups $::clock_register_taps [dict keys $arrivals]
   dict for {tap arrival} [clock_tap_arrivals $::clock_register_taps] {
     puts [format "balanced: %-24s %7.1f ps" $tap $arrival]
   }
-  pad_early_sinks [dict get [clock_tap_arrivals $::clock_register_taps] $latest] $::clock_register_taps
-  set_wire_rc -clock -layer M5
-}
-
-# The copies of one gate hang on the tap's macro tree at different depths,
-# and a copy with few registers gets no buffer below it, so the registers
-# of some copies arrived 90 ps before their tap's mean. Registers on a free
-# branch of a tap with clock gates come early in the same way: in top run R
-# the dispatch's bank_op_data registers on tap 0 were clocked 67 ps before
-# the tap's mean. Each gate, and each leaf buffer that feeds registers
-# without a gate, whose registers arrive more than 15 ps before the target
-# gets pads in front of its clock input, at a nominal 18 ps a pad. The
-# arrivals carry their own measured shift to extraction, or their tap's.
-# A leaf buffer that also feeds clock gates or buffers is not padded,
-# since its pads would delay the gated registers below it as well.
-proc clock_buffer_feeds_tree {inst} {
-  foreach load [[[$inst findITerm Y] getNet] getITerms] {
-    if {![$load isOutputSignal] && [regexp {^(ICG|BUFx)} [[[$load getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc pad_early_sinks {target stops} {
-  estimate_parasitics -placement
-  set block [ord::get_db_block]
-  set sums {}
-  dict for {name entry} [clock_sink_arrivals $stops] {
-    lassign $entry tap arrival
-    if {[dict exists $::clock_route_shift $name]} {
-      set arrival [expr {$arrival + [dict get $::clock_route_shift $name]}]
-    } elseif {[dict exists $::clock_route_shift $tap]} {
-      set arrival [expr {$arrival + [dict get $::clock_route_shift $tap]}]
-    }
-    dict set sums $name [list $arrival]
-  }
-  set padded 0
-  set pads 0
-  dict for {name values} $sums {
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set count [expr {round(($target - $mean) / 18.0)}]
-    if {$target - $mean <= 15.0 || $count < 1} {
-      continue
-    }
-    set inst [$block findInst $name]
-    set gate [regexp {^ICG} [[$inst getMaster] getName]]
-    if {!$gate && [clock_buffer_feeds_tree $inst]} {
-      continue
-    }
-    set input [$inst findITerm [expr {$gate ? "CLK" : "A"}]]
-    set trunk [$input getNet]
-    lassign [$inst getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-      set pad_name clock_delay_[incr ::clock_pad_count]
-      set pad [odb::dbInst_create $block $::clock_pad_master $pad_name]
-      set net [odb::dbNet_create $block ${pad_name}_net]
-      $net setSigType CLOCK
-      $input disconnect
-      [$pad findITerm A] connect $trunk
-      [$pad findITerm Y] connect $net
-      $input connect $net
-      $pad setLocation $x $y
-      $pad setPlacementStatus PLACED
-      set trunk $net
-    }
-    incr padded
-    incr pads $count
-  }
-  puts [format "early sinks: %d of %d gates and leaves padded with %d buffers toward %.1f ps" $padded [dict size $sums] $pads $target]
+  set means [lsort -real [lmap {name entry} [clock_sink_arrivals $::clock_register_taps] { lindex $entry 1 }]]
+  puts [format "levelled: %d gates and leaves from %.1f to %.1f ps, %d pads" [llength $means] \
+    [lindex $means 0] [lindex $means end] $::clock_pad_count]
 }

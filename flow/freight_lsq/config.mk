@@ -153,18 +153,8 @@ export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/clock_tree_post.tcl
 
 # The core clock runs on a trunk along the south strip. Each bank's tap is
 # made early by the mean register arrival inside the bank behind its clock
-# pin at SS. On the first full pass's bank a first tree at 250 ps put the
-# banks' registers 65 ps after the top's in flat timing
-# (scripts/clock_report.sh), so the figure was 315 ps. The rebuilt bank's
-# registers on clk arrive 253.3 ps after its pin on average (run O,
-# extracted, SS), so the figure is now 254 ps.
+# pin at SS, which the bank's views carry (scripts/bank_abstract.tcl).
 export LSQ_CLOCK_TRUNK_TCL      = $(TOP_FLOW_DIR)/clock_trunk.tcl
-export LSQ_BANK_CLOCK_INSERTION ?= 254
-
-# Shift of each clock tap's and clock sink's mean arrival from the
-# placement estimate to extraction at SS, measured on top run R by make
-# tap_arrivals (runs/top_closure.rst, section 8)
-export LSQ_CLOCK_ROUTE_SHIFT ?= $(TOP_FLOW_DIR)/clock_route_shift.txt
 
 # Setup is repaired in func, since the flow's mode times the ring chains'
 # scan outputs against a bound no repair can meet.

@@ -4,13 +4,14 @@
 
 # Each tap's and clock sink's mean arrival at SS on a routed database, with
 # the placement estimate that balance_clock_taps uses and with the routed
-# SPEF, and the difference as a file for LSQ_CLOCK_ROUTE_SHIFT.
+# SPEF. A tap whose shift exceeds LSQ_TAP_SHIFT_LIMIT fails the run.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-source [file join [file dirname [info script]] clock_taps.tcl]
-set ::clock_route_shift {}
-set ::bank_insertion $::env(LSQ_BANK_CLOCK_INSERTION)
+source [file join [file dirname [info script]] .. common clock_taps.tcl]
+source [file join [file dirname [info script]] bank_insertion.tcl]
+source [file join [file dirname [info script]] clock_estimate.tcl]
+set ::bank_insertion [bank_clock_insertion]
 
 proc tap_groups {} {
   set taps {}
@@ -48,7 +49,6 @@ read_db $::env(LSQ_TAP_ROUTED_ODB)
 source [file join [file dirname [info script]] .. common set_rc.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(LSQ_SDC_FILE)
-set_wire_rc -clock -resistance 0.0102 -capacitance 0.19
 set estimated [measure placement]
 
 foreach corner $::env(CORNERS) {
@@ -56,13 +56,13 @@ foreach corner $::env(CORNERS) {
 }
 set extracted [measure spef]
 
+set limit $::env(LSQ_TAP_SHIFT_LIMIT)
 set handle [open $::env(LSQ_TAP_SHIFT_FILE) w]
 puts $handle "# Clock arrival shift from the placement estimate to extraction, ps, at SS"
 puts $handle "# Written by make -f flow/freight_lsq/Makefile tap_arrivals on the routed top"
-if {[info exists ::env(LSQ_TAP_RUN)]} {
-  puts $handle "# of $::env(LSQ_TAP_RUN)"
-}
 puts [format "%-48s %10s %10s %8s" group estimated extracted shift]
+set worst_tap ""
+set worst 0.0
 dict for {group value} $estimated {
   if {![dict exists $extracted $group]} {
     error "tap_arrivals: $group is missing on the routed database"
@@ -70,6 +70,18 @@ dict for {group value} $estimated {
   set difference [expr {[dict get $extracted $group] - $value}]
   puts [format "%-48s %10.1f %10.1f %8.1f" $group $value [dict get $extracted $group] $difference]
   puts $handle [format "%-48s %8.1f" $group $difference]
+  if {[regexp {^clock_tap_} $group] && abs($difference) >= abs($worst)} {
+    set worst $difference
+    set worst_tap $group
+  }
 }
 close $handle
+if {$worst_tap eq ""} {
+  error "tap_arrivals: no tap measured"
+}
+if {abs($worst) > $limit} {
+  puts [format "FAIL: tap %s shifts %.1f ps from the estimate to extraction, over %.1f ps" $worst_tap $worst $limit]
+  exit 1
+}
+puts [format "PASS: every tap within %.1f ps of its estimate (worst %s, %.1f ps)" $limit $worst_tap $worst]
 puts "tap_arrivals: shifts written to $::env(LSQ_TAP_SHIFT_FILE)"

@@ -69,10 +69,13 @@ ECO_MODES      = func shift
 
 # The ECO repairs on the flow's extraction, which read run O within 0.1 ps
 # of sign-off (setup -2.4 ps against -2.3, hold -0.9 ps against -0.9), so
-# its margins are small. Run O's sign-off found no slew or capacitance
-# miss, so slew is not repaired.
+# the setup margin is small. Hold keeps 6 ps, since flat timing through
+# both levels read the bank's hold 4 to 6 ps worse than the bank alone in
+# run T (bank 0's cache inputs at -0.08 ps flat against +2.2 ps alone).
+# Run O's sign-off found no slew or capacitance miss, so slew is not
+# repaired.
 ECO_SETUP_MARGIN = 2
-ECO_HOLD_MARGIN  = 2
+ECO_HOLD_MARGIN  = 6
 ECO_SLEW_MARGIN  = 0
 ECO_REPAIR_DESIGN = 0
 

@@ -53,7 +53,7 @@ export PRE_GLOBAL_PLACE_TCL             = $(READ_CONSTRAINTS)
 export PRE_RESIZE_TCL                   = $(READ_CONSTRAINTS)
 export PRE_DETAIL_PLACE_TCL             = $(READ_CONSTRAINTS)
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(READ_CONSTRAINTS)
-export PRE_CTS_TCL                      = $(COMMON_FLOW_DIR)/pre_cts.tcl
+export PRE_CTS_TCL                      = $(COMMON_FLOW_DIR)/clock_tree_pre.tcl
 export PRE_GLOBAL_ROUTE_TCL             = $(BANK_FLOW_DIR)/pre_grt.tcl
 export PRE_DETAIL_ROUTE_TCL             = $(READ_CONSTRAINTS)
 export PRE_FINAL_REPORT_TCL             = $(READ_CONSTRAINTS)
@@ -144,32 +144,21 @@ export SKIP_REPORT_METRICS  = 1
 
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Most registers sit behind 129 clock gates, which the tree builder treats
-# as macro sinks, and the free registers are delayed to match the gated
-# branches. An LVT gate of twice the drive and small gate clusters took the
-# latest register from 357 to 331 ps at SS (runs/bank_closure.rst).
-# Left to choose, the tree builder made all of its 1,013 buffers BUFx24, 291
-# of them in the load queue's congested band, and gave the gated roots
-# double spacing there. Buffers up to BUFx16f took the latest register to
-# 295 ps, and the tree's nets in this 167 um partition need no wide rule.
-export LSQ_CLOCK_GATE_MASTER = ICGx2_ASAP7_75t_L
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -macro_clustering_size 4 -macro_clustering_max_diameter 20 \
-                  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-                  -root_buf BUFx16f_ASAP7_75t_L -apply_ndr none
-
-# The register files' gates hang two levels above a register leaf, since
-# fed beside a leaf they were the bank's latest sinks (367 ps at SS against
-# 295 ps for the latest register) with 83 ps of setup to spare at their
-# address pins and a hold miss there at FF. Three levels up, their six
-# loads and wires on a first-level trunk net slowed its far branch by about
-# 100 ps and broke the port registers' skew (run L, runs/bank_closure.rst).
-export LSQ_MACRO_CLOCK_LEVELS = 2
+# The bank's own spine (flow/lsq_bank/clock_spine.tcl): a root buffer at
+# the south pin, a spine buffer at half height, two taps in each of six
+# bands (clock gates, free registers), every gate split by its registers
+# into clusters that it drives directly, and the register files' gates
+# beside their pins. The tree builder runs on the tap nets only, and the
+# taps and early gates are padded toward the latest after it. Run T's
+# stock tree spread the bank's sinks over 79.8 ps at SS with the register
+# files 353.0 ps behind the pin, about 48 ps behind the mean register
+# (runs/bank_closure.rst).
+export LSQ_CLOCK_TRUNK_TCL = $(BANK_FLOW_DIR)/clock_spine.tcl
 
 # Repair after global routing runs in post_grt.tcl, with a bound on hold
 # passes.
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/post_cts.tcl
+export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/clock_tree_post.tcl
 
 # Hold repair keeps a setup margin, so that it never lengthens a path that
 # setup needs. Its own margin of 7 ps is the shift measured on run N's scan

@@ -2,30 +2,6 @@
 # clock_taps.tcl - mean clock arrival behind each tap
 # ============================================================================
 
-# The placement estimate gives every clock net one wire, while the router
-# takes the leaf nets on M2 and M3 and the upper tree on M4 and M5, and the
-# trunk is extracted at about twice the resistance that the balance
-# assumes. Taps balanced on the estimate came out of extraction up to
-# 105 ps apart (top run R, runs/top_closure.rst), and a tree built again
-# from the same placement has the same buffers. LSQ_CLOCK_ROUTE_SHIFT names
-# a file of each tap's and each clock sink's shift from the estimate to
-# extraction, in ps, written by tap_arrivals.tcl on a routed run, and the
-# estimate is corrected by it.
-set ::clock_route_shift {}
-if {[info exists ::env(LSQ_CLOCK_ROUTE_SHIFT)] && $::env(LSQ_CLOCK_ROUTE_SHIFT) ne ""} {
-  set handle [open $::env(LSQ_CLOCK_ROUTE_SHIFT)]
-  foreach line [split [read $handle] \n] {
-    if {[regexp {^\s*(#|$)} $line]} {
-      continue
-    }
-    if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s*$} $line -> group shift]} {
-      error "$::env(LSQ_CLOCK_ROUTE_SHIFT): unread line '$line'"
-    }
-    dict set ::clock_route_shift $group $shift
-  }
-  close $handle
-}
-
 # Mean late arrival of the registers behind each clock sink (the first
 # clock gate above a register, or else its leaf buffer), with the tap that
 # the sink hangs on, as a dict of sink to {tap arrival}
@@ -94,10 +70,14 @@ proc clock_sink_arrivals {stops} {
 # Late arrival of each group at the slow corner, in ps. A group is named
 # by the net that its registers reach first among those in stops. A tap
 # measured beside its own register tree (TAP_regs among the stops) keeps
-# only its gated registers, and its shift is listed as TAP_gated.
+# only its gated registers.
 proc clock_tap_arrivals {stops {parasitics placement}} {
   if {$parasitics eq "placement"} {
-    estimate_parasitics -placement
+    if {[llength [info procs ::estimate_clock_parasitics]]} {
+      estimate_clock_parasitics
+    } else {
+      estimate_parasitics -placement
+    }
   }
   set_propagated_clock [get_clocks clk]
   set sums {}
@@ -142,10 +122,6 @@ proc clock_tap_arrivals {stops {parasitics placement}} {
   set means {}
   dict for {tap values} $sums {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set key [expr {"${tap}_regs" in $stops ? "${tap}_gated" : $tap}]
-    if {$parasitics eq "placement" && [dict exists $::clock_route_shift $key]} {
-      set mean [expr {$mean + [dict get $::clock_route_shift $key]}]
-    }
     dict set means $tap $mean
   }
   return $means
