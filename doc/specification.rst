@@ -815,11 +815,11 @@ registers within 22 um, each part driving its registers directly, and the
 free registers get leaf buffers of at most 24 within 20 um. The gates and
 leaves of a band hang on taps of at most eight within 25 um, and the taps
 on band buffers of at most eight within 40 um. In the bank a root buffer
-above the pin feeds a spine buffer at half height, which feeds the band
-buffers of six bands 27.5 um high, placed on the centre line, so that
-every register is five stages from the pin. The
-register files' gates sit beside their clock pins on the taps of the top
-band. At the top each register tap feeds band buffers along the longer
+above the pin feeds two spine buffers at half height, which feed the band
+buffers of the south and the north three of six bands 27.5 um high,
+placed on the centre line, so that every register is five stages from
+the pin. The register files' gates sit beside their clock pins on the
+nearest band buffer's net. At the top each register tap feeds band buffers along the longer
 side of its region, so that every register is four stages below its trunk
 node. After the tree, the gates and leaves of each level are padded
 toward the arrival that nine in ten of them reach, and the register files

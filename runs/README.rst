@@ -74,6 +74,7 @@ top T, eco_route, half   sign-off, extracted        +3.4         0           +3.
 bank, release 1.1        sign-off, extracted        +3.9         0           +2.2        0 (GRT)        0      6,988.7 (1)  release_1_1
 top, release 1.1, func   sign-off, extracted        +3.4         0           +3.6        0 (GRT)        0      4,930 (6)    release_1_1
 top, release 1.1, half   sign-off, extracted        +3.4         0           +3.6        0 (GRT)        0      4,930 (6)    release_1_1
+bank U, spine, routed    detailed route (9)         -48.8 (11)   n/a         -14.8       0 (GRT)        0      n/a          bank_closure
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
 
 (1) At synthesis, without wires, against -269.7 ps for the flat synthesis
@@ -97,6 +98,10 @@ the router itself ended with no marker (bank_closure, section 12).
 (``scripts/stage_timing.sh``).
 (8) The flow's extraction before the ECO, as the ECO's report reads it
 in func.
+(9) ``scripts/stage_timing.sh`` in func on the flow's extraction before
+the ECO, with the constraints of 3896050; the band nets' wide rule was
+taken off by hand before detailed routing (runs/bank_closure.rst,
+section 14).
 
 Areas are standard-cell areas of the level's own cells (the top's exclude
 the banks and SRAMs). Bank runs R1 to R5 are at 32 store entries, R6 and

@@ -792,12 +792,42 @@ The routed bank read as follows (extracted, before the ECO,
 The estimate had hidden the band nets. Band 3's buffer drove 27 taps over
 the width of the bank, and its far taps saw 225 ps of slew once routed,
 against 106 ps on the estimate, so that their registers came out up to
-54 ps after the mean. The flow now hangs the taps of a band on band
-buffers of at most eight taps within 40 um, all on the centre line
-(``clock_band_taps``), and the band nets keep the default rule. At the
-tree step this gave 212.4 to 245.9 ps over the gates and leaves, the same
-stage count and 12 ps less insertion, and on global-route parasitics the
-worst band-net slew fell from 106.4 to 74.0 ps.
+54 ps after the mean. Two changes followed, each judged on runs of the
+tree alone and a route of the tree without repair (8 threads, 20 router
+passes), and extracted with the flow's rules.
 
-Run U's ECO and sign-off were not run: its tree is superseded by the band
-buffers before either would decide anything.
+* The taps of a band hang on band buffers of at most eight taps within
+  40 um, all on the centre line (``clock_band_taps``), and the band nets
+  keep the default rule. On global-route parasitics the worst band-net
+  slew fell from 106.4 to 74.0 ps.
+* Routed, that tree left the register files 32.0 ps after the mean, the
+  latest sinks, and the north end of the spine net at 112 ps of slew. Two
+  spine buffers at half height now drive the south and the north bands,
+  and the register files' gates hang on a buffer of their own from the
+  north spine net, a stage above the taps, padded with BUFx4 pads to the
+  mean register.
+
+The following table gives the clock at SS for each version
+(``scripts/clock_report.sh``), at the tree step on the placement estimate
+and after routing on extraction.
+
+====================================  =============  =============  =============  =============
+Figure at SS                          U, tree        U, routed      band buffers,  files buffer,
+                                                                    routed         tree
+====================================  =============  =============  =============  =============
+Registers, min to max (ps)            216.4-251.8    212.6-304.2    210.4-256.9    199.6-237.2
+Mean register (ps)                    234.3          249.8          231.6          217.0
+Register files, latest (ps)           250.1          261.1          263.6          223.2
+Latest less earliest sink (ps)        35.4           91.6           53.2           37.6
+Latest sink after the mean (ps)       17.5           54.4           32.0           20.2
+Worst clock network slew (ps)         105.8          225.2          112.3          80.5
+====================================  =============  =============  =============  =============
+
+From the tree step to the routed layout the version with band buffers
+moved 8 ps later on the mean and 12.8 ps wider, and the version with the
+files' buffer, which is the flow's at this commit, has not been routed.
+At the same shift it would come to about 50 ps over every sink, the limit
+of the bank's budget, and about 30 ps after the mean, over the 25 ps
+limit, so the routed figures of the next build decide the bank's row of
+the budget. Run U's ECO and sign-off were not run, since its tree
+is superseded.

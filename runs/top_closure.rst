@@ -573,19 +573,19 @@ swaps after the route. Its whole route took 68 minutes with no marker.
 The flow's extraction of each step read as follows (func, ps; the clock
 pad trial on the first round was a scratch variant, not a stage).
 
-===================================  ===========  ===========  ===========
-Step                                 Setup SS     Hold FF      Slew pins
-===================================  ===========  ===========  ===========
-Threshold ECO (``eco``)              -4.7 (2)     +4.8         3
-Round 1, repair (2 ps margin)        +2.3 (est.)  n/a          n/a
-Round 1, whole route                 -12.1 (3)    +4.4         0
-Round 1, swaps                       -11.4 (1)    +4.4         0
-Round 1, swaps with clock pads       -6.3 (1)     +4.4         0
-Round 2, repair (15 ps margin)       +15.6 (est.) n/a          n/a
-Round 2, whole route                 -11.8 (7)    +4.3         0
-Round 2, swaps with clock pads       -4.4 (1)     +4.3         0
-Round 2, register swaps              +3.4         +4.3         0
-===================================  ===========  ===========  ===========
+===================================  ============  ===========  ===========
+Step                                 Setup SS      Hold FF      Slew pins
+===================================  ============  ===========  ===========
+Threshold ECO (``eco``)              -4.7 (2)      +4.8         3
+Round 1, repair (2 ps margin)        +2.3 (est.)   n/a          n/a
+Round 1, whole route                 -12.1 (3)     +4.4         0
+Round 1, swaps                       -11.4 (1)     +4.4         0
+Round 1, swaps with clock pads       -6.3 (1)      +4.4         0
+Round 2, repair (15 ps margin)       +15.6 (est.)  n/a          n/a
+Round 2, whole route                 -11.8 (7)     +4.3         0
+Round 2, swaps with clock pads       -4.4 (1)      +4.3         0
+Round 2, register swaps              +3.4          +4.3         0
+===================================  ============  ===========  ===========
 
 Both whole routes moved the worst endpoint by 14 to 27 ps, so a repair
 margin alone does not carry it through a route. What was left after the
@@ -754,3 +754,43 @@ register files sit about 41 ps behind its registers. Flat setup misses by
 at bank 3's cache response inputs), and flat hold by 0.1 ps at
 ``cache0_rsp_data[8]`` into bank 0's arrival register. Both stay in
 ``signoff/pending``.
+
+12. Trial U: the top's own clock stages
+=======================================
+
+Run T's register taps each fed a tree of the tree builder, about 240 ps
+deep below the west column's tap, and the taps were balanced on a
+placement estimate corrected by the shifts of an earlier routed run.
+Extracted, the top's registers spread from 529.3 to 595.6 ps, since the
+taps came out of routing up to 45 ps apart (tap 1 at 586.6 ps, the west
+column at 541.5 ps). Trial U builds the stages below each register tap
+with the bank's method (*Freight-LSQ load-store ordering queue*, section
+8.7): the 16 clock gates became 179 parts (60 of them ICGx8DC), the free
+registers 238 leaves, on 62 branches in bands of 27.5 um, and every
+register is four stages below its trunk node. The balance reads the clock
+on the estimate of flow/freight_lsq/clock_estimate.tcl, whose wire RC of
+each class of clock net was fitted to the extraction of runs S, T and
+release 1.0, and it takes each bank's mean register arrival from the
+bank's views (228.0 ps for bank run U).
+
+The trial ran the flow of 3896050 from synthesis on the views of bank run
+U before its ECO, at 7 threads beside other runs. At the tree step, on
+the calibrated estimate at SS, the gates and leaves of each register tap
+spread as follows before they were levelled.
+
+==================  ======================  ============
+Register tap        Gates and leaves (ps)   Target (ps)
+==================  ======================  ============
+``clock_tap_west``  417.6 to 455.4          445.4
+``clock_tap_3``     374.4 to 379.6          378.1
+``clock_tap_2``     316.6 to 328.2          322.9
+``clock_tap_1``     259.3 to 268.5          266.9
+``clock_tap_0``     181.9 to 185.9          181.9
+==================  ======================  ============
+
+The latest tap was bank 0's, at 514.7 ps with its mean register. After the
+pads and two rounds of swaps between the pads' threshold twins, every tap
+and every bank's mean register lay between 505.0 and 511.5 ps, and the
+gates and leaves between 487.2 and 527.0 ps, with 82 pads. Hold repair
+added 1,456 buffers after the tree and 67 after global route, against
+run T's 1,412 and 111. Global routing had no overflow.

@@ -2,14 +2,14 @@
 # clock_spine.tcl - the bank's core clock spine, taps and clock gates
 # ============================================================================
 # Sourced by clock_tree_pre.tcl. The clock enters at the middle of the
-# south edge. A root buffer above the pin drives the centre line up to a
-# spine buffer at half height, which feeds one band buffer in each of six
-# bands. Every clock gate is split by its registers into clusters that it
-# drives directly, the free registers get leaf buffers of the same reach,
-# and the gates and leaves of a band hang on taps of at most eight. Every
-# register is so five stages from the pin. The tree builder runs on the
-# ring clock only, and balance_clock_taps pads each gate and leaf toward a
-# common arrival once the spine exists.
+# south edge. A root buffer above the pin drives the centre line up to two
+# spine buffers at half height, which feed the band buffers of six bands.
+# Every clock gate is split by its registers into clusters that it drives
+# directly, the free registers get leaf buffers of the same reach, and the
+# gates and leaves of a band hang on taps of at most eight. Every register
+# is so five stages from the pin. The tree builder runs on the ring clock
+# only, and balance_clock_taps pads each gate and leaf toward a common
+# arrival once the spine exists.
 
 source [file join [file dirname [info script]] .. common clock_taps.tcl]
 source [file join [file dirname [info script]] .. common clock_gates.tcl]
@@ -109,10 +109,17 @@ detailed_placement
 # crowded M2 and M3.
 create_ndr -name clock_spine -width {M2:M3 *2 M4:M6 *3} -spacing {M2:M6 *2}
 
+# Two spine buffers at half height drive the band buffers of the south and
+# the north half. With one for all 17 band buffers, the north end of its
+# net saw 112 ps of slew once routed and its bands came out late.
 set root_net  [clock_buffer $root_master clock_trunk_0 $clock_net $spine_x [expr {$core_bottom + $dbu}]]
-set spine_net [clock_buffer $spine_master clock_trunk_1 $root_net $spine_x [expr {($core_bottom + $core_top) / 2}]]
-assign_ndr -ndr clock_spine -net clock_trunk_0
-assign_ndr -ndr clock_spine -net clock_trunk_1
+set middle_y  [expr {($core_bottom + $core_top) / 2}]
+set spine_nets [list \
+  [clock_buffer $spine_master clock_trunk_1 $root_net $spine_x [expr {$middle_y - $dbu}]] \
+  [clock_buffer $spine_master clock_trunk_2 $root_net $spine_x [expr {$middle_y + $dbu}]]]
+foreach name {clock_trunk_0 clock_trunk_1 clock_trunk_2} {
+  assign_ndr -ndr clock_spine -net $name
+}
 
 # ============================================================================
 # Taps
@@ -135,11 +142,6 @@ foreach iterm [$clock_net getITerms] {
     dict lappend free_sinks [band_of $y] $iterm
   }
 }
-foreach gate $::spine_macro_gates {
-  set iterm [$gate findITerm CLK]
-  lassign [$gate getLocation] x y
-  dict lappend gated_sinks [band_of $y] $iterm
-}
 
 # Leaves, taps and band buffers of each band, the band buffers on the
 # centre line
@@ -149,8 +151,27 @@ set ::clock_leaf_count 0
 for {set band 0} {$band < $bands} {incr band} {
   set gated [expr {[dict exists $gated_sinks $band] ? [dict get $gated_sinks $band] : {}}]
   set free [expr {[dict exists $free_sinks $band] ? [dict get $free_sinks $band] : {}}]
+  set spine_net [lindex $spine_nets [expr {$band < $bands / 2 ? 0 : 1}]]
   lappend ::clock_register_taps {*}[clock_band_taps $spine_net $gated $free $band_master $leaf_master $tap_master \
     clock_trunk_band_$band clock_leaf_$band clock_tap_$band $spine_x]
+}
+
+# The register files' gates hang on a buffer of their own from the north
+# spine net, a stage above the taps, and are padded to the mean register
+# after the tree. On a tap of the top band they came out of routing 32 ps
+# after the mean, with no stronger gate to take, and on a band buffer's
+# net their clock pins slowed the band's taps.
+set x 0
+set y 0
+foreach gate $::spine_macro_gates {
+  lassign [$gate getLocation] gate_x gate_y
+  incr x $gate_x
+  incr y $gate_y
+}
+set count [llength $::spine_macro_gates]
+set files_net [clock_buffer $band_master clock_trunk_files [lindex $spine_nets 1] [expr {$x / $count}] [expr {$y / $count}]]
+foreach gate $::spine_macro_gates {
+  [$gate findITerm CLK] connect $files_net
 }
 puts "spine: $bands bands, [llength $::clock_register_taps] taps, $::clock_leaf_count leaves for the free registers"
 if {[llength [$clock_net getITerms]] != 1} {
@@ -248,7 +269,11 @@ proc macro_gate_arrival {gate} {
   return [tcl::mathfunc::max {*}$arrivals]
 }
 
+# A BUFx2 pad gave 44 ps into an ICGx8DC's clock pin, so the files' gates
+# take BUFx4 pads.
 proc pad_macro_gates {rounds} {
+  set pad_master $::clock_pad_master
+  set ::clock_pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set pads {}
   set before {}
   set added {}
@@ -271,4 +296,5 @@ proc pad_macro_gates {rounds} {
         $name $round $arrival $target $step]
     }
   }
+  set ::clock_pad_master $pad_master
 }

@@ -145,14 +145,14 @@ export SKIP_REPORT_METRICS  = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # The bank's own spine (flow/lsq_bank/clock_spine.tcl): a root buffer at
-# the south pin, a spine buffer at half height, two taps in each of six
-# bands (clock gates, free registers), every gate split by its registers
-# into clusters that it drives directly, and the register files' gates
-# beside their pins. The tree builder runs on the tap nets only, and the
-# taps and early gates are padded toward the latest after it. Run T's
-# stock tree spread the bank's sinks over 79.8 ps at SS with the register
-# files 353.0 ps behind the pin, about 48 ps behind the mean register
-# (runs/bank_closure.rst).
+# the south pin, two spine buffers at half height, band buffers of at most
+# eight taps in six bands, taps of at most eight gates and leaves, every
+# gate split by its registers into parts that drive them directly, and the
+# register files' gates on a buffer of their own. The tree builder runs on
+# clk_ring only, and the gates and leaves are padded toward a common
+# arrival after it. Run T's stock tree spread the bank's sinks over
+# 79.8 ps at SS with the register files 353.0 ps behind the pin, about
+# 48 ps behind the mean register (runs/bank_closure.rst).
 export LSQ_CLOCK_TRUNK_TCL = $(BANK_FLOW_DIR)/clock_spine.tcl
 
 # Repair after global routing runs in post_grt.tcl, with a bound on hold

@@ -41,6 +41,29 @@ the release's alike.
   VDD, 0.84% VDD_SW, 0.93% VSS) and every function check passing, 30 of 30
   and 20 of 20 mutants caught.
 
+**Work on release 1.2 (HEAD, not signed off).** The flow at HEAD no
+longer gives release 1.1's databases, which stay rebuildable from
+fec7db7. It builds the stages below every clock tap at both levels
+itself: clock gates split into parts that drive their registers, leaf
+buffers for the free registers, taps of at most eight, and pads that level
+the gates and leaves (*Freight-LSQ load-store ordering queue*, section
+8.7, with the clock budget at SS and FF). The bank has its own spine from
+its clock pin (runs/bank_closure.rst, section 14). The top balances its
+taps on a clock estimate calibrated to extraction and on the bank's mean
+register arrival, which the bank's views carry. The cache response
+inputs are repaired for hold at the top only, and the bank's ECO keeps
+6 ps of hold. None of this has been through a whole build; the trial
+figures are in the runs named below.
+
+- Bank, at the tree step: 37.6 ps over every sink and the latest sink
+  20.2 ps after the mean register at SS, against run T's 67.3 and 40.1 ps
+  (placement estimate). The previous version of the spine, routed without
+  repair, read 53.2 and 32.0 ps on extraction.
+- Top, trial on the first version of the bank (run U): every tap within
+  7 ps of the others at the tree step, 505 to 511.5 ps at SS on the
+  calibrated estimate, against 529 to 596 ps for the top's registers in
+  run T.
+
 **Release 1.0** (`make signoff NUM_CORES=8` from a clean checkout of
 ca90507, runs/release_1_0.rst) was **not signed off**: SIGNOFF FAIL for
 `lsq_bank` (setup -6.0 ps at one endpoint, 2 slew pins up to 325.8 ps)
@@ -79,8 +102,8 @@ response inputs, both at the ports).
 | Top routed hold | >= 0 | +3.6 ps at FF, every mode | top run T and release 1.1, signoff slack |
 | Clock skew, insertion (clk port to every register and SRAM) | 100 ps, 595 ps | flat through both levels: 99.6 / 616.4 ps at SS (insertion open), 90.4 / 424.7 ps at FF; each bank's own registers spread over 66.2 ps and its register files sit about 41 ps behind their mean; the bank alone 79.8 / 353.0 ps at SS; run S 102.0 / 644.3 ps | top run T on bank run T, scripts/clock_report.sh |
 | Clock-pin slew at TT | 60 ps | passes at both levels (bank 42.5 ps, top 41.2 ps) | bank and top run T, signoff clocks |
-| IR drop by rail | bank 0.5%, top 1.9% (3% in all at 1.25 times the workload) | bank VDD 0.27%, VSS 0.37% at 13.94 mW; top VDD 0.69%, VDD_SW 0.84%, VSS 0.93% at 69.78 mW with each bank drawing its own run's current, so 0.96% on VDD and 1.30% on VSS through the hierarchy (1.20% and 1.63% at 1.25 times, by linearity); release 1.0: bank 0.27% / 0.37%, top 0.73% / 0.84% / 0.92% | bank and top run T, signoff ir |
-| Power at the workload | stated | bank 13.94 mW; whole block 69.78 mW at TT, of which 3.8 mW in the top's clock (estimate: the SRAM figures are the specification's) | bank and top run T, signoff power |
+| IR drop by rail | bank 0.5%, top 1.9% (3% in all at 1.25 times the workload) | bank VDD 0.27%, VSS 0.37% at 13.94 mW; top VDD 0.74%, VDD_SW 0.84%, VSS 1.29% at 73.72 mW with each predictor SRAM judged at the specification's 3 mW and each bank drawing its own run's current (1.01% on VDD and 1.67% on VSS through the hierarchy, 1.27% and 2.08% at 1.25 times, by linearity); with the earlier SRAM adder 0.69% / 0.84% / 0.93% at 69.78 mW | bank run T, top run T databases with the recomputed SRAM adder (3896050), signoff ir |
+| Power at the workload | stated | bank 13.94 mW; whole block 73.72 mW at TT with each predictor SRAM judged at 3 mW (69.78 mW with the earlier adder), of which 3.8 mW in the top's clock (estimate: the SRAM figures are the specification's) | bank and top run T databases, signoff power (SRAM adder recomputed at 3896050) |
 | Routing, DRC and LVS | clean | router with no marker after each whole route, routing check, DRC and LVS pass at both levels | bank and top run T, signoff routing, drc, lvs |
 | Scan shift through every chain | passes | every chain passes on the routed netlists: 3 in the bank, 15 at the top with four bank netlists | bank and top run T, scripts/scan_sim.sh |
 | Four-state power-off simulation | no unknown at outputs or always-on flops | passes from a zero start and from random starts with seeds 1 to 40; each clamp group forced open fails | ba8549a and 57f971c, tb/power/run_power_off.sh, in CI with seeds 1, 2, 5 and 21 |
