@@ -825,7 +825,8 @@ Worst clock network slew (ps)         105.8          225.2          112.3       
 
 From the tree step to the routed layout the version with band buffers
 moved 8 ps later on the mean and 12.8 ps wider, and the version with the
-files' buffer, which is the flow's at this commit, has not been routed.
+files' buffer, which is the flow's at this commit, has not been routed:
+its route of the tree was stopped unfinished.
 At the same shift it would come to about 50 ps over every sink, the limit
 of the bank's budget, and about 30 ps after the mean, over the 25 ps
 limit, so the routed figures of the next build decide the bank's row of

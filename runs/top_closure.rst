@@ -794,3 +794,10 @@ and every bank's mean register lay between 505.0 and 511.5 ps, and the
 gates and leaves between 487.2 and 527.0 ps, with 82 pads. Hold repair
 added 1,456 buffers after the tree and 67 after global route, against
 run T's 1,412 and 111. Global routing had no overflow.
+
+The trial's detailed route stood at 12 to 24 markers in its repair
+passes after an hour at 7 threads and was stopped there, with the route of
+the bank's current spine beside it, so neither was extracted. The flat
+clock through both levels, ``make tap_arrivals`` against its 25 ps limit
+and flat timing on the new stages have not been measured yet, and the
+calibrated estimate's residual on this structure is unknown.

@@ -62,7 +62,9 @@ figures are in the runs named below.
 - Top, trial on the first version of the bank (run U): every tap within
   7 ps of the others at the tree step, 505 to 511.5 ps at SS on the
   calibrated estimate, against 529 to 596 ps for the top's registers in
-  run T.
+  run T (extracted). Its detailed route was stopped unfinished, so the
+  flat clock, the taps' shift to extraction and flat timing on the new
+  stages are not measured yet (runs/top_closure.rst, section 12).
 
 **Release 1.0** (`make signoff NUM_CORES=8` from a clean checkout of
 ca90507, runs/release_1_0.rst) was **not signed off**: SIGNOFF FAIL for
