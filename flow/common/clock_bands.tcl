@@ -71,15 +71,43 @@ proc clock_band_taps {input_net gated free band_master leaf_master tap_master ba
     incr index
   }
 
+  set clusters [expr {[llength $tap_inputs] ? [clock_sink_clusters $tap_inputs [expr {round(40 * $dbu)}] 8] : {}}]
+  set places [lmap cluster $clusters { cluster_centre $cluster }]
+  if {$line_x ne ""} {
+    set places [clock_line_places $places $line_x [expr {round($::clock_band_buffer_gap_um * $dbu)}]]
+  }
   set index 0
-  foreach cluster [expr {[llength $tap_inputs] ? [clock_sink_clusters $tap_inputs [expr {round(40 * $dbu)}] 8] : {}}] {
-    lassign [cluster_centre $cluster] x y
-    if {$line_x ne ""} {
-      set x $line_x
-    }
+  foreach cluster $clusters place $places {
+    lassign $place x y
     set net [clock_buffer $band_master ${band_prefix}_$index $input_net $x $y]
     hang $cluster $net
     incr index
   }
   return $taps
+}
+
+# Band buffers on a line stand at least gap apart along it, in the order of
+# their taps' centres and about their mean. In the bank the band buffers of
+# a band stood within a few um of each other at their taps' mean height,
+# and the static drop there reached 0.64% on VDD and 0.72% on VSS beside
+# the north band's two buffers, against 0.5%, where no other cell came
+# above 0.4% (bank build of 7edc06f, signoff ir).
+set ::clock_band_buffer_gap_um 8.0
+
+proc clock_line_places {places line_x gap} {
+  set order [lsort -integer -indices [lmap place $places { lindex $place 1 }]]
+  set ys [lmap i $order { lindex $places $i 1 }]
+  set spread {}
+  foreach y $ys {
+    if {[llength $spread] && $y < [lindex $spread end] + $gap} {
+      set y [expr {[lindex $spread end] + $gap}]
+    }
+    lappend spread $y
+  }
+  set shift [expr {round(([tcl::mathop::+ {*}$ys] - [tcl::mathop::+ {*}$spread]) / double([llength $ys]))}]
+  set result $places
+  foreach i $order y $spread {
+    lset result $i [list $line_x [expr {$y + $shift}]]
+  }
+  return $result
 }
