@@ -95,9 +95,12 @@ esac
 
 # The top's bank clock pins are early by the bank's insertion until the
 # tree is built, by the mean register arrival that the bank's views carry
-# unless the environment gives a figure, as in the flow.
+# (with the top's late derate, in stage_timing.tcl) unless the environment
+# gives a figure, as in the flow.
 bank_insertion=${LSQ_BANK_CLOCK_INSERTION:-}
+bank_insertion_views=0
 if [ "$level" = freight_lsq ] && [ -z "$bank_insertion" ]; then
+  bank_insertion_views=1
   clock_file=$bank_views/lsq_bank_slow_clock.txt
   [ -s "$clock_file" ] || fail "no bank clock figures $clock_file"
   bank_insertion=$(sed -n 's/^clk registers [0-9]* min [0-9.]* mean \([0-9.]*\) max [0-9.]*$/\1/p' "$clock_file")
@@ -163,6 +166,7 @@ export STAGE_PLATFORM_DIR=$platform
 export STAGE_LIBERTY_DIR=$liberty_dir
 export STAGE_TREE_BUILT=$tree_built
 export STAGE_BANK_INSERTION=$bank_insertion
+export STAGE_BANK_INSERTION_VIEWS=$bank_insertion_views
 unset LSQ_SDC_MODE
 
 session() {

@@ -90,7 +90,12 @@ read_sdc $sdc_file
 # Until the tree is built, each bank clock pin is early by the bank's
 # insertion, as in the flow's constraints hook.
 if {!$tree_built && $level eq "freight_lsq"} {
-  set_clock_latency -$::env(STAGE_BANK_INSERTION) $bank_clock_pins
+  set insertion $::env(STAGE_BANK_INSERTION)
+  if {$::env(STAGE_BANK_INSERTION_VIEWS)} {
+    source [file join [file dirname [info script]] .. flow freight_lsq bank_insertion.tcl]
+    set insertion [expr {$insertion * [bank_clock_derate $sdc_file]}]
+  }
+  set_clock_latency -$insertion $bank_clock_pins
 }
 
 # Placement estimates need the clocks, so they follow the SDC.

@@ -91,7 +91,7 @@ proc clock_band_taps {input_net gated free band_master leaf_master tap_master ba
 # a band stood within a few um of each other at their taps' mean height,
 # and the static drop there reached 0.64% on VDD and 0.72% on VSS beside
 # the north band's two buffers, against 0.5%, where no other cell came
-# above 0.4% (bank build of 7edc06f, signoff ir).
+# above 0.4% (bank run V, signoff ir).
 set ::clock_band_buffer_gap_um 8.0
 
 proc clock_line_places {places line_x gap} {
