@@ -75,10 +75,13 @@ bank, release 1.1        sign-off, extracted        +3.9         0           +2.
 top, release 1.1, func   sign-off, extracted        +3.4         0           +3.6        0 (GRT)        0      4,930 (6)    release_1_1
 top, release 1.1, half   sign-off, extracted        +3.4         0           +3.6        0 (GRT)        0      4,930 (6)    release_1_1
 bank U, spine, routed    detailed route (9)         -48.8 (11)   n/a         -14.8       0 (GRT)        0      n/a          bank_closure
+bank V, ECO, routed      sign-off, extracted        +3.3         0           +6.1        0 (GRT)        0      6,944.0 (1)  bank_closure
+top V, eco_route, func   sign-off, extracted        +11.4        0           +3.2        0 (GRT)        0      4,943 (6)    top_closure
+bank W, ECO, routed      ECO report (10)            -19.2        -68         +0.3        0 (GRT)        0      n/a          bank_closure
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
 
 (1) At synthesis, without wires, against -269.7 ps for the flat synthesis
-of the same RTL; for runs G, K, L, N and O2, the bank's whole cell area as sign-off gives it.
+of the same RTL; for runs G, K, L, N, O2 and V, the bank's whole cell area as sign-off gives it.
 (2) The repair tool's figure on global-route parasitics after its own
 repair, all modes together.
 (3) Single-corner sessions on the flow's global-route SPEF, on views of
@@ -102,6 +105,8 @@ in func.
 the ECO, with the constraints of 3896050; the band nets' wide rule was
 taken off by hand before detailed routing (runs/bank_closure.rst,
 section 14).
+(10) The ECO's own report on the flow's extraction, in func, after its
+whole route and threshold swaps (runs/bank_closure.rst, section 16).
 
 Areas are standard-cell areas of the level's own cells (the top's exclude
 the banks and SRAMs). Bank runs R1 to R5 are at 32 store entries, R6 and

@@ -12,7 +12,7 @@ freight_lsq,exceptions,11
 freight_lsq,hold_slack_ns,0.003584
 freight_lsq,max_delays_ns,1.111
 freight_lsq,period_ns,1.111
-freight_lsq,power_mw,69.7825
+freight_lsq,power_mw,82.6458
 freight_lsq,setup_slack_ns,0.003447
 freight_lsq,synth_cells,28266
 freight_lsq,timed_endpoints,38601
@@ -30,8 +30,8 @@ lsq_bank,exceptions,8
 lsq_bank,hold_slack_ns,0.002197
 lsq_bank,max_delays_ns,1.111
 lsq_bank,period_ns,1.111
-lsq_bank,power_mw,13.9434
+lsq_bank,power_mw,15.958
 lsq_bank,setup_slack_ns,0.003859
 lsq_bank,synth_cells,41729
-lsq_bank,timed_endpoints,27578
+lsq_bank,timed_endpoints,28694
 lsq_bank,wire_length_um,488773
