@@ -41,7 +41,8 @@ the release's alike.
   VDD, 0.84% VDD_SW, 0.93% VSS) and every function check passing, 30 of 30
   and 20 of 20 mutants caught.
 
-**Release 1.2 is not made yet.** The flow builds the stages below every
+**Release 1.2 is not made yet.** Release 1.1 stays the signed-off release; the flow at
+HEAD no longer gives its databases, which stay rebuildable from fec7db7. The flow builds the stages below every
 clock tap at both levels itself: clock gates split into parts that drive
 their registers, leaf buffers for the free registers, taps of at most
 eight and pads that level the gates and leaves (*Freight-LSQ load-store
@@ -51,7 +52,7 @@ clock estimate calibrated to extraction and on the bank's mean register
 arrival, which the bank's views carry.
 
 Run V is that flow built whole: `make signoff NUM_CORES=8` on a clean
-checkout of 7edc06f with an empty build/, 4 h 50 min to the end of the
+checkout of 7edc06f with an empty build/, 5 h 05 min to the end of the
 own checks (runs/bank_closure.rst, section 15; runs/top_closure.rst,
 section 13). It is **not signed off**:
 
