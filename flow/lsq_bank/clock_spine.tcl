@@ -31,7 +31,14 @@ proc spine_master {name} {
 # Spine masters
 set root_master  [spine_master BUFx24_ASAP7_75t_SL]
 set spine_master [spine_master BUFx24_ASAP7_75t_SL]
-set band_master  [spine_master BUFx24_ASAP7_75t_SL]
+# The band buffers drive at most eight taps and the register files'
+# buffer six pads. As BUFx24s beside each other in the north band they
+# drew the bank's worst static drop (0.60% on VDD, 0.62% on VSS in run W,
+# against 0.5%); with the files' buffer at BUFx8 and the north band's at
+# BUFx16f a copy of run W's database read under 0.5% and 0.52%
+# (runs/bank_closure.rst, section 16).
+set band_master  [spine_master BUFx16f_ASAP7_75t_SL]
+set files_master [spine_master BUFx8_ASAP7_75t_SL]
 set tap_master   [spine_master BUFx16f_ASAP7_75t_L]
 set ::clock_pad_master [spine_master BUFx2_ASAP7_75t_L]
 
@@ -113,10 +120,12 @@ create_ndr -name clock_spine -width {M2:M3 *2 M4:M6 *3} -spacing {M2:M6 *2}
 # the north half. With one for all 17 band buffers, the north end of its
 # net saw 112 ps of slew once routed and its bands came out late.
 set root_net  [clock_buffer $root_master clock_trunk_0 $clock_net $spine_x [expr {$core_bottom + $dbu}]]
+# They stand 10 um apart: 2.2 um apart, the probe above left its worst
+# drop beside them.
 set middle_y  [expr {($core_bottom + $core_top) / 2}]
 set spine_nets [list \
-  [clock_buffer $spine_master clock_trunk_1 $root_net $spine_x [expr {$middle_y - $dbu}]] \
-  [clock_buffer $spine_master clock_trunk_2 $root_net $spine_x [expr {$middle_y + $dbu}]]]
+  [clock_buffer $spine_master clock_trunk_1 $root_net $spine_x [expr {$middle_y - 5 * $dbu}]] \
+  [clock_buffer $spine_master clock_trunk_2 $root_net $spine_x [expr {$middle_y + 5 * $dbu}]]]
 foreach name {clock_trunk_0 clock_trunk_1 clock_trunk_2} {
   assign_ndr -ndr clock_spine -net $name
 }
@@ -169,7 +178,7 @@ foreach gate $::spine_macro_gates {
   incr y $gate_y
 }
 set count [llength $::spine_macro_gates]
-set files_net [clock_buffer $band_master clock_trunk_files [lindex $spine_nets 1] [expr {$x / $count}] [expr {$y / $count}]]
+set files_net [clock_buffer $files_master clock_trunk_files [lindex $spine_nets 1] [expr {$x / $count}] [expr {$y / $count}]]
 foreach gate $::spine_macro_gates {
   [$gate findITerm CLK] connect $files_net
 }

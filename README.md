@@ -86,9 +86,13 @@ After run V (HEAD, built as far as stated):
   gone), so `ir` still fails; its clock spreads over 51.4 ps with the
   latest sink 29.6 ps after the mean; and its ECO leaves setup at
   -19.2 ps on the enables of one split gate behind a slew-split buffer
-  (runs/bank_closure.rst, section 16). The next step is smaller band and
-  files buffers (BUFx24 drive eight taps or six pads) and a spine
-  estimate that matches routing.
+  (runs/bank_closure.rst, section 16). Probes with smaller masters on
+  copies of its database brought the drop under 0.5% on VDD and to 0.52%
+  on VSS, so the flow now builds the band buffers as BUFx16f, the files'
+  buffer as BUFx8 and stands the spine buffers 10 um apart. That has been
+  run at the tree step only (36.9 ps over every sink, 19.3 ps after the
+  mean at SS); its route, drop and ECO are not measured. A spine estimate
+  that matches routing is still to come.
 - The top's balance takes the top SDC's late derate on the bank's mean
   register arrival (76782b2): flat, each bank's mean register is 221.8 ps
   behind its pin at SS, against the views' 208.6 ps. It has been run at
