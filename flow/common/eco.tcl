@@ -756,6 +756,67 @@ proc eco_upsize {inst} {
   return 1
 }
 
+# Split buffers sized for their loads
+# Bank run W split six enables of u_load_queue.g_payload[25].u_payload_gate
+# with a BUFx4 that drove 2.5 fF of pins and 25.8 fF of routed wire over
+# 66 um, at 96 ps of slew, and the path missed setup by 19.2 ps. Of the 19
+# split nets of that run, routed wire came to 0.2 to 0.8 fF for each um of
+# the pins' bounding box. With LSQ_ECO_SPLIT_FF_PER_DRIVE set, a split's
+# load is estimated as its pins' capacitance and LSQ_ECO_SPLIT_WIRE_FF_PER_UM
+# for each um of the box around the pins and the buffer, and the buffer is
+# the smallest of LSQ_ECO_SPLIT_BUFFERS whose drive, the x number of its
+# name, is at least that load over LSQ_ECO_SPLIT_FF_PER_DRIVE. Without it,
+# every split is LSQ_ECO_SPLIT_BUFFER.
+proc eco_split_master {pins x y} {
+  if {![env_var_exists_and_non_empty LSQ_ECO_SPLIT_FF_PER_DRIVE]} {
+    return $::env(LSQ_ECO_SPLIT_BUFFER)
+  }
+  foreach name {LSQ_ECO_SPLIT_WIRE_FF_PER_UM LSQ_ECO_SPLIT_BUFFERS} {
+    if {![env_var_exists_and_non_empty $name]} {
+      error "LSQ_ECO_SPLIT_FF_PER_DRIVE needs $name"
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin_cap 0.0
+  set xs [list $x]
+  set ys [list $y]
+  foreach pin $pins {
+    set sta_pin [get_pins $pin]
+    set cell [get_property [get_cells -of_objects $sta_pin] ref_name]
+    set lib_pin [lindex [get_lib_pins -quiet */$cell/[get_property $sta_pin lib_pin_name]] 0]
+    if {$lib_pin eq ""} {
+      error "split load $pin: no library pin of $cell"
+    }
+    set cap [get_property $lib_pin capacitance]
+    if {![string is double -strict $cap]} {
+      error "split load $pin: capacitance '$cap' is no number"
+    }
+    set pin_cap [expr {$pin_cap + $cap}]
+    lassign [[sta::sta_to_db_pin $sta_pin] getAvgXY] found pin_x pin_y
+    lappend xs $pin_x
+    lappend ys $pin_y
+  }
+  set box [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  set load [expr {$pin_cap + $::env(LSQ_ECO_SPLIT_WIRE_FF_PER_UM) * $box}]
+  set chosen ""
+  foreach master $::env(LSQ_ECO_SPLIT_BUFFERS) {
+    if {![regexp {^BUFx([0-9]+)f?_} $master -> drive]} {
+      error "split buffer $master has no drive in its name"
+    }
+    if {![llength [get_lib_cells -quiet */$master]]} {
+      error "split buffer $master is in no library"
+    }
+    set chosen $master
+    if {$drive * $::env(LSQ_ECO_SPLIT_FF_PER_DRIVE) >= $load} {
+      break
+    }
+  }
+  puts [format "ECO: split of %d loads, %.1f fF of pins, %.1f um box, %.1f fF estimated: %s" \
+    [llength $pins] $pin_cap $box $load $chosen]
+  return $chosen
+}
+
 set slow_loads {}
 set upsized 0
 foreach pin_name [eco_slew_pins] {
@@ -796,7 +857,7 @@ dict for {net_name pins} $slow_loads {
       }
     }
   }
-  log_cmd insert_buffer -buffer_cell $::env(LSQ_ECO_SPLIT_BUFFER) -load_pins $pins \
+  log_cmd insert_buffer -buffer_cell [eco_split_master $pins $x $y] -load_pins $pins \
     -buffer_name slew_split_ -net_name slew_split_net_ \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }

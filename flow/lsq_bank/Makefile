@@ -95,6 +95,17 @@ ECO_VT_MARGIN    = 20
 ECO_SLEW_LIMIT       = 320
 ECO_SLEW_SPLIT_LIMIT = 265
 
+# Run W's split of six enables, a BUFx4 beside them, had 304 ps of slew at
+# its input after 101 ps of wire from the driver, and 96 ps at its output
+# into 28 fF, most of it wire; the path missed setup by 19.2 ps. Each split
+# buffer therefore goes halfway between the driver and its loads, and is
+# sized at 3 fF of estimated load for each unit of drive, with 0.4 fF of
+# wire for each um of the box around the buffer and its loads (run W's
+# routed splits: 0.2 to 0.8 fF a um).
+ECO_SPLIT_BUFFERS      = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+ECO_SPLIT_FF_PER_DRIVE = 3
+ECO_SPLIT_WIRE_FF      = 0.4
+
 # The repaired block routed whole by the flow's own steps, then threshold
 # swaps for what the route leaves below the margin. Partial routing beside
 # kept wiring left corner-spacing and end-of-line faults that the router
@@ -108,6 +119,8 @@ eco:
 	  LSQ_ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) LSQ_ECO_VT_MARGIN=$(ECO_VT_MARGIN) \
 	  LSQ_ECO_DELAY_HOLD_SLACK=$(ECO_DELAY_HOLD_SLACK) \
 	  LSQ_ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) LSQ_ECO_SLEW_SPLIT_LIMIT=$(ECO_SLEW_SPLIT_LIMIT) \
+	  LSQ_ECO_SPLIT_MIDPOINT=1 LSQ_ECO_SPLIT_BUFFERS='$(ECO_SPLIT_BUFFERS)' \
+	  LSQ_ECO_SPLIT_FF_PER_DRIVE=$(ECO_SPLIT_FF_PER_DRIVE) LSQ_ECO_SPLIT_WIRE_FF_PER_UM=$(ECO_SPLIT_WIRE_FF) \
 	  $(ECO_ORFS) SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=$(ECO_SLEW_MARGIN) SETUP_SLACK_MARGIN=$(ECO_REPAIR_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco run
 	LSQ_ECO_STEP=unroute $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_unroute run
