@@ -78,15 +78,29 @@ detailed_placement
 # Trunk
 # ============================================================================
 
-# One trunk node at the port, one below the clock pin of each bank but the
-# east one, and one in the middle of the west column. Each node is a buffer
-# whose output net feeds the next node and the taps of its region. The east
-# bank's pin is 46 um from the port, so its tap hangs on the port node,
-# which saves the trunk a stage.
-set node_x [list $port_x]
-set node_y [list [expr {[$core yMin] + $dbu}]]
-set node_banks [list [lindex $banks end 1]]
-foreach bank [lreverse [lrange $banks 0 end-1]] {
+# The trunk is fed from the middle. The root buffer at the port drives a
+# centre node, which feeds a west node between the clock pins of the two
+# west banks and an east node between those of the two east banks; the
+# west node also feeds a node in the middle of the west column. Each bank's
+# tap and each register region's tap hang on the node of its pair (the
+# west column's on its own node), so the clock reaches every bank pin over
+# four trunk stages and 320 to 390 um of wire. Run V's trunk ran from the
+# port in the south-east corner along the strip, with a node below each
+# bank's pin: the east bank's tap was one stage and 46 um from the port
+# and the west column's five stages and 390 um, and the balance padded the
+# taps near the port with up to 17 buffers. Pads are cells, whose delay
+# falls more from SS to FF than the trunk's wire delay does, so those taps
+# came out 83 ps early at FF (runs/top_closure.rst, section 13).
+#
+# node_x, node_y, node_banks and ::clock_node_nets list the five region
+# points, east to west: the east bank, the three others, then the west
+# column. A region point is where the region's registers are gathered from
+# (the nearest in x), and its node net is the trunk net that feeds its
+# taps.
+set node_x {}
+set node_y {}
+set node_banks {}
+foreach bank [lreverse $banks] {
   set box [[[lindex $bank 1] findITerm clk] getBBox]
   lappend node_x [expr {([$box xMin] + [$box xMax]) / 2}]
   lappend node_y $trunk_y
@@ -112,33 +126,47 @@ create_ndr -name clock_trunk -width {M2:M3 *2 M4:M7 *3} -spacing {M2:M7 *2}
 # Instances and nets never share a name, since a SPEF reader takes
 # NAME:1 for a pin of instance NAME rather than a node of net NAME.
 set ::clock_trunk_nets {}
-set ::clock_node_nets {}
-set input_net $clock_net
-set index 0
-set last_x [lindex $node_x 0]
-set last_y [lindex $node_y 0]
-foreach x $node_x y $node_y {
-  set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+set ::clock_trunk_index 0
+proc trunk_hop {trunk_master hop input_net from_x from_y x y} {
+  set block [ord::get_db_block]
+  set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
   set stages [expr {max(1, int(ceil($distance / double($hop))))}]
   for {set stage 1} {$stage <= $stages} {incr stage} {
+    set index $::clock_trunk_index
     set buffer [odb::dbInst_create $block $trunk_master clock_trunk_buffer_$index]
     set net [odb::dbNet_create $block clock_trunk_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $input_net
     [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {$last_x + ($x - $last_x) * $stage / $stages}] \
-                        [expr {$last_y + ($y - $last_y) * $stage / $stages}]
+    $buffer setLocation [expr {$from_x + ($x - $from_x) * $stage / $stages}] \
+                        [expr {$from_y + ($y - $from_y) * $stage / $stages}]
     $buffer setPlacementStatus PLACED
     assign_ndr -ndr clock_trunk -net clock_trunk_$index
     lappend ::clock_trunk_nets $net
     set input_net $net
-    incr index
+    incr ::clock_trunk_index
   }
-  lappend ::clock_node_nets $net
-  set last_x $x
-  set last_y $y
+  return $input_net
 }
-puts "trunk: [llength $node_x] nodes, [llength $::clock_trunk_nets] buffers"
+
+# Root at the port, then the centre, the two pair nodes and the west
+# column's node. The centre sits halfway between the pair nodes, so that
+# both pairs get the same wire behind it.
+set root_x $port_x
+set root_y [expr {[$core yMin] + $dbu}]
+set east_x [expr {([lindex $node_x 0] + [lindex $node_x 1]) / 2}]
+set west_x [expr {([lindex $node_x 2] + [lindex $node_x 3]) / 2}]
+set centre_x [expr {($east_x + $west_x) / 2}]
+set root_net [trunk_hop $trunk_master $hop $clock_net $root_x $root_y $root_x $root_y]
+set centre_net [trunk_hop $trunk_master $hop $root_net $root_x $root_y $centre_x $trunk_y]
+set east_net [trunk_hop $trunk_master $hop $centre_net $centre_x $trunk_y $east_x $trunk_y]
+set west_net [trunk_hop $trunk_master $hop $centre_net $centre_x $trunk_y $west_x $trunk_y]
+set column_net [trunk_hop $trunk_master $hop $west_net $west_x $trunk_y [lindex $node_x end] [lindex $node_y end]]
+set ::clock_node_nets [list $east_net $east_net $west_net $west_net $column_net]
+puts [format "trunk: root %.1f um, centre %.1f um, pair nodes %.1f and %.1f um, column node %.1f um" \
+  [expr {$root_x / double($dbu)}] [expr {$centre_x / double($dbu)}] [expr {$east_x / double($dbu)}] \
+  [expr {$west_x / double($dbu)}] [expr {[lindex $node_x end] / double($dbu)}]]
+puts "trunk: [llength $::clock_trunk_nets] buffers"
 
 # ============================================================================
 # Bank taps
