@@ -223,8 +223,9 @@ then stops at the first operation for that bank.
 ========
 
 ``clk`` runs at 900 MHz and enters on the south edge at its east end
-(x = 408.108 um), from the accelerator's spine tap. A trunk along the south
-strip carries it to the clock pin of each bank and into the west column.
+(x = 408.108 um), from the accelerator's spine tap. A trunk in the south
+strip, fed from its middle, carries it to the clock pin of each bank and
+into the west column.
 ``clk_ring`` runs at 100 MHz from the ring host, enters on the south edge
 and is asynchronous to ``clk``.
 

@@ -790,9 +790,13 @@ VSS        25     every other site
 
 ``clk`` enters at the south-east corner from the accelerator's spine tap,
 far from the west column that holds the fabric and predictor logic. A
-trunk runs west along the south strip for about 350 um, with a tap to the
-clock pin of each bank on its south edge and a register tap at each trunk
-node. The taps are padded after the tree so that the top's registers and
+trunk in the south strip is fed from its middle: the root buffer at the
+port drives a centre node, which feeds one node between the clock pins of
+the two east banks and one between those of the two west banks, and the
+west pair's node feeds a node in the west column. Each bank's tap, on its
+south edge, and the register tap of each bank's region hang on its pair's
+node, and the west column's register and SRAM taps on the column's node,
+so every bank pin is four trunk stages from the root. The taps are padded after the tree so that the top's registers and
 each bank's mean register arrive together, with each bank's mean taken
 from its views. The bank clock pins are so balanced to each other.
 ``clk_ring`` enters on the south edge and feeds the ring segment and SIBs
