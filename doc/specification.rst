@@ -822,9 +822,10 @@ on band buffers of at most eight within 40 um. In the bank a root buffer
 above the pin feeds two spine buffers at half height, which feed the band
 buffers of the south and the north three of six bands 27.5 um high,
 placed on the centre line, so that every register is five stages from
-the pin. The register files' gates sit beside their clock pins on the
-nearest band buffer's net. At the top each register tap feeds band buffers along the longer
-side of its region, so that every register is four stages below its trunk
+the pin. The register files' gates sit beside their clock pins and hang
+on a buffer of their own from the north spine buffer, a stage above the
+band taps. At the top each register tap feeds band buffers along the
+longer side of its region, so that every register is four stages below its trunk
 node. After the tree, the gates and leaves of each level are padded
 toward the arrival that nine in ten of them reach, and the register files
 toward the bank's mean register.

@@ -240,14 +240,22 @@ eco_route_fresh:
 	cp $(ROUTE_ECO_RESULTS)/6_1_fill.sdc $(ROUTE_ECO_RESULTS)/6_final.sdc
 
 # Each clock tap's shift from the placement estimate to extraction on the
-# routed top, held to the margin for extraction of the clock budget
-# (Freight-LSQ load-store ordering queue, section 8.7)
-TAP_SHIFT_LIMIT ?= 25
+# routed top, held to the margin for extraction of the clock budget at SS
+# and at FF (Freight-LSQ load-store ordering queue, section 8.7), one
+# session a corner. Both corners run, and either failing fails the target.
+TAP_SHIFT_LIMIT_SLOW ?= 25
+TAP_SHIFT_LIMIT_FAST ?= 15
 
 tap_arrivals:
-	LSQ_TAP_ROUTED_ODB=$(TOP_RESULTS)/6_final.odb LSQ_TAP_ROUTED_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  LSQ_TAP_SHIFT_FILE=$(WORK_HOME)/clock_shift.txt LSQ_TAP_SHIFT_LIMIT=$(TAP_SHIFT_LIMIT) \
-	  $(ORFS_BUILT) RUN_SCRIPT=$(TOP_FLOW_DIR)/tap_arrivals.tcl RUN_LOG_NAME_STEM=6_tap_arrivals run
+	status=0; \
+	for corner in slow fast; do \
+	  limit=$(TAP_SHIFT_LIMIT_SLOW); [ $$corner = fast ] && limit=$(TAP_SHIFT_LIMIT_FAST); \
+	  LSQ_TAP_ROUTED_ODB=$(TOP_RESULTS)/6_final.odb LSQ_TAP_ROUTED_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    LSQ_TAP_SHIFT_FILE=$(WORK_HOME)/clock_shift_$$corner.txt LSQ_TAP_SHIFT_LIMIT=$$limit \
+	    $(ORFS_BUILT) CORNERS=$$corner RUN_SCRIPT=$(TOP_FLOW_DIR)/tap_arrivals.tcl RUN_LOG_NAME_STEM=6_tap_arrivals_$$corner run \
+	    || status=1; \
+	done; \
+	exit $$status
 
 # The top's own cells at synthesis
 cell_count: synth

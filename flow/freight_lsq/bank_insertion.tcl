@@ -32,8 +32,8 @@ proc bank_clock_derate {sdc_file} {
   return [dict get $derates cell]
 }
 
-proc bank_clock_insertion {} {
-  set path $::env(BANK_VIEW_DIR)/lsq_bank_slow_clock.txt
+proc bank_clock_insertion {{view slow}} {
+  set path $::env(BANK_VIEW_DIR)/lsq_bank_${view}_clock.txt
   if {![file readable $path]} {
     error "no bank clock figures in $path"
   }

@@ -84,7 +84,8 @@ detailed_placement
 # west node also feeds a node in the middle of the west column. Each bank's
 # tap and each register region's tap hang on the node of its pair (the
 # west column's on its own node), so the clock reaches every bank pin over
-# four trunk stages and 320 to 390 um of wire. Run V's trunk ran from the
+# four trunk stages and about 335 um of wire, and the west column's node
+# over five stages and about 390 um. Run V's trunk ran from the
 # port in the south-east corner along the strip, with a node below each
 # bank's pin: the east bank's tap was one stage and 46 um from the port
 # and the west column's five stages and 390 um, and the balance padded the
@@ -313,7 +314,7 @@ if {[llength [$clock_net getITerms]] != 1} {
 # ============================================================================
 
 # The predictor SRAMs sit in the north-west corner, up to 190 um from the
-# nearest register leaf. They get a tap of their own on the west node, with
+# nearest register leaf. They get a tap of their own on the column node, with
 # a repeater every 100 um up the west column. An SRAM clock pin without a
 # gate gets a buffer beside it, since one repeater driving both 25 fF pins
 # left 55 ps of slew at the typical corner. An SRAM behind its clock gate

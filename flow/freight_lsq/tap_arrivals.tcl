@@ -2,16 +2,25 @@
 # tap_arrivals.tcl - each clock tap's arrival, estimated and extracted
 # ============================================================================
 
-# Each tap's and clock sink's mean arrival at SS on a routed database, with
-# the placement estimate that balance_clock_taps uses and with the routed
-# SPEF. A tap whose shift exceeds LSQ_TAP_SHIFT_LIMIT fails the run.
+# Each tap's and clock sink's mean arrival on a routed database, with the
+# placement estimate that balance_clock_taps uses and with the routed SPEF,
+# at the one corner in CORNERS (SS or FF, a session each). A tap whose
+# shift exceeds LSQ_TAP_SHIFT_LIMIT fails the run.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] .. common clock_taps.tcl]
 source [file join [file dirname [info script]] bank_insertion.tcl]
 source [file join [file dirname [info script]] clock_estimate.tcl]
-set ::bank_insertion [bank_clock_insertion]
+if {[llength $::env(CORNERS)] != 1} {
+  error "tap_arrivals: CORNERS must name one corner, not '$::env(CORNERS)'"
+}
+set corner $::env(CORNERS)
+set corner_tags {slow SS fast FF}
+if {![dict exists $corner_tags $corner]} {
+  error "tap_arrivals: corner $corner is none of [dict keys $corner_tags]"
+}
+set ::bank_insertion [bank_clock_insertion $corner]
 
 proc tap_groups {} {
   set taps {}
@@ -51,14 +60,12 @@ set ::clock_tree_built 1
 read_sdc $::env(LSQ_SDC_FILE)
 set estimated [measure placement]
 
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(LSQ_TAP_ROUTED_SPEF)
-}
+read_spef -corner $corner $::env(LSQ_TAP_ROUTED_SPEF)
 set extracted [measure spef]
 
 set limit $::env(LSQ_TAP_SHIFT_LIMIT)
 set handle [open $::env(LSQ_TAP_SHIFT_FILE) w]
-puts $handle "# Clock arrival shift from the placement estimate to extraction, ps, at SS"
+puts $handle "# Clock arrival shift from the placement estimate to extraction, ps, at [dict get $corner_tags $corner]"
 puts $handle "# Written by make -f flow/freight_lsq/Makefile tap_arrivals on the routed top"
 puts [format "%-48s %10s %10s %8s" group estimated extracted shift]
 set worst_tap ""
@@ -80,8 +87,10 @@ if {$worst_tap eq ""} {
   error "tap_arrivals: no tap measured"
 }
 if {abs($worst) > $limit} {
-  puts [format "FAIL: tap %s shifts %.1f ps from the estimate to extraction, over %.1f ps" $worst_tap $worst $limit]
+  puts [format "FAIL: tap %s shifts %.1f ps from the estimate to extraction at %s, over %.1f ps" $worst_tap $worst \
+    [dict get $corner_tags $corner] $limit]
   exit 1
 }
-puts [format "PASS: every tap within %.1f ps of its estimate (worst %s, %.1f ps)" $limit $worst_tap $worst]
+puts [format "PASS: every tap within %.1f ps of its estimate at %s (worst %s, %.1f ps)" $limit \
+  [dict get $corner_tags $corner] $worst_tap $worst]
 puts "tap_arrivals: shifts written to $::env(LSQ_TAP_SHIFT_FILE)"
