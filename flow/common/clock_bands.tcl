@@ -43,7 +43,7 @@ proc hang {iterms net} {
 # so that every register is three stages below the input net. Band 3 of
 # the bank, with its 27 taps on one band buffer, left 225 ps of slew at
 # its far taps after routing. Returns the tap nets.
-proc clock_band_taps {input_net gated free band_master leaf_master tap_master band_prefix leaf_prefix tap_prefix {line_x ""}} {
+proc clock_band_taps {input_net gated free band_master leaf_master tap_master band_prefix leaf_prefix tap_prefix {line_x ""} {avoid {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set tap_sinks $gated
@@ -77,8 +77,13 @@ proc clock_band_taps {input_net gated free band_master leaf_master tap_master ba
     set places [clock_line_places $places $line_x [expr {round($::clock_band_buffer_gap_um * $dbu)}]]
   }
   set index 0
+  set placed $avoid
   foreach cluster $clusters place $places {
     lassign $place x y
+    if {$line_x ne ""} {
+      lassign [clock_clear_of_macros $band_master $x $y $placed] x y
+      lappend placed [list $x $y]
+    }
     set net [clock_buffer $band_master ${band_prefix}_$index $input_net $x $y]
     hang $cluster $net
     incr index
@@ -110,4 +115,74 @@ proc clock_line_places {places line_x gap} {
     lset result $i [list $line_x [expr {$y + $shift}]]
   }
   return $result
+}
+
+# Clock buffers clear of the rows beside a macro
+# The rows stop 2.16 um short of a register file's side, and the core's M5
+# straps within the grid's halo are cut, so a cell at a row's end draws
+# its current along the M1 and M2 rails from one strap up to 5.4 um away.
+# Bank run X legalized the north band's buffer and the register files'
+# buffer there, beside the middle register file, and read 0.64% of static
+# drop on VDD and 0.66% on VSS at them, against 0.5%; moved 6 um west and
+# 8 um from each other on a copy of its database, they left 0.29% and
+# 0.35% (runs/bank_closure.rst, section 17). A buffer whose place falls
+# within clock_macro_clearance_um of a macro's side, or 1.08 um of its
+# top or bottom, goes to the nearest place outside, at least
+# clock_band_buffer_gap_um from each point of avoid.
+set ::clock_macro_clearance_um 6.2
+
+proc clock_clear_of_macros {master x y avoid} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set clearance [expr {round($::clock_macro_clearance_um * $dbu)}]
+  set margin [expr {round(1.08 * $dbu)}]
+  set gap [expr {round($::clock_band_buffer_gap_um * $dbu)}]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $clearance - $width}] [expr {[$box yMin] - $margin - $height}] \
+                          [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  set candidates [list [list $x $y]]
+  foreach box $boxes {
+    lassign $box low_x low_y high_x high_y
+    lappend candidates [list $low_x $y] [list $high_x $y] [list $x $low_y] [list $x $high_y]
+  }
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate candidate_x candidate_y
+    if {$candidate_x < [$core xMin] || $candidate_x + $width > [$core xMax]
+        || $candidate_y < [$core yMin] || $candidate_y + $height > [$core yMax]} {
+      continue
+    }
+    set clear 1
+    foreach box $boxes {
+      lassign $box low_x low_y high_x high_y
+      if {$candidate_x > $low_x && $candidate_x < $high_x && $candidate_y > $low_y && $candidate_y < $high_y} {
+        set clear 0
+      }
+    }
+    foreach point $avoid {
+      if {abs($candidate_x - [lindex $point 0]) + abs($candidate_y - [lindex $point 1]) < $gap} {
+        set clear 0
+      }
+    }
+    set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+    if {$clear && ($best eq "" || $distance < [lindex $best 2])} {
+      set best [list $candidate_x $candidate_y $distance]
+    }
+  }
+  if {$best eq ""} {
+    error "clock_clear_of_macros: no place for a [$master getName] near [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] um"
+  }
+  if {[lindex $best 2] > 0} {
+    puts [format "clock buffer at %.1f %.1f um moved %.1f um, clear of the macros" \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {[lindex $best 2] / double($dbu)}]]
+  }
+  return [lrange $best 0 1]
 }

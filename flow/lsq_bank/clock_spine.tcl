@@ -152,6 +152,20 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
+# Register files' buffer
+# Its place is the mean of the register files' gates, moved clear of the
+# macros (clock_bands.tcl) before the band buffers, which keep their gap
+# from it.
+set x 0
+set y 0
+foreach gate $::spine_macro_gates {
+  lassign [$gate getLocation] gate_x gate_y
+  incr x $gate_x
+  incr y $gate_y
+}
+set count [llength $::spine_macro_gates]
+lassign [clock_clear_of_macros $files_master [expr {$x / $count}] [expr {$y / $count}] {}] files_x files_y
+
 # Leaves, taps and band buffers of each band, the band buffers on the
 # centre line
 set leaf_master [spine_master BUFx12f_ASAP7_75t_L]
@@ -162,7 +176,7 @@ for {set band 0} {$band < $bands} {incr band} {
   set free [expr {[dict exists $free_sinks $band] ? [dict get $free_sinks $band] : {}}]
   set spine_net [lindex $spine_nets [expr {$band < $bands / 2 ? 0 : 1}]]
   lappend ::clock_register_taps {*}[clock_band_taps $spine_net $gated $free $band_master $leaf_master $tap_master \
-    clock_trunk_band_$band clock_leaf_$band clock_tap_$band $spine_x]
+    clock_trunk_band_$band clock_leaf_$band clock_tap_$band $spine_x [list [list $files_x $files_y]]]
 }
 
 # The register files' gates hang on a buffer of their own from the north
@@ -170,15 +184,7 @@ for {set band 0} {$band < $bands} {incr band} {
 # after the tree. On a tap of the top band they came out of routing 32 ps
 # after the mean, with no stronger gate to take, and on a band buffer's
 # net their clock pins slowed the band's taps.
-set x 0
-set y 0
-foreach gate $::spine_macro_gates {
-  lassign [$gate getLocation] gate_x gate_y
-  incr x $gate_x
-  incr y $gate_y
-}
-set count [llength $::spine_macro_gates]
-set files_net [clock_buffer $files_master clock_trunk_files [lindex $spine_nets 1] [expr {$x / $count}] [expr {$y / $count}]]
+set files_net [clock_buffer $files_master clock_trunk_files [lindex $spine_nets 1] $files_x $files_y]
 foreach gate $::spine_macro_gates {
   [$gate findITerm CLK] connect $files_net
 }
