@@ -80,8 +80,8 @@ detailed_placement
 
 # The trunk is fed from the middle. The root buffer at the port drives a
 # centre node, which feeds a west node between the clock pins of the two
-# west banks and an east node between those of the two east banks; the
-# west node also feeds a node in the middle of the west column. Each bank's
+# west banks, an east node between those of the two east banks, and over
+# a repeater a node in the middle of the west column. Each bank's
 # tap and each register region's tap hang on the node of its pair (the
 # west column's on its own node), so the clock reaches every bank pin over
 # four trunk stages and about 335 um of wire, and the west column's node
@@ -152,7 +152,11 @@ proc trunk_hop {trunk_master hop input_net from_x from_y x y} {
 
 # Root at the port, then the centre, the two pair nodes and the west
 # column's node. The centre sits halfway between the pair nodes, so that
-# both pairs get the same wire behind it.
+# both pairs get the same wire behind it. In run X the column's 113 um hop
+# hung on the west pair's node, whose net then read 154 ps of slew at the
+# column's buffer, and the west banks' registers came 33 ps after the east
+# banks' at SS, where the estimate had them within 8 ps; the column now
+# has a branch of its own from the centre.
 set root_x $port_x
 set root_y [expr {[$core yMin] + $dbu}]
 set east_x [expr {([lindex $node_x 0] + [lindex $node_x 1]) / 2}]
@@ -162,7 +166,7 @@ set root_net [trunk_hop $trunk_master $hop $clock_net $root_x $root_y $root_x $r
 set centre_net [trunk_hop $trunk_master $hop $root_net $root_x $root_y $centre_x $trunk_y]
 set east_net [trunk_hop $trunk_master $hop $centre_net $centre_x $trunk_y $east_x $trunk_y]
 set west_net [trunk_hop $trunk_master $hop $centre_net $centre_x $trunk_y $west_x $trunk_y]
-set column_net [trunk_hop $trunk_master $hop $west_net $west_x $trunk_y [lindex $node_x end] [lindex $node_y end]]
+set column_net [trunk_hop $trunk_master $hop $centre_net $centre_x $trunk_y [lindex $node_x end] [lindex $node_y end]]
 set ::clock_node_nets [list $east_net $east_net $west_net $west_net $column_net]
 puts [format "trunk: root %.1f um, centre %.1f um, pair nodes %.1f and %.1f um, column node %.1f um" \
   [expr {$root_x / double($dbu)}] [expr {$centre_x / double($dbu)}] [expr {$east_x / double($dbu)}] \
