@@ -123,9 +123,9 @@ proc clock_line_places {places line_x gap} {
 # its current along the M1 and M2 rails from one strap up to 5.4 um away.
 # Bank run X legalized the north band's buffer and the register files'
 # buffer there, beside the middle register file, and read 0.64% of static
-# drop on VDD and 0.66% on VSS at them, against 0.5%; moved 6 um west and
-# 8 um from each other on a copy of its database, they left 0.29% and
-# 0.35% (runs/bank_closure.rst, section 17). A buffer whose place falls
+# drop on VDD and 0.66% on VSS at them, against 0.5%; at the places that
+# this rule gives, on a copy of its database, they left 0.29% and 0.35%
+# (runs/bank_closure.rst, section 17). A buffer whose place falls
 # within clock_macro_clearance_um of a macro's side, or 1.08 um of its
 # top or bottom, goes to the nearest place outside, at least
 # clock_band_buffer_gap_um from each point of avoid.
