@@ -78,6 +78,8 @@ bank U, spine, routed    detailed route (9)         -48.8 (11)   n/a         -14
 bank V, ECO, routed      sign-off, extracted        +3.3         0           +6.1        0 (GRT)        0      6,944.0 (1)  bank_closure
 top V, eco_route, func   sign-off, extracted        +11.4        0           +3.2        0 (GRT)        0      4,943 (6)    top_closure
 bank W, ECO, routed      ECO report (10)            -19.2        -68         +0.3        0 (GRT)        0      n/a          bank_closure
+bank X, ECO, routed      sign-off, extracted        +3.2         0           +6.1        0 (GRT)        0      6,919.2 (1)  bank_closure
+top X, eco, func         ECO report (12)            -8.0         -95         +0.1        0 (GRT)        0      n/a          top_closure
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
 
 (1) At synthesis, without wires, against -269.7 ps for the flat synthesis
@@ -107,6 +109,9 @@ taken off by hand before detailed routing (runs/bank_closure.rst,
 section 14).
 (10) The ECO's own report on the flow's extraction, in func, after its
 whole route and threshold swaps (runs/bank_closure.rst, section 16).
+(12) The threshold ECO's own report on the flow's extraction, in func;
+the routed round after it stopped on a crash of ``repair_timing``
+(runs/top_closure.rst, section 14).
 
 Areas are standard-cell areas of the level's own cells (the top's exclude
 the banks and SRAMs). Bank runs R1 to R5 are at 32 store entries, R6 and

@@ -51,52 +51,51 @@ bank has its own spine from its clock pin; the top balances its taps on a
 clock estimate calibrated to extraction and on the bank's mean register
 arrival, which the bank's views carry.
 
-Run V is that flow built whole: `make signoff NUM_CORES=8` on a clean
-checkout of 7edc06f with an empty build/, 5 h 05 min to the end of the
-own checks (runs/bank_closure.rst, section 15; runs/top_closure.rst,
-section 13). It is **not signed off**:
+Run X is that flow built whole at 502b96c: `make signoff NUM_CORES=8`
+on a clean checkout with an empty build/ (runs/bank_closure.rst,
+section 17; runs/top_closure.rst, section 14). The top's trunk is now fed
+from its middle, with a node for each pair of banks. It is **not signed
+off**, and it did not finish:
 
-- `lsq_bank`: SIGNOFF FAIL on `ir` (0.64% on VDD and 0.72% on VSS against
-  0.5%, beside the spine's band buffers in the north band) and `record`;
-  setup +3.3 ps at SS, hold +6.1 ps at FF, no slew pin, every other check
-  passing. Its clock spreads over 58.3 ps at SS (run T 79.8 ps), the
-  latest sink 33.8 ps after the mean register and 263.2 ps behind the pin
-  (run T 353.0 ps); the bank's budget rows, 50 and 25 ps, are missed.
-- `freight_lsq`: SIGNOFF FAIL on `levels` (the bank's verdict) and
-  `record` only; setup +11.4 ps at SS, hold +3.2 ps at FF, no slew pin,
-  IR 0.75% VDD, 0.96% VDD_SW and 1.30% VSS at 82.65 mW.
-- `record` failed on power (bank 15.96 mW, top 82.65 mW: the new clock
-  stages) and the bank's timed endpoints (the split gates' enables);
-  runs/signoff.csv now holds run V's figures for these (`signoff run
-  --only power,constrained --record`, and `--only power` for the top).
-- Own checks: 14 of 16 pass. The flat clock now meets 595 ps at SS
-  (530.0 ps, skew 72.4 ps; release 1.1 616.4 ps), but its skew at FF is
-  102.1 ps against 100 ps, and flat timing meets setup in every mode
-  (+3.3 ps) but misses hold at FF by 7.4 ps at bank 0's cache inputs.
-  Both come from the taps' balance at SS with pads: at FF the padded taps
-  near the root run early and bank 0's wire-heavy tap late.
-  `make tap_arrivals` fails at its 25 ps limit (bank 2's tap -26.7 ps).
+- `lsq_bank`: SIGNOFF FAIL on `ir` (0.64% on VDD and 0.66% on VSS
+  against 0.5%) and on a stale pending row for `slack`, which has been
+  removed. Setup +3.2 ps at SS, hold +6.1 ps at FF, no slew pin and
+  `record` pass, with the ECO's split buffers now sized for their loads.
+  The drop sits at the ends of the rows beside the middle register file,
+  which are fed from one strap, where legalizing put the files' buffer
+  and a band buffer. Its clock spreads over 52.5 ps at SS, with the
+  latest sink 30.1 ps after the mean register (budget 50 and 25 ps).
+- `freight_lsq`: the routed ECO round crashed in `repair_timing` (signal
+  11 in the global router's callback during a cell resize), 3 h 10 min
+  in, so the top has no `signoff run` and no own checks from the run.
+  The crash repeats on the same inputs and its cause is not found. Before
+  the round the top read -8.0 ps of setup at SS and +0.1 ps of hold at FF
+  after its threshold ECO.
+- Flat, on the routed top before its ECO, the clock skew is 89.5 ps at SS
+  and 86.7 ps at FF with 518.9 ps of insertion, within the limits at both
+  corners for the first time. The east banks, however, come 30 to 35 ps
+  before the west banks, and `make tap_arrivals`, now run at SS and FF,
+  fails at both (-34.4 and -31.7 ps at `u_bank3`'s tap). Flat timing on
+  the threshold ECO's database misses setup by 12.4 ps (into `u_bank3`)
+  and hold at FF by 11.8 ps (bank 0's cache inputs).
 
-After run V (HEAD, built as far as stated):
+After run X (HEAD, built as far as stated):
 
-- The band buffers of a band stand 8 um apart (b7d7653). Bank run W, the
-  flow of b7d7653 from the tree on run V's placement, is routed and
-  through its ECO: its drop is 0.60% on VDD and 0.62% on VSS, now at the
-  register files' buffer and the north band beside it (band 2's spot is
-  gone), so `ir` still fails; its clock spreads over 51.4 ps with the
-  latest sink 29.6 ps after the mean; and its ECO leaves setup at
-  -19.2 ps on the enables of one split gate behind a slew-split buffer
-  (runs/bank_closure.rst, section 16). Probes with smaller masters on
-  copies of its database brought the drop under 0.5% on VDD and to 0.52%
-  on VSS, so the flow now builds the band buffers as BUFx16f, the files'
-  buffer as BUFx8 and stands the spine buffers 10 um apart. That has been
-  run at the tree step only (36.9 ps over every sink, 19.3 ps after the
-  mean at SS); its route, drop and ECO are not measured. A spine estimate
-  that matches routing is still to come.
-- The top's balance takes the top SDC's late derate on the bank's mean
-  register arrival (76782b2): flat, each bank's mean register is 221.8 ps
-  behind its pin at SS, against the views' 208.6 ps. It has been run at
-  the tree step only.
+- be39b6e: the spine keeps its band buffers and the files' buffer clear
+  of the rows beside a macro. On a copy of run X's bank database with the
+  buffers at the places that the rule gives, the drop is 0.29% on VDD and
+  0.35% on VSS. It has been run at the tree step only.
+- a386851: the west column's trunk node has a branch of its own from the
+  centre, since on the west pair's node its 113 um hop slowed the west
+  banks against the estimate. It has been run at the tree step only.
+- Next: a way round the crash of the top's routed ECO round, then
+  `make signoff` again as release 1.2.
+
+Run V (`make signoff` on a clean checkout of 7edc06f, 5 h 05 min,
+runs/bank_closure.rst, section 15; runs/top_closure.rst, section 13) was
+not signed off either: the bank failed `ir` (0.64% and 0.72%), and the
+top passed every check but `levels` and `record`, with 14 of 16 own
+checks (flat skew at FF 102.1 ps and flat hold -7.4 ps open).
 
 **Release 1.0** (`make signoff NUM_CORES=8` from a clean checkout of
 ca90507, runs/release_1_0.rst) was **not signed off**: SIGNOFF FAIL for
@@ -134,22 +133,22 @@ response inputs, both at the ports).
 | Bank routed setup / hold | >= 0 | +3.9 ps SS / +2.2 ps FF (SIGNOFF PASS); run O2 +2.4 / +2.3 ps; release 1.0 -6.0 / +2.4 ps | bank run T (the ECO of a928f9c on release 1.0's clean build) and release 1.1 (fec7db7), signoff slack |
 | Top routed setup, func / half | >= 0 | +3.4 ps / +3.4 ps at SS after both ECO stages (SIGNOFF PASS); -38.4 ps before the ECO (flow's extraction); run S +3.4 / +4.7 ps; release 1.0 -4.6 / -1.4 ps | top run T (1abb2e6 on bank run T) and release 1.1 (fec7db7), signoff slack |
 | Top routed hold | >= 0 | +3.6 ps at FF, every mode | top run T and release 1.1, signoff slack |
-| Clock skew, insertion (clk port to every register and SRAM) | 100 ps, 595 ps | run V (7edc06f, own clock stages): 72.4 / 530.0 ps at SS, 102.1 / 402.7 ps at FF (skew open); release 1.1: flat through both levels: 99.6 / 616.4 ps at SS (insertion open), 90.4 / 424.7 ps at FF; each bank's own registers spread over 66.2 ps and its register files sit about 41 ps behind their mean; the bank alone 79.8 / 353.0 ps at SS; run S 102.0 / 644.3 ps | top run T on bank run T, scripts/clock_report.sh |
+| Clock skew, insertion (clk port to every register and SRAM) | 100 ps, 595 ps | run X (502b96c, trunk fed from its middle), routed top before its ECO: 89.5 / 518.9 ps at SS, 86.7 / 393.1 ps at FF, no final database (open); run V (7edc06f, own clock stages): 72.4 / 530.0 ps at SS, 102.1 / 402.7 ps at FF (skew open); release 1.1: flat through both levels: 99.6 / 616.4 ps at SS (insertion open), 90.4 / 424.7 ps at FF; each bank's own registers spread over 66.2 ps and its register files sit about 41 ps behind their mean; the bank alone 79.8 / 353.0 ps at SS; run S 102.0 / 644.3 ps | top run T on bank run T, scripts/clock_report.sh |
 | Clock-pin slew at TT | 60 ps | passes at both levels (bank 42.5 ps, top 41.2 ps) | bank and top run T, signoff clocks |
-| IR drop by rail | bank 0.5%, top 1.9% (3% in all at 1.25 times the workload) | run V: bank 0.64% VDD and 0.72% VSS (open, at the spine's band buffers; run W 0.60% and 0.62%), top 0.75% VDD, 0.96% VDD_SW, 1.30% VSS at 82.65 mW; release 1.1 and run T: bank VDD 0.27%, VSS 0.37% at 13.94 mW; top VDD 0.74%, VDD_SW 0.84%, VSS 1.29% at 73.72 mW with each predictor SRAM judged at the specification's 3 mW and each bank drawing its own run's current (1.01% on VDD and 1.67% on VSS through the hierarchy, 1.27% and 2.08% at 1.25 times, by linearity); with the earlier SRAM adder 0.69% / 0.84% / 0.93% at 69.78 mW | bank run T, top run T databases with the recomputed SRAM adder (3896050), signoff ir |
+| IR drop by rail | bank 0.5%, top 1.9% (3% in all at 1.25 times the workload) | run X: bank 0.64% VDD and 0.66% VSS (open, at the row ends beside the middle register file; 0.29% and 0.35% on a probe of be39b6e's buffer places), top not run; run V: bank 0.64% VDD and 0.72% VSS (run W 0.60% and 0.62%), top 0.75% VDD, 0.96% VDD_SW, 1.30% VSS at 82.65 mW; release 1.1 and run T: bank VDD 0.27%, VSS 0.37% at 13.94 mW; top VDD 0.74%, VDD_SW 0.84%, VSS 1.29% at 73.72 mW with each predictor SRAM judged at the specification's 3 mW and each bank drawing its own run's current (1.01% on VDD and 1.67% on VSS through the hierarchy, 1.27% and 2.08% at 1.25 times, by linearity); with the earlier SRAM adder 0.69% / 0.84% / 0.93% at 69.78 mW | bank run T, top run T databases with the recomputed SRAM adder (3896050), signoff ir |
 | Power at the workload | stated | run V: bank 15.96 mW, whole block 82.65 mW at TT (the new clock stages; runs/signoff.csv); run T: bank 13.94 mW; whole block 73.72 mW at TT with each predictor SRAM judged at 3 mW (69.78 mW with the earlier adder), of which 3.8 mW in the top's clock (estimate: the SRAM figures are the specification's) | bank and top run T databases, signoff power (SRAM adder recomputed at 3896050) |
 | Routing, DRC and LVS | clean | router with no marker after each whole route, routing check, DRC and LVS pass at both levels | bank and top run T, signoff routing, drc, lvs |
 | Scan shift through every chain | passes | every chain passes on the routed netlists: 3 in the bank, 15 at the top with four bank netlists | bank and top run T, scripts/scan_sim.sh |
 | Four-state power-off simulation | no unknown at outputs or always-on flops | passes from a zero start and from random starts with seeds 1 to 40; each clamp group forced open fails | ba8549a and 57f971c, tb/power/run_power_off.sh, in CI with seeds 1, 2, 5 and 21 |
 | Clamp check on the final top | every east output through an always-on clamp | passes (538 outputs, 538 clamps, every enable from its ring register and `test_mode`) | top run T, scripts/check_clamps.sh |
-| Flat timing, both netlists and SPEFs | met in every mode and corner | run V: setup +3.3 ps at SS in every mode, hold -7.4 ps at FF in func and half (`cache0_req_credit` into bank 0, open), shift met; release 1.1: setup -5.2 ps at SS in func and half (`rsp0_ready` to `u_return.rsp1_data[10]`, open); hold -0.1 ps at FF in func and half (`cache0_rsp_data[8]` into bank 0's arrival register, open); shift met; run S -21.2 ps setup, hold met | top run T on bank run T, scripts/flat_timing.sh |
+| Flat timing, both netlists and SPEFs | met in every mode and corner | run X on the threshold ECO's database (its routed round crashed): setup -12.4 ps at SS into `u_bank3`, hold -11.8 ps at FF at bank 0's cache inputs (open); run V: setup +3.3 ps at SS in every mode, hold -7.4 ps at FF in func and half (`cache0_req_credit` into bank 0, open), shift met; release 1.1: setup -5.2 ps at SS in func and half (`rsp0_ready` to `u_return.rsp1_data[10]`, open); hold -0.1 ps at FF in func and half (`cache0_rsp_data[8]` into bank 0's arrival register, open); shift met; run S -21.2 ps setup, hold met | top run T on bank run T, scripts/flat_timing.sh |
 | SLVT share | at most 32% of cells | bank 18.4%, top 11.3%, whole block 17.3% | bank and top run T, scripts/slvt_share.py |
 | Bank cells | planned 25,000 (limit 50,000) | 41,860 at synthesis | first full pass, signoff size |
 | Top's own cells | planned 17,000 (limit 34,000) | 25,348 at synthesis | first full pass, signoff size |
 | Channels between partitions | <= 12 um | 10.152 um | scripts/floorplan_report.py |
 | Outline | bank 12,200 to 12,950 um2, top at most 90,200 um2, about 2:1 | bank 75.384 x 166.860 um (12,578.6 um2, 2.21:1), top 412.128 x 212.490 um (87,573.1 um2, 1.94:1) | RTL freeze, runs/rtl_freeze.rst |
 | Bank utilization | 54% at the floorplan | 53.8% at the floorplan; 60.95% final (run T); in run O 60.93% final, 60.08% without hold buffers, 55.42% without hold or repair buffers (first pass final 64.70%) | bank runs T and O, floorplan log, signoff placement and scripts/hold_buffers.tcl |
-| Hold buffers in the bank | none set | run V 739 final (490 scan, 0 register-file, 249 functional), run W 727; run T: 1,017 final with the 7 ps hold margin: 590 on scan links, 4 at register-file inputs, 423 functional; 681 without it (run N); first pass 4,757 | bank runs O and N, scripts/hold_buffers.tcl; the ECO of run O2 adds 3 and downsizes 68 |
+| Hold buffers in the bank | none set | run X 690 final (481 scan, 0 register-file, 209 functional), run V 739 (490, 0, 249), run W 727; run T: 1,017 final with the 7 ps hold margin: 590 on scan links, 4 at register-file inputs, 423 functional; 681 without it (run N); first pass 4,757 | bank runs O and N, scripts/hold_buffers.tcl; the ECO of run O2 adds 3 and downsizes 68 |
 | Routing layers | none set | bank M2 to M6 with its supply pins on M6; top M2 to M7 | flow configuration |
 | Hold at FF, every mode | >= 0 | bank +2.2 ps, top +3.6 ps | bank and top run T and release 1.1, signoff slack |
 | Cells as placed | about 117,000 with 14 macros | about 204,000 with 14 macros: four banks of 43,576 and the top's 29,691 | bank placement at 5c99caf, top placement of runs/top_closure.rst |
@@ -257,7 +256,11 @@ Closed:
   bank's drop and the FF skew and hold are not (runs/bank_closure.rst,
   section 15, runs/top_closure.rst, section 13). `make tap_arrivals` has
   been seen to fail: on run V at its 25 ps limit, and on run T's routed
-  top at a 10 ps limit.
+  top at a 10 ps limit; since d57cc64 it runs at SS and FF (25 and 15 ps),
+  and both fail on run V and run X.
+- Run X, `make signoff NUM_CORES=8` on a clean checkout of 502b96c, is
+  recorded up to the crash of the top's routed ECO round
+  (runs/bank_closure.rst, section 17, runs/top_closure.rst, section 14).
 - The bank's views are written one corner a session, from the SDC without
   its driving cell: the fast view's clock-to-output at `cache_req_data[0]`
   is 283 ps against 490 ps in the slow view (bank run T's views).
@@ -271,23 +274,30 @@ Open:
   SLVT registers (one in run S, one in run T). A placement repair buffer
   in run T (`place10916`) sat 195 um from its two loads, which the routed
   ECO split.
-- Own checks, in `signoff/pending`, after four attempts: in run V the
-  flat clock meets insertion at SS (530.0 ps) but its skew at FF is
-  102.1 ps against 100 ps, and flat timing meets setup but misses hold at
-  FF by 7.4 ps at bank 0's cache inputs. The taps are balanced at SS with
-  pads; the clock enters at the south-east corner, so the taps near the
-  root carry up to 16 pads and bank 0's tap at the far end none, and at FF
-  the cells speed up more than the trunk's wire (runs/top_closure.rst,
-  section 13). The calibrated estimate reads the new structure's bank
-  taps up to 27 ps late, so `make tap_arrivals` fails at its 25 ps limit.
-- Sign-off items in `signoff/pending`: the bank's static drop beside the
-  spine's band and register-file buffers (run V 0.64% and 0.72%, run W
-  0.60% and 0.62%, against 0.5%), run W's setup (-19.2 ps behind an ECO
-  slew-split buffer), and the top's `levels` check while the bank fails.
+- The top's routed ECO round crashes in `repair_timing` on run X's
+  database (signal 11 in `grt::GlobalRouter::addDirtyNet`, called from a
+  cell resize), deterministically; its cause inside the tool is not found
+  (runs/top_closure.rst, section 14). The next release run needs a way
+  round it first.
+- Own checks, in `signoff/pending`, after four attempts: run X's routed
+  top meets the flat skew at both corners before its ECO (89.5 and
+  86.7 ps) but has no final database; its east banks come 30 to 35 ps
+  before the west banks, so flat timing misses setup into `u_bank3` and
+  hold at bank 0's cache inputs. `make tap_arrivals` fails at SS and FF
+  (the east pair's taps early, the west pair's late against the
+  estimate). a386851 gives the west column a trunk branch of its own, run
+  at the tree step only; run V's final database missed the FF skew
+  (102.1 ps) and flat hold (-7.4 ps).
+- Sign-off items in `signoff/pending`: the bank's static drop at the row
+  ends beside the middle register file (run X 0.64% and 0.66%, run V
+  0.64% and 0.72%, against 0.5%; be39b6e moves the buffers away, probed
+  at 0.29% and 0.35%), and the top's `levels` check while the bank fails.
 - The bank's own clock budget (50 ps over every sink, 25 ps after the
-  mean) is missed: run V 58.3 and 33.8 ps, run W 51.4 and 29.6 ps at SS,
-  since the estimate puts the north spine's far band buffers up to 17 ps
-  early against routing (runs/bank_closure.rst, sections 15 and 16).
+  mean) is missed: run X 52.5 and 30.1 ps, run V 58.3 and 33.8 ps, run W
+  51.4 and 29.6 ps at SS, since routing puts the late end about 11 ps
+  past the tree step's estimate (runs/bank_closure.rst, sections 15 to
+  17). The specification's clock budget table gives run X's measured
+  figures beside each row.
 - The top's input paths into the banks carry delay cells at both levels
   (two HB4xp67 at the top and two in the bank on `cache3_rsp_data[31]` in
   run S), since each level repairs hold against its own budget and the
