@@ -276,11 +276,11 @@ Open:
   ECO split.
 - The top's routed ECO round crashes in `repair_timing` on run X's
   database (signal 11 in `grt::GlobalRouter::addDirtyNet`, called from a
-  cell resize), deterministically. The first path's driver net
-  `_02568_` has guides that miss its register's output pin (RSZ-0074
-  when the repair runs on incremental global routes), the likely trigger;
-  it is not mended yet (runs/top_closure.rst, section 14). The next
-  release run needs a way round it first.
+  cell resize), deterministically. Clearing every net's guides does not
+  avoid it, and with incremental global routing the step stops on
+  RSZ-0074 at the first path's driver net, whose guides miss its
+  register's output pin (runs/top_closure.rst, section 14). The cause is
+  not found, and the next release run needs a way round it first.
 - Own checks, in `signoff/pending`, after four attempts: run X's routed
   top meets the flat skew at both corners before its ECO (89.5 and
   86.7 ps) but has no final database; its east banks come 30 to 35 ps
