@@ -86,17 +86,30 @@ top-final: bank-eco
 # 1.0 took 5 h 57 min with the steps in sequence. The bank's run ends
 # before the top's, whose levels check reads it.
 SIGNOFF_BANK_JOBS ?= 3
+SIGNOFF_LOGS       = build/signoff_logs
 
+# Each level's run keeps its log and exit status, so that the top is judged
+# when the bank is not. The target then fails unless both levels end in
+# SIGNOFF PASS and the own checks pass.
 signoff:
-	$(MAKE) --no-print-directory -j3 signoff-bank signoff-top signoff-checks
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	$(MAKE) --no-print-directory -k -j3 signoff-bank signoff-top signoff-checks || status=1; \
+	scripts/signoff_verdict.sh $(SIGNOFF_LOGS)/lsq_bank $(SIGNOFF_LOGS)/freight_lsq || status=1; \
+	exit $$status
 
 .PHONY: signoff-bank signoff-top signoff-checks
 
 signoff-bank: bank-eco
-	$(SIGNOFF) run signoff/lsq_bank.toml -j $(SIGNOFF_BANK_JOBS) || true
+	mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF) run signoff/lsq_bank.toml -j $(SIGNOFF_BANK_JOBS) > $(SIGNOFF_LOGS)/lsq_bank.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/lsq_bank.status; tail -n 40 $(SIGNOFF_LOGS)/lsq_bank.log
 
 signoff-top: top-final signoff-bank
-	$(SIGNOFF) run signoff/freight_lsq.toml -j $(NUM_CORES) || true
+	mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF) run signoff/freight_lsq.toml -j $(NUM_CORES) > $(SIGNOFF_LOGS)/freight_lsq.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/freight_lsq.status; tail -n 40 $(SIGNOFF_LOGS)/freight_lsq.log
 
 signoff-checks: top-final
 	$(MAKE) --no-print-directory -j1 handoff

@@ -55,10 +55,11 @@ rm -f "$out"/*.status
 step top_function signoff run signoff/freight_lsq.toml --only lock,design,bench,coverage,mutants -j "$function_cores" --out "$out/freight_lsq" &
 step bank_function signoff run signoff/lsq_bank.toml --only lock,design,bench,coverage,mutants -j "$bank_cores" --out "$out/lsq_bank" &
 step power_off power_off &
+step own_checks env OWN_CHECKS_OUT="$out/own_checks" tests/own_checks/run.sh &
 layout &
 wait
 
-for name in top_function bank_function power_off bank_flow bank_early top_synth top_early; do
+for name in top_function bank_function power_off own_checks bank_flow bank_early top_synth top_early; do
   if [ -f "$out/$name.status" ] && [ "$(cut -d' ' -f1 "$out/$name.status")" = passed ]; then
     passed=$((passed + 1))
   else

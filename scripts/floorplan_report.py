@@ -12,6 +12,7 @@ import odb
 BANK = "lsq_bank"
 BANKS = 4
 PHYSICAL_ONLY = ("FILLER", "DECAP")
+CHANNEL_LIMIT = 12.0
 
 
 def microns(value, dbu):
@@ -119,6 +120,9 @@ def main():
             print("  %-40s %12.3f" % ("channel %s to %s" % (left.getName(), right.getName()), width))
             if width < 0:
                 failed.append("%s and %s overlap" % (left.getName(), right.getName()))
+            elif width > CHANNEL_LIMIT:
+                failed.append("channel %s to %s is %.3f um, over %.0f um"
+                              % (left.getName(), right.getName(), width, CHANNEL_LIMIT))
         print("  %-40s %12.3f" % ("east of %s to the die edge" % banks[-1].getName(),
                                   microns(die.xMax() - boxes[-1].xMax(), dbu)))
         south = max(box.yMin() for box in boxes)
@@ -135,6 +139,8 @@ def main():
 
     for message in failed:
         print("floorplan_report: FAIL: %s" % message)
+    if not failed and len(banks) > 1:
+        print("floorplan_report: every channel between partitions within %.0f um" % CHANNEL_LIMIT)
     return 1 if failed else 0
 
 

@@ -13,6 +13,7 @@ import odb
 FLAVORS = (("SL", "SLVT"), ("L", "LVT"), ("R", "RVT"))
 NAME = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+SLVT_LIMIT = 32.0
 
 
 def is_logic(master):
@@ -62,7 +63,14 @@ def table(title, counts):
         print("  %-6s %9d %7.2f%% %12.2f %7.2f%%" % (label, count, 100.0 * count / max(cells, 1),
                                                    part, 100.0 * part / max(area, 1e-9)))
     print("  %-6s %9d %8s %12.2f" % ("total", cells, "", area))
-    return cells
+    return cells, 100.0 * counts["SLVT"][0] / max(cells, 1)
+
+
+def over_limit(name, share):
+    if share <= SLVT_LIMIT:
+        return False
+    print("slvt_share: FAIL: %s has %.2f%% SLVT cells, over %.0f%%" % (name, share, SLVT_LIMIT))
+    return True
 
 
 def main():
@@ -81,7 +89,8 @@ def main():
 
     failed = False
     for path, (name, counts, others, macros) in levels.items():
-        cells = table("%s (%s), standard cells without taps, fillers and decaps" % (name, path), counts)
+        cells, share = table("%s (%s), standard cells without taps, fillers and decaps" % (name, path), counts)
+        failed |= over_limit(name, share)
         if cells == 0:
             print("slvt_share: FAIL: %s has no standard cells" % name)
             failed = True
@@ -102,9 +111,12 @@ def main():
             for label in whole:
                 whole[label][0] += number * names[macro][label][0]
                 whole[label][1] += number * names[macro][label][1]
-        table("%s with %s" % (name, ", ".join("%d x %s" % (number, macro) for macro, number in copies.items())),
-              whole)
+        whole_name = "%s with %s" % (name, ", ".join("%d x %s" % (number, macro) for macro, number in copies.items()))
+        _, share = table(whole_name, whole)
+        failed |= over_limit(whole_name, share)
         print()
+    if not failed:
+        print("slvt_share: every level within %.0f%% SLVT cells" % SLVT_LIMIT)
     return 1 if failed else 0
 
 
