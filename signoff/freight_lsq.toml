@@ -161,9 +161,15 @@ modes  = ["func", "half"]
 reason = "asynchronous assertion, release through the ring's two-flop reset synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_top.config_bits[0]", "u_ring_top.config_bits[3]", "u_ring_top.config_bits[4]",
+          "u_ring_top.config_bits[5]", "u_ring_top.config_bits[6]"]
+reason = "mode and hold bits of the ring's update register, read by the core clock through two-flop synchronizers"
+
+[[crossing]]
 scheme = "static"
-from   = ["u_ring_top.config_bits", "u_ring_top.north_pass"]
-reason = "ring update registers; the interface allows a clamp, hold or mode write only while the block is drained and the affected banks held, and the clk side reads the hold and mode bits through synchronizers"
+from   = ["u_ring_top.config_bits[1]", "u_ring_top.config_bits[2]", "u_ring_top.north_pass"]
+reason = "clamp enables; a clamp changes only while its banks are idle or held, their outputs are read only under their valids, and their idle bits are ignored in half mode"
 
 # Bits 74 to 72 of an operation carry addr[2:0], which the block ignores
 # (Freight-LSQ interface, section 3.1).
