@@ -167,8 +167,10 @@ eco: final
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(BANK_SOURCE) $(ECO_RESULTS)/6_final.bank
 
-# Second round on the threshold-swapped database (variant eco_route): each
-# net over the slew limit gets a buffer at its slow loads or a larger
+# Second round on the threshold-swapped database (variant eco_route), which
+# is first routed globally again with its wires off (eco_groute.tcl), so
+# that the resizer's session knows every net by guides that reach its pins.
+# Each net over the slew limit gets a buffer at its slow loads or a larger
 # driver, setup is repaired by sizing and buffering and hold by delay cells,
 # all timed in func on the extracted parasitics, with unchanged cells
 # locked. The block is then routed whole again from its guides, as the
@@ -195,7 +197,8 @@ ROUTE_ECO_ORFS    = $(ORFS_BUILT) FLOW_VARIANT=$(ROUTE_ECO_VARIANT) NUM_CORES=$(
 eco_route:
 	test -f $(ECO_RESULTS)/6_final.odb
 	mkdir -p $(ROUTE_ECO_RESULTS)
-	LSQ_ECO_STEP=repair LSQ_ECO_MODE=func LSQ_ECO_ODB=$(ECO_RESULTS)/6_final.odb LSQ_ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
+	LSQ_ECO_ODB=$(ECO_RESULTS)/6_final.odb $(ROUTE_ECO_ORFS) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_groute.tcl RUN_LOG_NAME_STEM=6_0_eco_groute run
+	LSQ_ECO_STEP=repair LSQ_ECO_MODE=func LSQ_ECO_ODB=$(ROUTE_ECO_RESULTS)/6_0_eco_groute.odb LSQ_ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  LSQ_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L LSQ_ECO_SPLIT_BUFFER=BUFx4_ASAP7_75t_L LSQ_ECO_REPAIR_DESIGN=0 \
 	  LSQ_ECO_SLEW_LIMIT=$(ROUTE_ECO_SLEW_LIMIT) LSQ_ECO_SLEW_SPLIT_LIMIT=$(ROUTE_ECO_SLEW_SPLIT_LIMIT) LSQ_ECO_SPLIT_MIDPOINT=1 \
 	  $(ROUTE_ECO_ORFS) SETUP_SLACK_MARGIN=$(ROUTE_ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
