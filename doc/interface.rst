@@ -182,9 +182,9 @@ Field           Bits         Meaning
 -------------------
 
 ``opP_ready`` is low during a core reset, during the predictor clear walk
-that follows it, while a mode change waits for the block to drain, and
-while the port's dispatch queue is full. The two ports open and close
-together for a reset, the walk and a mode change. Before it requests a
+that follows it, and while a mode change waits for the block to drain.
+The two ports always open and close together, and both are low while
+either port's dispatch queue is full. Before it requests a
 mode change, the fabric must have sent every operation below the highest
 ``seq`` that it has sent, because the drain ends with the operations that
 the block holds and a hole below them would stop ``op_head`` for good.
