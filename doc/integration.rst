@@ -113,9 +113,9 @@ obligations follow from *Freight-LSQ interface*, sections 4.1 to 4.3.
   port or on its way to one.
 * **Drain.** Results and squashes keep being taken while the operation
   ports are not ready, because a mode change waits for the block to drain.
-* **Mode change.** Before the ring host requests a mode change, the fabric
-  has sent every operation below the highest ``seq`` that it has sent. The
-  block drains only the operations that it holds, and a hole below them
+* **Mode change.** Before a mode change is requested, every operation
+  below the highest ``seq`` that the block has accepted has been accepted.
+  The block drains only the operations that it holds, and a hole below them
   would hold ``op_head`` and the drain for good. Both operation ports
   close and reopen together.
 

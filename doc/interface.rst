@@ -184,10 +184,10 @@ Field           Bits         Meaning
 ``opP_ready`` is low during a core reset, during the predictor clear walk
 that follows it, and while a mode change waits for the block to drain.
 The two ports always open and close together, and both are low while
-either port's dispatch queue is full. Before it requests a
-mode change, the fabric must have sent every operation below the highest
-``seq`` that it has sent, because the drain ends with the operations that
-the block holds and a hole below them would stop ``op_head`` for good.
+either port's dispatch queue is full. Before a mode change is requested,
+every operation below the highest ``seq`` that the block has accepted has
+been accepted, because the drain ends with the operations that the block
+holds and a hole below them would stop ``op_head`` for good.
 
 The fabric sends an operation only if its ``seq`` lies in
 ``[op_head, op_head + WINDOW)`` and only once per epoch. Both ports may carry operations in any order and in the same cycle,
