@@ -529,12 +529,12 @@ queue*, section 6.2).
 
 Every cache link returns credits, so that no store stays in a bank for
 ``2**14`` sequence numbers, or age comparison wraps. At the full rate of
-two operations per cycle this is 8,192 ``clk`` cycles. A mode change, a
-clamp change and a bank hold change are made only while the block is
-drained. The fabric must keep taking results and squashes during a drain,
-or the drain does not end. A bank in use in the applied mode must not be
-held while operations can reach it. ``scan_en`` and ``test_mode`` stay low
-outside scan.
+two operations per cycle this is 8,192 ``clk`` cycles. A clamp change and
+a bank hold change are made only while the block is drained, and a mode
+change drains the block itself (section 4.1). The fabric must keep taking
+results and squashes during a drain, or the drain does not end. A bank in
+use in the applied mode must not be held while operations can reach it.
+``scan_en`` and ``test_mode`` stay low outside scan.
 
 7 Port timing
 =============
