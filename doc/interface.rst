@@ -213,7 +213,8 @@ cycle in which ``squash_valid`` rises, or in which a replacement changes
 
 * ``op_head`` moves forward only, by at most 8 in a cycle, except in the
   cycle after a flush cycle. In cycle F + 1 it shows P if it had passed P,
-  and otherwise the value it would have shown without the flush.
+  and otherwise the older of P and the value it would have shown without
+  the flush.
 * ``op_safe`` in cycle t shows ``op_head`` of cycle t - ``SAFE_LAG``. If
   some flush cycle F lies in cycles t - ``SAFE_LAG`` to t and that value is
   after P, it shows P instead, the oldest such P where there are several.
