@@ -436,13 +436,14 @@ Output                    Value in reset
 ---------------
 
 The bank's port budgets are derived from the top's timing. As at the top,
-they count from the mean clock arrival at the bank's port registers, and
-the minimum delay of every port is 0. The figures are read at the slow
-corner from the LVT views. A top-side path starts or ends at a top register
-in the west column (clock to Q about 105 ps) and crosses up to 350 um of
-the south strip (about 470 ps with repeaters and derate). A cache path
-passes only the north strip, with a pin buffer and, for the east banks, a
-clamp. The budgets are given in the following table.
+they count from the mean clock arrival at the bank's port registers. The
+minimum delay of every port is 0 but that of the cache inputs, which is
+55 ps. The figures are read at the slow corner from the LVT views. A
+top-side path starts or ends at a top register in the west column (clock
+to Q about 105 ps) and crosses up to 350 um of the south strip (about
+470 ps with repeaters and derate). A cache path passes only the north
+strip, with a pin buffer and, for the east banks, a clamp. The budgets are
+given in the following table.
 
 =========================  ========  ========================================================
 Ports                      Delay     Reasoning
