@@ -114,6 +114,9 @@ Field           Bits         Meaning
 ``data``        [63:0]       store data, ignored for a load
 ==============  ===========  ================================================
 
+``mask`` may be 0. Such a load returns 0, and such a store is written with
+no byte enabled and overlaps nothing.
+
 3.2 Result
 ----------
 
