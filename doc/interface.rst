@@ -147,7 +147,8 @@ Request field   Bits         Meaning
 ==============  ===========  ================================================
 ``is_store``    [119]        1 for a store write, 0 for a load read
 ``addr``        [118:77]     word address ``addr[44:3]``
-``mask``        [76:69]      byte enables, a read returns the whole word
+``mask``        [76:69]      byte enables, a read carries the load's mask
+                             and returns the whole word
 ``data``        [68:5]       store data, zero for a read
 ``lq_index``    [4:0]        load-queue entry of a read, zero for a write
 ==============  ===========  ================================================
