@@ -188,7 +188,9 @@ Field           Bits         Meaning
 ``opP_ready`` is low during a core reset, during the predictor clear walk
 that follows it, and while a mode change waits for the block to drain.
 The two ports always open and close together, and both are low while
-either port's dispatch queue is full. Before a mode change is requested,
+either port's dispatch queue is full. ``opP_valid`` and the operation are
+free at every edge at which ``opP_ready`` is low, and an offer may be
+withdrawn or changed before it is taken. Before a mode change is requested,
 every operation below the highest ``seq`` that the block has accepted has
 been accepted, because the drain ends with the operations that the block
 holds and a hole below them would stop ``op_head`` for good.
