@@ -196,8 +196,9 @@ been accepted, because the drain ends with the operations that the block
 holds and a hole below them would stop ``op_head`` for good.
 
 The fabric sends an operation only if its ``seq`` lies in
-``[op_head, op_head + WINDOW)`` and only once per epoch. Both ports may carry operations in any order and in the same cycle,
-but never the same ``seq`` in one epoch.
+``[op_head, op_head + WINDOW)`` and only once per epoch. The window applies
+when an operation is first offered. Both ports may carry operations in any
+order and in the same cycle, but never the same ``seq`` in one epoch.
 
 An accepted operation is dropped without effect, and must be sent again by
 the fabric, in two cases. The first is that a squash is pending and ``seq``
