@@ -266,7 +266,9 @@ the epoch before its current one is still in flight. An operation is in
 flight from when the fabric sends it towards a port up to and including
 the edge at which a port accepts it. After taking a squash with point P,
 the fabric sends again, in its new epoch, every operation at or after P
-that it had sent. Both epochs are 0 after a core reset.
+that it had sent. A replay keeps its ``seq``, ``opid`` and kind, and may
+carry another address, mask and data. Both epochs are 0 after a core
+reset.
 
 4.4 Cache links
 ---------------
