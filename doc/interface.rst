@@ -357,6 +357,12 @@ one address or resource.
 | Squash training and predictor lookup     | Training write first, and that cycle's lookup is         |
 |                                          | skipped.                                                 |
 +------------------------------------------+----------------------------------------------------------+
+| Confidence write-back and predictor      | Write-back first, and the lookup is skipped. Its load    |
+| lookup                                   | does not wait.                                           |
++------------------------------------------+----------------------------------------------------------+
+| Squash training and confidence           | Training first. A write-back for the trained ``opid`` is |
+| write-back                               | dropped, and any other waits.                            |
++------------------------------------------+----------------------------------------------------------+
 | Credit pulse and a request or response   | Both are counted.                                        |
 | in one cycle                             |                                                          |
 +------------------------------------------+----------------------------------------------------------+
