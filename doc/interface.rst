@@ -424,10 +424,10 @@ effect at ``clk_ring`` edge 3. Nothing on the ``clk`` side changes.
 
 A core reset in the middle of a configuration change leaves both the
 update register and its ``clk`` copy at their reset values, whichever edge
-the reset meets, and the status bits show the state after the reset
-within two ``clk_ring`` cycles of its release. A ring reset in the middle
-of a configuration change leaves the update registers and their ``clk``
-copies as they were, and the change completes.
+the reset meets, and the status bits show the state after the reset from a
+capture at ``clk_ring`` edge 5 after ``rst_n`` rises. A ring reset in the
+middle of a configuration change leaves the update registers and their
+``clk`` copies as they were, and the change completes.
 
 5 Configuration ring
 ====================
