@@ -66,6 +66,9 @@ host brings the east pair in with the on sequence of section 5.3.
 A ring reset alone can be given at any time. It clears only the ring, so
 the fabric and the cache see no change.
 
+``clk_ring`` may stop while both resets are high, and the block keeps the
+values last written.
+
 3 Cache links
 =============
 

@@ -541,6 +541,9 @@ more, and the bank stays in reset for ``BANK_HOLD`` cycles (35.6 ns at
 1.111 ns) after the bit clears, which is longer than the 30 ns minimum of
 the other resets.
 
+``clk_ring`` may stop while both resets are high, and the block keeps the
+values last written.
+
 6.4 Reset of one domain alone
 -----------------------------
 
