@@ -173,6 +173,9 @@ reset, whether or not VDD_SW was on.
    of reset.
 4. Write *Four banks*. Read until ``drained`` is 1 and ``mode_half`` is 0.
 
+Steps 3 and 4 may be one write, and operations for banks 2 and 3 then wait
+until the banks leave reset.
+
 The off sequence takes the east pair out of use.
 
 1. Write *Half mode*. Read until ``drained`` is 1 and ``mode_half`` is 1.

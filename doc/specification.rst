@@ -634,6 +634,9 @@ The east pair is switched on in this order:
    ``BANK_HOLD`` more cycles, counted in always-on logic.
 4. Select four-bank mode.
 
+Steps 3 and 4 may be one write, and operations for banks 2 and 3 then wait
+until the banks leave reset.
+
 All cache-link credits of an east bank are back at their senders before
 step 2 of the off sequence, because the drain before the change to half
 mode waits for the east banks to be idle, and no operation reaches them
