@@ -908,13 +908,15 @@ Figure                              Run                                         
 ``responses_per_100_cycles``        load stream to different banks                       at least 195
 ``forward_latency_cycles``          one forwarded load, no contention                    at most 9
 ``squash_latency_cycles``           one squash, no contention                            at most 7
+``half_ops_per_100_cycles``         half-capacity run (``+test=modes``), two operations  stated, 145
+                                    per cycle, six full-word stores and two loads in
+                                    every eight operations, every load forwarding
 ==================================  ===================================================  ===========
 
 Latencies count from the cycle in which the port accepts the operation
 (cycle 0) to the first cycle of ``rsp0_valid``, ``rsp1_valid`` or
-``squash_valid``. The half-capacity rate of a store-heavy forwarding stream
-is limited by the store-data read port (section 2.5) and is measured in
-the half-capacity run.
+``squash_valid``. The half-capacity rate is limited by the store-data read
+port (section 2.5).
 
 10 Protocol models
 ==================
