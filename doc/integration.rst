@@ -66,6 +66,9 @@ host brings the east pair in with the on sequence of section 5.3.
 A ring reset alone can be given at any time. It clears only the ring, so
 the fabric and the cache see no change.
 
+``clk_ring`` may stop while both resets are high, and the block keeps the
+values last written.
+
 3 Cache links
 =============
 
@@ -113,9 +116,9 @@ obligations follow from *Freight-LSQ interface*, sections 4.1 to 4.3.
   port or on its way to one.
 * **Drain.** Results and squashes keep being taken while the operation
   ports are not ready, because a mode change waits for the block to drain.
-* **Mode change.** Before the ring host requests a mode change, the fabric
-  has sent every operation below the highest ``seq`` that it has sent. The
-  block drains only the operations that it holds, and a hole below them
+* **Mode change.** Before a mode change is requested, every operation
+  below the highest ``seq`` that the block has accepted has been accepted.
+  The block drains only the operations that it holds, and a hole below them
   would hold ``op_head`` and the drain for good. Both operation ports
   close and reopen together.
 
@@ -169,6 +172,9 @@ reset, whether or not VDD_SW was on.
 3. Write *Half mode*. Read until ``bank_reset`` shows banks 2 and 3 out
    of reset.
 4. Write *Four banks*. Read until ``drained`` is 1 and ``mode_half`` is 0.
+
+Steps 3 and 4 may be one write, and operations for banks 2 and 3 then wait
+until the banks leave reset.
 
 The off sequence takes the east pair out of use.
 

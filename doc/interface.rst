@@ -114,6 +114,9 @@ Field           Bits         Meaning
 ``data``        [63:0]       store data, ignored for a load
 ==============  ===========  ================================================
 
+``mask`` may be 0. Such a load returns 0, and such a store is written with
+no byte enabled and overlaps nothing.
+
 3.2 Result
 ----------
 
@@ -144,7 +147,8 @@ Request field   Bits         Meaning
 ==============  ===========  ================================================
 ``is_store``    [119]        1 for a store write, 0 for a load read
 ``addr``        [118:77]     word address ``addr[44:3]``
-``mask``        [76:69]      byte enables, a read returns the whole word
+``mask``        [76:69]      byte enables, a read carries the load's mask
+                             and returns the whole word
 ``data``        [68:5]       store data, zero for a read
 ``lq_index``    [4:0]        load-queue entry of a read, zero for a write
 ==============  ===========  ================================================
@@ -182,16 +186,19 @@ Field           Bits         Meaning
 -------------------
 
 ``opP_ready`` is low during a core reset, during the predictor clear walk
-that follows it, while a mode change waits for the block to drain, and
-while the port's dispatch queue is full. The two ports open and close
-together for a reset, the walk and a mode change. Before it requests a
-mode change, the fabric must have sent every operation below the highest
-``seq`` that it has sent, because the drain ends with the operations that
-the block holds and a hole below them would stop ``op_head`` for good.
+that follows it, and while a mode change waits for the block to drain.
+The two ports always open and close together, and both are low while
+either port's dispatch queue is full. ``opP_valid`` and the operation are
+free at every edge at which ``opP_ready`` is low, and an offer may be
+withdrawn or changed before it is taken. Before a mode change is requested,
+every operation below the highest ``seq`` that the block has accepted has
+been accepted, because the drain ends with the operations that the block
+holds and a hole below them would stop ``op_head`` for good.
 
 The fabric sends an operation only if its ``seq`` lies in
-``[op_head, op_head + WINDOW)`` and only once per epoch. Both ports may carry operations in any order and in the same cycle,
-but never the same ``seq`` in one epoch.
+``[op_head, op_head + WINDOW)`` and only once per epoch. The window applies
+when an operation is first offered. Both ports may carry operations in any
+order and in the same cycle, but never the same ``seq`` in one epoch.
 
 An accepted operation is dropped without effect, and must be sent again by
 the fabric, in two cases. The first is that a squash is pending and ``seq``
@@ -213,7 +220,8 @@ cycle in which ``squash_valid`` rises, or in which a replacement changes
 
 * ``op_head`` moves forward only, by at most 8 in a cycle, except in the
   cycle after a flush cycle. In cycle F + 1 it shows P if it had passed P,
-  and otherwise the value it would have shown without the flush.
+  and otherwise the older of P and the value it would have shown without
+  the flush.
 * ``op_safe`` in cycle t shows ``op_head`` of cycle t - ``SAFE_LAG``. If
   some flush cycle F lies in cycles t - ``SAFE_LAG`` to t and that value is
   after P, it shows P instead, the oldest such P where there are several.
@@ -258,7 +266,9 @@ the epoch before its current one is still in flight. An operation is in
 flight from when the fabric sends it towards a port up to and including
 the edge at which a port accepts it. After taking a squash with point P,
 the fabric sends again, in its new epoch, every operation at or after P
-that it had sent. Both epochs are 0 after a core reset.
+that it had sent. A replay keeps its ``seq``, ``opid`` and kind, and may
+carry another address, mask and data. Both epochs are 0 after a core
+reset.
 
 4.4 Cache links
 ---------------
@@ -347,6 +357,12 @@ one address or resource.
 | Squash training and predictor lookup     | Training write first, and that cycle's lookup is         |
 |                                          | skipped.                                                 |
 +------------------------------------------+----------------------------------------------------------+
+| Confidence write-back and predictor      | Write-back first, and the lookup is skipped. Its load    |
+| lookup                                   | does not wait.                                           |
++------------------------------------------+----------------------------------------------------------+
+| Squash training and confidence           | Training first. A write-back for the trained ``opid`` is |
+| write-back                               | dropped, and any other waits.                            |
++------------------------------------------+----------------------------------------------------------+
 | Credit pulse and a request or response   | Both are counted.                                        |
 | in one cycle                             |                                                          |
 +------------------------------------------+----------------------------------------------------------+
@@ -408,10 +424,10 @@ effect at ``clk_ring`` edge 3. Nothing on the ``clk`` side changes.
 
 A core reset in the middle of a configuration change leaves both the
 update register and its ``clk`` copy at their reset values, whichever edge
-the reset meets, and the status bits show the state after the reset
-within two ``clk_ring`` cycles of its release. A ring reset in the middle
-of a configuration change leaves the update registers and their ``clk``
-copies as they were, and the change completes.
+the reset meets, and the status bits show the state after the reset from a
+capture at ``clk_ring`` edge 5 after ``rst_n`` rises. A ring reset in the
+middle of a configuration change leaves the update registers and their
+``clk`` copies as they were, and the change completes.
 
 5 Configuration ring
 ====================
@@ -529,12 +545,12 @@ queue*, section 6.2).
 
 Every cache link returns credits, so that no store stays in a bank for
 ``2**14`` sequence numbers, or age comparison wraps. At the full rate of
-two operations per cycle this is 8,192 ``clk`` cycles. A mode change, a
-clamp change and a bank hold change are made only while the block is
-drained. The fabric must keep taking results and squashes during a drain,
-or the drain does not end. A bank in use in the applied mode must not be
-held while operations can reach it. ``scan_en`` and ``test_mode`` stay low
-outside scan.
+two operations per cycle this is 8,192 ``clk`` cycles. A clamp change and
+a bank hold change are made only while the block is drained, and a mode
+change drains the block itself (section 4.1). The fabric must keep taking
+results and squashes during a drain, or the drain does not end. A bank in
+use in the applied mode must not be held while operations can reach it.
+``scan_en`` and ``test_mode`` stay low outside scan.
 
 7 Port timing
 =============

@@ -436,13 +436,14 @@ Output                    Value in reset
 ---------------
 
 The bank's port budgets are derived from the top's timing. As at the top,
-they count from the mean clock arrival at the bank's port registers, and
-the minimum delay of every port is 0. The figures are read at the slow
-corner from the LVT views. A top-side path starts or ends at a top register
-in the west column (clock to Q about 105 ps) and crosses up to 350 um of
-the south strip (about 470 ps with repeaters and derate). A cache path
-passes only the north strip, with a pin buffer and, for the east banks, a
-clamp. The budgets are given in the following table.
+they count from the mean clock arrival at the bank's port registers. The
+minimum delay of every port is 0 but that of the cache inputs, which is
+55 ps. The figures are read at the slow corner from the LVT views. A
+top-side path starts or ends at a top register in the west column (clock
+to Q about 105 ps) and crosses up to 350 um of the south strip (about
+470 ps with repeaters and derate). A cache path passes only the north
+strip, with a pin buffer and, for the east banks, a clamp. The budgets are
+given in the following table.
 
 =========================  ========  ========================================================
 Ports                      Delay     Reasoning
@@ -540,6 +541,9 @@ more, and the bank stays in reset for ``BANK_HOLD`` cycles (35.6 ns at
 1.111 ns) after the bit clears, which is longer than the 30 ns minimum of
 the other resets.
 
+``clk_ring`` may stop while both resets are high, and the block keeps the
+values last written.
+
 6.4 Reset of one domain alone
 -----------------------------
 
@@ -629,6 +633,9 @@ The east pair is switched on in this order:
 3. Clear ``hold2`` and ``hold3``. Each bank stays in reset for
    ``BANK_HOLD`` more cycles, counted in always-on logic.
 4. Select four-bank mode.
+
+Steps 3 and 4 may be one write, and operations for banks 2 and 3 then wait
+until the banks leave reset.
 
 All cache-link credits of an east bank are back at their senders before
 step 2 of the off sequence, because the drain before the change to half
@@ -901,13 +908,15 @@ Figure                              Run                                         
 ``responses_per_100_cycles``        load stream to different banks                       at least 195
 ``forward_latency_cycles``          one forwarded load, no contention                    at most 9
 ``squash_latency_cycles``           one squash, no contention                            at most 7
+``half_ops_per_100_cycles``         half-capacity run (``+test=modes``), two operations  stated, 145
+                                    per cycle, six full-word stores and two loads in
+                                    every eight operations, every load forwarding
 ==================================  ===================================================  ===========
 
 Latencies count from the cycle in which the port accepts the operation
 (cycle 0) to the first cycle of ``rsp0_valid``, ``rsp1_valid`` or
-``squash_valid``. The half-capacity rate of a store-heavy forwarding stream
-is limited by the store-data read port (section 2.5) and is measured in
-the half-capacity run.
+``squash_valid``. The half-capacity rate is limited by the store-data read
+port (section 2.5).
 
 10 Protocol models
 ==================
