@@ -49,6 +49,9 @@ module lsq_dispatch
   output logic                            empty
 );
 
+  // Depth of the reset synchronizer in each bank
+  localparam int SYNC_STAGES = 2;
+
   logic [1:0][2:0]                 queue_count;
   logic [1:0]                      queue_head_valid;
   logic [1:0][TOP_WIDTH-1:0]       queue_head_op;
@@ -96,6 +99,7 @@ module lsq_dispatch
   logic [BANKS-1:0][1:0]             bank_hit;
   logic [BANKS-1:0]                  store_sent;
   logic [BANKS-1:0]                  load_sent;
+  logic [BANKS-1:0][SYNC_STAGES-1:0] release_wait;
 
   logic [1:0][3:0]                 occupancy;
   logic                            ports_open;
@@ -272,14 +276,27 @@ module lsq_dispatch
     assign dispatch_seq[bank] = bank_op_data[bank][BOP_SEQ +: 16];
 
     // A held bank closes through its counters, which are emptied at the edge
-    // that raises the hold and filled at the edge that ends it, so the checks
-    // read no wire from the power control. In the core reset the counters
-    // stay full, because every register that a pick loads is reset with them.
+    // that raises the hold, so the checks read no wire from the power control.
+    // In the core reset the counters stay full, because every register that a
+    // pick loads is reset with them.
+    //
+    // The bank runs from the third edge after bank_reset falls, or the fourth
+    // when its synchronizer misses the first. The counters therefore fill
+    // SYNC_STAGES edges after the hold ends, so that the first operation
+    // reaches the bank's input register at that fourth edge at the earliest.
     always_ff @(posedge clk) begin
-      if (bank_hold_next[bank] && !reset) begin
+      if (reset) begin
+        release_wait[bank] <= '0;
+      end else begin
+        release_wait[bank] <= {release_wait[bank][SYNC_STAGES-2:0], bank_reset[bank]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if ((bank_hold_next[bank] || bank_reset[bank] || |release_wait[bank][SYNC_STAGES-2:0]) && !reset) begin
         sq_credit[bank] <= '0;
         lq_credit[bank] <= '0;
-      end else if (bank_reset[bank]) begin
+      end else if (bank_reset[bank] || release_wait[bank][SYNC_STAGES-1]) begin
         sq_credit[bank] <= COUNT_WIDTH'(SQ_DEPTH);
         lq_credit[bank] <= COUNT_WIDTH'(LQ_DEPTH);
       end else begin
