@@ -111,13 +111,17 @@ ends.
 ------------
 
 Each port offers one candidate per cycle, the older of its wait-buffer
-release and its dispatch-queue head. The bank is ``addr[4:3]`` in
-four-bank mode and ``{0, addr[3]}`` in half-capacity mode. The top keeps a
-free-entry credit count for the store queue and the load queue of each
-bank, and dispatches an operation only against a credit of its kind. A bank
-therefore never overflows. Each bank has one crossbar register. When both
-candidates target one bank the older is dispatched, and otherwise both go
-in the same cycle. A bank receives at most one operation per cycle.
+release and its dispatch-queue head. The bank is ``addr[4:3]`` in four-bank
+mode and ``{0, addr[3]}`` in half-capacity mode. The top keeps a free-entry
+credit count for the store queue and the load queue of each bank, and
+dispatches an operation only against a credit of its kind. A bank therefore
+never overflows. The counts of a held bank are zero, and they are filled at
+the second ``clk`` edge after its reset ends. The first operation then
+reaches the bank at the fourth edge, the first at which the bank runs even
+when its reset synchronizer misses edge 1. Each bank has one crossbar
+register. When both candidates target one bank the older is dispatched, and
+otherwise both go in the same cycle. A bank receives at most one operation
+per cycle.
 
 Dispatch is speculative. The arbitration assumes that a candidate does
 not wait and is not flushed, so it needs neither the predictor read nor

@@ -34,6 +34,7 @@ PLAIN_EVENTS = {
     "mode": 1,
     "power_east": 1,
     "sib": 2,
+    "ring_write": 1,
 }
 
 
@@ -118,6 +119,8 @@ def check_arguments(kind, arguments, number):
     if kind in ("cache_latency", "expect_squash", "expect_no_squash", "expect_result", "expect_written"):
         if not all(text.isdigit() for text in arguments):
             raise CaseError(f"line {number}: {kind} takes decimal numbers")
+    if kind == "ring_write" and (len(arguments[0]) != 8 or set(arguments[0]) - {"0", "1"}):
+        raise CaseError(f"line {number}: ring_write takes eight binary digits")
     if kind == "cache_latency" and int(arguments[0]) > int(arguments[1]):
         raise CaseError(f"line {number}: cache_latency minimum above maximum")
 

@@ -380,6 +380,47 @@ module freight_lsq_tb;
     expect_status(ST_BANK_RST + 3, 1'b1, 4, "bank 3 in reset");
   endtask
 
+  // One write of the update bits, taken at once and not waited for. The
+  // cache model opens clamps and enters holds before the update edge, and
+  // closes clamps, leaves holds and takes the mode after the write. A mode
+  // applies before the write ends, because the block must read drained in
+  // the capture of the same access.
+  task automatic write_update(input logic [7:0] next);
+    logic [7:0] last;
+    bit         captured;
+    last     = u_ring.cfg;
+    captured = !u_ring.path_cleared;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (next[CFG_HOLD0 + bank] && !last[CFG_HOLD0 + bank]) begin
+        u_cache.bank_reset(bank);
+        u_cache.bank_in_reset[bank] = 1;
+      end
+    end
+    for (int bank = 2; bank < 4; bank++) begin
+      if (next[CFG_CLAMP2 + bank - 2] && !last[CFG_CLAMP2 + bank - 2] && !u_cache.link_home(bank))
+        error($sformatf("cache link %0d has credits away before isolation", bank));
+      if (!next[CFG_CLAMP2 + bank - 2])
+        u_cache.clamped[bank] = 0;
+    end
+    if (next[CFG_HALF])
+      u_cache.half_applied = 1;
+    else
+      u_cache.east_allowed = 1;
+    u_ring.write_cfg(next);
+    if (captured && !u_ring.top_read[ST_DRAINED])
+      error($sformatf("ring: update bits %b written while the block is not drained", next));
+    for (int bank = 0; bank < 4; bank++)
+      if (!next[CFG_HOLD0 + bank])
+        u_cache.bank_in_reset[bank] = 0;
+    for (int bank = 2; bank < 4; bank++)
+      if (next[CFG_CLAMP2 + bank - 2])
+        u_cache.clamped[bank] = 1;
+    if (next[CFG_HALF])
+      u_cache.east_allowed = 0;
+    else
+      u_cache.half_applied = 0;
+  endtask
+
   task automatic set_sib(input int bank, input bit open);
     logic [3:0] next;
     bit         completed;
@@ -974,12 +1015,13 @@ module freight_lsq_tb;
   endtask
 
   task automatic apply_event(input int index, inout int segment, inout int squash_checks[$]);
-    string  line;
-    longint at;
-    int     first;
-    int     second;
-    string  word;
-    int     count;
+    string      line;
+    longint     at;
+    int         first;
+    int         second;
+    string      word;
+    int         count;
+    logic [7:0] bits;
     line = events[index].line;
     case (events[index].kind)
       "op": ;
@@ -1045,6 +1087,10 @@ module freight_lsq_tb;
           power_on_east();
           set_mode(0);
         end
+      end
+      "ring_write": begin
+        count = $sscanf(line, "%d ring_write %b", at, bits);
+        write_update(bits);
       end
       "sib": begin
         count = $sscanf(line, "%d sib %d %d", at, first, second);
