@@ -48,6 +48,7 @@ module lsq_ring_top
   logic [BANKS-1:0] sib_open;
   logic [BANKS-1:0] sib_active;
   logic [BANKS-1:0] sib_in;
+  logic             update_enable;
 
   // --------------------------------------------------------------------------
   // Status bits into the ring clock
@@ -72,10 +73,14 @@ module lsq_ring_top
   // --------------------------------------------------------------------------
   // Update registers, reset by the core reset only
   // --------------------------------------------------------------------------
+  // A ring reset leaves these registers as they are, so an update is ignored
+  // while the shift path is in reset, through edge 2 after its release.
+  assign update_enable = ring_update & ~ring_reset;
+
   always_ff @(posedge clk_ring) begin
     if (core_reset) begin
       config_bits <= CONFIG_RESET;
-    end else if (ring_update) begin
+    end else if (update_enable) begin
       config_bits <= top_shift[7:0];
     end
   end
@@ -90,7 +95,7 @@ module lsq_ring_top
   always_ff @(posedge clk_ring) begin
     if (core_reset) begin
       north_pass <= ~CONFIG_RESET[2:1];
-    end else if (ring_update) begin
+    end else if (update_enable) begin
       north_pass <= ~top_shift[2:1];
     end
   end
