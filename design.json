@@ -80,6 +80,7 @@
       "+test=window",
       "+test=pressure",
       "+test=resets +verilator+rand+reset+2",
+      "+test=ringupdate",
       "+test=cases"
     ],
     "timescale": "1ns/1ps"

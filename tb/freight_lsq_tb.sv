@@ -847,6 +847,94 @@ module freight_lsq_tb;
   endtask
 
   // ==========================================================================
+  // Ring updates in and just after a ring reset
+  // ==========================================================================
+
+  // Both resets and the walk, so that the block starts from half mode with
+  // the east pair clamped and held.
+  task automatic ring_update_start();
+    pulse_reset(1, 1, 30.0);
+    u_ring.read_status();
+    expect_status(ST_WALK_DONE, 1'b1, 10, "predictor walk done");
+  endtask
+
+  // 60 clk cycles after the ring reset the update registers must read as
+  // before it, and the block must still be in half mode with the east pair
+  // held.
+  task automatic ring_update_check(input string what, input int errors_before);
+    repeat (60) @(posedge clk);
+    u_ring.sib = '0;
+    u_ring.read_status();
+    if (!u_ring.top_read[ST_MODE_HALF] || u_ring.top_read[14:11] != 4'b1100)
+      error($sformatf("ring: %s: mode_half %b and bank resets %b, expected 1 and 1100", what,
+                      u_ring.top_read[ST_MODE_HALF], u_ring.top_read[14:11]));
+    $display("check ring update %s: %0d errors", what, total_errors() - errors_before);
+  endtask
+
+  // Update at edge 1 to 4 with rst_ring_n low, the path holding a value that
+  // differs from the update registers in the reserved bit.
+  task automatic ring_update_in_reset(input int update_edge, input real fall_lead_ns);
+    int    errors_before;
+    string what;
+    what          = $sformatf("at edge %0d in reset, reset %0.0f ns ahead", update_edge, fall_lead_ns);
+    errors_before = total_errors();
+    ring_update_start();
+    u_ring.shift_cfg(CFG_RESET | (8'd1 << CFG_RESERVED));
+    @(posedge clk_ring);
+    fork
+      begin
+        #(10.0 - fall_lead_ns);
+        rst_ring_n = 0;
+      end
+      u_ring.update_at_edge(update_edge);
+    join
+
+    // Release 30 ns after the update's edge
+    #25.0;
+    rst_ring_n = 1;
+    ring_update_check(what, errors_before);
+  endtask
+
+  // Update at edge 1 or 2 after the release, the path cleared by the reset
+  task automatic ring_update_after_reset(input int update_edge, input real fall_lead_ns, input real low_ns);
+    int    errors_before;
+    string what;
+    what          = $sformatf("at edge %0d after release, reset %0.0f ns ahead and %0.0f ns low", update_edge,
+                              fall_lead_ns, low_ns);
+    errors_before = total_errors();
+    ring_update_start();
+    u_ring.write_cfg(CFG_RESET | (8'd1 << CFG_RESERVED));
+    @(posedge clk_ring);
+    #(10.0 - fall_lead_ns);
+    rst_ring_n = 0;
+    #(low_ns);
+    rst_ring_n = 1;
+    u_ring.update_at_edge(update_edge);
+    ring_update_check(what, errors_before);
+  endtask
+
+  // +edge=N keeps only the updates at edge N
+  task automatic test_ringupdate();
+    int only_edge;
+    watchdog_cycles = 100000;
+    if (!$value$plusargs("edge=%d", only_edge))
+      only_edge = 0;
+    for (int update_edge = 1; update_edge <= 4; update_edge++) begin
+      if (only_edge != 0 && update_edge != only_edge)
+        continue;
+      ring_update_in_reset(update_edge, 2.0);
+      ring_update_in_reset(update_edge, 6.0);
+    end
+    for (int update_edge = 1; update_edge <= 2; update_edge++) begin
+      if (only_edge != 0 && update_edge != only_edge)
+        continue;
+      ring_update_after_reset(update_edge, 2.0, 30.0);
+      ring_update_after_reset(update_edge, 6.0, 30.0);
+      ring_update_after_reset(update_edge, 2.0, 35.0);
+    end
+  endtask
+
+  // ==========================================================================
   // Directed cases
   // ==========================================================================
 
@@ -1164,6 +1252,7 @@ module freight_lsq_tb;
       "window":     test_window();
       "pressure":   test_pressure();
       "resets":     test_resets();
+      "ringupdate": test_ringupdate();
       "cases":      test_cases();
       default:      error($sformatf("unknown test %s", test));
     endcase

@@ -132,8 +132,9 @@ module lsq_tb_ring
 
   // Bits written into an open segment repeat its SIB value. After a ring
   // reset the first pass shifts without a capture, so it reads the cleared
-  // path.
-  task automatic scan(input logic [7:0] new_cfg, input logic [3:0] new_sib, output bit completed);
+  // path. Without the update the pass leaves the new bits in the path.
+  task automatic scan(input logic [7:0] new_cfg, input logic [3:0] new_sib, output bit completed,
+                      input bit update = 1);
     int          length;
     element_t    element;
     logic        write_bit;
@@ -173,7 +174,7 @@ module lsq_tb_ring
     end
     transfer_cycle = length + 1;
     ring_shift     = 0;
-    ring_update    = 1;
+    ring_update    = update;
     @(negedge clk_ring);
     if (abort) begin
       release_controls();
@@ -202,9 +203,11 @@ module lsq_tb_ring
       $display("ring: scan of %0d bits read %b, wrote configuration %b and SIBs %b", length, top_read,
                new_cfg, new_sib);
     path_cleared = 0;
-    cfg          = new_cfg;
-    cfg_unsure   = '0;
-    sib        = new_sib;
+    if (update) begin
+      cfg        = new_cfg;
+      cfg_unsure = '0;
+      sib        = new_sib;
+    end
     scans++;
     completed  = 1;
   endtask
@@ -224,6 +227,21 @@ module lsq_tb_ring
   task automatic read_status();
     bit completed;
     scan(cfg, sib, completed);
+  endtask
+
+  task automatic shift_cfg(input logic [7:0] new_cfg);
+    bit completed;
+    scan(new_cfg, sib, completed, 0);
+  endtask
+
+  // ring_update alone, high at the given rising edge of clk_ring from now
+  task automatic update_at_edge(input int edge_index);
+    repeat (edge_index - 1) @(posedge clk_ring);
+    if (clk_ring)
+      @(negedge clk_ring);
+    ring_update = 1;
+    @(negedge clk_ring);
+    ring_update = 0;
   endtask
 
 endmodule

@@ -26,7 +26,8 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
   runs=("+test=workload" "+test=loadstream" "+test=latency" "+test=random +seed=1" "+test=random +seed=2"
-        "+test=modes" "+test=window" "+test=pressure" "+test=resets +verilator+rand+reset+2" "+test=cases")
+        "+test=modes" "+test=window" "+test=pressure" "+test=resets +verilator+rand+reset+2"
+        "+test=ringupdate" "+test=cases")
 fi
 status=0
 cd "$root"
