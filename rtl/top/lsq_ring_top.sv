@@ -40,15 +40,16 @@ module lsq_ring_top
   localparam logic [7:0] CONFIG_RESET = 8'b0110_0111;
   localparam logic [7:0] STATUS_RESET = 8'b0111_1010;
 
-  logic [15:0]      top_shift;
-  logic [7:0]       config_bits;
-  logic [7:0]       status_level;
-  logic [7:0]       status;
-  logic [BANKS-1:0] sib_shift;
-  logic [BANKS-1:0] sib_open;
-  logic [BANKS-1:0] sib_active;
-  logic [BANKS-1:0] sib_in;
-  logic             update_enable;
+  logic [15:0]           top_shift;
+  logic [7:0]            config_bits;
+  logic [7:0]            status_level;
+  logic [7:0]            status;
+  logic [BANKS-1:0]      sib_shift;
+  logic [BANKS-1:0]      sib_open;
+  logic [BANKS-1:0]      sib_active;
+  logic [BANKS-1:0]      sib_in;
+  logic [2:0][BANKS-1:0] release_delay;
+  logic                  update_enable;
 
   // --------------------------------------------------------------------------
   // Status bits into the ring clock
@@ -103,11 +104,24 @@ module lsq_ring_top
   // --------------------------------------------------------------------------
   // SIBs
   // --------------------------------------------------------------------------
+  // A segment leaves reset through its bank's own synchronizer two or three
+  // edges after its hold bit or the ring reset clears, so its SIB stays
+  // closed for three edges after either. No capture or shift then reaches a
+  // segment in reset.
+  always_ff @(posedge clk_ring) begin
+    if (ring_reset) begin
+      release_delay <= '1;
+    end else begin
+      release_delay <= {release_delay[1:0], hold};
+    end
+  end
+
   // A held bank, or an east bank behind its clamp, is kept out of the path
   // whatever its SIB holds, so the ring works with the bank unpowered.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      sib_active[bank] = sib_open[bank] & ~hold[bank];
+      sib_active[bank] = sib_open[bank] & ~hold[bank] & ~release_delay[0][bank]
+                         & ~release_delay[1][bank] & ~release_delay[2][bank];
     end
     sib_active[2] = sib_active[2] & ~clamp[0];
     sib_active[3] = sib_active[3] & ~clamp[1];
