@@ -954,6 +954,96 @@ module freight_lsq_tb;
     ring_update_check(what, errors_before);
   endtask
 
+  // ==========================================================================
+  // A segment joining the path as its hold ends
+  // ==========================================================================
+
+  // The read must give the written update bits and bank 0's segment in
+  // reset, and writing the bits back must keep the mode.
+  task automatic join_check(input string what, input logic [7:0] read_back, input logic [3:0] segment,
+                            input logic [7:0] expected, input int errors_before);
+    if (read_back != expected)
+      error($sformatf("ring: %s: update bits read %b, expected %b", what, read_back, expected));
+    if (segment != 4'b0000)
+      error($sformatf("ring: %s: bank 0 segment reads %b, expected its reset value 0000", what, segment));
+    write_update(read_back);
+    u_ring.read_status();
+    u_ring.read_status();
+    if (u_ring.top_read[7:0] != expected || u_ring.top_read[ST_MODE_HALF] != expected[CFG_HALF])
+      error($sformatf("ring: %s: after the write-back the update bits read %b and mode_half %b", what,
+                      u_ring.top_read[7:0], u_ring.top_read[ST_MODE_HALF]));
+    if (u_ring.segment_read[0] != 4'b1111)
+      error($sformatf("ring: %s: bank 0 segment reads %b while drained", what, u_ring.segment_read[0]));
+    $display("check segment join %s: %0d errors", what, total_errors() - errors_before);
+  endtask
+
+  // hold0 set and cleared with SIB0 open, then a read whose capture, or
+  // first shift, meets the clk_ring edge after the update.
+  task automatic join_after_hold(input bit capture);
+    logic [7:0] next;
+    bit         completed;
+    int         errors_before;
+    string      mode;
+    string      first;
+    string      what;
+    mode          = "four-bank";
+    first         = "shift";
+    if (u_ring.cfg[CFG_HALF])
+      mode = "half";
+    if (capture)
+      first = "capture";
+    what          = $sformatf("%s mode, %s at edge 1 after hold0 clears", mode, first);
+    errors_before = total_errors();
+    next            = u_ring.cfg;
+    next[CFG_HOLD0] = 1;
+    write_update(next);
+    repeat (60) @(posedge clk);
+    next[CFG_HOLD0] = 0;
+    write_update(next);
+    u_ring.scan(u_ring.cfg, u_ring.sib, completed, 0, capture, 1);
+    join_check(what, u_ring.top_read[7:0], u_ring.segment_read[0], next, errors_before);
+  endtask
+
+  // A core reset clears hold0 at the first clk_ring edge; the read captures
+  // at the next edge, while rst_n is still low.
+  task automatic join_after_core_reset();
+    logic [7:0] next;
+    logic [7:0] read_back;
+    logic [3:0] segment;
+    bit         completed;
+    int         errors_before;
+    errors_before   = total_errors();
+    next            = u_ring.cfg;
+    next[CFG_HOLD0] = 1;
+    write_update(next);
+    repeat (60) @(posedge clk);
+    @(negedge clk_ring);
+    #2.0;
+    rst_n = 0;
+    @(negedge clk_ring);
+    core_reset_shadow();
+    u_ring.holds_cleared(4'b0001);
+    u_ring.scan(CFG_RESET, u_ring.sib, completed, 0, 1, 1);
+    read_back = u_ring.top_read[7:0];
+    segment   = u_ring.segment_read[0];
+    rst_n     = 1;
+    expect_status(ST_WALK_DONE, 1'b1, 10, "predictor walk done");
+    join_check("core reset clearing hold0, capture at edge 1 after", read_back, segment, CFG_RESET, errors_before);
+  endtask
+
+  // SIB0 open, half mode and then four-bank mode
+  task automatic test_segment_join();
+    ring_update_start();
+    set_sib(0, 1);
+    join_after_hold(1);
+    join_after_hold(0);
+    power_on_east();
+    set_mode(0);
+    join_after_hold(1);
+    join_after_hold(0);
+    join_after_core_reset();
+  endtask
+
   // +edge=N keeps only the updates at edge N
   task automatic test_ringupdate();
     int only_edge;
@@ -973,6 +1063,8 @@ module freight_lsq_tb;
       ring_update_after_reset(update_edge, 6.0, 30.0);
       ring_update_after_reset(update_edge, 2.0, 35.0);
     end
+    if (only_edge == 0)
+      test_segment_join();
   endtask
 
   // ==========================================================================

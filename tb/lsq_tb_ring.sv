@@ -22,6 +22,7 @@ module lsq_tb_ring
   logic [7:0]  cfg;
   logic [7:0]  cfg_unsure;
   logic [3:0]  sib;
+  int          release_edges [4];
   bit          abort;
   bit          path_cleared;
   int          transfer_cycle;
@@ -42,6 +43,12 @@ module lsq_tb_ring
   localparam int ELEMENT_TOP     = 0;
   localparam int ELEMENT_SIB     = 1;
   localparam int ELEMENT_SEGMENT = 2;
+  localparam int ELEMENT_RESET   = 3;
+  localparam int ELEMENT_WRITTEN = 4;
+
+  // A segment leaves reset through its bank's synchronizer after its hold
+  // bit clears, and joins the path at the fourth clk_ring edge after that.
+  localparam int JOIN_EDGE = 4;
 
   initial begin
     cfg            = CFG_RESET;
@@ -59,9 +66,23 @@ module lsq_tb_ring
     ring_update    = 0;
     top_read       = '0;
     for (int bank = 0; bank < 4; bank++) begin
-      segment_read[bank] = '0;
+      segment_read[bank]  = '0;
+      release_edges[bank] = JOIN_EDGE;
     end
   end
+
+  always @(posedge clk_ring)
+    for (int bank = 0; bank < 4; bank++)
+      if (release_edges[bank] < JOIN_EDGE)
+        release_edges[bank]++;
+
+  // Called between the clk_ring edge at which the hold bits in the mask
+  // cleared and the next edge.
+  function automatic void holds_cleared(input logic [3:0] mask);
+    for (int bank = 0; bank < 4; bank++)
+      if (mask[bank])
+        release_edges[bank] = 0;
+  endfunction
 
   // ==========================================================================
   // Ring clock, 10 ns and unrelated in phase to clk
@@ -87,6 +108,12 @@ module lsq_tb_ring
     if (bank == 3 && cfg[CFG_CLAMP3])
       return 0;
     return 1;
+  endfunction
+
+  // Whether the segment is in the path at the next clk_ring edge, called
+  // between edges
+  function automatic bit segment_joined(input int bank);
+    return segment_open(bank) && release_edges[bank] >= JOIN_EDGE - 1;
   endfunction
 
   function automatic int path_length();
@@ -126,6 +153,62 @@ module lsq_tb_ring
     return element;
   endfunction
 
+  // What each place of the path holds during a pass, from the ring_so end.
+  // A segment that joins in the middle of a pass enters with its reset
+  // contents, ahead of the bits already in the top segment.
+  element_t held [$];
+  bit       held_joined [4];
+
+  // A capture loads the segments that are in the path at its edge.
+  function automatic void held_start(input bit capture);
+    element_t element;
+    held.delete();
+    for (int bank = 3; bank >= 0; bank--) begin
+      element.kind  = ELEMENT_SIB;
+      element.bank  = bank;
+      element.index = 0;
+      held.push_back(element);
+      held_joined[bank] = capture ? segment_joined(bank) : segment_open(bank) && release_edges[bank] >= JOIN_EDGE;
+      if (held_joined[bank]) begin
+        for (int index = 0; index < SEGMENT_BITS; index++) begin
+          element.kind  = ELEMENT_SEGMENT;
+          element.index = index;
+          held.push_back(element);
+        end
+      end
+    end
+    for (int index = 0; index < TOP_BITS; index++) begin
+      element.kind  = ELEMENT_TOP;
+      element.bank  = 0;
+      element.index = index;
+      held.push_back(element);
+    end
+  endfunction
+
+  function automatic void held_shift();
+    element_t element;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (!held_joined[bank] && segment_joined(bank)) begin
+        int place;
+        held_joined[bank] = 1;
+        place             = 0;
+        for (int above = 3; above > bank; above--)
+          place += held_joined[above] ? 1 + SEGMENT_BITS : 1;
+        for (int index = SEGMENT_BITS - 1; index >= 0; index--) begin
+          element.kind  = ELEMENT_RESET;
+          element.bank  = bank;
+          element.index = index;
+          held.insert(place + 1, element);
+        end
+      end
+    end
+    void'(held.pop_front());
+    element.kind  = ELEMENT_WRITTEN;
+    element.bank  = 0;
+    element.index = 0;
+    held.push_back(element);
+  endfunction
+
   // ==========================================================================
   // One access: capture, shift the whole path, update
   // ==========================================================================
@@ -133,31 +216,41 @@ module lsq_tb_ring
   // Bits written into an open segment repeat its SIB value. After a ring
   // reset the first pass shifts without a capture, so it reads the cleared
   // path. Without the update the pass leaves the new bits in the path.
+  // Without the capture it reads what the last pass left. Called at a
+  // falling edge with at_once set, the pass starts at the next rising edge.
   task automatic scan(input logic [7:0] new_cfg, input logic [3:0] new_sib, output bit completed,
-                      input bit update = 1);
+                      input bit update = 1, input bit capture = 1, input bit at_once = 0);
     int          length;
     element_t    element;
+    element_t    source [64];
     logic        write_bit;
     logic [63:0] read_bits;
+    logic [3:0]  released;
     completed = 0;
     length    = path_length();
 
-    @(negedge clk_ring);
+    if (!at_once)
+      @(negedge clk_ring);
     if (abort) begin
       release_controls();
       return;
     end
     transfer_cycle = 0;
-    ring_capture   = !path_cleared;
+    ring_capture   = capture && !path_cleared;
+    held_start(capture);
     for (int position = 0; position < length; position++) begin
-      @(negedge clk_ring);
-      if (abort) begin
-        release_controls();
-        return;
+      if (position > 0 || capture || path_cleared) begin
+        @(negedge clk_ring);
+        if (abort) begin
+          release_controls();
+          return;
+        end
       end
       transfer_cycle      = position + 1;
       ring_capture        = 0;
       read_bits[position] = ring_so;
+      source[position]    = held[0];
+      held_shift();
       element             = element_at(position);
       case (element.kind)
         ELEMENT_SIB:     write_bit = new_sib[element.bank];
@@ -182,13 +275,31 @@ module lsq_tb_ring
     end
     ring_update    = 0;
     transfer_cycle = -1;
+    released       = '0;
+    if (update)
+      for (int bank = 0; bank < 4; bank++)
+        released[bank] = cfg[CFG_HOLD0 + bank] && !new_cfg[CFG_HOLD0 + bank];
+    holds_cleared(released);
 
     for (int position = 0; position < length; position++) begin
-      element = element_at(position);
-      if (element.kind == ELEMENT_TOP)
-        top_read[element.index] = read_bits[position];
-      else if (element.kind == ELEMENT_SEGMENT)
-        segment_read[element.bank][element.index] = read_bits[position];
+      element = source[position];
+      case (element.kind)
+        ELEMENT_TOP:     top_read[element.index] = read_bits[position];
+        ELEMENT_SEGMENT: segment_read[element.bank][element.index] = read_bits[position];
+        ELEMENT_RESET: begin
+          segment_read[element.bank][element.index] = read_bits[position];
+          if (read_bits[position] !== 1'b0) begin
+            $display("ERROR: ring: bank %0d segment bit %0d joined from reset and reads %b", element.bank,
+                     element.index, read_bits[position]);
+            errors++;
+          end
+        end
+        ELEMENT_WRITTEN: begin
+          $display("ERROR: ring: position %0d of %0d reads a bit written in the same pass", position, length);
+          errors++;
+        end
+        default: ;
+      endcase
     end
     if (path_cleared) begin
       if ((read_bits & ((64'd1 << length) - 1)) != 0) begin
