@@ -478,11 +478,19 @@ before.
 Each SIB adds one bit to the shift path and holds a state, open or
 closed, which a ring reset clears to 0 (closed). ``ring_update`` loads the
 state from the SIB's bit, and ``ring_capture`` loads the state back into
-the bit. A segment therefore joins or leaves the path only at an update
-or when its bank's hold or clamp bit changes. A SIB is treated as closed
-while its bank's hold bit is set, and SIB2 and SIB3 also while the bank's
-clamp bit is set, whatever state it holds. This keeps the ring working
-with east banks unpowered.
+the bit. A SIB is treated as closed while its bank's hold bit is set, and
+SIB2 and SIB3 also while the bank's clamp bit is set, whatever state it
+holds. This keeps the ring working with east banks unpowered. A segment
+therefore joins or leaves the path only at an update or when its bank's
+hold or clamp bit changes, and does so at the next ``clk_ring`` edge,
+except when its hold ends.
+
+When a hold bit clears, by an update or a core reset, the segment's reset
+ends through its bank's own synchronizer. The SIB therefore stays closed
+for the next three ``clk_ring`` edges, and the segment joins the path at
+the fourth, holding 0. A pass that runs across that edge reads the segment's
+four bits of 0 from there, ahead of the bits that had not yet reached its
+SIB.
 
 5.3 Bank segment
 ----------------

@@ -568,8 +568,9 @@ on the operation, result and cache ports goes on without a break. A ring
 transfer in progress is lost and must be started again.
 
 A bank hold resets one bank and its ring segment and leaves the rest of
-the block running. Its SIB is treated as closed while the hold is set. A
-hold is set or cleared only while the block is drained.
+the block running. Its SIB is treated as closed while the hold is set and
+until its ring segment has left reset (*Freight-LSQ interface*, section
+5.2). A hold is set or cleared only while the block is drained.
 
 No port accepts a transfer while the logic behind it is in reset. The
 cycles after release are given in *Freight-LSQ interface*, section 4.6.
