@@ -21,101 +21,57 @@ north-west corner, the top's cells in the west column and the south strip.
 The bank of run T (runs/bank_closure.rst, section 13) is in
 runs/bank_final.png.*
 
-## Release 1.1 and status
+## Status
 
-**Release 1.1** is `make signoff NUM_CORES=8` run once from a clean
-checkout of commit fec7db7 with an empty build/ (runs/release_1_1.rst).
-It gives **SIGNOFF PASS** for `lsq_bank` and for `freight_lsq` (the top's
-`levels` check on the bank's run of the same command) 5 h 52 min after
-the start; the whole command, with the hand-off and the own checks, took
-6 h 26 min.
-Every stage's routed netlist and SPEF equal those of run T, the flow of
-the same commits taken stage by stage from release 1.0's clean bank
-build, but for the SPEF's date line, so the figures below are run T's and
-the release's alike.
+**No release is signed off.** The requirements sign the design off when
+one `make signoff` run gives SIGNOFF PASS at both levels and the project's
+own checks pass. Since 22e7d3e `make signoff` itself fails otherwise: it
+keeps each level's `signoff run` log and status under
+build/signoff_logs and ends with `scripts/signoff_verdict.sh`.
 
-- `lsq_bank` (runs/bank_closure.rst, section 13): setup +3.9 ps at SS,
-  hold +2.2 ps at FF, no slew pin, IR 0.27% VDD and 0.37% VSS.
-- `freight_lsq` (runs/top_closure.rst, section 11): setup +3.4 ps in func
-  and half at SS, hold +3.6 ps at FF, no slew pin, DRC, LVS, IR (0.69%
-  VDD, 0.84% VDD_SW, 0.93% VSS) and every function check passing, 30 of 30
-  and 20 of 20 mutants caught.
+**Release 1.2** is `make signoff NUM_CORES=8` on a clean clone of 3230fba
+with an empty build/, into which the commits up to 6470269 were taken
+during the bank's ECO, before the top's flow started (runs/release_1_2.rst).
+The bank's stages are therefore those of 3230fba, and the top's those of
+6470269: the RTL mends of ring controls acting on logic in reset and of
+operations sent to a bank that leaves its hold, the top's crossing
+entries, and a fresh global route ahead of the top's routed ECO round. The
+running make kept its earlier sign-off recipes, so its verdicts were read
+from its log.
 
-**Release 1.2 is not made yet.** Release 1.1 stays the signed-off release; the flow at
-HEAD no longer gives its databases, which stay rebuildable from fec7db7. The flow builds the stages below every
-clock tap at both levels itself: clock gates split into parts that drive
-their registers, leaf buffers for the free registers, taps of at most
-eight and pads that level the gates and leaves (*Freight-LSQ load-store
-ordering queue*, section 8.7, with the clock budget at SS and FF). The
-bank has its own spine from its clock pin; the top balances its taps on a
-clock estimate calibrated to extraction and on the bank's mean register
-arrival, which the bank's views carry.
+- `lsq_bank` (runs/bank_closure.rst, section 18): **SIGNOFF FAIL on
+  `electrical` alone**: five far loads of one net driven by an SLVT AND2x2
+  at 325.3 ps against the 320 ps limit. The drop now passes (0.31% VDD,
+  0.40% VSS), with setup +3.1 ps at SS, hold +4.5 ps at FF, `record`
+  passing and 29 of 30 mutants.
+- `freight_lsq`: **SIGNOFF FAIL** on `slack` (setup -10.1 ps at SS
+  from `rsp0_ready` into `u_return`, 10 endpoints), `electrical` (5
+  pins up to 338.5 ps behind `place8825` and `place8816`), `drc` (one
+  V1 corner-to-corner spacing at 60.05, 68.41 um), `levels` (the bank
+  fails) and `record`. Hold +3.6 ps, power 82.03 mW. The routed ECO
+  round ran through with its fresh global route ahead of the repair (no
+  crash). **Every own check of `scripts/final_checks.sh` passed**: scan,
+  flat clock at SS and FF, flat timing, SLVT share, floorplans, clamps,
+  UPF names, power-off simulation and the timing model. The figures are
+  from the log of the run (build/ of the clone); a record of their causes
+  is not written yet.
 
-Run X is that flow built whole at 502b96c: `make signoff NUM_CORES=8`
-on a clean checkout with an empty build/ (runs/bank_closure.rst,
-section 17; runs/top_closure.rst, section 14). The top's trunk is now fed
-from its middle, with a node for each pair of banks. It is **not signed
-off**, and it did not finish:
+**Release 1.1** (fec7db7, runs/release_1_1.rst) gave SIGNOFF PASS at both
+levels, but two of its own checks failed: the flat insertion delay (616.4
+ps against 595 ps) and flat setup (-5.2 ps at `rsp0_ready`). By the
+requirements it is not signed off. **Release 1.0** (ca90507,
+runs/release_1_0.rst) failed `slack` and slew in the bank.
 
-- `lsq_bank`: SIGNOFF FAIL on `ir` (0.64% on VDD and 0.66% on VSS
-  against 0.5%) and on a stale pending row for `slack`, which has been
-  removed. Setup +3.2 ps at SS, hold +6.1 ps at FF, no slew pin and
-  `record` pass, with the ECO's split buffers now sized for their loads.
-  The drop sits at the ends of the rows beside the middle register file,
-  which are fed from one strap, where legalizing put the files' buffer
-  and a band buffer. Its clock spreads over 52.5 ps at SS, with the
-  latest sink 30.1 ps after the mean register (budget 50 and 25 ps).
-- `freight_lsq`: the routed ECO round crashed in `repair_timing` (signal
-  11 in the global router's callback during a cell resize), 3 h 10 min
-  in, so the top has no `signoff run` and no own checks from the run.
-  The crash repeats on the same inputs and its cause is not found. Before
-  the round the top read -8.0 ps of setup at SS and +0.1 ps of hold at FF
-  after its threshold ECO.
-- Flat, on the routed top before its ECO, the clock skew is 89.5 ps at SS
-  and 86.7 ps at FF with 518.9 ps of insertion, within the limits at both
-  corners for the first time. The east banks, however, come 30 to 35 ps
-  before the west banks, and `make tap_arrivals`, now run at SS and FF,
-  fails at both (-34.4 and -31.7 ps at `u_bank3`'s tap). Flat timing on
-  the threshold ECO's database misses setup by 12.4 ps (into `u_bank3`)
-  and hold at FF by 11.8 ps (bank 0's cache inputs).
-
-After run X (HEAD, built as far as stated):
-
-- be39b6e: the spine keeps its band buffers and the files' buffer clear
-  of the rows beside a macro. On a copy of run X's bank database with the
-  buffers at the places that the rule gives, the drop is 0.29% on VDD and
-  0.35% on VSS. It has been run at the tree step only.
-- a386851: the west column's trunk node has a branch of its own from the
-  centre, since on the west pair's node its 113 um hop slowed the west
-  banks against the estimate. It has been run at the tree step only.
-- Next: a way round the crash of the top's routed ECO round, then
-  `make signoff` again as release 1.2.
-
-Run V (`make signoff` on a clean checkout of 7edc06f, 5 h 05 min,
-runs/bank_closure.rst, section 15; runs/top_closure.rst, section 13) was
-not signed off either: the bank failed `ir` (0.64% and 0.72%), and the
-top passed every check but `levels` and `record`, with 14 of 16 own
-checks (flat skew at FF 102.1 ps and flat hold -7.4 ps open).
-
-**Release 1.0** (`make signoff NUM_CORES=8` from a clean checkout of
-ca90507, runs/release_1_0.rst) was **not signed off**: SIGNOFF FAIL for
-`lsq_bank` (setup -6.0 ps at one endpoint, 2 slew pins up to 325.8 ps)
-and so for `freight_lsq` through `levels`, with the top's own setup
--4.6 ps and 2 slew pins open. Release 1.1 answers its misses at their
-causes: the bank's ECO repairs 20 ps above zero before its whole route,
-splits the nets that the route pushes over the slew limit and lets
-registers take part in the last threshold swaps; the top gained SLVT
-trunk and tap buffers and the routed ECO round. Earlier signed-off
-databases (bank run O2, top run S) were made by partial reruns and are
-superseded.
-
-The project's own checks (`scripts/final_checks.sh` after `make handoff`,
-within release 1.1's `make signoff`) pass scan shift, the clock at FF, SLVT share, floorplans, clamps,
-UPF names, the power-off simulation from a zero and two random starts and
-the timing model against flat timing (every worst difference 0.0 ps). Two miss and stay in `signoff/pending`: the flat clock at SS
-(skew 99.6 ps now within 100 ps, insertion 616.4 ps against 595 ps) and
-flat timing (setup -5.2 ps at `rsp0_ready`, hold -0.1 ps at bank 0's cache
-response inputs, both at the ports).
+The flow builds the stages below every clock tap at both levels itself:
+clock gates split into parts that drive their registers, leaf buffers for
+the free registers, taps of at most eight and pads that level the gates
+and leaves (*Freight-LSQ load-store ordering queue*, section 8.7, with the
+clock budget at SS and FF). The bank has its own spine from its clock pin;
+the top balances its taps on a clock estimate calibrated to extraction and
+on the bank's mean register arrival, which the bank's views carry. Runs V
+(7edc06f) and X (502b96c), the earlier whole builds of this flow, are in
+runs/bank_closure.rst, sections 15 and 17, and runs/top_closure.rst,
+sections 13 and 14.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
