@@ -535,8 +535,10 @@ if {[env_var_exists_and_non_empty LSQ_ECO_REPORT_MODE]} {
   set results [expr {[env_var_exists_and_non_empty LSQ_ECO_REPORT_RESULTS] ? $::env(LSQ_ECO_REPORT_RESULTS) : $::env(RESULTS_DIR)}]
   log_cmd read_db $results/6_final.odb
   source $::env(PLATFORM_DIR)/setRC.tcl
+  # LSQ_ECO_REPORT_SPEF names another extraction of the same database.
+  set spef [expr {[env_var_exists_and_non_empty LSQ_ECO_REPORT_SPEF] ? $::env(LSQ_ECO_REPORT_SPEF) : "$results/6_final.spef"}]
   foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner $results/6_final.spef
+    log_cmd read_spef -corner $corner $spef
   }
   set ::clock_tree_built 1
   set ::env(LSQ_SDC_MODE) $::env(LSQ_ECO_REPORT_MODE)
