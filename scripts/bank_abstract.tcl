@@ -152,7 +152,56 @@ puts "view $view: stage $stage, $clocks clocks, $parasitics parasitics"
 # Timing model
 write_timing_model -library_name ${cell_name}_$view -cell_name $cell_name \
   $view_dir/${cell_name}_$view.lib
-puts "wrote $view_dir/${cell_name}_$view.lib"
+
+# Slew limit of the input pins
+# The model gives the pins no max_transition, so the top's repair and
+# sign-off would take any slew into the bank, while the cell behind each pin
+# has the kit's limit (release 1.2's top: 617 ps at u_bank3/safe_seq[9]).
+# Each input pin gets the default_max_transition of the kit's libraries of
+# this corner.
+set limit_file [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_*.lib*] 0]
+set handle [open $limit_file rb]
+set text [read $handle]
+close $handle
+if { [string match *.gz $limit_file] } {
+  set text [zlib gunzip $text]
+}
+if { ![regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> pin_limit] } {
+  error "$limit_file gives no default_max_transition"
+}
+if { ![regexp {time_unit\s*:\s*"1ps"} $text] } {
+  error "$limit_file does not count time in ps"
+}
+set lib_file $view_dir/${cell_name}_$view.lib
+set handle [open $lib_file]
+set lines [split [read $handle] \n]
+close $handle
+if { ![regexp {time_unit\s*:\s*"1ps"} [join $lines \n]] } {
+  error "$lib_file does not count time in ps"
+}
+set output {}
+set in_pin 0
+set limited 0
+foreach line $lines {
+  lappend output $line
+  if { [regexp {^\s*pin\(} $line] } {
+    set in_pin 1
+  } elseif { $in_pin && [regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent] } {
+    lappend output "${indent}max_transition : $pin_limit;"
+    incr limited
+    set in_pin 0
+  } else {
+    set in_pin 0
+  }
+}
+if { $limited == 0 } {
+  error "$lib_file: no input pin found for the slew limit"
+}
+set handle [open $lib_file w]
+puts -nonewline $handle [join $output \n]
+close $handle
+puts "slew limit $pin_limit ps on $limited input pins from $limit_file"
+puts "wrote $lib_file"
 
 # Mean clock arrival at the registers
 # The Liberty model carries only the earliest and the latest clock-tree
