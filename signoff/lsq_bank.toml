@@ -8,8 +8,8 @@ design  = "designs/lsq_bank.json"
 [files]
 synth = "build/lsq_bank/results/asap7/lsq_bank/base/1_2_yosys.v"
 # The post-route ECO's database (make -f flow/lsq_bank/Makefile eco)
-odb   = "build/lsq_bank/results/asap7/lsq_bank/eco/6_final.odb"
-gds   = "build/lsq_bank/results/asap7/lsq_bank/eco/6_final.gds"
+odb   = "build/lsq_bank/results/asap7/lsq_bank/eco_slew/6_final.odb"
+gds   = "build/lsq_bank/results/asap7/lsq_bank/eco_slew/6_final.gds"
 
 # ============================================================================
 # Modes

@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(WORK_HOME)/results/asap7/lsq_bank/base
 
-.PHONY: synth floorplan global_place place place_report cts route final eco eco_threshold ci ci_checks clean
+.PHONY: synth floorplan global_place place place_report cts route final eco eco_threshold eco_slew ci ci_checks clean
 
 # ============================================================================
 # Flow
@@ -145,6 +145,37 @@ eco_threshold:
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	for mode in $(ECO_MODES); do \
 	  LSQ_ECO_REPORT_MODE=$$mode $(ECO_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) \
+	    RUN_LOG_NAME_STEM=6_eco_report_$$mode run || exit 1; \
+	done
+
+# ============================================================================
+# Late slew ECO
+# ============================================================================
+
+# A driver that is SLVT already has no twin for the slew swaps above
+# (release 1.2: _40704_, AND2x2_ASAP7_75t_SL, 5 far loads at 325.3 ps in
+# sign-off against 320 ps). Such a driver grows into the fill beside it
+# until its slowest load is under ECO_SLEW_TARGET on the flow's extraction,
+# and its nets and those of the cells around it are routed again beside the
+# kept wiring (eco_slew.tcl, eco_local_route.tcl); every other wire stays.
+# The variant eco_slew is the bank that the top and sign-off read. With no
+# pin over the limit the stage copies the database unchanged.
+SLEW_VARIANT    = eco_slew
+SLEW_CORES      = 4
+SLEW_RESULTS    = $(WORK_HOME)/results/asap7/lsq_bank/$(SLEW_VARIANT)
+SLEW_ORFS       = $(ORFS) FLOW_VARIANT=$(SLEW_VARIANT) NUM_CORES=$(SLEW_CORES)
+ECO_SLEW_TARGET = 300
+
+eco_slew:
+	test -f $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(SLEW_RESULTS)
+	LSQ_ECO_ODB=$(ECO_RESULTS)/6_final.odb LSQ_ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  LSQ_ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) LSQ_ECO_LOCAL_ROUTE=$(BANK_FLOW_DIR)/../common/eco_local_route.tcl \
+	  $(SLEW_ORFS) RUN_SCRIPT=$(BANK_FLOW_DIR)/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew run
+	$(SLEW_ORFS) do-6_report do-gds
+	cp $(SLEW_RESULTS)/6_1_fill.sdc $(SLEW_RESULTS)/6_final.sdc
+	for mode in $(ECO_MODES); do \
+	  LSQ_ECO_REPORT_MODE=$$mode $(SLEW_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) \
 	    RUN_LOG_NAME_STEM=6_eco_report_$$mode run || exit 1; \
 	done
 

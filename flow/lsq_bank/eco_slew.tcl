@@ -9,10 +9,8 @@
 # cells beside it, so that no other cell moves. Only its own nets are
 # routed again, from fresh guides, beside the kept wiring.
 #
-# Not yet a stage of the flow: on a copy of release 1.2's bank it took the
-# driver to AND2x4 (260.2 ps at the slowest load), but the route beside the
-# kept wiring went from 138 markers to one that stayed through 50
-# iterations.
+# On release 1.2's bank it takes the driver to AND2x4 (260.2 ps at the
+# slowest load on the flow's extraction).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -138,47 +136,13 @@ foreach name [dict keys $drivers] {
 check_placement -verbose
 filler_placement $::env(FILL_CELLS)
 
-# Nets of the resized drivers, routed again
-set nets {}
-foreach inst $resized {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-global_route -start_incremental
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  set iterm [lindex [$net getITerms] 0]
-  $iterm disconnect
-  $iterm connect $net
-}
-global_route -end_incremental
+# Nets of the resized drivers and of the cells within 0.5 um of them,
+# routed again beside the kept wiring (eco_local_route.tcl), which widens
+# the set at each marker left.
+source $::env(LSQ_ECO_LOCAL_ROUTE)
+set nets [eco_nets_near_insts $block $resized 0.5]
 puts "ECO: [dict size $nets] nets to route"
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_slew.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-if {[env_var_exists_and_non_empty OR_K]} {
-  lappend route_args -or_k $::env(OR_K)
-}
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
-
-set handle [open $::env(REPORTS_DIR)/5_route_drc_slew.rpt]
-set markers [regexp -all -line {^violation type} [read $handle]]
-close $handle
-if {$markers} {
-  error "$markers routing violations left after the slew ECO"
-}
+eco_route_locally $block $nets slew
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
