@@ -50,11 +50,13 @@ bank-place:
 bank-final:
 	$(BANK_FLOW) final
 
-# Post-route ECO of the bank, the database that the top and sign-off read.
-# Its last step is a pass of threshold swaps (eco_threshold); a second
-# pass, run up to run T, swapped nothing there.
+# Post-route ECO of the bank: repair and a whole route (variant eco), whose
+# last step is a pass of threshold swaps (eco_threshold), then the late slew
+# ECO beside the kept wiring (variant eco_slew), the database that the top
+# and sign-off read.
 bank-eco: bank-final
 	$(BANK_FLOW) eco
+	$(BANK_FLOW) eco_slew
 
 top-views: bank-place
 	$(TOP_FLOW) ideal_views
@@ -68,10 +70,11 @@ top-place: top-views bank-eco
 
 # The top on views of the routed bank, to GDS, then its post-route ECO:
 # threshold swaps (variant eco), then a round with new cells routed whole
-# again and threshold swaps after it (variant eco_route), the database that
+# again and threshold swaps after it (variant eco_route), then the late ECO
+# routed beside the kept wiring (variant eco_patch), the database that
 # sign-off and the hand-off read
 top-final: bank-eco
-	$(TOP_FLOW) BANK_STAGE=6_final eco eco_route
+	$(TOP_FLOW) BANK_STAGE=6_final eco eco_route eco_patch
 
 # ============================================================================
 # Sign-off
@@ -125,8 +128,8 @@ picture:
 # ============================================================================
 
 HANDOFF_DIR          ?= build/handoff
-HANDOFF_TOP_VARIANT  ?= eco_route
-HANDOFF_BANK_VARIANT ?= eco
+HANDOFF_TOP_VARIANT  ?= eco_patch
+HANDOFF_BANK_VARIANT ?= eco_slew
 HANDOFF_TOP_ODB      ?= build/freight_lsq/results/asap7/freight_lsq/$(HANDOFF_TOP_VARIANT)/6_final.odb
 HANDOFF_BANK_ODB     ?= build/lsq_bank/results/asap7/lsq_bank/$(HANDOFF_BANK_VARIANT)/6_final.odb
 

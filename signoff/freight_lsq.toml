@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/freight_lsq/results/asap7/freight_lsq/base/1_2_yosys.v"
-odb   = "build/freight_lsq/results/asap7/freight_lsq/eco_route/6_final.odb"
-gds   = "build/freight_lsq/results/asap7/freight_lsq/eco_route/6_final.gds"
+odb   = "build/freight_lsq/results/asap7/freight_lsq/eco_patch/6_final.odb"
+gds   = "build/freight_lsq/results/asap7/freight_lsq/eco_patch/6_final.gds"
 
 # ============================================================================
 # Modes
@@ -41,7 +41,7 @@ model = ["rtl/macros/fakeregfile_32x46.sv"]
 [[macro]]
 name = "lsq_bank"
 lef  = "build/freight_lsq/lsq_bank_views/lsq_bank.lef"
-gds  = "build/lsq_bank/results/asap7/lsq_bank/eco/6_final.gds"
+gds  = "build/lsq_bank/results/asap7/lsq_bank/eco_slew/6_final.gds"
 lib  = { slow = "build/freight_lsq/lsq_bank_views/lsq_bank_slow.lib", typical = "build/freight_lsq/lsq_bank_views/lsq_bank_typ.lib", fast = "build/freight_lsq/lsq_bank_views/lsq_bank_fast.lib" }
 
 # ============================================================================

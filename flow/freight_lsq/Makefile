@@ -17,7 +17,7 @@ NUM_CORES           ?= 4
 # that is merged into the GDS (6_final of base, or of an ECO variant).
 BANK_PLACE_VARIANT ?= base
 BANK_PLACE_STAGE   ?= 3_place
-BANK_VARIANT       ?= eco
+BANK_VARIANT       ?= eco_slew
 BANK_STAGE         ?= 6_final
 BANK_PLACE_RESULTS  = $(BANK_WORK_HOME)/results/asap7/lsq_bank/$(BANK_PLACE_VARIANT)
 BANK_RESULTS        = $(BANK_WORK_HOME)/results/asap7/lsq_bank/$(BANK_VARIANT)
@@ -51,9 +51,20 @@ TOP_RESULTS  = $(WORK_HOME)/results/asap7/freight_lsq/base
 # copy of bank_source.txt of the views that it was built on. A stage whose
 # database exists without a matching copy is refused, because its floorplan
 # or placement was made around another bank.
+#
+# A late ECO of the bank that leaves its abstract as it was (its LEF the
+# same, byte for byte) can be taken into a top built on the bank before it:
+# BANK_SAME_LEF names the LEF that the top's stages were built on, and a
+# stage is then accepted when the views' LEF equals it.
+BANK_SAME_LEF ?=
+
 define check_bank_stage
 	@for stage in $(1); do \
 	  if [ -f $(TOP_RESULTS)/$$stage.odb ] && ! cmp -s $(BANK_SOURCE) $(TOP_RESULTS)/$$stage.bank; then \
+	    if [ -n "$(BANK_SAME_LEF)" ] && cmp -s $(BANK_SAME_LEF) $(BANK_VIEW_DIR)/lsq_bank.lef; then \
+	      echo "$(TOP_RESULTS)/$$stage.odb was built on another bank whose LEF equals the views' ($(BANK_SAME_LEF))"; \
+	      continue; \
+	    fi; \
 	    echo "$(TOP_RESULTS)/$$stage.odb was not built on the bank views of $$(cut -d' ' -f1 $(BANK_SOURCE))" >&2; \
 	    echo "remove the top's stages from $$stage on (make -f flow/freight_lsq/Makefile clean_floorplan, clean_place and so on)" >&2; \
 	    exit 1; \
@@ -65,7 +76,7 @@ define mark_bank_stage
 	cp $(BANK_SOURCE) $(TOP_RESULTS)/$(1).bank
 endef
 
-.PHONY: ideal_views views synth floorplan global_place place place_report cts global_route route final eco eco_route eco_route_flops eco_route_fresh tap_arrivals cell_count clean \
+.PHONY: ideal_views views synth floorplan global_place place place_report cts global_route route final eco eco_route eco_route_flops eco_route_fresh eco_patch tap_arrivals cell_count clean \
         clean_% do-% built-%
 
 # Bank views from its placed and its routed database
@@ -241,6 +252,51 @@ eco_route_fresh:
 	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_vt_fresh run
 	$(ROUTE_ECO_ORFS) do-6_report do-gds
 	cp $(ROUTE_ECO_RESULTS)/6_1_fill.sdc $(ROUTE_ECO_RESULTS)/6_final.sdc
+
+# ============================================================================
+# Late ECO beside the kept wiring
+# ============================================================================
+
+# The routed top of eco_route, mended without a whole route (eco_patch.tcl):
+# nets with loads over PATCH_SLEW_LIMIT split, setup repaired in func to
+# PATCH_SETUP_MARGIN and hold to PATCH_HOLD_MARGIN, and the nets at
+# PATCH_DRC_POINTS routed again; only the changed nets and those around them
+# are routed. The ECO times the extraction of eco_extract.tcl, which counts
+# the vias' resistance and gave release 1.2's SPEF of sign-off to the
+# picosecond. Sign-off read rsp0_ready's paths 4 ps worse than that
+# extraction in the flow's session (the port budget's reference register
+# 498.7 ps against 494.7 ps), so setup is repaired to 12 ps.
+# PATCH_DRC_POINTS (x,y in um, space-separated) names deck markers that
+# sign-off found on a layout, whose nets are routed again; the markers
+# belong to one layout, so the list is given on the command line for it
+# (release 1.2's one V1.S.2 marker was at 60.05,68.41).
+PATCH_VARIANT       = eco_patch
+PATCH_CORES         = 8
+PATCH_RESULTS       = $(WORK_HOME)/results/asap7/freight_lsq/$(PATCH_VARIANT)
+PATCH_ORFS          = $(ORFS_BUILT) FLOW_VARIANT=$(PATCH_VARIANT) NUM_CORES=$(PATCH_CORES)
+PATCH_SLEW_LIMIT    = 300
+PATCH_SETUP_MARGIN  = 12
+PATCH_HOLD_MARGIN   = 2
+PATCH_DRC_POINTS   ?=
+
+eco_patch: views
+	$(call check_bank_stage,6_final)
+	test -f $(ROUTE_ECO_RESULTS)/6_final.odb
+	mkdir -p $(PATCH_RESULTS)
+	LSQ_ECO_ODB=$(ROUTE_ECO_RESULTS)/6_final.odb LSQ_ECO_SPEF_OUT=$(PATCH_RESULTS)/6_0_eco_extract.spef \
+	  $(PATCH_ORFS) RUN_SCRIPT=$(TOP_FLOW_DIR)/../common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract run
+	LSQ_ECO_ODB=$(ROUTE_ECO_RESULTS)/6_final.odb LSQ_ECO_SPEF=$(PATCH_RESULTS)/6_0_eco_extract.spef \
+	  LSQ_ECO_LOCAL_ROUTE=$(TOP_FLOW_DIR)/../common/eco_local_route.tcl \
+	  LSQ_PATCH_SLEW_LIMIT=$(PATCH_SLEW_LIMIT) LSQ_PATCH_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) \
+	  LSQ_PATCH_HOLD_MARGIN=$(PATCH_HOLD_MARGIN) LSQ_PATCH_DRC_POINTS='$(PATCH_DRC_POINTS)' \
+	  $(PATCH_ORFS) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_patch.tcl RUN_LOG_NAME_STEM=6_0_eco_patch run
+	$(PATCH_ORFS) do-6_report do-gds
+	cp $(PATCH_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_final.sdc
+	LSQ_ECO_ODB=$(PATCH_RESULTS)/6_final.odb LSQ_ECO_SPEF_OUT=$(PATCH_RESULTS)/6_final_vias.spef \
+	  $(PATCH_ORFS) RUN_SCRIPT=$(TOP_FLOW_DIR)/../common/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_patch_extract run
+	LSQ_ECO_REPORT_MODE=func LSQ_ECO_REPORT_SPEF=$(PATCH_RESULTS)/6_final_vias.spef $(PATCH_ORFS) \
+	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco_patch_report_func run
+	cp $(BANK_SOURCE) $(PATCH_RESULTS)/6_final.bank
 
 # Each clock tap's shift from the placement estimate to extraction on the
 # routed top, held to the margin for extraction of the clock budget at SS
