@@ -2,9 +2,11 @@
 # eco_extract.tcl - parasitics of a routed database for a late ECO
 # ============================================================================
 #
-# Extraction rewrites the wires it reads, so it runs in a session of its own
-# and the ECO reads the SPEF written here. Vias get their resistance
-# (via_rc.tcl), which the flow's own final report leaves out.
+# Extraction with the vias' resistance (via_rc.tcl) of a database whose
+# final report did not count it, in a session of its own: LSQ_ECO_ODB in,
+# LSQ_ECO_SPEF_OUT out. The final reports count it themselves
+# (final_report_pre.tcl), so no stage of the flow calls this; it serves
+# databases made before.
 
 read_db $::env(LSQ_ECO_ODB)
 source [file join [file dirname [info script]] via_rc.tcl]

@@ -261,10 +261,10 @@ eco_route_fresh:
 # nets with loads over PATCH_SLEW_LIMIT split, setup repaired in func to
 # PATCH_SETUP_MARGIN and hold to PATCH_HOLD_MARGIN, and the nets at
 # PATCH_DRC_POINTS routed again; only the changed nets and those around them
-# are routed. The ECO times the extraction of eco_extract.tcl, which counts
-# the vias' resistance and gave release 1.2's SPEF of sign-off to the
-# picosecond. Sign-off read rsp0_ready's paths 4 ps worse than that
-# extraction in the flow's session (the port budget's reference register
+# are routed. The ECO times eco_route's final extraction, which counts the
+# vias' resistance (final_report_pre.tcl) as sign-off's does. Sign-off read
+# rsp0_ready's paths 4 ps worse than such an extraction in the flow's
+# session (the port budget's reference register
 # 498.7 ps against 494.7 ps), so setup is repaired to 12 ps.
 # PATCH_DRC_POINTS (x,y in um, space-separated) names deck markers that
 # sign-off found on a layout, whose nets are routed again; the markers
@@ -283,19 +283,14 @@ eco_patch: views
 	$(call check_bank_stage,6_final)
 	test -f $(ROUTE_ECO_RESULTS)/6_final.odb
 	mkdir -p $(PATCH_RESULTS)
-	LSQ_ECO_ODB=$(ROUTE_ECO_RESULTS)/6_final.odb LSQ_ECO_SPEF_OUT=$(PATCH_RESULTS)/6_0_eco_extract.spef \
-	  $(PATCH_ORFS) RUN_SCRIPT=$(TOP_FLOW_DIR)/../common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract run
-	LSQ_ECO_ODB=$(ROUTE_ECO_RESULTS)/6_final.odb LSQ_ECO_SPEF=$(PATCH_RESULTS)/6_0_eco_extract.spef \
+	LSQ_ECO_ODB=$(ROUTE_ECO_RESULTS)/6_final.odb LSQ_ECO_SPEF=$(ROUTE_ECO_RESULTS)/6_final.spef \
 	  LSQ_ECO_LOCAL_ROUTE=$(TOP_FLOW_DIR)/../common/eco_local_route.tcl \
 	  LSQ_PATCH_SLEW_LIMIT=$(PATCH_SLEW_LIMIT) LSQ_PATCH_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) \
 	  LSQ_PATCH_HOLD_MARGIN=$(PATCH_HOLD_MARGIN) LSQ_PATCH_DRC_POINTS='$(PATCH_DRC_POINTS)' \
 	  $(PATCH_ORFS) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_patch.tcl RUN_LOG_NAME_STEM=6_0_eco_patch run
 	$(PATCH_ORFS) do-6_report do-gds
 	cp $(PATCH_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_final.sdc
-	LSQ_ECO_ODB=$(PATCH_RESULTS)/6_final.odb LSQ_ECO_SPEF_OUT=$(PATCH_RESULTS)/6_final_vias.spef \
-	  $(PATCH_ORFS) RUN_SCRIPT=$(TOP_FLOW_DIR)/../common/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_patch_extract run
-	LSQ_ECO_REPORT_MODE=func LSQ_ECO_REPORT_SPEF=$(PATCH_RESULTS)/6_final_vias.spef $(PATCH_ORFS) \
-	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco_patch_report_func run
+	LSQ_ECO_REPORT_MODE=func $(PATCH_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco_patch_report_func run
 	cp $(BANK_SOURCE) $(PATCH_RESULTS)/6_final.bank
 
 # Each clock tap's shift from the placement estimate to extraction on the

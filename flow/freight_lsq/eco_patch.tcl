@@ -2,9 +2,9 @@
 # eco_patch.tcl - late ECO of the routed top, routed beside the kept wiring
 # ============================================================================
 #
-# Reads the routed top of the variant eco_route and the SPEF that
-# eco_extract.tcl wrote from it, with the vias' resistance counted, and
-# mends what sign-off of release 1.2 found there, without routing the block
+# Reads the routed top of the variant eco_route and its final SPEF, whose
+# extraction counts the vias' resistance (final_report_pre.tcl), and mends
+# what sign-off of release 1.2 found on such a database, without routing the block
 # whole again (each whole route moved slack by 10 to 15 ps):
 #
 #   - slew: each net with load pins over LSQ_PATCH_SLEW_LIMIT at any corner

@@ -1,8 +1,8 @@
 # ============================================================================
-# final_report.tcl - constraints and top-metal resistance for the report
+# final_report.tcl - constraints, via and top-metal resistance for the report
 # ============================================================================
 
-source [file join [file dirname [info script]] .. common read_constraints.tcl]
+source [file join [file dirname [info script]] .. common final_report_pre.tcl]
 
 # M8 and M9 carry the grid but have no resistance in the platform, so the
 # drop analysis takes the extraction rules' values.

@@ -56,7 +56,7 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(READ_CONSTRAINTS)
 export PRE_CTS_TCL                      = $(COMMON_FLOW_DIR)/clock_tree_pre.tcl
 export PRE_GLOBAL_ROUTE_TCL             = $(BANK_FLOW_DIR)/pre_grt.tcl
 export PRE_DETAIL_ROUTE_TCL             = $(READ_CONSTRAINTS)
-export PRE_FINAL_REPORT_TCL             = $(READ_CONSTRAINTS)
+export PRE_FINAL_REPORT_TCL             = $(COMMON_FLOW_DIR)/final_report_pre.tcl
 
 # Cells added by placement and repair get their supplies before each save.
 CONNECT_SUPPLIES = $(COMMON_FLOW_DIR)/connect_supplies.tcl
