@@ -12,8 +12,8 @@ TOP_FLOW   = $(MAKE) --no-print-directory -j1 -f flow/freight_lsq/Makefile NUM_C
 BANK_RESULTS = build/lsq_bank/results/asap7/lsq_bank/base
 TOP_RESULTS  = build/freight_lsq/results/asap7/freight_lsq/base
 
-.PHONY: all picture bench power-off model bank-synth bank-place bank-gp bank-final bank-eco top-views top-synth top-place \
-        top-final signoff ci clean
+.PHONY: all picture bench power-off model bank-synth bank-place bank-gp bank-final bank-eco bank-slew top-views top-synth top-place \
+        top-route top-final signoff ci clean
 
 all: top-place
 
@@ -51,11 +51,15 @@ bank-final:
 	$(BANK_FLOW) final
 
 # Post-route ECO of the bank: repair and a whole route (variant eco), whose
-# last step is a pass of threshold swaps (eco_threshold), then the late slew
-# ECO beside the kept wiring (variant eco_slew), the database that the top
-# and sign-off read.
+# last step is a pass of threshold swaps (eco_threshold). The top's stages
+# up to its routed ECO round are built on this bank's views.
 bank-eco: bank-final
 	$(BANK_FLOW) eco
+
+# The bank's late slew ECO beside the kept wiring (variant eco_slew), the
+# bank that the top's last ECO, the GDS and sign-off read. It runs beside
+# the top's flow, since it leaves the bank's abstract as it was.
+bank-slew: bank-eco
 	$(BANK_FLOW) eco_slew
 
 top-views: bank-place
@@ -65,16 +69,24 @@ top-synth: top-views
 	$(TOP_FLOW) synth
 
 # From the floorplan on, the top reads the routed bank's views.
+TOP_ON_ECO = $(TOP_FLOW) BANK_VARIANT=eco
 top-place: top-views bank-eco
-	$(TOP_FLOW) place_report
+	$(TOP_ON_ECO) place_report
 
-# The top on views of the routed bank, to GDS, then its post-route ECO:
+# The top on the views of the bank's ECO, to GDS, then its post-route ECO:
 # threshold swaps (variant eco), then a round with new cells routed whole
-# again and threshold swaps after it (variant eco_route), then the late ECO
-# routed beside the kept wiring (variant eco_patch), the database that
-# sign-off and the hand-off read
-top-final: bank-eco
-	$(TOP_FLOW) BANK_STAGE=6_final eco eco_route eco_patch
+# again and threshold swaps after it (variant eco_route). The LEF of those
+# views is kept for the last stage.
+BANK_ECO_LEF = build/freight_lsq/lsq_bank_eco.lef
+top-route: top-place
+	$(TOP_ON_ECO) BANK_STAGE=6_final eco eco_route
+	cp build/freight_lsq/lsq_bank_views/lsq_bank.lef $(BANK_ECO_LEF)
+
+# The late ECO routed beside the kept wiring (variant eco_patch) on the
+# views of the bank's slew ECO, whose LEF must equal the one that the top
+# was built on: the database that sign-off and the hand-off read.
+top-final: top-route bank-slew
+	$(TOP_FLOW) BANK_STAGE=6_final BANK_SAME_LEF=$(CURDIR)/$(BANK_ECO_LEF) eco_patch
 
 # ============================================================================
 # Sign-off
@@ -104,7 +116,7 @@ signoff:
 
 .PHONY: signoff-bank signoff-top signoff-checks
 
-signoff-bank: bank-eco
+signoff-bank: bank-slew
 	mkdir -p $(SIGNOFF_LOGS)
 	$(SIGNOFF) run signoff/lsq_bank.toml -j $(SIGNOFF_BANK_JOBS) > $(SIGNOFF_LOGS)/lsq_bank.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/lsq_bank.status; tail -n 40 $(SIGNOFF_LOGS)/lsq_bank.log
