@@ -161,7 +161,7 @@ eco_threshold:
 # The variant eco_slew is the bank that the top and sign-off read. With no
 # pin over the limit the stage copies the database unchanged.
 SLEW_VARIANT    = eco_slew
-SLEW_CORES      = 4
+SLEW_CORES      = 8
 SLEW_RESULTS    = $(WORK_HOME)/results/asap7/lsq_bank/$(SLEW_VARIANT)
 SLEW_ORFS       = $(ORFS) FLOW_VARIANT=$(SLEW_VARIANT) NUM_CORES=$(SLEW_CORES)
 ECO_SLEW_TARGET = 300
