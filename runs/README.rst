@@ -80,10 +80,13 @@ top V, eco_route, func   sign-off, extracted        +11.4        0           +3.
 bank W, ECO, routed      ECO report (10)            -19.2        -68         +0.3        0 (GRT)        0      n/a          bank_closure
 bank X, ECO, routed      sign-off, extracted        +3.2         0           +6.1        0 (GRT)        0      6,919.2 (1)  bank_closure
 top X, eco, func         ECO report (12)            -8.0         -95         +0.1        0 (GRT)        0      n/a          top_closure
+bank, release 1.2        sign-off, extracted        +3.1         n/a         +4.5        0 (GRT)        0      n/a          release_1_2
+bank Y, ECO, routed      sign-off, extracted        +3.1         0           +4.5        0 (GRT)        0      6,907.9 (1)  release_1_2
+top Y, func              global route (13)          -19.5        -175        +14.1       0              n/a    n/a          release_1_2
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
 
 (1) At synthesis, without wires, against -269.7 ps for the flat synthesis
-of the same RTL; for runs G, K, L, N, O2 and V, the bank's whole cell area as sign-off gives it.
+of the same RTL; for runs G, K, L, N, O2, V and Y, the bank's whole cell area as sign-off gives it.
 (2) The repair tool's figure on global-route parasitics after its own
 repair, all modes together.
 (3) Single-corner sessions on the flow's global-route SPEF, on views of
@@ -117,3 +120,5 @@ Areas are standard-cell areas of the level's own cells (the top's exclude
 the banks and SRAMs). Bank runs R1 to R5 are at 32 store entries, R6 and
 R7 at 24; the top's C and D runs used views of the 32-entry bank and run E
 views of the 24-entry bank (run R7), and run F views of run R8. The sizing runs are in sizing.rst.
+(13) The repair tool's figures at the end of the flow's global-route
+repair, func at SS for setup (end-point TNS) and FF for hold.

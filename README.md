@@ -25,36 +25,46 @@ runs/bank_final.png.*
 
 **No release is signed off.** The requirements sign the design off when
 one `make signoff` run gives SIGNOFF PASS at both levels and the project's
-own checks pass. Since 22e7d3e `make signoff` itself fails otherwise: it
-keeps each level's `signoff run` log and status under
-build/signoff_logs and ends with `scripts/signoff_verdict.sh`.
+own checks pass. `make signoff` fails otherwise: it keeps each level's
+`signoff run` log and status under build/signoff_logs and ends with
+`scripts/signoff_verdict.sh`. A whole `make signoff` takes about 7 hours
+on this build machine (release 1.1: 6 h 26 min).
 
-**Release 1.2** is `make signoff NUM_CORES=8` on a clean clone of 3230fba
-with an empty build/, into which the commits up to 6470269 were taken
-during the bank's ECO, before the top's flow started (runs/release_1_2.rst).
-The bank's stages are therefore those of 3230fba, and the top's those of
-6470269: the RTL mends of ring controls acting on logic in reset and of
-operations sent to a bank that leaves its hold, the top's crossing
-entries, and a fresh global route ahead of the top's routed ECO round. The
-running make kept its earlier sign-off recipes, so its verdicts were read
-from its log.
+**Run Y** is the flow of 13f68f6 from an empty build/ on a new build
+machine, its steps started one after another in the order of `make
+signoff NUM_CORES=8` (the bank at 8 threads, the top at 12), as the
+commits named in runs/release_1_2.rst, section 5, landed. It is the first
+run with the fixes that release 1.2's sign-off called for: final reports
+that extract with the vias' resistance, bank views that limit the slew
+into each bank pin, the bank's late slew ECO (`eco_slew`) and the top's
+late ECO (`eco_patch`), both routed beside the kept wiring.
 
-- `lsq_bank` (runs/bank_closure.rst, section 18): **SIGNOFF FAIL on
-  `electrical` alone**: five far loads of one net driven by an SLVT AND2x2
-  at 325.3 ps against the 320 ps limit. The drop now passes (0.31% VDD,
-  0.40% VSS), with setup +3.1 ps at SS, hold +4.5 ps at FF, `record`
-  passing and 29 of 30 mutants.
-- `freight_lsq`: **SIGNOFF FAIL** on `slack` (setup -10.1 ps at SS
-  from `rsp0_ready` into `u_return`, 10 endpoints), `electrical` (5
-  pins up to 338.5 ps behind `place8825` and `place8816`), `drc` (one
-  V1 corner-to-corner spacing at 60.05, 68.41 um), `levels` (the bank
-  fails) and `record`. Hold +3.6 ps, power 82.03 mW. The routed ECO
-  round ran through with its fresh global route ahead of the repair (no
-  crash). **Every own check of `scripts/final_checks.sh` passed**: scan,
-  flat clock at SS and FF, flat timing, SLVT share, floorplans, clamps,
-  UPF names, power-off simulation and the timing model. The figures are
-  from the log of the run (build/ of the clone); a record of their causes
-  is not written yet.
+- `lsq_bank`: the ECO (variant `eco`) ran through; its last threshold
+  pass left the same slew miss as release 1.2, now read on the flow's
+  own extraction (`_40704_`'s five far loads at 325.3 ps). The slew ECO
+  grew the driver to AND2x4 (260.2 ps) but its local route stopped on 28
+  router markers along the bank's clock spine, wiring that it keeps, so
+  the committed bank (`eco_slew`) has no database and no verdict. Sign-off
+  of the ECO's bank, run from a copy of signoff/lsq_bank.toml that names
+  the variant `eco`: SIGNOFF OPEN on `electrical` alone
+  (the pending row), with setup +3.1 ps at SS, hold +4.5 ps at FF, drop
+  0.40%, power 15.85 mW, 29 of 30 and 20 of 20 mutants, DRC on 36 of 136
+  windows: the same figures as release 1.2's bank. It is a probe of the
+  variant that the flow no longer signs off, not the level's verdict.
+- `freight_lsq`: built on the views of the ECO's bank; placed setup at SS
+  -18.3 ps in func and +20.0 ps in half (limit -55.6 ps); global route with
+  no overflow and setup -19.5 ps on the estimate (35 endpoints into
+  `u_return` from `rsp0_ready`); detailed routing was running when the
+  session ended, so the top has no final database and no verdict, and the
+  own checks did not run.
+
+**Release 1.2** (3230fba for the bank, 6470269 for the top,
+runs/release_1_2.rst) gave SIGNOFF FAIL at both levels: the bank on slew
+alone (five loads of one net at 325.3 ps against 320 ps), the top on
+setup (-10.1 ps at SS from `rsp0_ready`), slew (338.5 ps), one DRC
+marker, `levels` and `record`; every own check passed. Its databases were
+on the previous build machine and are lost; the probes of them that set
+the fixes of run Y are in the same record.
 
 **Release 1.1** (fec7db7, runs/release_1_1.rst) gave SIGNOFF PASS at both
 levels, but two of its own checks failed: the flat insertion delay (616.4
@@ -187,6 +197,10 @@ Closed:
   placement repair that never clones or swaps the pins of a clamp, setup
   repair in func that holds the scan controls for that repair only.
 - Stage timing read the way sign-off reads it (`scripts/stage_timing.sh`).
+- The top's routed ECO round, which crashed in `repair_timing` on run X's
+  database (runs/top_closure.rst, section 14): since 86551cb it routes the
+  block globally again before its repair, and it ran through in release
+  1.2 (runs/top_closure.rst, section 15).
 - The top's flow: data inputs repaired for hold beyond their budget, the
   clock trunk at an odd multiple of the width, taps balanced on the
   measured shift to extraction, and a post-route ECO in two stages: threshold
@@ -230,26 +244,21 @@ Open:
   SLVT registers (one in run S, one in run T). A placement repair buffer
   in run T (`place10916`) sat 195 um from its two loads, which the routed
   ECO split.
-- The top's routed ECO round crashes in `repair_timing` on run X's
-  database (signal 11 in `grt::GlobalRouter::addDirtyNet`, called from a
-  cell resize), deterministically. Clearing every net's guides does not
-  avoid it, and with incremental global routing the step stops on
-  RSZ-0074 at the first path's driver net, whose guides miss its
-  register's output pin (runs/top_closure.rst, section 14). The cause is
-  not found, and the next release run needs a way round it first.
-- Own checks, in `signoff/pending`, after four attempts: run X's routed
-  top meets the flat skew at both corners before its ECO (89.5 and
-  86.7 ps) but has no final database; its east banks come 30 to 35 ps
-  before the west banks, so flat timing misses setup into `u_bank3` and
-  hold at bank 0's cache inputs. `make tap_arrivals` fails at SS and FF
-  (the east pair's taps early, the west pair's late against the
-  estimate). a386851 gives the west column a trunk branch of its own, run
-  at the tree step only; run V's final database missed the FF skew
-  (102.1 ps) and flat hold (-7.4 ps).
-- Sign-off items in `signoff/pending`: the bank's static drop at the row
-  ends beside the middle register file (run X 0.64% and 0.66%, run V
-  0.64% and 0.72%, against 0.5%; be39b6e moves the buffers away, probed
-  at 0.29% and 0.35%), and the top's `levels` check while the bank fails.
+- The own checks and sign-off items of the next whole run. Release 1.2
+  passed every own check (flat skew, insertion and timing among them) and
+  the bank's drop, but its top failed sign-off, so none of its figures
+  stands for a signed-off layout; run Y is judged in `signoff/pending`
+  and in the Status above.
+- Release 1.2's probes (runs/release_1_2.rst, section 3) left these open:
+  the bank's views and flat timing of earlier runs read SPEFs without the
+  vias' resistance (run Y's final reports count it); the top's repair
+  took any slew into the banks before the views carried a limit; the top's
+  DRC in `signoff` samples windows (185 of 924 in release 1.2), so a clean
+  DRC is a sample.
+- The late ECO stages: `eco_slew` routes the nets of the grown driver and
+  of the cells within 0.5 um of it beside the kept wiring, and stops on any
+  marker left after four rounds; `eco_patch` has not run to its end on any
+  database yet.
 - The bank's own clock budget (50 ps over every sink, 25 ps after the
   mean) is missed: run X 52.5 and 30.1 ps, run V 58.3 and 33.8 ps, run W
   51.4 and 29.6 ps at SS, since routing puts the late end about 11 ps
@@ -271,9 +280,9 @@ Open:
   without a fault.
 - `signoff run --release` has not been run, since items are pending.
 
-The top's runs use 12 threads (`TOP_CORES`), its routed ECO round 12, the
-bank's ECO 8; the bank's flow runs at `NUM_CORES` (8 for releases 1.0 and
-1.1 and run T). `make signoff` runs the bank's `signoff run` at 3 jobs
+The top's runs use 12 threads (`TOP_CORES`), its routed ECO round 12 and
+its late ECO 8; the bank's ECO and its slew ECO use 8; the bank's flow runs
+at `NUM_CORES` (8 for releases 1.0 to 1.2 and runs T and Y). `make signoff` runs the bank's `signoff run` at 3 jobs
 (`SIGNOFF_BANK_JOBS`) beside the top's flow, and `make handoff` with the
 own checks beside the top's `signoff run`.
 
@@ -294,10 +303,10 @@ Icarus Verilog and the ASAP7 kit as installed under `$FLOW_HOME` and
 | `make power-off` | the four-state power-off simulation in Icarus (`tb/power/run_power_off.sh`) |
 | `make model` | the Murphi models |
 | `make bank-place`, `make top-place` | both levels through placement, with the placement judgement |
-| `make bank-final`, `make top-final` | clock trees, routing, fill and GDS of the bank, its ECO, then the top on the ECO's views with its two ECO stages, `eco` (threshold swaps and clock pads) and `eco_route` (new cells, the block routed whole again, swaps with registers) |
+| `make bank-final`, `make bank-eco`, `make bank-slew` | the bank's clock tree, routing, fill and GDS; its post-route ECO (variant `eco`: delay-cell and threshold repair, the block routed whole again, threshold swaps that keep every wire); its late slew ECO routed beside the kept wiring (variant `eco_slew`) |
+| `make top-place`, `make top-route`, `make top-final` | the top on the views of the bank's ECO through placement, then to GDS with its ECO stages `eco` (threshold swaps and clock pads) and `eco_route` (new cells, the block routed whole again, swaps with registers); then its late ECO `eco_patch` on the views of the bank's slew ECO, routed beside the kept wiring |
 | `make signoff` | both levels to GDS from a clean checkout, `signoff run` on each (the bank's beside the top's flow), then `make handoff` and `scripts/final_checks.sh` (beside the top's `signoff run`) (scan shift, clock skew and insertion, flat timing, SLVT share, floorplan, clamps, UPF names, power-off from zero and random starts, timing model) |
-| `make bank-eco` (`make -f flow/lsq_bank/Makefile eco eco_threshold`) | the bank's post-route ECO on its routed database, as the variant eco: delay-cell and threshold repair, the block routed whole again, then threshold swaps that keep every wire (runs/bank_closure.rst, section 12) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of both levels, with a manifest, into build/handoff (the bank's ECO variant unless `HANDOFF_BANK_VARIANT` names another) |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of both levels, with a manifest, into build/handoff (the variants `eco_slew` and `eco_patch` unless `HANDOFF_BANK_VARIANT` or `HANDOFF_TOP_VARIANT` names another) |
 
 Build output goes to `build/`. The figures above come from the commits and
 runs named in the table; run records are in runs/.
