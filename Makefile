@@ -2,6 +2,9 @@
 # Makefile - Freight-LSQ build, test and sign-off targets
 # ============================================================================
 
+REPO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(REPO_DIR)/flow/common/source_dates.mk
+
 NUM_CORES ?= 4
 SIGNOFF   ?= signoff
 BANK_FLOW  = $(MAKE) --no-print-directory -j1 -f flow/lsq_bank/Makefile NUM_CORES=$(NUM_CORES)

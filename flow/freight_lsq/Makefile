@@ -4,6 +4,7 @@
 
 TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 REPO_DIR     := $(abspath $(TOP_FLOW_DIR)/../..)
+include $(REPO_DIR)/flow/common/source_dates.mk
 
 WORK_HOME           ?= $(REPO_DIR)/build/freight_lsq
 BANK_WORK_HOME      ?= $(REPO_DIR)/build/lsq_bank

@@ -41,6 +41,28 @@ expect verdict_open  1 scripts/signoff_verdict.sh tests/own_checks/verdicts/open
 expect verdict_fail  1 scripts/signoff_verdict.sh tests/own_checks/verdicts/fail
 expect verdict_none  1 scripts/signoff_verdict.sh tests/own_checks/verdicts/missing
 
+# Source dates: a file of unchanged content gets its recorded date back, a
+# changed one keeps its own; an unreadable record or a missing folder fails
+source_dates_test() {
+  local repo="$out/source_dates_repo" record="$out/source_dates_repo.txt"
+  rm -rf "$repo" "$record"
+  mkdir -p "$repo"
+  git -C "$repo" init -q && printf 'a\n' > "$repo/same" && printf 'b\n' > "$repo/changed" &&
+    git -C "$repo" add same changed || return 1
+  touch -d '2026-01-01 00:00:00' "$repo/same" "$repo/changed"
+  python3 scripts/source_dates.py "$repo" "$record" || return 1
+  touch "$repo/same"
+  printf 'c\n' > "$repo/changed"
+  python3 scripts/source_dates.py "$repo" "$record" || return 1
+  [ "$(date -r "$repo/same" +%Y)" = 2026 ] && [ "$(date -r "$repo/same" +%m%d)" = 0101 ] || { echo "same: not restored"; return 1; }
+  [ "$(date -r "$repo/changed" +%m%d)" != 0101 ] || { echo "changed: given the old date"; return 1; }
+  grep -q " changed\$" "$record" || return 1
+  echo "source dates: restored and kept as expected"
+}
+expect source_dates        0 source_dates_test
+expect source_dates_record 1 sh -c "printf 'no date here\\n' > '$out/bad_record.txt' && python3 scripts/source_dates.py . '$out/bad_record.txt'"
+expect source_dates_nodir  1 python3 scripts/source_dates.py /nonexistent "$out/nodir.txt"
+
 # The failing runs must name their cause
 grep -q "SLVT cells, over 32%" "$out/slvt_over.log" || { echo "own_checks: FAIL: slvt_over gives no share"; failed=1; }
 grep -q "is 12.500 um, over 12 um" "$out/channels_over.log" || { echo "own_checks: FAIL: channels_over gives no width"; failed=1; }
