@@ -5,13 +5,10 @@
 # Sourced by the late ECO stages, which change a handful of cells on a
 # routed database. Only the nets named, and those of the cells around the
 # changed ones, lose their wires and are routed again. Each round of
-# detailed routing that leaves markers on the nets it routed takes the
-# wires off the nets that those markers name, and off the nets of every
-# cell under them, and routes again, up to LSQ_ECO_ROUTE_ROUNDS rounds. Such
-# a marker left after the last round stops the stage. Markers on wiring
-# that the stage kept are listed apart (see eco_route_locally): on run Y's
-# bank the router flagged 28 of them along the bank's clock spine, whose
-# wires the whole route before had left with no marker.
+# detailed routing that leaves markers takes the wires off the nets that the
+# markers name, and off the nets of every cell under a marker, and routes
+# again, up to LSQ_ECO_ROUTE_ROUNDS rounds. A marker left after the last
+# round stops the stage: routing faults are never passed on.
 
 # Nets of the cells whose outlines come within halo um of a box, in dbu
 proc eco_nets_near_box {block x0 y0 x1 y1 halo} {
@@ -143,12 +140,9 @@ proc eco_route_locally {block nets tag} {
     puts "ECO: no nets to route"
     return
   }
-  set routed_all {}
-  file delete -force $::env(REPORTS_DIR)/5_route_drc_${tag}_kept.rpt
   for {set round 1} {$round <= $rounds} {incr round} {
     puts "ECO: routing round $round, [dict size $nets] nets"
     set nets [eco_unroute_nets $block $nets]
-    set routed_all [dict merge $routed_all $nets]
     set report $::env(REPORTS_DIR)/5_route_drc_${tag}_$round.rpt
     file delete -force $report
     set args [list -output_drc $report -verbose 1 -droute_end_iter $iterations]
@@ -157,43 +151,13 @@ proc eco_route_locally {block nets tag} {
     }
     detailed_route {*}$args
     set markers [eco_read_markers $report]
-    # A marker that names only nets whose wires this stage kept in every
-    # round (clock trunks, supplies and nets outside the sets) lies on
-    # wiring that the ECO did not change; it is logged and written to TAG_kept.rpt, and
-    # neither stops the stage nor widens the set. A marker that names a net
-    # routed here, or no net at all, is the ECO's.
-    set own {}
-    set kept {}
-    foreach marker $markers {
-      set srcs [lindex $marker 1]
-      set routed_here [expr {![llength $srcs]}]
-      foreach name $srcs {
-        if {[dict exists $routed_all $name]} {
-          set routed_here 1
-        }
-      }
-      if {$routed_here} {
-        lappend own $marker
-      } else {
-        lappend kept $marker
-      }
-    }
-    if {[llength $kept]} {
-      set handle [open $::env(REPORTS_DIR)/5_route_drc_${tag}_kept.rpt a]
-      foreach marker $kept {
-        lassign $marker type srcs x0 y0 x1 y1
-        puts "ECO:   on kept wiring: $type at ($x0, $y0) on [join $srcs {, }]"
-        puts $handle "round $round: $type at ($x0, $y0) - ($x1, $y1) on [join $srcs {, }]"
-      }
-      close $handle
-    }
-    if {![llength $own]} {
-      puts "ECO: routing round $round left no marker on the nets routed ([llength $kept] on kept wiring)"
+    if {![llength $markers]} {
+      puts "ECO: routing round $round left no markers"
       return
     }
-    puts "ECO: routing round $round left [llength $own] markers on the nets routed ([llength $kept] on kept wiring)"
+    puts "ECO: routing round $round left [llength $markers] markers"
     set nets {}
-    foreach marker $own {
+    foreach marker $markers {
       lassign $marker type srcs x0 y0 x1 y1
       puts "ECO:   $type at ($x0, $y0) on [join $srcs {, }]"
       foreach name $srcs {

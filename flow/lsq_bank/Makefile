@@ -156,11 +156,12 @@ eco_threshold:
 # A driver that is SLVT already has no twin for the slew swaps above
 # (release 1.2: _40704_, AND2x2_ASAP7_75t_SL, 5 far loads at 325.3 ps in
 # sign-off against 320 ps). Such a driver grows into the fill beside it
-# until its slowest load is under ECO_SLEW_TARGET on the flow's extraction,
-# and its nets and those of the cells around it are routed again beside the
-# kept wiring (eco_slew.tcl, eco_local_route.tcl); every other wire stays.
-# The variant eco_slew is the bank that the top and sign-off read. With no
-# pin over the limit the stage copies the database unchanged.
+# until its slowest load is under ECO_SLEW_TARGET on the flow's extraction
+# (eco_slew.tcl). The block is then routed whole again from its guides and
+# given the threshold passes of eco_threshold, as in the ECO. Routing only
+# the changed nets beside the kept wiring rewrote the clock spine's wires
+# in run Y, with 28 markers on them and setup -5.9 ps after it. The variant
+# eco_slew is the bank that the top's late ECO and sign-off read.
 SLEW_VARIANT    = eco_slew
 SLEW_CORES      = 8
 SLEW_RESULTS    = $(WORK_HOME)/results/asap7/lsq_bank/$(SLEW_VARIANT)
@@ -169,16 +170,16 @@ ECO_SLEW_TARGET = 300
 
 eco_slew:
 	test -f $(ECO_RESULTS)/6_final.odb
+	rm -rf $(SLEW_RESULTS)
 	mkdir -p $(SLEW_RESULTS)
 	LSQ_ECO_ODB=$(ECO_RESULTS)/6_final.odb LSQ_ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  LSQ_ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) LSQ_ECO_LOCAL_ROUTE=$(BANK_FLOW_DIR)/../common/eco_local_route.tcl \
 	  $(SLEW_ORFS) RUN_SCRIPT=$(BANK_FLOW_DIR)/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew run
-	$(SLEW_ORFS) do-6_report do-gds
-	cp $(SLEW_RESULTS)/6_1_fill.sdc $(SLEW_RESULTS)/6_final.sdc
-	for mode in $(ECO_MODES); do \
-	  LSQ_ECO_REPORT_MODE=$$mode $(SLEW_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) \
-	    RUN_LOG_NAME_STEM=6_eco_report_$$mode run || exit 1; \
-	done
+	LSQ_ECO_STEP=unroute $(SLEW_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_unroute run
+	cp $(RESULTS)/5_1_grt.sdc $(SLEW_RESULTS)/5_1_grt.sdc
+	$(SLEW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(MAKE) --no-print-directory -f $(BANK_FLOW_DIR)/Makefile WORK_HOME=$(WORK_HOME) \
+	  ECO_VARIANT=$(SLEW_VARIANT) ECO_CORES=$(SLEW_CORES) eco_threshold
 
 # One ORFS step alone, without its dependencies, e.g. make do-3_4_place_resized
 do-%:

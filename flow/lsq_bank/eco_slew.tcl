@@ -6,8 +6,8 @@
 # of the last ECO pass (release 1.2: AND2x2_ASAP7_75t_SL _40704_ driving 15
 # loads over a 30 um box at 325 ps). Each such driver takes the next size
 # that brings its loads under the margin, grown into the filler and decap
-# cells beside it, so that no other cell moves. Only its own nets are
-# routed again, from fresh guides, beside the kept wiring.
+# cells beside it, so that no other cell moves. Its nets get fresh guides,
+# and the flow's own steps then route the block whole again.
 #
 # On release 1.2's bank it takes the driver to AND2x4 (260.2 ps at the
 # slowest load on the flow's extraction).
@@ -134,16 +134,18 @@ foreach name [dict keys $drivers] {
 }
 
 check_placement -verbose
-filler_placement $::env(FILL_CELLS)
 
-# Nets of the resized drivers and of the cells within 0.5 um of them,
-# routed again beside the kept wiring (eco_local_route.tcl), which widens
-# the set at each marker left.
+# Guides for the nets of the resized drivers and of the cells within 0.5 um
+# of them. The block is then routed whole again from its guides, as in the
+# ECO before it: a detailed route beside the kept wiring rewrote the clock
+# spine's wires (clock_trunk_0 to 2) and left 28 markers on them.
 source $::env(LSQ_ECO_LOCAL_ROUTE)
 set nets [eco_nets_near_insts $block $resized 0.5]
-puts "ECO: [dict size $nets] nets to route"
-eco_route_locally $block $nets slew
+puts "ECO: [dict size $nets] nets with new guides"
+if {[dict size $nets]} {
+  eco_unroute_nets $block $nets
+}
+remove_fillers
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 exit
