@@ -83,6 +83,10 @@ top X, eco, func         ECO report (12)            -8.0         -95         +0.
 bank, release 1.2        sign-off, extracted        +3.1         n/a         +4.5        0 (GRT)        0      n/a          release_1_2
 bank Y, ECO, routed      sign-off, extracted        +3.1         0           +4.5        0 (GRT)        0      6,907.9 (1)  release_1_2
 top Y, func              global route (13)          -19.5        -175        +14.1       0              n/a    n/a          release_1_2
+bank Y, slew ECO         sign-off, extracted (14)   +3.8         n/a         +6.1        0 (GRT)        0      6,908.0 (1)  release_1_2
+top Y, func, routed      detailed route (8)         -41.5        n/a         -1.5        0 (GRT)        0      n/a          release_1_2
+top Y, eco, func         ECO report (15)            +0.1         n/a         +2.6        0 (GRT)        0      n/a          release_1_2
+top Y, eco_route, func   ECO report (15)            -9.0         -30.3       +5.4        0 (GRT)        0      n/a          release_1_2
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
 
 (1) At synthesis, without wires, against -269.7 ps for the flat synthesis
@@ -122,3 +126,9 @@ R7 at 24; the top's C and D runs used views of the 32-entry bank and run E
 views of the 24-entry bank (run R7), and run F views of run R8. The sizing runs are in sizing.rst.
 (13) The repair tool's figures at the end of the flow's global-route
 repair, func at SS for setup (end-point TNS) and FF for hold.
+(14) The figures that the bank's ``signoff run --record`` wrote into
+signoff.csv; its verdict line was lost with the build machine
+(release_1_2, section 6).
+(15) The ECO's own report on the flow's extraction, in func, after its
+last finished pass; for ``eco_route`` that is the pass with registers,
+since its last pass did not finish (release_1_2, section 6).

@@ -243,3 +243,89 @@ half. Its global route had no overflow, and the repair there ended at
 ``rsp0_ready``, the port whose paths release 1.2's sign-off also failed;
 hold repair ended at +14.1 ps. Its detailed route was running when the
 session ended.
+
+6. Run Y, its second day
+========================
+
+Run Y went on on 2026-12-29 from the kept build/ of the first day, with
+the commits 2c62595, 2c45d74 and 4efd956. 2c45d74 (stages redone on a
+change of content, not of date) kept every stage that had run. The top's
+stages are those of 13f68f6, the bank's slew ECO that of 4efd956.
+
+Steps
+-----
+
+=============================================================  ===========  ==========================================
+Step                                                           Times        Outcome
+=============================================================  ===========  ==========================================
+top detailed route                                             01:43-03:16  26 iterations, no marker
+bank slew ECO, local route beside the kept wiring (2c62595)    -03:24       discarded (below)
+top threshold ECO (``eco``)                                    03:22-03:38  func: setup +0.1 ps at SS, hold +2.6 ps
+                                                                            at FF, 7 pins over the slew limit
+bank slew ECO routed whole (4efd956)                           03:42-05:00  route 1:17:08, no marker
+top routed ECO round (``eco_route``)                           03:38-       in its last pass when the session
+                                                                            ended, about 06:00
+signoff of the slew ECO's bank (``--record``)                  05:31-       wrote runs/signoff.csv; its verdict
+                                                                            line was not read before the session
+                                                                            ended
+=============================================================  ===========  ==========================================
+
+The build machine was replaced after the session, and build/ with every
+database and log of run Y is lost; the figures below were read from the
+logs while they stood.
+
+The top's detailed route
+------------------------
+
+The final report before the ECO stages read, on the flow's extraction in
+func, setup -41.5 ps at SS (216 endpoints) and hold -1.5 ps at FF. The
+threshold ECO (``eco``) took them to +0.1 ps and +2.6 ps, and left 7 pins
+over the 320 ps slew limit, up to 324.4 ps (``_35042_/A2`` among them).
+
+The top's routed ECO round
+--------------------------
+
+The round's repair on the global route added 32 cells, changed 41 and
+gave 105 nets to route; the block was then routed whole again. Its own
+report, in func on the flow's extraction:
+
+=========================================  ==========  ==========  ==========  ===========================================
+After                                      Setup (ps)  Endpoints   Hold (ps)   Slew
+=========================================  ==========  ==========  ==========  ===========================================
+the whole route                            -69.1       n/a         n/a         n/a
+the threshold pass                         -20.2       11          n/a         2 pins: place9967/A 379.6 ps,
+                                                                               place9966/A 372.4 ps
+the pass with registers                    -9.0        6           +5.4        the same 2 pins
+=========================================  ==========  ==========  ==========  ===========================================
+
+The worst endpoint after the whole route was
+``u_dispatch.bank_op_data[173]``. The route moved the worst path by more
+than the 20 ps that the repair works to above zero, and it left two
+repair buffers driving over the slew limit. The last pass
+(``eco_route_fresh``) was running when the session ended, so the top has
+no result of its round, and neither its late ECO (``eco_patch``), its
+``signoff run`` nor the own checks ran.
+
+The bank's slew ECO
+-------------------
+
+With 2c62595, the local route beside the kept wiring listed its first
+round's 28 markers on the clock spine apart and went on, but it did not
+keep the spine: ``clock_trunk_0`` to ``clock_trunk_2`` came out with
+140, 248 and 477 wire shapes, against 165, 258 and 498 in the ECO's
+database. Its final report read setup -5.9 ps at SS (TNS -15.9 ps) and
+hold -3.9 ps at FF in func, against +3.1 and +4.7 ps before it. The
+stage was discarded, and 4efd956 routes the block whole again from fresh
+guides for the grown driver's nets instead.
+
+That stage grew ``_40704_`` to AND2x4, routed the bank in 1:17:08 with no
+marker, and its threshold passes made 4 hold swaps. Its final report:
+setup +3.8 ps at SS and hold +5.6 ps at FF in func, +966.2 ps and
++6.2 ps in shift, and no pin over the slew limit.
+
+Its ``signoff run signoff/lsq_bank.toml -j 3 --record`` wrote
+runs/signoff.csv: setup +3.827 ps, hold +6.134 ps, power 15.843 mW, cell
+area 6,907.96 um2, wire length 488,176 um. Its checks size, structure,
+design, crossings, equivalence and LVS had passed by about 05:55; the
+verdict line was not read before the session ended, and the log is lost,
+so the bank of run Y is not counted as signed off.

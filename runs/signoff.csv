@@ -22,16 +22,16 @@ lsq_bank,bench_half_ops_per_100_cycles,145
 lsq_bank,bench_ops_per_100_cycles,200
 lsq_bank,bench_responses_per_100_cycles,200
 lsq_bank,bench_squash_latency_cycles,7
-lsq_bank,cell_area_um2,6988.68
+lsq_bank,cell_area_um2,6907.96
 lsq_bank,core_area_um2,12060
 lsq_bank,die_area_um2,12578.6
 lsq_bank,excepted_endpoints,32
 lsq_bank,exceptions,8
-lsq_bank,hold_slack_ns,0.002197
+lsq_bank,hold_slack_ns,0.006134
 lsq_bank,max_delays_ns,1.111
 lsq_bank,period_ns,1.111
-lsq_bank,power_mw,15.958
-lsq_bank,setup_slack_ns,0.003859
+lsq_bank,power_mw,15.8426
+lsq_bank,setup_slack_ns,0.003827
 lsq_bank,synth_cells,41729
 lsq_bank,timed_endpoints,28694
-lsq_bank,wire_length_um,488773
+lsq_bank,wire_length_um,488176
