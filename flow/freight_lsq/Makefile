@@ -77,7 +77,7 @@ define mark_bank_stage
 	cp $(BANK_SOURCE) $(TOP_RESULTS)/$(1).bank
 endef
 
-.PHONY: ideal_views views synth floorplan global_place place place_report cts global_route route final eco eco_route eco_route_flops eco_route_fresh eco_patch tap_arrivals cell_count clean \
+.PHONY: ideal_views views synth floorplan global_place place place_report cts global_route route final eco eco_route eco_route_flops eco_route_fresh eco_patch eco_patch_whole tap_arrivals cell_count clean \
         clean_% do-% built-%
 
 # Bank views from its placed and its routed database
@@ -293,6 +293,39 @@ eco_patch: views
 	cp $(PATCH_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_final.sdc
 	LSQ_ECO_REPORT_MODE=func $(PATCH_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco_patch_report_func run
 	cp $(BANK_SOURCE) $(PATCH_RESULTS)/6_final.bank
+
+# The same late ECO with the block routed whole again from its guides
+# (variant eco_patch_whole), then the threshold passes of eco_route. It is
+# the stage to run where the route beside the kept wiring leaves markers.
+PATCH_WHOLE_VARIANT = eco_patch_whole
+PATCH_WHOLE_RESULTS = $(WORK_HOME)/results/asap7/freight_lsq/$(PATCH_WHOLE_VARIANT)
+PATCH_WHOLE_ORFS    = $(ORFS_BUILT) FLOW_VARIANT=$(PATCH_WHOLE_VARIANT) NUM_CORES=$(ROUTE_ECO_CORES)
+
+eco_patch_whole: views
+	$(call check_bank_stage,6_final)
+	test -f $(ROUTE_ECO_RESULTS)/6_final.odb
+	rm -rf $(PATCH_WHOLE_RESULTS)
+	mkdir -p $(PATCH_WHOLE_RESULTS)
+	LSQ_ECO_ODB=$(ROUTE_ECO_RESULTS)/6_final.odb LSQ_ECO_SPEF=$(ROUTE_ECO_RESULTS)/6_final.spef \
+	  LSQ_ECO_LOCAL_ROUTE=$(TOP_FLOW_DIR)/../common/eco_local_route.tcl LSQ_PATCH_WHOLE_ROUTE=1 \
+	  LSQ_PATCH_SLEW_LIMIT=$(PATCH_SLEW_LIMIT) LSQ_PATCH_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) \
+	  LSQ_PATCH_HOLD_MARGIN=$(PATCH_HOLD_MARGIN) LSQ_PATCH_DRC_POINTS='$(PATCH_DRC_POINTS)' \
+	  $(PATCH_WHOLE_ORFS) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_patch.tcl RUN_LOG_NAME_STEM=6_0_eco_patch run
+	LSQ_ECO_STEP=unroute $(PATCH_WHOLE_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_unroute run
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(PATCH_WHOLE_RESULTS)/5_1_grt.sdc
+	$(PATCH_WHOLE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	for pass in vt vt_flops vt_fresh; do \
+	  margin=$(ECO_SETUP_MARGIN); flops=; \
+	  [ $$pass = vt ] || flops=1; [ $$pass = vt_fresh ] && margin=$(ROUTE_ECO_FINAL_MARGIN); \
+	  LSQ_ECO_STEP=vt LSQ_ECO_MODE=func LSQ_ECO_SLEW_SWAPS=1 LSQ_ECO_FLOP_SWAPS=$$flops LSQ_ECO_CLOCK_PADS=1 \
+	    LSQ_ECO_ODB=$(PATCH_WHOLE_RESULTS)/6_final.odb LSQ_ECO_SPEF=$(PATCH_WHOLE_RESULTS)/6_final.spef \
+	    $(PATCH_WHOLE_ORFS) SETUP_SLACK_MARGIN=$$margin HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	    RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_$$pass run || exit 1; \
+	  $(PATCH_WHOLE_ORFS) do-6_report do-gds || exit 1; \
+	  cp $(PATCH_WHOLE_RESULTS)/6_1_fill.sdc $(PATCH_WHOLE_RESULTS)/6_final.sdc; \
+	done
+	LSQ_ECO_REPORT_MODE=func $(PATCH_WHOLE_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco_patch_report_func run
+	cp $(BANK_SOURCE) $(PATCH_WHOLE_RESULTS)/6_final.bank
 
 # Each clock tap's shift from the placement estimate to extraction on the
 # routed top, held to the margin for extraction of the clock budget at SS

@@ -315,6 +315,16 @@ if {[info exists ::env(LSQ_PATCH_DRC_POINTS)]} {
 }
 puts "ECO: [llength $changed] cells new or changed, [dict size $nets] nets to route"
 
+# With LSQ_PATCH_WHOLE_ROUTE set, the changed nets get fresh guides and the
+# database is left for the flow's own route of the whole block, as in the
+# bank's slew ECO, whose route beside the kept wiring rewrote the clock
+# spine's wires and left markers on them.
+if {[info exists ::env(LSQ_PATCH_WHOLE_ROUTE)] && $::env(LSQ_PATCH_WHOLE_ROUTE)} {
+  eco_unroute_nets $block $nets
+  write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+  exit
+}
+
 eco_route_locally $block $nets patch
 
 filler_placement $::env(FILL_CELLS)
