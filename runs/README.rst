@@ -87,10 +87,14 @@ bank Y, slew ECO         sign-off, extracted (14)   +3.8         n/a         +6.
 top Y, func, routed      detailed route (8)         -41.5        n/a         -1.5        0 (GRT)        0      n/a          release_1_2
 top Y, eco, func         ECO report (15)            +0.1         n/a         +2.6        0 (GRT)        0      n/a          release_1_2
 top Y, eco_route, func   ECO report (15)            -9.0         -30.3       +5.4        0 (GRT)        0      n/a          release_1_2
+bank Z, slew ECO         sign-off, extracted        +3.8         0           +6.1        0 (GRT)        0      6,908.0 (1)  run_z
+top Z, func, routed      detailed route (8)         -41.5        -2,757      -1.5        0 (GRT)        0      n/a          run_z
+top Z, eco, func         ECO report (15)            +0.1         0           +2.6        0 (GRT)        0      n/a          run_z
+top Z, eco_route, func   ECO report (15)            -9.0         -30.3       +5.4        0 (GRT)        0      n/a          run_z
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
 
 (1) At synthesis, without wires, against -269.7 ps for the flat synthesis
-of the same RTL; for runs G, K, L, N, O2, V and Y, the bank's whole cell area as sign-off gives it.
+of the same RTL; for runs G, K, L, N, O2, V, Y and Z, the bank's whole cell area as sign-off gives it.
 (2) The repair tool's figure on global-route parasitics after its own
 repair, all modes together.
 (3) Single-corner sessions on the flow's global-route SPEF, on views of
@@ -129,6 +133,5 @@ repair, func at SS for setup (end-point TNS) and FF for hold.
 (14) The figures that the bank's ``signoff run --record`` wrote into
 signoff.csv; its verdict line was lost with the build machine
 (release_1_2, section 6).
-(15) The ECO's own report on the flow's extraction, in func, after its
-last finished pass; for ``eco_route`` that is the pass with registers,
-since its last pass did not finish (release_1_2, section 6).
+(15) The ECO's own report on the flow's extraction, in func, after the
+swaps of its last pass (release_1_2, section 6; run_z, section 4).

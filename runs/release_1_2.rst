@@ -295,16 +295,18 @@ After                                      Setup (ps)  Endpoints   Hold (ps)   S
 the whole route                            -69.1       n/a         n/a         n/a
 the threshold pass                         -20.2       11          n/a         2 pins: place9967/A 379.6 ps,
                                                                                place9966/A 372.4 ps
-the pass with registers                    -9.0        6           +5.4        the same 2 pins
+the last table read in the log             -9.0        6           +5.4        the same 2 pins
 =========================================  ==========  ==========  ==========  ===========================================
 
 The worst endpoint after the whole route was
 ``u_dispatch.bank_op_data[173]``. The route moved the worst path by more
-than the 20 ps that the repair works to above zero, and it left two
-repair buffers driving over the slew limit. The last pass
-(``eco_route_fresh``) was running when the session ended, so the top has
-no result of its round, and neither its late ECO (``eco_patch``), its
-``signoff run`` nor the own checks ran.
+than the 15 ps that the repair works to above zero, and it left two
+placement buffers' inputs over the slew limit. The session ended during
+the round's last steps, so the top has no result of its round, and
+neither its late ECO (``eco_patch``), its ``signoff run`` nor the own
+checks ran. Run Z, which repeats the round figure for figure, shows the
+last table to be that of the round's last pass (``eco_route_fresh``),
+whose swaps had ended (runs/run_z.rst).
 
 The bank's slew ECO
 -------------------

@@ -27,37 +27,40 @@ runs/bank_final.png.*
 gives SIGNOFF PASS at both levels and the own checks of
 `scripts/final_checks.sh` pass. `make signoff` fails otherwise, keeping
 each level's log and status under build/signoff_logs. No layout of the
-current RTL has done so, and no release is signed off. The last finished
-layout is release 1.2 (bank 3230fba, top 6470269): SIGNOFF FAIL at both
-levels. A whole `make signoff` is longer than one working session on the current
-build machine (in run Y, about 4 hours to the bank's ECO, and over 5 more
-for the top from its placement into the last pass of its routed ECO
-round), so runs build the stages in the order of `make signoff
-NUM_CORES=8` one after another on a kept build/, each stage started again
-where its inputs' content changed.
+current RTL has done so at both levels, and no release is signed off.
+The last finished layout of both levels is release 1.2 (bank 3230fba,
+top 6470269): SIGNOFF FAIL at both levels. A whole `make signoff` takes
+longer than one working session (in run Z, four and a half hours from an
+empty build/ to the top's late ECO, before the top's sign-off and own
+checks), so runs build the
+stages in the order of `make signoff NUM_CORES=8` one after another on a
+kept build/, each stage started again where its inputs' content changed.
 
-**Run Y** (runs/release_1_2.rst, sections 5 and 6), from an empty build/
-with the stages of 13f68f6 and the bank's slew ECO of 4efd956, did not
-finish: its build machine was replaced, with every database and log.
+**Run Z** (runs/run_z.rst), from an empty build/ on 2026-12-29, with the
+stages of 4efd956 (the top's late ECO of 70d9180):
 
-- `lsq_bank`: the slew ECO (variant `eco_slew`) grew `_40704_` to AND2x4
-  and routed the bank whole with no marker; its final report read setup
-  +3.8 ps at SS, hold +5.6 ps at FF and no pin over the slew limit. Its
-  `signoff run --record` wrote runs/signoff.csv (setup +3.827 ps, hold
-  +6.134 ps), but its verdict line was not read before the session
-  ended, so the bank is not counted as signed off.
-- `freight_lsq`, built on the views of the bank's ECO (variant `eco`):
-  placed setup at SS of -18.3 ps in func and +20.0 ps in half (limit
-  -55.6 ps); global route with no overflow; detailed route with no
-  marker. On the flow's extraction in func, setup at SS read -41.5 ps
-  and hold at FF -1.5 ps before the ECO stages, +0.1 ps and +2.6 ps after
-  the threshold ECO (`eco`), with 7 pins up to 324.4 ps against the
-  320 ps slew limit, and -9.0 ps (6 endpoints) and +5.4 ps after the
-  routed round's (`eco_route`) pass with registers, with 2 pins over
-  the slew limit (the inputs of the placement buffers `place9967` and
-  `place9966`, 379.6 and 372.4 ps). The round's last pass, the late
-  ECO (`eco_patch`), the top's `signoff run` and the own checks did not
-  run.
+- `lsq_bank`: **SIGNOFF PASS** on its slew ECO (variant `eco_slew`):
+  setup +3.8 ps at SS, hold +6.1 ps at FF, worst slew 309.9 ps, drop
+  0.40%, 29 of 30 and 20 of 20 mutants.
+- `freight_lsq`, not signed off: built on the views of the bank's ECO
+  (variant `eco`), it was placed with setup at SS of -18.3 ps in func
+  and +20.0 ps in half (limit -55.6 ps) and routed with no marker. On the
+  flow's extraction in func, setup at SS read -41.5 ps and hold at FF
+  -1.5 ps after the detailed route, +0.1 ps and +2.6 ps after the
+  threshold ECO (`eco`, 7 pins up to 324.4 ps against the 320 ps slew
+  limit), and -9.0 ps (6 endpoints) and +5.4 ps after the routed ECO
+  round (`eco_route`), with the inputs of two placement buffers at 379.6
+  and 372.4 ps. The late ECO (`eco_patch`) split 3 nets, grew 3
+  port drivers and repaired setup to +12.4 ps on its estimates, but its
+  route beside the kept wiring stopped with DRT-1231 (a pin of an
+  unchanged register without an access point), so the top has no final
+  database. The top's `signoff run` and the own checks
+  of `scripts/final_checks.sh` have not run on it.
+
+**Run Y** (runs/release_1_2.rst, sections 5 and 6) ran the same stages
+on another build machine and did not finish: that machine was replaced,
+with every database and log, while the top's routed ECO round was in
+its last pass. Every figure that both runs gave is equal in run Z.
 
 **Earlier releases.** Release 1.2 (3230fba for the bank, 6470269 for the
 top, runs/release_1_2.rst) gave SIGNOFF FAIL at both levels: the bank on
@@ -89,22 +92,22 @@ from CI's `signoff run --only lock,design,bench,coverage,mutants` at
 | Mutants, bank | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (the survivor, `ren_in` of the return-tag register file stuck at 1, differs only while the file's read clock is gated off by the same enable) | 4dc9558, signoff mutants |
 | Mutants, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 4dc9558, signoff mutants |
 | Coverage, lines / branches | 90% | bank 100% / 100%, top 100% / 99.7% (286 of 287 branches) | 4dc9558, signoff coverage |
-| Gate-level simulation | every run, four starts | passes at both levels | release 1.2, signoff gatesim |
-| Placed setup at SS | -55.6 ps | top -18.3 ps in func, +20.0 ps in half; bank -1.3 ps | top run Y; bank 9863bc5 (runs/bank_trial_placement.rst, R8) |
-| Routed setup at SS | >= 0 | bank +3.8 ps (verdict of its run not read); top -10.1 ps in func (open) | bank run Y's slew ECO, signoff slack; top release 1.2 |
-| Routed hold at FF, every mode | >= 0 | bank +6.1 ps (verdict of its run not read); top +3.6 ps | bank run Y's slew ECO, signoff slack; top release 1.2 |
-| Slew | 320 ps | bank 325.3 ps at five pins (open) before the slew ECO, none over in the slew ECO's final report; top 338.5 ps at five pins (open) | bank run Y's ECO, signoff electrical, and its slew ECO's flow report; top release 1.2 |
+| Gate-level simulation | every run, four starts | passes at both levels (bank: 20 of 20 items) | bank run Z, top release 1.2, signoff gatesim |
+| Placed setup at SS | -55.6 ps | top -18.3 ps in func, +20.0 ps in half; bank -1.3 ps | top runs Y and Z; bank 9863bc5 (runs/bank_trial_placement.rst, R8) |
+| Routed setup at SS | >= 0 | bank +3.8 ps; top -10.1 ps in func (open) | bank run Z, signoff slack; top release 1.2 |
+| Routed hold at FF, every mode | >= 0 | bank +6.1 ps; top +3.6 ps | bank run Z, signoff slack; top release 1.2 |
+| Slew | 320 ps | bank 309.9 ps; top 338.5 ps at five pins (open) | bank run Z, top release 1.2, signoff electrical |
 | Clock skew, insertion (clk port to every register and SRAM, flat) | 100 ps, 595 ps | met | release 1.2, scripts/clock_report.sh |
-| Clock-pin slew at TT | 60 ps | bank 48.6 ps; top met | bank run Y's ECO, top release 1.2, signoff clocks |
-| IR drop by rail | bank 0.5%, top 1.9% | bank 0.31% (VDD), 0.40% (VSS); top met | bank run Y's ECO, top release 1.2, signoff ir |
-| Power at the workload | stated | bank 15.84 mW; whole block 82.03 mW at TT (estimate: the predictor SRAMs at the specification's figure) | bank run Y's slew ECO, top release 1.2, signoff power |
-| Routing, DRC and LVS | clean | bank clean in 36 of 136 windows, LVS passes; top: one V1 spacing marker in 185 of 924 windows (open), LVS passes | bank run Y's ECO, top release 1.2, signoff routing, drc, lvs |
+| Clock-pin slew at TT | 60 ps | bank 50.2 ps; top met | bank run Z, top release 1.2, signoff clocks |
+| IR drop by rail | bank 0.5%, top 1.9% | bank 0.31% (VDD), 0.40% (VSS); top met | bank run Z, top release 1.2, signoff ir |
+| Power at the workload | stated | bank 15.84 mW; whole block 82.03 mW at TT (estimate: the predictor SRAMs at the specification's figure) | bank run Z, top release 1.2, signoff power |
+| Routing, DRC and LVS | clean | bank clean in 36 of 136 windows, LVS passes; top: one V1 spacing marker in 185 of 924 windows (open), LVS passes | bank run Z, top release 1.2, signoff routing, drc, lvs |
 | Scan shift through every chain | passes | passes (3 chains in the bank, 15 at the top) | release 1.2, scripts/scan_sim.sh |
 | Four-state power-off simulation | no unknown at outputs or always-on flops | passes from a zero start and from random starts (seeds 1 to 40 at 57f971c; 1, 2, 5 and 21 in CI) | CI, tb/power/run_power_off.sh |
 | Clamp check on the final top | every east output through an always-on clamp | passes (538 outputs, 538 clamps) | release 1.2, scripts/check_clamps.sh |
 | Flat timing, both netlists and SPEFs | met in every mode and corner | met | release 1.2, scripts/flat_timing.sh |
 | SLVT share | at most 32% of cells | met | release 1.2, scripts/slvt_share.py |
-| Bank cells | planned 25,000 (limit 50,000) | 41,729 at synthesis | bank run Y, signoff size |
+| Bank cells | planned 25,000 (limit 50,000) | 41,729 at synthesis | bank run Z, signoff size |
 | Top's own cells | planned 17,000 (limit 34,000) | 25,348 at synthesis | first full pass, signoff size |
 | Channels between partitions | <= 12 um | 10.152 um | scripts/floorplan_report.py |
 | Outline | bank 12,200 to 12,950 um2, top at most 90,200 um2, about 2:1 | bank 75.384 x 166.860 um (12,578.6 um2), top 412.128 x 212.490 um (87,573.1 um2) | RTL freeze, runs/rtl_freeze.rst |
@@ -164,6 +167,7 @@ Closed:
   width and verdict scripts on good and bad inputs.
 - `make signoff` fails when a level does not give SIGNOFF PASS or an own
   check fails.
+- The bank's layout: SIGNOFF PASS on run Z's slew ECO (runs/run_z.rst).
 
 Open:
 
@@ -171,13 +175,19 @@ Open:
 - The top's paths from `rsp0_ready` into `u_return` fail setup again at
   each run's global route and were the top's worst miss in release 1.2.
 - The top's routed ECO round (`eco_route`) moved the worst path by more
-  than the 15 ps that its repair works to above zero: run Y's whole route
-  took it to -69.1 ps (`u_dispatch.bank_op_data[173]`), and the swaps
-  after it ended at -9.0 ps with two placement buffers' inputs over the
-  slew limit.
+  than the 15 ps that its repair works to above zero: in runs Y and Z its
+  whole route took it to -69.1 ps (`u_dispatch.bank_op_data[173]`), and
+  the swaps after it ended at -9.0 ps with two placement buffers' inputs
+  over the slew limit, which the late ECO must then mend. Each new
+  session of the same wiring read the worst path up to 5.9 ps worse than
+  the swaps had left it.
 - The top's late ECO routes beside the kept wiring, which the bank's
   slew ECO showed the detailed router rewrites (the clock spine, with 28
-  markers and setup -5.9 ps); it has not run to its end on any database.
+  markers and setup -5.9 ps); on run Z it stopped with DRT-1231 on
+  `u_dispatch.bank_op_data[283]`'s scan enable, a pin that it did not
+  change (runs/run_z.rst, section 4). Either the stage takes such pins'
+  nets into its set, or the variant `eco_patch_whole` routes the block
+  whole; neither has run.
 - Sign-off's DRC samples windows (36 of 136 in the bank, 185 of 924 at
   the top in release 1.2), so a clean DRC covers only the windows drawn.
 - The bank's own clock budget (50 ps over every sink, 25 ps after the
@@ -208,7 +218,7 @@ Icarus Verilog and the ASAP7 kit as installed under `$FLOW_HOME` and
 | `make model` | the Murphi models |
 | `make bank-place`, `make top-place` | both levels through placement, with the placement judgement |
 | `make bank-final`, `make bank-eco`, `make bank-slew` | the bank's clock tree, routing, fill and GDS; its post-route ECO (variant `eco`: delay-cell and threshold repair, the block routed whole again, threshold swaps that keep every wire); its late slew ECO, a grown slew driver with the block routed whole again and threshold swaps (variant `eco_slew`) |
-| `make top-place`, `make top-route`, `make top-final` | the top on the views of the bank's ECO through placement, then to GDS with its ECO stages `eco` (threshold swaps and clock pads) and `eco_route` (new cells, the block routed whole again, swaps with registers); then its late ECO `eco_patch` on the views of the bank's slew ECO, routed beside the kept wiring |
+| `make top-place`, `make top-route`, `make top-final` | the top on the views of the bank's ECO through placement, then to GDS with its ECO stages `eco` (threshold swaps and clock pads) and `eco_route` (new cells, the block routed whole again, swaps with registers); then its late ECO `eco_patch` on the views of the bank's slew ECO, routed beside the kept wiring; `make -f flow/freight_lsq/Makefile eco_patch_whole` gives the same late ECO routed whole again, with the threshold passes of `eco_route` after it (variant `eco_patch_whole`, which no run has used) |
 | `make signoff` | both levels to GDS from a clean checkout, `signoff run` on each (the bank's beside the top's flow), then `make handoff` and `scripts/final_checks.sh` (beside the top's `signoff run`) (scan shift, clock skew and insertion, flat timing, SLVT share, floorplan, clamps, UPF names, power-off from zero and random starts, timing model) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of both levels, with a manifest, into build/handoff (the variants `eco_slew` and `eco_patch` unless `HANDOFF_BANK_VARIANT` or `HANDOFF_TOP_VARIANT` names another) |
 
