@@ -143,7 +143,12 @@ stopped at once:
 The pin belongs to a register that the stage did not change, on the scan
 enable, as in the three stops of the routed ECO round's earlier local
 route that made that round route the block whole (flow/freight_lsq/Makefile,
-eco_route). The top therefore has no final database, and its sign-off,
+eco_route). A second try of the stage, with the local route reading the router's
+log for such a pin and taking its net into the set, caught the same stop
+after the same first iteration, but did not find the register under the
+name with its escapes taken off, and stopped; the lookup now tries the
+name as the log prints it too, which has not run. The top therefore has
+no final database, and its sign-off,
 ``make handoff`` and the own checks did not run. Two ways on are open:
 the same stage with the nets of each pin that loses its access points
 taken into the set and routed again, or ``eco_patch_whole`` (70d9180),

@@ -149,7 +149,40 @@ proc eco_route_locally {block nets tag} {
     if {[info exists ::env(OR_SEED)] && $::env(OR_SEED) ne ""} {
       lappend args -or_seed $::env(OR_SEED)
     }
-    detailed_route {*}$args
+    # A pin that loses its access points beside the new wiring stops the
+    # router (DRT-1231), on nets that the set did not hold (run Z's top:
+    # the scan enable of an unchanged register). The router's log is read
+    # for the pin, whose net joins the set, and the round is run again; it
+    # counts as one of the rounds. Any other error stops the stage.
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set route_log [utl::teeStringEnd]
+    if {$failed} {
+      if {$message ne "DRT-1231" || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
+        error $message
+      }
+      # The log prints the name as the database holds it, escapes and all.
+      set slash [string last / $pin_name]
+      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+      }
+      if {$slash < 0 || $inst eq "NULL"} {
+        error "DRT-1231 names $pin_name, which is no pin of a cell"
+      }
+      set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "DRT-1231 names $pin_name, which is no connected pin"
+      }
+      set net [$iterm getNet]
+      if {[$net isSpecial] || [dict exists $nets [$net getName]]} {
+        error "DRT-1231 at $pin_name, on a net that the set holds already or that is no signal net"
+      }
+      puts "ECO: routing round $round stopped at $pin_name without access point, [$net getName] joins the set"
+      dict set nets [$net getName] $net
+      continue
+    }
     set markers [eco_read_markers $report]
     if {![llength $markers]} {
       puts "ECO: routing round $round left no markers"

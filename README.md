@@ -185,9 +185,11 @@ Open:
   slew ECO showed the detailed router rewrites (the clock spine, with 28
   markers and setup -5.9 ps); on run Z it stopped with DRT-1231 on
   `u_dispatch.bank_op_data[283]`'s scan enable, a pin that it did not
-  change (runs/run_z.rst, section 4). Either the stage takes such pins'
-  nets into its set, or the variant `eco_patch_whole` routes the block
-  whole; neither has run.
+  change (runs/run_z.rst, section 4). The local route now takes the net of
+  such a pin into its set and routes again (a first try found the pin
+  but not its register, whose lookup is mended and has not run), and the
+  variant `eco_patch_whole` routes the block whole instead; neither has
+  run to its end.
 - Sign-off's DRC samples windows (36 of 136 in the bank, 185 of 924 at
   the top in release 1.2), so a clean DRC covers only the windows drawn.
 - The bank's own clock budget (50 ps over every sink, 25 ps after the
