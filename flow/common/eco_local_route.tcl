@@ -131,6 +131,63 @@ proc eco_read_markers {report} {
   return $markers
 }
 
+# The cell pin that a router message names, or NULL. The log prints the
+# name with the escapes that the database may or may not hold, so the cell
+# is looked up as printed, without the escapes, and by a search of every
+# cell's name without escapes.
+proc eco_find_iterm {block pin_name} {
+  set slash [string last / $pin_name]
+  if {$slash < 1} {
+    return NULL
+  }
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set term_name [string range $pin_name [expr {$slash + 1}] end]
+  set plain [string map {\\ ""} $inst_name]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $plain]
+  }
+  if {$inst eq "NULL"} {
+    foreach candidate [$block getInsts] {
+      if {[string map {\\ ""} [$candidate getName]] eq $plain} {
+        set inst $candidate
+        break
+      }
+    }
+  }
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm $term_name]
+}
+
+# Nets that a stop of the router on DRT-1231 added to a route, kept in a
+# file of the results folder, one name a line, so that a new session of the
+# stage (the flow's target runs it again once the file has grown) routes
+# them from its first round
+proc eco_extra_nets_file {tag} {
+  return $::env(RESULTS_DIR)/eco_route_extra_nets_$tag.txt
+}
+
+proc eco_extra_nets {block tag} {
+  set nets {}
+  set file [eco_extra_nets_file $tag]
+  if {![file exists $file]} {
+    return $nets
+  }
+  set handle [open $file]
+  set names [split [string trim [read $handle]] \n]
+  close $handle
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "$file names $name, which is no net of the block"
+    }
+    dict set nets $name $net
+  }
+  return $nets
+}
+
 # Route the nets of a dict, widening the set at each marker
 proc eco_route_locally {block nets tag} {
   set rounds [expr {[info exists ::env(LSQ_ECO_ROUTE_ROUNDS)] ? $::env(LSQ_ECO_ROUTE_ROUNDS) : 4}]
@@ -139,6 +196,11 @@ proc eco_route_locally {block nets tag} {
   if {![dict size $nets]} {
     puts "ECO: no nets to route"
     return
+  }
+  set extra [eco_extra_nets $block $tag]
+  if {[dict size $extra]} {
+    puts "ECO: [dict size $extra] nets added by an earlier session's stops on DRT-1231: [join [dict keys $extra] {, }]"
+    set nets [dict merge $nets $extra]
   }
   for {set round 1} {$round <= $rounds} {incr round} {
     puts "ECO: routing round $round, [dict size $nets] nets"
@@ -161,19 +223,9 @@ proc eco_route_locally {block nets tag} {
       if {$message ne "DRT-1231" || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
         error $message
       }
-      # The log prints the name as the database holds it, escapes and all.
-      set slash [string last / $pin_name]
-      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} $inst_name]]
-      }
-      if {$slash < 0 || $inst eq "NULL"} {
-        error "DRT-1231 names $pin_name, which is no pin of a cell"
-      }
-      set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+      set iterm [eco_find_iterm $block $pin_name]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "DRT-1231 names $pin_name, which is no connected pin"
+        error "DRT-1231 names $pin_name, which is no connected pin of a cell"
       }
       set net [$iterm getNet]
       if {[$net isSpecial] || [dict exists $nets [$net getName]]} {
@@ -181,6 +233,11 @@ proc eco_route_locally {block nets tag} {
       }
       puts "ECO: routing round $round stopped at $pin_name without access point, [$net getName] joins the set"
       dict set nets [$net getName] $net
+      # Kept for a new session of the stage, should this one not survive
+      # the router's stop
+      set handle [open [eco_extra_nets_file $tag] a]
+      puts $handle [$net getName]
+      close $handle
       continue
     }
     set markers [eco_read_markers $report]

@@ -280,15 +280,35 @@ PATCH_SETUP_MARGIN  = 12
 PATCH_HOLD_MARGIN   = 2
 PATCH_DRC_POINTS   ?=
 
+# A session whose route the router stops with DRT-1231 (a pin without
+# access point, on a net outside the set) has written that net into
+# PATCH_EXTRA_NETS before it routes again; should the session not end
+# well, the stage runs again from eco_route's database with those nets in
+# its set from the first round, up to PATCH_TRIES sessions, as long as
+# each failed one added a net. Each session's log is kept by its number.
+PATCH_EXTRA_NETS    = $(PATCH_RESULTS)/eco_route_extra_nets_patch.txt
+PATCH_TRIES         = 3
+PATCH_LOG           = $(WORK_HOME)/logs/asap7/freight_lsq/$(PATCH_VARIANT)/6_0_eco_patch.log
+
 eco_patch: views
 	$(call check_bank_stage,6_final)
 	test -f $(ROUTE_ECO_RESULTS)/6_final.odb
+	rm -rf $(PATCH_RESULTS)
 	mkdir -p $(PATCH_RESULTS)
-	LSQ_ECO_ODB=$(ROUTE_ECO_RESULTS)/6_final.odb LSQ_ECO_SPEF=$(ROUTE_ECO_RESULTS)/6_final.spef \
-	  LSQ_ECO_LOCAL_ROUTE=$(TOP_FLOW_DIR)/../common/eco_local_route.tcl \
-	  LSQ_PATCH_SLEW_LIMIT=$(PATCH_SLEW_LIMIT) LSQ_PATCH_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) \
-	  LSQ_PATCH_HOLD_MARGIN=$(PATCH_HOLD_MARGIN) LSQ_PATCH_DRC_POINTS='$(PATCH_DRC_POINTS)' \
-	  $(PATCH_ORFS) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_patch.tcl RUN_LOG_NAME_STEM=6_0_eco_patch run
+	try=1; while :; do \
+	  before=$$(cat $(PATCH_EXTRA_NETS) 2>/dev/null | wc -l); \
+	  LSQ_ECO_ODB=$(ROUTE_ECO_RESULTS)/6_final.odb LSQ_ECO_SPEF=$(ROUTE_ECO_RESULTS)/6_final.spef \
+	    LSQ_ECO_LOCAL_ROUTE=$(TOP_FLOW_DIR)/../common/eco_local_route.tcl \
+	    LSQ_PATCH_SLEW_LIMIT=$(PATCH_SLEW_LIMIT) LSQ_PATCH_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) \
+	    LSQ_PATCH_HOLD_MARGIN=$(PATCH_HOLD_MARGIN) LSQ_PATCH_DRC_POINTS='$(PATCH_DRC_POINTS)' \
+	    $(PATCH_ORFS) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_patch.tcl RUN_LOG_NAME_STEM=6_0_eco_patch run; \
+	  status=$$?; cp $(PATCH_LOG) $(PATCH_LOG).$$try; \
+	  [ $$status -eq 0 ] && break; \
+	  after=$$(cat $(PATCH_EXTRA_NETS) 2>/dev/null | wc -l); \
+	  if [ $$try -ge $(PATCH_TRIES) ] || [ $$after -le $$before ]; then exit 1; fi; \
+	  echo "eco_patch: session $$try failed after DRT-1231 stops; again with $$after nets added"; \
+	  try=$$((try + 1)); \
+	done
 	$(PATCH_ORFS) do-6_report do-gds
 	cp $(PATCH_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_final.sdc
 	LSQ_ECO_REPORT_MODE=func $(PATCH_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco_patch_report_func run
