@@ -76,13 +76,13 @@ TOP_ON_ECO = $(TOP_FLOW) BANK_VARIANT=eco
 top-place: top-views bank-eco
 	$(TOP_ON_ECO) place_report
 
-# The top on the views of the bank's ECO, to GDS, then its post-route ECO:
-# threshold swaps (variant eco), then a round with new cells routed whole
-# again and threshold swaps after it (variant eco_route). The LEF of those
-# views is kept for the last stage.
+# The top on the views of the bank's ECO, to GDS, then its threshold swaps
+# (variant eco), which keep every wire. The LEF of those views is kept for
+# the last stage. The routed ECO round (variant eco_route, a whole route
+# after new cells) stays in the top's flow but is not built.
 BANK_ECO_LEF = build/freight_lsq/lsq_bank_eco.lef
 top-route: top-place
-	$(TOP_ON_ECO) BANK_STAGE=6_final eco eco_route
+	$(TOP_ON_ECO) BANK_STAGE=6_final eco
 	cp build/freight_lsq/lsq_bank_views/lsq_bank.lef $(BANK_ECO_LEF)
 
 # The late ECO routed beside the kept wiring (variant eco_patch) on the

@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] eco_cells.tcl]
 
 set hold_margin  [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0}]
 set setup_margin [expr {[env_var_exists_and_non_empty LSQ_HOLD_SETUP_MARGIN] ? $::env(LSQ_HOLD_SETUP_MARGIN) : 0}]
@@ -73,34 +74,6 @@ proc eco_report {mode} {
     report_checks -path_delay min -scenes $corner -fields {slew capacitance fanout} -digits 1
     report_check_types -max_slew -max_capacitance -violators -scenes $corner -max_count 20
   }
-}
-
-# Two masters have the same pins when their outlines and pin boxes match,
-# as for a swap of threshold voltage. Such a cell keeps its wires.
-proc eco_same_pins {old_name new_name} {
-  if {$old_name eq $new_name} {
-    return 1
-  }
-  set db  [ord::get_db]
-  set old [$db findMaster $old_name]
-  set new [$db findMaster $new_name]
-  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-    return 0
-  }
-  foreach mterm [$old getMTerms] {
-    set other [$new findMTerm [$mterm getName]]
-    if {$other eq "NULL"} {
-      return 0
-    }
-    set box [$mterm getBBox]
-    set other_box [$other getBBox]
-    foreach side {xMin yMin xMax yMax} {
-      if {[$box $side] != [$other_box $side]} {
-        return 0
-      }
-    }
-  }
-  return 1
 }
 
 # Worst slack of the paths through a gate's output, in ps

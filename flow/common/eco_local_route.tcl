@@ -10,6 +10,8 @@
 # again, up to LSQ_ECO_ROUTE_ROUNDS rounds. A marker left after the last
 # round stops the stage: routing faults are never passed on.
 
+source [file join [file dirname [info script]] eco_cells.tcl]
+
 # Nets of the cells whose outlines come within halo um of a box, in dbu
 proc eco_nets_near_box {block x0 y0 x1 y1 halo} {
   set dbu [$block getDbUnitsPerMicron]

@@ -258,11 +258,12 @@ eco_route_fresh:
 # Late ECO beside the kept wiring
 # ============================================================================
 
-# The routed top of eco_route, mended without a whole route (eco_patch.tcl):
+# The routed top of the threshold ECO (variant eco), mended without a whole
+# route (eco_patch.tcl):
 # nets with loads over PATCH_SLEW_LIMIT split, setup repaired in func to
 # PATCH_SETUP_MARGIN and hold to PATCH_HOLD_MARGIN, and the nets at
 # PATCH_DRC_POINTS routed again; only the changed nets and those around them
-# are routed. The ECO times eco_route's final extraction, which counts the
+# are routed. The ECO times eco's final extraction, which counts the
 # vias' resistance (final_report_pre.tcl) as sign-off's does. Sign-off read
 # rsp0_ready's paths 4 ps worse than such an extraction in the flow's
 # session (the port budget's reference register
@@ -271,6 +272,12 @@ eco_route_fresh:
 # sign-off found on a layout, whose nets are routed again; the markers
 # belong to one layout, so the list is given on the command line for it
 # (release 1.2's one V1.S.2 marker was at 60.05,68.41).
+# The threshold ECO keeps the detailed route's wiring, and with it the
+# slack that its swaps reached (run Z: +0.1 ps in func at SS, 7 slew pins);
+# the routed ECO round (eco_route) routed the block whole again and lost
+# 69 ps, of which its swaps won back 60 (run Z: -9.0 ps). The late ECO
+# therefore starts from eco, and eco_route is no longer built.
+PATCH_SOURCE        = $(ECO_RESULTS)
 PATCH_VARIANT       = eco_patch
 PATCH_CORES         = 8
 PATCH_RESULTS       = $(WORK_HOME)/results/asap7/freight_lsq/$(PATCH_VARIANT)
@@ -283,7 +290,7 @@ PATCH_DRC_POINTS   ?=
 # A session whose route the router stops with DRT-1231 (a pin without
 # access point, on a net outside the set) has written that net into
 # PATCH_EXTRA_NETS before it routes again; should the session not end
-# well, the stage runs again from eco_route's database with those nets in
+# well, the stage runs again from eco's database with those nets in
 # its set from the first round, up to PATCH_TRIES sessions, as long as
 # each failed one added a net. Each session's log is kept by its number.
 PATCH_EXTRA_NETS    = $(PATCH_RESULTS)/eco_route_extra_nets_patch.txt
@@ -292,12 +299,12 @@ PATCH_LOG           = $(WORK_HOME)/logs/asap7/freight_lsq/$(PATCH_VARIANT)/6_0_e
 
 eco_patch: views
 	$(call check_bank_stage,6_final)
-	test -f $(ROUTE_ECO_RESULTS)/6_final.odb
+	test -f $(PATCH_SOURCE)/6_final.odb
 	rm -rf $(PATCH_RESULTS)
 	mkdir -p $(PATCH_RESULTS)
 	try=1; while :; do \
 	  before=$$(cat $(PATCH_EXTRA_NETS) 2>/dev/null | wc -l); \
-	  LSQ_ECO_ODB=$(ROUTE_ECO_RESULTS)/6_final.odb LSQ_ECO_SPEF=$(ROUTE_ECO_RESULTS)/6_final.spef \
+	  LSQ_ECO_ODB=$(PATCH_SOURCE)/6_final.odb LSQ_ECO_SPEF=$(PATCH_SOURCE)/6_final.spef \
 	    LSQ_ECO_LOCAL_ROUTE=$(TOP_FLOW_DIR)/../common/eco_local_route.tcl \
 	    LSQ_PATCH_SLEW_LIMIT=$(PATCH_SLEW_LIMIT) LSQ_PATCH_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) \
 	    LSQ_PATCH_HOLD_MARGIN=$(PATCH_HOLD_MARGIN) LSQ_PATCH_DRC_POINTS='$(PATCH_DRC_POINTS)' \
@@ -323,10 +330,10 @@ PATCH_WHOLE_ORFS    = $(ORFS_BUILT) FLOW_VARIANT=$(PATCH_WHOLE_VARIANT) NUM_CORE
 
 eco_patch_whole: views
 	$(call check_bank_stage,6_final)
-	test -f $(ROUTE_ECO_RESULTS)/6_final.odb
+	test -f $(PATCH_SOURCE)/6_final.odb
 	rm -rf $(PATCH_WHOLE_RESULTS)
 	mkdir -p $(PATCH_WHOLE_RESULTS)
-	LSQ_ECO_ODB=$(ROUTE_ECO_RESULTS)/6_final.odb LSQ_ECO_SPEF=$(ROUTE_ECO_RESULTS)/6_final.spef \
+	LSQ_ECO_ODB=$(PATCH_SOURCE)/6_final.odb LSQ_ECO_SPEF=$(PATCH_SOURCE)/6_final.spef \
 	  LSQ_ECO_LOCAL_ROUTE=$(TOP_FLOW_DIR)/../common/eco_local_route.tcl LSQ_PATCH_WHOLE_ROUTE=1 \
 	  LSQ_PATCH_SLEW_LIMIT=$(PATCH_SLEW_LIMIT) LSQ_PATCH_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) \
 	  LSQ_PATCH_HOLD_MARGIN=$(PATCH_HOLD_MARGIN) LSQ_PATCH_DRC_POINTS='$(PATCH_DRC_POINTS)' \

@@ -2,7 +2,8 @@
 # eco_patch.tcl - late ECO of the routed top, routed beside the kept wiring
 # ============================================================================
 #
-# Reads the routed top of the variant eco_route and its final SPEF, whose
+# Reads the routed top that LSQ_ECO_ODB names (the threshold ECO, variant
+# eco, whose swaps kept the detailed route's wiring) and its final SPEF, whose
 # extraction counts the vias' resistance (final_report_pre.tcl), and mends
 # what sign-off of release 1.2 found on such a database, without routing the block
 # whole again (each whole route moved slack by 10 to 15 ps):
@@ -21,7 +22,9 @@
 #
 # Only new and resized cells move. Their nets, the nets of the cells within
 # 0.5 um of them and the nets at the points are routed again beside every
-# other wire (eco_local_route.tcl).
+# other wire (eco_local_route.tcl). A cell that the repair gave a twin of
+# another threshold (same outline and pins) keeps its place and its wires,
+# as in the threshold passes of eco.tcl.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -257,7 +260,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $placement_before $name] master location status
-  if {$status in {PLACED LOCKED} && $master eq [[$inst getMaster] getName]} {
+  if {$status in {PLACED LOCKED} && [eco_same_pins $master [[$inst getMaster] getName]]} {
     lappend locked $inst $status
     $inst setPlacementStatus LOCKED
   }
@@ -280,7 +283,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $placement_before $name] master location status
-  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+  if {![eco_same_pins $master [[$inst getMaster] getName]] || $location ne [$inst getLocation]} {
     lappend changed $inst
   }
 }
