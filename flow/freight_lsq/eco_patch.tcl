@@ -265,7 +265,24 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# New and resized cells keep a site from their neighbours, so that the
+# unchanged cells beside them keep their pins' access points and wires:
+# an unchanged register beside the route's new cells lost its scan
+# enable's access points in runs Z and AA (DRT-1231).
+set padded {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
+    lappend padded [$inst getName]
+  }
+}
+if {[llength $padded]} {
+  set_placement_padding -instances $padded -left 1 -right 1
+}
+puts "ECO: [llength $padded] cells legalized with a site of padding"
 detailed_placement
+if {[llength $padded]} {
+  set_placement_padding -instances $padded -left 0 -right 0
+}
 foreach {inst status} $locked {
   $inst setPlacementStatus $status
 }
