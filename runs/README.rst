@@ -91,10 +91,16 @@ bank Z, slew ECO         sign-off, extracted        +3.8         0           +6.
 top Z, func, routed      detailed route (8)         -41.5        -2,757      -1.5        0 (GRT)        0      n/a          run_z
 top Z, eco, func         ECO report (15)            +0.1         0           +2.6        0 (GRT)        0      n/a          run_z
 top Z, eco_route, func   ECO report (15)            -9.0         -30.3       +5.4        0 (GRT)        0      n/a          run_z
+bank AA, slew ECO        sign-off, extracted        +3.8         0           +6.1        0 (GRT)        0      6,908.0 (1)  run_aa
+top AA, patch_whole      ECO report (16)            -17.2        -27.3       +6.0        0 (GRT)        0      n/a          run_aa
+bank AB, slew ECO        sign-off, extracted        +3.8         0           +6.1        0 (GRT)        0      6,908.0 (1)  run_ab
+top AB, func, routed     detailed route (8)         -41.5        -2,757      -1.5        0 (GRT)        0      n/a          run_ab
+top AB, eco, func        ECO report (15)            +0.1         0           +2.6        0 (GRT)        0      n/a          run_ab
+top AB, eco_patch        late ECO session (17)      -10.2        n/a         -1.1        0 (GRT)        22     n/a          run_ab
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
 
 (1) At synthesis, without wires, against -269.7 ps for the flat synthesis
-of the same RTL; for runs G, K, L, N, O2, V, Y and Z, the bank's whole cell area as sign-off gives it.
+of the same RTL; for runs G, K, L, N, O2, V, Y, Z, AA and AB, the bank's whole cell area as sign-off gives it.
 (2) The repair tool's figure on global-route parasitics after its own
 repair, all modes together.
 (3) Single-corner sessions on the flow's global-route SPEF, on views of
@@ -135,3 +141,10 @@ signoff.csv; its verdict line was lost with the build machine
 (release_1_2, section 6).
 (15) The ECO's own report on the flow's extraction, in func, after the
 swaps of its last pass (release_1_2, section 6; run_z, section 4).
+(16) The late ECO routed whole (``eco_patch_whole``) on the routed ECO
+round's database: its own report on the flow's extraction, in func,
+after the whole route; its first threshold pass left the same -17.2 ps,
+and the run ended before its other passes (run_aa, section 4).
+(17) The late ECO's session on the threshold ECO's final extraction,
+before its mends; the DRC column gives the markers that its second
+routing round left beside the kept wiring (run_ab, section 4).

@@ -1,0 +1,105 @@
+.. ==========================================================================
+.. run_ab.rst - run AB, the late ECO from the threshold ECO
+.. ==========================================================================
+
+=============================================
+Run AB: the late ECO from the threshold ECO
+=============================================
+
+1. The run
+==========
+
+Run AB takes the flow from an empty build/ on a new build machine of the
+same kind (15 cores, 47 GB), on 2027-01-01, in the order of runs Z and
+AA: the bank at 8 threads (``make bank-slew NUM_CORES=8``), the top at 12
+from its synthesis on the placed bank's views, its placement and routed
+stages on the views of the bank's ECO, and its late ECO (8 threads) on
+those of the bank's slew ECO. The bank's stages are those of 54075da,
+whose ECO scripts differ from run Z's only in where ``eco_same_pins`` is
+defined. The top's stages to its threshold ECO are those of run Z; its
+late ECO (``eco_patch``) is that of 54075da, which starts from the
+threshold ECO (variant ``eco``) instead of the routed ECO round
+(``eco_route``, no longer built), keeps the wires of cells that the
+repair gives a threshold twin, and legalizes new and resized cells with a
+site of padding.
+
+2. Steps
+========
+
+=============================================================  ===========  ==========================================
+Step                                                           Times        Outcome
+=============================================================  ===========  ==========================================
+bank synthesis to placement                                    06:25-06:32
+top synthesis on the placed bank's views                       06:33-06:34
+bank clock tree, routing, fill and final report                06:32-07:22  no marker
+bank ECO (repair, whole route, threshold passes)               07:22-08:08  20 nets split, 4 drivers upsized; func:
+                                                                            setup +3.1 ps at SS
+top floorplan and placement on the ECO's bank views            08:08-08:20  setup at SS: func -18.3 ps, half +20.0 ps
+                                                                            (limit -55.6 ps)
+bank slew ECO (grown driver, whole route, threshold passes)    08:08-08:58  ``_40704_`` AND2x2 to AND2x4 (325.3 to
+                                                                            260.2 ps); func: setup +3.8 ps, hold
+                                                                            +5.6 ps, no slew pin
+``signoff run signoff/lsq_bank.toml -j 3 --record``            08:58-09:35  SIGNOFF PASS
+top clock tree, routing, fill, final report, threshold ECO     08:20-09:33  func: -41.5 ps after the detailed route,
+                                                                            +0.1 ps and +2.6 ps after ``eco``,
+                                                                            7 slew pins
+top late ECO (``eco_patch``)                                   09:33-10:49  stopped in its third routing round: the
+                                                                            same markers after each (section 4)
+top late ECO routed whole (``eco_patch_whole``)                10:43-       section 5
+=============================================================  ===========  ==========================================
+
+Every figure that run Z also gave came out equal: the bank's ECO and
+slew ECO, the bank's sign-off, the top's placement, its detailed route
+and its threshold ECO.
+
+3. The bank
+===========
+
+Sign-off of the bank's slew ECO gave SIGNOFF PASS with 28 items passed
+and the figures of runs Z and AA: setup +3.827 ps at SS, hold +6.134 ps
+at FF, power 15.843 mW, 41,729 cells at synthesis, 29 of 30 and 20 of 20
+mutants, DRC clean in 36 of 136 windows. Its ``--record`` left
+runs/signoff.csv unchanged.
+
+4. The top's late ECO
+=====================
+
+The late ECO's session read the threshold ECO's final extraction at
+-10.2 ps setup at SS and -1.1 ps hold at FF in func, where that stage's
+own report had read +0.1 ps and +2.6 ps: a new session of the same
+wiring again read the worst path worse than the swaps had left it, here
+by 10.3 ps. It found 40 pins over its 300 ps limit, split 2 nets
+(net10423 with 34 loads by a BUFx16f, net11724 by a BUFx8) and grew 3
+drivers of ``rsp0_data`` from BUFx2 to BUFx3. The repair fixed 158
+endpoints below its 12 ps margin (15 cells resized, 9 of them threshold
+twins that kept their wires, 2 buffers, 1 clone, 6 pin swaps) and added
+15 hold buffers: +12.3 ps setup and +2.1 ps hold on its estimates. Its
+29 new or changed cells were legalized with a site of padding, and 495
+nets were routed beside the kept wiring.
+
+The first routing round had no DRT-1231 stop. Its violations fell from
+1,829 after the first iteration to 13 metal spacing markers on M2, and
+its last iterations left 19: one metal spacing marker on VDD and
+``clock_trunk_4``, and 18 "Rect Only" markers on the wires of five clock
+trunk nets (``clock_trunk_2`` to ``clock_trunk_6``), which were not in
+the set and which the router had reworked while it repaired the tiles
+around them. The second round took those nets and every net within
+1 um of the markers, 161 nets in all, and routed them again. It ended
+with 22 markers: the 19 of the first round at the same coordinates, on
+the same clock trunk nets, which it had routed again, and three more
+"Rect Only" markers on ``clock_trunk_4`` at (191.26, 30.61). A round
+that routes the clock trunks again gives them back the same shapes, so
+the stage was stopped in its third round (210 nets) as not converging;
+it would have stopped itself after its fourth. The top's clock trunks
+were clean after the flow's own detailed route, which routes every net
+from its guides; the route beside the kept wiring reworks them only
+where it repairs the tiles around them.
+
+5. The late ECO routed whole
+============================
+
+``eco_patch_whole`` ran from 10:43 on the same database with the same
+mends (its session's figures equal section 4's to the routing step),
+gave the changed nets fresh guides and routed the block whole again from
+its guides at 12 threads. Its first detailed routing iteration ended with
+14,076 violations. It had not finished when this record was written.

@@ -30,37 +30,41 @@ each level's log and status under build/signoff_logs. No layout of the
 current RTL has done so at both levels, and no release is signed off.
 The last finished layout of both levels is release 1.2 (bank 3230fba,
 top 6470269): SIGNOFF FAIL at both levels. A whole `make signoff` takes
-longer than one working session (in run Z, four and a half hours from an
-empty build/ to the top's late ECO, before the top's sign-off and own
-checks), so runs build the
-stages in the order of `make signoff NUM_CORES=8` one after another on a
-kept build/, each stage started again where its inputs' content changed.
+longer than one working session (in run AB, 3 h 9 min from an empty
+build/ to the top's late ECO, before the top's sign-off and own checks),
+so runs build the stages in the order of `make signoff NUM_CORES=8` one
+after another on a kept build/, each stage started again where its
+inputs' content changed.
 
-**Run Z** (runs/run_z.rst), from an empty build/ on 2026-12-29, with the
-stages of 4efd956 (the top's late ECO of 70d9180):
+**Run AB** (runs/run_ab.rst), from an empty build/ on 2027-01-01, with
+the stages of 54075da:
 
 - `lsq_bank`: **SIGNOFF PASS** on its slew ECO (variant `eco_slew`):
   setup +3.8 ps at SS, hold +6.1 ps at FF, worst slew 309.9 ps, drop
-  0.40%, 29 of 30 and 20 of 20 mutants.
-- `freight_lsq`, not signed off: built on the views of the bank's ECO
-  (variant `eco`), it was placed with setup at SS of -18.3 ps in func
-  and +20.0 ps in half (limit -55.6 ps) and routed with no marker. On the
-  flow's extraction in func, setup at SS read -41.5 ps and hold at FF
-  -1.5 ps after the detailed route, +0.1 ps and +2.6 ps after the
-  threshold ECO (`eco`, 7 pins up to 324.4 ps against the 320 ps slew
-  limit), and -9.0 ps (6 endpoints) and +5.4 ps after the routed ECO
-  round (`eco_route`), with the inputs of two placement buffers at 379.6
-  and 372.4 ps. The late ECO (`eco_patch`) split 3 nets, grew 3
-  port drivers and repaired setup to +12.4 ps on its estimates, but its
-  route beside the kept wiring stopped with DRT-1231 (a pin of an
-  unchanged register without an access point), so the top has no final
-  database. The top's `signoff run` and the own checks
-  of `scripts/final_checks.sh` have not run on it.
+  0.40%, 29 of 30 and 20 of 20 mutants, the figures of runs Z and AA.
+- `freight_lsq`, not signed off and with no final database: placed at
+  -18.3 ps in func and +20.0 ps in half (limit -55.6 ps), routed with no
+  marker; on the flow's extraction in func, setup at SS -41.5 ps and hold
+  at FF -1.5 ps after the detailed route, +0.1 ps and +2.6 ps after the
+  threshold ECO (`eco`, 7 pins over the 320 ps slew limit). The late
+  ECO (`eco_patch`), now started from `eco`, read that wiring at
+  -10.2 ps and -1.1 ps in a session of its own, split 2 nets, grew 3
+  port drivers and repaired to +12.3 ps and +2.1 ps on its estimates. Its
+  route beside the kept wiring had no DRT-1231 stop, but each round left
+  markers on the wires of five clock trunk nets ("Rect Only" on M3 and
+  M4, 19 and then 22 at the same places), so it was stopped. The
+  variant routed whole (`eco_patch_whole`) made the same mends and had
+  not finished when this README was written (runs/run_ab.rst, section 5).
+- The top's `signoff run` and the own checks of `scripts/final_checks.sh`
+  have not run on a layout of the current RTL.
 
-**Run Y** (runs/release_1_2.rst, sections 5 and 6) ran the same stages
-on another build machine and did not finish: that machine was replaced,
-with every database and log, while the top's routed ECO round was in
-its last pass. Every figure that both runs gave is equal in run Z.
+**Runs Z and AA** (runs/run_z.rst, runs/run_aa.rst) gave the same bank
+sign-off and the same top figures to the top's routed ECO round
+(`eco_route`, -9.0 ps, two slew pins), from which both late ECO
+variants then started. The local route stopped with DRT-1231 at an
+unchanged register's scan enable in run Z; in run AA it went on past the
+stop with that pin's net and the whole-route variant ended clean at
+-17.2 ps, and neither finished before that build machine was replaced.
 
 **Earlier releases.** Release 1.2 (3230fba for the bank, 6470269 for the
 top, runs/release_1_2.rst) gave SIGNOFF FAIL at both levels: the bank on
@@ -92,22 +96,22 @@ from CI's `signoff run --only lock,design,bench,coverage,mutants` at
 | Mutants, bank | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (the survivor, `ren_in` of the return-tag register file stuck at 1, differs only while the file's read clock is gated off by the same enable) | 4dc9558, signoff mutants |
 | Mutants, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 4dc9558, signoff mutants |
 | Coverage, lines / branches | 90% | bank 100% / 100%, top 100% / 99.7% (286 of 287 branches) | 4dc9558, signoff coverage |
-| Gate-level simulation | every run, four starts | passes at both levels (bank: 20 of 20 items) | bank run Z, top release 1.2, signoff gatesim |
+| Gate-level simulation | every run, four starts | passes at both levels (bank: 20 of 20 items) | bank run AB, top release 1.2, signoff gatesim |
 | Placed setup at SS | -55.6 ps | top -18.3 ps in func, +20.0 ps in half; bank -1.3 ps | top runs Y and Z; bank 9863bc5 (runs/bank_trial_placement.rst, R8) |
-| Routed setup at SS | >= 0 | bank +3.8 ps; top -10.1 ps in func (open) | bank run Z, signoff slack; top release 1.2 |
-| Routed hold at FF, every mode | >= 0 | bank +6.1 ps; top +3.6 ps | bank run Z, signoff slack; top release 1.2 |
-| Slew | 320 ps | bank 309.9 ps; top 338.5 ps at five pins (open) | bank run Z, top release 1.2, signoff electrical |
+| Routed setup at SS | >= 0 | bank +3.8 ps; top -10.1 ps in func (open) | bank run AB, signoff slack; top release 1.2 |
+| Routed hold at FF, every mode | >= 0 | bank +6.1 ps; top +3.6 ps | bank run AB, signoff slack; top release 1.2 |
+| Slew | 320 ps | bank 309.9 ps; top 338.5 ps at five pins (open) | bank run AB, top release 1.2, signoff electrical |
 | Clock skew, insertion (clk port to every register and SRAM, flat) | 100 ps, 595 ps | met | release 1.2, scripts/clock_report.sh |
-| Clock-pin slew at TT | 60 ps | bank 50.2 ps; top met | bank run Z, top release 1.2, signoff clocks |
-| IR drop by rail | bank 0.5%, top 1.9% | bank 0.31% (VDD), 0.40% (VSS); top met | bank run Z, top release 1.2, signoff ir |
-| Power at the workload | stated | bank 15.84 mW; whole block 82.03 mW at TT (estimate: the predictor SRAMs at the specification's figure) | bank run Z, top release 1.2, signoff power |
-| Routing, DRC and LVS | clean | bank clean in 36 of 136 windows, LVS passes; top: one V1 spacing marker in 185 of 924 windows (open), LVS passes | bank run Z, top release 1.2, signoff routing, drc, lvs |
+| Clock-pin slew at TT | 60 ps | bank 50.2 ps; top met | bank run AB, top release 1.2, signoff clocks |
+| IR drop by rail | bank 0.5%, top 1.9% | bank 0.31% (VDD), 0.40% (VSS); top met | bank run AB, top release 1.2, signoff ir |
+| Power at the workload | stated | bank 15.84 mW; whole block 82.03 mW at TT (estimate: the predictor SRAMs at the specification's figure) | bank run AB, top release 1.2, signoff power |
+| Routing, DRC and LVS | clean | bank clean in 36 of 136 windows, LVS passes; top: one V1 spacing marker in 185 of 924 windows (open), LVS passes | bank run AB, top release 1.2, signoff routing, drc, lvs |
 | Scan shift through every chain | passes | passes (3 chains in the bank, 15 at the top) | release 1.2, scripts/scan_sim.sh |
 | Four-state power-off simulation | no unknown at outputs or always-on flops | passes from a zero start and from random starts (seeds 1 to 40 at 57f971c; 1, 2, 5 and 21 in CI) | CI, tb/power/run_power_off.sh |
 | Clamp check on the final top | every east output through an always-on clamp | passes (538 outputs, 538 clamps) | release 1.2, scripts/check_clamps.sh |
 | Flat timing, both netlists and SPEFs | met in every mode and corner | met | release 1.2, scripts/flat_timing.sh |
 | SLVT share | at most 32% of cells | met | release 1.2, scripts/slvt_share.py |
-| Bank cells | planned 25,000 (limit 50,000) | 41,729 at synthesis | bank run Z, signoff size |
+| Bank cells | planned 25,000 (limit 50,000) | 41,729 at synthesis | bank run AB, signoff size |
 | Top's own cells | planned 17,000 (limit 34,000) | 25,348 at synthesis | first full pass, signoff size |
 | Channels between partitions | <= 12 um | 10.152 um | scripts/floorplan_report.py |
 | Outline | bank 12,200 to 12,950 um2, top at most 90,200 um2, about 2:1 | bank 75.384 x 166.860 um (12,578.6 um2), top 412.128 x 212.490 um (87,573.1 um2) | RTL freeze, runs/rtl_freeze.rst |
@@ -136,12 +140,18 @@ SDC without its driving cell, and limit the slew at every input pin to
 320 ps.
 
 After routing, each level runs ECO stages as scripted steps on the
-routed database: repair with locked unchanged cells, the block routed
-whole again from its guides, then threshold swaps that keep every wire
-(`make bank-eco`, the top's `eco` and `eco_route`). The bank's slew ECO
-(`make bank-slew`) grows a slew driver that has no threshold twin and
-routes the bank whole again. The top's late ECO (`eco_patch`) routes its
-changed nets beside the kept wiring. Final reports extract with the vias'
+routed database. The bank's ECO (`make bank-eco`) repairs with locked
+unchanged cells, routes the block whole again from its guides and then
+makes threshold swaps that keep every wire; its slew ECO (`make
+bank-slew`) grows a slew driver that has no threshold twin and routes the
+bank whole again. The top makes threshold swaps on its detailed route
+(`eco`), and its late ECO (`eco_patch`) starts from them: it splits slow
+nets, repairs setup and hold and routes only its new, moved and resized
+cells' nets beside the kept wiring. Its variant `eco_patch_whole` makes
+the same mends, routes the block whole again from its guides and then
+makes the threshold passes. The top's routed ECO round (`eco_route`, a
+whole route after new cells) stays in flow/freight_lsq/Makefile, outside
+`make` and CI; it last ran at e8a99fe (runs/run_aa.rst). Final reports extract with the vias'
 resistance at both levels, as sign-off does. Make redoes a stage when the
 content of an input changes, not its date (scripts/source_dates.py). The
 top's runs use 12 threads, its late ECO 8; the bank's flow, ECO and slew
@@ -174,22 +184,23 @@ Open:
 - Sign-off of both levels in one run, with the own checks (Status).
 - The top's paths from `rsp0_ready` into `u_return` fail setup again at
   each run's global route and were the top's worst miss in release 1.2.
-- The top's routed ECO round (`eco_route`) moved the worst path by more
-  than the 15 ps that its repair works to above zero: in runs Y and Z its
-  whole route took it to -69.1 ps (`u_dispatch.bank_op_data[173]`), and
-  the swaps after it ended at -9.0 ps with two placement buffers' inputs
-  over the slew limit, which the late ECO must then mend. Each new
-  session of the same wiring read the worst path up to 5.9 ps worse than
-  the swaps had left it.
-- The top's late ECO routes beside the kept wiring, which the bank's
-  slew ECO showed the detailed router rewrites (the clock spine, with 28
-  markers and setup -5.9 ps); on run Z it stopped with DRT-1231 on
-  `u_dispatch.bank_op_data[283]`'s scan enable, a pin that it did not
-  change (runs/run_z.rst, section 4). The local route now takes the net of
-  such a pin into its set and routes again (a first try found the pin
-  but not its register, whose lookup is mended and has not run), and the
-  variant `eco_patch_whole` routes the block whole instead; neither has
-  run to its end.
+- Each whole route of the top has moved its worst path by tens of ps:
+  the routed ECO round's took it to -69.1 ps in runs Y and Z
+  (`u_dispatch.bank_op_data[173]`) and its swaps back only to -9.0 ps,
+  and the late ECO routed whole (`eco_patch_whole`) ended at -17.2 ps in
+  run AA (`rsp1_ready` into `u_return`). Each new session of the same
+  wiring read the worst path up to 5.9 ps worse than the swaps had left
+  it.
+- The top's late ECO beside the kept wiring (`eco_patch`) did not
+  converge in run AB: from `eco`, with its new cells a site from their
+  neighbours, it had no DRT-1231 stop, but the router reworked five
+  clock trunk nets around the tiles that it repaired and left "Rect Only"
+  markers on M3 and M4, which routing those trunks again gave back at the
+  same places (runs/run_ab.rst, section 4), as the bank's slew ECO had
+  on its clock spine (28 markers, setup -5.9 ps). The stage stops on any
+  marker left. Its DRT-1231 retry (a stopped round takes the pin's net
+  into its set) ran only in run AA, went past the stop and did not
+  finish.
 - Sign-off's DRC samples windows (36 of 136 in the bank, 185 of 924 at
   the top in release 1.2), so a clean DRC covers only the windows drawn.
 - The bank's own clock budget (50 ps over every sink, 25 ps after the
