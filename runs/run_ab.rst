@@ -98,8 +98,40 @@ where it repairs the tiles around them.
 5. The late ECO routed whole
 ============================
 
-``eco_patch_whole`` ran from 10:43 on the same database with the same
-mends (its session's figures equal section 4's to the routing step),
-gave the changed nets fresh guides and routed the block whole again from
-its guides at 12 threads. Its first detailed routing iteration ended with
-14,076 violations. It had not finished when this record was written.
+``eco_patch_whole`` ran from 10:43 to 11:42 on the same database with
+the same mends (its session's figures equal section 4's to the routing
+step), gave the changed nets fresh guides and routed the block whole
+again from its guides at 12 threads: 14,076 violations after the first
+iteration, none at the end (31 min 22 s). Its threshold passes then
+ran on the flow's extraction in func:
+
+==========================================  ==========  ==========  ==========  ==================
+After                                       Setup (ps)  Endpoints   Hold (ps)   Slew pins over 320
+==========================================  ==========  ==========  ==========  ==================
+the whole route                             -5.7        9           +3.0        0
+the threshold pass (8 cells to SLVT)        -5.7        4           +3.0        0
+the pass with registers (4 registers)       -1.1        1           +3.0        0
+the last pass, 5 ps margin (12 cells)       -1.1        1           +3.0        0
+==========================================  ==========  ==========  ==========  ==================
+
+The worst path left runs from ``rsp1_ready`` into
+``u_return.g_buffer[3].u_buffer.offer_data[7]``, every gate on it SLVT
+already:
+
+.. code-block:: text
+
+   clock network delay (propagated)                 491.7   the port budget's reference
+   input external delay                     500.0   991.7
+   input696/Y (BUFx4f)                       24.5  1019.1
+   _26888_/Y (OR2x6) .. _37101_/Y (AO221x2)        1177.2
+   rebuffer14791/Y (BUFx10)                  25.9  1203.2
+   place10335/Y (BUFx12f, fanout 5)          77.3  1280.5
+   place10334/Y (BUFx6f, fanout 24)          47.2  1327.7
+   place10332/Y (BUFx4f, fanout 12)          41.9  1369.6
+   _37624_/Y (AO21x1)                        52.8  1489.0
+   capture clock network delay              425.0  1536.0
+   slack                                             -1.1 (VIOLATED)
+
+The capturing register's clock arrives 66.7 ps before the mean arrival
+that the port budget is taken from, and the load enable's buffer tree
+(fan-outs 5, 24 and 12) takes 166 ps of the path.

@@ -53,8 +53,12 @@ the stages of 54075da:
   route beside the kept wiring had no DRT-1231 stop, but each round left
   markers on the wires of five clock trunk nets ("Rect Only" on M3 and
   M4, 19 and then 22 at the same places), so it was stopped. The
-  variant routed whole (`eco_patch_whole`) made the same mends and had
-  not finished when this README was written (runs/run_ab.rst, section 5).
+  variant routed whole (`eco_patch_whole`) made the same mends, routed
+  the block whole with no marker and after its threshold passes read
+  -1.1 ps setup at SS (one endpoint, `rsp1_ready` into
+  `u_return.g_buffer[3].u_buffer.offer_data[7]`), +3.0 ps hold at FF and
+  no slew pin over 320 ps, so that variant has a final database, but not
+  one that the flow reads as met (runs/run_ab.rst, section 5). PROBE
 - The top's `signoff run` and the own checks of `scripts/final_checks.sh`
   have not run on a layout of the current RTL.
 
@@ -145,13 +149,15 @@ unchanged cells, routes the block whole again from its guides and then
 makes threshold swaps that keep every wire; its slew ECO (`make
 bank-slew`) grows a slew driver that has no threshold twin and routes the
 bank whole again. The top makes threshold swaps on its detailed route
-(`eco`), and its late ECO (`eco_patch`) starts from them: it splits slow
-nets, repairs setup and hold and routes only its new, moved and resized
-cells' nets beside the kept wiring. Its variant `eco_patch_whole` makes
-the same mends, routes the block whole again from its guides and then
-makes the threshold passes. The top's routed ECO round (`eco_route`, a
-whole route after new cells) stays in flow/freight_lsq/Makefile, outside
-`make` and CI; it last ran at e8a99fe (runs/run_aa.rst). Final reports extract with the vias'
+(`eco`), and its late ECO starts from them: it splits slow nets, repairs
+setup and hold, gives the changed nets fresh guides, routes the block
+whole again and makes three threshold passes (variant `eco_patch_whole`,
+the top that sign-off and the hand-off read). The same mends routed only
+beside the kept wiring (variant `eco_patch`) and the top's routed ECO
+round (`eco_route`, a whole route after new cells) stay in
+flow/freight_lsq/Makefile, outside `make` and CI; `eco_patch` last ran
+at 54075da (runs/run_ab.rst) and `eco_route` at e8a99fe
+(runs/run_aa.rst). Final reports extract with the vias'
 resistance at both levels, as sign-off does. Make redoes a stage when the
 content of an input changes, not its date (scripts/source_dates.py). The
 top's runs use 12 threads, its late ECO 8; the bank's flow, ECO and slew
