@@ -135,3 +135,14 @@ already:
 The capturing register's clock arrives 66.7 ps before the mean arrival
 that the port budget is taken from, and the load enable's buffer tree
 (fan-outs 5, 24 and 12) takes 166 ps of the path.
+
+A run of sign-off's ``slack`` and ``electrical`` alone on this database
+(``signoff run`` with ``--only slack,electrical``, no sign-off, on a copy
+of signoff/freight_lsq.toml naming ``eco_patch_whole``) passed both:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 102 s
+   figures: period_ns=1.111 setup_slack_ns=0.001126 hold_slack_ns=0.005939
+
+Sign-off reads setup at +1.1 ps where the flow's session read -1.1 ps.
