@@ -15,10 +15,11 @@ on the switched supply VDD_SW behind isolation clamps.
 
 ![Routed freight_lsq](runs/top_final.png)
 
-*The routed top of run T after both of its ECO stages (runs/top_closure.rst,
-section 11): the four banks along the north, the predictor SRAMs in the
-north-west corner, the top's cells in the west column and the south strip.
-The bank of run T (runs/bank_closure.rst, section 13) is in
+*The routed top of run AB after its late ECO routed whole (variant
+`eco_patch_whole`, runs/run_ab.rst, section 5), drawn by
+scripts/layout_picture.py: the four banks along the north, the predictor
+SRAMs in the north-west corner, the top's cells in the west column and
+the south strip. The bank of run AB's slew ECO is in
 runs/bank_final.png.*
 
 ## Status
