@@ -97,6 +97,8 @@ bank AB, slew ECO        sign-off, extracted        +3.8         0           +6.
 top AB, func, routed     detailed route (8)         -41.5        -2,757      -1.5        0 (GRT)        0      n/a          run_ab
 top AB, eco, func        ECO report (15)            +0.1         0           +2.6        0 (GRT)        0      n/a          run_ab
 top AB, eco_patch        late ECO session (17)      -10.2        n/a         -1.1        0 (GRT)        22     n/a          run_ab
+top AB, patch_whole      ECO report (15)            -1.1         -1.1        +3.0        0 (GRT)        0      n/a          run_ab
+top AB, patch_whole      sign-off, extracted (18)   +1.1         0           +5.9        0 (GRT)        0      4,926.9      run_ab
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
 
 (1) At synthesis, without wires, against -269.7 ps for the flat synthesis
@@ -148,3 +150,5 @@ and the run ended before its other passes (run_aa, section 4).
 (17) The late ECO's session on the threshold ECO's final extraction,
 before its mends; the DRC column gives the markers that its second
 routing round left beside the kept wiring (run_ab, section 4).
+(18) func at SS; half +1.4 ps. Sign-off failed on one DRC marker of the
+kit's deck (V1.S.2), which the router does not check (run_ab, section 6).

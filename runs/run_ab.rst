@@ -45,7 +45,10 @@ top clock tree, routing, fill, final report, threshold ECO     08:20-09:33  func
                                                                             7 slew pins
 top late ECO (``eco_patch``)                                   09:33-10:49  stopped in its third routing round: the
                                                                             same markers after each (section 4)
-top late ECO routed whole (``eco_patch_whole``)                10:43-       section 5
+top late ECO routed whole (``eco_patch_whole``)                10:43-11:42  no marker; func: setup -1.1 ps, hold
+                                                                            +3.0 ps, no slew pin (section 5)
+``signoff run signoff/freight_lsq.toml -j 10 --record``        11:46-12:14  SIGNOFF FAIL on ``drc`` alone, one
+                                                                            V1.S.2 marker (section 6)
 =============================================================  ===========  ==========================================
 
 Every figure that run Z also gave came out equal: the bank's ECO and
@@ -146,3 +149,45 @@ of signoff/freight_lsq.toml naming ``eco_patch_whole``) passed both:
    figures: period_ns=1.111 setup_slack_ns=0.001126 hold_slack_ns=0.005939
 
 Sign-off reads setup at +1.1 ps where the flow's session read -1.1 ps.
+
+6. Sign-off of the top
+======================
+
+``signoff run signoff/freight_lsq.toml -j 10 --record`` ran from 11:46 to
+12:14 on the top routed whole (``eco_patch_whole``, the configuration of
+3b890b8) and the bank of section 3:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 622 s
+   PASS  gatesim      22 of 22 items passed, 675 s
+   PASS  ir           3 of 3 items passed, 689 s
+   PASS  mutants      2 of 2 items passed, 1550 s
+   FAIL  drc          3 of 4 items passed, 1605 s
+         fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (14.25, 78.67) in freight_lsq; stock blocks have none
+         note: the deck ran on 185 of the die's 924 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL freight_lsq (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================================  ================================================
+Figure                                 Sign-off of run AB's top
+=====================================  ================================================
+setup at SS                            +1.126 ps in func, +1.443 ps in half
+hold at FF (every mode)                +5.939 ps
+slew, worst pin                        281.5 ps at SS (``_37191_/A``)
+clock-pin slew at TT                   34.0 ps
+port register skew at SS               17.1 ps (limit 55.6 ps)
+drop                                   0.74% VDD, 0.95% VDD_SW, 1.30% VSS
+power                                  81.875 mW
+cell area (the top's own cells)        4,926.9 um2
+synthesis cells (the top's own)        28,443
+mutants                                30 of 30, control 20 of 20
+DRC                                    one V1.S.2 marker in 185 of 924 windows
+=====================================  ================================================
+
+The only failing item is one via-spacing marker of the kit's deck, a
+rule that the detailed router does not check, as in release 1.2 (one
+V1.S.2 marker at 60.05, 68.41). ``--record`` wrote these figures into
+runs/signoff.csv. ``make handoff`` ran beside it from 11:46 and passed; the
+own checks of scripts/final_checks.sh then started and had passed only
+``scan_bank`` when the run ended, so they give no verdict on this top.

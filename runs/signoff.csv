@@ -4,19 +4,19 @@ freight_lsq,bench_half_ops_per_100_cycles,145
 freight_lsq,bench_ops_per_100_cycles,200
 freight_lsq,bench_responses_per_100_cycles,200
 freight_lsq,bench_squash_latency_cycles,7
-freight_lsq,cell_area_um2,4930.12
+freight_lsq,cell_area_um2,4926.93
 freight_lsq,core_area_um2,86228.6
 freight_lsq,die_area_um2,87573.1
 freight_lsq,excepted_endpoints,2382
 freight_lsq,exceptions,11
-freight_lsq,hold_slack_ns,0.003584
+freight_lsq,hold_slack_ns,0.005939
 freight_lsq,max_delays_ns,1.111
 freight_lsq,period_ns,1.111
-freight_lsq,power_mw,82.6458
-freight_lsq,setup_slack_ns,0.003447
-freight_lsq,synth_cells,28266
-freight_lsq,timed_endpoints,38601
-freight_lsq,wire_length_um,446507
+freight_lsq,power_mw,81.8754
+freight_lsq,setup_slack_ns,0.001126
+freight_lsq,synth_cells,28443
+freight_lsq,timed_endpoints,39051
+freight_lsq,wire_length_um,439112
 lsq_bank,bench_forward_latency_cycles,9
 lsq_bank,bench_half_ops_per_100_cycles,145
 lsq_bank,bench_ops_per_100_cycles,200

@@ -29,8 +29,10 @@ gives SIGNOFF PASS at both levels and the own checks of
 `scripts/final_checks.sh` pass. `make signoff` fails otherwise, keeping
 each level's log and status under build/signoff_logs. No layout of the
 current RTL has done so at both levels, and no release is signed off.
-The last finished layout of both levels is release 1.2 (bank 3230fba,
-top 6470269): SIGNOFF FAIL at both levels. A whole `make signoff` takes
+The last finished layout of both levels is run AB's (the flow of
+54075da, the top's sign-off configuration of 3b890b8): SIGNOFF PASS for
+the bank, SIGNOFF FAIL for the top on one DRC marker. The last release
+is 1.2 (bank 3230fba, top 6470269): SIGNOFF FAIL at both levels. A whole `make signoff` takes
 longer than one working session (in run AB, 3 h 9 min from an empty
 build/ to the top's late ECO, before the top's sign-off and own checks),
 so runs build the stages in the order of `make signoff NUM_CORES=8` one
@@ -43,26 +45,26 @@ the stages of 54075da:
 - `lsq_bank`: **SIGNOFF PASS** on its slew ECO (variant `eco_slew`):
   setup +3.8 ps at SS, hold +6.1 ps at FF, worst slew 309.9 ps, drop
   0.40%, 29 of 30 and 20 of 20 mutants, the figures of runs Z and AA.
-- `freight_lsq`, not signed off and with no final database: placed at
-  -18.3 ps in func and +20.0 ps in half (limit -55.6 ps), routed with no
-  marker; on the flow's extraction in func, setup at SS -41.5 ps and hold
-  at FF -1.5 ps after the detailed route, +0.1 ps and +2.6 ps after the
-  threshold ECO (`eco`, 7 pins over the 320 ps slew limit). The late
-  ECO (`eco_patch`), now started from `eco`, read that wiring at
-  -10.2 ps and -1.1 ps in a session of its own, split 2 nets, grew 3
-  port drivers and repaired to +12.3 ps and +2.1 ps on its estimates. Its
-  route beside the kept wiring had no DRT-1231 stop, but each round left
-  markers on the wires of five clock trunk nets ("Rect Only" on M3 and
-  M4, 19 and then 22 at the same places), so it was stopped. The
-  variant routed whole (`eco_patch_whole`) made the same mends, routed
-  the block whole with no marker and after its threshold passes read
-  -1.1 ps setup at SS (one endpoint, `rsp1_ready` into
-  `u_return.g_buffer[3].u_buffer.offer_data[7]`), +3.0 ps hold at FF and
-  no slew pin over 320 ps (runs/run_ab.rst, section 5). Sign-off's
-  `slack` and `electrical` alone (`--only`, no sign-off) passed on it:
-  setup +1.1 ps at SS, hold +5.9 ps at FF, 19 of 19 electrical items.
-- The top's `signoff run` and the own checks of `scripts/final_checks.sh`
-  have not run on a layout of the current RTL.
+- `freight_lsq`: **SIGNOFF FAIL** on `drc` alone (`signoff run
+  signoff/freight_lsq.toml -j 10 --record`, 28 passed): one V1.S.2
+  marker (corner-to-corner spacing of two V1 cuts with M2 end-caps,
+  23 nm) at (14.25, 78.67) um, in the 185 of 924 windows that the deck
+  ran on; the router does not check that rule. Every other check passed:
+  setup +1.1 ps at SS (func), hold +5.9 ps at FF, worst slew 281.5 ps,
+  drop 1.30% (VSS), 30 of 30 and 20 of 20 mutants, gate-level
+  simulation 22 of 22, LVS, `levels` on this run's bank. The top is the
+  late ECO routed whole (`eco_patch_whole`) on the threshold ECO
+  (`eco`): placed at -18.3 ps in func and +20.0 ps in half (limit
+  -55.6 ps), -41.5 ps after the detailed route and +0.1 ps after `eco`
+  on the flow's extraction; the late ECO split 2 nets, grew 3 port
+  drivers, repaired to +12.3 ps on its estimates, routed the block whole
+  with no marker, and its threshold passes left -1.1 ps on the flow's
+  extraction, which sign-off reads as +1.1 ps. The same mends routed
+  beside the kept wiring (`eco_patch`) left markers on five clock trunk
+  nets and were stopped (runs/run_ab.rst, sections 4 and 5).
+- The own checks of `scripts/final_checks.sh` were started on run AB's
+  databases after the hand-off and had passed only `scan_bank` when the
+  run ended; the rest did not run.
 
 **Runs Z and AA** (runs/run_z.rst, runs/run_aa.rst) gave the same bank
 sign-off and the same top figures to the top's routed ECO round
@@ -102,23 +104,23 @@ from CI's `signoff run --only lock,design,bench,coverage,mutants` at
 | Mutants, bank | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (the survivor, `ren_in` of the return-tag register file stuck at 1, differs only while the file's read clock is gated off by the same enable) | 4dc9558, signoff mutants |
 | Mutants, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 4dc9558, signoff mutants |
 | Coverage, lines / branches | 90% | bank 100% / 100%, top 100% / 99.7% (286 of 287 branches) | 4dc9558, signoff coverage |
-| Gate-level simulation | every run, four starts | passes at both levels (bank: 20 of 20 items) | bank run AB, top release 1.2, signoff gatesim |
+| Gate-level simulation | every run, four starts | passes at both levels (bank 20 of 20 items, top 22 of 22) | run AB, signoff gatesim |
 | Placed setup at SS | -55.6 ps | top -18.3 ps in func, +20.0 ps in half; bank -1.3 ps | top runs Y and Z; bank 9863bc5 (runs/bank_trial_placement.rst, R8) |
-| Routed setup at SS | >= 0 | bank +3.8 ps; top -10.1 ps in func (open) | bank run AB, signoff slack; top release 1.2 |
-| Routed hold at FF, every mode | >= 0 | bank +6.1 ps; top +3.6 ps | bank run AB, signoff slack; top release 1.2 |
-| Slew | 320 ps | bank 309.9 ps; top 338.5 ps at five pins (open) | bank run AB, top release 1.2, signoff electrical |
+| Routed setup at SS | >= 0 | bank +3.8 ps; top +1.1 ps in func, +1.4 ps in half | run AB, signoff slack |
+| Routed hold at FF, every mode | >= 0 | bank +6.1 ps; top +5.9 ps | run AB, signoff slack |
+| Slew | 320 ps | bank 309.9 ps; top 281.5 ps | run AB, signoff electrical |
 | Clock skew, insertion (clk port to every register and SRAM, flat) | 100 ps, 595 ps | met | release 1.2, scripts/clock_report.sh |
-| Clock-pin slew at TT | 60 ps | bank 50.2 ps; top met | bank run AB, top release 1.2, signoff clocks |
-| IR drop by rail | bank 0.5%, top 1.9% | bank 0.31% (VDD), 0.40% (VSS); top met | bank run AB, top release 1.2, signoff ir |
-| Power at the workload | stated | bank 15.84 mW; whole block 82.03 mW at TT (estimate: the predictor SRAMs at the specification's figure) | bank run AB, top release 1.2, signoff power |
-| Routing, DRC and LVS | clean | bank clean in 36 of 136 windows, LVS passes; top: one V1 spacing marker in 185 of 924 windows (open), LVS passes | bank run AB, top release 1.2, signoff routing, drc, lvs |
+| Clock-pin slew at TT | 60 ps | bank 50.2 ps; top 34.0 ps | run AB, signoff clocks |
+| IR drop by rail | bank 0.5%, top 1.9% | bank 0.31% (VDD), 0.40% (VSS); top 0.74% (VDD), 0.95% (VDD_SW), 1.30% (VSS) | run AB, signoff ir |
+| Power at the workload | stated | bank 15.84 mW; whole block 81.88 mW at TT (estimate: the predictor SRAMs at the specification's figure) | run AB, signoff power |
+| Routing, DRC and LVS | clean | bank clean in 36 of 136 windows, LVS passes; top: one V1.S.2 marker at (14.25, 78.67) um in 185 of 924 windows (open), routing and LVS pass | run AB, signoff routing, drc, lvs |
 | Scan shift through every chain | passes | passes (3 chains in the bank, 15 at the top) | release 1.2, scripts/scan_sim.sh |
 | Four-state power-off simulation | no unknown at outputs or always-on flops | passes from a zero start and from random starts (seeds 1 to 40 at 57f971c; 1, 2, 5 and 21 in CI) | CI, tb/power/run_power_off.sh |
 | Clamp check on the final top | every east output through an always-on clamp | passes (538 outputs, 538 clamps) | release 1.2, scripts/check_clamps.sh |
 | Flat timing, both netlists and SPEFs | met in every mode and corner | met | release 1.2, scripts/flat_timing.sh |
 | SLVT share | at most 32% of cells | met | release 1.2, scripts/slvt_share.py |
 | Bank cells | planned 25,000 (limit 50,000) | 41,729 at synthesis | bank run AB, signoff size |
-| Top's own cells | planned 17,000 (limit 34,000) | 25,348 at synthesis | first full pass, signoff size |
+| Top's own cells | planned 17,000 (limit 34,000) | 28,443 at synthesis | run AB, signoff size |
 | Channels between partitions | <= 12 um | 10.152 um | scripts/floorplan_report.py |
 | Outline | bank 12,200 to 12,950 um2, top at most 90,200 um2, about 2:1 | bank 75.384 x 166.860 um (12,578.6 um2), top 412.128 x 212.490 um (87,573.1 um2) | RTL freeze, runs/rtl_freeze.rst |
 | Bank utilization | 54% at the floorplan | 53.8% | floorplan log |
@@ -185,11 +187,15 @@ Closed:
   width and verdict scripts on good and bad inputs.
 - `make signoff` fails when a level does not give SIGNOFF PASS or an own
   check fails.
-- The bank's layout: SIGNOFF PASS on run Z's slew ECO (runs/run_z.rst).
+- The bank's layout: SIGNOFF PASS on its slew ECO in runs Z, AA and AB
+  (runs/run_ab.rst).
 
 Open:
 
 - Sign-off of both levels in one run, with the own checks (Status).
+- The top's one DRC marker in run AB (V1.S.2 at (14.25, 78.67) um), which
+  the router does not check: its nets are to be routed again by a
+  scripted ECO stage on the routed database, which has not been written.
 - The top's paths from `rsp0_ready` into `u_return` fail setup again at
   each run's global route and were the top's worst miss in release 1.2.
 - Each whole route of the top has moved its worst path by tens of ps:
