@@ -54,8 +54,11 @@ source_dates_test() {
   touch "$repo/same"
   printf 'c\n' > "$repo/changed"
   python3 scripts/source_dates.py "$repo" "$record" || return 1
-  [ "$(date -r "$repo/same" +%Y)" = 2026 ] && [ "$(date -r "$repo/same" +%m%d)" = 0101 ] || { echo "same: not restored"; return 1; }
-  [ "$(date -r "$repo/changed" +%m%d)" != 0101 ] || { echo "changed: given the old date"; return 1; }
+  # Whole dates in seconds: a day of the year alone matches on the same day
+  # of a later year.
+  local old_date; old_date=$(date -d '2026-01-01 00:00:00' +%s)
+  [ "$(date -r "$repo/same" +%s)" = "$old_date" ] || { echo "same: not restored"; return 1; }
+  [ "$(date -r "$repo/changed" +%s)" != "$old_date" ] || { echo "changed: given the old date"; return 1; }
   grep -q " changed\$" "$record" || return 1
   echo "source dates: restored and kept as expected"
 }
