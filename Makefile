@@ -87,11 +87,13 @@ top-route: top-place
 
 # The late ECO on the views of the bank's slew ECO, whose LEF must equal
 # the one that the top was built on, with the block routed whole again
-# (variant eco_patch_whole): the database that sign-off and the hand-off
-# read. Routed beside the kept wiring (variant eco_patch, outside make),
-# it left markers on the clock trunks in run AB.
+# (variant eco_patch_whole), then the metal ECO at the deck's via markers
+# (variant eco_drc): the database that sign-off and the hand-off read.
+# Routed beside the kept wiring (variant eco_patch, outside make), the late
+# ECO left markers on the clock trunks in run AB.
 top-final: top-route bank-slew
 	$(TOP_FLOW) BANK_STAGE=6_final BANK_SAME_LEF=$(CURDIR)/$(BANK_ECO_LEF) eco_patch_whole
+	$(TOP_FLOW) BANK_STAGE=6_final BANK_SAME_LEF=$(CURDIR)/$(BANK_ECO_LEF) eco_drc
 
 # ============================================================================
 # Sign-off
@@ -145,7 +147,7 @@ picture:
 # ============================================================================
 
 HANDOFF_DIR          ?= build/handoff
-HANDOFF_TOP_VARIANT  ?= eco_patch_whole
+HANDOFF_TOP_VARIANT  ?= eco_drc
 HANDOFF_BANK_VARIANT ?= eco_slew
 HANDOFF_TOP_ODB      ?= build/freight_lsq/results/asap7/freight_lsq/$(HANDOFF_TOP_VARIANT)/6_final.odb
 HANDOFF_BANK_ODB     ?= build/lsq_bank/results/asap7/lsq_bank/$(HANDOFF_BANK_VARIANT)/6_final.odb

@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 out=${FINAL_CHECKS_OUT:-build/final_checks}
 handoff=${HANDOFF_DIR:-build/handoff}
 bank_variant=${FINAL_BANK_VARIANT:-eco_slew}
-top_variant=${FINAL_TOP_VARIANT:-eco_patch_whole}
+top_variant=${FINAL_TOP_VARIANT:-eco_drc}
 bank_results=build/lsq_bank/results/asap7/lsq_bank/$bank_variant
 top_results=build/freight_lsq/results/asap7/freight_lsq/$top_variant
 bank_odb=$bank_results/6_final.odb

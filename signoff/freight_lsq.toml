@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/freight_lsq/results/asap7/freight_lsq/base/1_2_yosys.v"
-odb   = "build/freight_lsq/results/asap7/freight_lsq/eco_patch_whole/6_final.odb"
-gds   = "build/freight_lsq/results/asap7/freight_lsq/eco_patch_whole/6_final.gds"
+odb   = "build/freight_lsq/results/asap7/freight_lsq/eco_drc/6_final.odb"
+gds   = "build/freight_lsq/results/asap7/freight_lsq/eco_drc/6_final.gds"
 
 # ============================================================================
 # Modes

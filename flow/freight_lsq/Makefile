@@ -77,7 +77,7 @@ define mark_bank_stage
 	cp $(BANK_SOURCE) $(TOP_RESULTS)/$(1).bank
 endef
 
-.PHONY: ideal_views views synth floorplan global_place place place_report cts global_route route final eco eco_route eco_route_flops eco_route_fresh eco_patch eco_patch_whole tap_arrivals cell_count clean \
+.PHONY: ideal_views views synth floorplan global_place place place_report cts global_route route final eco eco_route eco_route_flops eco_route_fresh eco_patch eco_patch_whole eco_drc tap_arrivals cell_count clean \
         clean_% do-% built-%
 
 # Bank views from its placed and its routed database
@@ -353,6 +353,36 @@ eco_patch_whole: views
 	done
 	LSQ_ECO_REPORT_MODE=func $(PATCH_WHOLE_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco_patch_report_func run
 	cp $(BANK_SOURCE) $(PATCH_WHOLE_RESULTS)/6_final.bank
+
+# Metal ECO at the kit deck's via markers on the final routed top (variant
+# eco_drc, eco_drc.tcl): each entry of DRC_VIA_MOVES (NET:AX,AY:BX,BY in
+# um) takes out the via stack by which NET reaches a pin at A and lands a
+# VIA23 on the pin's own M2 at B, along the net's M3 track; no cell and no
+# other net changes. The entries mend sign-off's markers on the layout of
+# eco_patch_whole that the detailed router does not check (run AB: one
+# V1.S.2 corner-spacing marker at 14.25,78.67, the access via of
+# clock_branch_west_0_7 onto an ICGx8DC's CLK pin). Routing the net again
+# beside the kept wiring left the router's Rect Only markers on five clock
+# trunk nets far from the point, as in eco_patch. An entry that does not
+# match the database stops the stage.
+DRC_SOURCE     = $(PATCH_WHOLE_RESULTS)
+DRC_VARIANT    = eco_drc
+DRC_RESULTS    = $(WORK_HOME)/results/asap7/freight_lsq/$(DRC_VARIANT)
+DRC_ORFS       = $(ORFS_BUILT) FLOW_VARIANT=$(DRC_VARIANT) NUM_CORES=$(ROUTE_ECO_CORES)
+DRC_VIA_MOVES ?= clock_branch_west_0_7:14.265,78.651:14.265,78.687
+
+eco_drc: views
+	$(call check_bank_stage,6_final)
+	test -f $(DRC_SOURCE)/6_final.odb
+	rm -rf $(DRC_RESULTS)
+	mkdir -p $(DRC_RESULTS)
+	LSQ_ECO_ODB=$(DRC_SOURCE)/6_final.odb LSQ_ECO_DEF=$(DRC_SOURCE)/6_final.def LSQ_DRC_VIA_MOVES='$(DRC_VIA_MOVES)' \
+	  $(DRC_ORFS) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_drc.tcl RUN_LOG_NAME_STEM=6_0_eco_drc run
+	cp $(DRC_SOURCE)/6_final.sdc $(DRC_RESULTS)/6_1_fill.sdc
+	$(DRC_ORFS) do-6_report do-gds
+	cp $(DRC_RESULTS)/6_1_fill.sdc $(DRC_RESULTS)/6_final.sdc
+	LSQ_ECO_REPORT_MODE=func $(DRC_ORFS) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco_drc_report_func run
+	cp $(BANK_SOURCE) $(DRC_RESULTS)/6_final.bank
 
 # Each clock tap's shift from the placement estimate to extraction on the
 # routed top, held to the margin for extraction of the clock budget at SS

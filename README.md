@@ -155,8 +155,12 @@ bank-slew`) grows a slew driver that has no threshold twin and routes the
 bank whole again. The top makes threshold swaps on its detailed route
 (`eco`), and its late ECO starts from them: it splits slow nets, repairs
 setup and hold, gives the changed nets fresh guides, routes the block
-whole again and makes three threshold passes (variant `eco_patch_whole`,
-the top that sign-off and the hand-off read). The same mends routed only
+whole again and makes three threshold passes (variant `eco_patch_whole`).
+A metal ECO then mends the deck's via markers that the router does not
+check: at each, the net's access via stack is taken out and a VIA23
+lands on the pin's own M2 along the net's M3 track, with no other net or
+cell changed (variant `eco_drc`, flow/freight_lsq/eco_drc.tcl), the top
+that sign-off, the hand-off and the own checks read. The same mends routed only
 beside the kept wiring (variant `eco_patch`) and the top's routed ECO
 round (`eco_route`, a whole route after new cells) stay in
 flow/freight_lsq/Makefile, outside `make` and CI; `eco_patch` last ran
@@ -245,9 +249,9 @@ Icarus Verilog and the ASAP7 kit as installed under `$FLOW_HOME` and
 | `make model` | the Murphi models |
 | `make bank-place`, `make top-place` | both levels through placement, with the placement judgement |
 | `make bank-final`, `make bank-eco`, `make bank-slew` | the bank's clock tree, routing, fill and GDS; its post-route ECO (variant `eco`: delay-cell and threshold repair, the block routed whole again, threshold swaps that keep every wire); its late slew ECO, a grown slew driver with the block routed whole again and threshold swaps (variant `eco_slew`) |
-| `make top-place`, `make top-route`, `make top-final` | the top on the views of the bank's ECO through placement, then to GDS with its ECO stages `eco` (threshold swaps and clock pads) and `eco_route` (new cells, the block routed whole again, swaps with registers); then its late ECO `eco_patch` on the views of the bank's slew ECO, routed beside the kept wiring; `make -f flow/freight_lsq/Makefile eco_patch_whole` gives the same late ECO routed whole again, with the threshold passes of `eco_route` after it (variant `eco_patch_whole`, which no run has used) |
+| `make top-place`, `make top-route`, `make top-final` | the top on the views of the bank's ECO through placement, then to GDS with its threshold ECO `eco` (threshold swaps and clock pads); then its late ECO on the views of the bank's slew ECO, routed whole again with threshold passes after it (variant `eco_patch_whole`), and the metal ECO at the deck's via markers (variant `eco_drc`); `make -f flow/freight_lsq/Makefile eco_patch` gives the same late ECO routed beside the kept wiring (outside `make`) |
 | `make signoff` | both levels to GDS from a clean checkout, `signoff run` on each (the bank's beside the top's flow), then `make handoff` and `scripts/final_checks.sh` (beside the top's `signoff run`) (scan shift, clock skew and insertion, flat timing, SLVT share, floorplan, clamps, UPF names, power-off from zero and random starts, timing model) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of both levels, with a manifest, into build/handoff (the variants `eco_slew` and `eco_patch` unless `HANDOFF_BANK_VARIANT` or `HANDOFF_TOP_VARIANT` names another) |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of both levels, with a manifest, into build/handoff (the variants `eco_slew` and `eco_drc` unless `HANDOFF_BANK_VARIANT` or `HANDOFF_TOP_VARIANT` names another) |
 
 Build output goes to `build/`. The figures above come from the commits and
 runs named in the table; run records are in runs/.
