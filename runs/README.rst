@@ -99,6 +99,7 @@ top AB, eco, func        ECO report (15)            +0.1         0           +2.
 top AB, eco_patch        late ECO session (17)      -10.2        n/a         -1.1        0 (GRT)        22     n/a          run_ab
 top AB, patch_whole      ECO report (15)            -1.1         -1.1        +3.0        0 (GRT)        0      n/a          run_ab
 top AB, patch_whole      sign-off, extracted (18)   +1.1         0           +5.9        0 (GRT)        0      4,926.9      run_ab
+top AB, eco_drc          sign-off, extracted (19)   +1.1         0           +5.9        0 (GRT)        0      4,926.9      run_ab
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
 
 (1) At synthesis, without wires, against -269.7 ps for the flat synthesis
@@ -152,3 +153,5 @@ before its mends; the DRC column gives the markers that its second
 routing round left beside the kept wiring (run_ab, section 4).
 (18) func at SS; half +1.4 ps. Sign-off failed on one DRC marker of the
 kit's deck (V1.S.2), which the router does not check (run_ab, section 6).
+(19) func at SS; half +1.4 ps. SIGNOFF PASS, 29 items, after the metal
+ECO that moved the one via at the V1.S.2 marker (run_ab, section 8).

@@ -23,6 +23,11 @@ threshold ECO (variant ``eco``) instead of the routed ECO round
 repair gives a threshold twin, and legalizes new and resized cells with a
 site of padding.
 
+The run went on from 12:29 on the same machine and build/, after the
+session that had started it ended during the own checks: the top's
+metal ECO at sign-off's one DRC marker (``eco_drc``, 17ab370), the top's
+sign-off on it, the hand-off and the own checks (sections 7 to 9).
+
 2. Steps
 ========
 
@@ -49,6 +54,15 @@ top late ECO routed whole (``eco_patch_whole``)                10:43-11:42  no m
                                                                             +3.0 ps, no slew pin (section 5)
 ``signoff run signoff/freight_lsq.toml -j 10 --record``        11:46-12:14  SIGNOFF FAIL on ``drc`` alone, one
                                                                             V1.S.2 marker (section 6)
+top routing ECO at the marker, beside the kept wiring          12:38-13:10  stopped: the router's markers on five
+                                                                            clock trunk nets (section 7)
+top metal ECO (``eco_drc``)                                    13:15-13:19  one via stack moved; func: setup
+                                                                            -1.1 ps, hold +3.0 ps (section 7)
+``signoff run signoff/freight_lsq.toml -j 10 --record``        13:20-13:44  no DRC marker; SIGNOFF FAIL on the
+                                                                            stale pending row (section 8)
+``make handoff NUM_CORES=4``                                   13:20-13:41  39 files
+the same sign-off with the row removed                         13:46-14:09  SIGNOFF PASS (section 8)
+own checks (``scripts/final_checks.sh``)                       13:41-14:23  16 passed, none failed (section 9)
 =============================================================  ===========  ==========================================
 
 Every figure that run Z also gave came out equal: the bank's ECO and
@@ -191,3 +205,104 @@ V1.S.2 marker at 60.05, 68.41). ``--record`` wrote these figures into
 runs/signoff.csv. ``make handoff`` ran beside it from 11:46 and passed; the
 own checks of scripts/final_checks.sh then started and had passed only
 ``scan_bank`` when the run ended, so they give no verdict on this top.
+
+7. The metal ECO at the marker
+==============================
+
+The marker lies between two V1 cuts: the VIA12 at (14.265, 78.651) by
+which ``clock_branch_west_0_7`` reached the M1 part of the CLK pin of
+``u_dispatch.g_queue[0].u_queue.g_entry[2].u_gate.u_icg_part1``
+(ICGx8DC, FS), under a VIA23 and an M2 patch, and the V1 that the cell's
+own CLK pin holds at (14.234, 78.678) to (14.252, 78.696): 4 nm apart
+across and 18 nm apart upright, under the rule's 23 nm. The net's three
+other clock-gate pins are reached by a VIA23 onto the pins' M2; of the
+top's 65 ICGx8DC cells, this is the only one whose CLK is reached by a
+VIA12 across a corner of that cut.
+
+A first stage (12:38 to 13:10, stopped) took the net's wire off with a
+routing blockage on the two cuts at the point and routed it again
+beside the kept wiring. Its first round routed that one net and left 19
+of the router's markers after its second iteration: 14 metal spacing
+markers on M2, two minimum-width and three "Rect Only" markers on M3,
+on the wires of ``clock_trunk_2`` to ``clock_trunk_6`` and one on VDD
+with ``clock_trunk_2``, the places of section 4, none near the net. A
+second round of 214 nets began, and the stage was stopped, since the
+same markers had come back in every round of section 4.
+
+The stage kept in the flow (``eco_drc``, flow/freight_lsq/eco_drc.tcl,
+17ab370) changes the one net's wire instead: it reads the net's paths
+from the flow's DEF of the same database and holds them to the
+database's wire, takes out the via stack at (14.265, 78.651), runs the
+net's M3 wire on along its track to (14.265, 78.687) and lands a VIA23
+there on the CLK pin's M2, inside that shape, and checks that no cut of
+the net is left at the first point and one V2 stands at the second. It
+ran from 13:15:56 to 13:19:49 with the final report and GDS, and its
+report on the flow's extraction in func equals that of
+``eco_patch_whole``: setup -1.1 ps at SS, hold +3.0 ps at FF. The GDS at
+the point holds no V1 of the net; the new VIA23's M3 runs 18 nm beside
+the M3 of the neighbouring track, as the wire before it did. Entries
+that do not match the database stop the stage: a point with no stack
+(``14.265,78.700``), a landing off the pin's M2 (``14.265,78.723``) and an
+unknown net were each seen to stop it.
+
+8. Sign-off of the top after the metal ECO
+==========================================
+
+``signoff run signoff/freight_lsq.toml -j 10 --record`` on ``eco_drc``
+(13:20 to 13:44) found no DRC marker, and failed on the pending row
+``freight_lsq:drc`` alone, under which nothing failed any more. With
+that row removed, the same command ran from 13:46 to 14:09:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 238 s
+   PASS  slack        63 of 63 items passed, 240 s
+   PASS  gatesim      22 of 22 items passed, 325 s
+   PASS  lvs          7 of 7 items passed, 428 s
+   PASS  routing      6 of 6 items passed, 438 s
+   PASS  mutants      2 of 2 items passed, 1382 s
+   PASS  drc          3 of 3 items passed, 1397 s
+         note: the deck ran on 185 of the die's 924 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS freight_lsq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal those of section 6 (setup +1.126 ps in func and
++1.443 ps in half at SS, hold +5.939 ps at FF, power 81.875 mW, cell
+area 4,926.9 um2), and its ``--record`` left runs/signoff.csv
+unchanged. ``scripts/signoff_verdict.sh`` on this run's log and the
+bank's of section 3 gives SIGNOFF PASS for both levels.
+
+Two more draws of the deck's windows ran on the late ECO routed whole
+before the metal ECO (``signoff run ... --only drc --seed N``, no
+sign-off), each on 185 windows that favour those with more wires: seed
+1 found no marker, and seed 2 only the V1.S.2 marker that the metal ECO
+mended.
+
+9. Hand-off and own checks
+==========================
+
+``make handoff NUM_CORES=4`` ran from 13:20 to 13:41 on ``eco_drc`` and
+the bank's ``eco_slew`` and wrote 39 files. ``HANDOFF_DIR=build/handoff
+scripts/final_checks.sh`` then ran on the same databases:
+
+=====================================  ================================================
+Own check                              Run AB, ``eco_slew`` and ``eco_drc``
+=====================================  ================================================
+scan shift                             3 chains in the bank and 15 at the top pass
+flat clock, top at SS                  skew 74.5 ps, insertion 512.5 ps (limits 100, 595)
+flat clock, top at FF                  skew 74.0 ps, insertion 397.6 ps
+flat clock, bank alone                 skew 51.7 ps and 45.9 ps, insertion 257.6 ps and
+                                       193.8 ps at SS and FF
+flat timing, func and half             setup +3.83 ps at SS, hold +2.40 ps at FF
+flat timing, shift                     setup +670.15 ps, hold +5.78 ps
+SLVT share                             17.31% of cells (bank 18.38%, top's own 11.43%)
+floorplans                             channels 10.152 um; bank 60.28% with macros
+clamps                                 538 east outputs, 538 clamps
+UPF names                              pass
+power-off                              passes from a zero start and seeds 1 and 2
+timing model                           every judged figure within 0.05 ps of flat timing
+                                       (func and half, SS and FF)
+=====================================  ================================================
+
+All 16 passed, none failed. The own checks' figures in the README come
+from this run.

@@ -15,56 +15,60 @@ on the switched supply VDD_SW behind isolation clamps.
 
 ![Routed freight_lsq](runs/top_final.png)
 
-*The routed top of run AB after its late ECO routed whole (variant
-`eco_patch_whole`, runs/run_ab.rst, section 5), drawn by
-scripts/layout_picture.py: the four banks along the north, the predictor
-SRAMs in the north-west corner, the top's cells in the west column and
-the south strip. The bank of run AB's slew ECO is in
+*The routed top of run AB (variant `eco_patch_whole`, runs/run_ab.rst,
+section 5, which the metal ECO `eco_drc` changed only by one via),
+drawn by scripts/layout_picture.py: the four banks along the north, the
+predictor SRAMs in the north-west corner, the top's cells in the west
+column and the south strip. The bank of run AB's slew ECO is in
 runs/bank_final.png.*
 
 ## Status
 
-**Not signed off.** The design is signed off when one `make signoff` run
-gives SIGNOFF PASS at both levels and the own checks of
-`scripts/final_checks.sh` pass. `make signoff` fails otherwise, keeping
-each level's log and status under build/signoff_logs. No layout of the
-current RTL has done so at both levels, and no release is signed off.
-The last finished layout of both levels is run AB's (the flow of
-54075da, the top's sign-off configuration of 3b890b8): SIGNOFF PASS for
-the bank, SIGNOFF FAIL for the top on one DRC marker. The last release
-is 1.2 (bank 3230fba, top 6470269): SIGNOFF FAIL at both levels. A whole `make signoff` takes
-longer than one working session (in run AB, 3 h 9 min from an empty
-build/ to the top's late ECO, before the top's sign-off and own checks),
-so runs build the stages in the order of `make signoff NUM_CORES=8` one
-after another on a kept build/, each stage started again where its
-inputs' content changed.
+**Both levels give SIGNOFF PASS, and every own check passes, on the same
+databases** (run AB, runs/run_ab.rst, sections 7 to 9): the bank's slew
+ECO (`eco_slew`, flow of 54075da) and the top's metal ECO (`eco_drc`,
+17ab370) on the top's late ECO routed whole (`eco_patch_whole`, flow of
+54075da). `scripts/signoff_verdict.sh` on the two runs' logs gives
+SIGNOFF PASS for both levels. These databases were built by the stages
+of `make signoff` run one after another on a kept build/, each started
+again where its inputs' content changed, and not by one uninterrupted
+`make signoff`, which takes longer than one working session (in run AB,
+3 h 9 min from an empty build/ to the top's late ECO, then the metal
+ECO, both sign-offs and the own checks). `make signoff` fails when a
+level does not give SIGNOFF PASS or an own check fails, keeping each
+level's log and status under build/signoff_logs. The design of HEAD has
+not been tagged as a release; the last release, 1.2 (bank 3230fba, top
+6470269), gave SIGNOFF FAIL at both levels.
 
-**Run AB** (runs/run_ab.rst), from an empty build/ on 2027-01-01, with
-the stages of 54075da:
+**Run AB** (runs/run_ab.rst), from an empty build/ on 2027-01-01:
 
-- `lsq_bank`: **SIGNOFF PASS** on its slew ECO (variant `eco_slew`):
-  setup +3.8 ps at SS, hold +6.1 ps at FF, worst slew 309.9 ps, drop
-  0.40%, 29 of 30 and 20 of 20 mutants, the figures of runs Z and AA.
-- `freight_lsq`: **SIGNOFF FAIL** on `drc` alone (`signoff run
-  signoff/freight_lsq.toml -j 10 --record`, 28 passed): one V1.S.2
-  marker (corner-to-corner spacing of two V1 cuts with M2 end-caps,
-  23 nm) at (14.25, 78.67) um, in the 185 of 924 windows that the deck
-  ran on; the router does not check that rule. Every other check passed:
-  setup +1.1 ps at SS (func), hold +5.9 ps at FF, worst slew 281.5 ps,
-  drop 1.30% (VSS), 30 of 30 and 20 of 20 mutants, gate-level
-  simulation 22 of 22, LVS, `levels` on this run's bank. The top is the
-  late ECO routed whole (`eco_patch_whole`) on the threshold ECO
-  (`eco`): placed at -18.3 ps in func and +20.0 ps in half (limit
-  -55.6 ps), -41.5 ps after the detailed route and +0.1 ps after `eco`
-  on the flow's extraction; the late ECO split 2 nets, grew 3 port
-  drivers, repaired to +12.3 ps on its estimates, routed the block whole
-  with no marker, and its threshold passes left -1.1 ps on the flow's
-  extraction, which sign-off reads as +1.1 ps. The same mends routed
-  beside the kept wiring (`eco_patch`) left markers on five clock trunk
-  nets and were stopped (runs/run_ab.rst, sections 4 and 5).
-- The own checks of `scripts/final_checks.sh` were started on run AB's
-  databases after the hand-off and had passed only `scan_bank` when the
-  run ended; the rest did not run.
+- `lsq_bank`: **SIGNOFF PASS** on its slew ECO (variant `eco_slew`,
+  `signoff run signoff/lsq_bank.toml -j 3 --record`, 28 passed): setup
+  +3.8 ps at SS, hold +6.1 ps at FF, worst slew 309.9 ps, drop 0.40%,
+  29 of 30 and 20 of 20 mutants, the figures of runs Z and AA.
+- `freight_lsq`: **SIGNOFF PASS** on its metal ECO (variant `eco_drc`,
+  `signoff run signoff/freight_lsq.toml -j 10 --record`, 29 passed):
+  setup +1.1 ps at SS (func; +1.4 ps in half), hold +5.9 ps at FF,
+  worst slew 281.5 ps, drop 1.30% (VSS), 30 of 30 and 20 of 20 mutants,
+  gate-level simulation 22 of 22, DRC clean in the 185 of 924 windows
+  drawn, LVS, `levels` on this run's bank. The top is the late ECO
+  routed whole (`eco_patch_whole`) on the threshold ECO (`eco`): placed
+  at -18.3 ps in func and +20.0 ps in half (limit -55.6 ps), -41.5 ps
+  after the detailed route and +0.1 ps after `eco` on the flow's
+  extraction; the late ECO split 2 nets, grew 3 port drivers, repaired
+  to +12.3 ps on its estimates, routed the block whole with no marker,
+  and its threshold passes left -1.1 ps on the flow's extraction, which
+  sign-off reads as +1.1 ps. Sign-off of that database failed on one
+  V1.S.2 via corner-spacing marker at (14.25, 78.67) um, a rule that the
+  router does not check; the metal ECO moved the one access via there
+  (of `clock_branch_west_0_7` onto an ICGx8DC's CLK pin) onto the pin's
+  M2, with the flow's setup and hold unchanged.
+- The own checks of `scripts/final_checks.sh` on the same databases,
+  after `make handoff`: 16 passed, none failed (scan shift of 3 and 15
+  chains, flat clock skew 74.5 ps and insertion 512.5 ps at SS, flat
+  timing +3.8 ps setup and +2.4 ps hold, SLVT 17.3%, channels 10.152 um,
+  538 clamps, UPF names, power-off from zero and two random starts, the
+  timing model).
 
 **Runs Z and AA** (runs/run_z.rst, runs/run_aa.rst) gave the same bank
 sign-off and the same top figures to the top's routed ECO round
@@ -106,32 +110,32 @@ from CI's `signoff run --only lock,design,bench,coverage,mutants` at
 | Coverage, lines / branches | 90% | bank 100% / 100%, top 100% / 99.7% (286 of 287 branches) | 4dc9558, signoff coverage |
 | Gate-level simulation | every run, four starts | passes at both levels (bank 20 of 20 items, top 22 of 22) | run AB, signoff gatesim |
 | Placed setup at SS | -55.6 ps | top -18.3 ps in func, +20.0 ps in half; bank -1.3 ps | top runs Y and Z; bank 9863bc5 (runs/bank_trial_placement.rst, R8) |
-| Routed setup at SS | >= 0 | bank +3.8 ps; top +1.1 ps in func, +1.4 ps in half | run AB, signoff slack |
-| Routed hold at FF, every mode | >= 0 | bank +6.1 ps; top +5.9 ps | run AB, signoff slack |
+| Routed setup at SS | >= 0 | bank +3.8 ps; top +1.1 ps in func, +1.4 ps in half | run AB (`eco_slew`, `eco_drc`), signoff slack |
+| Routed hold at FF, every mode | >= 0 | bank +6.1 ps; top +5.9 ps | run AB (`eco_slew`, `eco_drc`), signoff slack |
 | Slew | 320 ps | bank 309.9 ps; top 281.5 ps | run AB, signoff electrical |
-| Clock skew, insertion (clk port to every register and SRAM, flat) | 100 ps, 595 ps | met | release 1.2, scripts/clock_report.sh |
+| Clock skew, insertion (clk port to every register and SRAM, flat) | 100 ps, 595 ps | top 74.5 ps and 512.5 ps at SS, 74.0 ps and 397.6 ps at FF; bank alone 51.7 ps and 257.6 ps at SS | run AB (`eco_drc`), scripts/clock_report.sh |
 | Clock-pin slew at TT | 60 ps | bank 50.2 ps; top 34.0 ps | run AB, signoff clocks |
 | IR drop by rail | bank 0.5%, top 1.9% | bank 0.31% (VDD), 0.40% (VSS); top 0.74% (VDD), 0.95% (VDD_SW), 1.30% (VSS) | run AB, signoff ir |
 | Power at the workload | stated | bank 15.84 mW; whole block 81.88 mW at TT (estimate: the predictor SRAMs at the specification's figure) | run AB, signoff power |
-| Routing, DRC and LVS | clean | bank clean in 36 of 136 windows, LVS passes; top: one V1.S.2 marker at (14.25, 78.67) um in 185 of 924 windows (open), routing and LVS pass | run AB, signoff routing, drc, lvs |
-| Scan shift through every chain | passes | passes (3 chains in the bank, 15 at the top) | release 1.2, scripts/scan_sim.sh |
-| Four-state power-off simulation | no unknown at outputs or always-on flops | passes from a zero start and from random starts (seeds 1 to 40 at 57f971c; 1, 2, 5 and 21 in CI) | CI, tb/power/run_power_off.sh |
-| Clamp check on the final top | every east output through an always-on clamp | passes (538 outputs, 538 clamps) | release 1.2, scripts/check_clamps.sh |
-| Flat timing, both netlists and SPEFs | met in every mode and corner | met | release 1.2, scripts/flat_timing.sh |
-| SLVT share | at most 32% of cells | met | release 1.2, scripts/slvt_share.py |
+| Routing, DRC and LVS | clean | bank clean in 36 of 136 windows; top clean in 185 of 924 windows after its metal ECO (before it, one V1.S.2 marker at (14.25, 78.67) um); routing and LVS pass at both levels | run AB, signoff routing, drc, lvs |
+| Scan shift through every chain | passes | passes (3 chains in the bank, 15 at the top) | run AB (`eco_drc`), scripts/scan_sim.sh |
+| Four-state power-off simulation | no unknown at outputs or always-on flops | passes from a zero start and from random starts (seeds 1 to 40 at 57f971c; 1, 2, 5 and 21 in CI; a zero start and seeds 1 and 2 in run AB's own checks) | CI and run AB, tb/power/run_power_off.sh |
+| Clamp check on the final top | every east output through an always-on clamp | passes (538 outputs, 538 clamps) | run AB (`eco_drc`), scripts/check_clamps.sh |
+| Flat timing, both netlists and SPEFs | met in every mode and corner | met: setup +3.83 ps at SS (func and half), hold +2.40 ps at FF (func and half), shift +670.2 ps and +5.8 ps | run AB (`eco_drc`), scripts/flat_timing.sh |
+| SLVT share | at most 32% of cells | 17.3% of the whole block's cells (bank 18.4%, top's own 11.4%) | run AB (`eco_drc`), scripts/slvt_share.py |
 | Bank cells | planned 25,000 (limit 50,000) | 41,729 at synthesis | bank run AB, signoff size |
 | Top's own cells | planned 17,000 (limit 34,000) | 28,443 at synthesis | run AB, signoff size |
-| Channels between partitions | <= 12 um | 10.152 um | scripts/floorplan_report.py |
+| Channels between partitions | <= 12 um | 10.152 um | run AB (`eco_drc`), scripts/floorplan_report.py |
 | Outline | bank 12,200 to 12,950 um2, top at most 90,200 um2, about 2:1 | bank 75.384 x 166.860 um (12,578.6 um2), top 412.128 x 212.490 um (87,573.1 um2) | RTL freeze, runs/rtl_freeze.rst |
 | Bank utilization | 54% at the floorplan | 53.8% | floorplan log |
 | Cells as placed | about 117,000 with 14 macros | about 204,000 with 14 macros: four banks of 43,576 and the top's 29,691 | bank placement at 5c99caf, runs/top_closure.rst |
 | Routing layers | none set | bank M2 to M6 with its supply pins on M6, top M2 to M7 | flow configuration |
-| Timing model against flat timing | within 1% of the port's period | met | release 1.2, scripts/check_timing_model.sh |
-| UPF names against the netlist | every name found, every east output under a rule | passes (538 clamps under four rules) | release 1.2, scripts/check_upf.py |
+| Timing model against flat timing | within 1% of the port's period | met: every judged figure within 0.05 ps of flat timing (func and half, SS and FF) | run AB (`eco_drc`), scripts/check_timing_model.sh |
+| UPF names against the netlist | every name found, every east output under a rule | passes (538 clamps under four rules) | run AB (`eco_drc`), scripts/check_upf.py |
 
-Release 1.2's own checks passed. Their figures were read on that build
-machine's databases and were not kept, so the table gives only the
-verdict.
+The own checks' figures come from `HANDOFF_DIR=build/handoff
+scripts/final_checks.sh` on run AB's final databases (runs/run_ab.rst,
+section 9).
 
 ## Flow
 
@@ -193,13 +197,25 @@ Closed:
   check fails.
 - The bank's layout: SIGNOFF PASS on its slew ECO in runs Z, AA and AB
   (runs/run_ab.rst).
+- The top's layout: SIGNOFF PASS on its metal ECO (`eco_drc`) in run AB,
+  with every own check passing on the same databases (Status). The
+  metal ECO mended the one V1.S.2 marker of the late ECO routed whole,
+  which the router does not check.
 
 Open:
 
-- Sign-off of both levels in one run, with the own checks (Status).
-- The top's one DRC marker in run AB (V1.S.2 at (14.25, 78.67) um), which
-  the router does not check: its nets are to be routed again by a
-  scripted ECO stage on the routed database, which has not been written.
+- One uninterrupted `make signoff` from a clean checkout has not been
+  run: run AB built its stages one after another on a kept build/
+  (Status).
+- The metal ECO's entries (`DRC_VIA_MOVES` in flow/freight_lsq/Makefile)
+  name the markers of one layout. A rebuilt layout whose wiring differs
+  there stops the stage, since each entry is held to the database, and
+  its sign-off's markers are then to be mended anew.
+- The top's setup margin is thin: +1.1 ps at sign-off, -1.1 ps in the
+  flow's own session, on `rsp1_ready` into
+  `u_return.g_buffer[3].u_buffer.offer_data[7]`, whose capturing clock
+  arrives 66.7 ps before the port budget's reference and whose load
+  enable's buffer tree takes 166 ps (runs/run_ab.rst, section 5).
 - The top's paths from `rsp0_ready` into `u_return` fail setup again at
   each run's global route and were the top's worst miss in release 1.2.
 - Each whole route of the top has moved its worst path by tens of ps:
@@ -215,12 +231,19 @@ Open:
   clock trunk nets around the tiles that it repaired and left "Rect Only"
   markers on M3 and M4, which routing those trunks again gave back at the
   same places (runs/run_ab.rst, section 4), as the bank's slew ECO had
-  on its clock spine (28 markers, setup -5.9 ps). The stage stops on any
-  marker left. Its DRT-1231 retry (a stopped round takes the pin's net
+  on its clock spine (28 markers, setup -5.9 ps). Routing one clock net
+  again, beside the kept wiring of the top routed whole, gave Rect Only
+  markers on the same five trunk nets, far from that net (run AB,
+  section 7), so they come from the router's reading of the kept trunk
+  wiring and not from the repairs. The stage stops on any marker left. Its DRT-1231 retry (a stopped round takes the pin's net
   into its set) ran only in run AA, went past the stop and did not
   finish.
 - Sign-off's DRC samples windows (36 of 136 in the bank, 185 of 924 at
-  the top in release 1.2), so a clean DRC covers only the windows drawn.
+  the top), so a clean DRC covers only the windows drawn, and the
+  router does not check the via corner-spacing rules that the top broke
+  in release 1.2 and run AB. The draws of `--seed` 1 and 2 on the late
+  ECO routed whole found only the marker that the metal ECO mended
+  (run AB, section 8); the other windows have not been checked.
 - The bank's own clock budget (50 ps over every sink, 25 ps after the
   mean) is missed: 52.5 and 30.1 ps at SS in run X (runs/bank_closure.rst,
   section 17).
@@ -229,7 +252,7 @@ Open:
 - The directed cases `flush_at_byte_merge` and `load_queue_credits`
   catch their mutants by exact timing, so an RTL change of timing can
   make them fail without a fault.
-- `signoff run --release` has not been run, since items are pending.
+- `signoff run --release` has not been run.
 
 ## Tools
 
