@@ -26,7 +26,8 @@ site of padding.
 The run went on from 12:29 on the same machine and build/, after the
 session that had started it ended during the own checks: the top's
 metal ECO at sign-off's one DRC marker (``eco_drc``, 17ab370), the top's
-sign-off on it, the hand-off and the own checks (sections 7 to 9).
+sign-off on it, the hand-off, the own checks and the release bars
+(sections 7 to 10).
 
 2. Steps
 ========
@@ -63,6 +64,7 @@ top metal ECO (``eco_drc``)                                    13:15-13:19  one 
 ``make handoff NUM_CORES=4``                                   13:20-13:41  39 files
 the same sign-off with the row removed                         13:46-14:09  SIGNOFF PASS (section 8)
 own checks (``scripts/final_checks.sh``)                       13:41-14:23  16 passed, none failed (section 9)
+``signoff run ... --release`` at both levels                   14:37-15:04  SIGNOFF PASS at both levels (section 10)
 =============================================================  ===========  ==========================================
 
 Every figure that run Z also gave came out equal: the bank's ECO and
@@ -276,7 +278,8 @@ Two more draws of the deck's windows ran on the late ECO routed whole
 before the metal ECO (``signoff run ... --only drc --seed N``, no
 sign-off), each on 185 windows that favour those with more wires: seed
 1 found no marker, and seed 2 only the V1.S.2 marker that the metal ECO
-mended.
+mended. Seeds 3 and 4 on the metal ECO (14:10 to 14:36) found no
+marker.
 
 9. Hand-off and own checks
 ==========================
@@ -306,3 +309,22 @@ timing model                           every judged figure within 0.05 ps of fla
 
 All 16 passed, none failed. The own checks' figures in the README come
 from this run.
+
+10. The release bars
+====================
+
+With nothing left pending, ``signoff run signoff/lsq_bank.toml --release
+-j 5`` and ``signoff run signoff/freight_lsq.toml --release -j 9`` ran
+side by side from 14:37, each with its own ``--out``, on the databases
+of sections 3 and 8:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lsq_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS freight_lsq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The bank's run ended at 15:00 and the top's at 15:04, with the figures
+of sections 3 and 8; ``record`` held each figure to runs/signoff.csv.

@@ -25,16 +25,19 @@ runs/bank_final.png.*
 ## Status
 
 **Both levels give SIGNOFF PASS, and every own check passes, on the same
-databases** (run AB, runs/run_ab.rst, sections 7 to 9): the bank's slew
+databases** (run AB, runs/run_ab.rst, sections 7 to 10): the bank's slew
 ECO (`eco_slew`, flow of 54075da) and the top's metal ECO (`eco_drc`,
 17ab370) on the top's late ECO routed whole (`eco_patch_whole`, flow of
 54075da). `scripts/signoff_verdict.sh` on the two runs' logs gives
-SIGNOFF PASS for both levels. These databases were built by the stages
+SIGNOFF PASS for both levels, and `signoff run --release` (the release
+bars, nothing open, each figure held to runs/signoff.csv) gives SIGNOFF
+PASS at both levels on the same databases. These databases were built by the stages
 of `make signoff` run one after another on a kept build/, each started
 again where its inputs' content changed, and not by one uninterrupted
-`make signoff`, which takes longer than one working session (in run AB,
-3 h 9 min from an empty build/ to the top's late ECO, then the metal
-ECO, both sign-offs and the own checks). `make signoff` fails when a
+`make signoff`, which takes about as long as one working session (run
+AB: 5 h 17 min from an empty build/ to the top's late ECO routed whole,
+then about an hour for the metal ECO, the top's sign-off, the hand-off
+and the own checks). `make signoff` fails when a
 level does not give SIGNOFF PASS or an own check fails, keeping each
 level's log and status under build/signoff_logs. The design of HEAD has
 not been tagged as a release; the last release, 1.2 (bank 3230fba, top
@@ -242,8 +245,10 @@ Open:
   the top), so a clean DRC covers only the windows drawn, and the
   router does not check the via corner-spacing rules that the top broke
   in release 1.2 and run AB. The draws of `--seed` 1 and 2 on the late
-  ECO routed whole found only the marker that the metal ECO mended
-  (run AB, section 8); the other windows have not been checked.
+  ECO routed whole found only the marker that the metal ECO mended, and
+  those of seeds 3 and 4 on the metal ECO found none (run AB, section
+  8); each draw favours the windows with more wires, and the windows
+  that no draw took have not been checked.
 - The bank's own clock budget (50 ps over every sink, 25 ps after the
   mean) is missed: 52.5 and 30.1 ps at SS in run X (runs/bank_closure.rst,
   section 17).
@@ -252,7 +257,6 @@ Open:
 - The directed cases `flush_at_byte_merge` and `load_queue_credits`
   catch their mutants by exact timing, so an RTL change of timing can
   make them fail without a fault.
-- `signoff run --release` has not been run.
 
 ## Tools
 
