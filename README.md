@@ -238,9 +238,9 @@ Open:
   again, beside the kept wiring of the top routed whole, gave Rect Only
   markers on the same five trunk nets, far from that net (run AB,
   section 7), so they come from the router's reading of the kept trunk
-  wiring and not from the repairs. The stage stops on any marker left. Its DRT-1231 retry (a stopped round takes the pin's net
-  into its set) ran only in run AA, went past the stop and did not
-  finish.
+  wiring and not from the repairs. The stage stops on any marker left.
+  Its DRT-1231 retry (a stopped round takes the pin's net into its set)
+  ran only in run AA, went past the stop and did not finish.
 - Sign-off's DRC samples windows (36 of 136 in the bank, 185 of 924 at
   the top), so a clean DRC covers only the windows drawn, and the
   router does not check the via corner-spacing rules that the top broke
