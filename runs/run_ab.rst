@@ -278,8 +278,8 @@ Two more draws of the deck's windows ran on the late ECO routed whole
 before the metal ECO (``signoff run ... --only drc --seed N``, no
 sign-off), each on 185 windows that favour those with more wires: seed
 1 found no marker, and seed 2 only the V1.S.2 marker that the metal ECO
-mended. Seeds 3 and 4 on the metal ECO (14:10 to 14:36) found no
-marker.
+mended. Seeds 3 and 4 on the metal ECO (14:10 to 14:36) and seeds 5
+and 6 (15:20 to 15:45) found no marker.
 
 9. Hand-off and own checks
 ==========================

@@ -246,7 +246,7 @@ Open:
   router does not check the via corner-spacing rules that the top broke
   in release 1.2 and run AB. The draws of `--seed` 1 and 2 on the late
   ECO routed whole found only the marker that the metal ECO mended, and
-  those of seeds 3 and 4 on the metal ECO found none (run AB, section
+  those of seeds 3 to 6 on the metal ECO found none (run AB, section
   8); each draw favours the windows with more wires, and the windows
   that no draw took have not been checked.
 - The bank's own clock budget (50 ps over every sink, 25 ps after the
