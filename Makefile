@@ -7,10 +7,17 @@ include $(REPO_DIR)/flow/common/source_dates.mk
 
 NUM_CORES ?= 4
 SIGNOFF   ?= signoff
-BANK_FLOW  = $(MAKE) --no-print-directory -j1 -f flow/lsq_bank/Makefile NUM_CORES=$(NUM_CORES)
-# The top's runs R and S used 12 threads; the router's result depends on the count.
-TOP_CORES ?= 12
-TOP_FLOW   = $(MAKE) --no-print-directory -j1 -f flow/freight_lsq/Makefile NUM_CORES=$(TOP_CORES)
+# Each level's flow runs at a fixed thread count, whatever NUM_CORES is,
+# since the placer's and the router's results depend on the count: the
+# bank at 8 and the top at 12, the counts of run AB, whose routed top the
+# metal ECO's entries (DRC_VIA_MOVES) were taken from. NUM_CORES sets only
+# the sign-off and hand-off runs.
+BANK_CORES ?= 8
+TOP_CORES  ?= 12
+# FLOW_MAKE runs each flow step; the schedule test gives a stub instead.
+FLOW_MAKE ?= $(MAKE)
+BANK_FLOW  = $(FLOW_MAKE) --no-print-directory -j1 -f flow/lsq_bank/Makefile NUM_CORES=$(BANK_CORES)
+TOP_FLOW   = $(FLOW_MAKE) --no-print-directory -j1 -f flow/freight_lsq/Makefile NUM_CORES=$(TOP_CORES)
 
 BANK_RESULTS = build/lsq_bank/results/asap7/lsq_bank/base
 TOP_RESULTS  = build/freight_lsq/results/asap7/freight_lsq/base
@@ -49,8 +56,10 @@ bank-gp:
 bank-place:
 	$(BANK_FLOW) place
 
-# Clock tree, routing, fill and GDS of the bank
-bank-final:
+# Clock tree, routing, fill and GDS of the bank. Every bank step works in
+# one build folder, so each waits for the step before it; the top's views
+# of the placed bank are made beside this step, in the top's folder.
+bank-final: bank-place
 	$(BANK_FLOW) final
 
 # Post-route ECO of the bank: repair and a whole route (variant eco), whose
@@ -73,17 +82,18 @@ top-synth: top-views
 
 # From the floorplan on, the top reads the routed bank's views.
 TOP_ON_ECO = $(TOP_FLOW) BANK_VARIANT=eco
-top-place: top-views bank-eco
+top-place: top-synth bank-eco
 	$(TOP_ON_ECO) place_report
 
 # The top on the views of the bank's ECO, to GDS, then its threshold swaps
 # (variant eco), which keep every wire. The LEF of those views is kept for
 # the last stage. The routed ECO round (variant eco_route, a whole route
 # after new cells) stays in the top's flow but is not built.
-BANK_ECO_LEF = build/freight_lsq/lsq_bank_eco.lef
+BANK_ECO_LEF   = build/freight_lsq/lsq_bank_eco.lef
+TOP_VIEWS_LEF  = build/freight_lsq/lsq_bank_views/lsq_bank.lef
 top-route: top-place
 	$(TOP_ON_ECO) BANK_STAGE=6_final eco
-	cp build/freight_lsq/lsq_bank_views/lsq_bank.lef $(BANK_ECO_LEF)
+	cp $(TOP_VIEWS_LEF) $(BANK_ECO_LEF)
 
 # The late ECO on the views of the bank's slew ECO, whose LEF must equal
 # the one that the top was built on, with the block routed whole again
@@ -101,12 +111,13 @@ top-final: top-route bank-slew
 
 # Both levels from a clean checkout to GDS, signoff on each, then the
 # project's own checks of the final layouts. The steps run side by side
-# where their inputs allow: the bank's signoff run beside the top's flow,
-# and the hand-off with the own checks beside the top's signoff run. Each
-# flow stage keeps its pinned thread count (the sub-makes run serially),
-# so the databases are those of the steps run one after another; release
-# 1.0 took 5 h 57 min with the steps in sequence. The bank's run ends
-# before the top's, whose levels check reads it.
+# where their inputs allow: the bank's flow and signoff run beside the
+# top's flow, and the hand-off with the own checks beside the top's signoff
+# run. The steps of one level never run at once, since they share its
+# build folder, and each keeps its level's pinned thread count, so the
+# databases are those of the steps run one after another. The bank's run
+# ends before the top's, whose levels check reads it.
+# tests/own_checks/signoff_schedule.py checks this order on stub steps.
 SIGNOFF_BANK_JOBS ?= 3
 SIGNOFF_LOGS       = build/signoff_logs
 
@@ -133,9 +144,11 @@ signoff-top: top-final signoff-bank
 	$(SIGNOFF) run signoff/freight_lsq.toml -j $(NUM_CORES) > $(SIGNOFF_LOGS)/freight_lsq.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/freight_lsq.status; tail -n 40 $(SIGNOFF_LOGS)/freight_lsq.log
 
+FINAL_CHECKS ?= scripts/final_checks.sh
+
 signoff-checks: top-final
 	$(MAKE) --no-print-directory -j1 handoff
-	HANDOFF_DIR=$(HANDOFF_DIR) scripts/final_checks.sh
+	HANDOFF_DIR=$(HANDOFF_DIR) $(FINAL_CHECKS)
 
 # The README's layout picture, from the top's placed database (make top-place first)
 picture:
@@ -156,8 +169,10 @@ HANDOFF_BANK_ODB     ?= build/lsq_bank/results/asap7/lsq_bank/$(HANDOFF_BANK_VAR
 
 # GDS, LEF, Liberty, netlist, SPEF, SDC and UPF of both levels, with a manifest,
 # from the final databases as they stand (nothing is rebuilt)
+HANDOFF_SCRIPT ?= scripts/handoff.sh
+
 handoff:
-	NUM_CORES=$(NUM_CORES) scripts/handoff.sh -o $(HANDOFF_DIR) $(HANDOFF_TOP_ODB) $(HANDOFF_BANK_ODB)
+	NUM_CORES=$(NUM_CORES) $(HANDOFF_SCRIPT) -o $(HANDOFF_DIR) $(HANDOFF_TOP_ODB) $(HANDOFF_BANK_ODB)
 
 # ============================================================================
 # Continuous integration
