@@ -2,6 +2,7 @@
 # Makefile - Freight-LSQ build, test and sign-off targets
 # ============================================================================
 
+THIS_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
 REPO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(REPO_DIR)/flow/common/source_dates.mk
 
@@ -128,7 +129,7 @@ signoff:
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) --no-print-directory -k -j3 signoff-bank signoff-top signoff-checks || status=1; \
+	$(MAKE) --no-print-directory -f $(THIS_MAKEFILE) -k -j3 signoff-bank signoff-top signoff-checks || status=1; \
 	scripts/signoff_verdict.sh $(SIGNOFF_LOGS)/lsq_bank $(SIGNOFF_LOGS)/freight_lsq || status=1; \
 	exit $$status
 
@@ -147,7 +148,7 @@ signoff-top: top-final signoff-bank
 FINAL_CHECKS ?= scripts/final_checks.sh
 
 signoff-checks: top-final
-	$(MAKE) --no-print-directory -j1 handoff
+	$(MAKE) --no-print-directory -f $(THIS_MAKEFILE) -j1 handoff
 	HANDOFF_DIR=$(HANDOFF_DIR) $(FINAL_CHECKS)
 
 # The README's layout picture, from the top's placed database (make top-place first)

@@ -66,8 +66,47 @@ expect source_dates        0 source_dates_test
 expect source_dates_record 1 sh -c "printf 'no date here\\n' > '$out/bad_record.txt' && python3 scripts/source_dates.py . '$out/bad_record.txt'"
 expect source_dates_nodir  1 python3 scripts/source_dates.py /nonexistent "$out/nodir.txt"
 
+# Schedule of make signoff: every flow step, signoff run, the hand-off and
+# the own checks stand in as tests/own_checks/flow_stub.sh, and make
+# signoff runs with its -j3. The Makefile passes; copies in which the bank's
+# clock-tree-to-GDS step no longer waits for its placement step, or the
+# bank's flow takes NUM_CORES, must fail, as must a missing or unreadable
+# call log.
+schedule_run() {
+  local name=$1 makefile=$2 stub=$PWD/tests/own_checks/flow_stub.sh
+  shift 2
+  rm -rf "$out/$name.calls" "$out/$name.logs"
+  touch "$out/schedule_views.lef"
+  FLOW_STUB_LOG="$out/$name.calls" make --no-print-directory -f "$makefile" REPO_DIR="$PWD" \
+    SOURCE_DATES_DONE=1 FLOW_MAKE="$stub flow" SIGNOFF="$stub signoff" \
+    HANDOFF_SCRIPT="$stub handoff" FINAL_CHECKS="$stub final_checks" \
+    SIGNOFF_LOGS="$out/$name.logs" TOP_VIEWS_LEF="$out/schedule_views.lef" \
+    BANK_ECO_LEF="$out/$name.eco.lef" HANDOFF_DIR="$out/$name.handoff" "$@" signoff \
+    > "$out/$name.make.log" 2>&1
+  # make signoff itself fails here, since the stubs give no verdict; the
+  # call log is what is checked.
+  python3 tests/own_checks/signoff_schedule.py "$out/$name.calls"
+}
+schedule_bad() {
+  local name=$1 pattern=$2
+  shift 2
+  sed "$pattern" Makefile > "$out/$name.Makefile"
+  if cmp -s Makefile "$out/$name.Makefile"; then
+    echo "$name: the edit $pattern changed nothing"
+    return 0
+  fi
+  schedule_run "$name" "$out/$name.Makefile" "$@"
+}
+expect schedule           0 schedule_run schedule Makefile NUM_CORES=4
+expect schedule_parallel  1 schedule_bad schedule_parallel 's/^bank-final: bank-place$/bank-final:/'
+expect schedule_threads   1 schedule_bad schedule_threads 's/NUM_CORES=$(BANK_CORES)/NUM_CORES=$(NUM_CORES)/' NUM_CORES=4
+expect schedule_missing   1 python3 tests/own_checks/signoff_schedule.py "$out/none.calls"
+expect schedule_unparsed  1 sh -c "printf 'started something\\n' > '$out/bad.calls' && python3 tests/own_checks/signoff_schedule.py '$out/bad.calls'"
+
 # The failing runs must name their cause
 grep -q "SLVT cells, over 32%" "$out/slvt_over.log" || { echo "own_checks: FAIL: slvt_over gives no share"; failed=1; }
 grep -q "is 12.500 um, over 12 um" "$out/channels_over.log" || { echo "own_checks: FAIL: channels_over gives no width"; failed=1; }
+grep -q "bank.place and bank.final ran at once" "$out/schedule_parallel.log" || { echo "own_checks: FAIL: schedule_parallel names no overlap"; failed=1; }
+grep -q "bank.place ran at NUM_CORES=4, not 8" "$out/schedule_threads.log" || { echo "own_checks: FAIL: schedule_threads names no thread count"; failed=1; }
 
 exit $failed
