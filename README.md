@@ -197,7 +197,16 @@ Closed:
   checks of `scripts/final_checks.sh`. CI runs the SLVT share, channel
   width and verdict scripts on good and bad inputs.
 - `make signoff` fails when a level does not give SIGNOFF PASS or an own
-  check fails.
+  check fails. Its schedule is tested in CI on stub steps
+  (`tests/own_checks/signoff_schedule.py`): each step once, the bank's
+  flow at 8 threads and the top's at 12 whatever `NUM_CORES` is, no two
+  steps of one level at once, each step after those whose results it
+  reads. The test fails on a Makefile whose bank clock-tree step does not
+  wait for the bank's placement and on one whose bank flow takes
+  `NUM_CORES`.
+- The directed case `predictor_repeat_wait`: a trained load released by
+  its store in four rounds keeps its prediction and is never squashed
+  again, which fails when every waiting load lowers its confidence.
 - The bank's layout: SIGNOFF PASS on its slew ECO in runs Z, AA and AB
   (runs/run_ab.rst).
 - The top's layout: SIGNOFF PASS on its metal ECO (`eco_drc`) in run AB,
@@ -277,7 +286,7 @@ Icarus Verilog and the ASAP7 kit as installed under `$FLOW_HOME` and
 | `make bank-place`, `make top-place` | both levels through placement, with the placement judgement |
 | `make bank-final`, `make bank-eco`, `make bank-slew` | the bank's clock tree, routing, fill and GDS; its post-route ECO (variant `eco`: delay-cell and threshold repair, the block routed whole again, threshold swaps that keep every wire); its late slew ECO, a grown slew driver with the block routed whole again and threshold swaps (variant `eco_slew`) |
 | `make top-place`, `make top-route`, `make top-final` | the top on the views of the bank's ECO through placement, then to GDS with its threshold ECO `eco` (threshold swaps and clock pads); then its late ECO on the views of the bank's slew ECO, routed whole again with threshold passes after it (variant `eco_patch_whole`), and the metal ECO at the deck's via markers (variant `eco_drc`); `make -f flow/freight_lsq/Makefile eco_patch` gives the same late ECO routed beside the kept wiring (outside `make`) |
-| `make signoff` | both levels to GDS from a clean checkout, `signoff run` on each (the bank's beside the top's flow), then `make handoff` and `scripts/final_checks.sh` (beside the top's `signoff run`) (scan shift, clock skew and insertion, flat timing, SLVT share, floorplan, clamps, UPF names, power-off from zero and random starts, timing model) |
+| `make signoff` | both levels to GDS from a clean checkout (the bank's flow at 8 threads and the top's at 12, whatever `NUM_CORES` is; `NUM_CORES` sets the top's `signoff run -j` and the hand-off), `signoff run` on each (the bank's beside the top's flow), then `make handoff` and `scripts/final_checks.sh` (beside the top's `signoff run`) (scan shift, clock skew and insertion, flat timing, SLVT share, floorplan, clamps, UPF names, power-off from zero and random starts, timing model) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of both levels, with a manifest, into build/handoff (the variants `eco_slew` and `eco_drc` unless `HANDOFF_BANK_VARIANT` or `HANDOFF_TOP_VARIANT` names another) |
 
 Build output goes to `build/`. The figures above come from the commits and
