@@ -100,6 +100,9 @@ top AB, eco_patch        late ECO session (17)      -10.2        n/a         -1.
 top AB, patch_whole      ECO report (15)            -1.1         -1.1        +3.0        0 (GRT)        0      n/a          run_ab
 top AB, patch_whole      sign-off, extracted (18)   +1.1         0           +5.9        0 (GRT)        0      4,926.9      run_ab
 top AB, eco_drc          sign-off, extracted (19)   +1.1         0           +5.9        0 (GRT)        0      4,926.9      run_ab
+bank AC, slew ECO        ECO report (15)            +3.8         0.0         n/a         0 (GRT)        n/a    n/a          run_ac
+top AC, func             detailed placement         -18.3        -22.0       n/a         n/a            n/a    n/a          run_ac
+top AC, half             detailed placement         +20.0        n/a         n/a         n/a            n/a    n/a          run_ac
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
 
 (1) At synthesis, without wires, against -269.7 ps for the flat synthesis

@@ -37,9 +37,15 @@ again where its inputs' content changed, and not by one uninterrupted
 `make signoff`, which takes about as long as one working session (run
 AB: 5 h 17 min from an empty build/ to the top's late ECO routed whole,
 then about an hour for the metal ECO, the top's sign-off, the hand-off
-and the own checks). `make signoff` fails when a
-level does not give SIGNOFF PASS or an own check fails, keeping each
-level's log and status under build/signoff_logs. The design of HEAD has
+and the own checks). Run AC (runs/run_ac.rst), `make signoff
+NUM_CORES=8` from a clean checkout of 977cf9f on 2027-01-02, ran the
+steps in the Makefile's order with each level's steps one after another
+and gave run AB's figures at every step that it finished (the bank's ECO
+and slew ECO, the top's placement); it was stopped at 15:45, during the
+bank's sign-off (ten groups passed, none failed) and the top's detailed
+route, since on this machine it takes longer than a working session. `make signoff`
+fails when a level does not give SIGNOFF PASS or an own check fails,
+keeping each level's log and status under build/signoff_logs. The design of HEAD has
 not been tagged as a release; the last release, 1.2 (bank 3230fba, top
 6470269), gave SIGNOFF FAIL at both levels.
 
@@ -216,9 +222,11 @@ Closed:
 
 Open:
 
-- One uninterrupted `make signoff` from a clean checkout has not been
-  run: run AB built its stages one after another on a kept build/
-  (Status).
+- One uninterrupted `make signoff` from a clean checkout has not run to
+  its end: run AC was stopped at 15:45 during the bank's sign-off and the
+  top's detailed route (runs/run_ac.rst), and the
+  databases of the Status come from run AB's stages run one after
+  another on a kept build/.
 - The metal ECO's entries (`DRC_VIA_MOVES` in flow/freight_lsq/Makefile)
   name the markers of one layout. A rebuilt layout whose wiring differs
   there stops the stage, since each entry is held to the database, and
