@@ -47,8 +47,9 @@ top floorplan and placement on the ECO's bank views            13:21-13:46  setu
 bank slew ECO (``bank-slew``)                                  13:21-15:13  ``_40704_`` AND2x2 to AND2x4 (325.3 to
                                                                             260.2 ps); func: setup +3.8 ps, no slew
                                                                             pin
-``signoff run signoff/lsq_bank.toml -j 3`` (``signoff-bank``)  15:13-15:45  stopped with ten groups passed
-                                                                            (placement to equiv), none failed
+``signoff run signoff/lsq_bank.toml -j 3`` (``signoff-bank``)  15:13-15:45  stopped with 15 groups passed
+                                                                            (placement to corners, slack among
+                                                                            them), none failed
 top clock tree, routing, fill, final report, threshold ECO     13:46-15:45  stopped in the detailed route's second
 (``top-route``)                                                             optimization pass (2,252 violations
                                                                             after the first); clock tree to 14:11,

@@ -42,7 +42,7 @@ NUM_CORES=8` from a clean checkout of 977cf9f on 2027-01-02, ran the
 steps in the Makefile's order with each level's steps one after another
 and gave run AB's figures at every step that it finished (the bank's ECO
 and slew ECO, the top's placement); it was stopped at 15:45, during the
-bank's sign-off (ten groups passed, none failed) and the top's detailed
+bank's sign-off (15 groups passed, none failed) and the top's detailed
 route, since on this machine it takes longer than a working session. `make signoff`
 fails when a level does not give SIGNOFF PASS or an own check fails,
 keeping each level's log and status under build/signoff_logs. The design of HEAD has
