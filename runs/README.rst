@@ -103,10 +103,13 @@ top AB, eco_drc          sign-off, extracted (19)   +1.1         0           +5.
 bank AC, slew ECO        ECO report (15)            +3.8         0.0         n/a         0 (GRT)        n/a    n/a          run_ac
 top AC, func             detailed placement         -18.3        -22.0       n/a         n/a            n/a    n/a          run_ac
 top AC, half             detailed placement         +20.0        n/a         n/a         n/a            n/a    n/a          run_ac
+bank AC, slew ECO        sign-off, extracted        +3.8         0           +6.1        0 (GRT)        0      6,908.0 (1)  run_ac
+top AC, patch_whole      ECO report (15)            -1.1         -1.1        +3.0        0 (GRT)        0      n/a          run_ac
+top AC, eco_drc          ECO report (15)            -1.1         -1.1        +3.0        0 (GRT)        0      n/a          run_ac
 =======================  =========================  ===========  ==========  ==========  =============  =====  ===========  ========================
 
 (1) At synthesis, without wires, against -269.7 ps for the flat synthesis
-of the same RTL; for runs G, K, L, N, O2, V, Y, Z, AA and AB, the bank's whole cell area as sign-off gives it.
+of the same RTL; for runs G, K, L, N, O2, V, Y, Z, AA, AB and AC, the bank's whole cell area as sign-off gives it.
 (2) The repair tool's figure on global-route parasitics after its own
 repair, all modes together.
 (3) Single-corner sessions on the flow's global-route SPEF, on views of

@@ -22,7 +22,8 @@ passed, 0 failed, 22 min).
 
 The run was stopped at 15:45, when the session's work was committed,
 with the bank's sign-off and the top's detailed route still running. It did not reach the top's late ECO, its metal ECO, the
-top's sign-off, the hand-off or the own checks.
+top's sign-off, the hand-off or the own checks; its second part
+(section 3) went on from the same build/.
 
 2. Steps
 ========
@@ -62,11 +63,61 @@ placement in both modes. The bank's routes took longer than in run AB
 (its ECO 93 min against 46, its slew ECO 112 min against 50), with the
 CI run and the top's steps beside them.
 
-3. What is left
+3. Second part
+==============
+
+``make signoff NUM_CORES=8 BANK_FLOW=true`` ran again from 17:34 on the
+same day in run AC's checkout and build/, brought forward to 40ec2b9 (no
+input of a flow step differs from 977cf9f). ``BANK_FLOW=true`` turns the
+bank's four flow steps, which had ended in the first part, into no-ops,
+since the bank's ECO steps start from scratch whenever they run; every
+other step ran as the Makefile schedules it. It is therefore a resumed
+run on a kept build/, not one uninterrupted ``make signoff``.
+
+A first try at 17:07 stopped at the top's routing step: its check of the
+bank views found no bank mark on the top's ``5_1_grt.odb``, since the
+routing step writes that mark only when the detailed route ends, and the
+first part was stopped in between. The global route's log had ended
+(14:52, 41 min) on the stage that the clock tree's mark names (the views
+of the bank's ``eco`` 6_final.odb), so its mark was copied from
+``4_cts.bank`` by hand before the second start.
+
+=============================================================  ===========  ==========================================
+Step                                                           Times        Outcome
+=============================================================  ===========  ==========================================
+``signoff run signoff/lsq_bank.toml -j 3`` (``signoff-bank``)  17:34-19:00  SIGNOFF PASS, 28 passed: setup +3.8 ps,
+                                                                            hold +6.1 ps, 15.843 mW
+top detailed route, fill, final report, threshold ECO          17:35-19:46  detailed route 1 h 46 min, no marker
+(``top-route``)
+top late ECO routed whole (``eco_patch_whole``)                19:46-21:49  2 nets split, 3 port drivers grown,
+                                                                            +12.3 ps on estimates; whole route
+                                                                            no marker; func: setup -1.1 ps, hold
+                                                                            +3.0 ps, no slew pin
+top metal ECO (``eco_drc``)                                    21:49-21:58  the one entry matched: the via stack
+                                                                            of ``clock_branch_west_0_7`` at
+                                                                            (14.265, 78.651) moved; func: setup
+                                                                            -1.1 ps, hold +3.0 ps
+``signoff run signoff/freight_lsq.toml -j 8``                  21:58-22:50  stopped with 24 groups passed (among
+(``signoff-top``)                                                           them slack, corners, ir, lvs, gatesim),
+                                                                            none failed; the rest, drc among them,
+                                                                            had not ended
+``make handoff``, ``scripts/final_checks.sh``                  21:58-22:50  the hand-off ended at 22:48; the own
+(``signoff-checks``)                                                        checks were stopped at their start
+=============================================================  ===========  ==========================================
+
+Every figure above equals run AB's (runs/run_ab.rst, sections 2, 5 and
+7), and the metal ECO's entry, which names one layout, matched this
+layout.
+
+4. What is left
 ===============
 
-One uninterrupted ``make signoff`` has still not run to its end. At the
-speed of this run it takes longer than a working session, so its last
-steps (the top's late ECO routed whole, its metal ECO, both sign-off
-verdicts, the hand-off and the own checks) come from run AB's stages run
-one after another.
+The second part was stopped at 22:50, when the session's work was
+committed. The top's verdict and the own checks' come from run AB's
+stages. One uninterrupted ``make signoff`` from a clean checkout has not
+run to its end: at the speed of this machine the two parts together
+took about 11 hours of running.
+
+A routing step of the top that is stopped after its global route leaves
+``5_1_grt.odb`` without a bank mark, and the next ``make`` stops at the
+check until that stage is removed or marked (section 3).

@@ -43,7 +43,13 @@ steps in the Makefile's order with each level's steps one after another
 and gave run AB's figures at every step that it finished (the bank's ECO
 and slew ECO, the top's placement); it was stopped at 15:45, during the
 bank's sign-off (15 groups passed, none failed) and the top's detailed
-route, since on this machine it takes longer than a working session. `make signoff`
+route, since on this machine it takes longer than a working session.
+Its second part, the same `make signoff` run again on its kept build/
+with the bank's finished flow steps given as done (`BANK_FLOW=true`),
+gave SIGNOFF PASS for the bank (28 passed) and run AB's figures through
+the top's late ECO and metal ECO (func setup -1.1 ps, hold +3.0 ps on
+the flow's extraction); it was stopped at 22:50 with the top's sign-off
+at 24 groups passed and none failed, and the own checks at their start. `make signoff`
 fails when a level does not give SIGNOFF PASS or an own check fails,
 keeping each level's log and status under build/signoff_logs. The design of HEAD has
 not been tagged as a release; the last release, 1.2 (bank 3230fba, top
@@ -223,10 +229,14 @@ Closed:
 Open:
 
 - One uninterrupted `make signoff` from a clean checkout has not run to
-  its end: run AC was stopped at 15:45 during the bank's sign-off and the
-  top's detailed route (runs/run_ac.rst), and the
-  databases of the Status come from run AB's stages run one after
-  another on a kept build/.
+  its end: run AC and its resumed second part (runs/run_ac.rst) reached
+  the top's sign-off, stopped at 24 groups passed, none failed, and the
+  start of the own checks, and the databases of the Status come from run
+  AB's stages run one after another on a kept build/.
+- A top routing step stopped after its global route leaves
+  `5_1_grt.odb` without its bank mark, so the next `make` stops at the
+  bank-view check until that stage is removed or marked (run AC, second
+  part).
 - The metal ECO's entries (`DRC_VIA_MOVES` in flow/freight_lsq/Makefile)
   name the markers of one layout. A rebuilt layout whose wiring differs
   there stops the stage, since each entry is held to the database, and
